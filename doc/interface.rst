@@ -1,0 +1,313 @@
+Solent-SIC interface
+====================
+
+Solent-SIC has three AXI4-Stream ports in the core clock domain, one AXI4-Lite register port in its own clock domain, and the scan ports. This page states what is seen at the ports and registers. The formats and the arithmetic behind the words are given in the specification (Solent-SIC specification, sections Formats and Adaptation).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1105.92 MHz (904.224 ps)
+   * - ``rst_n``
+     - in
+     - Core reset, synchronous to ``clk``, active low
+   * - ``s_axil_aclk``
+     - in
+     - Register clock, ``clk`` divided by two outside the block, rising edges aligned with ``clk``
+   * - ``s_axil_aresetn``
+     - in
+     - Register reset, synchronous to ``s_axil_aclk``, active low
+
+Both resets are sampled on the rising edge of their own clock. A reset is asserted from the first edge at which it is sampled low until the first edge at which it is sampled high again.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - ``rst_n``
+     - 264 cycles of ``clk``
+     - Reset pipeline (3 cycles), the zero sweep through all 256 addresses of every memory, and the memory input registers
+   * - ``s_axil_aresetn``
+     - 4 cycles of ``s_axil_aclk``
+     - Reset pipeline (2 cycles) and the readback request to the core
+
+A shorter reset leaves memory contents and state undefined. Both resets may be asserted together, in any order and with any overlap.
+
+Transmit reference in
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``s_axis_txref_tdata``
+     - 64
+     - in
+     - Transmit stream 0 in bits 31:0, stream 1 in bits 63:32
+   * - ``s_axis_txref_tvalid``
+     - 1
+     - in
+     - Word valid
+   * - ``s_axis_txref_tready``
+     - 1
+     - out
+     - Word accepted at an edge where both are high
+
+Each 32-bit half holds one complex sample, I in the low 16 bits and Q in the high 16 bits, both two's complement. The word accepted after a core reset is transmit sample 0, and each accepted word raises the sample index by one.
+
+Transmit sample n+1 is accepted only once frame n has started, so the alignment delay and the history run at most one sample ahead of the filter. After a core reset, sample 0 can be accepted at once.
+
+Receive in
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``s_axis_rxin_tdata``
+     - 64
+     - in
+     - Receive branch 0 in bits 31:0, branch 1 in bits 63:32
+   * - ``s_axis_rxin_tvalid``
+     - 1
+     - in
+     - Word valid
+   * - ``s_axis_rxin_tready``
+     - 1
+     - out
+     - Word accepted at an edge where both are high
+
+The sample format is that of the transmit reference. The receive word accepted after a core reset is receive sample 0. The block holds up to two receive words that have not started a frame.
+
+Cancelled receive out
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``m_axis_rxout_tdata``
+     - 64
+     - out
+     - Cancelled branch 0 in bits 31:0, branch 1 in bits 63:32
+   * - ``m_axis_rxout_tvalid``
+     - 1
+     - out
+     - Word valid
+   * - ``m_axis_rxout_tready``
+     - 1
+     - in
+     - Word taken at an edge where both are high
+
+Output word n is the cancelled receive sample n of both branches, saturated to 16 bits, in the sample format. Words leave in sample order, each exactly once. Once ``m_axis_rxout_tvalid`` is high it stays high, with ``m_axis_rxout_tdata`` unchanged, until the word is taken. The output buffer holds two words. A frame starts only when the words already buffered and the frames in flight leave room for its word, so a stall of any length loses and repeats nothing. Input words are then held back by ``tready``.
+
+The stream ports follow AXI4-Stream. A source may raise ``tvalid`` in any cycle and must hold the word until it is accepted. ``tready`` may rise before ``tvalid``.
+
+Stream pairing
+^^^^^^^^^^^^^^
+
+Frame n pairs transmit sample n with receive sample n. The block has no other way to know which samples belong together, so the two sources must count alike. A core reset discards every sample that has been accepted and not yet sent out as a result, on both stream inputs, in whatever numbers these stand. After a core reset both sources must restart at one common sample index, and the next word accepted on each input is sample 0 of that port. A source that keeps a word which the block accepted before the reset, or sends a word that the other source has no partner for, shifts the pairing for every later frame.
+
+Rate and latency
+^^^^^^^^^^^^^^^^
+
+Frames start at most once every 36 cycles, so the sustained rate is one word per 36 cycles on each port when the sources and the sink keep up.
+
+.. list-table:: Latency with the block idle and the output free
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - Edge that accepts transmit word n, the receive word being already held
+     - Edge that raises ``m_axis_rxout_tvalid`` with word n
+     - 50
+   * - Edge that accepts receive word n, the transmit word having been accepted at least 10 cycles earlier
+     - Edge that raises ``m_axis_rxout_tvalid`` with word n
+     - 45
+   * - Last tap read of branch 1 (frame cycle 31)
+     - Output word n
+     - 8
+   * - Last tap read of branch 0 (frame cycle 30)
+     - Output word n
+     - 9
+
+The last two rows are the limit of 11 cycles from a branch's last tap read to its output.
+
+Core reset
+^^^^^^^^^^
+
+While ``rst_n`` is asserted, and for up to 4 cycles after it is released, ``s_axis_txref_tready`` and ``s_axis_rxin_tready`` are low and ``m_axis_rxout_tvalid`` is low. Both ready outputs fall at most 2 cycles after ``rst_n`` is first sampled low, and before that edge a word can still be accepted, which the reset then discards. No result of a frame started before the reset leaves the block. The alignment memory, the history and every tap are zero after the reset. A word offered in the first cycle after the reset ends is accepted once ``tready`` rises, and is sample 0.
+
+An AXI4-Lite reset alone does not stop the stream ports. Frames that start after the register reset use the reset values of the registers (see Registers).
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+   * - ``s_axil_awaddr``
+     - 12
+     - in
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - 1
+     - in, out
+   * - ``s_axil_wdata``
+     - 32
+     - in
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - 1
+     - in, out
+   * - ``s_axil_bresp``
+     - 2
+     - out
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - 1
+     - out, in
+   * - ``s_axil_araddr``
+     - 12
+     - in
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - 1
+     - in, out
+   * - ``s_axil_rdata``
+     - 32
+     - out
+   * - ``s_axil_rresp``
+     - 2
+     - out
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - 1
+     - out, in
+
+All are in the ``s_axil_aclk`` domain. The port follows AXI4-Lite without the protection signals. Address bits 1:0 are ignored.
+
+Writes
+^^^^^^
+
+One write is handled at a time. The address and the data may arrive in either order or together. The register is updated at the edge that raises ``s_axil_bvalid``, and the response is OKAY. ``s_axil_wstrb`` selects the bytes written. A write to a read-only or unmapped address changes nothing and is answered OKAY. A new address or data word is accepted only after the response has been taken.
+
+Reads
+^^^^^
+
+One read is handled at a time. A register read returns the register's value at the edge that accepts the address, so a write that updates the register at that same edge is not seen. An unmapped address reads zero with OKAY. The read and write channels are independent, and their order between each other is free except for that rule.
+
+Reset of the register port
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While either reset is asserted, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low while ``s_axil_aresetn`` is asserted. The ready outputs fall at most 2 register cycles after ``s_axil_aresetn`` is first sampled low, and at most 2 register cycles after ``rst_n`` is first sampled low. They rise within 4 register cycles after the later reset is released. An access offered in the first cycle after a reset ends is accepted once its ready rises and completes normally.
+
+A register reset returns every register to its reset value and drops any write or read in progress without a response. A core reset alone leaves the registers unchanged. A register write or read already accepted when a core reset begins still completes, except a tap readback, which completes with SLVERR and zero data.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - INFO
+     - RO
+     - 7:0 lanes, 15:8 direct taps, 23:16 conjugate taps
+     - 0x182808 (8 lanes)
+     - Size of the filters
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0 FREEZE
+     - 0
+     - 1 stops tap updates from the next frame that starts
+   * - 0x008
+     - STEP
+     - RW
+     - 15:0 STEP
+     - 0x0100
+     - Step size, in tap LSBs (see Adaptation in the specification)
+   * - 0x00C
+     - DELAY
+     - RW
+     - 7:0 DELAY
+     - 0
+     - Alignment delay D in samples
+   * - 0x400 + 8 (32 l + s)
+     - TAP_I(l, s)
+     - RO
+     - 31:0
+     - 0
+     - I component of slot s of lane l, sign-extended from 23 bits
+   * - 0x404 + 8 (32 l + s)
+     - TAP_Q(l, s)
+     - RO
+     - 31:0
+     - 0
+     - Q component of slot s of lane l, sign-extended from 23 bits
+
+Unused bits read zero and ignore writes. The tap window covers lanes 0 to LANES - 1 and slots 0 to 31. Which filter tap a slot holds is given in the specification, section Frame schedule.
+
+Configuration timing
+^^^^^^^^^^^^^^^^^^^^
+
+A frame takes STEP and FREEZE at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, 2 cycles after the sample is accepted. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
+
+Tap readback
+^^^^^^^^^^^^
+
+A read in the tap window asks the core for one word of a tap bank. The core reads the bank in frame cycle 35, or in any cycle in which no frame, write-back or history write is in flight, so a readback never meets a tap update. The answer holds every update of every frame that started before the read's address was accepted, and none of a frame that starts after ``s_axil_rvalid`` rises. Frames between the two may or may not be included. Each read of TAP_I or TAP_Q makes a read of its own, so a coherent I and Q pair is read with FREEZE set. The response comes within 64 core cycles while the core runs.
+
+A core reset that is asserted while a readback is in flight ends it with SLVERR and zero data. A register reset cancels the request, and the core drops its answer.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - 0 in the functional mode, 1 in scan shift
+   * - ``scan_in``
+     - SCAN_CHAINS
+     - in
+     - Chain inputs
+   * - ``scan_out``
+     - SCAN_CHAINS
+     - out
+     - Chain outputs, inverted data (the scan flops have QN only)
+
+In scan shift both clock pins are driven in phase by the 100 MHz shift clock. The chains are inserted after synthesis, and ``scan_out`` is tied low in the RTL. Each chain holds flops of one clock domain only.

@@ -1,0 +1,299 @@
+Solent-SIC specification
+========================
+
+Solent-SIC is the widely-linear self-interference canceller for one antenna pair of a full-duplex small cell. It takes the pair's two transmit reference streams and its two receive branches at 30.72 Msps, and returns both receive branches with an estimate of the transmit leakage subtracted. The estimate of each branch is the sum, over both transmit streams, of a direct complex FIR on the stream and a complex FIR on its conjugate. The taps adapt by sign-error, sign-data LMS with an adaptation delay of two samples.
+
+The core clock is 1105.92 MHz (904.224 ps), exactly 36 cycles per sample. The block is one level, ``solent_sic``, implemented flat on ASAP7 and closed on the long-life grade.
+
+The ports and registers are given in Solent-SIC interface.
+
+Sizes
+-----
+
+The parameter LANES (``sic_pkg``) sets the number of multiply-accumulate lanes. Every lane holds 32 tap slots and retires one complex tap per cycle, so the rate does not depend on LANES.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+     - LANES = 8
+   * - Direct taps per branch and stream
+     - 5 LANES
+     - 40
+   * - Conjugate taps per branch and stream
+     - 3 LANES
+     - 24
+   * - Taps in the block
+     - 32 LANES
+     - 256
+   * - Tap banks (fakeregfile_32x46)
+     - LANES
+     - 8
+   * - History banks (fakeregfile_64x64)
+     - LANES
+     - 8
+   * - Alignment memories (fakeram7_256x32)
+     - 2
+     - 2
+
+LANES may be set from 6 to 10. The history holds 64 samples, and the oldest sample that a frame reads is 5 LANES - 1 behind the newest, so 5 LANES + 1 must not exceed 64.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``solent_sic``
+     - Top level, port registers, reset distribution
+   * - ``sic_sequencer``
+     - Stream handshakes, receive FIFO, output buffer, frame start, frame cycle counter, history read addresses, configuration snapshot
+   * - ``sic_align``
+     - Alignment delay of both transmit streams, history broadcast
+   * - ``sic_lane``
+     - One lane: history bank, tap bank, operand registers, complex multiplier, branch accumulators, tap update slice
+   * - ``sic_cmul``
+     - Pipelined 12 by 12 complex multiplier, direct and conjugate
+   * - ``sic_tap_update``
+     - Sign store and saturating tap update of one lane
+   * - ``sic_adapt``
+     - Group round robin, freeze, step size, error sign store
+   * - ``sic_acc_tree``
+     - Sum of the lane accumulators, one branch per cycle
+   * - ``sic_residual``
+     - Scaling, rounding, subtraction, saturation, error signs
+   * - ``sic_regs``
+     - AXI4-Lite slave, registers, tap readback request
+   * - ``sic_clock_gate``
+     - Integrated clock gate with test enable
+   * - ``sic_sram_sp_256x32``, ``sic_rf_64x64``, ``sic_rf_32x46``
+     - Memory wrappers
+
+Formats
+-------
+
+Samples are complex, with 16-bit two's complement I and Q in Q1.15. Taps have 23-bit two's complement I and Q in Q1.22, and a tap bank word holds I in bits 22:0 and Q in bits 45:23. A history word holds the aligned sample of stream 0 in bits 31:0 and that of stream 1 in bits 63:32, each with I in its low half.
+
+.. list-table:: Datapath widths
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Rule
+   * - Sample operand
+     - 12
+     - Q1.11
+     - Bits 15:4 of the sample (truncation)
+   * - Tap operand
+     - 12
+     - Q1.11
+     - Bits 22:11 of the tap (truncation)
+   * - Complex product, each part
+     - 25
+     - Q3.22
+     - Exact
+   * - Lane accumulator
+     - 29
+     - Q7.22
+     - Exact sum of 16 products
+   * - Tree sum
+     - 29 + log2(LANES), 32 at 8 lanes
+     - Q10.22
+     - Exact sum over the lanes
+   * - Estimate
+     - 25
+     - Q10.15
+     - (tree sum + 64) shifted right by 7, arithmetic
+   * - Residual
+     - 16
+     - Q1.15
+     - Receive sample minus estimate, saturated to -32768 and 32767
+
+No sum overflows at any input, since every width holds the largest sum exactly.
+
+The direct product of a tap a + jb and a sample operand c + jd is (ac - bd) + j(ad + bc). The conjugate product is (ac + bd) + j(bc - ad), formed on the truncated operands. The sample operand is never negated, because -2048 has no positive twin in 12 bits.
+
+Reference model
+---------------
+
+The model is exact and untimed. It defines every output word and every tap value, and the RTL matches it bit for bit.
+
+Let x_t[i] be transmit sample i of stream t, counted from 0 after the last core reset, and x_t[i] = 0 for i < 0. The aligned sample is xa_t[n] = x_t[n - D_n], where D_n is the DELAY that applies to transmit sample n (interface, section Configuration timing). Let y_b[n] be receive sample n of branch b.
+
+Each branch b has, for each stream t, direct taps h_btk for k = 0 to 5 LANES - 1 and conjugate taps g_btk for k = 0 to 3 LANES - 1. Let q(v) be the truncated operand of a sample or tap. In frame n,
+
+* S_b[n] = sum over t and k of dir(q(h_btk), q(xa_t[n - k])) + sum over t and k of conj(q(g_btk), q(xa_t[n - k])), with xa_t[i] = 0 for i < 0,
+* E_b[n] = (S_b[n] + 64) >> 7, separately for I and Q,
+* r_b[n] = sat16(y_b[n] - E_b[n]), separately for I and Q.
+
+Output word n holds r_0[n] and r_1[n].
+
+Let s(v) be +1 for v >= 0 and -1 for v < 0, and csgn(z) = s(Re z) + j s(Im z). Frame n updates the taps of group n mod 4 (section Adaptation) when n >= 2 and its FREEZE is 0:
+
+* h_btk = sat23(h_btk + STEP x csgn(r_b[n - 2]) x conj(csgn(xa_t[n - 2 - k]))),
+* g_btk = sat23(g_btk + STEP x csgn(r_b[n - 2]) x csgn(xa_t[n - 2 - k])),
+
+each part saturated to -4194304 and 4194303, with STEP that of frame n. Each part of the sign product is -2, 0 or 2. Frame n uses the taps as they stand after the updates of frame n - 1, which is an adaptation delay of exactly two samples, since the error of sample n - 2 is the newest one that frame n can use. Frames 0 and 1 make no update. All taps are zero after a core reset.
+
+Frame schedule
+--------------
+
+A frame is the filter work for one sample index n. Frame n starts when
+
+* aligned sample n has been written into every history bank,
+* receive sample n is held,
+* the output buffer has room for word n, counting the frames in flight, and
+* frame n - 1 started at least 36 cycles earlier.
+
+A frame has 36 cycles, c = 0 to 35. In cycles 0 to 31 every lane reads tap slot c of its tap bank and one history word. All lanes work on branch b = c mod 2 and step j = c div 2. The 16 steps of a branch are, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Filter
+     - Stream
+     - Index within the filter
+   * - 0 to 4
+     - direct
+     - 0
+     - i = j
+   * - 5 to 7
+     - conjugate
+     - 0
+     - i = j - 5
+   * - 8 to 12
+     - direct
+     - 1
+     - i = j - 8
+   * - 13 to 15
+     - conjugate
+     - 1
+     - i = j - 13
+
+In step j, lane l handles tap k = LANES i + l and reads history entry (n - k) mod 64 for its stream. Slot c of lane l therefore holds tap k = LANES i + l of branch c mod 2 of the filter and stream of step c div 2. Both cycles of a step read the same history entry. Cycles 32 to 35 carry no filter read. Frame cycle 35 serves tap readback.
+
+The products of branch 0 leave the lanes one cycle ahead of those of branch 1, so the two branches share the accumulation tree and the residual unit on alternate cycles.
+
+Adaptation
+----------
+
+The tap slots of a lane are split into four groups by step: slot c is in group (c div 2) mod 4, so each group has 8 slots of both branches. Frame n updates group n mod 4, which is 8 write-backs in every lane.
+
+A slot's update uses the value that the filter read of that slot in frame n returned, so no extra read is made. The data sign comes from the lane's own history read of the same step in frame n - 2, which read xa_t[n - 2 - k]. Each lane keeps it in a sign store indexed by step, 16 entries of 2 bits. Entry j is written in frame m when j mod 4 = (m + 2) mod 4, and read in frame m + 2. It is next written in frame m + 4. The store is written in every frame, frozen or not, and in the first two frames after a reset, so the signs are current when adaptation starts or resumes.
+
+The error signs of r_b[n] are kept in a store of two entries indexed by n mod 2, and written in cycle 37 or 38 of frame n. Frame n reads the entry of n - 2 at its start, before frame n writes that entry with r_b[n].
+
+A write-back is made exactly 3 cycles after the read edge of its slot. The read data is registered at R + 1, the new tap is registered beside the tap bank at R + 2, and the bank is written at edge R + 3. Write-backs therefore fall in cycles 3 to 34, always to a slot other than the one being read, and the next read of the slot in frame n + 1 returns the new value. FREEZE and STEP come from the frame's snapshot.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Stages after the read edge R of a tap slot
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - R + 1
+     - Tap and history read data registered, with no logic in front
+   * - R + 2
+     - Partial products and compression
+   * - R + 3
+     - Carry-propagate add and complex combination
+   * - R + 4
+     - Branch accumulator
+   * - R + 5, R + 6
+     - Accumulation tree. R + 5 carries the lane sums from the arms into the elbow.
+   * - R + 7
+     - Scale, round, subtract, saturate, error signs
+   * - R + 8
+     - Output buffer
+
+Branch 1 reads its last tap in cycle 31 and its result is registered at R + 8. Branch 0 reads its last tap in cycle 30 and waits one cycle for branch 1, so it leaves 9 cycles after its last read. The limit is 11. The end-to-end latencies at the ports are given in the interface.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper
+     - Accesses per sample
+     - Read and write rule
+   * - fakeram7_256x32, one per stream
+     - ``sic_sram_sp_256x32``
+     - One write of the new sample, then one read at address (write address - D)
+     - The write is made in the cycle before the read, so D = 0 returns the sample just written
+   * - fakeregfile_64x64, one per lane
+     - ``sic_rf_64x64``
+     - One write, 32 reads
+     - Frame n never reads entry n + 1, and frame n + 1 starts only after it is written
+   * - fakeregfile_32x46, one per lane
+     - ``sic_rf_32x46``
+     - 32 reads, 8 write-backs, readback reads
+     - A write-back never meets a read of its own slot, and a readback read is made only in cycle 35 or while idle
+
+Every macro input comes straight from a flop beside the macro. The write mask is tied to all ones. The read data is held until the next read. A read and a write of one entry at the same edge, or an unknown address or enable, is undefined, and the project's memory models return X for it. The block never makes such an access.
+
+The memories have no reset. While ``rst_n`` is asserted a sweep counter runs through all addresses and writes zeros into every memory, 256 cycles for the alignment memories and less for the banks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+   * - ``clk``
+     - 904.224 ps
+     - 10 ns
+   * - ``s_axil_aclk``
+     - 1808.448 ps, ``clk`` divided by 2 outside the block, rising edges aligned at the pins
+     - 10 ns, in phase with ``clk``
+
+The two clocks are synchronous, and paths between them are timed with no synchronizer and no exception. A signal that crosses between them is a level held for at least two core cycles, or a request and acknowledge pair. Configuration registers are levels of the register domain that the core samples directly. The readback request carries its address as a level, and the core holds its answer in a core register until the request falls. Both trees are built to one insertion delay and balanced against each other, and crossing paths are checked for hold at the fast corner.
+
+Clock gates
+^^^^^^^^^^^
+
+Every gate is a ``sic_clock_gate``, an ICG whose test enable is ``scan_en``. Each gate is open while its domain's registered reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - One per lane
+     - A frame, a write-back, a readback or a history write is in flight for the lane, or the core reset is asserted. The history write counts from one cycle before the broadcast reaches the lane until its write is made.
+   * - Register bank
+     - A register write is being made, or the register reset is asserted
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is registered at its port and spread by replicated reset flops, so a flop sees it 2 or 3 edges after the port. Minimum lengths are given in the interface.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+
+   * - Reset
+     - Its own domain
+     - The other domain
+   * - ``rst_n``
+     - Frames, FIFOs, buffers, sample counters and error signs cleared, memories swept to zero, stream ports closed
+     - Register port closed while asserted, tap readback in flight ends with SLVERR, registers kept
+   * - ``s_axil_aresetn``
+     - Registers to reset values, any write or read in progress dropped
+     - Pending readback cancelled, frames that start later use the reset values
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, QN only, so each chain inverts). Chains hold at most 300 flops, each of one clock domain, and are stitched by location after global placement. The number of chains SCAN_CHAINS is set from the first synthesis with 10% headroom. In scan shift ``scan_en`` is 1, every clock gate is open, and both clock pins carry the 100 MHz shift clock.
