@@ -8,6 +8,8 @@ package sic_pkg;
   localparam int STEPS = 16;
   localparam int FRAME_CYCLES = 36;
   localparam int SCAN_CHAINS = 28;
+  localparam int NORTH_LANES = (LANES + 1) / 2;
+  localparam int LANE_INDEX_W = 4;
 
   // sample and tap formats
   localparam int SAMPLE_W = 16;
@@ -26,11 +28,14 @@ package sic_pkg;
   localparam int TAP_ADDR_W = 5;
   localparam int TAP_WORD_W = 2 * TAP_W;
   localparam int HISTORY_WORD_W = 4 * SAMPLE_W;
+  localparam int STREAM_W = 4 * SAMPLE_W;
 
   // adaptation
   localparam int STEP_W = 16;
   localparam int WRITEBACK_DELAY = 3;
   localparam int ADAPT_DELAY = 2;
+  localparam int DIRECT_STEPS = 5;
+  localparam int CONJ_STEPS = 3;
 
   // register interface
   localparam int AXIL_ADDR_W = 12;

@@ -1,0 +1,54 @@
+module sic_rf_64x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        read_enable;
+  logic [5:0]  read_address;
+  logic        write_enable;
+  logic [5:0]  write_address;
+  logic [63:0] write_data;
+  logic [63:0] macro_rdata;
+
+  // input registers beside the macro
+  always_ff @(posedge clk) begin
+    read_enable <= ren;
+    write_enable <= wen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ren) begin
+      read_address <= raddr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wen) begin
+      write_address <= waddr;
+      write_data <= wdata;
+    end
+  end
+
+  fakeregfile_64x64 u_macro (
+    .rclk(clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(macro_rdata),
+    .wclk(clk),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}})
+  );
+
+  // read data register
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule
