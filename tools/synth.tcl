@@ -1,0 +1,75 @@
+lassign $argv out sdc
+set sources [lrange $argv 2 end]
+file mkdir $out
+
+set_thread_count 4
+
+# slow corner in three flavours, macros last
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] 0]
+  }
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# wires from the technology
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Every flop is DFFHQNx1, which scan swaps for SDFHx1 after the floorplan. Clock gates are the RTL's
+# own ICGx1 instances, none inferred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFF* DHL* DLL*}
+unset_dont_use {DFFHQNx1_ASAP7_75t_R ICGx1_ASAP7_75t_R}
+
+# registers as written, for the register-by-register checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {rst_n s_axil_aresetn}
+
+read_rtl -top solent_sic $sources
+read_sdc -read_dir /opt/signoff -read_dir build/grade $sdc
+
+synthesize -stages $out/stages
+write_netlist $out/solent_sic.v
+
+report_results > $out/results.txt
+report_estimate > $out/estimate.txt
+report_cell_usage > $out/cell_usage.txt
+report_checks -path_count 20 > $out/paths.txt
+
+# counts and threshold mix
+set cells [get_cells *]
+set buffers 0
+set area 0.0
+set flavours {L 0 R 0 SL 0}
+foreach cell $cells {
+  set area [expr {$area + [get_property $cell area]}]
+  if {[get_property $cell is_buffer]} {
+    incr buffers
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set total [llength $cells]
+set summary [open $out/counts.txt w]
+puts $summary "cells $total"
+puts $summary "buffers $buffers"
+puts $summary "cells_without_buffers [expr {$total - $buffers}]"
+puts $summary "registers [llength [all_registers]]"
+puts $summary "area_um2 [format %.1f $area]"
+dict for {flavour count} $flavours {
+  puts $summary [format "vt_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+puts $summary "worst_slack_ps [format %.1f [worst_slack -max]]"
+close $summary

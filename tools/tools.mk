@@ -1,0 +1,70 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+SYNTH_VERSION := $(shell $(SYNTH) --version)
+EQCHECK_VERSION := $(shell $(EQCHECK) --version)
+comma := ,
+space := $(empty) $(empty)
+
+SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))))
+MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl
+
+# synthesis at the committed size
+build/synth/inputs.stamp: build/grade/grade.sdc FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION))
+
+build/synth/solent_sic.v: build/synth/inputs.stamp
+	$(SYNTH) tools/synth.tcl build/synth constraints/func.sdc $(DESIGN_FILES) > build/synth/synth.log 2>&1 \
+	  || { tail -20 build/synth/synth.log; exit 1; }
+	@grep -h "^Note: \[FLOW-04[02]\]" build/synth/synth.log || true
+	@cat build/synth/counts.txt
+
+# Trial sizes: sic_pkg is copied with another LANES, for the count alone.
+LANES_TRIALS := 6 7 9 10
+
+build/synth/lanes_%/inputs.stamp: build/grade/grade.sdc FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION) LANES=$*)
+
+build/synth/lanes_%/counts.txt: build/synth/lanes_%/inputs.stamp
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' rtl/sic_pkg.sv > $(@D)/sic_pkg.sv
+	grep -q 'localparam int LANES = $*;' $(@D)/sic_pkg.sv
+	$(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(@D)/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(DESIGN_FILES)) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+build/synth/lanes.txt: build/synth/solent_sic.v $(foreach lanes,$(LANES_TRIALS),build/synth/lanes_$(lanes)/counts.txt)
+	@{ printf '%-6s %8s %8s %10s %7s %9s\n' LANES cells unbuffered area_um2 SLVT slack_ps; \
+	  for lanes in 6 7 8 9 10; do \
+	    counts=build/synth/lanes_$$lanes/counts.txt; \
+	    [ $$lanes = 8 ] && counts=build/synth/counts.txt; \
+	    awk -v lanes=$$lanes '{ value[$$1] = $$2; share[$$1] = $$3 } END { printf "%-6s %8s %8s %10s %7s %9s\n", lanes, value["cells"], value["cells_without_buffers"], value["area_um2"], share["vt_SL"], value["worst_slack_ps"] }' $$counts; \
+	  done; } | tee $@
+
+.NOTPARALLEL: build/synth/lanes.txt
+.PRECIOUS: build/synth/lanes_%/inputs.stamp
+
+lanes: build/synth/lanes.txt
+
+# Equivalence of the last netlist against the RTL. The checker refuses links in its path and inputs in its
+# own folder, so it runs in the real folder with its inputs one below, and the scan outputs leave both sides.
+EQCHECK_NETLIST ?= build/synth/solent_sic.v
+
+build/ci/eqcheck/inputs.stamp: $(EQCHECK_NETLIST) build/synth/solent_sic.v FORCE
+	$(call content_stamp,tools/eqcheck.yaml $(EQCHECK_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION))
+
+build/ci/eqcheck/passed: build/ci/eqcheck/inputs.stamp
+	$(eval EQCHECK_DIR := $(realpath build/ci/eqcheck))
+	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/report.json
+	mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH) ref --top solent_sic $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	awk -f tools/eqcheck.awk -v port=scan_out $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	cp -r build/synth/stages $(EQCHECK_DIR)/in/stages
+	sed 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(EQCHECK_DIR)/eqcheck.log
+	touch $@
+
+eqcheck: build/ci/eqcheck/passed
+
