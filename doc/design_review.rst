@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sign store indexed by two frames of eight slots overwrites the data sign of slot 4 with that of slot 0 before its use, so half the updates take a wrong sign.
+     - high
+     - Sign store indexed by step, 16 entries of 2 bits per lane, written in frame m and read in frame m + 2.
+     - ``workload``, bit-exact over many frames with every group updated
+   * - R2
+     - A frame started as soon as its samples are held reads history entry n before sample n is written, so lane 0 reads sample n - 64 after a gap and at D = 0.
+     - high
+     - Frame n starts only once aligned sample n is in every history bank.
+     - ``gaps`` (D = 0 and D = 255, gaps before the transmit sample)
+   * - R3
+     - Clock gates that are closed during a synchronous reset keep old register values and stop the zero sweep of the banks.
+     - high
+     - Every gate enable includes its domain's registered reset, and lane gates stay open for write-backs and readback.
+     - ``reset_core``, ``reset_axil``, ``reset_both`` (registers and taps read back after reset)
+   * - R4
+     - A macro clocked late fails hold on about 1,170 macro inputs at the fast corner.
+     - high
+     - Macro clock pins 25 to 40 ps ahead of the flops that drive them, with no separate macro tree.
+     - Hold at FF on macro inputs in the routed runs (open until the clock tree is built)
+   * - R5
+     - One-entry receive and output registers give 38 or 40 cycles per sample, or lose a word on a long stall.
+     - medium
+     - Two-entry receive FIFO and output buffer, and a frame start that counts frames in flight.
+     - ``workload`` (FIGURE cycles_per_sample), ``stalls``
+   * - R6
+     - The tail of frame n overlaps the start of frame n + 1, so a receive register or configuration loaded at frame start belongs to the wrong frame.
+     - medium
+     - Each frame carries its receive sample, index and configuration, and error signs are stored by sample parity.
+     - ``workload`` (back-to-back frames), ``regs`` (writes in mid-traffic)
+   * - R7
+     - A one-cycle pulse between the clocks is missed or seen twice, depending on the phase.
+     - medium
+     - Levels held two core cycles or four-phase request and acknowledge, answer held in the core until the request falls.
+     - ``readback`` (both register clock phases), ``reset_both``
+   * - R8
+     - A tap read accepted during a core reset, or before a short register reset, returns data to the wrong request.
+     - medium
+     - The register port accepts nothing in either reset, a core reset ends a readback with SLVERR, a register reset cancels the request.
+     - ``reset_core``, ``reset_axil``, ``reset_both`` (access in the first cycle after each reset)
+   * - R9
+     - A readback of a slot that is being written back returns the old or the new value depending on the offset, and the same-cycle access is undefined in the macro.
+     - medium
+     - Write-back exactly 3 cycles after the read, readback only in frame cycle 35 or while idle.
+     - ``readback`` (every slot during adaptation)
+   * - R10
+     - Conjugating by negating the 12-bit Q operand overflows at -2048.
+     - medium
+     - Conjugate product on truncated operands as (ac + bd) + j(bc - ad).
+     - ``conj`` (full-scale negative samples, small Q)
+   * - R11
+     - All lanes in the arms put 62% of each arm under cells and macros.
+     - medium
+     - Regions are guides, the lane nearest the pinch may spill into the elbow, no quarter above 60% at the first placement.
+     - Floorplan check in CI (per-quarter density)
+   * - R12
+     - About 700 ps of logic per stage was optimistic at SS with aging and OCV.
+     - medium
+     - 640 ps for local stages, 500 ps for stages that cross from an arm to the elbow.
+     - Placed timing at SS in the placement runs, idle latency in ``workload``
+   * - S1
+     - Registering the ready inputs of the output handshakes either repeats a word or withdraws an unaccepted one.
+     - high
+     - Each ready input reaches its valid and buffer flops through a small amount of logic, with no path from an input to an output port.
+     - ``stalls`` (random tready on the stream output, BREADY and RREADY held low)
+   * - S2
+     - The lane clock gate is closed when a single sample after an idle gap reaches the history, so the entry keeps sample n - 64.
+     - high
+     - The lane gate is also open from one cycle before the history write reaches the lane until the write is made.
+     - ``gaps`` (single samples after the block went idle, non-zero taps)
+   * - S3
+     - A core reset in mid-traffic discards unequal numbers of transmit and receive samples, and every later frame pairs samples one apart.
+     - medium
+     - The interface states that a core reset discards every accepted sample and that both sources restart at one sample index; the integration notes repeat it.
+     - ``reset_core`` (numbered samples restarting from one index)
+   * - S4
+     - DELAY in the frame snapshot is used before its frame starts, and older history entries keep the old delay.
+     - medium
+     - DELAY is taken once per transmit sample at its alignment read, and each history entry keeps the delay with which it was read.
+     - ``delay`` (DELAY changed in mid-traffic)

@@ -1,0 +1,150 @@
+set start_db build/floorplan/solent_sic.odb
+source flow/setup.tcl
+set_routing_layers -signal M2-M7
+set block [ord::get_db_block]
+
+# the core L: its bounding box and its inner corner, one margin short of the notch's corner at the die's centre
+proc core_shape {} {
+  set core [$::block getCoreArea]
+  set die [$::block getDieArea]
+  return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
+    [expr {[$core xMax] - [$die xMax] / 2}] [expr {[$core yMax] - [$die yMax] / 2}]]
+}
+
+# cell and macro area over the core in each quarter of the bounding box
+proc report_density {stage} {
+  lassign [core_shape] left bottom right top inner_x inner_y
+  set core [list [list $left $bottom $right $inner_y] [list $left $inner_y $inner_x $top]]
+  set die [$::block getDieArea]
+  set half_x [expr {[$die xMax] / 2}]
+  set half_y [expr {[$die yMax] / 2}]
+  set quarters [list southwest [list 0 0 $half_x $half_y] southeast [list $half_x 0 [$die xMax] $half_y] \
+    northwest [list 0 $half_y $half_x [$die yMax]]]
+  set total_core 0.0
+  set total_used 0.0
+  foreach {name quarter} $quarters {
+    lassign $quarter qx1 qy1 qx2 qy2
+    set area 0.0
+    foreach rect $core {
+      lassign $rect x1 y1 x2 y2
+      set area [expr {$area + max(0.0, min($x2, $qx2) - max($x1, $qx1)) * max(0.0, min($y2, $qy2) - max($y1, $qy1))}]
+    }
+    set used 0.0
+    foreach inst [$::block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set dx [expr {min([$box xMax], $qx2) - max([$box xMin], $qx1)}]
+      set dy [expr {min([$box yMax], $qy2) - max([$box yMin], $qy1)}]
+      if {$dx > 0 && $dy > 0} {
+        set used [expr {$used + double($dx) * $dy}]
+      }
+    }
+    puts [format "%s density %s: %.1f %%" $stage $name [expr {100.0 * $used / $area}]]
+    set total_core [expr {$total_core + $area}]
+    set total_used [expr {$total_used + $used}]
+  }
+  puts [format "%s utilization of the L: %.1f %% of %.0f um2" $stage [expr {100.0 * $total_used / $total_core}] \
+    [expr {$total_core / 1e6}]]
+}
+
+# macros legal: fixed, turned R0 or MY, inside the core, out of the notch and apart
+lassign [core_shape] left bottom right top inner_x inner_y
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$inst getOrient] ni {R0 MY}} {
+    error "macro [$inst getName] is not fixed or is turned"
+  }
+  if {[$box xMin] < $left || [$box yMin] < $bottom || [$box xMax] > $right || [$box yMax] > $top
+      || [$box xMax] > $inner_x && [$box yMax] > $inner_y} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    set next [$other getBBox]
+    if {$other ne $inst && min([$box xMax], [$next xMax]) > max([$box xMin], [$next xMin])
+        && min([$box yMax], [$next yMax]) > max([$box yMin], [$next yMin])} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# first placement, timing driven with ideal clocks, with the netlist left as it is
+global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
+report_density "global placement"
+write_def build/place/global.def
+
+# the pin-side strips only steer global placement, since legalization would take them as full
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+source flow/scan_stitch.tcl
+
+# constraints cover every endpoint, scan ports included
+tee -variable setup_log {check_setup -verbose}
+if {[string trim $setup_log] ne ""} {
+  error "check_setup found gaps"
+}
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# scan_en is a constant in the functional mode, so repair would leave its fanout whole
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+
+# setup repair with ideal clocks, so that the tree starts from met paths
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+report_density placement
+
+# every supply pin on its net
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > build/place/timing.rpt
+report_design_area
+report_cell_usage
+
+# threshold voltage mix
+set flavours {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour] && [[$inst getMaster] getType] eq "CORE"} {
+    dict incr flavours $flavour
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+  puts [format "threshold %s: %d cells, %.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+write_db build/place/solent_sic.odb
+write_def build/place/solent_sic.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} build/place/solent_sic.v
+
+# congestion estimate
+global_route -allow_congestion -verbose

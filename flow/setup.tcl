@@ -1,0 +1,42 @@
+set_thread_count 4
+
+# slow corner libraries
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
+  }
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# design
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design solent_sic
+}
+
+# constraints and grade
+tee -variable sdc_log [list read_sdc $::env(SDC)]
+if {[regexp -line {^.*not found.*$} $sdc_log unmatched]} {
+  error "constraint names nothing: $unmatched"
+}
+
+# wire parasitics
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
