@@ -48,10 +48,10 @@ lanes: build/synth/lanes.txt
 
 # Equivalence of the last netlist against the RTL. The checker refuses links in its path and inputs in its
 # own folder, so it runs in the real folder with its inputs one below, and the scan outputs leave both sides.
-EQCHECK_NETLIST ?= build/synth/solent_sic.v
+EQUIV_NETLIST ?= build/synth/solent_sic.v
 
-build/ci/eqcheck/inputs.stamp: $(EQCHECK_NETLIST) build/synth/solent_sic.v FORCE
-	$(call content_stamp,tools/eqcheck.yaml $(EQCHECK_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION))
+build/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) build/synth/solent_sic.v FORCE
+	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION))
 
 build/ci/eqcheck/passed: build/ci/eqcheck/inputs.stamp
 	$(eval EQCHECK_DIR := $(realpath build/ci/eqcheck))
@@ -59,12 +59,12 @@ build/ci/eqcheck/passed: build/ci/eqcheck/inputs.stamp
 	mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTH) ref --top solent_sic $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
-	awk -f tools/eqcheck.awk -v port=scan_out $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	awk -f tools/eqcheck.awk -v port=scan_out $(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r build/synth/stages $(EQCHECK_DIR)/in/stages
 	sed 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(EQCHECK_DIR)/eqcheck.log
 	touch $@
 
-eqcheck: build/ci/eqcheck/passed
+equivalence: build/ci/eqcheck/passed
 
