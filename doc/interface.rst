@@ -240,7 +240,7 @@ Registers
      - INFO
      - RO
      - 7:0 lanes, 15:8 direct taps, 23:16 conjugate taps
-     - 0x182808 (8 lanes)
+     - 0x1E320A (10 lanes)
      - Size of the filters
    * - 0x004
      - CONTROL

@@ -17,22 +17,22 @@ The parameter LANES (``sic_pkg``) sets the number of multiply-accumulate lanes. 
 
    * - Quantity
      - Formula
-     - LANES = 8
+     - LANES = 10
    * - Direct taps per branch and stream
      - 5 LANES
-     - 40
+     - 50
    * - Conjugate taps per branch and stream
      - 3 LANES
-     - 24
+     - 30
    * - Taps in the block
      - 32 LANES
-     - 256
+     - 320
    * - Tap banks (fakeregfile_32x46)
      - LANES
-     - 8
+     - 10
    * - History banks (fakeregfile_64x64)
      - LANES
-     - 8
+     - 10
    * - Alignment memories (fakeram7_256x32)
      - 2
      - 2
@@ -101,12 +101,12 @@ Samples are complex, with 16-bit two's complement I and Q in Q1.15. Taps have 23
      - Q7.22
      - Exact sum of 16 products
    * - Tree sum
-     - 29 + log2(LANES), 32 at 8 lanes
-     - Q10.22
+     - 29 + ceil(log2(LANES)), 33 at 10 lanes
+     - Q11.22
      - Exact sum over the lanes
    * - Estimate
-     - 25
-     - Q10.15
+     - 26
+     - Q11.15
      - (tree sum + 64) shifted right by 7, arithmetic
    * - Residual
      - 16

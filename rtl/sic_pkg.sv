@@ -1,13 +1,13 @@
 package sic_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 10;
   localparam int DIRECT_TAPS = 5 * LANES;
   localparam int CONJ_TAPS = 3 * LANES;
   localparam int SLOTS = 32;
   localparam int STEPS = 16;
   localparam int FRAME_CYCLES = 36;
-  localparam int SCAN_CHAINS = 28;
+  localparam int SCAN_CHAINS = 31;
   localparam int NORTH_LANES = (LANES + 1) / 2;
   localparam int LANE_INDEX_W = 4;
 
