@@ -3,6 +3,7 @@ module sic_regs
 (
   input  logic        s_axil_aclk,
   input  logic        axil_rst_n,
+  input  logic        s_axil_aresetn,
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic [11:0] s_axil_awaddr,
@@ -48,9 +49,13 @@ module sic_regs
   } read_state_t;
 
   logic port_open;
+  logic response_open;
   logic unused_bits;
 
-  assign port_open = axil_rst_n && core_rst_n;
+  // The response valids also take the reset port itself, so that no response
+  // is shown after an edge that samples the register reset low.
+  assign port_open = axil_rst_n && core_rst_n && s_axil_aresetn;
+  assign response_open = axil_rst_n && s_axil_aresetn;
 
   // address bits 1:0 and the bytes above bit 15 reach no register
   assign unused_bits = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_wdata[31:16], s_axil_wstrb[3:2]};
@@ -109,7 +114,7 @@ module sic_regs
   assign s_axil_bresp = 2'b00;
 
   always_ff @(posedge s_axil_aclk) begin
-    if (!axil_rst_n) begin
+    if (!response_open) begin
       s_axil_bvalid <= 1'b0;
     end else if (write_commit) begin
       s_axil_bvalid <= 1'b1;
@@ -295,7 +300,7 @@ module sic_regs
   assign s_axil_rresp = {read_error, 1'b0};
 
   always_ff @(posedge s_axil_aclk) begin
-    if (!axil_rst_n) begin
+    if (!response_open) begin
       s_axil_rvalid <= 1'b0;
       read_error <= 1'b0;
     end else if (respond) begin

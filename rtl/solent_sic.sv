@@ -84,6 +84,7 @@ module solent_sic
   sic_regs u_regs (
     .s_axil_aclk(s_axil_aclk),
     .axil_rst_n(axil_rst_n),
+    .s_axil_aresetn(s_axil_aresetn),
     .core_rst_n(regs_core_rst_n),
     .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
