@@ -1,8 +1,8 @@
 source flow/setup.tcl
 
 # outline
-set die_width 149.472
-set die_height 149.580
+set die_width 168.264
+set die_height 168.480
 set margin 1.08
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
@@ -65,11 +65,16 @@ proc place_column {lane back edge orientation} {
   place_macro -macro_name $taps -location [list $taps_x $taps_y] -orientation $orientation
 }
 
-# lanes of an arm in pairs from the west, the first of a pair at the span's west end facing east
-proc place_arm {lanes left right edge} {
-  set span [expr {($right - $left) / [llength $lanes]}]
-  for {set i 0} {$i < [llength $lanes]} {incr i} {
-    if {$i % 2 == 0 && $i < [llength $lanes] - 1} {
+# lanes of an arm in pairs from the west, the first of a pair at the span's west end facing east. With
+# an odd count the lone lane stands next to the elbow (the east end of the north arm, the west end of the
+# south arm) facing west, since its logic spills into the elbow.
+proc place_arm {lanes left right edge lone} {
+  set count [llength $lanes]
+  set span [expr {($right - $left) / $count}]
+  set first [expr {$count % 2 == 1 && $lone eq "west" ? 1 : 0}]
+  for {set i 0} {$i < $count} {incr i} {
+    set paired [expr {$i >= $first && ($count % 2 == 0 || $lone eq "west" || $i < $count - 1)}]
+    if {$paired && ($i - $first) % 2 == 0} {
       place_column [lindex $lanes $i] [expr {$left + $i * $span}] $edge MY
     } else {
       place_column [lindex $lanes $i] [expr {$left + ($i + 1) * $span}] $edge R0
@@ -77,8 +82,8 @@ proc place_arm {lanes left right edge} {
   }
 }
 set lane_order [lsort -integer [dict keys $lanes]]
-place_arm [lrange $lane_order 0 [expr {$north_count - 1}]] $margin [expr {$notch_x - $margin}] north
-place_arm [lrange $lane_order $north_count end] $notch_x [expr {$die_width - $margin}] south
+place_arm [lrange $lane_order 0 [expr {$north_count - 1}]] $margin [expr {$notch_x - $margin}] north east
+place_arm [lrange $lane_order $north_count end] $notch_x [expr {$die_width - $margin}] south west
 
 # both alignment memories face east, the east one towards the inner corner where the transmit pins and
 # the broadcast to the two arms meet, the west one into its own channel

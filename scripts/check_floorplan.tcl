@@ -376,35 +376,47 @@ if {"chains" in $checks} {
     return ""
   }
 
-  # the next scan input or scan output that a net reaches, through buffers
-  proc follow {net} {
+  # the next scan input or scan output that a net reaches, through buffers and
+  # inverter pairs, since repair may put either on a chain
+  proc follow {net {inverted 0}} {
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      if {!$inverted && [[$iterm getMTerm] getName] eq "SI"} {
         return [$iterm getInst]
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
+      if {!$inverted && [string match scan_out* [$bterm getName]]} {
         return $bterm
       }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::buffers} {
-        set next [follow [[$inst findITerm Y] getNet]]
-        if {$next ne ""} {
-          return $next
-        }
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$master in $::buffers} {
+        set next [follow [[$inst findITerm Y] getNet] $inverted]
+      } elseif {$master in $::inverters} {
+        set next [follow [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } else {
+        continue
+      }
+      if {$next ne ""} {
+        return $next
       }
     }
     return ""
   }
 
   set buffers {}
+  set inverters {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       if {[regexp {^(BUF|HB)} [$master getName]]} {
         lappend buffers [$master getName]
+      } elseif {[regexp {^INV} [$master getName]]} {
+        lappend inverters [$master getName]
       }
     }
   }

@@ -22,7 +22,8 @@ build/synth/solent_sic.v: build/synth/inputs.stamp
 	@cat build/synth/counts.txt
 
 # Trial sizes: sic_pkg is copied with another LANES, for the count alone.
-LANES_TRIALS := 6 7 9 10
+LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/sic_pkg.sv)
+LANES_TRIALS := $(filter-out $(LANES),6 7 8 9 10)
 
 build/synth/lanes_%/inputs.stamp: build/grade/grade.sdc FORCE
 	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION) LANES=$*)
@@ -37,7 +38,7 @@ build/synth/lanes.txt: build/synth/solent_sic.v $(foreach lanes,$(LANES_TRIALS),
 	@{ printf '%-6s %8s %8s %10s %7s %9s\n' LANES cells unbuffered area_um2 SLVT slack_ps; \
 	  for lanes in 6 7 8 9 10; do \
 	    counts=build/synth/lanes_$$lanes/counts.txt; \
-	    [ $$lanes = 8 ] && counts=build/synth/counts.txt; \
+	    [ $$lanes = $(LANES) ] && counts=build/synth/counts.txt; \
 	    awk -v lanes=$$lanes '{ value[$$1] = $$2; share[$$1] = $$3 } END { printf "%-6s %8s %8s %10s %7s %9s\n", lanes, value["cells"], value["cells_without_buffers"], value["area_um2"], share["vt_SL"], value["worst_slack_ps"] }' $$counts; \
 	  done; } | tee $@
 
