@@ -140,7 +140,7 @@ Frames start at most once every 36 cycles, so the sustained rate is one word per
    * - Edge that accepts transmit word n, the receive word being already held
      - Edge that raises ``m_axis_rxout_tvalid`` with word n
      - 50
-   * - Edge that accepts receive word n, the transmit word having been accepted at least 10 cycles earlier
+   * - Edge that accepts receive word n, the transmit word having been accepted at least 5 cycles earlier
      - Edge that raises ``m_axis_rxout_tvalid`` with word n
      - 45
    * - Last tap read of branch 1 (frame cycle 31)
@@ -220,9 +220,9 @@ One read is handled at a time. A register read returns the register's value at t
 Reset of the register port
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-While either reset is asserted, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low while ``s_axil_aresetn`` is asserted. The ready outputs fall at most 2 register cycles after ``s_axil_aresetn`` is first sampled low, and at most 2 register cycles after ``rst_n`` is first sampled low. They rise within 4 register cycles after the later reset is released. An access offered in the first cycle after a reset ends is accepted once its ready rises and completes normally.
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low after every edge that samples ``s_axil_aresetn`` low. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low after every such edge, and from at most 2 register cycles after ``rst_n`` is first sampled low until the core reset has been released. They rise within 4 register cycles after the later reset is released. An access offered in the first cycle after a reset ends is accepted once its ready rises and completes normally. The ready output of a channel reopens one register cycle after its response is taken, so each transfer takes at least 4 register cycles.
 
-A register reset returns every register to its reset value and drops any write or read in progress without a response. A core reset alone leaves the registers unchanged. A register write or read already accepted when a core reset begins still completes, except a tap readback, which completes with SLVERR and zero data.
+A register reset returns every register to its reset value and drops any write or read in progress without a response. A core reset alone leaves the registers unchanged. A register write or read already accepted when a core reset begins still completes, except a tap readback, which completes with SLVERR and zero data. A write whose address was accepted before the core reset and whose data was not waits, since ``s_axil_wready`` stays low, and completes after the reset.
 
 Registers
 ---------

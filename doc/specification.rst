@@ -39,6 +39,24 @@ The parameter LANES (``sic_pkg``) sets the number of multiply-accumulate lanes. 
 
 LANES may be set from 6 to 10. The history holds 64 samples, and the oldest sample that a frame reads is 5 LANES - 1 behind the newest, so 5 LANES + 1 must not exceed 64.
 
+LANES is 10, the size nearest the planned 50,000 cells. Synthesis at SS of each size gave the counts below (run recorded in Solent-SIC runs, section Trial synthesis). Cell counts are estimates and include no scan, taps or repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Registers
+   * - 6
+     - 26,349
+     - 5,391
+   * - 8
+     - 33,535
+     - 6,823
+   * - 10
+     - 41,351
+     - 8,229
+
 Units
 -----
 
@@ -193,6 +211,10 @@ A write-back is made exactly 3 cycles after the read edge of its slot. The read 
 Pipeline and latency
 --------------------
 
+Frame cycle c is counted at the read edge of slot c. The frame control runs 3 cycles ahead of it, through the central control register, the per-lane copy and the bank input registers. The history-ready flag comes from the arm register stage, and a frame starts at the edge that writes its sample into the history banks, 4 edges before the first read of that entry.
+
+The receive words are held in a ring of four entries, two for words waiting for a frame and two for frames in flight, so word n stays in entry n mod 4 until frame n has used it. The output buffer's head entry is the port register.
+
 .. list-table:: Stages after the read edge R of a tap slot
    :header-rows: 1
 
@@ -238,9 +260,9 @@ Memories
      - 32 reads, 8 write-backs, readback reads
      - A write-back never meets a read of its own slot, and a readback read is made only in cycle 35 or while idle
 
-Every macro input comes straight from a flop beside the macro. The write mask is tied to all ones. The read data is held until the next read. A read and a write of one entry at the same edge, or an unknown address or enable, is undefined, and the project's memory models return X for it. The block never makes such an access.
+Every macro input comes straight from a flop beside the macro. The write mask is tied to all ones. The read data is held until the next read, and a write of the single-port memory counts as no read. A read and a write of one entry at the same edge, or an unknown address or enable, is undefined, and the project's memory models return X for it. The block never makes such an access.
 
-The memories have no reset. While ``rst_n`` is asserted a sweep counter runs through all addresses and writes zeros into every memory, 256 cycles for the alignment memories and less for the banks.
+The memories have no reset. While ``rst_n`` is asserted a sweep counter runs through all addresses and writes zeros into every memory, 256 cycles for the alignment memories and less for the banks. The counter counts only in reset and is held at zero outside it, so 256 consecutive reset cycles reach every address from any start state. In a four-state simulation its start value is unknown, and ``rst_n`` must be high for 3 cycles before the first reset for the sweep to be known.
 
 Clocks
 ------
@@ -278,7 +300,7 @@ Every gate is a ``sic_clock_gate``, an ICG whose test enable is ``scan_en``. Eac
 Resets
 ------
 
-Both resets are synchronous and active low. Each is registered at its port and spread by replicated reset flops, so a flop sees it 2 or 3 edges after the port. Minimum lengths are given in the interface.
+Both resets are synchronous and active low. Each is registered at its port and spread by replicated reset flops, one copy for each lane and one each for the central logic, the alignment unit and the register unit, so a flop sees it 2 or 3 edges after the port. The response valid flops of the register port also take ``s_axil_aresetn`` from the port directly, so that no response is shown after an edge that samples that reset low. Minimum lengths are given in the interface.
 
 .. list-table:: What a reset of one domain does
    :header-rows: 1
