@@ -129,7 +129,7 @@ Frame n pairs transmit sample n with receive sample n. The block has no other wa
 Rate and latency
 ^^^^^^^^^^^^^^^^
 
-Frames start at most once every 36 cycles, so the sustained rate is one word per 36 cycles on each port when the sources and the sink keep up.
+Frames start at most once every 36 cycles, so the sustained rate is one word per 36 cycles on each port when the sources and the sink keep up. Frame n starts after both of its words have been accepted, no later than the edge that accepts transmit word n + 1, and at least 40 cycles before output word n is first valid. These bounds fix which frames a register write or a tap readback can meet.
 
 .. list-table:: Latency with the block idle and the output free
    :header-rows: 1
@@ -155,7 +155,7 @@ The last two rows are the limit of 11 cycles from a branch's last tap read to it
 Core reset
 ^^^^^^^^^^
 
-While ``rst_n`` is asserted, and for up to 4 cycles after it is released, ``s_axis_txref_tready`` and ``s_axis_rxin_tready`` are low and ``m_axis_rxout_tvalid`` is low. Both ready outputs fall at most 2 cycles after ``rst_n`` is first sampled low, and before that edge a word can still be accepted, which the reset then discards. No result of a frame started before the reset leaves the block. The alignment memory, the history and every tap are zero after the reset. A word offered in the first cycle after the reset ends is accepted once ``tready`` rises, and is sample 0.
+``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` fall at most 2 cycles after ``rst_n`` is first sampled low and stay low until the reset is released. Before they fall a word can still be accepted or taken, and an accepted word is then discarded. The ready outputs rise again within 5 cycles after the release. No result of a frame started before the reset leaves the block. The alignment memory, the history and every tap are zero after the reset. A word offered in the first cycle after the reset ends is accepted once ``tready`` rises, and is sample 0.
 
 An AXI4-Lite reset alone does not stop the stream ports. Frames that start after the register reset use the reset values of the registers (see Registers).
 
@@ -220,7 +220,7 @@ One read is handled at a time. A register read returns the register's value at t
 Reset of the register port
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``s_axil_bvalid`` and ``s_axil_rvalid`` are low after every edge that samples ``s_axil_aresetn`` low. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low after every such edge, and from at most 2 register cycles after ``rst_n`` is first sampled low until the core reset has been released. They rise within 4 register cycles after the later reset is released. An access offered in the first cycle after a reset ends is accepted once its ready rises and completes normally. The ready output of a channel reopens one register cycle after its response is taken, so each transfer takes at least 4 register cycles.
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low after every edge that samples ``s_axil_aresetn`` low. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low after every such edge, and from at most 2 register cycles after ``rst_n`` is first sampled low until the core reset has been released. They rise within 5 register cycles after the later reset is released. An access offered in the first cycle after a reset ends is accepted once its ready rises and completes normally. The ready output of a channel reopens one register cycle after its response is taken, so each transfer takes at least 4 register cycles.
 
 A register reset returns every register to its reset value and drops any write or read in progress without a response. A core reset alone leaves the registers unchanged. A register write or read already accepted when a core reset begins still completes, except a tap readback, which completes with SLVERR and zero data. A write whose address was accepted before the core reset and whose data was not waits, since ``s_axil_wready`` stays low, and completes after the reset.
 
@@ -278,7 +278,7 @@ Unused bits read zero and ignore writes. The tap window covers lanes 0 to LANES 
 Configuration timing
 ^^^^^^^^^^^^^^^^^^^^
 
-A frame takes STEP and FREEZE at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, 2 cycles after the sample is accepted. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
+A frame takes STEP and FREEZE at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
 
 Tap readback
 ^^^^^^^^^^^^
