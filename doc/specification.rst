@@ -48,11 +48,11 @@ LANES is 10, the size nearest the planned 50,000 cells. Synthesis at SS of each 
      - Cells
      - Registers
    * - 6
-     - 26,349
-     - 5,391
+     - 26,404
+     - 5,405
    * - 8
-     - 33,535
-     - 6,823
+     - 33,549
+     - 6,841
    * - 10
      - 41,351
      - 8,229
