@@ -55,8 +55,10 @@ module sic_adapt
     if (!rst_n) begin
       error_store[0] <= '0;
       error_store[1] <= '0;
+    end else if (error_write && error_branch) begin
+      error_store[error_parity][3:2] <= error_sign;
     end else if (error_write) begin
-      error_store[error_parity][2*error_branch +: 2] <= error_sign;
+      error_store[error_parity][1:0] <= error_sign;
     end
   end
 
