@@ -1,0 +1,115 @@
+Verification
+============
+
+The top-level testbench (``tb/solent_sic_tb.sv``) drives every port of ``solent_sic`` and compares every output word, bit for bit, with the reference model (``tb/sic_model.sv``). The model is untimed and follows the specification's section Reference model. It was written from the specification, apart from the RTL. The bench reads LANES from the INFO register, so it runs at every accepted size.
+
+Runs
+----
+
+Each run is one entry of design.json (``+test=NAME``). All twelve take about 6 s together in Verilator and about 14 s in the four-state simulator (``tools/poppy_bench.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Review findings
+   * - ``workload``
+     - 6,000 frames at the full rate through a leakage channel with direct and conjugate taps on both streams, STEP lowered in four steps. Prints ``FIGURE cycles_per_sample`` and the cancellation.
+     - R1, R5, R6
+   * - ``stalls``
+     - Random ``m_axis_rxout_tready`` with stalls of 100 to 300 cycles, BREADY and RREADY held low. Each word and response exactly once, never withdrawn, data stable while waiting.
+     - R5, S1
+   * - ``gaps``
+     - Random input gaps, single samples after the block has gone idle with non-zero taps, D = 0 and D = 255, idle latencies.
+     - R2, R12, S2
+   * - ``reset_core``
+     - Core reset alone in mid-traffic at 264 cycles with a readback in flight (SLVERR), numbered samples restarting from one index, an access on every port in the first cycle after the reset, taps read back as zero.
+     - R3, R8, S3
+   * - ``reset_axil``
+     - Register reset alone in mid-traffic at 4 register cycles, swept over a readback.
+     - R3, R8
+   * - ``reset_both``
+     - Both resets together at their minimum lengths from a random start state, swept over each cycle of a readback between the clocks.
+     - R3, R7, R8
+   * - ``regs``
+     - Writes in mid-traffic, strobes, a read and a write of one register at one edge, unmapped and read-only addresses, INFO.
+     - R6, S4
+   * - ``readback``
+     - Every slot of every lane during adaptation, traffic started at both phases of the register clock.
+     - R7, R9
+   * - ``delay``
+     - DELAY changed in mid-traffic.
+     - S4
+   * - ``freeze``
+     - FREEZE set and released during adaptation.
+     -
+   * - ``saturation``
+     - Large STEP driving taps to saturation, residual at both rails.
+     -
+   * - ``conj``
+     - Full-scale negative samples and small Q values on conjugate taps.
+     - R10
+
+Where the interface allows a window (a register write taking effect, a readback that may or may not include a frame), the bench tries each frame in the window on copies of the model and requires one of them to match every later word.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Bench, 12 runs
+     - pass, ``cycles_per_sample`` 36, cancellation 20.8 dB at 10 lanes
+     - sign-off ``--only lock,design,bench`` at commit 380a459
+   * - Coverage
+     - 98.7% of lines, 97.8% of branches (bars 90%)
+     - sign-off ``--only mutants,coverage`` at commit 380a459
+   * - Mutants, all modules
+     - 28 of 30 caught (bar 26)
+     - sign-off ``--only design,bench,mutants`` with the fixed error store
+   * - Mutants, control
+     - 18 of 20 caught (bar 14)
+     - same run
+   * - Idle latencies
+     - 50 and 45 cycles, as the interface states
+     - ``gaps``
+   * - Random start states
+     - every run passes from random starts and from all ones, seeds 1 to 6
+     - Verilator, ``+verilator+rand+reset+2``
+
+Surviving mutants
+^^^^^^^^^^^^^^^^^
+
+Four mutants survived the draw. None was proved equivalent by the sign-off command, and the readings below come from the RTL, not from a proof or a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reading
+   * - 1
+     - ``sic_lane.sv`` line 97, ``frame_busy[2]`` of lane 2 stuck at 1
+     - Keeps the lane's clock gate open; only power changes, which no port shows.
+   * - 30
+     - ``sic_lane.sv`` line 97, ``history_pending`` of lane 2 stuck at 1
+     - As mutant 1.
+   * - 102
+     - ``sic_lane.sv`` line 131, ``!rst_n`` stuck at 1 in ``history_wen`` of lane 7
+     - The lane rewrites the word that the arm register still holds. A read of that entry at the same edge is undefined and gives X in the memory model, which the two-state simulator of the mutant check shows as a valid value. A four-state run of the bench with this mutant is the test that would show it, and it has not been run.
+   * - 111
+     - ``sic_regs.sv`` line 285, ``request_load`` stuck at 1 for ``rb_slot``
+     - The slot follows the read address, which does not change while a request is raised.
+
+Mutants 1, 30 and 111 change nothing at the ports as far as the RTL shows. Mutant 102 stays open until the four-state run.
+
+A first draw found that the RTL as synthesis reads it failed ``workload`` on branch 1. The error sign store was written with a variable-offset part-select, which became a select with a negative offset in the netlist that synthesis writes back, and the mutant check's simulator reads such a select differently from the standard. The store is now written at fixed halves (``sic_adapt.sv``).
+
+Own checks
+----------
+
+The sign-off command runs the bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover what it does not: a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, clock-path transition at every pin of the tree, the trunk share on M6 and M7, the SLVT share, the grade set-up as applied, the latency table, and the floorplan and scan targets (``scripts/``). Each is seen to fail on a bad input kept in ``tests/cases/``.
