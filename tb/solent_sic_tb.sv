@@ -1578,6 +1578,10 @@ module solent_sic_tb;
       accepted = current.rx_cycle[n];
     end
     wait_words(n + 1);
+    if (transmit_last)
+      $display("FIGURE latency_transmit_cycles %0d", current.out_seen[n] - 1 - accepted);
+    else
+      $display("FIGURE latency_receive_cycles %0d", current.out_seen[n] - 1 - accepted);
     if (current.out_seen[n] - 1 - accepted != expected)
       fail($sformatf("word %0d: %0d cycles from accepting the %s word to tvalid, expected %0d", n,
                      current.out_seen[n] - 1 - accepted, transmit_last ? "transmit" : "receive", expected));
