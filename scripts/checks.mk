@@ -1,0 +1,106 @@
+OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+CHECKS_DIR := build/checks
+OPENROAD ?= openroad
+STA ?= sta
+
+# the last layout of the flow, routed where it exists; the checks only read it, so they never start a stage
+CHECK_STAGE ?= $(firstword $(foreach stage,eco route place,$(if $(wildcard build/$(stage)/solent_sic.def),$(stage))) place)
+CHECK_DEF ?= build/$(CHECK_STAGE)/solent_sic.def
+CHECK_NETLIST ?= build/$(CHECK_STAGE)/solent_sic.v
+CHECK_SPEF ?= $(wildcard build/$(CHECK_STAGE)/solent_sic.spef)
+CHECK_MODES := func shift
+BENCH_LOG ?= build/bench/test=gaps.log
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+# every check and every bad input, carrying on past a failure
+own-checks:
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+own-checks-bad:
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS_BAD)
+
+# scan shift through every chain
+check-scan-shift:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "scan shift on $(CHECK_NETLIST)"
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift.txt
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! python3 scripts/scan_shift.py tests/cases/clock_tree_case.v $(CHECKS_DIR)/bad/scan_shift --top clock_tree_case \
+	  > $(CHECKS_DIR)/bad/scan_shift.txt 2>&1
+	grep -q "^chain 1: .* [1-9][0-9]* wrong" $(CHECKS_DIR)/bad/scan_shift.txt
+	sed -n 's/^\(chain 1: .*\)/expected failure: scan shift \1/p' $(CHECKS_DIR)/bad/scan_shift.txt
+
+# no control output unknown after reset, four-state
+check-xcheck:
+	XCHECK_DIR=$(CHECKS_DIR)/xcheck tools/xcheck.sh
+
+check-xcheck-bad:
+	! XCHECK_DIR=$(CHECKS_DIR)/bad/xcheck tools/xcheck.sh $$(cat tests/cases/xcheck_no_register_reset.args) \
+	  > $(CHECKS_DIR)/bad/xcheck.txt 2>&1
+	grep -m 1 "^unknown control output" $(CHECKS_DIR)/bad/xcheck.txt | sed 's/^/expected failure: /'
+
+# clock-path transition at every corner and mode
+check-clock-slew: grade
+	@mkdir -p $(CHECKS_DIR)
+	status=0; for mode in $(CHECK_MODES); do \
+	  DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode OUT=$(CHECKS_DIR) \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clock_slew.tcl > $(CHECKS_DIR)/clock_slew_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(check_clock_slew|PASS|FAIL|Error)" $(CHECKS_DIR)/clock_slew_$$mode.log; \
+	done; exit $$status
+
+check-clock-slew-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! DEF=tests/cases/clock_tree_case.def SDC=tests/cases/clock_tree_case.sdc MODE=case OUT=$(CHECKS_DIR)/bad \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/check_clock_slew.tcl > $(CHECKS_DIR)/bad/clock_slew.txt 2>&1
+	grep "^FAIL clock_slew: case ss" $(CHECKS_DIR)/bad/clock_slew.txt | sed 's/^FAIL/expected failure:/'
+
+# clock trunks on M6 and M7
+check-clock-trunk:
+	@mkdir -p $(CHECKS_DIR)
+	DEF=$(CHECK_DEF) CLOCKS="clk s_axil_aclk" $(OPENROAD) -no_init -exit scripts/check_clock_trunk.tcl \
+	  > $(CHECKS_DIR)/clock_trunk.log 2>&1 || { grep -E "^(check_clock_trunk|FAIL|Error)" $(CHECKS_DIR)/clock_trunk.log; exit 1; }
+	grep -E "^(check_clock_trunk|PASS)" $(CHECKS_DIR)/clock_trunk.log
+
+check-clock-trunk-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! DEF=tests/cases/clock_tree_case.def CLOCKS=clk $(OPENROAD) -no_init -exit scripts/check_clock_trunk.tcl \
+	  > $(CHECKS_DIR)/bad/clock_trunk.txt 2>&1
+	grep "^FAIL clock_trunk" $(CHECKS_DIR)/bad/clock_trunk.txt | sed 's/^FAIL/expected failure:/'
+
+# share of SLVT instances
+check-vt-mix:
+	python3 scripts/check_vt_mix.py $(CHECK_DEF)
+
+check-vt-mix-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! python3 scripts/check_vt_mix.py tests/cases/clock_tree_case.def > $(CHECKS_DIR)/bad/vt_mix.txt 2>&1
+	sed 's/^FAIL/expected failure:/' $(CHECKS_DIR)/bad/vt_mix.txt
+
+# the grade set-up as the timer holds it, in each mode
+check-grade: grade
+	@mkdir -p $(CHECKS_DIR)
+	status=0; for mode in $(CHECK_MODES); do \
+	  mkdir -p $(CHECKS_DIR)/grade_$$mode; \
+	  NETLIST=$(CHECK_NETLIST) TOP=solent_sic SDC=constraints/$$mode.sdc MODE=$$mode OUT=$(CHECKS_DIR)/grade_$$mode \
+	    $(STA) -no_init -exit scripts/check_grade.tcl > $(CHECKS_DIR)/grade_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(derate|transition|clock|PASS|FAIL|Error)" $(CHECKS_DIR)/grade_$$mode.log; \
+	done; exit $$status
+
+check-grade-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/grade
+	! NETLIST=tests/cases/clock_tree_case.v TOP=clock_tree_case SDC=tests/cases/grade_loose.sdc MODE=loose \
+	  OUT=$(CHECKS_DIR)/bad/grade $(STA) -no_init -exit scripts/check_grade.tcl > $(CHECKS_DIR)/bad/grade.txt 2>&1
+	grep "^FAIL grade" $(CHECKS_DIR)/bad/grade.txt | sed 's/^FAIL/expected failure:/'
+
+# idle latencies of the testbench against the interface's table
+check-latency:
+	python3 scripts/check_latency.py "$(BENCH_LOG)" doc/interface.rst
+
+check-latency-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! python3 scripts/check_latency.py tests/cases/latency_late.log doc/interface.rst > $(CHECKS_DIR)/bad/latency.txt 2>&1
+	sed 's/^FAIL/expected failure:/' $(CHECKS_DIR)/bad/latency.txt

@@ -1,0 +1,1 @@
+create_clock -name clk -period 904.224 [get_ports clk]
