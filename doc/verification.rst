@@ -100,12 +100,12 @@ Four mutants survived the draw. None was proved equivalent by the sign-off comma
      - As mutant 1.
    * - 102
      - ``sic_lane.sv`` line 131, ``!rst_n`` stuck at 1 in ``history_wen`` of lane 7
-     - The lane rewrites the word that the arm register still holds. A read of that entry at the same edge is undefined and gives X in the memory model, which the two-state simulator of the mutant check shows as a valid value. A four-state run of the bench with this mutant is the test that would show it, and it has not been run.
+     - The lane rewrites the word that the arm register still holds, with the same data. Only lane 0 reads the newest history entry, and lane 7 reads entries at least 7 samples older, so no read meets the rewrite. The runs ``gaps`` and ``workload`` of the four-state simulator, with this mutant put into a copy of the RTL, pass.
    * - 111
      - ``sic_regs.sv`` line 285, ``request_load`` stuck at 1 for ``rb_slot``
      - The slot follows the read address, which does not change while a request is raised.
 
-Mutants 1, 30 and 111 change nothing at the ports as far as the RTL shows. Mutant 102 stays open until the four-state run.
+None of the four changes anything at the ports as far as the RTL shows, so no test can catch them. The sign-off command's proof did not decide them within its time.
 
 A first draw found that the RTL as synthesis reads it failed ``workload`` on branch 1. The error sign store was written with a variable-offset part-select, which became a select with a negative offset in the netlist that synthesis writes back, and the mutant check's simulator reads such a select differently from the standard. The store is now written at fixed halves (``sic_adapt.sv``).
 
