@@ -12,7 +12,7 @@ The outline comes from a utilization of 52% over the core of the L at the first 
 
     A = (W - 2m)(H - 2m) - WH/4
 
-The first placement holds the synthesized cells, with every DFFHQN flop swapped for SDFHx1 (0.0729 um2 larger), and the 18 macros (3392 um2). The current netlist gives 8372 um2, so A must be 16,100 um2. With W = H this is W = 149.4 um. W is rounded to a multiple of 0.108 um and H to a multiple of 0.54 um, so that the inner corner of the core, at (W/2 - m, H/2 - m), falls on a site and on a row boundary.
+The first placement holds the synthesized cells, with every DFFHQN flop swapped for SDFHx1 (0.0729 um2 larger), and the 22 macros (4,064 um2). The netlist at 10 lanes gives 10,682 um2, so A must be 20,540 um2. With W = H this is W = 168.3 um. W is rounded to a multiple of 0.108 um and H to a multiple of 0.54 um, so that the inner corner of the core, at (W/2 - m, H/2 - m), falls on a site and on a row boundary.
 
 .. list-table::
    :header-rows: 1
@@ -20,15 +20,15 @@ The first placement holds the synthesized cells, with every DFFHQN flop swapped 
    * - Quantity
      - Value
    * - Die W by H
-     - 149.472 by 149.580 um
+     - 168.264 by 168.480 um
    * - Die area of the L
-     - 16,768 um2
+     - 21,262 um2
    * - Core area of the L
-     - 16,127 um2
+     - 20,539 um2
    * - Cells and macros at the first placement
-     - 8372 um2
+     - 10,682 um2
    * - Utilization at the first placement
-     - 51.9%
+     - 52.0%
 
 The outline is fixed when the RTL is frozen. Until then a netlist that moves the utilization more than 2 points from 52% fails the floorplan check, and W and H are derived again as above.
 
@@ -42,7 +42,7 @@ Regions and macros
      - Macros
      - Logic
    * - Northwest arm
-     - History and tap banks of lanes 0 to LANES/2 - 1 in columns along the north edge
+     - History and tap banks of lanes 0 to (LANES + 1)/2 - 1 in columns along the north edge
      - Those lanes
    * - Southeast arm
      - History and tap banks of the other lanes in columns along the south edge
@@ -53,7 +53,7 @@ Regions and macros
 
 A lane's column holds its history bank (fakeregfile_64x64, 8.36 by 28 um) at the outer edge and its tap bank (fakeregfile_32x46, 6.08 by 16.8 um) beside it towards the elbow, with their backs in line. Every macro has its pins on one vertical edge on M4, so it faces its logic with R0 (pins west) or MY (pins east).
 
-The lanes of an arm stand in pairs. Each pair gets an equal span of the arm's width. The first lane's column stands at the west end of the span in MY and the second's at the east end in R0, so both face the channel between them, which the two lanes' logic shares with the band towards the elbow. At 8 lanes a span is 36.3 um and the channel 19.6 um. Columns of neighbouring pairs stand back to back. With LANES odd the north arm takes the extra lane, whose column stands alone at the east end of the arm in R0.
+The lanes of an arm stand in pairs. Each pair gets an equal span of the arm's width. The first lane's column stands at the west end of the span in MY and the second's at the east end in R0, so both face the channel between them, which the two lanes' logic shares with the band towards the elbow. At 10 lanes each arm holds five lanes, a lane's share of the arm is 16.4 um, and a pair's channel is 16.1 um. Columns of neighbouring pairs stand back to back. With an odd count in an arm the lone lane stands next to the elbow facing west: at the east end of the north arm, and at the west end of the south arm, whose lone lane spills its logic into the elbow. With LANES odd the north arm takes the extra lane.
 
 Both alignment memories (fakeram7_256x32, 8.36 by 42 um) stand in MY at the top of the elbow, the east one flush with the inner corner and the west one 10.8 um further west. The east one faces the corner, where the transmit pins, the port registers and the broadcast registers of both arms meet, and the west one faces a channel of its own.
 

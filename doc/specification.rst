@@ -7,6 +7,8 @@ The core clock is 1105.92 MHz (904.224 ps), exactly 36 cycles per sample. The bl
 
 The ports and registers are given in Solent-SIC interface.
 
+The RTL is frozen at commit db47dcb. The outline is then fixed at W = 168.264 um by H = 168.48 um, a bounding box of 28,349 um2 with the northeast quarter cut away, which gives 52.0% utilization of the L at the first placement (Solent-SIC floorplan, section Outline).
+
 Sizes
 -----
 
