@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE grade synth lanes bench early equivalence ci
+.PHONY: FORCE grade synth lanes bench early equivalence ci signoff
 FORCE:
 
 # grade set-up
@@ -59,6 +59,9 @@ include flow/flow.mk
 build/place/solent_sic.def build/place/solent_sic.v: build/place/solent_sic.odb ;
 endif
 
+# the project's own sign-off checks
+include scripts/checks.mk
+
 # sign-off constraints and taps before routing
 EARLY_LAYOUT ?= build/synth/solent_sic.v
 
@@ -66,3 +69,11 @@ early: grade $(EARLY_LAYOUT)
 	signoff run signoff/solent_sic.toml --early $(EARLY_LAYOUT)
 
 ci: place equivalence early check-floorplan
+
+# Whole sign-off of the routed block, then the project's own checks where scripts/checks.mk is included. Both
+# run even where the first fails, and the target fails if either does.
+signoff: grade layout
+	@mkdir -p build/signoff
+	status=0; signoff run signoff/solent_sic.toml || status=$$?; echo $$status > build/signoff/status.txt
+	$(if $(OWN_CHECKS),$(MAKE) own-checks)
+	@exit $$(cat build/signoff/status.txt)

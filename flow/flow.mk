@@ -1,11 +1,16 @@
 LAYOUT_NETLIST ?= build/synth/solent_sic.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_GRADE ?= build/grade/grade.sdc
+ROUTE_HOOK ?= tools/trunk_routing.tcl
 OPENROAD ?= openroad
 
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/txref_pins.txt flow/scan_swap.tcl flow/pdn.tcl \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE)
 PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/floorplan/inputs.sha256
+CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl build/place/inputs.sha256
+ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYOUT_GRADE) build/cts/inputs.sha256
+ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/route/inputs.sha256
+GDS_INPUTS := flow/gds.py build/eco/inputs.sha256
 CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl) flow/txref_pins.txt \
   build/floorplan/inputs.sha256 build/place/inputs.sha256
 
@@ -28,7 +33,7 @@ define router_stage
 	  || (rm -f $@; tail -20 $(basename $@).log; exit 1)
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE
 
 floorplan: build/floorplan/solent_sic.odb
 place: build/place/solent_sic.odb
@@ -47,6 +52,46 @@ build/place/inputs.sha256: FORCE | build/floorplan/solent_sic.odb
 
 build/place/solent_sic.odb: build/place/inputs.sha256
 	$(call router_stage,flow/place.tcl)
+
+build/cts/inputs.sha256: FORCE | build/place/solent_sic.odb
+	$(call layout_stamp,$(CTS_INPUTS))
+
+build/cts/solent_sic.odb: build/cts/inputs.sha256
+	$(call router_stage,flow/clock.tcl)
+
+build/route/inputs.sha256: FORCE | build/cts/solent_sic.odb
+	$(call layout_stamp,$(ROUTE_INPUTS))
+
+build/route/solent_sic.odb: export PRE_GLOBAL_ROUTE_TCL := $(ROUTE_HOOK)
+build/route/solent_sic.odb: build/route/inputs.sha256
+	$(call router_stage,flow/route.tcl)
+
+build/eco/inputs.sha256: FORCE | build/route/solent_sic.odb
+	$(call layout_stamp,$(ECO_INPUTS))
+
+build/eco/solent_sic.odb: build/eco/inputs.sha256
+	$(call router_stage,flow/eco.tcl)
+
+build/eco/solent_sic.def build/eco/solent_sic.v: build/eco/solent_sic.odb ;
+
+build/gds/inputs.sha256: FORCE | build/eco/solent_sic.odb
+	$(call layout_stamp,$(GDS_INPUTS))
+
+# the stream keeps the kit's cells as instances, and the fake macros stay empty
+build/gds/solent_sic.gds: build/gds/inputs.sha256
+	DESIGN=solent_sic DEF=build/eco/solent_sic.def GDS=$@ klayout -zz -r flow/gds.py > build/gds/gds.log 2>&1 \
+	  || (rm -f $@; tail -20 build/gds/gds.log; exit 1)
+
+cts: build/cts/solent_sic.odb
+route: build/route/solent_sic.odb
+eco: build/eco/solent_sic.odb
+gds: build/gds/solent_sic.gds
+layout: gds
+routed-picture: build/gds/solent_sic.png
+
+build/gds/solent_sic.png: build/eco/solent_sic.odb flow/picture.tcl
+	DEF=build/eco/solent_sic.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > build/gds/picture.log 2>&1 || (tail -20 build/gds/picture.log; exit 1)
 
 build/place/solent_sic.png: build/place/solent_sic.odb flow/picture.tcl
 	DEF=build/place/solent_sic.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/solent_sic.v"
+def = "build/eco/solent_sic.def"
+gds = "build/gds/solent_sic.gds"
 
 [[mode]]
 name = "func"
@@ -32,3 +34,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the register port ignores address bits 1:0, and every register is 16 bits wide, so the upper half of the write data and its two byte strobes are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]"]
+reason = "every write is answered OKAY, and a read OKAY or SLVERR, which differ only in bit 1"

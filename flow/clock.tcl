@@ -1,0 +1,359 @@
+set start_db build/place/solent_sic.odb
+source flow/corners.tcl
+set_routing_layers -signal M2-M7
+source build/grade/clock_trunk.tcl
+set_wire_rc -clock -layer M6
+
+# the macros join the register tree after it is built, so no macro tree is made for them
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# split the sinks by their places into halves until each holds at most size, cutting across the longer side
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ranked [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $index] }]]
+  set half [expr {[llength $ranked] / 2}]
+  concat [split_sinks [lmap pair [lrange $ranked 0 $half-1] { lindex $pair 0 }] $size] \
+    [split_sinks [lmap pair [lrange $ranked $half end] { lindex $pair 0 }] $size]
+}
+
+# clock gates cloned to the leaf level, each copy amid the flops that it drives
+set gate_group_size 8
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
+  set groups [split_sinks $sinks $gate_group_size]
+  $gate swapMaster $gate_master
+  set count 0
+  foreach group [lrange $groups 1 end] {
+    incr count
+    set name "[$gate getName]_leaf$count"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$iterm getAvgXY] ok sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+  set x 0
+  set y 0
+  foreach iterm [lindex $groups 0] {
+    lassign [$iterm getAvgXY] ok sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $gate setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
+  puts "clock gate [$gate getName]: [llength $sinks] sinks in [llength $groups] leaf gates"
+}
+detailed_placement
+global_connect
+
+# tree on the ungated nets alone, so that each leaf gate drives its flops directly
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets {clk s_axil_aclk} -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -distance_between_buffers 60
+
+# flops that drive an instance's inputs, through the inverters, buffers and delay cells in between
+proc driving_flops {inst} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {[regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+        lappend flops $source
+        break
+      }
+      set inputs [lmap pin [$source getITerms] {
+        expr {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL" ? $pin : [continue]}
+      }]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc input_net {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+
+proc macro_pins {macro} {
+  lmap pair $::macro_clocks { expr {[[lindex $pair 0] getInst] eq $macro ? [lindex $pair 0] : [continue]} }
+}
+
+# the lead of a macro clock pin over the mean clock of the flops that feed it
+proc macro_lead {macro} {
+  set pin [lindex [macro_pins $macro] 0]
+  set macro_arrival [get_property [get_pins [$macro getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+  set total 0.0
+  set flops [driving_flops $macro]
+  foreach flop $flops {
+    set total [expr {$total + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$total / [llength $flops] - $macro_arrival}
+}
+
+# the tree net that drives the given net's driver
+proc net_above {net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    return [input_net $driver CLK]
+  }
+  input_net $driver A
+}
+
+# a cell of the macro clock, placed at the given pin
+proc macro_clock_cell {pin master name output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  lassign [$pin getAvgXY] ok x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block "${name}_clock"]
+  [$inst findITerm $output] connect $net
+  return $inst
+}
+
+# a head buffer stands beside the tree buffer that drives it
+proc place_head {head} {
+  lassign [[[[$head getNet] getFirstOutput] getInst] getLocation] x y
+  [$head getInst] setLocation $x $y
+}
+
+# Each macro clock pin is hung one level above the leaf drivers of the flops that feed it, or higher until it
+# leads them by 25 ps, so that its inputs gain hold. A clock pin loads 25 fF, so each gets a buffer of its own,
+# and a gated macro gets a clock gate of its own ahead of them. A head buffer beside the tree buffer then takes
+# the branch, so the tree net keeps the load it was built for.
+set macro_taps {}
+foreach macro [lsort -unique [lmap pair $macro_clocks { [lindex $pair 0] getInst }]] {
+  set leaves {}
+  foreach flop [driving_flops $macro] {
+    dict incr leaves [[[$flop findITerm CLK] getNet] getName]
+  }
+  set leaf [$block findNet [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaves] 0]]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set tap [net_above $leaf]
+  set first_pin [lindex [macro_pins $macro] 0]
+  if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
+    set tap [net_above $tap]
+    set gate [macro_clock_cell $first_pin ICGx4_ASAP7_75t_L "[$macro getName]_clock_gate" GCLK]
+    foreach pin {ENA SE} {
+      [$gate findITerm $pin] connect [input_net $leaf_driver $pin]
+    }
+    set branch_net [[$gate findITerm GCLK] getNet]
+    set branch [$gate findITerm CLK]
+  } else {
+    set branch_net ""
+  }
+  foreach iterm [macro_pins $macro] {
+    set pin_name [[$iterm getMTerm] getName]
+    set buffer [macro_clock_cell $iterm BUFx12f_ASAP7_75t_L "[$macro getName]_${pin_name}_buffer" Y]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    if {$branch_net eq ""} {
+      set branch_net [odb::dbNet_create $block "[$macro getName]_clock_branch"]
+    }
+    [$buffer findITerm A] connect $branch_net
+  }
+  set head_buffer [macro_clock_cell $first_pin BUFx12f_ASAP7_75t_L "[$macro getName]_clock_head" Y]
+  if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
+    $branch connect [[$head_buffer findITerm Y] getNet]
+  } else {
+    odb::dbNet_destroy [[$head_buffer findITerm Y] getNet]
+    [$head_buffer findITerm Y] connect $branch_net
+  }
+  set head [$head_buffer findITerm A]
+  $head connect $tap
+  place_head $head
+  dict set macro_taps $macro $head
+}
+detailed_placement
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# heads raised until every macro leads by 25 ps
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  dict for {macro head} $macro_taps {
+    if {[macro_lead $macro] >= 25} {
+      continue
+    }
+    set tap [net_above [$head getNet]]
+    $head disconnect
+    $head connect $tap
+    place_head $head
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# the tree buffers that drive head buffers are made strong
+set tap_drivers [lsort -unique [lmap head [dict values $macro_taps] { [[$head getNet] getFirstOutput] getInst }]]
+foreach driver $tap_drivers {
+  $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+}
+
+# The cells of a macro branch, from its head to the buffers at the macro's pins. Where the macro leads by
+# over 40 ps, its gate (or the pin buffers of an ungated macro) is made weaker, as long as the lead stays 25 ps
+# or more. These cells drive short wires, while the head drives the long one and keeps its strength.
+proc macro_branch {macro} {
+  set head_cell [[dict get $::macro_taps $macro] getInst]
+  set cells [list $head_cell]
+  set nets [list [[$head_cell findITerm Y] getNet]]
+  foreach iterm [[[$head_cell findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  foreach iterm [macro_pins $macro] {
+    lappend cells [[[$iterm getNet] getFirstOutput] getInst]
+    lappend nets [$iterm getNet]
+  }
+  list [lsort -unique $cells] [lsort -unique $nets]
+}
+
+set gate_sizes {ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R}
+set pin_buffer_sizes {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+dict for {macro head} $macro_taps {
+  set trimmed [lmap cell [lindex [macro_branch $macro] 0] {
+    expr {[string match ICG* [[$cell getMaster] getName]] ? $cell : [continue]}
+  }]
+  set sizes $gate_sizes
+  if {![llength $trimmed]} {
+    set trimmed [lmap iterm [macro_pins $macro] { [[$iterm getNet] getFirstOutput] getInst }]
+    set sizes $pin_buffer_sizes
+  }
+  foreach size $sizes {
+    if {[macro_lead $macro] <= 40} {
+      break
+    }
+    set previous [lmap cell $trimmed { $cell getMaster }]
+    foreach cell $trimmed {
+      $cell swapMaster [[ord::get_db] findMaster $size]
+    }
+    if {[macro_lead $macro] < 25} {
+      foreach cell $trimmed master $previous {
+        $cell swapMaster $master
+      }
+      break
+    }
+  }
+}
+
+# Repair would buffer and resize the macro branches for the paths that leave the macros, which undoes the
+# leads, so they are kept as built.
+dict for {macro head} $macro_taps {
+  lassign [macro_branch $macro] cells nets
+  foreach cell $cells {
+    set_dont_touch [get_cells [$cell getName]]
+  }
+  foreach net $nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# macro leads
+proc report_macro_leads {} {
+  dict for {macro head} $::macro_taps {
+    puts [format "macro %s: clock from %s, %.1f ps ahead of its flops" [$macro getName] \
+      [[$head getNet] getName] [macro_lead $macro]]
+  }
+}
+report_macro_leads
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The register tree is shorter than the core tree, so buffers at its root bring both to one mean arrival.
+set balance_buffer BUFx4_ASAP7_75t_L
+for {set step 0} {$step < 16} {incr step} {
+  set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival s_axil_aclk ss]}]
+  puts [format "mean arrival of clk over s_axil_aclk: %.1f ps" $gap]
+  if {$gap < 12} {
+    break
+  }
+  set root [get_nets -of_objects [get_ports s_axil_aclk]]
+  insert_buffer -net $root -buffer_cell $balance_buffer -buffer_name register_clock_delay
+  estimate_parasitics -placement
+}
+detailed_placement
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+foreach corner {ss ff} {
+  puts [format "mean clock arrival at %s: clk %.1f ps, s_axil_aclk %.1f ps" $corner \
+    [mean_clock_arrival clk $corner] [mean_clock_arrival s_axil_aclk $corner]]
+}
+
+# Repair after the tree. The leaf gates put a copy of the scan enable on every gate, and repair leaves a
+# constant net whole, so the case analysis is lifted while it runs.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_macro_leads
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/cts/limits.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > build/cts/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > build/cts/hold_ff.rpt
+report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded > build/cts/hold_ss.rpt
+report_design_area
+
+write_db build/cts/solent_sic.odb
+write_def build/cts/solent_sic.def
