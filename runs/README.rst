@@ -1,0 +1,75 @@
+Runs
+====
+
+Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um and closed at 904.224 ps at SS with the long-life derates. The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers left by the detailed router and by the kit's deck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, LANES = 10
+     - Synthesis
+     - -112.9
+     - not given
+     - not timed
+     - none
+     - none
+     - 9,824 with macros
+     - ``trial_synthesis.rst``
+   * - Clock tree trials
+     - Clock tree, some routed
+     - +19.0 to +31.5
+     - 0
+     - +10.0
+     - none
+     - none
+     - 13,050 to 13,168 with macros
+     - ``clock_tree.rst``
+   * - Trunk layers
+     - Detailed route
+     - +12.1
+     - 0
+     - +9.8
+     - 95
+     - 132 router markers
+     - 13,206 with macros
+     - ``trunk_layers.rst``
+   * - First whole sign-off
+     - GDS and sign-off
+     - +20.5
+     - 0
+     - +8.7
+     - 93
+     - 0 (router 0, deck 0)
+     - 8,962 cells, 47.6 % utilization
+     - ``signoff_first.rst``
+   * - Second whole sign-off
+     - GDS and sign-off
+     - +27.5
+     - 0
+     - +9.0
+     - 88
+     - 0 (router 0, deck 0)
+     - 9,034 cells, 47.8 % utilization
+     - ``signoff_second.rst``
+   * - Third whole sign-off
+     - GDS and sign-off
+     - +22.3
+     - 0
+     - +9.4
+     - 82
+     - 0 (router 0, deck 0)
+     - 9,013 cells, 47.8 % utilization
+     - ``signoff_third.rst``
+
+``signoff.csv`` holds the figures of the third whole sign-off, which the sign-off command compares with later runs. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down). The third run ends SIGNOFF OPEN, with the static IR drop as its only open item.
+
+The layout stages run in the router with 8 threads. From the placed database, the clock tree takes about 28 s, routing 15 s (detailed routing 5 s), the ECO stage 10 s and the GDS merge 40 s, so ``make layout`` takes under 2 minutes. A whole sign-off run takes 12 to 14 minutes.
