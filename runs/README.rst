@@ -69,6 +69,15 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0 (router 0, deck 0)
      - 9,013 cells, 47.8 % utilization
      - ``signoff_third.rst``
+   * - Dense M8 over the macros (taken back)
+     - GDS, grid, routing, power and IR
+     - +18.0 (router)
+     - 0
+     - +9.0 (router)
+     - not read
+     - 0 (sign-off routing)
+     - not read
+     - ``ir_macro_straps.rst``
 
 ``signoff.csv`` holds the figures of the third whole sign-off, which the sign-off command compares with later runs. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down). The third run ends SIGNOFF OPEN, with the static IR drop as its only open item.
 

@@ -8,7 +8,7 @@ The design is **not signed off**: the last whole sign-off run ends SIGNOFF OPEN,
 
 ## Targets and results
 
-Figures come from the whole sign-off run `make signoff` at commit FINAL_COMMIT (runs/README.rst), unless the row names another run.
+Figures come from the whole sign-off run `make signoff` at commit 40e751f, a clean rebuild (runs/README.rst, third whole sign-off), unless the row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Closed: the full-size RTL and its testbench (12 runs, bit-exact against the refe
 
 Open, listed in signoff/pending:
 
-- Static IR drop, 3.06% on VDD and 3.65% on VSS against 2%, worst at the tap banks of the north arm, which are fed from the M8 straps through thin via stacks.
+- Static IR drop, 3.06% on VDD and 3.65% on VSS against 2%, worst at the tap banks of the north arm, which are fed from the M8 straps through few via stacks. One attempt at denser M8 over the macros made it worse and was taken back (runs/ir_macro_straps.rst).
 
 RTL freeze is declared at commit db47dcb. The outline is then fixed at W = 168.264 um and H = 168.48 um, a bounding box of 28,349 um2, from which the northeast quarter is cut away (doc/floorplan.rst).
 
