@@ -8,7 +8,7 @@ The design is **not signed off**: the last whole sign-off run ends SIGNOFF OPEN,
 
 ## Targets and results
 
-Figures come from the whole sign-off run `make signoff` at commit 40e751f, a clean rebuild (runs/README.rst, third whole sign-off), unless the row names another run.
+Figures come from the whole sign-off run `make signoff` at commit 40e751f, a clean rebuild (runs/README.rst, third whole sign-off). Rows marked own check come from `make own-checks` on the same layout, rebuilt at commit 1b3db40.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Figures come from the whole sign-off run `make signoff` at commit 40e751f, a cle
 | Cells | about 50,000 (6 to 10 lanes) | 41,329 synthesized at 10 lanes | sign-off size |
 | Macros | 22 (2 + 2 x 10) | 22 | sign-off macros |
 | Data transition | 80 ps | met | sign-off electrical |
-| Clock-net transition | 50 ps at every tree pin | 45.2 ps (SS) | own check, clock slew |
+| Clock-net transition | 50 ps at every tree pin | 48.0 ps (SS), 34.8 (TT), 32.9 (FF) | own check, clock slew |
 | Trunk length on M6 and M7 | at least 90% | 98.9% | own check, clock trunk |
 | SLVT share of instances | at most 35% | 11.0% | own check, Vt mix |
 | Scan chains | at most 300 flops, domains apart | 31 chains, 143 to 269 flops | floorplan check, scan shift simulation |
