@@ -107,13 +107,13 @@ Power grid
    * - M5
      - VDD and VSS pairs, 0.12 um wide and 0.072 um apart, every 5.4 um. Over the macros a pair every 1.08 um, joined to the macros' M4 rails
    * - M8
-     - Horizontal straps 1.6 um wide, each net every 10.8 um
+     - Horizontal straps 1.6 um wide, 1.1 um apart, each net every 5.4 um
    * - M9
      - Vertical straps 1.6 um wide, each net every 21.6 um. They are the block's supply pins
 
-M6 and M7 carry no straps and keep their tracks for the clock trunks. The stacks from M5 to M8 are limited to six cuts (0.44 um tall) so that a trunk passes them with a short jog. The cut pitch is 0.078 um from M5 to M8, which keeps the V6 spacing of the kit's deck, and 0.114 um from M8 to M9. The platform gives M8 and M9 no resistance, so the set-up gives them the extraction rules' 8.4 and 8.9 ohm per um.
+M6 and M7 carry no straps and keep their tracks for the clock trunks. In the core the stacks from M5 to M8 are limited to six cuts (0.44 um tall) so that a trunk passes them with a short jog. Over the macros, where no trunk runs, a stack has up to eight cuts, as many as the deck's 640 nm limit on the width of an M6 shape allows. The cut pitch is 0.078 um from M5 to M8, which keeps the V6 spacing of the kit's deck, and 0.114 um from M8 to M9. The platform gives M8 and M9 no resistance, so the set-up gives them the extraction rules' 8.4 and 8.9 ohm per um.
 
-A static analysis in the router on the placed design, run outside the flow, with 20% activity on every net and the specification's macro powers (1.2 mW a tap bank, 1.5 mW a history bank, 0.8 mW an alignment memory), gave an average drop of 0.25% on each rail and a worst of 2.7%. The worst points are the lane clock gates, which drive their whole gated net unbuffered until the clock tree is built. This is an estimate on typical-only macro models; the sign-off analysis on the routed block is the measure.
+A tap bank draws its 1.2 mW through the stacks where its M5 pairs meet M8. With M8 every 10.8 um and six-cut stacks over the macros, the routed block dropped 3.06% on VDD and 3.65% on VSS at the tap banks of the north arm, against 2%. M8 every 5.4 um brought VDD to 2.05% and VSS under the limit, and eight-cut stacks over the macros brought both under it, to 1.95% and 1.88% (runs/ir_macro_pitch.rst). The figures rest on the specification's macro powers and on typical-only macro models, so they are estimates.
 
 Scan
 ----
