@@ -78,7 +78,18 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0 (sign-off routing)
      - not read
      - ``ir_macro_straps.rst``
+   * - Fourth whole sign-off (M8 every 5.4 um, eight-cut stacks over the macros)
+     - GDS and sign-off
+     - +21.7
+     - 0
+     - +9.3
+     - not read
+     - 0 (router 0, deck 0)
+     - 9,015 cells
+     - ``ir_macro_pitch.rst``
 
-``signoff.csv`` holds the figures of the third whole sign-off, which the sign-off command compares with later runs. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down). The third run ends SIGNOFF OPEN, with the static IR drop as its only open item.
+The fourth whole sign-off, on the layout of commit 83b95a2, ends SIGNOFF PASS: 28 checks pass and the rest are not applicable (frozen, antenna, rebuilt, levels, faults, and record, whose figures it wrote). Static IR drop is 1.95% on VDD and 1.88% on VSS. On the same layout the project's clock-slew check finds one pin over 50 ps at SS (51.4 ps at the clock buffer of one alignment memory), which stays open in signoff/pending. ``signoff.csv`` holds the figures of the fourth run.
+
+The sign-off command compares later runs with ``signoff.csv``. ``solent_sic_routed.png`` is the routed layout of the third run (``make routed-picture``, scaled down), whose power grid had M8 every 10.8 um. The third run ended SIGNOFF OPEN, with the static IR drop as its only open item.
 
 The layout stages run in the router with 8 threads. From the placed database, the clock tree takes about 28 s, routing 15 s (detailed routing 5 s), the ECO stage 10 s and the GDS merge 40 s, so ``make layout`` takes under 2 minutes. A whole sign-off run takes 12 to 14 minutes.
