@@ -87,3 +87,8 @@ top_supply_layer = "M9"              # M8 and M9 for power
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 36.0
+
+# outline fixed at RTL freeze: the bounding box of the L, 168.264 by 168.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 28350.0
