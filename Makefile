@@ -44,13 +44,8 @@ include tools/tools.mk
 
 synth: build/synth/solent_sic.v
 
-# testbench
-ifneq ($(wildcard tb/bench.mk),)
-include tb/bench.mk
-else
-bench:
-	@echo "tb/bench.mk is missing" >&2; exit 1
-endif
+# testbench and the simulator's runs
+include tb/bench.mk tools/sim.mk
 
 # floorplan and placement
 ifneq ($(wildcard flow/flow.mk),)

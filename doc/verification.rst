@@ -6,7 +6,7 @@ The top-level testbench (``tb/solent_sic_tb.sv``) drives every port of ``solent_
 Runs
 ----
 
-Each run is one entry of design.json (``+test=NAME``). All twelve take about 6 s together in Verilator and about 14 s in the four-state simulator (``tools/poppy_bench.sh``).
+Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all twelve in the four-state simulator in 11 to 14 s, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both.
 
 .. list-table::
    :header-rows: 1
@@ -112,4 +112,4 @@ A first draw found that the RTL as synthesis reads it failed ``workload`` on bra
 Own checks
 ----------
 
-The sign-off command runs the bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover what it does not: a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, clock-path transition at every pin of the tree, the trunk share on M6 and M7, the SLVT share, the grade set-up as applied, the latency table, and the floorplan and scan targets (``scripts/``). Each is seen to fail on a bad input kept in ``tests/cases/``.
+The sign-off command runs the bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover what it does not: a four-state scan shift simulation through every chain of the routed netlist, a four-state simulation in which no control output is unknown after reset, clock-path transition at every pin of the tree, the trunk share on M6 and M7, the SLVT share, the grade set-up as applied, the latency table, and the floorplan and scan targets (``scripts/``). The scan shift simulation fails on any bit that a chain shifts out wrong or unknown. Each check is seen to fail on a bad input kept in ``tests/cases/``.

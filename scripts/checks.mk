@@ -21,18 +21,23 @@ own-checks:
 own-checks-bad:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS_BAD)
 
-# scan shift through every chain
+# scan shift through every chain, four-state
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "scan shift on $(CHECK_NETLIST)"
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift.txt
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_DIR)/scan_shift,solent_sic) | tee $(CHECKS_DIR)/scan_shift.txt
 
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	! python3 scripts/scan_shift.py tests/cases/clock_tree_case.v $(CHECKS_DIR)/bad/scan_shift --top clock_tree_case \
+	! $(call scan_shift,tests/cases/clock_tree_case.v,$(CHECKS_DIR)/bad/scan_shift,clock_tree_case) \
 	  > $(CHECKS_DIR)/bad/scan_shift.txt 2>&1
 	grep -q "^chain 1: .* [1-9][0-9]* wrong" $(CHECKS_DIR)/bad/scan_shift.txt
-	sed -n 's/^\(chain 1: .*\)/expected failure: scan shift \1/p' $(CHECKS_DIR)/bad/scan_shift.txt
+	grep -m 1 "^chain 1: .* flops" $(CHECKS_DIR)/bad/scan_shift.txt | sed 's/^/expected failure: scan shift /'
+	! $(call scan_shift,tests/cases/scan_enable_open.v,$(CHECKS_DIR)/bad/scan_shift_open,scan_enable_open) \
+	  > $(CHECKS_DIR)/bad/scan_shift_open.txt 2>&1
+	grep -q "^chain 1: .* [1-9][0-9]* unknown" $(CHECKS_DIR)/bad/scan_shift_open.txt
+	grep -m 1 "^chain 1: bit .* as x" $(CHECKS_DIR)/bad/scan_shift_open.txt | sed 's/^/expected failure: scan shift /'
+	grep -m 1 "^chain 1: .* flops" $(CHECKS_DIR)/bad/scan_shift_open.txt | sed 's/^/expected failure: scan shift /'
 
 # no control output unknown after reset, four-state
 check-xcheck:

@@ -1,20 +1,35 @@
 import argparse
 import glob
-import hashlib
 import os
 import re
-import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("netlist")
-parser.add_argument("out")
-parser.add_argument("--top", default="solent_sic")
-parser.add_argument("--models", nargs="*", default=sorted(glob.glob("models/*.v")))
-parser.add_argument("--extra", type=int, default=64)
-parser.add_argument("--threads", type=int, default=4)
+steps = parser.add_subparsers(dest="step", required=True)
+prepare = steps.add_parser("prepare")
+prepare.add_argument("netlist")
+prepare.add_argument("out")
+prepare.add_argument("--top", default="solent_sic")
+prepare.add_argument("--models", nargs="*", default=sorted(glob.glob("models/*.v")))
+prepare.add_argument("--extra", type=int, default=64)
+report = steps.add_parser("report")
+report.add_argument("out")
 args = parser.parse_args()
+
+# verdict of a finished run
+if args.step == "report":
+    log = os.path.join(args.out, "run.log")
+    lines = open(log).read().splitlines() if os.path.exists(log) else []
+    verdict = [line for line in lines if line.startswith(("chain", "SCAN SHIFT"))]
+    print("\n".join(verdict))
+    if not verdict or verdict[-1] != "SCAN SHIFT PASS":
+        if not any(line.startswith("SCAN SHIFT") for line in verdict):
+            print("scan shift: the simulation gave no verdict, see %s" % log)
+        sys.exit(1)
+    sys.exit(0)
 os.makedirs(args.out, exist_ok=True)
+if os.path.exists(os.path.join(args.out, "run.log")):
+    os.remove(os.path.join(args.out, "run.log"))
 
 # netlist connectivity
 with open(args.netlist) as source:
@@ -123,7 +138,8 @@ bench += [
     "  bit parities[%d] = '{%s};" % (chains, ", ".join(map(str, parities))),
     "  bit sent[%d][%d];" % (chains, cycles),
     "  int checked[%d];" % chains,
-    "  int errors[%d];" % chains,
+    "  int wrong[%d];" % chains,
+    "  int unknown[%d];" % chains,
     "  int failed = 0;",
     "  %s dut (.*);" % args.top,
     "",
@@ -140,11 +156,21 @@ bench += [
     "        scan_in[i] = sent[i][t];",
     "      end",
     "      #4;",
+    "",
+    "      // bit t - length is at each output; the first three faults of a chain are shown",
     "      for (int i = 0; i < %d; i++) begin" % chains,
     "        if (t >= lengths[i]) begin",
+    "          logic expected;",
+    "          expected = sent[i][t - lengths[i]] ^ parities[i];",
     "          checked[i]++;",
-    "          if (scan_out[i] !== (sent[i][t - lengths[i]] ^ parities[i]))",
-    "            errors[i]++;",
+    "          if (scan_out[i] !== expected) begin",
+    "            if ($isunknown(scan_out[i]))",
+    "              unknown[i]++;",
+    "            else",
+    "              wrong[i]++;",
+    "            if (wrong[i] + unknown[i] <= 3)",
+    "              $display(\"chain %0d: bit %0d shifted out as %b, expected %b\", i, t - lengths[i], scan_out[i], expected);",
+    "          end",
     "        end",
     "      end",
     "      #1;",
@@ -154,10 +180,11 @@ bench.append("      #5;")
 bench += ["      %s = 0;" % name for name in clocks]
 bench += [
     "    end",
+    "",
     "    for (int i = 0; i < %d; i++) begin" % chains,
-    "      $display(\"chain %0d: %0d flops, %s, %0d bits checked, %0d wrong\", i, lengths[i],",
-    "               parities[i] ? \"inverting\" : \"not inverting\", checked[i], errors[i]);",
-    "      if (errors[i] != 0 || checked[i] == 0)",
+    "      $display(\"chain %0d: %0d flops, %s, %0d bits checked, %0d wrong, %0d unknown\", i, lengths[i],",
+    "               parities[i] ? \"inverting\" : \"not inverting\", checked[i], wrong[i], unknown[i]);",
+    "      if (wrong[i] != 0 || unknown[i] != 0 || checked[i] == 0)",
     "        failed++;",
     "    end",
     "    if (failed != 0)",
@@ -171,31 +198,11 @@ bench += [
 with open(os.path.join(args.out, "scan_shift_tb.sv"), "w") as tb:
     tb.write("\n".join(bench) + "\n")
 
-# build and run
+# sources in the simulator's order, with the kit's models used where they lie
 cell_models = sorted(glob.glob(os.environ.get("FLOW_HOME", "/opt/orfs/flow")
                                + "/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v"))
+if not cell_models:
+    sys.exit("scan shift: no cell models under $FLOW_HOME/platforms/asap7/verilog/stdcell")
 sources = [os.path.join(args.out, "scan_shift_tb.sv"), netlist] + cell_models + args.models
-build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
-         "--x-assign", "unique", "-j", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
-         "--top-module", "scan_shift_tb", "-o", "scan_shift_tb", "--Mdir", os.path.join(args.out, "obj")] + sources
-
-# the build takes minutes, so it is redone only when a source or the command changes.
-digest = hashlib.sha256(" ".join(build).encode())
-for path in sources:
-    with open(path, "rb") as source:
-        digest.update(source.read())
-stamp = os.path.join(args.out, "obj", "sources.sha256")
-binary = os.path.join(args.out, "obj", "scan_shift_tb")
-if not (os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest()):
-    with open(os.path.join(args.out, "build.log"), "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit("scan shift: the testbench did not build, see %s/build.log" % args.out)
-    with open(stamp, "w") as record:
-        record.write(digest.hexdigest())
-run = subprocess.run([binary, "+verilator+rand+reset+2", "+verilator+seed+7"], capture_output=True, text=True)
-with open(os.path.join(args.out, "run.log"), "w") as log:
-    log.write(run.stdout + run.stderr)
-report = [line for line in run.stdout.splitlines() if line.startswith(("chain", "SCAN SHIFT"))]
-print("\n".join(report))
-if not report or report[-1] != "SCAN SHIFT PASS":
-    sys.exit(1)
+with open(os.path.join(args.out, "files.f"), "w") as listing:
+    listing.write("\n".join(sources) + "\n")

@@ -1,0 +1,42 @@
+module scan_enable_open (clk, scan_en, data, scan_in, scan_out);
+ input clk;
+ input scan_en;
+ input data;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire q0;
+ wire q1;
+ wire q10;
+ wire q11;
+ wire q12;
+ wire q13;
+ wire q14;
+ wire q2;
+ wire q3;
+ wire q4;
+ wire q5;
+ wire q6;
+ wire q8;
+ wire q9;
+ wire scan_enable_buffered;
+ wire scan_enable_open;
+
+ BUFx2_ASAP7_75t_R scan_enable_buffer (.A(scan_en), .Y(scan_enable_buffered));
+ SDFHx1_ASAP7_75t_R flop0 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(scan_in[0]), .QN(q0));
+ SDFHx1_ASAP7_75t_R flop1 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q0), .QN(q1));
+ SDFHx1_ASAP7_75t_R flop2 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q1), .QN(q2));
+ SDFHx1_ASAP7_75t_R flop3 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q2), .QN(q3));
+ SDFHx1_ASAP7_75t_R flop4 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q3), .QN(q4));
+ SDFHx1_ASAP7_75t_R flop5 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q4), .QN(q5));
+ SDFHx1_ASAP7_75t_R flop6 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q5), .QN(q6));
+ SDFHx1_ASAP7_75t_R flop7 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q6), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_R flop8 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(scan_in[1]), .QN(q8));
+ SDFHx1_ASAP7_75t_R flop9 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q8), .QN(q9));
+ SDFHx1_ASAP7_75t_R flop10 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q9), .QN(q10));
+ SDFHx1_ASAP7_75t_R flop11 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q10), .QN(q11));
+ SDFHx1_ASAP7_75t_R flop12 (.CLK(clk), .D(data), .SE(scan_enable_open), .SI(q11), .QN(q12));
+ SDFHx1_ASAP7_75t_R flop13 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q12), .QN(q13));
+ SDFHx1_ASAP7_75t_R flop14 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q13), .QN(q14));
+ SDFHx1_ASAP7_75t_R flop15 (.CLK(clk), .D(data), .SE(scan_enable_buffered), .SI(q14), .QN(scan_out[1]));
+endmodule
