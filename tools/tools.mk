@@ -69,3 +69,8 @@ build/ci/eqcheck/passed: build/ci/eqcheck/inputs.stamp
 
 equivalence: build/ci/eqcheck/passed
 
+
+# the router's markers at the pins of a polygon notch, on a small case, against the kit's deck
+.PHONY: notch-pins-case
+notch-pins-case:
+	PNR=$(PNR) tools/notch_pins_case.sh
