@@ -6,7 +6,7 @@ The top-level testbench (``tb/solent_sic_tb.sv``) drives every port of ``solent_
 Runs
 ----
 
-Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all twelve in the four-state simulator in 11 to 14 s, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both.
+Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all twelve in the four-state simulator in about 17 s, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all t
      - Writes in mid-traffic, strobes, a read and a write of one register at one edge, unmapped and read-only addresses, INFO.
      - R6, S4
    * - ``readback``
-     - Every slot of every lane during adaptation, traffic started at both phases of the register clock.
+     - Every slot of every lane read back during adaptation in frames of all four update groups, in four passes that alternate I and Q. A second pass over every third slot with traffic started at the other phase of the register clock, and reads while idle.
      - R7, R9
    * - ``delay``
      - DELAY changed in mid-traffic.
@@ -52,6 +52,8 @@ Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all t
      - R10
 
 Where the interface allows a window (a register write taking effect, a readback that may or may not include a frame), the bench tries each frame in the window on copies of the model and requires one of them to match every later word.
+
+In back-to-back frames a readback is made in cycle 35 of the newest frame that had started when its address was accepted, and the answer must hold that frame's updates. A slot is written back in the frames of its own group only, so the ``readback`` run reads every slot in frames of all four groups and fails if the frame schedule left one out. Slot 31 is written back in cycle 34, so a write-back that lands one cycle late meets the read and is caught.
 
 Results
 -------

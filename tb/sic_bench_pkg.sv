@@ -121,6 +121,8 @@ package sic_bench_pkg;
     int value;
     longint accepted;
     longint raised;
+    bit group_sweep;
+    int started_before = 0;
   endclass
 
 endpackage

@@ -283,6 +283,8 @@ module solent_sic_tb;
   int tap_rail_low = 0;
   int slverr_count = 0;
   int max_candidates = 1;
+  bit group_sweep = 0;
+  bit [3:0] groups_read[MAX_LANES * SLOTS];
 
   // the settings go through locals: a function call as a constructor argument arrives as zero
   // in the simulator the bench is signed off on
@@ -475,18 +477,22 @@ module solent_sic_tb;
   // no frame started after rvalid rose is in
   function automatic bit resolve_readback(sic_readback rb);
     sic_epoch e = rb.epoch;
-    int lo = 0;
-    int hi = 0;
+    int lo;
+    int hi;
     sic_model kept[$];
     bit final_check = e.ended;
     if (!final_check && (cycle <= rb.raised + 2 || cycle <= rb.accepted + START_TO_SEEN + 2))
       return 0;
+
+    // start bounds only tighten, so the count of frames known to have started before the address
+    // was accepted never falls, and each search goes on from the last one
+    lo = rb.started_before;
     while (lo < e.inputs_ready() && e.start_upper(lo) < rb.accepted)
       lo++;
+    rb.started_before = lo;
+    hi = lo;
     while (hi < e.inputs_ready() && e.start_lower(hi, cycle) <= rb.raised)
       hi++;
-    if (hi < lo)
-      hi = lo;
     if (e.processed < hi) begin
       if (!final_check)
         return 0;
@@ -504,6 +510,13 @@ module solent_sic_tb;
         kept.push_back(e.candidates[i]);
     end
     readbacks_checked++;
+
+    // In back-to-back frames the read is made in cycle 35 of frame lo - 1, the newest frame that
+    // had started when the address was accepted, once frame lo cannot have reached its own cycle 35
+    // before rvalid rose. Only such reads count towards the update groups.
+    if (rb.group_sweep && lo >= 1 && e.start_lower(lo, cycle) + 35 > rb.raised)
+      groups_read[rb.lane * SLOTS + rb.slot] |= 4'b0001 << ((lo - 1) % 4);
+
     if (kept.size() == 0) begin
       string seen_values = "";
       for (int m = lo; m <= hi; m++) begin
@@ -1170,7 +1183,11 @@ module solent_sic_tb;
     int word_address = {r.address[11:2], 2'b00};
     r.done = 1;
     if ($isunknown(r.data) || $isunknown(r.resp)) begin
-      fail($sformatf("read of %h answered %b with unknown data %h", r.address, r.resp, r.data));
+      if (tap_address(r.address))
+        fail($sformatf("readback TAP_%s(%0d, %0d) answered %b with unknown data %h", r.address[2] ? "Q" : "I",
+                       (int'(r.address) - TAP_WINDOW) / 256, ((int'(r.address) - TAP_WINDOW) % 256) / 8, r.resp, r.data));
+      else
+        fail($sformatf("read of %h answered %b with unknown data %h", r.address, r.resp, r.data));
       return;
     end
     if (tap_address(r.address)) begin
@@ -1195,6 +1212,7 @@ module solent_sic_tb;
         rb.value = int'($signed(r.data));
         rb.accepted = r.ar_cycle;
         rb.raised = raised;
+        rb.group_sweep = group_sweep;
         if (r.data[31:22] != {10{r.data[22]}})
           fail($sformatf("readback %h not sign-extended from 23 bits", r.data));
         if (reset_at < 0 && raised - r.ar_cycle > 64)
@@ -1293,6 +1311,44 @@ module solent_sic_tb;
           wait_read(r);
         end
   endtask
+
+  // Every slot is read back in frames of all four update groups. Each readback takes one frame, and
+  // pass p starts p slots further on, so a slot falls one frame earlier in the group cycle than in
+  // the pass before. Passes alternate I and Q.
+  task automatic read_group_sweep();
+    int words = SLOTS * lanes;
+    sic_read r;
+    foreach (groups_read[i])
+      groups_read[i] = 0;
+    group_sweep = 1;
+    for (int pass = 0; pass < 4; pass++)
+      for (int j = 0; j < words; j++) begin
+        int index = (j + pass) % words;
+        r = post_read(tap_register(index / SLOTS, index % SLOTS, pass[0]));
+        wait_read(r);
+      end
+    group_sweep = 0;
+  endtask
+
+  function automatic void check_group_sweep();
+    int missing = 0;
+    string first = "";
+    for (int l = 0; l < lanes; l++)
+      for (int s = 0; s < SLOTS; s++)
+        if (groups_read[l * SLOTS + s] != 4'b1111) begin
+          if (missing == 0) begin
+            first = $sformatf("slot %0d of lane %0d misses group", s, l);
+            for (int g = 0; g < 4; g++)
+              if (!groups_read[l * SLOTS + s][g])
+                first = {first, $sformatf(" %0d", g)};
+          end
+          missing++;
+        end
+    if (missing != 0)
+      fail($sformatf("%0d tap slots not read back in frames of all four update groups, first %s", missing, first));
+    else
+      note($sformatf("all %0d tap slots read back in frames of all four update groups", SLOTS * lanes));
+  endfunction
 
   // a register reset drops the transfers in progress; queued ones go out after it
   function automatic void drop_register_items();
@@ -1864,7 +1920,8 @@ module solent_sic_tb;
     stop_sources();
   endtask
 
-  // every slot of every lane during adaptation, traffic started at both register clock phases
+  // every slot of every lane during adaptation, in frames of each update group, traffic started
+  // at both register clock phases
   task automatic test_readback();
     channel_delay = 4;
     set_channel(1.0, 1.0);
@@ -1876,10 +1933,12 @@ module solent_sic_tb;
       set_sources(1);
       wait_words(current.out_words.size() + 10);
       if (phase == 0)
-        read_taps();
+        read_group_sweep();
       else
         read_taps(1, 3);
       stop_sources();
+      if (phase == 0)
+        check_group_sweep();
       wait_cycles(random_range(5, 40));
     end
 
