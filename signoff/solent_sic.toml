@@ -44,3 +44,15 @@ reason = "the register port ignores address bits 1:0, and every register is 16 b
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]"]
 reason = "every write is answered OKAY, and a read OKAY or SLVERR, which differ only in bit 1"
+
+[[fault]]
+name = "grade_no_aging"
+patch = "tests/faults/grade_no_aging.patch"
+command = "make check-grade"
+says = "FAIL grade: late cell_delay derate 1.0500 against 1.09"
+needs = ["build/eco/solent_sic.def", "build/eco/solent_sic.v"]
+
+[[fault]]
+name = "tap_writeback_late"
+patch = "tests/faults/tap_writeback_late.patch"
+fails = "bench"
