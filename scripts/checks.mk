@@ -1,5 +1,5 @@
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad
 CHECKS_DIR := build/checks
 OPENROAD ?= openroad
 STA ?= sta
@@ -12,7 +12,7 @@ CHECK_SPEF ?= $(wildcard build/$(CHECK_STAGE)/solent_sic.spef)
 CHECK_MODES := func shift
 BENCH_LOG ?= build/bench/test=gaps.log
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+.PHONY: own-checks own-checks-bad worst-paths $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 # every check and every bad input, carrying on past a failure
 own-checks:
@@ -109,3 +109,16 @@ check-latency-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	! python3 scripts/check_latency.py tests/cases/latency_late.log doc/interface.rst > $(CHECKS_DIR)/bad/latency.txt 2>&1
 	sed 's/^FAIL/expected failure:/' $(CHECKS_DIR)/bad/latency.txt
+
+# worst paths of the last whole sign-off run, for the run record
+SIGNOFF_RUN ?= build/signoff/solent_sic
+
+worst-paths:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN) > $(CHECKS_DIR)/worst_paths.rst
+	@echo "wrote $(CHECKS_DIR)/worst_paths.rst from $(SIGNOFF_RUN)"
+
+worst-paths-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! python3 scripts/worst_paths.py tests/cases/worst_paths_no_register_clock > $(CHECKS_DIR)/bad/worst_paths.txt 2>&1
+	grep "^worst_paths: .*no path group s_axil_aclk" $(CHECKS_DIR)/bad/worst_paths.txt | sed 's/^/expected failure: /'
