@@ -299,6 +299,24 @@ Every gate is a ``sic_clock_gate``, an ICG whose test enable is ``scan_en``. Eac
    * - Register bank
      - A register write is being made, or the register reset is asserted
 
+Macro clocks
+^^^^^^^^^^^^
+
+Every macro is clocked ahead of the flops that feed it, so that its inputs meet hold at FF without long buffer chains. The lead is the mean clock arrival at those flops less the arrival at the macro's clock pin, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lead
+     - Reason for the bound
+   * - Tap and history banks
+     - 25 ps or more, brought under 40 ps where the smallest size of the macro's own clock gate allows (at most 44 ps in the final layout)
+     - The banks' read data feeds the partial products one stage later, the tightest stage of the block, and every picosecond of lead is taken from it
+   * - Alignment memories
+     - 25 ps or more, with no upper bound
+     - Their inputs and outputs have over 400 ps of setup slack at SS, so a lead of a few tens of picoseconds costs nothing, and the buffer at each clock pin keeps its full size for the 50 ps clock transition limit
+
 Resets
 ------
 

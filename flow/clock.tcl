@@ -18,22 +18,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# split the sinks by their places into halves until each holds at most size, cutting across the longer side
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Split the sinks by their places into halves, cutting across the longer side, until each holds at most size
+# and spans at most span database units in x plus y. A group of a few far-apart flops on one gate otherwise
+# gets a long leaf net and a slow edge at its flops.
+proc split_sinks {sinks size span} {
   set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
   set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set ranked [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $index] }]]
   set half [expr {[llength $ranked] / 2}]
-  concat [split_sinks [lmap pair [lrange $ranked 0 $half-1] { lindex $pair 0 }] $size] \
-    [split_sinks [lmap pair [lrange $ranked $half end] { lindex $pair 0 }] $size]
+  concat [split_sinks [lmap pair [lrange $ranked 0 $half-1] { lindex $pair 0 }] $size $span] \
+    [split_sinks [lmap pair [lrange $ranked $half end] { lindex $pair 0 }] $size $span]
 }
 
 # clock gates cloned to the leaf level, each copy amid the flops that it drives
 set gate_group_size 8
+set gate_group_span 20000
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -41,7 +46,7 @@ foreach gate [$block getInsts] {
   }
   set output [[$gate findITerm GCLK] getNet]
   set sinks [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
-  set groups [split_sinks $sinks $gate_group_size]
+  set groups [split_sinks $sinks $gate_group_size $gate_group_span]
   $gate swapMaster $gate_master
   set count 0
   foreach group [lrange $groups 1 end] {
@@ -52,6 +57,7 @@ foreach gate [$block getInsts] {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     set x 0
     set y 0
@@ -149,6 +155,7 @@ proc macro_clock_cell {pin master name output} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $::block "${name}_clock"]
+  $net setSigType CLOCK
   [$inst findITerm $output] connect $net
   return $inst
 }
@@ -190,6 +197,7 @@ foreach macro [lsort -unique [lmap pair $macro_clocks { [lindex $pair 0] getInst
     $iterm connect [[$buffer findITerm Y] getNet]
     if {$branch_net eq ""} {
       set branch_net [odb::dbNet_create $block "[$macro getName]_clock_branch"]
+      $branch_net setSigType CLOCK
     }
     [$buffer findITerm A] connect $branch_net
   }
@@ -236,9 +244,10 @@ foreach driver $tap_drivers {
   $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 }
 
-# The cells of a macro branch, from its head to the buffers at the macro's pins. Where the macro leads by
-# over 40 ps, its gate (or the pin buffers of an ungated macro) is made weaker, as long as the lead stays 25 ps
-# or more. These cells drive short wires, while the head drives the long one and keeps its strength.
+# The cells of a macro branch, from its head to the buffers at the macro's pins. Where a gated macro leads by
+# over 40 ps, its gate is made weaker, as long as the lead stays 25 ps or more. The pin buffers keep their
+# strength, since they set the transition at the macro's clock pin. The ungated macros are the alignment
+# memories, whose inputs and outputs have over 400 ps of setup slack, so their lead is left as built.
 proc macro_branch {macro} {
   set head_cell [[dict get $::macro_taps $macro] getInst]
   set cells [list $head_cell]
@@ -258,17 +267,11 @@ proc macro_branch {macro} {
 }
 
 set gate_sizes {ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R}
-set pin_buffer_sizes {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 dict for {macro head} $macro_taps {
   set trimmed [lmap cell [lindex [macro_branch $macro] 0] {
     expr {[string match ICG* [[$cell getMaster] getName]] ? $cell : [continue]}
   }]
-  set sizes $gate_sizes
-  if {![llength $trimmed]} {
-    set trimmed [lmap iterm [macro_pins $macro] { [[$iterm getNet] getFirstOutput] getInst }]
-    set sizes $pin_buffer_sizes
-  }
-  foreach size $sizes {
+  foreach size [expr {[llength $trimmed] ? $gate_sizes : {}}] {
     if {[macro_lead $macro] <= 40} {
       break
     }
@@ -312,10 +315,23 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# mean clock arrival at a clock's flops, at the slow corner
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![string match fake* [get_property [get_property $pin instance] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
 # The register tree is shorter than the core tree, so buffers at its root bring both to one mean arrival.
 set balance_buffer BUFx4_ASAP7_75t_L
 for {set step 0} {$step < 16} {incr step} {
-  set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival s_axil_aclk ss]}]
+  set gap [expr {[mean_arrival clk] - [mean_arrival s_axil_aclk]}]
   puts [format "mean arrival of clk over s_axil_aclk: %.1f ps" $gap]
   if {$gap < 12} {
     break
@@ -328,10 +344,7 @@ detailed_placement
 read_constraints
 estimate_parasitics -placement
 report_clock_skew
-foreach corner {ss ff} {
-  puts [format "mean clock arrival at %s: clk %.1f ps, s_axil_aclk %.1f ps" $corner \
-    [mean_clock_arrival clk $corner] [mean_clock_arrival s_axil_aclk $corner]]
-}
+puts [format "mean clock arrival at ss: clk %.1f ps, s_axil_aclk %.1f ps" [mean_arrival clk] [mean_arrival s_axil_aclk]]
 
 # Repair after the tree. The leaf gates put a copy of the scan enable on every gate, and repair leaves a
 # constant net whole, so the case analysis is lifted while it runs.
@@ -345,6 +358,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_macro_leads
+report_clock_slew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
