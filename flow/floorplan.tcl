@@ -85,13 +85,16 @@ set lane_order [lsort -integer [dict keys $lanes]]
 place_arm [lrange $lane_order 0 [expr {$north_count - 1}]] $margin [expr {$notch_x - $margin}] north east
 place_arm [lrange $lane_order $north_count end] $notch_x [expr {$die_width - $margin}] south west
 
-# both alignment memories face east, the east one towards the inner corner where the transmit pins and
-# the broadcast to the two arms meet, the west one into its own channel
+# Both alignment memories face east, the east one towards the inner corner where the transmit pins and
+# the broadcast to the two arms meet, the west one into its own channel. They stand 21.6 um below the
+# corner: flush with it, they closed the pinch of the L to every horizontal layer but M6, and global
+# routing overflowed there.
 set alignment [lsort $alignment]
 set channel 10.8
+set corner_gap 21.6
 set east_x [expr {[snap [expr {$notch_x - $margin}] 0.054 down] - 8.36}]
 set west_x [expr {$east_x - $channel - 8.36}]
-set align_y [snap [expr {$notch_y - $margin - 42.0}] 0.048 down]
+set align_y [snap [expr {$notch_y - $margin - 42.0 - $corner_gap}] 0.048 down]
 place_macro -macro_name [lindex $alignment 0] -location [list $west_x $align_y] -orientation MY
 place_macro -macro_name [lindex $alignment 1] -location [list $east_x $align_y] -orientation MY
 

@@ -4,8 +4,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# signals on M2 to M7, trunks on M6 and M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals on M2 to M7, trunks on M6 and M7. Pins lie on M1 to M5 alone, so M6 and M7 keep less in reserve
+# for pin access. Over a macro M6 is the only horizontal layer left.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 set_routing_layers -signal M2-M7
 source build/grade/clock_trunk.tcl
 
