@@ -19,11 +19,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: denser M5 pairs across their M4 rails, stacked to the M8 straps
-define_pdn_grid -name macros -macro -cells {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} \
-  -voltage_domains CORE -halo 0.5 -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+# Banks: wide M5 pairs across their M4 rails, so each crossing takes two bar cuts, stacked to the M8 straps
+# in eight rows. The tap and history banks draw the most current for their size, and their own rails set
+# the worst static drop.
+define_pdn_grid -name banks -macro -cells {fakeregfile_64x64 fakeregfile_32x46} -voltage_domains CORE \
+  -halo 0.5 -grid_over_boundary
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+
+# The alignment memories draw less and stand across the horizontal flow of the elbow, where M6 is the only
+# horizontal layer over them, so their stacks keep to six cut rows and leave M6 tracks free.
+define_pdn_grid -name alignment -macro -cells fakeram7_256x32 -voltage_domains CORE -halo 0.5 -grid_over_boundary
+add_pdn_stripe -grid alignment -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid alignment -layers {M4 M5}
+add_pdn_connect -grid alignment -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
