@@ -66,9 +66,12 @@ early: grade $(EARLY_LAYOUT)
 ci: place equivalence early check-floorplan
 
 # Whole sign-off of the routed block, then the project's own checks where scripts/checks.mk is included. Both
-# run even where the first fails, and the target fails if either does.
+# run even where the first fails, and the target fails if either does. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: grade layout
 	@mkdir -p build/signoff
-	status=0; signoff run signoff/solent_sic.toml || status=$$?; echo $$status > build/signoff/status.txt
+	status=0; signoff run signoff/solent_sic.toml $(SIGNOFF_ARGS) || status=$$?; echo $$status > build/signoff/status.txt
 	$(if $(OWN_CHECKS),$(MAKE) own-checks)
 	@exit $$(cat build/signoff/status.txt)

@@ -102,7 +102,10 @@ check-grade-bad:
 	grep "^FAIL grade" $(CHECKS_DIR)/bad/grade.txt | sed 's/^FAIL/expected failure:/'
 
 # idle latencies of the testbench against the interface's table
-check-latency:
+$(BENCH_LOG):
+	$(MAKE) --no-print-directory bench
+
+check-latency: $(BENCH_LOG)
 	python3 scripts/check_latency.py "$(BENCH_LOG)" doc/interface.rst
 
 check-latency-bad:
