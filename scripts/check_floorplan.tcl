@@ -43,15 +43,19 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {min([$box xMax], $x2) > max([$box xMin], $x1) && min([$box yMax], $y2) > max([$box yMin], $y1)}]
 }
 
-# the L: bounding box, inner corner of the notch and the core margin, with the corners read from the DEF text
+# the L: bounding box and inner corner of the notch
 set die [$block getDieArea]
 set width [$die xMax]
 set height [$die yMax]
-set def [open $::env(DEF)]
-while {[gets $def line] >= 0 && ![regexp {^DIEAREA (.*);} $line -> outline]} {}
-close $def
-set points [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $outline]
-set points [lmap point $points {string trim $point "( )"}]
+set outline [$block getDieAreaPolygon]
+set points {}
+for {set i 0} {$i < [[$outline getPoints] size]} {incr i} {
+  set point [[$outline getPoints] get $i]
+  lappend points [list [$point x] [$point y]]
+}
+if {[lindex $points 0] eq [lindex $points end]} {
+  set points [lrange $points 0 end-1]
+}
 set inner {}
 foreach point $points {
   lassign $point x y
@@ -60,11 +64,45 @@ foreach point $points {
   }
 }
 lassign [expr {$inner eq "" ? [list $width $height] : $inner}] inner_x inner_y
-set margin $height
-foreach row [$block getRows] {
-  set margin [expr {min($margin, [[$row getBBox] yMin])}]
+
+# area enclosed by a polygon, from its corners in order
+proc polygon_area {points} {
+  set twice 0.0
+  foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    set twice [expr {$twice + double([lindex $point 0]) * [lindex $next 1] - double([lindex $next 0]) * [lindex $point 1]}]
+  }
+  return [expr {$twice / 2}]
 }
-set core_area [expr {(double($width) - 2 * $margin) * ($height - 2 * $margin) - double($width - $inner_x) * ($height - $inner_y)}]
+
+# The core is the outline moved inwards by the row margin on every edge, the notch included. The rows
+# themselves are cut around the macros, so their union is not the core.
+set margin ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set margin [expr {$margin eq "" ? min([$box xMin], [$box yMin]) : min($margin, [$box xMin], [$box yMin])}]
+}
+set core_points {}
+if {$margin ne ""} {
+  set turn [expr {[polygon_area $points] > 0 ? 1 : -1}]
+  foreach previous [concat [lrange $points end end] [lrange $points 0 end-1]] point $points \
+      next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    lassign $point x y
+    set inward {0 0}
+    foreach {from to} [list $previous $point $point $next] {
+      set dx [expr {[lindex $to 0] - [lindex $from 0]}]
+      set dy [expr {[lindex $to 1] - [lindex $from 1]}]
+      set length [expr {hypot($dx, $dy)}]
+      set inward [list [expr {[lindex $inward 0] - $turn * $dy / $length}] [expr {[lindex $inward 1] + $turn * $dx / $length}]]
+    }
+    lappend core_points [list [expr {round($x + $margin * [lindex $inward 0])}] [expr {round($y + $margin * [lindex $inward 1])}]]
+  }
+} else {
+  set margin 0
+}
+set core_area [expr {abs([polygon_area $core_points])}]
+
+# utilization, here and in the density of each quarter
+set utilization_definition "standard cells and macros without taps, end caps, fill and decaps, over the core of the L"
 
 # core area of each quarter of the bounding box
 set half_x [expr {$width / 2}]
@@ -91,12 +129,19 @@ if {"utilization" in $checks} {
       set area [expr {$area + [[$inst getMaster] getArea]}]
     }
   }
-  set utilization [expr {100.0 * $area / $core_area}]
   set faults {}
-  if {abs($utilization - $start_utilization) > $utilization_tolerance} {
-    lappend faults [format "%.1f %% of the L, not %.0f %%" $utilization $start_utilization]
+  if {$core_area == 0} {
+    lappend faults "no rows, so no core to measure"
+    set utilization 0.0
+  } else {
+    set utilization [expr {100.0 * $area / $core_area}]
   }
-  result utilization $faults [format "%.1f %% of the L (cells and macros %.0f um2)" $utilization [expr {$area / 1e6}]]
+  if {abs($utilization - $start_utilization) > $utilization_tolerance} {
+    lappend faults [format "%.1f %%, not %.0f %% (%s: %.0f of %.0f um2)" $utilization $start_utilization \
+      $utilization_definition [expr {$area / 1e6}] [expr {$core_area / 1e6}]]
+  }
+  result utilization $faults [format "%.1f %% (%s: %.0f of %.0f um2)" $utilization $utilization_definition \
+    [expr {$area / 1e6}] [expr {$core_area / 1e6}]]
 }
 
 if {"density" in $checks} {
@@ -106,7 +151,7 @@ if {"density" in $checks} {
     lassign $quarter qx1 qy1 qx2 qy2
     set used 0.0
     foreach inst [$block getInsts] {
-      if {![$inst isPlaced]} {
+      if {![$inst isPlaced] || [physical $inst]} {
         continue
       }
       set box [$inst getBBox]
@@ -247,29 +292,67 @@ if {"pins" in $checks} {
       lappend faults [format "%s on the wrong edge at %.3f %.3f" $name [um [$box xCenter]] [um [$box yCenter]]]
     }
   }
+  result pins $faults "transmit reference on the notch, receive on the west and register port on the south edge of the elbow"
+}
 
-  # transmit reference in the written order
+if {"pin_order" in $checks} {
+  set faults {}
+
+  # written order, from the inner corner outwards on each notch edge
+  set written {}
   set order [open flow/txref_pins.txt]
-  set last {}
   while {[gets $order line] >= 0} {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
+    if {![regexp {^\s*(#|$)} $line]} {
+      lassign $line edge offset port
+      dict lappend written $edge [list $port $offset]
     }
-    lassign $line edge offset port
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-      lappend faults "$port of the pin order is not a port"
-      continue
-    }
-    set box [$bterm getBBox]
-    set distance [expr {$edge eq "notch_west" ? [$box yCenter] - $inner_y : [$box xCenter] - $inner_x}]
-    if {[dict exists $last $edge] && $distance <= [dict get $last $edge]} {
-      lappend faults "$port out of the written order"
-    }
-    dict set last $edge $distance
   }
   close $order
-  result pins $faults "transmit reference on the notch, receive on the west and register port on the south edge of the elbow"
+  set listed [concat {*}[lmap {edge entries} $written { lmap entry $entries { lindex $entry 0 } }]]
+
+  # The floorplan puts each pin on the first routing track at or past its written offset, so the DEF may lie
+  # up to one track pitch beyond it.
+  set pitch 0.048
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match s_axis_txref_* $name]} {
+      continue
+    }
+    if {$name ni $listed} {
+      lappend faults "$name is not in the written order"
+    }
+    set box [$bterm getBBox]
+    if {[llength [$bterm getBPins]] == 0} {
+      lappend faults "$name is not placed"
+    } elseif {[$box xMax] == $inner_x && [$box yMin] >= $inner_y} {
+      dict lappend placed notch_west [list $name [um [expr {[$box yCenter] - $inner_y}]]]
+    } elseif {[$box yMax] == $inner_y && [$box xMin] >= $inner_x} {
+      dict lappend placed notch_south [list $name [um [expr {[$box xCenter] - $inner_x}]]]
+    } else {
+      lappend faults [format "%s is on no notch edge, at %.3f %.3f" $name [um [$box xCenter]] [um [$box yCenter]]]
+    }
+  }
+
+  # each edge in sequence, and each pin at its offset
+  dict for {edge entries} $written {
+    set found [expr {[dict exists $placed $edge] ? [lsort -real -index 1 [dict get $placed $edge]] : {}}]
+    foreach entry $entries pin $found {
+      lassign $entry port offset
+      lassign $pin name distance
+      if {$port eq ""} {
+        lappend faults "$name on $edge is past the end of the written order"
+      } elseif {$name eq ""} {
+        lappend faults "$port is missing from $edge"
+      } elseif {$name ne $port} {
+        lappend faults [format "%s: %s stands where the written order puts %s (%.3f um)" $edge $name $port $offset]
+      } elseif {$distance < $offset - 1e-6 || $distance >= $offset + $pitch - 1e-6} {
+        lappend faults [format "%s at %.3f um on %s, written %.3f um" $port $distance $edge $offset]
+      }
+    }
+  }
+  result pin_order $faults [format "%d transmit reference pins on the notch edges in the written order, each within %.3f um past its offset" \
+    [llength $listed] $pitch]
 }
 
 if {"macros" in $checks} {

@@ -1,0 +1,135 @@
+# The views read the routed database by path and never start a stage, so a missing layout fails its stamp.
+HANDOFF_DEF ?= build/eco/solent_sic.def
+HANDOFF_RUN ?= build/signoff/solent_sic
+HANDOFF_MODES := func shift
+STITCHED_CHAINS ?= build/place/scan_chains.txt
+OPENROAD ?= openroad
+VIEWS_DIR := build/views
+VIEWS_KIT := $(GRADE_KIT) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+SPEF_VIEW := $(VIEWS_DIR)/spef/solent_sic.spef
+SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/solent_sic.$(mode).sdc)
+TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/reports/timing_$(mode).rpt)
+IR_RUN_FILES := $(HANDOFF_RUN)/report.json $(HANDOFF_RUN)/power/instances.tsv \
+  $(foreach net,VDD VSS,$(HANDOFF_RUN)/ir/$(net).log $(HANDOFF_RUN)/ir/$(net).voltage.csv) $(HANDOFF_RUN)/ir/VDD.tcl
+
+# run an OpenROAD script, keeping its log and showing its verdict or its last lines on failure
+define handoff_openroad
+	@mkdir -p $(dir $(2))
+	$(1) $(OPENROAD) -no_init -threads 4 -exit $(3) > $(2) 2>&1 || { grep -E "^(FAIL|Error)" $(2) || tail -20 $(2); exit 1; }
+endef
+
+.PHONY: netlists spef sdc pin-table reports handoff-bad
+
+netlists: $(VIEWS_DIR)/netlist/scan_chains.txt $(VIEWS_DIR)/netlist/bad/scan_chains.txt
+spef: $(SPEF_VIEW)
+sdc: $(SDC_VIEWS)
+pin-table: $(VIEWS_DIR)/pins/solent_sic.pins.txt
+reports: $(VIEWS_DIR)/reports/excerpts.rst
+handoff-bad: $(VIEWS_DIR)/netlist/bad/scan_chains.txt $(VIEWS_DIR)/reports/bad/ir.txt
+
+# netlists as routed and the scan chains traced through them
+$(VIEWS_DIR)/netlist/inputs.stamp: FORCE
+	$(call content_stamp,flow/handoff_netlists.tcl scripts/scan_chains.tcl $(HANDOFF_DEF) $(STITCHED_CHAINS))
+
+$(VIEWS_DIR)/netlist/solent_sic.v $(VIEWS_DIR)/netlist/solent_sic.physical.v $(VIEWS_DIR)/netlist/scan_chains.txt &: \
+  $(VIEWS_DIR)/netlist/inputs.stamp
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$(VIEWS_DIR)/netlist,$(VIEWS_DIR)/netlist/netlists.log,flow/handoff_netlists.tcl)
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) STITCHED=$(STITCHED_CHAINS) OUT=$(VIEWS_DIR)/netlist/scan_chains.txt,$(VIEWS_DIR)/netlist/scan_chains.log,scripts/scan_chains.tcl)
+	@grep -h "^netlists:" $(VIEWS_DIR)/netlist/netlists.log
+	@grep -h "^PASS" $(VIEWS_DIR)/netlist/scan_chains.log
+
+# a chain list that the stitch reversed must fail the comparison
+$(VIEWS_DIR)/netlist/bad/scan_chains.txt: scripts/scan_chains.tcl tests/cases/clock_tree_case.def tests/cases/scan_chains_reversed.txt
+	@mkdir -p $(@D)
+	! DEF=tests/cases/clock_tree_case.def STITCHED=tests/cases/scan_chains_reversed.txt OUT=$(@D)/traced.txt \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/scan_chains.tcl > $@ 2>&1
+	grep -q "^FAIL scan_chains: chain 1: first is flop24 in the trace and flop47" $@
+	sed -n 's/^FAIL scan_chains/expected failure: scan_chains/p' $@
+
+# parasitics of the one RC corner that the kit defines
+$(VIEWS_DIR)/spef/inputs.stamp: FORCE
+	$(call content_stamp,flow/handoff_spef.tcl $(HANDOFF_DEF) $(VIEWS_KIT))
+
+$(SPEF_VIEW): $(VIEWS_DIR)/spef/inputs.stamp
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/spef/spef.log,flow/handoff_spef.tcl)
+	@grep -h "^PASS" $(VIEWS_DIR)/spef/spef.log
+
+# each mode flat, as the timer holds it with the grade set-up
+$(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/$(mode).stamp): $(VIEWS_DIR)/sdc/%.stamp: build/grade/grade.sdc $(SPEF_VIEW) FORCE
+	$(call content_stamp,flow/handoff_sdc.tcl constraints/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl $(HANDOFF_DEF) \
+	  $(SPEF_VIEW) $(VIEWS_KIT))
+
+$(SDC_VIEWS): $(VIEWS_DIR)/sdc/solent_sic.%.sdc: $(VIEWS_DIR)/sdc/%.stamp
+	$(call handoff_openroad,MODE=$* DEF=$(HANDOFF_DEF) SPEF=$(SPEF_VIEW) OUT=$@,$(VIEWS_DIR)/sdc/$*.log,flow/handoff_sdc.tcl)
+	@grep -h "^PASS" $(VIEWS_DIR)/sdc/$*.log
+
+# every port's edge, offset and layer, with the notch pins held to the written order
+$(VIEWS_DIR)/pins/inputs.stamp: FORCE
+	$(call content_stamp,flow/handoff_pins.tcl scripts/check_floorplan.tcl flow/txref_pins.txt $(HANDOFF_DEF))
+
+$(VIEWS_DIR)/pins/solent_sic.pins.txt: $(VIEWS_DIR)/pins/inputs.stamp
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) CHECKS="pins pin_order",$(VIEWS_DIR)/pins/check_floorplan.log,scripts/check_floorplan.tcl)
+	@grep -h "^PASS" $(VIEWS_DIR)/pins/check_floorplan.log
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/pins/pins.log,flow/handoff_pins.tcl)
+	@grep -h "^PASS" $(VIEWS_DIR)/pins/pins.log
+
+# timing of each mode at every corner
+$(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/reports/timing_$(mode).stamp): $(VIEWS_DIR)/reports/timing_%.stamp: \
+  build/grade/grade.sdc $(SPEF_VIEW) FORCE
+	$(call content_stamp,flow/handoff_timing.tcl constraints/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl \
+	  $(HANDOFF_DEF) $(SPEF_VIEW) $(VIEWS_KIT))
+
+$(TIMING_REPORTS): $(VIEWS_DIR)/reports/timing_%.rpt: $(VIEWS_DIR)/reports/timing_%.stamp
+	$(call handoff_openroad,MODE=$* DEF=$(HANDOFF_DEF) SPEF=$(SPEF_VIEW) OUT=$@,$(VIEWS_DIR)/reports/timing_$*.log,flow/handoff_timing.tcl)
+	@grep -h "^timing" $(VIEWS_DIR)/reports/timing_$*.log
+
+# Clock-pin transition at SS, TT and FF. The report keeps the check's verdict, and fails only where the
+# check did not reach a verdict at every corner.
+$(VIEWS_DIR)/reports/clock_slew.stamp: build/grade/grade.sdc $(SPEF_VIEW) FORCE
+	$(call content_stamp,scripts/check_clock_slew.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
+	  build/grade/grade.sdc /opt/signoff/sdc.tcl $(HANDOFF_DEF) $(SPEF_VIEW) $(VIEWS_KIT))
+
+$(VIEWS_DIR)/reports/clock_slew.rpt: $(VIEWS_DIR)/reports/clock_slew.stamp
+	for mode in $(HANDOFF_MODES); do \
+	  DEF=$(HANDOFF_DEF) SPEF=$(SPEF_VIEW) SDC=constraints/$$mode.sdc MODE=$$mode OUT=$(@D) \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clock_slew.tcl > $(@D)/clock_slew_$$mode.log 2>&1 || true; \
+	  [ $$(grep -cE "^(PASS|FAIL) clock_slew: $$mode (ss|tt|ff)," $(@D)/clock_slew_$$mode.log) -eq 3 ] \
+	    || { tail -20 $(@D)/clock_slew_$$mode.log; exit 1; }; \
+	done
+	{ echo "clock-pin transition at every pin of both trees of $(HANDOFF_DEF) with $(SPEF_VIEW)"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo; grep -hE "^(check_clock_slew|PASS|FAIL)" $(@D)/clock_slew_$$mode.log; \
+	    echo "pins over the limit:"; if [ -s $(@D)/clock_slew_$$mode.txt ]; then sed 's/^/  /' $(@D)/clock_slew_$$mode.txt; \
+	    else echo "  none"; fi; \
+	  done; } > $@
+	@grep -hE "^(PASS|FAIL)" $@
+
+# routed length of every trunk net by layer; where the share misses, the check stops first and the report keeps its verdict
+$(VIEWS_DIR)/reports/clock_trunks.stamp: FORCE
+	$(call content_stamp,scripts/trunk_report.tcl scripts/check_clock_trunk.tcl $(HANDOFF_DEF))
+
+$(VIEWS_DIR)/reports/clock_trunks.rpt: $(VIEWS_DIR)/reports/clock_trunks.stamp
+	DEF=$(HANDOFF_DEF) CLOCKS="clk s_axil_aclk" OUT=$@ $(OPENROAD) -no_init -threads 4 -exit scripts/trunk_report.tcl \
+	  > $(@D)/clock_trunks.log 2>&1 || { grep -q "^FAIL clock_trunk: .* below" $(@D)/clock_trunks.log || { tail -20 $(@D)/clock_trunks.log; exit 1; }; \
+	  grep -hE "^(check_clock_trunk|FAIL)" $(@D)/clock_trunks.log > $@; }
+	@grep -hE "^(PASS|FAIL)" $(@D)/clock_trunks.log
+
+# static IR drop of the sign-off run on this layout
+$(VIEWS_DIR)/reports/ir.stamp: FORCE
+	$(call content_stamp,scripts/ir_report.tcl signoff/solent_sic.limits.toml $(HANDOFF_DEF) $(IR_RUN_FILES))
+
+$(VIEWS_DIR)/reports/ir.rpt: $(VIEWS_DIR)/reports/ir.stamp $(VIEWS_DIR)/reports/bad/ir.txt
+	tclsh scripts/ir_report.tcl $(HANDOFF_RUN) signoff/solent_sic.limits.toml $(HANDOFF_DEF) $@
+
+# a run that judged another layout must fail the report
+$(VIEWS_DIR)/reports/bad/ir.txt: scripts/ir_report.tcl tests/cases/ir_run_other_layout/report.json tests/cases/clock_tree_case.def
+	@mkdir -p $(@D)
+	! tclsh scripts/ir_report.tcl tests/cases/ir_run_other_layout signoff/solent_sic.limits.toml tests/cases/clock_tree_case.def \
+	  $(@D)/ir.rpt > $@ 2>&1
+	grep -q "^FAIL ir_report: the sign-off run in tests/cases/ir_run_other_layout judged" $@
+	sed -n 's/^FAIL ir_report/expected failure: ir_report/p' $@
+
+# short excerpts for the documents
+$(VIEWS_DIR)/reports/excerpts.rst: scripts/report_excerpts.tcl $(TIMING_REPORTS) $(VIEWS_DIR)/reports/clock_slew.rpt \
+  $(VIEWS_DIR)/reports/clock_trunks.rpt $(VIEWS_DIR)/reports/ir.rpt
+	tclsh scripts/report_excerpts.tcl $(HANDOFF_DEF) $(HANDOFF_RUN) $(@D) $@
