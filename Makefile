@@ -57,6 +57,12 @@ endif
 # the project's own sign-off checks
 include scripts/checks.mk
 
+# hand-off views of the routed block, read from build/eco and the last sign-off run
+include flow/views.mk flow/handoff.mk
+
+.PHONY: views
+views: lef liberty netlists spef sdc pin-table reports
+
 # sign-off constraints and taps before routing
 EARLY_LAYOUT ?= build/synth/solent_sic.v
 
