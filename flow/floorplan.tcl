@@ -65,25 +65,32 @@ proc place_column {lane back edge orientation} {
   place_macro -macro_name $taps -location [list $taps_x $taps_y] -orientation $orientation
 }
 
-# lanes of an arm in pairs from the west, the first of a pair at the span's west end facing east. With
-# an odd count the lone lane stands next to the elbow (the east end of the north arm, the west end of the
-# south arm) facing west, since its logic spills into the elbow.
-proc place_arm {lanes left right edge lone} {
+# Lanes of the north arm in pairs from the west, the first of a pair at the span's west end facing east. With
+# an odd count the lone lane stands at the east end, next to the elbow, facing west.
+proc place_pairs {lanes left right edge} {
   set count [llength $lanes]
   set span [expr {($right - $left) / $count}]
-  set first [expr {$count % 2 == 1 && $lone eq "west" ? 1 : 0}]
   for {set i 0} {$i < $count} {incr i} {
-    set paired [expr {$i >= $first && ($count % 2 == 0 || $lone eq "west" || $i < $count - 1)}]
-    if {$paired && ($i - $first) % 2 == 0} {
+    if {$i % 2 == 0 && $i < $count - $count % 2} {
       place_column [lindex $lanes $i] [expr {$left + $i * $span}] $edge MY
     } else {
       place_column [lindex $lanes $i] [expr {$left + ($i + 1) * $span}] $edge R0
     }
   }
 }
+
+# Every lane of the south arm faces west, back to the east end of its span. The arm's sums, broadcast and
+# error signs all run west into the elbow, and the lanes next to it spill their logic there, so a lane that
+# faced east would have its logic behind its macros.
+proc place_facing_west {lanes left right edge} {
+  set span [expr {($right - $left) / [llength $lanes]}]
+  for {set i 0} {$i < [llength $lanes]} {incr i} {
+    place_column [lindex $lanes $i] [expr {$left + ($i + 1) * $span}] $edge R0
+  }
+}
 set lane_order [lsort -integer [dict keys $lanes]]
-place_arm [lrange $lane_order 0 [expr {$north_count - 1}]] $margin [expr {$notch_x - $margin}] north east
-place_arm [lrange $lane_order $north_count end] $notch_x [expr {$die_width - $margin}] south west
+place_pairs [lrange $lane_order 0 [expr {$north_count - 1}]] $margin [expr {$notch_x - $margin}] north
+place_facing_west [lrange $lane_order $north_count end] $notch_x [expr {$die_width - $margin}] south
 
 # Both alignment memories face east, the east one towards the inner corner where the transmit pins and
 # the broadcast to the two arms meet, the west one into its own channel. They stand 21.6 um below the
