@@ -160,10 +160,52 @@ proc macro_clock_cell {pin master name output} {
   return $inst
 }
 
-# a head buffer stands beside the tree buffer that drives it
+# A head buffer stands beside the tree buffer that drives it. Where that is over 60 um from the head's loads,
+# a repeater halfway gives the macro's gate or pin buffers a fast edge; it is placed anew each time the head
+# moves.
+set repeater_reach 60000
 proc place_head {head} {
-  lassign [[[[$head getNet] getFirstOutput] getInst] getLocation] x y
-  [$head getInst] setLocation $x $y
+  set head_cell [$head getInst]
+  lassign [[[[$head getNet] getFirstOutput] getInst] getLocation] head_x head_y
+  $head_cell setLocation $head_x $head_y
+  set net [[$head_cell findITerm Y] getNet]
+  set name [string map {_clock_head _clock_repeater} [$head_cell getName]]
+  set repeater [$::block findInst $name]
+  if {$repeater ne "NULL"} {
+    set far [[$repeater findITerm Y] getNet]
+    foreach iterm [$far getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $far
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  if {abs($x - $head_x) + abs($y - $head_y) <= $::repeater_reach} {
+    return
+  }
+  set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  $repeater setLocation [expr {($x + $head_x) / 2}] [expr {($y + $head_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  set far [odb::dbNet_create $::block "${name}_clock"]
+  $far setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $far
 }
 
 # Each macro clock pin is hung one level above the leaf drivers of the flops that feed it, or higher until it
@@ -249,19 +291,18 @@ foreach driver $tap_drivers {
 # strength, since they set the transition at the macro's clock pin. The ungated macros are the alignment
 # memories, whose inputs and outputs have over 400 ps of setup slack, so their lead is left as built.
 proc macro_branch {macro} {
-  set head_cell [[dict get $::macro_taps $macro] getInst]
-  set cells [list $head_cell]
-  set nets [list [[$head_cell findITerm Y] getNet]]
-  foreach iterm [[[$head_cell findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend cells $inst
-      lappend nets [[$inst findITerm GCLK] getNet]
+  set cells [list [[dict get $::macro_taps $macro] getInst]]
+  set nets {}
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    set cell [lindex $cells $i]
+    set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && $inst ni $cells} {
+        lappend cells $inst
+      }
     }
-  }
-  foreach iterm [macro_pins $macro] {
-    lappend cells [[[$iterm getNet] getFirstOutput] getInst]
-    lappend nets [$iterm getNet]
   }
   list [lsort -unique $cells] [lsort -unique $nets]
 }
