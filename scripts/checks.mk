@@ -1,4 +1,5 @@
-OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency
+OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency \
+  check-floorplan
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad
 CHECKS_DIR := build/checks
 OPENROAD ?= openroad
