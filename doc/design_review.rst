@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, and a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ The plan was read by reviewers who had only the requirements and the plan, and e
    * - R4
      - A macro clocked late fails hold on about 1,170 macro inputs at the fast corner.
      - high
-     - Macro clock pins 25 to 40 ps ahead of the flops that drive them, with no separate macro tree.
-     - Hold at FF on macro inputs in the routed runs (open until the clock tree is built)
+     - Macro clock pins at least 25 ps ahead of the flops that drive them, with no separate macro tree (bounds in the specification, section Macro clocks).
+     - Hold at FF on every macro input in the final whole sign-off (run record Final whole sign-off), with the leads printed by the clock stage
    * - R5
      - One-entry receive and output registers give 38 or 40 cycles per sample, or lose a word on a long stall.
      - medium
@@ -56,7 +56,7 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - A readback of a slot that is being written back returns the old or the new value depending on the offset, and the same-cycle access is undefined in the macro.
      - medium
      - Write-back exactly 3 cycles after the read, readback only in frame cycle 35 or while idle.
-     - ``readback`` (every slot during adaptation)
+     - ``readback`` (every slot read in frames of all four update groups); the planted fault that lands every write-back one cycle late fails it
    * - R10
      - Conjugating by negating the 12-bit Q operand overflows at -2048.
      - medium
@@ -92,3 +92,28 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - DELAY is taken once per transmit sample at its alignment read, and each history entry keeps the delay with which it was read.
      - ``delay`` (DELAY changed in mid-traffic)
+   * - T1
+     - With the alignment memories 21.6 um below the corner, lane 6's logic settles 29 um west of its east-facing banks, and the floorplan check fails on its orientation.
+     - high
+     - Every south-arm lane faces west, toward the elbow where its logic goes.
+     - Floorplan check on the placed layout, in CI and in ``make signoff``
+   * - T2
+     - The floorplan page still placed the east memory flush with the corner and gave 0.12 um M5 over every macro.
+     - low
+     - Page brought to the scripts.
+     - Solent-SIC floorplan, sections Macros and Power grid
+   * - T3
+     - The 0.216 um stripes with their 72 nm spacing leave 55 of 175 M5 tracks over a history bank, against 85 with 0.12 um stripes.
+     - low
+     - None for the banks, whose vertical traffic is light, and the drop needs the cuts. Narrow stripes over the alignment memories left global routing with 4 edges over capacity, so they stay wide.
+     - Zero overflow at the end of global routing, run record Global route overflow
+   * - T4
+     - The bank lead bound was given from the clock stage's estimate (43.8 ps), while the routed lead read 44.6 ps.
+     - low
+     - The specification gives the bound as the rule that sets it, and the clock stage prints every lead.
+     - Clock stage log, macro leads
+   * - T5
+     - With no upper bound on the alignment memories' lead, a lead near 170 ps at FF would fail hold at their read-data registers.
+     - low
+     - The specification names that hold as the upper bound and its margin.
+     - Hold at FF in the final whole sign-off

@@ -302,7 +302,7 @@ Every gate is a ``sic_clock_gate``, an ICG whose test enable is ``scan_en``. Eac
 Macro clocks
 ^^^^^^^^^^^^
 
-Every macro is clocked ahead of the flops that feed it, so that its inputs meet hold at FF without long buffer chains. The lead is the mean clock arrival at those flops less the arrival at the macro's clock pin, at SS.
+Every macro is clocked ahead of the flops that feed it, so that its inputs meet hold at FF without long buffer chains. The lead is the mean clock arrival at those flops less the arrival at the macro's clock pin, at SS. Each macro's branch is a head buffer beside a tree buffer, with a repeater halfway where the macro is over 60 um away, the macro's own clock gate for a bank, and a BUFx12f at each clock pin. The head is raised up the tree until the lead is 25 ps or more, and the clock stage prints every lead.
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +311,11 @@ Every macro is clocked ahead of the flops that feed it, so that its inputs meet 
      - Lead
      - Reason for the bound
    * - Tap and history banks
-     - 25 ps or more, brought under 40 ps where the smallest size of the macro's own clock gate allows (at most 44 ps in the final layout)
-     - The banks' read data feeds the partial products one stage later, the tightest stage of the block, and every picosecond of lead is taken from it
+     - 25 ps or more, brought under 40 ps where the smallest size of the macro's own clock gate allows
+     - The banks' read data feeds the partial products one stage later, the tightest stage of the block, and every picosecond of lead above what hold needs is taken from it
    * - Alignment memories
-     - 25 ps or more, with no upper bound
-     - Their inputs and outputs have over 400 ps of setup slack at SS, so a lead of a few tens of picoseconds costs nothing, and the buffer at each clock pin keeps its full size for the 50 ps clock transition limit
+     - 25 ps or more, with no trimming above it
+     - Their inputs have over 400 ps of setup slack at SS, so the lead costs nothing there, and the buffer at each clock pin keeps its full size for the 50 ps clock transition limit. The lead launches the read data earlier, so hold at the read-data registers bounds it from above, and that hold has over 100 ps of margin at FF
 
 Resets
 ------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um and closed at 904.224 ps at SS with the long-life derates. The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers left by the detailed router and by the kit's deck.
+Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um and closed at 904.224 ps at SS with the long-life derates. The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers of the sign-off routing check and the kit's deck. The detailed router's own 132 markers at the notch pins stand in every routed layout and are the router's fault (``tools/README.rst``). Cell area is that of the standard cells without fill, decap and macros: the sign-off command's ``cell_area_um2`` for a whole sign-off, and the stage's area report less the 4,064 um2 of macros for the earlier runs, which also counts the tap cells (about 117 um2). Utilization, defined once in Solent-SIC floorplan, is given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +13,7 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
      - Record
    * - Trial synthesis, LANES = 10
      - Synthesis
@@ -22,7 +22,7 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - not timed
      - none
      - none
-     - 9,824 with macros
+     - 5,760
      - ``trial_synthesis.rst``
    * - Clock tree trials
      - Clock tree, some routed
@@ -31,7 +31,7 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - +10.0
      - none
      - none
-     - 13,050 to 13,168 with macros
+     - 8,986 to 9,104
      - ``clock_tree.rst``
    * - Trunk layers
      - Detailed route
@@ -39,8 +39,8 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - +9.8
      - 95
-     - 132 router markers
-     - 13,206 with macros
+     - 132 router markers at the notch pins
+     - 9,142
      - ``trunk_layers.rst``
    * - First whole sign-off
      - GDS and sign-off
@@ -48,8 +48,8 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - +8.7
      - 93
-     - 0 (router 0, deck 0)
-     - 8,962 cells, 47.6 % utilization
+     - 0 (sign-off routing 0, deck 0)
+     - 8,962
      - ``signoff_first.rst``
    * - Second whole sign-off
      - GDS and sign-off
@@ -57,8 +57,8 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - +9.0
      - 88
-     - 0 (router 0, deck 0)
-     - 9,034 cells, 47.8 % utilization
+     - 0
+     - 9,034
      - ``signoff_second.rst``
    * - Third whole sign-off
      - GDS and sign-off
@@ -66,8 +66,8 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - +9.4
      - 82
-     - 0 (router 0, deck 0)
-     - 9,013 cells, 47.8 % utilization
+     - 0
+     - 9,013
      - ``signoff_third.rst``
    * - Dense M8 over the macros (taken back)
      - GDS, grid, routing, power and IR
@@ -83,13 +83,47 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - +21.7
      - 0
      - +9.3
-     - not read
-     - 0 (router 0, deck 0)
-     - 9,015 cells
+     - 170
+     - 0
+     - 9,015
      - ``ir_macro_pitch.rst``
+   * - Clock stage fixes, alignment memories 21.6 um below the corner, smaller M6 and M7 reserve
+     - GDS, own clock slew check
+     - +30.6 (router)
+     - 0
+     - +10.0 (router)
+     - 0
+     - 132 router markers at the notch pins
+     - not read
+     - ``clock_slew_margin.rst``, ``route_overflow.rst``
+   * - Bank grid of 0.216 um M5 stripes
+     - GDS, IR and deck
+     - +28.4 (router)
+     - 0
+     - +9.4 (router)
+     - 0
+     - 0 (deck)
+     - not read
+     - ``ir_bank_rails.rst``
+   * - Fifth whole sign-off, first from an empty build (commit 6997e55)
+     - GDS and sign-off
+     - +33.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,556
+     - ``signoff_final.rst``
+   * - Final whole sign-off from an empty build, south lanes facing west, repeaters on long macro head nets (commit 4fe68a9)
+     - GDS and sign-off
+     - +21.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,577
+     - ``signoff_final.rst``, ``worst_paths.rst``
 
-The fourth whole sign-off, on the layout of commit 83b95a2, ends SIGNOFF PASS: 28 checks pass and the rest are not applicable (frozen, antenna, rebuilt, levels, faults, and record, whose figures it wrote). Static IR drop is 1.95% on VDD and 1.88% on VSS. On the same layout the project's clock-slew check finds one pin over 50 ps at SS (51.4 ps at the clock buffer of one alignment memory), which stays open in signoff/pending. ``signoff.csv`` holds the figures of the fourth run.
+The final whole sign-off ends SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passes (``signoff_final.rst``). ``signoff.csv`` holds its figures, which later runs are compared with. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down).
 
-The sign-off command compares later runs with ``signoff.csv``. ``solent_sic_routed.png`` is the routed layout of the third run (``make routed-picture``, scaled down), whose power grid had M8 every 10.8 um. The third run ended SIGNOFF OPEN, with the static IR drop as its only open item.
-
-The layout stages run in the router with 8 threads. From the placed database, the clock tree takes about 28 s, routing 15 s (detailed routing 5 s), the ECO stage 10 s and the GDS merge 40 s, so ``make layout`` takes under 2 minutes. A whole sign-off run takes 12 to 14 minutes.
+The layout stages run in the router with 8 threads, the floorplan and placement with 4. From an empty build folder, synthesis takes about a minute and the layout to GDS under 2 minutes, and a whole sign-off run about 16 minutes.

@@ -13,10 +13,11 @@ A second cause showed once the clock stage printed its own worst transition. A l
 Fixes
 -----
 
-1. The alignment memories keep BUFx12f at their clock pins and their lead as built (56 and 61 ps). The bound and its reason stand in the specification, section Macro clocks.
+1. The alignment memories keep BUFx12f at their clock pins and their lead as built (56 and 61 ps in that layout, 26 ps in the final one). The bound and its reason stand in the specification, section Macro clocks.
 2. A leaf group is split again until it spans at most 20 um in x plus y. This added 17 leaf gate copies (1,284 to 1,301).
 3. The nets of the macro branches are marked as clock nets, so that the placement estimate prices them as clock wires. Before that the stage's estimate read 90 ps at a macro gate whose routed transition was under 45 ps.
-4. The clock stage prints every clock-tree pin within 5 ps of the limit and the worst pin at SS after its repairs (``report_clock_slew`` in ``flow/corners.tcl``).
+4. Facing the south lanes west (``route_overflow.rst``) put the lane 4 history bank 128 um from the tree buffer where its head stood, and its gate's clock pin reached 58.6 ps at SS after routing (54.4 ps at the clock stage). A head whose loads are over 60 um away now gets a BUFx12f repeater halfway, placed anew each time the head is raised, so the leads are read with it in place (25.4 to 39.9 ps). Seven heads get one.
+5. The clock stage prints every clock-tree pin within 5 ps of the limit and the worst pin at SS after its repairs (``report_clock_slew`` in ``flow/corners.tcl``).
 
 .. list-table:: Worst clock-pin transition, mode func
    :header-rows: 1
@@ -41,5 +42,15 @@ Fixes
      - 44.8 ps
      - 39.6 ps
      - 38.0 ps
+   * - South lanes facing west, no repeaters
+     - 54.4 ps
+     - 58.6 ps
+     - 54.1 ps
+     - 52.5 ps
+   * - South lanes facing west, repeaters on long head nets
+     - 45.1 ps
+     - 44.9 ps
+     - 36.8 ps
+     - 33.9 ps
 
 The routed figures are those of the own check on the extracted layout. The last two rows also carry the alignment memories moved away from the inner corner (``route_overflow.rst``). With the first fix alone on the fourth layout's floorplan the routed worst was 45.7 ps at SS. The final layout's figures are in the table of runs.

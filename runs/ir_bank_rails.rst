@@ -37,6 +37,6 @@ Each variant was a full rebuild of the layout, judged with ``signoff run signoff
      - 1.47% (10.3 mV)
      - lane 4 tap bank
 
-Doubling the crossings gained 2.7 mV. A stripe of 0.216 um, a width that the M5 width table allows, lets each crossing take two bar cuts of 0.216 by 0.024 um, and gained 3.9 mV with no more M5 stripes than before. It takes 40% of M5 over the macros, where vertical signal traffic is light. The alignment memories (0.8 mW) read 1.2 to 1.4 mV, so their stacks keep to the core's six rows, which leaves M6 tracks over them for the flow across the elbow. The kit's deck passed on the last layout (``signoff run --only drc``, 58 of 289 windows, as in every run). M6 and M7 still carry no straps, so the trunk tracks stay free.
+Doubling the crossings gained 2.7 mV. A stripe of 0.216 um, a width that the M5 width table allows, lets each crossing take two bar cuts of 0.216 by 0.024 um, and gained 3.9 mV with no more M5 stripes than before. With the 72 nm spacing that wide M5 needs, it leaves 55 of the 175 M5 tracks over a history bank free, against 85 with 0.12 um stripes, where vertical signal traffic is light. The alignment memories (0.8 mW) read 1.2 to 1.4 mV, so their stacks keep to the core's six rows, which leaves M6 tracks over them for the flow across the elbow. Narrow stripes over them were tried as well, but left 4 gcell edges over capacity on M6 over the east memory, so they keep the wide ones. The kit's deck passed on the last layout (``signoff run --only drc``, 58 of 289 windows, as in every run). M6 and M7 still carry no straps, so the trunk tracks stay free.
 
 The drop rests on the specification's macro powers and on typical-only macro models, so it is an estimate. The final layout's figures are in the table of runs.

@@ -56,7 +56,21 @@ Each step was judged at the end of global routing, on a full rebuild of the layo
      - 0
      - 0
      - +32.8 ps
+   * - The same, with the bank grid of ``ir_bank_rails.rst``
+     - 0
+     - 0
+     - +28.4 ps
+   * - The same, with narrow stripes over the alignment memories
+     - 4, on M6 over the east memory
+     - not read
+     - +30.9 ps (after the ECO)
+   * - Final: wide stripes, every south lane facing west, repeaters on long macro head nets
+     - 0
+     - 0
+     - see the table of runs
 
 Moving the memories 21.6 um down opens the inner corner to placement and to every routing layer, and took the overflow from 201 edges to 7. The last 7 lay on M6 over the east memory, where M6 is the only horizontal layer. The 0.25 reserve that the global router keeps on every layer stands for pin access, and no pin lies on M6 or M7, so those two layers keep 0.15. With both changes global routing ends with no edge over capacity, and so does the incremental route after the repairs.
+
+With the memories lower, the south arm's lanes next to the elbow moved their logic west, and lane 6, which faced east, failed the floorplan check on its orientation. Every south lane now faces west (Solent-SIC floorplan, section Macros), which kept global routing free of overflow.
 
 The detailed router's markers did not change: 132 on the transmit reference pins at the notch edges, which are the router's own (``tools/README.rst``, section Markers at the notch pins), and none elsewhere. The final layout's figures are in the table of runs.

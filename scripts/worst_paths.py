@@ -12,6 +12,7 @@ STAGES = [
     (r"u_macro_clock_gate/", "macro clock gate"),
     (r"u_macro/", "macro read (R)"),
     (r"u_lane\.(frame_read_q|tap_read_q|update_q|sign_write_q|slot_q|history_base_q|step_q|error_sign_q)\b", "lane control copy (R - 2)"),
+    (r"u_lane\.u_tap_bank\.write_(data|address|enable)\b", "tap write-back (R + 2)"),
     (r"u_lane\.(u_tap_bank|u_history_bank)\.(read|write)_", "bank inputs (R - 1)"),
     (r"u_lane\.slot_d1\b", "bank inputs (R - 1)"),
     (r"u_lane\.slot_d2\b", "macro read (R)"),
