@@ -38,12 +38,14 @@ proc captured {args} {
   return [string trimright [sta::redirect_string_end]]
 }
 
-# Read a slack at once, since the next search frees the paths of the last one.
+# Worst slack of the paths found, one for each path group, read at once, since the next search frees the
+# paths of the last one.
 proc slack {paths} {
   if {![llength $paths]} {
     return "unconstrained"
   }
-  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+  set slacks [lmap path $paths { get_property $path slack }]
+  return [format "%.1f" [tcl::mathfunc::min {*}$slacks]]
 }
 
 set report [open $::env(OUT) w]
