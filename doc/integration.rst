@@ -530,9 +530,9 @@ Pin table
 Reports
 ^^^^^^^
 
-``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each.
+``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the final layout is committed as ``runs/handoff_reports.rst``.
 
-On the views' own extraction the clock-pin transition is at most 45.2 ps at SS, 37.2 ps at TT and 34.4 ps at FF in both modes, over 11,857 pins, against 50 ps. The trunk nets lie 98.8% on M6 and M7, of 7,481.3 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The port timing and the clock insertion delay of the final layout are given in sections Port timing and Clocks. Note that the summary at the end of each timing report does not give the worst hold over both clocks. At FF it gives 9.5 ps in mode func and 11.7 ps in mode shift, where the port paths of the register port have 8.4 and 8.1 ps, so the hold figures of the port table are the ones to use.
+On the views' own extraction the clock-pin transition is at most 45.2 ps at SS, 37.2 ps at TT and 34.4 ps at FF in both modes, over 11,857 pins, against 50 ps. The trunk nets lie 98.8% on M6 and M7, of 7,481.3 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The port timing and the clock insertion delay of the final layout are given in sections Port timing and Clocks. The summary at the end of each timing report gives the worst slack over both clocks, 8.4 ps of hold at FF in mode func.
 
 Limits of the hand-off
 ----------------------
