@@ -3,7 +3,7 @@ Solent-SIC integration
 
 Solent-SIC is taken into the chip as a hardened block, one instance for each antenna pair, so the chip carries two. Each instance is an L whose notch holds the transmit front end of its pair. The chip connects the three streams, the register port, scan and the supplies, and times the block with its views. Ports, registers and their behaviour are given in Solent-SIC interface, and the layout in Solent-SIC floorplan.
 
-The figures on this page come from the final layout, built at commit 4fe68a9 from an empty build folder by ``make signoff SIGNOFF_ARGS=--record``. Stage figures are those of the logs of the layout flow in that build. Sign-off figures are those of the final whole sign-off, the run of ``signoff run signoff/solent_sic.toml --record`` inside the same ``make signoff`` (run record Final whole sign-off), and own-check figures those of the project's own checks that it ran next. View figures come from ``make views`` on the same build. The final whole sign-off ended SIGNOFF PASS and every own check passed, so the block is signed off, pending the release run (section Limits of the hand-off).
+The figures on this page come from the final layout, built at commit 4fe68a9 from an empty build folder by ``make signoff SIGNOFF_ARGS=--record``. Stage figures are those of the logs of the layout flow in that build. Sign-off figures are those of the final whole sign-off, the run of ``signoff run signoff/solent_sic.toml --record`` inside the same ``make signoff`` (run record Final whole sign-off), and own-check figures those of the project's own checks that it ran next. View figures come from ``make views`` on the same build. The final whole sign-off ended SIGNOFF PASS and every own check passed, and the release run on the same build passed with nothing open, so this layout is release 1.0 (section Limits of the hand-off).
 
 Outline and notch
 -----------------
@@ -543,4 +543,4 @@ In the final whole sign-off the DRC deck ran on 58 of the 289 windows of the die
 
 The clock slew figure of the sign-off command, 25.5 ps, covers only the 8,207 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the final layout it reads 44.9 ps at SS, 36.8 ps at TT and 33.9 ps at FF over 11,857 pins, in both modes.
 
-No item is open, and there is no ``signoff/pending``. The block is signed off on the final whole sign-off. The release run of the sign-off command (``--release``) on the same layout is the remaining step, and no figure on this page comes from it.
+No item is open, and there is no ``signoff/pending``. The block is signed off on the final whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 0e59499 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is this layout.

@@ -123,7 +123,16 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - 8,577
      - ``signoff_final.rst``, ``worst_paths.rst``
+   * - Release run on the final build (commit 0e59499)
+     - Sign-off with the release bars
+     - +21.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,577
+     - ``signoff_final.rst``
 
-The final whole sign-off ends SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passes (``signoff_final.rst``). ``signoff.csv`` holds its figures, which later runs are compared with. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down).
+The final whole sign-off ends SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passes; the release run on the same build passes 30 checks with nothing open (``signoff_final.rst``). ``signoff.csv`` holds its figures, which later runs are compared with. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down).
 
 The layout stages run in the router with 8 threads, the floorplan and placement with 4. From an empty build folder, synthesis takes about a minute and the layout to GDS under 2 minutes, and a whole sign-off run about 16 minutes.

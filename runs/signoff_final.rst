@@ -115,3 +115,46 @@ Each own check also ran on its bad input and failed as it should.
      - 194.1 mW
 
 The final setup slack is set by the tap write-back of lane 8, a stage that the fourth layout left outside its ten worst paths (over +24.9 ps). The lanes' partial products, the worst stage before, are at +24.4 ps. What the command notes and leaves out stays as before: the deck ran on 58 of the die's 289 windows, LVS traced metal and vias without device extraction because the kit has no LVS deck, antenna rules were not checked because the kit has none, the fake macros are black boxes with typical-only timing, and 1,174 of 27,391 compare points of the RTL check rest on 20,000 random cycles rather than a proof. The detailed router's 132 markers at the notch pins stand as in every layout (``tools/README.rst``).
+
+Release run (commit 0e59499)
+----------------------------
+
+The release run, ``signoff run signoff/solent_sic.toml --release``, judged the same build after the run records and ``signoff.csv`` had landed, so that its record check compares the figures with the file. A first try read the older ``signoff.csv`` of the working copy and failed that check alone (``cell_area_um2: 8576.9, recorded as 9014.8``). Run again at commit 0e59499 it ended as below, with nothing open. ``make views`` built every hand-off view from the same build, and its report excerpts are in ``handoff_reports.rst``.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  crossings    2 of 2 items passed, 152 s
+    PASS  parasitics   3 of 3 items passed, 184 s
+    PASS  electrical   13 of 13 items passed, 185 s
+    PASS  slack        36 of 36 items passed, 193 s
+    PASS  corners      11 of 11 items passed, 194 s
+    PASS  lvs          7 of 7 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  coverage     3 of 3 items passed, 294 s
+    PASS  bench        16 of 16 items passed, 492 s
+    PASS  exceptions   3 of 3 items passed, 504 s
+    PASS  clocks       16 of 16 items passed, 504 s
+    PASS  constrained  19 of 19 items passed, 504 s
+    PASS  sdc          23 of 23 items passed, 504 s
+    PASS  rtl          7 of 7 items passed, 654 s
+    PASS  routing      6 of 6 items passed, 671 s
+    PASS  power        4 of 4 items passed, 725 s
+    PASS  macros       15 of 15 items passed, 850 s
+    PASS  ir           2 of 2 items passed, 897 s
+    PASS  gatesim      24 of 24 items passed, 912 s
+    PASS  drc          3 of 3 items passed, 949 s
+    PASS  mutants      2 of 2 items passed, 1029 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 56 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS solent_sic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
