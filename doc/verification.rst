@@ -66,22 +66,25 @@ Results
      - Run
    * - Bench, 12 runs
      - pass, ``cycles_per_sample`` 36, cancellation 20.8 dB at 10 lanes
-     - sign-off ``--only lock,design,bench`` at commit 380a459
+     - final whole sign-off (commit 4fe68a9), and ``make bench`` in the four-state simulator
    * - Coverage
      - 98.7% of lines, 97.8% of branches (bars 90%)
-     - sign-off ``--only mutants,coverage`` at commit 380a459
+     - final whole sign-off (commit 4fe68a9)
    * - Mutants, all modules
      - 28 of 30 caught (bar 26)
-     - sign-off ``--only design,bench,mutants`` with the fixed error store
+     - final whole sign-off (commit 4fe68a9)
    * - Mutants, control
      - 18 of 20 caught (bar 14)
+     - same run
+   * - Planted faults
+     - grade set-up without aging caught by the grade check, tap write-back one cycle late caught by ``readback``
      - same run
    * - Idle latencies
      - 50 and 45 cycles, as the interface states
      - ``gaps``
    * - Random start states
-     - every run passes from random starts and from all ones, seeds 1 to 6
-     - Verilator, ``+verilator+rand+reset+2``
+     - all 144 runs pass: every run from random starts (``+verilator+rand+reset+2``) and from all ones (``+verilator+rand+reset+1``), seeds 1 to 6
+     - Verilator, on the bench of commit 7c56b61
 
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
