@@ -429,7 +429,7 @@ The views are made from the routed database of the ECO stage (``build/eco``) and
      - ``make reports``
      - The sign-off run of the same DEF, for the IR drop
 
-The comparisons of the abstract, the timing views, the chain list and the IR report are each seen to fail on a bad input kept in ``tests/cases/``. These are an abstract with one pin moved by a pitch and one with a pin on the wrong layer, a lone cell with one setup arc changed by 25 ps, a chain list that the stitch reversed, and a sign-off run that judged another layout.
+The comparisons of the abstract, the timing views, the chain list and the IR report, and the guards of the SPEF, SDC and pin table, are each seen to fail on a bad input kept in ``tests/cases/``. These are an abstract with one pin moved by a pitch and one with a pin on the wrong layer, a lone cell with one setup arc changed by 25 ps, a chain list that the stitch reversed, a sign-off run that judged another layout, extraction rules of two RC corners and a layout without wires, constraints with a clock-group command that the timer writes over several lines, and a port 48 nm off the edge.
 
 Abstract
 ^^^^^^^^
@@ -520,7 +520,7 @@ Parasitics
 Constraints
 ^^^^^^^^^^^
 
-``sdc/solent_sic.func.sdc`` and ``sdc/solent_sic.shift.sdc`` hold each mode as the timer holds it with the grade set-up, written flat on the routed layout and its SPEF. A header gives both clocks, their relation and the mean clock arrivals of both trees at SS, TT and FF. The clock lines come first, then the port delays grouped by interface, then the drivers and loads of the neighbours, the case analysis of the mode, and the derates and transition limits of the grade. Each file has 8 clock lines, 738 port delays and 384 other lines, and the script that arranges them fails where a line that the timer wrote is missing. The port delays carry the reference pins of section Port timing.
+``sdc/solent_sic.func.sdc`` and ``sdc/solent_sic.shift.sdc`` hold each mode as the timer holds it with the grade set-up, written flat on the routed layout and its SPEF. A header gives both clocks, their relation and the mean clock arrivals of both trees at SS, TT and FF. The clock lines come first, then the port delays grouped by interface, then the drivers and loads of the neighbours, the case analysis of the mode, and the derates and transition limits of the grade. Each file has 8 clock lines, 738 port delays and 384 other lines, and the script that arranges them reads the file back and fails where a whole command that the timer wrote is missing. The port delays carry the reference pins of section Port timing.
 
 Pin table
 ^^^^^^^^^

@@ -25,7 +25,8 @@ spef: $(SPEF_VIEW)
 sdc: $(SDC_VIEWS)
 pin-table: $(VIEWS_DIR)/pins/solent_sic.pins.txt
 reports: $(VIEWS_DIR)/reports/excerpts.rst
-handoff-bad: $(VIEWS_DIR)/netlist/bad/scan_chains.txt $(VIEWS_DIR)/reports/bad/ir.txt
+handoff-bad: $(VIEWS_DIR)/netlist/bad/scan_chains.txt $(VIEWS_DIR)/reports/bad/ir.txt $(VIEWS_DIR)/bad/spef.txt \
+  $(VIEWS_DIR)/bad/sdc.txt $(VIEWS_DIR)/bad/pins.txt
 
 # netlists as routed and the scan chains traced through them
 $(VIEWS_DIR)/netlist/inputs.stamp: FORCE
@@ -54,6 +55,18 @@ $(SPEF_VIEW): $(VIEWS_DIR)/spef/inputs.stamp
 	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/spef/spef.log,flow/handoff_spef.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/spef/spef.log
 
+# extraction rules of two RC corners, and a layout without wires, must each stop the extraction
+$(VIEWS_DIR)/bad/spef.txt: flow/handoff_spef.tcl tests/cases/handoff_two_rc_corners.rules tests/cases/clock_tree_case.def \
+  tests/cases/abstract_case.def
+	@mkdir -p $(@D)
+	! RC_RULES=tests/cases/handoff_two_rc_corners.rules DEF=tests/cases/clock_tree_case.def OUT=$(@D)/two_rc_corners.spef \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_spef.tcl > $@ 2>&1
+	grep -q "^FAIL spef: tests/cases/handoff_two_rc_corners.rules holds 2 RC corners" $@
+	! DEF=tests/cases/abstract_case.def OUT=$(@D)/no_wires.spef \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_spef.tcl >> $@ 2>&1
+	grep -q "^FAIL spef: no parasitics written" $@
+	sed -n 's/^FAIL spef/expected failure: spef/p' $@
+
 # each mode flat, as the timer holds it with the grade set-up
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/$(mode).stamp): $(VIEWS_DIR)/sdc/%.stamp: build/grade/grade.sdc $(SPEF_VIEW) FORCE
 	$(call content_stamp,flow/handoff_sdc.tcl constraints/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl $(HANDOFF_DEF) \
@@ -62,6 +75,19 @@ $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/$(mode).stamp): $(VIEWS_DIR)/sd
 $(SDC_VIEWS): $(VIEWS_DIR)/sdc/solent_sic.%.sdc: $(VIEWS_DIR)/sdc/%.stamp
 	$(call handoff_openroad,MODE=$* DEF=$(HANDOFF_DEF) SPEF=$(SPEF_VIEW) OUT=$@,$(VIEWS_DIR)/sdc/$*.log,flow/handoff_sdc.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/sdc/$*.log
+
+# clock groups, which the timer writes over three lines, must stop the regroup
+$(VIEWS_DIR)/bad/clock_groups.spef: flow/handoff_spef.tcl tests/cases/handoff_clock_groups.def
+	$(call handoff_openroad,DEF=tests/cases/handoff_clock_groups.def OUT=$@,$(@D)/clock_groups_spef.log,flow/handoff_spef.tcl)
+
+$(VIEWS_DIR)/bad/sdc.txt: flow/handoff_sdc.tcl tests/cases/handoff_clock_groups.sdc tests/cases/handoff_clock_groups.def \
+  $(VIEWS_DIR)/bad/clock_groups.spef
+	@mkdir -p $(@D)
+	! MODE=func SDC=tests/cases/handoff_clock_groups.sdc DEF=tests/cases/handoff_clock_groups.def \
+	  SPEF=$(VIEWS_DIR)/bad/clock_groups.spef OUT=$(@D)/clock_groups.sdc \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_sdc.tcl > $@ 2>&1
+	grep -q "^FAIL sdc: the arranged file lacks 'set_clock_groups -name unrelated -asynchronous " $@
+	sed -n 's/^FAIL sdc/expected failure: sdc/p' $@
 
 # every port's edge, offset and layer, with the notch pins held to the written order
 $(VIEWS_DIR)/pins/inputs.stamp: FORCE
@@ -72,6 +98,14 @@ $(VIEWS_DIR)/pins/solent_sic.pins.txt: $(VIEWS_DIR)/pins/inputs.stamp
 	@grep -h "^PASS" $(VIEWS_DIR)/pins/check_floorplan.log
 	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/pins/pins.log,flow/handoff_pins.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/pins/pins.log
+
+# a port 48 nm inside the south edge must stop the pin table
+$(VIEWS_DIR)/bad/pins.txt: flow/handoff_pins.tcl tests/cases/handoff_pin_off_edge.def
+	@mkdir -p $(@D)
+	! DEF=tests/cases/handoff_pin_off_edge.def OUT=$(@D)/pin_off_edge.pins.txt \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_pins.tcl > $@ 2>&1
+	grep -q "^FAIL pin_table: s_axil_rdata\[0\] lies on no edge of the outline" $@
+	sed -n 's/^FAIL pin_table/expected failure: pin_table/p' $@
 
 # timing of each mode at every corner
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/reports/timing_$(mode).stamp): $(VIEWS_DIR)/reports/timing_%.stamp: \

@@ -1,5 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set rules $platform/rcx_patterns.rules
+if {[info exists ::env(RC_RULES)]} {
+  set rules $::env(RC_RULES)
+}
 
 # one density model per RC corner in the extraction rules
 set channel [open $rules]
@@ -30,7 +33,15 @@ source $platform/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
+file delete -force $::env(OUT)
 write_spef $::env(OUT)
+
+# the writer only warns when there is nothing extracted, so a missing or empty net section stops here
+if {![file exists $::env(OUT)] || ![regexp -line {^\*D_NET } [read [set spef [open $::env(OUT)]]]]} {
+  puts "FAIL spef: no parasitics written to $::env(OUT), since $::env(DEF) holds no routed net"
+  exit 1
+}
+close $spef
 
 set note [open [file rootname $::env(OUT)].corners.txt w]
 puts $note "[file tail $::env(OUT)] was extracted from $::env(DEF) with [file tail $rules] of the kit."
