@@ -543,4 +543,4 @@ In the final whole sign-off the DRC deck ran on 58 of the 289 windows of the die
 
 The clock slew figure of the sign-off command, 25.5 ps, covers only the 8,207 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the final layout it reads 44.9 ps at SS, 36.8 ps at TT and 33.9 ps at FF over 11,857 pins, in both modes.
 
-No item is open, and there is no ``signoff/pending``. The block is signed off on the final whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 0e59499 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is this layout.
+No item is open, and there is no ``signoff/pending``. The block is signed off on the final whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 0e59499 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is this layout. A replay of the whole sequence in a fresh clone at commit 0155dfd rebuilt the same layout to the byte and passed the release run again.

@@ -2,7 +2,7 @@ Hand-off reports
 ================
 
 These excerpts, written by ``scripts/report_excerpts.tcl``, come from ``make reports`` on the routed database ``build/eco/solent_sic.def`` (sha256 ``aa0634ea21824cb58bbf152862572f2d35cedc60e926cf7d3a514724f8c27887``),
-with the repository at commit 0e59499, on 2026-12-26 01:26.
+with the repository at commit 0155dfd, on 2026-12-26 02:30.
 Timing and parasitics were extracted afresh from that layout, and the static IR drop is that of the
 sign-off run in ``build/signoff/solent_sic``, which judged the same file. The full reports stand beside this file.
 

@@ -158,3 +158,8 @@ The release run, ``signoff run signoff/solent_sic.toml --release``, judged the s
     PASS  faults       2 of 2 items passed, 56 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS solent_sic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Replay of the release (commit 0155dfd)
+--------------------------------------
+
+Once the view guards had landed, the whole sequence ran once more in a fresh clone with an empty build folder at commit 0155dfd: ``make signoff SIGNOFF_ARGS=--record`` (SIGNOFF PASS, 29 checks, every own check passing, ``signoff.csv`` unchanged), ``make views`` and ``make handoff-bad`` (every view built and read back, every bad input failing), and ``signoff run signoff/solent_sic.toml --release`` on that build (SIGNOFF PASS, 30 checks, nothing open). The routed DEF had the same sha256 as that of the final whole sign-off (``aa0634ea...``), so the layout rebuilds exactly from the committed files.

@@ -4,7 +4,7 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 
 ![Routed layout](runs/solent_sic_routed.png)
 
-The block and its grade set-up are **signed off**: `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 4fe68a9, rebuilt the grade set-up, synthesis and the layout to GDS and ended SIGNOFF PASS (29 checks passed, the rest not applicable), with every own check passing and signoff/pending empty. Release 1.0 is that layout: `signoff run signoff/solent_sic.toml --release`, run on the same build at commit 0e59499, ended SIGNOFF PASS with 30 checks passed (the record of runs/signoff.csv among them) and nothing open, and the hand-off views were built from it by `make views` (build/views/, doc/integration.rst, section Views).
+The block and its grade set-up are **signed off**: `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 4fe68a9, rebuilt the grade set-up, synthesis and the layout to GDS and ended SIGNOFF PASS (29 checks passed, the rest not applicable), with every own check passing and signoff/pending empty. Release 1.0 is that layout. A last replay in a fresh clone at commit 0155dfd ran `make signoff SIGNOFF_ARGS=--record` (the same layout to the byte, the same runs/signoff.csv), `make views` and `make handoff-bad`, and `signoff run signoff/solent_sic.toml --release` on that build ended SIGNOFF PASS with 30 checks passed (the record of runs/signoff.csv among them) and nothing open. The views are built in build/views/ (doc/integration.rst, section Views).
 
 ## Targets and results
 
