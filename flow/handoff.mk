@@ -26,7 +26,7 @@ sdc: $(SDC_VIEWS)
 pin-table: $(VIEWS_DIR)/pins/solent_sic.pins.txt
 reports: $(VIEWS_DIR)/reports/excerpts.rst
 handoff-bad: $(VIEWS_DIR)/netlist/bad/scan_chains.txt $(VIEWS_DIR)/reports/bad/ir.txt $(VIEWS_DIR)/bad/spef.txt \
-  $(VIEWS_DIR)/bad/sdc.txt $(VIEWS_DIR)/bad/pins.txt
+  $(VIEWS_DIR)/bad/sdc.txt $(VIEWS_DIR)/bad/pins.txt $(VIEWS_DIR)/bad/pin_assignment.txt
 
 # netlists as routed and the scan chains traced through them
 $(VIEWS_DIR)/netlist/inputs.stamp: FORCE
@@ -89,15 +89,17 @@ $(VIEWS_DIR)/bad/sdc.txt: flow/handoff_sdc.tcl tests/cases/handoff_clock_groups.
 	grep -q "^FAIL sdc: the arranged file lacks 'set_clock_groups -name unrelated -asynchronous " $@
 	sed -n 's/^FAIL sdc/expected failure: sdc/p' $@
 
-# every port's edge, offset and layer, with the notch pins held to the written order
+# every port's edge, offset and layer, with the notch pins held to the written order and every port to the assignment
 $(VIEWS_DIR)/pins/inputs.stamp: FORCE
-	$(call content_stamp,flow/handoff_pins.tcl scripts/check_floorplan.tcl flow/txref_pins.txt $(HANDOFF_DEF))
+	$(call content_stamp,flow/handoff_pins.tcl scripts/check_floorplan.tcl flow/txref_pins.txt flow/pin_assignment.txt \
+	  scripts/compare_pin_table.py $(HANDOFF_DEF))
 
 $(VIEWS_DIR)/pins/solent_sic.pins.txt: $(VIEWS_DIR)/pins/inputs.stamp
 	$(call handoff_openroad,DEF=$(HANDOFF_DEF) CHECKS="pins pin_order",$(VIEWS_DIR)/pins/check_floorplan.log,scripts/check_floorplan.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/pins/check_floorplan.log
 	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/pins/pins.log,flow/handoff_pins.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/pins/pins.log
+	python3 scripts/compare_pin_table.py $@ flow/pin_assignment.txt
 
 # a port 48 nm inside the south edge must stop the pin table
 $(VIEWS_DIR)/bad/pins.txt: flow/handoff_pins.tcl tests/cases/handoff_pin_off_edge.def
@@ -106,6 +108,14 @@ $(VIEWS_DIR)/bad/pins.txt: flow/handoff_pins.tcl tests/cases/handoff_pin_off_edg
 	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_pins.tcl > $@ 2>&1
 	grep -q "^FAIL pin_table: s_axil_rdata\[0\] lies on no edge of the outline" $@
 	sed -n 's/^FAIL pin_table/expected failure: pin_table/p' $@
+
+# a table with one port 48 nm from its assigned offset must fail the comparison
+$(VIEWS_DIR)/bad/pin_assignment.txt: scripts/compare_pin_table.py flow/pin_assignment.txt tests/cases/pin_table_moved.txt
+	@mkdir -p $(@D)
+	! python3 scripts/compare_pin_table.py tests/cases/pin_table_moved.txt flow/pin_assignment.txt > $@ 2>&1
+	[ $$(grep -c "^FAIL" $@) -eq 1 ]
+	grep -q "^FAIL pin_table_assignment: s_axil_wdata\[12\] offset 52.620 um assigned, 52.668 um in the table" $@
+	sed -n 's/^FAIL pin_table_assignment/expected failure: pin_table_assignment/p' $@
 
 # timing of each mode at every corner
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/reports/timing_$(mode).stamp): $(VIEWS_DIR)/reports/timing_%.stamp: \

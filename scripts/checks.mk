@@ -1,5 +1,5 @@
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency \
-  check-floorplan
+  check-floorplan check-pin-assignment
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad
 CHECKS_DIR := build/checks
 OPENROAD ?= openroad
@@ -76,6 +76,29 @@ check-clock-trunk-bad:
 	! DEF=tests/cases/clock_tree_case.def CLOCKS=clk $(OPENROAD) -no_init -exit scripts/check_clock_trunk.tcl \
 	  > $(CHECKS_DIR)/bad/clock_trunk.txt 2>&1
 	grep "^FAIL clock_trunk" $(CHECKS_DIR)/bad/clock_trunk.txt | sed 's/^FAIL/expected failure:/'
+
+# every port at its place in the pin assignment
+check-pin-assignment:
+	@mkdir -p $(CHECKS_DIR)
+	DEF=$(CHECK_DEF) ASSIGNMENT=flow/pin_assignment.txt $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl \
+	  > $(CHECKS_DIR)/pin_assignment.log 2>&1 || { grep -E "^(check_pin_assignment|FAIL|Error)" $(CHECKS_DIR)/pin_assignment.log; exit 1; }
+	grep -E "^(check_pin_assignment|PASS)" $(CHECKS_DIR)/pin_assignment.log
+
+check-pin-assignment-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/pin_assignment.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment.txt 2>&1
+	[ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/pin_assignment.txt) -eq 1 ]
+	grep "^FAIL pin_assignment: s_axil_wdata\[12\] offset 52.620 um assigned, 52.668 um found" \
+	  $(CHECKS_DIR)/bad/pin_assignment.txt | sed 's/^FAIL/expected failure:/'
+	! DEF=tests/cases/clock_tree_case.def ASSIGNMENT=flow/pin_assignment.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment_no_notch.txt 2>&1
+	grep "^FAIL pin_assignment: the outline of tests/cases/clock_tree_case.def has no notch" \
+	  $(CHECKS_DIR)/bad/pin_assignment_no_notch.txt | sed 's/^FAIL/expected failure:/'
+	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/txref_pins.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment_unparsed.txt 2>&1
+	grep -m 1 "^FAIL pin_assignment: line [0-9]* of flow/txref_pins.txt is not understood" \
+	  $(CHECKS_DIR)/bad/pin_assignment_unparsed.txt | sed 's/^FAIL/expected failure:/'
 
 # share of SLVT instances
 check-vt-mix:
