@@ -129,30 +129,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# transmit reference on the two inner edges of the notch, in the written order
-set pins [open flow/txref_pins.txt]
-while {[gets $pins line] >= 0} {
+# Every port stands where the pin assignment puts it, the transmit reference in the order of
+# flow/txref_pins.txt. Each pin is fixed, so that no later stage moves it.
+set assignment [open flow/pin_assignment.txt]
+while {[gets $assignment line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
-  lassign $line edge offset port
-  if {$edge eq "notch_west"} {
-    set y [expr {[snap [expr {$notch_y + $offset - 0.012}] 0.048 up] + 0.012}]
-    place_pin -pin_name $port -layer M4 -pin_size {0.084 0.024} -location [list [expr {$notch_x - 0.042}] $y]
-  } else {
-    set x [expr {[snap [expr {$notch_x + $offset - 0.012}] 0.048 up] + 0.012}]
-    place_pin -pin_name $port -layer M5 -pin_size {0.024 0.084} -location [list $x [expr {$notch_y - 0.042}]]
+  lassign $line port edge corner offset layer along depth
+  switch $edge {
+    west { set centre [list [expr {$depth / 2}] $offset] }
+    south { set centre [list $offset [expr {$depth / 2}]] }
+    east { set centre [list [expr {$die_width - $depth / 2}] $offset] }
+    north { set centre [list $offset [expr {$die_height - $depth / 2}]] }
+    notch_west { set centre [list [expr {$notch_x - $depth / 2}] [expr {$notch_y + $offset}]] }
+    notch_south { set centre [list [expr {$notch_x + $offset}] [expr {$notch_y - $depth / 2}]] }
+    default { error "unknown edge $edge for $port" }
+  }
+  set size [expr {$edge in {west east notch_west} ? [list $depth $along] : [list $along $depth]}]
+  place_pin -pin_name $port -layer $layer -pin_size $size -location $centre
+  set bterm [$block findBTerm $port]
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
   }
 }
-close $pins
-
-# the other ports on the outer edges
-set_io_pin_constraint -pin_names [get_ports {s_axis_rxin_* m_axis_rxout_*}] -region left:0-$notch_y
-set_io_pin_constraint -pin_names [get_ports {s_axil_* clk s_axil_aclk rst_n s_axil_aresetn scan_en}] \
-  -region bottom:0-$notch_x
-set_io_pin_constraint -pin_names [get_ports scan_in*] -region top:0-$notch_x
-set_io_pin_constraint -pin_names [get_ports scan_out*] -region right:0-$notch_y
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+close $assignment
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "[$bterm getName] has no place in the pin assignment"
+  }
+}
 
 # scan flops and power grid
 source flow/scan_swap.tcl

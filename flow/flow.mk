@@ -4,7 +4,7 @@ LAYOUT_GRADE ?= build/grade/grade.sdc
 ROUTE_HOOK ?= tools/trunk_routing.tcl
 OPENROAD ?= openroad
 
-FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/txref_pins.txt flow/scan_swap.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/pin_assignment.txt flow/scan_swap.tcl flow/pdn.tcl \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE)
 PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/floorplan/inputs.sha256
 CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl build/place/inputs.sha256

@@ -100,76 +100,6 @@ proc serpentine {flops} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
-# outer edges of the L, which carry the scan ports
-set die [$block getDieArea]
-set width [expr {[$die xMax] / 1000.0}]
-set height [expr {[$die yMax] / 1000.0}]
-set edges [list \
-  [list west 0 0 0 $height] \
-  [list north 0 $height [expr {$width / 2}] $height] \
-  [list east $width 0 $width [expr {$height / 2}]] \
-  [list south 0 0 $width 0]]
-
-proc nearest_edge {x y} {
-  set best ""
-  foreach edge $::edges {
-    lassign $edge side x1 y1 x2 y2
-    set px [expr {min(max($x, $x1 + 2.0), $x2 - 2.0)}]
-    set py [expr {min(max($y, $y1 + 2.0), $y2 - 2.0)}]
-    if {$x1 == $x2} {
-      set px $x1
-    } else {
-      set py $y1
-    }
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $side $px $py]
-    }
-  }
-  return $best
-}
-
-# put a port on the free track of its edge nearest to a point
-proc place_scan_port {port x y} {
-  lassign [nearest_edge $x $y] distance side px py
-  set vertical [expr {$side in {west east}}]
-  set along [expr {$vertical ? $py : $px}]
-  set edge [expr {round(($vertical ? $px : $py) * 1000)}]
-  set taken {}
-  foreach bterm [$::block getBTerms] {
-    if {[$bterm getName] eq $port} {
-      continue
-    }
-    set box [$bterm getBBox]
-    if {$vertical && ([$box xMin] == $edge || [$box xMax] == $edge)} {
-      lappend taken [expr {[$box yCenter] / 1000.0}]
-    } elseif {!$vertical && ([$box yMin] == $edge || [$box yMax] == $edge)} {
-      lappend taken [expr {[$box xCenter] / 1000.0}]
-    }
-  }
-  set track [expr {round(($along - 0.012) / 0.048)}]
-  for {set step 0} {$step < 2000} {incr step} {
-    set candidate [expr {0.012 + ($track + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * 0.048}]
-    set free 1
-    foreach other $taken {
-      if {abs($other - $candidate) < 0.19} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      break
-    }
-  }
-  if {$vertical} {
-    set centre [expr {$side eq "west" ? 0.042 : $px - 0.042}]
-    place_pin -pin_name $port -layer M4 -pin_size {0.084 0.024} -location [list $centre $candidate]
-  } else {
-    set centre [expr {$side eq "south" ? 0.042 : $py - 0.042}]
-    place_pin -pin_name $port -layer M5 -pin_size {0.024 0.084} -location [list $candidate $centre]
-  }
-}
-
 # remove a constant driver that only fed a scan output
 proc remove_dead {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -196,47 +126,111 @@ proc remove_dead {net} {
   }
 }
 
-# stitch each group from its end nearer the outer edge
-set report [open build/place/scan_chains.txt w]
-puts $report "chain  clock        flops  first  last"
-set index 0
+# the fixed place of a port
+proc port_place {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]
+}
+
+proc nearest_flop {flops x y} {
+  tcl::mathfunc::min {*}[lmap flop $flops { expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)} }]
+}
+
+# wire length of a chain from its input port through the flops to its output port
+proc chain_length {flops in out} {
+  set length 0.0
+  lassign $in x y
+  foreach flop [concat $flops [list [list - {*}$out]]] {
+    set length [expr {$length + abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    lassign $flop - x y
+  }
+  return $length
+}
+
+# a group ordered along bands that cross its width or its height, from either end
+proc chain_orders {flops} {
+  set turned [lmap flop $flops { list [lindex $flop 0] [lindex $flop 2] [lindex $flop 1] }]
+  set across [lmap flop [serpentine $turned] { list [lindex $flop 0] [lindex $flop 2] [lindex $flop 1] }]
+  set along [serpentine $flops]
+  list $along [lreverse $along] $across [lreverse $across]
+}
+
+# The scan ports are fixed. Each group takes the pair of ports nearest to its flops, cheapest pair first, and
+# is ordered from its input port to its output port.
+set pairs {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lappend pairs $index [list [port_place "scan_in\[$index\]"] [port_place "scan_out\[$index\]"]]
+}
+set groups {}
 dict for {port count} $chains {
   foreach group [split_group [dict get $domains $port] $count] {
-    set group [serpentine $group]
-    lassign [lindex $group 0] - x y
-    lassign [lindex $group end] - end_x end_y
-    if {[lindex [nearest_edge $end_x $end_y] 0] < [lindex [nearest_edge $x $y] 0]} {
-      set group [lreverse $group]
-    }
-    set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block [$scan_in getName]]
-      $scan_in connect $previous
-    }
-    foreach flop $group {
-      set inst [lindex $flop 0]
-      [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
-      }
-      set previous [$output getNet]
-    }
-    set constant [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
-    if {$constant ne "NULL"} {
-      remove_dead $constant
-    }
-    lassign [lindex $group 0] first x y
-    place_scan_port [$scan_in getName] $x $y
-    lassign [lindex $group end] last x y
-    place_scan_port [$scan_out getName] $x $y
-    puts $report [format "%5d  %-11s  %5d  %s  %s" $index $port [llength $group] [$first getName] [$last getName]]
-    incr index
+    lappend groups [list $port $group]
   }
 }
+set costs {}
+for {set g 0} {$g < [llength $groups]} {incr g} {
+  set flops [lindex $groups $g 1]
+  dict for {index ends} $pairs {
+    lassign $ends in out
+    lappend costs [list [expr {[nearest_flop $flops {*}$in] + [nearest_flop $flops {*}$out]}] $g $index]
+  }
+}
+set assigned {}
+set taken {}
+foreach cost [lsort -real -index 0 $costs] {
+  lassign $cost - g index
+  if {![dict exists $assigned $g] && $index ni $taken} {
+    dict set assigned $g $index
+    lappend taken $index
+  }
+}
+
+set rows {}
+set report [open build/place/scan_chains.txt w]
+puts $report "chain  clock        flops  length_um  first  last"
+set total_length 0.0
+foreach g [lsort -integer [dict keys $assigned]] {
+  lassign [lindex $groups $g] port group
+  set index [dict get $assigned $g]
+  lassign [dict get $pairs $index] in out
+  set best ""
+  foreach order [chain_orders $group] {
+    set length [chain_length $order $in $out]
+    if {$best eq "" || $length < $best_length} {
+      set best $order
+      set best_length $length
+    }
+  }
+  set group $best
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $previous
+  }
+  foreach flop $group {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+  set constant [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$constant ne "NULL"} {
+    remove_dead $constant
+  }
+  lappend rows [list $index [format "%5d  %-11s  %5d  %9.1f  %s  %s" $index $port [llength $group] $best_length \
+    [[lindex $group 0 0] getName] [[lindex $group end 0] getName]]]
+  set total_length [expr {$total_length + $best_length}]
+}
+foreach row [lsort -integer -index 0 $rows] {
+  puts $report [lindex $row 1]
+}
+puts $report [format "total length %.1f um" $total_length]
 close $report
-puts "scan chains: $chains"
+puts "scan chains: $chains, [format "%.1f" $total_length] um from port to port"

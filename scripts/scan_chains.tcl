@@ -101,9 +101,13 @@ dict for {index -} $chains {
   set inversions 0
   set order {}
   set clocks {}
+  set box [[$block findBTerm $scan_in] getBBox]
+  set places [list [list [$box xCenter] [$box yCenter]]]
   lassign [follow [[$block findBTerm $scan_in] getNet]] next step
   while {$next ne "" && [string match *dbInst* $next] && [llength $order] <= $scan_flops} {
     incr inversions $step
+    set box [$next getBBox]
+    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     lappend order [list [plain [$next getName]] [expr {$inversions % 2 ? "inverted" : "true"}]]
     set clock [[$next findITerm CLK] getNet]
     lappend clocks [expr {$clock eq "NULL" ? "none" : [clock_port $clock]}]
@@ -112,6 +116,14 @@ dict for {index -} $chains {
   }
   set clocks [lsort -unique $clocks]
   set end [expr {$next ne "" && [string match *dbBTerm* $next] ? [$next getName] : "none"}]
+  if {$end ne "none"} {
+    set box [$next getBBox]
+    lappend places [list [$box xCenter] [$box yCenter]]
+  }
+  set wire 0
+  foreach from [lrange $places 0 end-1] to [lrange $places 1 end] {
+    incr wire [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
   if {$end ne "scan_out\[$index\]"} {
     lappend faults "$scan_in does not end on scan_out\[$index\] (the trace ends at $end after [llength $order] flops)"
   } else {
@@ -120,7 +132,7 @@ dict for {index -} $chains {
   if {[llength $clocks] != 1} {
     lappend faults "$scan_in mixes clocks: $clocks"
   }
-  dict set chains $index [dict create scan_out $end clock [join $clocks ,] order $order \
+  dict set chains $index [dict create scan_out $end clock [join $clocks ,] order $order wire $wire \
     polarity [expr {$inversions % 2 ? "inverted" : "true"}]]
 }
 set traced [tcl::mathop::+ 0 {*}[lmap {index chain} $chains { llength [dict get $chain order] }]]
@@ -133,10 +145,12 @@ set report [open $::env(OUT) w]
 puts $report "# scan chains of [$block getName], traced through the netlist of $::env(DEF)"
 puts $report "# Each SDFH flop takes SI into Q and passes QN on, so every stage inverts. The Q column gives each flop's"
 puts $report "# polarity against the bit entered at scan_in, and the polarity column that of scan_out."
-puts $report [format "%-6s %-13s %-14s %-12s %-7s %s" chain scan_in scan_out clock length polarity]
+puts $report "# The wire column is the distance from port to flop to port, in x plus y."
+puts $report [format "%-6s %-13s %-14s %-12s %-7s %-9s %s" chain scan_in scan_out clock length wire_um polarity]
 dict for {index chain} $chains {
-  puts $report [format "%-6d %-13s %-14s %-12s %-7d %s" $index "scan_in\[$index\]" [dict get $chain scan_out] \
-    [dict get $chain clock] [llength [dict get $chain order]] [dict get $chain polarity]]
+  puts $report [format "%-6d %-13s %-14s %-12s %-7d %-9.1f %s" $index "scan_in\[$index\]" [dict get $chain scan_out] \
+    [dict get $chain clock] [llength [dict get $chain order]] [expr {[dict get $chain wire] / 1000.0}] \
+    [dict get $chain polarity]]
 }
 dict for {index chain} $chains {
   puts $report "\nchain $index: scan_in\[$index\] to [dict get $chain scan_out], clock [dict get $chain clock],\
@@ -153,7 +167,7 @@ close $report
 set listed {}
 set channel [open $stitched]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*([0-9]+)\s+(\S+)\s+([0-9]+)\s+(\S+)\s+(\S+)\s*$} $line -> index clock length first last]} {
+  if {[regexp {^\s*([0-9]+)\s+(\S+)\s+([0-9]+)\s+(?:[0-9.]+\s+)?(\S+)\s+(\S+)\s*$} $line -> index clock length first last]} {
     dict set listed $index [list $clock $length [plain $first] [plain $last]]
   }
 }
@@ -187,5 +201,7 @@ if {[llength $faults]} {
   }
   exit 1
 }
-puts [format "PASS scan_chains: %d chains over %d flops (%d to %d long) agree with %s" [dict size $chains] $traced \
-  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $stitched]
+set wire [tcl::mathop::+ 0 {*}[lmap {index chain} $chains { dict get $chain wire }]]
+puts [format "PASS scan_chains: %d chains over %d flops (%d to %d long, %.1f um from port to port) agree with %s" \
+  [dict size $chains] $traced [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [expr {$wire / 1000.0}] \
+  $stitched]
