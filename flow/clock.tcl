@@ -410,5 +410,58 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded > build/cts/hold_ss.rpt
 report_design_area
 
+# Each spare flop's clock against the median of the flops within 10 um, late at SS and early at FF. An ECO
+# that takes the spare connects it to flops there, and it cannot move the spare's clock pin.
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  expr {$count % 2 ? [lindex $values [expr {$count / 2}]] :
+    ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [[$inst findITerm CLK] getAvgXY] ok x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set report [open build/cts/spare_clocks.txt w]
+puts $report [format "%-22s %-28s %5s %9s %9s %9s %9s" flop clock_net flops ss_ps ss_skew_ps ff_ps ff_skew_ps]
+set worst {ss 0.0 ff 0.0}
+foreach spare $flops {
+  lassign $spare inst x y
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set near {}
+  foreach flop $flops {
+    lassign $flop other other_x other_y
+    if {![string match spare_* [$other getName]] && hypot($other_x - $x, $other_y - $y) <= 10000} {
+      lappend near [get_pins [$other getName]/CLK]
+    }
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set late [expr {[get_property $pin arrival_max_rise]}]
+  set early [expr {[get_property $pin arrival_min_rise]}]
+  if {![llength $near]} {
+    puts $report [format "%-22s %-28s %5d %9.1f %9s %9.1f %9s" [$inst getName] [[[$inst findITerm CLK] getNet] getName] \
+      0 $late none $early none]
+    continue
+  }
+  set late_skew [expr {$late - [median [lmap other $near { get_property $other arrival_max_rise }]]}]
+  set early_skew [expr {$early - [median [lmap other $near { get_property $other arrival_min_rise }]]}]
+  foreach corner {ss ff} skew [list $late_skew $early_skew] {
+    if {abs($skew) > abs([dict get $worst $corner])} {
+      dict set worst $corner $skew
+      dict set worst ${corner}_flop [$inst getName]
+    }
+  }
+  puts $report [format "%-22s %-28s %5d %9.1f %9.1f %9.1f %9.1f" [$inst getName] [[[$inst findITerm CLK] getNet] getName] \
+    [llength $near] $late $late_skew $early $early_skew]
+}
+close $report
+puts [format "spare flop clock against the flops within 10 um: worst %+.1f ps at ss (%s), %+.1f ps at ff (%s)" \
+  [dict get $worst ss] [dict get $worst ss_flop] [dict get $worst ff] [dict get $worst ff_flop]]
+
 write_db build/cts/solent_sic.odb
 write_def build/cts/solent_sic.def

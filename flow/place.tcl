@@ -22,6 +22,7 @@ proc report_density {stage} {
     northwest [list 0 $half_y $half_x [$die yMax]]]
   set total_core 0.0
   set total_used 0.0
+  set total_spare 0.0
   foreach {name quarter} $quarters {
     lassign $quarter qx1 qy1 qx2 qy2
     set area 0.0
@@ -30,6 +31,7 @@ proc report_density {stage} {
       set area [expr {$area + max(0.0, min($x2, $qx2) - max($x1, $qx1)) * max(0.0, min($y2, $qy2) - max($y1, $qy1))}]
     }
     set used 0.0
+    set spare 0.0
     foreach inst [$::block getInsts] {
       if {![$inst isPlaced]} {
         continue
@@ -39,14 +41,19 @@ proc report_density {stage} {
       set dy [expr {min([$box yMax], $qy2) - max([$box yMin], $qy1)}]
       if {$dx > 0 && $dy > 0} {
         set used [expr {$used + double($dx) * $dy}]
+        if {[string match spare_* [$inst getName]]} {
+          set spare [expr {$spare + double($dx) * $dy}]
+        }
       }
     }
     puts [format "%s density %s: %.1f %%" $stage $name [expr {100.0 * $used / $area}]]
     set total_core [expr {$total_core + $area}]
     set total_used [expr {$total_used + $used}]
+    set total_spare [expr {$total_spare + $spare}]
   }
-  puts [format "%s utilization of the L: %.1f %% of %.0f um2" $stage [expr {100.0 * $total_used / $total_core}] \
-    [expr {$total_core / 1e6}]]
+  puts [format "%s utilization of the L: %.1f %% of %.0f um2, %.1f %% without the spares" $stage \
+    [expr {100.0 * $total_used / $total_core}] [expr {$total_core / 1e6}] \
+    [expr {100.0 * ($total_used - $total_spare) / $total_core}]]
 }
 
 # macros legal: fixed, turned R0 or MY, inside the core, out of the notch and apart
@@ -79,6 +86,8 @@ foreach inst $macros {
 global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
 report_density "global placement"
 write_def build/place/global.def
+
+source flow/spares.tcl
 
 # the pin-side strips only steer global placement, since legalization would take them as full
 foreach blockage [$block getBlockages] {

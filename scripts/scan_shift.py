@@ -82,6 +82,8 @@ faults = []
 lengths = []
 parities = []
 flops = sum(1 for master, pins in cells.values() if master.startswith("SDFH"))
+spares = sum(1 for name, (master, pins) in cells.items() if master.startswith("SDFH") and name.startswith("spare_"))
+shifted_spares = 0
 for chain in range(chains):
     length = 0
     inversions = 0
@@ -89,6 +91,7 @@ for chain in range(chains):
     while found and found[0] in cells:
         name, inverted = found
         length += 1
+        shifted_spares += name.startswith("spare_")
         inversions += inverted + 1
         found = follow(cells[name][1]["QN"], False, frozenset())
         if length > flops:
@@ -103,8 +106,8 @@ for chain in range(chains):
     parities.append(inversions % 2)
 if faults:
     sys.exit("scan shift: " + "; ".join(faults))
-print("scan shift: %d chains over %d of %d scan flops, %d to %d long"
-      % (chains, sum(lengths), flops, min(lengths), max(lengths)))
+print("scan shift: %d chains over %d of %d scan flops, %d to %d long, %d of %d spare flops among them"
+      % (chains, sum(lengths), flops, min(lengths), max(lengths), shifted_spares, spares))
 if sum(lengths) != flops:
     sys.exit("scan shift: %d scan flops are on no chain" % (flops - sum(lengths)))
 
