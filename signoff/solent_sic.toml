@@ -1,9 +1,13 @@
 include = "signoff/solent_sic.limits.toml"
 design = "design.json"
 
+# the layout judged, routed by default; -D stage=place reads the placed netlist before routing
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/synth/solent_sic.v"
-def = "build/eco/solent_sic.def"
+def = "build/$stage/solent_sic.def"
 gds = "build/gds/solent_sic.gds"
 
 [[mode]]
