@@ -61,7 +61,7 @@ include scripts/checks.mk
 include flow/views.mk flow/handoff.mk
 
 .PHONY: views
-views: lef liberty netlists spef sdc pin-table reports
+views: lef liberty netlists spef sdc pin-table spare-map reports
 
 # sign-off constraints and taps before routing
 EARLY_LAYOUT ?= build/synth/solent_sic.v

@@ -18,15 +18,16 @@ define handoff_openroad
 	$(1) $(OPENROAD) -no_init -threads 4 -exit $(3) > $(2) 2>&1 || { grep -E "^(FAIL|Error)" $(2) || tail -20 $(2); exit 1; }
 endef
 
-.PHONY: netlists spef sdc pin-table reports handoff-bad
+.PHONY: netlists spef sdc pin-table spare-map reports handoff-bad
 
 netlists: $(VIEWS_DIR)/netlist/scan_chains.txt $(VIEWS_DIR)/netlist/bad/scan_chains.txt
 spef: $(SPEF_VIEW)
 sdc: $(SDC_VIEWS)
 pin-table: $(VIEWS_DIR)/pins/solent_sic.pins.txt
+spare-map: $(VIEWS_DIR)/spares/solent_sic.spares.txt
 reports: $(VIEWS_DIR)/reports/excerpts.rst
 handoff-bad: $(VIEWS_DIR)/netlist/bad/scan_chains.txt $(VIEWS_DIR)/reports/bad/ir.txt $(VIEWS_DIR)/bad/spef.txt \
-  $(VIEWS_DIR)/bad/sdc.txt $(VIEWS_DIR)/bad/pins.txt $(VIEWS_DIR)/bad/pin_assignment.txt
+  $(VIEWS_DIR)/bad/sdc.txt $(VIEWS_DIR)/bad/pins.txt $(VIEWS_DIR)/bad/pin_assignment.txt $(VIEWS_DIR)/bad/spares.txt
 
 # netlists as routed and the scan chains traced through them
 $(VIEWS_DIR)/netlist/inputs.stamp: FORCE
@@ -116,6 +117,21 @@ $(VIEWS_DIR)/bad/pin_assignment.txt: scripts/compare_pin_table.py flow/pin_assig
 	[ $$(grep -c "^FAIL" $@) -eq 1 ]
 	grep -q "^FAIL pin_table_assignment: s_axil_wdata\[12\] offset 52.620 um assigned, 52.668 um in the table" $@
 	sed -n 's/^FAIL pin_table_assignment/expected failure: pin_table_assignment/p' $@
+
+# each spare module's place, domain and clock leaf, every module with the same cells
+$(VIEWS_DIR)/spares/inputs.stamp: FORCE
+	$(call content_stamp,scripts/spare_map.tcl $(HANDOFF_DEF))
+
+$(VIEWS_DIR)/spares/solent_sic.spares.txt: $(VIEWS_DIR)/spares/inputs.stamp
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/spares/spares.log,scripts/spare_map.tcl)
+	@grep -h "^PASS" $(VIEWS_DIR)/spares/spares.log
+
+# a layout without spares must stop the map
+$(VIEWS_DIR)/bad/spares.txt: scripts/spare_map.tcl tests/cases/clock_tree_case.def
+	@mkdir -p $(@D)
+	! DEF=tests/cases/clock_tree_case.def OUT=$(@D)/spares_map.txt $(OPENROAD) -no_init -exit scripts/spare_map.tcl > $@ 2>&1
+	grep -q "^FAIL spare_map: tests/cases/clock_tree_case.def holds no spare cell" $@
+	sed -n 's/^FAIL spare_map/expected failure: spare_map/p' $@
 
 # timing of each mode at every corner
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/reports/timing_$(mode).stamp): $(VIEWS_DIR)/reports/timing_%.stamp: \

@@ -1,0 +1,108 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set expected_cells 17
+
+proc um {dbu} {
+  format %.3f [expr {$dbu / 1000.0}]
+}
+
+# clock port of a net, through buffers and clock gates
+proc clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  foreach pin {CLK A} {
+    set input [[$driver getInst] findITerm $pin]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return [clock_port [$input getNet]]
+    }
+  }
+  return ""
+}
+
+# the spare cells by module
+set modules {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> module]} {
+    dict lappend modules $module $inst
+  }
+}
+set faults {}
+if {![dict size $modules]} {
+  lappend faults "$::env(DEF) holds no spare cell"
+}
+
+set rows {}
+dict for {module cells} $modules {
+  set x1 {}
+  set kinds {}
+  set leaves {}
+  set domains {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+    dict incr kinds [regsub {_ASAP7_75t_[RLS]+$} [[$inst getMaster] getName] {}]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      if {[$clock getNet] eq "NULL"} {
+        lappend faults "[$inst getName] has no clock"
+        continue
+      }
+      lappend leaves [[$clock getNet] getName]
+      lappend domains [clock_port [$clock getNet]]
+    }
+  }
+  if {[llength $cells] != $expected_cells} {
+    lappend faults "$module has [llength $cells] cells, not $expected_cells"
+  }
+  if {![info exists mix]} {
+    set mix $kinds
+  } elseif {[lsort -stride 2 $kinds] ne [lsort -stride 2 $mix]} {
+    lappend faults "$module holds another mix of cells than the first module"
+  }
+  set domains [lsort -unique $domains]
+  if {[llength $domains] != 1 || $domains eq ""} {
+    lappend faults "$module: its flops are clocked from '$domains'"
+  }
+  regexp {^spare_([0-9]+)_([0-9]+)$} $module -> column row
+  lappend rows [list $column $row $module [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]] \
+    [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] [join $domains ,] [string map {\\ {}} [join [lsort -unique $leaves] ,]] \
+    [join [lmap {kind count} $kinds { expr {$count > 1 ? "$count $kind" : $kind} }] ", "]]
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "FAIL spare_map: $fault"
+  }
+  exit 1
+}
+
+set out [open $::env(OUT) w]
+puts $out "# spare modules of [$block getName] in $::env(DEF)"
+puts $out "# Each module lies within the box given by its centre and size, and its flops' functional D is tied low."
+puts $out [format "%-12s %9s %9s %7s %7s  %-12s %s" module x_um y_um w_um h_um domain clock_leaf]
+foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+  lassign $row - - module x y w h domain leaves
+  puts $out [format "%-12s %9s %9s %7s %7s  %-12s %s" $module $x $y $w $h $domain $leaves]
+}
+puts $out "\n# cells of every module"
+puts $out [lindex [lindex $rows 0] end]
+close $out
+puts "PASS spare_map: [llength $rows] modules of $expected_cells cells written to $::env(OUT)"
