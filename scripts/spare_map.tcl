@@ -94,6 +94,40 @@ if {[llength $faults]} {
   exit 1
 }
 
+# cells and utilization of the L with and without the spares, taps, end caps, fill and decaps left out
+set die [$block getDieArea]
+set margin [expr {[[$block getCoreArea] xMin]}]
+set width [$die xMax]
+set height [$die yMax]
+set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$height / 2 - $margin}] \
+  [expr {$width / 2 - $margin}] [expr {$height / 2 - $margin}] [expr {$width / 2 - $margin}] [expr {$height - $margin}] \
+  $margin [expr {$height - $margin}]]
+set core_area 0.0
+foreach {x1 y1} $core {x2 y2} [concat [lrange $core 2 end] [lrange $core 0 1]] {
+  set core_area [expr {$core_area + (double($x1) * $y2 - double($x2) * $y1) / 2}]
+}
+set counts {cells 0 area 0.0 spare_cells 0 spare_area 0.0 macro_area 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare_cells
+      dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
+    }
+  }
+}
+dict with counts {
+  set summary [format "%d standard cells of %.1f um2, %d of %.1f um2 without the spares;\
+    utilization of the L %.1f %%, %.1f %% without the spares" $cells [expr {$area / 1e6}] [expr {$cells - $spare_cells}] \
+    [expr {($area - $spare_area) / 1e6}] [expr {100.0 * ($area + $macro_area) / $core_area}] \
+    [expr {100.0 * ($area - $spare_area + $macro_area) / $core_area}]]
+}
+
 set out [open $::env(OUT) w]
 puts $out "# spare modules of [$block getName] in $::env(DEF)"
 puts $out "# Each module lies within the box given by its centre and size, and its flops' functional D is tied low."
@@ -104,5 +138,8 @@ foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
 }
 puts $out "\n# cells of every module"
 puts $out [lindex [lindex $rows 0] end]
+puts $out "\n# the layout"
+puts $out $summary
 close $out
+puts "spare_map: $summary"
 puts "PASS spare_map: [llength $rows] modules of $expected_cells cells written to $::env(OUT)"
