@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, and a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,28 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - low
      - The specification names that hold as the upper bound and its margin.
      - Hold at FF in the final whole sign-off
+   * - E1
+     - A committed synthesized netlist, meant to let the base rebuild after the RTL changes, would stand as the sign-off's synthesized netlist without being built, while for a metal-only change the base's RTL and scripts stay as they are and the change is a patch of its own.
+     - high
+     - No netlist is committed. The base rebuilds from its RTL and scripts, and the release records the sha256 of its routed DEF and GDS.
+     - A rebuild of release 1.1 to GDS in a fresh clone giving the recorded sha256 (run record Release 1.1)
+   * - E2
+     - A spare flop on an ungated leaf in a lane is clocked about 55 ps at SS after the gated lane flops around it, so delaying the accumulator's first-term flag through it misses setup by about 27 ps, and a metal-only change cannot move its clock pin.
+     - high
+     - Spare flops in a lane's span join that lane's datapath clock gate, and only the modules of the elbow and the register port take ungated leaves. The clock stage reports each spare flop's arrival against the flops within 10 um.
+     - Clock stage report of every spare flop at SS and FF on the release 1.1 layout (run record Release 1.1)
+   * - E3
+     - A register-domain rule that reads the register port's flops picks modules at the southwest corner when applied at the floorplan, where unplaced flops sit at the origin, and lets a module change domain between rebuilds when applied after placement.
+     - medium
+     - The domain follows from the outline and the macros alone: modules in the elbow within 30 um of the south edge take ``s_axil_aclk``.
+     - Spare map of ``make views`` on the release 1.1 layout, and the rebuild giving the same layout
+   * - E4
+     - A frozen comparison of pins, pin order and outline against a pins-only view of release 1.0 fails on every correct layout, since that view has no rows and so no core, and the stitcher still moved the scan ports.
+     - medium
+     - The match with release 1.0 is shown once, port by port, against its pin table. Every layout is held to the committed pin assignment by a check in ``make signoff``, and the stitcher moves no port.
+     - Run record Pin assignment (all 371 ports match), ``make check-pin-assignment`` in ``make signoff`` and its failure on a moved pin
+   * - E5
+     - The spares' judgement by the sign-off command was planned with an early run at the first placement, but an early run checks only constraints and taps, the structure and equivalence checks read the routed DEF, and the command traces no scan chains.
+     - medium
+     - The structure, equiv and rtl checks judge the placed netlist through ``-D stage=place`` with an output folder of their own. The project's scan shift simulation covers the spare flops, and power and IR are judged on the routed layout.
+     - Those runs on the placed release 1.1 netlist and the scan shift over every chain (run record Release 1.1)

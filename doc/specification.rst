@@ -338,4 +338,34 @@ Both resets are synchronous and active low. Each is registered at its port and s
 Scan
 ----
 
-Every flop is a scan flop (SDFH, QN only, so each chain inverts). Chains hold at most 300 flops, each of one clock domain, and are stitched by location after global placement. The number of chains SCAN_CHAINS is set from the first synthesis with 10% headroom. In scan shift ``scan_en`` is 1, every clock gate is open, and both clock pins carry the 100 MHz shift clock.
+Every flop is a scan flop (SDFH, QN only, so each chain inverts). Chains hold at most 300 flops, each of one clock domain, and are stitched by location after global placement. The number of chains SCAN_CHAINS is set from the first synthesis with 10% headroom. The scan ports have fixed places in the pin assignment, so each chain runs from the ``scan_in`` to the ``scan_out`` nearest its flops. The spare flops stand on the chains like every other flop. In scan shift ``scan_en`` is 1, every clock gate is open, and both clock pins carry the 100 MHz shift clock.
+
+Spare cells
+-----------
+
+From release 1.1 the block carries spare cells, so that a later functional change can be made in the metal layers alone. A spare module stands near each point of a 21.6 um grid over the L, the pitch of the M9 straps, so every cell lies within about 21.6 um of wire of a module. The grid points follow from the outline. A point that falls in a macro, its halo, a pin strip, the core margin or the notch moves to the nearest place where the module's footprint is free, which depends only on the outline and the macros. The modules are created after global placement and legalized with the other cells. The L holds 48 points.
+
+.. list-table:: Cells of one spare module, all RVT
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Scan flops
+     - 2 x SDFHx1
+   * - Inverters and buffers
+     - 2 x INVx1, BUFx2, BUFx4
+   * - Gates
+     - 2 x NAND2xp5, 2 x NOR2xp33, AND2x2, OR2x2, XOR2xp5, AOI22xp5, OAI21xp5
+   * - Ties
+     - TIEHIx1, TIELOx1
+
+The inputs of the NAND, AND and AOI gates are tied high and all other gate inputs low, from the module's own ties, and the outputs are open. The gates and ties are dont_touch, so no repair changes them. The flops are left free, because the tree builder stops on a dont_touch flop. A spare flop's functional D is tied low, its SE is ``scan_en``, and it stands on the nearest chain of its domain.
+
+A spare flop must be clocked with the flops that a change would connect it to, because a metal-only change cannot move its clock pin. A module in the span of a lane takes that lane's datapath clock gate, and is clocked with the gated lane flops around it rather than 30 to 55 ps after them on an ungated leaf. A module in the elbow takes the ungated ``clk``, and one within 30 um of the south edge, where the register port stands, takes ``s_axil_aclk``. The lane spans are those of the floorplan, the width of each arm divided by its lane count, so the domain of a module also follows from the outline. The clock stage prints each spare flop's arrival against the median of the flops within 10 um, late at SS and early at FF.
+
+A later metal-only change starts from the routed database of the release, changes no cell, place, fill or pin, and only adds or changes wires and vias. The RTL and scripts of the release stay as they are, so that make rebuilds that database, and the change is a script on it with its own sign-off configuration.
+
+Pin assignment
+--------------
+
+Every port has a written place in ``flow/pin_assignment.txt``: its edge, the corner that its offset counts from, the offset of the pin centre along the edge, its layer and its shape. The file was generated once from the routed pins of release 1.0 by ``scripts/pin_assignment.tcl`` and is an input from then on. The floorplan places and fixes every port from it, no later stage moves a port, and ``make check-pin-assignment`` holds the routed layout to it inside ``make signoff``. The transmit reference order of ``flow/txref_pins.txt`` stays as written, and the pin order check holds the notch pins to it.

@@ -66,13 +66,13 @@ Results
      - Run
    * - Bench, 12 runs
      - pass, ``cycles_per_sample`` 36, cancellation 20.8 dB at 10 lanes
-     - final whole sign-off (commit 4fe68a9), and ``make bench`` in the four-state simulator
+     - whole sign-off of release 1.1 (commit 3382e63), as of release 1.0 (commit 4fe68a9), and ``make bench`` in the four-state simulator
    * - Coverage
      - 98.7% of lines, 97.8% of branches (bars 90%)
-     - final whole sign-off (commit 4fe68a9)
+     - whole sign-off of release 1.1 (commit 3382e63), as of release 1.0 (commit 4fe68a9)
    * - Mutants, all modules
      - 28 of 30 caught (bar 26)
-     - final whole sign-off (commit 4fe68a9)
+     - whole sign-off of release 1.1 (commit 3382e63), as of release 1.0 (commit 4fe68a9)
    * - Mutants, control
      - 18 of 20 caught (bar 14)
      - same run
@@ -117,4 +117,4 @@ A first draw found that the RTL as synthesis reads it failed ``workload`` on bra
 Own checks
 ----------
 
-The sign-off command runs the bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover what it does not: a four-state scan shift simulation through every chain of the routed netlist, a four-state simulation in which no control output is unknown after reset, clock-path transition at every pin of the tree, the trunk share on M6 and M7, the SLVT share, the grade set-up as applied, the latency table, and the floorplan and scan targets (``scripts/``). The scan shift simulation fails on any bit that a chain shifts out wrong or unknown. Each check is seen to fail on a bad input kept in ``tests/cases/``.
+The sign-off command runs the bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover what it does not: a four-state scan shift simulation through every chain of the routed netlist, a four-state simulation in which no control output is unknown after reset, clock-path transition at every pin of the tree, the trunk share on M6 and M7, the SLVT share, the grade set-up as applied, the latency table, and the floorplan and scan targets (``scripts/``). The scan shift simulation fails on any bit that a chain shifts out wrong or unknown, and on any scan flop that no chain reaches. It counts the spare flops among the flops it shifted, and on the routed netlist of release 1.1 it shifted all 31 chains over 8,303 flops, the 96 spare flops among them, with no wrong or unknown bit. From release 1.1 the own checks also hold every port to the pin assignment. Each check is seen to fail on a bad input kept in ``tests/cases/``.

@@ -132,7 +132,25 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - 8,577
      - ``signoff_final.rst``
+   * - Release 1.1 trial, spares and fixed pins, placement repair without buffering
+     - Partial sign-off (slack, power, IR, electrical, clocks, placement)
+     - +19.2
+     - 0
+     - +9.4
+     - 0
+     - not run
+     - 8,661
+     - ``release_1_1.rst``
+   * - Release 1.1, spares and fixed pins, from an empty build (commit 3382e63)
+     - GDS and sign-off
+     - +33.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,127
+     - ``release_1_1.rst``, ``pin_assignment.rst``
 
-The final whole sign-off ends SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passes; the release run on the same build passes 30 checks with nothing open (``signoff_final.rst``). ``signoff.csv`` holds its figures, which later runs are compared with. ``solent_sic_routed.png`` is the routed layout of that run (``make routed-picture``, scaled down).
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. ``solent_sic_routed.png`` is the routed layout of release 1.1 (``make routed-picture``, scaled down).
 
 The layout stages run in the router with 8 threads, the floorplan and placement with 4. From an empty build folder, synthesis takes about a minute and the layout to GDS under 2 minutes, and a whole sign-off run about 16 minutes.

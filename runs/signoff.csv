@@ -3,15 +3,15 @@ solent_sic,bench_cancellation_db,20.8
 solent_sic,bench_cycles_per_sample,36
 solent_sic,bench_latency_receive_cycles,45
 solent_sic,bench_latency_transmit_cycles,50
-solent_sic,cell_area_um2,8576.86
+solent_sic,cell_area_um2,9126.82
 solent_sic,core_area_um2,27626.4
 solent_sic,die_area_um2,28349.1
 solent_sic,excepted_endpoints,0
 solent_sic,exceptions,2
-solent_sic,hold_slack_ns,0.008306
+solent_sic,hold_slack_ns,0.008919
 solent_sic,period_ns,0.904224
-solent_sic,power_mw,194.137
-solent_sic,setup_slack_ns,0.021173
+solent_sic,power_mw,195.186
+solent_sic,setup_slack_ns,0.032977
 solent_sic,synth_cells,41329
-solent_sic,timed_endpoints,38614
-solent_sic,wire_length_um,333902
+solent_sic,timed_endpoints,38822
+solent_sic,wire_length_um,337527
