@@ -22,7 +22,7 @@ Its figures are in ``signoff.csv``. The routed DEF and GDS of that build have th
    * - ``build/gds/solent_sic.gds``
      - ``e5693716264834d47b4deb09e77da0d25e8471679e8279e979bc45c33c2000e3``
 
-A working build of the same commits, with the layout stages run one by one, gave the same two files before the release build started.
+``make gds`` in a second fresh clone with an empty build folder, at commit 5a67123, rebuilt synthesis and the layout and gave the same two sums, so the base rebuilds from the committed RTL and scripts alone.
 
 Before and after
 ----------------
