@@ -103,6 +103,8 @@ Release 1.0 figures are those of its final whole sign-off (commit 4fe68a9, ``sig
 
 No margin of release 1.0 is lost beyond the spread of a rebuild. The clock-pin transition moved by 0.1 ps and the trunk share by 0.1 point, within the 44.7 to 45.7 ps that layouts with the same clock stage gave (``clock_slew_margin.rst``).
 
+The port paths move with the placement, although every pin stands where it stood. On the hand-off SPEF the transmit reference inputs keep +11.1 ps of hold at FF against +17.1 ps in release 1.0, the register port inputs +12.0 ps against +8.4 ps, and the register port inputs +456.1 ps of setup at SS against +494.1 ps (timing reports of ``make views``, excerpts in ``handoff_reports.rst``). Every port path keeps more than the block's worst hold of +8.9 ps.
+
 The cells and the utilization grew by more than the spares. Setup repair at the place stage first sizes cells, which met every path on this placement (+39.2 ps with the margin it keeps), and then tries a round of buffering, which it keeps whenever the worst slack gains. Here the round added 15,072 buffers and inverters and removed 1,658 for a gain of 0.4 ps (from +39.2 to +39.5 ps), where on the placement of release 1.0 it added 4,281 for 8.9 ps, of 4,845 over the whole repair (place stage logs).
 
 The round is kept or dropped by a fraction of a picosecond, so any change of the placement can tip it. A layout whose placement changed only in its scan ports, with no spares, dropped the round and inserted 48 buffers. A build of release 1.1 with ``-skip_buffering`` in the place stage's setup repair gave 61,191 placed cells and 8,661 um2, release 1.0 plus the spares, with the same IR drop and 194.6 mW, but 19.2 ps of setup at SS, 2.0 ps less than release 1.0. That setting was not kept, so the place stage repairs as in release 1.0 and release 1.1 carries about 10,500 more inverters and buffers at 0.5% more power.
