@@ -10,7 +10,12 @@ The release build is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone wit
     scan shift: 31 chains over 8303 of 8303 scan flops, 155 to 272 long, 96 of 96 spare flops among them
     SCAN SHIFT PASS
 
-Its figures are in ``signoff.csv``. The routed DEF and GDS of that build have these sha256 sums:
+Its figures are in ``signoff.csv``. On the same build, ``make views`` at commit 84f2cdd built and read back every view (the pin table matched the assignment for all 371 ports, and the spare map listed 48 modules of 17 cells), ``make handoff-bad`` saw every guard fail on its bad input, and ``signoff run signoff/solent_sic.toml --release`` at commit 007c261 ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS solent_sic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The routed DEF and GDS of that build have these sha256 sums:
 
 .. list-table::
    :header-rows: 1
