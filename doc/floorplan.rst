@@ -322,7 +322,7 @@ The spare modules (Solent-SIC specification, section Spare cells) are placed by 
 
 Of the 48 points, 24 fell in macros, halos or strips, or too near a module already placed, and moved. Most of those are the points over the lane columns at the north and south edges, which moved to the logic in front of the banks. One point of the south arm's bottom row moved into the elbow near the south edge, and one point inside the east alignment memory moved below it, so both took ``s_axil_aclk``. The grid alone leaves lanes 2 and 6 without a point in their spans, since a span (16.4 um in the north arm, 16.6 um in the south arm) is narrower than the pitch, but moved points give lane 2 three modules and lane 6 one.
 
-The clock stage splits each lane gate's sinks into leaf groups by place, and a spare flop joins the leaf gate of the group it stands in. Its report ``build/cts/spare_clocks.txt`` gives each spare flop's arrival against the median of the other flops within 10 um. On the release 1.1 layout the 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS (late) and -2.1 to +2.4 ps at FF (early), and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.1 to +6.9 ps at FF.
+The clock stage splits each lane gate's sinks into leaf groups by place, and a spare flop joins the leaf gate of the group it stands in. Its report ``build/cts/spare_clocks.txt`` gives each spare flop's arrival against the median of the other flops within 10 um. On the release 1.1 layout the 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS (late) and -2.1 to +2.4 ps at FF (early), and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
 
 Two metal-only changes
 ----------------------

@@ -3,14 +3,16 @@ Solent-SIC integration
 
 Solent-SIC is taken into the chip as a hardened block, one instance for each antenna pair, so the chip carries two. Each instance is an L whose notch holds the transmit front end of its pair. The chip connects the three streams, the register port, scan and the supplies, and times the block with its views. Ports, registers and their behaviour are given in Solent-SIC interface, and the layout in Solent-SIC floorplan.
 
-The figures on this page come from the final layout, built at commit 4fe68a9 from an empty build folder by ``make signoff SIGNOFF_ARGS=--record``. Stage figures are those of the logs of the layout flow in that build. Sign-off figures are those of the final whole sign-off, the run of ``signoff run signoff/solent_sic.toml --record`` inside the same ``make signoff`` (run record Final whole sign-off), and own-check figures those of the project's own checks that it ran next. View figures come from ``make views`` on the same build. The final whole sign-off ended SIGNOFF PASS and every own check passed, and the release run on the same build passed with nothing open, so this layout is release 1.0 (section Limits of the hand-off).
+This page describes release 1.1. It has the RTL, constraints, outline and macros of release 1.0, and adds 48 spare modules for functional changes in the metal layers alone (section Spare cells). Each port stands at a written place, the one that it had in release 1.0, and the two releases are pin-compatible (section Pins).
+
+The figures on this page come from the layout of release 1.1, built at commit 3382e63 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record``. Later commits change no input of the layout. Stage figures are those of the logs of the layout flow in that build. Sign-off figures are those of the whole sign-off, the run of ``signoff run signoff/solent_sic.toml --record`` inside the same ``make signoff`` (run record Release 1.1), and own-check figures those of the project's own checks that it ran next. View figures come from ``make views`` on the same build at commit 84f2cdd. The whole sign-off ended SIGNOFF PASS with 29 checks passed and every own check passed, so this layout is release 1.1 (section Limits of the hand-off).
 
 Outline and notch
 -----------------
 
-The die is a bounding box of W by H from which the northeast quarter is cut away. The transmit front end of the same antenna pair sits in that quarter, against the notch's west edge (x = W/2) and south edge (y = H/2), and the two edges meet at the inner corner (W/2, H/2). No cell, row, wire or pin of the block lies in the notch, and only the transmit reference pins stand on its two edges (floorplan check on the floorplan and placed DEFs). The detailed router of the block counts 132 markers at those pins, an end-of-line spacing and a short on each, because it takes the notch for an obstruction. The routing check of the final whole sign-off finds none.
+The die is a bounding box of W by H from which the northeast quarter is cut away. The transmit front end of the same antenna pair sits in that quarter, against the notch's west edge (x = W/2) and south edge (y = H/2), and the two edges meet at the inner corner (W/2, H/2). No cell, row, wire or pin of the block lies in the notch, and only the transmit reference pins stand on its two edges (floorplan check on the floorplan and placed DEFs). The detailed router of the block counts 132 markers at those pins, an end-of-line spacing and a short on each, because it takes the notch for an obstruction. The routing check of the whole sign-off finds none.
 
-.. list-table:: Outline of the final layout
+.. list-table:: Outline of the release 1.1 layout
    :header-rows: 1
 
    * - Quantity
@@ -18,7 +20,7 @@ The die is a bounding box of W by H from which the northeast quarter is cut away
      - Run
    * - Bounding box W by H
      - 168.264 by 168.480 um (28,349 um2)
-     - floorplan stage log, final whole sign-off (``die_area_um2``)
+     - floorplan stage log, whole sign-off (``die_area_um2``)
    * - Notch, W/2 by H/2
      - 84.132 by 84.240 um
      - pin table of ``make views`` (inner corner)
@@ -37,7 +39,7 @@ The outline has been fixed since RTL freeze (commit db47dcb). The sign-off goal 
 Pins
 ^^^^
 
-.. list-table:: Pin edges of the final layout, pin table of ``make views``
+.. list-table:: Pin edges of the release 1.1 layout, pin table of ``make views``
    :header-rows: 1
 
    * - Ports
@@ -57,17 +59,21 @@ Pins
      - M5
      - x from 2.0 to 83.9 um
    * - ``scan_in``, ``scan_out``
-     - The outer edges, each port nearest the end flop of its chain
+     - The outer edges
      - M4 on the west and east edges, M5 on the north and south edges
-     - 28 on the west, 20 on the south, 7 on the north and 7 on the east edge. They follow the chains, so they move with each placement
+     - 28 on the west, 20 on the south, 7 on the north and 7 on the east edge, at their places of release 1.0
    * - ``VDD``, ``VSS``
      - Over the whole L
      - M9
      - Section Supplies
 
-The pin order of the notch is written in ``flow/txref_pins.txt`` and handed to the transmit front end. It counts each pin from the inner corner outwards at a pitch of 0.576 um, and the floorplan moves each pin up to the next routing track. The table gives the pin centres of the final layout.
+Every port stands at a written place in the pin assignment ``flow/pin_assignment.txt``. A line gives the port's edge, the corner that its offset counts from, the offset of the pin centre along the edge, the layer and the shape. The notch edges count from the inner corner, the west and south edges from the southwest corner, the east edge from the southeast corner and the north edge from the northwest corner. The floorplan places and fixes every port from this file, and no later stage moves a port. ``make check-pin-assignment``, one of the own checks of ``make signoff``, holds the routed layout to the assignment, and on the release 1.1 layout it found all 371 ports at their assigned places.
 
-.. list-table:: Notch pins of the final layout, pin table of ``make views``
+The assignment was generated once from the routed pins of release 1.0 and is an input from then on. Port by port, all 371 signal ports match the pin table of release 1.0 in edge, offset and layer (run record Pin assignment), and release 1.1 is therefore pin-compatible with release 1.0. The scan ports keep their release 1.0 places, and each chain is stitched between its fixed ``scan_in`` and ``scan_out`` (section Scan). The pin table of ``make views`` on the release 1.1 layout does not differ from that of release 1.0.
+
+The pin order of the notch is written in ``flow/txref_pins.txt`` and handed to the transmit front end. It counts each pin from the inner corner outwards at a pitch of 0.576 um. The pin assignment puts each of these pins on the next routing track past its written offset, and the pin order check holds them to the written order. The table gives the pin centres of the release 1.1 layout.
+
+.. list-table:: Notch pins of the release 1.1 layout, pin table of ``make views``
    :header-rows: 1
 
    * - Edge
@@ -112,7 +118,7 @@ The two clocks are synchronous. Every path between them is timed with no synchro
 
 The paths between the two clocks lie inside the block, so a Liberty view of the block does not show them. Any skew that the chip adds between the two clock pins is not covered by the sign-off of the block, and must be checked by flat timing of the chip with the netlist and SPEF of the block.
 
-.. list-table:: Clock insertion delay of the final layout, mode func
+.. list-table:: Clock insertion delay of the release 1.1 layout, mode func
    :header-rows: 1
 
    * - Clock
@@ -122,28 +128,28 @@ The paths between the two clocks lie inside the block, so a Liberty view of the 
      - FF
    * - ``clk``
      - Mean arrival at the registers
-     - 247.2 ps
-     - 181.8 ps
-     - 144.9 ps
+     - 250.0 ps
+     - 183.6 ps
+     - 146.2 ps
    * - ``clk``
      - Earliest to latest sink
-     - 191.6 to 293.1 ps
-     - 142.0 to 216.1 ps
-     - 113.9 to 173.3 ps
+     - 197.8 to 293.4 ps
+     - 148.2 to 216.7 ps
+     - 119.8 to 175.2 ps
    * - ``s_axil_aclk``
      - Mean arrival at the registers
-     - 261.4 ps
-     - 192.3 ps
-     - 151.6 ps
+     - 246.9 ps
+     - 181.3 ps
+     - 142.9 ps
    * - ``s_axil_aclk``
      - Earliest to latest sink
-     - 236.6 to 291.6 ps
-     - 174.0 to 213.1 ps
-     - 137.2 to 166.9 ps
+     - 224.0 to 271.7 ps
+     - 163.9 to 198.6 ps
+     - 128.7 to 155.8 ps
 
-The mean arrivals are the ``clock_arrival`` figures of the final whole sign-off, and the timing report of ``make views`` gives the same values on its own extraction. The earliest and latest sinks come from that report (``report_clock_latency``, rising edges) and include the macro clock pins. The earliest ``clk`` sink is a tap bank, because every macro is clocked ahead of the flops that feed it (Solent-SIC specification, section Macro clocks).
+The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and the timing report of ``make views`` gives the same values on its own extraction. The earliest and latest sinks come from that report (``report_clock_latency``, rising edges) and include the macro clock pins. The earliest ``clk`` sink is a tap bank, because every macro is clocked ahead of the flops that feed it (Solent-SIC specification, section Macro clocks).
 
-The register tree, with 143 sinks, is far shallower than the core tree, so the clock stage adds buffers at its root until the mean arrival of ``clk`` is less than 12 ps later than that of ``s_axil_aclk``. On the final layout the clock stage log ends with ``s_axil_aclk`` 7.3 ps later than ``clk``, and the final whole sign-off puts it 14.2 ps later at SS, with a clock skew of 31.6 ps. The port registers lie within 15.3 ps of the mean arrival of ``clk`` and within 4.3 ps of that of ``s_axil_aclk`` at SS, against a bar of 5% of each period.
+The register tree, with 155 sinks (12 of them spare flops), is far shallower than the core tree, so the clock stage adds buffers at its root until the mean arrival of ``clk`` is less than 12 ps later than that of ``s_axil_aclk``. On the release 1.1 layout the clock stage log ends with ``s_axil_aclk`` 7.2 ps earlier than ``clk``, and the whole sign-off puts it 3.1 ps earlier at SS, with a clock skew of 30.3 ps. The port registers lie within 14.9 ps of the mean arrival of ``clk`` and within 1.5 ps of that of ``s_axil_aclk`` at SS, against a bar of 5% of each period.
 
 Port timing
 -----------
@@ -178,9 +184,9 @@ Each port has a budget outside the block, given as a share of the period of the 
      - ``clk``
      - 40%, 361.7 ps
 
-``scan_en`` is held at 0 by case analysis in mode func. In the final whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 225.7 ps of setup at SS (``scan_out[14]``) and 48.3 ps of hold at FF (``scan_out[0]``). The table gives the slack left beyond the budgets for each interface, from the timing report of ``make views`` on the hand-off SPEF.
+``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 160.6 ps of setup at SS (``scan_out[13]``) and 49.0 ps of hold at FF (``m_axis_rxout_tdata[4]``). The table gives the slack left beyond the budgets for each interface, from the timing report of ``make views`` on the hand-off SPEF.
 
-.. list-table:: Worst slack of the port paths by interface, mode func, timing report of ``make views``
+.. list-table:: Worst slack of the port paths by interface, mode func, timing report of ``make views`` on the release 1.1 layout
    :header-rows: 1
 
    * - Interface
@@ -193,75 +199,75 @@ Each port has a budget outside the block, given as a share of the period of the 
    * - Transmit reference
      - In
      - 65
-     - 288.0 ps
-     - 58.8 ps
-     - 423.4 ps
-     - 17.1 ps
+     - 275.7 ps
+     - 42.7 ps
+     - 413.1 ps
+     - 11.1 ps
    * - Transmit reference
      - Out (``s_axis_txref_tready``)
      - 1
-     - 282.2 ps
-     - 222.4 ps
-     - 430.5 ps
-     - 101.3 ps
+     - 299.8 ps
+     - 198.6 ps
+     - 441.9 ps
+     - 90.1 ps
    * - Receive in
      - In
      - 65
-     - 151.2 ps
-     - 44.4 ps
-     - 331.8 ps
-     - 13.7 ps
+     - 161.5 ps
+     - 46.0 ps
+     - 336.5 ps
+     - 13.0 ps
    * - Receive in
      - Out (``s_axis_rxin_tready``)
      - 1
-     - 311.9 ps
-     - 157.9 ps
-     - 422.2 ps
-     - 71.0 ps
+     - 302.8 ps
+     - 162.3 ps
+     - 417.9 ps
+     - 73.4 ps
    * - Cancelled receive out
      - In (``m_axis_rxout_tready``)
      - 1
-     - 160.8 ps
-     - 63.8 ps
-     - 335.9 ps
-     - 21.6 ps
+     - 169.5 ps
+     - 42.6 ps
+     - 339.2 ps
+     - 15.7 ps
    * - Cancelled receive out
      - Out
      - 65
-     - 301.3 ps
-     - 118.9 ps
-     - 415.5 ps
-     - 51.0 ps
+     - 311.2 ps
+     - 114.1 ps
+     - 422.5 ps
+     - 49.0 ps
    * - Register port
      - In
      - 66
-     - 494.1 ps
-     - 34.8 ps
-     - 625.3 ps
-     - 8.4 ps
+     - 456.1 ps
+     - 37.8 ps
+     - 612.5 ps
+     - 12.0 ps
    * - Register port
      - Out
      - 41
-     - 537.2 ps
-     - 121.8 ps
-     - 658.2 ps
-     - 54.1 ps
+     - 540.5 ps
+     - 122.2 ps
+     - 657.7 ps
+     - 53.6 ps
    * - Core reset and scan
      - In
      - 33
-     - 249.1 ps
-     - 44.9 ps
-     - 391.8 ps
-     - 13.4 ps
+     - 243.2 ps
+     - 30.7 ps
+     - 377.4 ps
+     - 10.6 ps
    * - Core reset and scan
      - Out
      - 31
-     - 226.1 ps
-     - 119.1 ps
-     - 373.6 ps
-     - 49.5 ps
+     - 161.7 ps
+     - 118.9 ps
+     - 331.2 ps
+     - 50.5 ps
 
-The least hold slack of all, 8.4 ps at FF, is that of ``s_axil_wdata[15]`` into the register port. In mode shift every port has a budget of 40% of the 10 ns shift period against its own clock, and the port paths of the same report have at least 5,340.3 ps of setup at SS and 8.1 ps of hold at FF. The timing of the block takes a BUFx2_ASAP7_75t_R as the driver of every input and 5 fF as the load of every output.
+The least hold slack of the ports, 10.6 ps at FF, is that of ``scan_in[5]`` into the first flop of chain 5. In mode shift every port has a budget of 40% of the 10 ns shift period against its own clock, and the port paths of the same report have at least 5,350.3 ps of setup at SS and 9.6 ps of hold at FF. The timing of the block takes a BUFx2_ASAP7_75t_R as the driver of every input and 5 fF as the load of every output. Although every pin stands where it stood in release 1.0, the placement behind the pins has changed, and the port slacks differ from those of release 1.0 by up to 64.4 ps (the scan outputs at SS). The timing views of release 1.0 therefore do not serve release 1.1.
 
 Every data port with logic behind it has a BUFx4_ASAP7_75t_R beside its pin (207 inputs and 136 outputs, place stage log), except ``scan_en``, which drives a buffer tree. The inputs that nothing reads are ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]``. ``s_axil_bresp[1:0]`` and ``s_axil_rresp[0]`` are constant 0.
 
@@ -317,34 +323,354 @@ Scan
 
 Every flop is a scan flop with an inverting output (SDFHx1_ASAP7_75t_R, QN only), so a chain of an odd number of flops inverts its data and a chain of an even number does not. Each chain holds the flops of one clock domain. In scan shift ``scan_en`` is 1, which opens every clock gate, and both clock pins carry the shift clock in phase. ``scan_en`` must be 0 in functional operation.
 
-.. list-table:: Chains of the final layout, place stage
+.. list-table:: Chains of the release 1.1 layout, place stage and chain list of ``make views``
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops a chain
      - Output
-   * - 6, 10, 14, 21, 25, 29
+   * - 0, 1, 2, 3, 5, 9, 10, 11, 12, 16, 17, 19, 20, 21, 22, 26, 28, 29
      - ``clk``
-     - 268
+     - 272
      - Not inverted
-   * - The other 24 of 0 to 29
+   * - 4, 6, 8, 13, 14, 15, 18, 23, 24, 25, 27, 30
      - ``clk``
-     - 269
+     - 271
      - Inverted
-   * - 30
+   * - 7
      - ``s_axil_aclk``
-     - 143
+     - 155
      - Inverted
 
-``build/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the final netlist with no wrong or unknown bit. In mode shift the final whole sign-off gives a setup slack of 5.34 ns at SS and a hold slack of 8.3 ps at FF.
+The chains hold 8,303 flops, the 96 spare flops among them (section Spare cells). Each spare flop stands on the chain of its own domain nearest to it, with its functional D tied low. Scan shift passes through it like any other flop. Chain 7 carries the 12 spare flops of the register domain, and 84 more stand on 22 of the core chains. The register domain's chain is chain 7 in release 1.1 and was chain 30 in release 1.0, because each chain now runs between fixed scan ports and the register domain took the port pair nearest its flops. A scan pattern written for release 1.0 therefore does not apply to release 1.1.
+
+``build/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the routed netlist of release 1.1, over 8,303 of 8,303 scan flops with all 96 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.35 ns at SS and a hold slack of 8.9 ps at FF.
+
+Spare cells
+-----------
+
+The block carries 48 spare modules, so that a later functional change can be made in the metal layers alone. Each module holds the same 17 RVT cells, named ``spare_<column>_<row>_<cell>`` after the grid point of the module:
+
+.. list-table:: Cells of one spare module
+   :header-rows: 1
+
+   * - Cells
+     - Instances
+     - Inputs in the base layout
+   * - 2 x SDFHx1
+     - ``flop0``, ``flop1``
+     - D on the module's low net, SE on ``scan_en``, SI on its scan chain, CLK on the leaf given in the map
+   * - 2 x INVx1, BUFx2, BUFx4
+     - ``inverter0``, ``inverter1``, ``buffer0``, ``buffer1``
+     - The module's low net
+   * - 2 x NAND2xp5, AND2x2, AOI22xp5
+     - ``nand0``, ``nand1``, ``and0``, ``aoi0``
+     - The module's high net
+   * - 2 x NOR2xp33, OR2x2, XOR2xp5, OAI21xp5
+     - ``nor0``, ``nor1``, ``or0``, ``xor0``, ``oai0``
+     - The module's low net
+   * - TIEHIx1, TIELOx1
+     - ``tie_high``, ``tie_low``
+     - None. They drive the high net ``spare_<column>_<row>_high`` and the low net ``spare_<column>_<row>_low``
+
+Every gate input is tied to the TIEHI or TIELO net of its own module, and every gate output is open. The gates, inverters, buffers, ties and both tie nets are dont_touch, and no repair of the flow has changed them. The flops are not dont_touch, because the clock tree builder stops on a dont_touch flop. The sign-off command needs no entry for the tied spares, and its structure, equiv and rtl checks passed both on the placed netlist of the release build and in the whole sign-off (run record Release 1.1). A spare flop's QN carries its chain on to the scan input of the next flop, directly or, for 24 of the 96 spare flops, through a buffer, and a change may add loads to it. A change that uses a spare flop moves its D from the low net to the new logic and leaves CLK, SE and SI as they are.
+
+Module ``spare_<column>_<row>`` stands near the grid point ((column + 1/2) x 21.6 um, (row + 1/2) x 21.6 um), at the pitch of the M9 straps, which was chosen to bring a module within about 21.6 um of wire of any cell. Of the 64 points of the bounding box, the 16 in the notch are dropped. A point whose module would overlap a macro with its halo, a pin strip, the core margin, the notch or another module moves to the nearest free place. The places therefore follow from the outline and the macros alone (Solent-SIC floorplan, section Spare cells). On the routed layout every spare cell lies within 4.5 um of the place that its module took.
+
+.. list-table:: Clock domains of the spare flops
+   :header-rows: 1
+
+   * - Clock of the flops
+     - Modules
+     - Where
+   * - ``s_axil_aclk``, ungated
+     - 6
+     - The elbow within 30 um of the south edge, beside the register port
+   * - ``clk``, ungated
+     - 11
+     - The rest of the elbow
+   * - ``clk``, a leaf of one lane's datapath clock gate
+     - 31
+     - The spans of the ten lanes, one to five modules a lane
+
+A spare flop is a sink of its domain's clock tree in the base layout, and a change that uses it therefore changes no clock net. A flop in a lane's span is clocked with the gated lane flops around it, and like them it is clocked only while that lane's gate is open. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/cts/spare_clocks.txt``). The 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS and -2.1 to +2.4 ps at FF, and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
+
+The map below is the output of ``make spare-map`` on the release 1.1 layout (``spares/solent_sic.spares.txt`` of the views). The place of a module is the centre of the box around its 17 cells, and a module whose two flops stand on different leaves lists both.
+
+.. list-table:: Spare-cell map of the release 1.1 layout, ``make spare-map``
+   :header-rows: 1
+
+   * - Module
+     - x (um)
+     - y (um)
+     - Flop domain
+     - Clock leaf
+   * - spare_0_0
+     - 10.4
+     - 10.7
+     - ``s_axil_aclk``
+     - ``clknet_leaf_4_s_axil_aclk``
+   * - spare_0_1
+     - 10.1
+     - 32.3
+     - ``clk``
+     - ``clknet_leaf_255_clk``
+   * - spare_0_2
+     - 10.4
+     - 53.9
+     - ``clk``
+     - ``clknet_leaf_308_clk``
+   * - spare_0_3
+     - 10.6
+     - 75.6
+     - ``clk``
+     - ``clknet_leaf_314_clk``, ``clknet_leaf_315_clk``
+   * - spare_0_4
+     - 10.4
+     - 97.1
+     - ``clk``
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf40_gclk``
+   * - spare_0_5
+     - 10.8
+     - 118.8
+     - ``clk``
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf71_gclk``
+   * - spare_0_6
+     - 15.3
+     - 138.2
+     - ``clk``
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf108_gclk``, ``g_lane[0].u_lane.u_gate.u_icg_leaf109_gclk``
+   * - spare_0_7
+     - 15.2
+     - 130.4
+     - ``clk``
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf92_gclk``
+   * - spare_1_0
+     - 32.0
+     - 10.7
+     - ``s_axil_aclk``
+     - ``clknet_leaf_4_s_axil_aclk``
+   * - spare_1_1
+     - 31.7
+     - 32.4
+     - ``clk``
+     - ``clknet_leaf_245_clk``
+   * - spare_1_2
+     - 32.0
+     - 53.9
+     - ``clk``
+     - ``clknet_leaf_274_clk``, ``clknet_leaf_286_clk``
+   * - spare_1_3
+     - 32.3
+     - 75.6
+     - ``clk``
+     - ``clknet_leaf_217_clk``
+   * - spare_1_4
+     - 31.9
+     - 97.1
+     - ``clk``
+     - ``g_lane[1].u_lane.u_gate.u_icg_leaf85_gclk``, ``g_lane[1].u_lane.u_gate.u_icg_leaf86_gclk``
+   * - spare_1_5
+     - 32.0
+     - 118.5
+     - ``clk``
+     - ``g_lane[1].u_lane.u_gate.u_icg_leaf92_gclk``, ``g_lane[1].u_lane.u_gate.u_icg_leaf93_gclk``
+   * - spare_1_6
+     - 48.1
+     - 138.2
+     - ``clk``
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf110_gclk``
+   * - spare_1_7
+     - 48.3
+     - 130.9
+     - ``clk``
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf100_gclk``, ``g_lane[2].u_lane.u_gate.u_icg_leaf102_gclk``
+   * - spare_2_0
+     - 53.6
+     - 10.7
+     - ``s_axil_aclk``
+     - ``clknet_leaf_11_s_axil_aclk``
+   * - spare_2_1
+     - 52.0
+     - 32.5
+     - ``clk``
+     - ``clknet_leaf_232_clk``
+   * - spare_2_2
+     - 52.0
+     - 53.6
+     - ``clk``
+     - ``clknet_leaf_282_clk``
+   * - spare_2_3
+     - 53.0
+     - 75.5
+     - ``clk``
+     - ``clknet_leaf_220_clk``
+   * - spare_2_4
+     - 53.9
+     - 97.2
+     - ``clk``
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf52_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf53_gclk``
+   * - spare_2_5
+     - 54.0
+     - 118.4
+     - ``clk``
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf74_gclk``
+   * - spare_2_6
+     - 43.4
+     - 121.2
+     - ``clk``
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf88_gclk``, ``g_lane[2].u_lane.u_gate.u_icg_leaf89_gclk``
+   * - spare_2_7
+     - 64.2
+     - 120.8
+     - ``clk``
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf89_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf91_gclk``
+   * - spare_3_0
+     - 75.7
+     - 10.5
+     - ``s_axil_aclk``
+     - ``clknet_leaf_15_s_axil_aclk``
+   * - spare_3_1
+     - 71.4
+     - 18.4
+     - ``s_axil_aclk``
+     - ``clknet_leaf_14_s_axil_aclk``
+   * - spare_3_2
+     - 75.3
+     - 62.9
+     - ``clk``
+     - ``clknet_leaf_325_clk``
+   * - spare_3_3
+     - 75.1
+     - 75.5
+     - ``clk``
+     - ``clknet_leaf_328_clk``
+   * - spare_3_4
+     - 75.4
+     - 97.2
+     - ``clk``
+     - ``g_lane[4].u_lane.u_gate.u_icg_leaf58_gclk``, ``g_lane[4].u_lane.u_gate.u_icg_leaf61_gclk``
+   * - spare_3_5
+     - 75.2
+     - 118.7
+     - ``clk``
+     - ``g_lane[4].u_lane.u_gate.u_icg_leaf79_gclk``
+   * - spare_3_6
+     - 65.0
+     - 113.4
+     - ``clk``
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf86_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf87_gclk``
+   * - spare_3_7
+     - 75.4
+     - 111.2
+     - ``clk``
+     - ``g_lane[4].u_lane.u_gate.u_icg_leaf71_gclk``
+   * - spare_4_0
+     - 83.2
+     - 3.0
+     - ``s_axil_aclk``
+     - ``clknet_leaf_15_s_axil_aclk``
+   * - spare_4_1
+     - 97.1
+     - 47.7
+     - ``clk``
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf126_gclk``
+   * - spare_4_2
+     - 97.0
+     - 54.8
+     - ``clk``
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf130_gclk``, ``g_lane[5].u_lane.u_gate.u_icg_leaf131_gclk``
+   * - spare_4_3
+     - 96.7
+     - 75.5
+     - ``clk``
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf132_gclk``
+   * - spare_5_0
+     - 120.0
+     - 47.1
+     - ``clk``
+     - ``g_lane[7].u_lane.u_gate.u_icg_leaf110_gclk``
+   * - spare_5_1
+     - 109.2
+     - 47.4
+     - ``clk``
+     - ``g_lane[6].u_lane.u_gate.u_icg_leaf49_gclk``, ``g_lane[6].u_lane.u_gate.u_icg_leaf50_gclk``
+   * - spare_5_2
+     - 118.7
+     - 55.1
+     - ``clk``
+     - ``g_lane[7].u_lane.u_gate.u_icg_leaf115_gclk``, ``g_lane[7].u_lane.u_gate.u_icg_leaf116_gclk``
+   * - spare_5_3
+     - 118.2
+     - 75.6
+     - ``clk``
+     - ``g_lane[7].u_lane.u_gate.u_icg_leaf119_gclk``
+   * - spare_6_0
+     - 140.2
+     - 46.8
+     - ``clk``
+     - ``g_lane[8].u_lane.u_gate.u_icg_leaf93_gclk``
+   * - spare_6_1
+     - 151.0
+     - 47.5
+     - ``clk``
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf13_gclk``
+   * - spare_6_2
+     - 139.8
+     - 54.3
+     - ``clk``
+     - ``g_lane[8].u_lane.u_gate.u_icg_leaf101_gclk``
+   * - spare_6_3
+     - 140.0
+     - 75.6
+     - ``clk``
+     - ``g_lane[8].u_lane.u_gate.u_icg_leaf127_gclk``
+   * - spare_7_0
+     - 162.2
+     - 47.4
+     - ``clk``
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf91_gclk``
+   * - spare_7_1
+     - 161.7
+     - 55.1
+     - ``clk``
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf107_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf108_gclk``
+   * - spare_7_2
+     - 161.9
+     - 62.5
+     - ``clk``
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf111_gclk``
+   * - spare_7_3
+     - 161.8
+     - 75.6
+     - ``clk``
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf119_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf128_gclk``
+
+The map ends with the cells and the utilization of the layout, where taps, end caps, fill and decaps are not counted::
+
+    71844 standard cells of 9126.8 um2, 71028 of 9041.4 um2 without the spares; utilization of the L 64.2 %, 63.8 % without the spares
+
+A metal-only change starts from the routed database of release 1.1, changes no cell, place, fill or pin, and only adds or changes wires and vias. The routed DEF and GDS of release 1.1 have the sha256 sums below, by which a rebuilt base is recognized as the released one. A second fresh clone with an empty build folder at commit 5a67123 rebuilt both files to the same sums (run record Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``build/eco/solent_sic.def``
+     - ``51e994b5595c3eeb9ee16c1ca986ea2ece759d70d0820e77d1d3f4fb193ac34d``
+   * - ``build/gds/solent_sic.gds``
+     - ``e5693716264834d47b4deb09e77da0d25e8471679e8279e979bc45c33c2000e3``
+
+Solent-SIC floorplan, section Two metal-only changes, works two changes against this map on paper: a status bit at a new register address, which takes a spare flop, 18 gates and an inverter from four modules, and the first-term flag of a lane's accumulator delayed by one cycle, which takes a spare flop and in most lanes an inverter. It also finds a limit of the rule that clocks a module by the lane span it stands in. A module in a lane's span stands near the lane's banks, but the accumulators of lanes 0 to 8 stand in the elbow, whose modules take the ungated ``clk``. In lane 5 the whole flag chain stands in the elbow, and in lane 7 the flag starts in the span of lane 5, so in these two lanes the delayed flag takes 164.5 and 89.5 um of new wire from a module on the lane's own gate. A flop of a nearer elbow module would also sample while the lane's gate is closed, and could then hold a newer value than the flop of the RTL change.
 
 Supplies
 --------
 
 The block has one supply, ``VDD``, and ground ``VSS``. Their pins are the vertical M9 straps, 1.6 um wide, each net every 21.6 um, eight shapes a net. The four straps of each net over the west half run the full height of the L, and the four over the south arm stop at the notch. Below them M8 straps run every 5.4 um. The chip's mesh must land on the M9 straps.
 
-.. list-table:: Static IR drop, final whole sign-off
+.. list-table:: Static IR drop, whole sign-off of release 1.1
    :header-rows: 1
 
    * - Rail
@@ -356,11 +682,11 @@ The block has one supply, ``VDD``, and ground ``VSS``. Their pins are the vertic
      - 2%
      - Tap bank of lane 4, (80.012, 130.992) um
    * - ``VSS``
-     - 1.48% (10.3 mV)
+     - 1.47% (10.3 mV)
      - 2%
      - Tap bank of lane 4, (80.012, 130.224) um
 
-The drop is static, with ideal supplies on the M9 pin shapes and a 0.7 V supply. The drop of the chip grid up to those pins adds to that of the block. The block is held to 2% per rail and uses up to 1.48%, so the chip grid must fit in the share of the rail budget that the chip keeps for its own level. The analysis takes each macro at its Liberty power on the ``workload`` run of the testbench, to which it adds the power that the specification assumes.
+The drop is static, with ideal supplies on the M9 pin shapes and a 0.7 V supply. The drop of the chip grid up to those pins adds to that of the block. The block is held to 2% per rail and uses up to 1.47%, so the chip grid must fit in the share of the rail budget that the chip keeps for its own level. The analysis takes each macro at its Liberty power on the ``workload`` run of the testbench, to which it adds the power that the specification assumes.
 
 .. list-table:: Macro power in the IR analysis, IR report of ``make views``
    :header-rows: 1
@@ -382,7 +708,7 @@ The drop is static, with ideal supplies on the M9 pin shapes and a 0.7 V supply.
      - 0.8 mW each
      - 3.91 mW
 
-The final whole sign-off gives a power of 194.1 mW at TT on the ``workload`` run of the testbench, with activity from a simulation without cell delays. It rests on the macros' typical-only Liberty, so it is an estimate.
+The whole sign-off gives a power of 195.2 mW at TT on the ``workload`` run of the testbench, with activity from a simulation without cell delays. It rests on the macros' typical-only Liberty, so it is an estimate.
 
 Views
 -----
@@ -423,13 +749,17 @@ The views are made from the routed database of the ECO stage (``build/eco``) and
    * - Pin table
      - ``pins/solent_sic.pins.txt``
      - ``make pin-table``
-     - The pins and pin_order checks of the floorplan check
+     - The pins and pin_order checks of the floorplan check, and the pin assignment
+   * - Spare-cell map
+     - ``spares/solent_sic.spares.txt``
+     - ``make spare-map``
+     - The same 17 cells and one flop domain in every module
    * - Reports
      - ``reports/*.rpt``, ``reports/excerpts.rst``
      - ``make reports``
      - The sign-off run of the same DEF, for the IR drop
 
-The comparisons of the abstract, the timing views, the chain list and the IR report, and the guards of the SPEF, SDC and pin table, are each seen to fail on a bad input kept in ``tests/cases/``. These are an abstract with one pin moved by a pitch and one with a pin on the wrong layer, a lone cell with one setup arc changed by 25 ps, a chain list that the stitch reversed, a sign-off run that judged another layout, extraction rules of two RC corners and a layout without wires, constraints with a clock-group command that the timer writes over several lines, and a port 48 nm off the edge.
+The comparisons of the abstract, the timing views, the chain list and the IR report, and the guards of the SPEF, SDC, pin table and spare-cell map, are each seen to fail on a bad input kept in ``tests/cases/``. These are an abstract with one pin moved by a pitch and one with a pin on the wrong layer, a lone cell with one setup arc changed by 25 ps, a chain list that the stitch reversed, a sign-off run that judged another layout, extraction rules of two RC corners and a layout without wires, constraints with a clock-group command that the timer writes over several lines, a port 48 nm off the edge, a pin table with one port moved by one track, and a layout without spare cells.
 
 Abstract
 ^^^^^^^^
@@ -487,35 +817,35 @@ Each view is read back in OpenSTA as a lone cell, with the block's clocks, uncer
      - Outputs against the block
      - Outputs against the sign-off
    * - ``func_ss``
-     - +0.18 / -14.33 ps
-     - +0.12 / -1.67 ps
-     - +4.88 / -8.31 ps
+     - +0.17 / -14.38 ps
+     - +0.11 / -1.70 ps
+     - +5.73 / -6.32 ps
    * - ``func_tt``
-     - +0.07 / -9.76 ps
-     - +0.12 / -1.62 ps
-     - +1.84 / -6.94 ps
+     - +0.11 / -9.81 ps
+     - +0.05 / -2.04 ps
+     - +3.00 / -4.86 ps
    * - ``func_ff``
-     - +0.05 / -7.10 ps
-     - +0.11 / -1.46 ps
-     - +2.22 / -3.94 ps
+     - +0.05 / -7.16 ps
+     - +0.10 / -1.90 ps
+     - +2.45 / -3.55 ps
    * - ``shift_ss``
-     - +0.18 / -14.33 ps
-     - +0.12 / -1.67 ps
-     - +4.88 / -8.31 ps
+     - +0.17 / -14.38 ps
+     - +0.11 / -1.70 ps
+     - +5.73 / -6.32 ps
 
-The widest gap is the hold of ``s_axil_wdata[8]``, where the view is 14.3 ps more pessimistic than the block at SS. Its path runs from the port buffer into one AO32x1 cell, whose arc the router timed 13 ps faster than OpenSTA when this was traced on an earlier layout. The outputs differ more from the sign-off than from the block because the sign-off extracts the layout with its own tools. On an earlier layout, the block timed on the sign-off's SPEF matched the sign-off's output slacks to 0.01 ps. The per-interface figures are in ``lib/*/compare.txt``.
+The widest gap is the hold of ``s_axil_wdata[8]``, where the view is 14.4 ps more pessimistic than the block at SS. Its path runs from the port buffer into one AO32x1 cell, whose arc the router timed 13 ps faster than OpenSTA when this was traced on an earlier layout. The outputs differ more from the sign-off than from the block because the sign-off extracts the layout with its own tools. On an earlier layout, the block timed on the sign-off's SPEF matched the sign-off's output slacks to 0.01 ps. The per-interface figures are in ``lib/*/compare.txt``.
 
 Netlists and scan chains
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``netlist/solent_sic.v`` is the scan-inserted netlist as routed, with its 60,501 standard cells and 22 macros and without physical-only cells, for timing and simulation. ``netlist/solent_sic.physical.v`` adds the 69,970 physical-only cells (tap, end cap, fill and decap cells of 22 masters) and the supply pins of every cell, for LVS.
+``netlist/solent_sic.v`` is the scan-inserted netlist as routed, with its 71,844 standard cells (816 of them spare) and 22 macros and without physical-only cells, for timing and simulation. ``netlist/solent_sic.physical.v`` adds the 70,351 physical-only cells (tap, end cap, fill and decap cells of 22 masters) and the supply pins of every cell, for LVS.
 
-``netlist/scan_chains.txt`` gives, for each chain, its scan input and output, clock domain, length and flop order, traced through the routed netlist. Every SDFH stage inverts through QN, and the list gives each flop's polarity and that of ``scan_out``. The trace is held to the stitch list of the place stage, and on the final layout its 31 chains over 8,207 flops (143 to 269 long) agree with it.
+``netlist/scan_chains.txt`` gives, for each chain, its scan input and output, clock domain, length and flop order, traced through the routed netlist. Every SDFH stage inverts through QN, and the list gives each flop's polarity and that of ``scan_out``. The trace is held to the stitch list of the place stage, and on the release 1.1 layout its 31 chains over 8,303 flops (155 to 272 long) agree with it.
 
 Parasitics
 ^^^^^^^^^^
 
-``spef/solent_sic.spef`` holds the parasitics of all 66,297 nets of the routed layout, extracted in OpenROAD with the kit's ``rcx_patterns.rules`` and the via resistances of its ``setRC.tcl``. The kit has one extraction rule set, so the one file serves the SS, TT and FF corners alike (``spef/solent_sic.corners.txt``). The sign-off run extracts the layout with its own tools, so timing on this SPEF differs from the sign-off by a few picoseconds. The worst setup at SS is +21.2 ps on both, and the hold of ``s_axil_wdata[15]`` at FF, the worst hold path of the sign-off, is +8.4 ps here against +8.3 ps.
+``spef/solent_sic.spef`` holds the parasitics of all 77,009 nets of the routed layout, extracted in OpenROAD with the kit's ``rcx_patterns.rules`` and the via resistances of its ``setRC.tcl``. The kit has one extraction rule set, so the one file serves the SS, TT and FF corners alike (``spef/solent_sic.corners.txt``). The sign-off run extracts the layout with its own tools, so timing on this SPEF differs from the sign-off by a few picoseconds. The worst setup at SS is +33.0 ps on both, and the worst hold path of the sign-off, from ``g_lane[4].u_lane.frame_read_q`` to the scan input of ``g_lane[4].u_lane.frame_busy[2]`` at FF, has +8.9 ps on both.
 
 Constraints
 ^^^^^^^^^^^
@@ -525,22 +855,24 @@ Constraints
 Pin table
 ^^^^^^^^^
 
-``pins/solent_sic.pins.txt`` gives each of the 371 signal ports with its direction, edge, offset along the edge, layer and centre, and the two supply ports with their 8 shapes on M9. The notch edges are measured from the inner corner and the outer edges from the corner nearer the origin. Before the table is written, the pins and pin_order checks of the floorplan check run on the same DEF, and on the final layout they found all 66 transmit reference pins in the written order, each within 0.048 um past its offset. The tables of section Outline and notch come from this file.
+``pins/solent_sic.pins.txt`` gives each of the 371 signal ports with its direction, edge, offset along the edge, layer and centre, and the two supply ports with their 8 shapes on M9. The notch edges are measured from the inner corner and the outer edges from the corner nearer the origin. Before the table is written, the pins and pin_order checks of the floorplan check run on the same DEF, and on the release 1.1 layout they found all 66 transmit reference pins in the written order, each within 0.048 um past its offset. The table is then compared with the pin assignment, port by port in edge, offset and layer, and deleted where a port differs. On the release 1.1 layout all 371 ports matched. The tables of section Outline and notch come from this file.
 
 Reports
 ^^^^^^^
 
-``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the final layout is committed as ``runs/handoff_reports.rst``.
+``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 1.1 layout is committed as ``runs/handoff_reports.rst``.
 
-On the views' own extraction the clock-pin transition is at most 45.2 ps at SS, 37.2 ps at TT and 34.4 ps at FF in both modes, over 11,857 pins, against 50 ps. The trunk nets lie 98.8% on M6 and M7, of 7,481.3 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The port timing and the clock insertion delay of the final layout are given in sections Port timing and Clocks. The summary at the end of each timing report gives the worst slack over both clocks, 8.4 ps of hold at FF in mode func.
+On the views' own extraction the clock-pin transition is at most 44.8 ps at SS, 34.9 ps at TT and 31.7 ps at FF in both modes, over 11,969 pins, against 50 ps. The trunk nets lie 98.7% on M6 and M7, of 7,154.9 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The port timing and the clock insertion delay of the release 1.1 layout are given in sections Port timing and Clocks. The summary at the end of each timing report gives the worst slack over both clocks, 8.9 ps of hold at FF in mode func.
 
 Limits of the hand-off
 ----------------------
 
 The three macros are the kit's fake memories. Each has a single Liberty view, made at 0.7 V and 25 C, which the grade set-up derates by 0.90 early and 1.14 late, and no layout. Timing through the macros, the static IR drop and the power therefore rest on typical-only models and are estimates. The GDS holds the macros as empty cells, so the deck checks DRC and LVS at their LEF pins only.
 
-In the final whole sign-off the DRC deck ran on 58 of the 289 windows of the die, and LVS traced the metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck. Antenna rules are not checked, because the kit has none. The same run proved the final netlist equal to the synthesized one. Against the RTL, 1,174 of 27,391 compare points rest on 20,000 random cycles rather than a proof.
+In the whole sign-off the DRC deck ran on 58 of the 289 windows of the die, and LVS traced the metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck. Antenna rules are not checked, because the kit has none. The same run proved the final netlist equal to the synthesized one. Against the RTL, 1,174 of 27,454 compare points rest on 20,000 random cycles rather than a proof.
 
-The clock slew figure of the sign-off command, 25.5 ps, covers only the 8,207 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the final layout it reads 44.9 ps at SS, 36.8 ps at TT and 33.9 ps at FF over 11,857 pins, in both modes.
+The clock slew figure of the sign-off command, 25.2 ps, covers only the 8,303 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the release 1.1 layout it reads 45.0 ps at SS, 34.4 ps at TT and 31.1 ps at FF over 11,969 pins, in both modes.
 
-No item is open, and there is no ``signoff/pending``. The block is signed off on the final whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 0e59499 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is this layout. A replay of the whole sequence in a fresh clone at commit 0155dfd rebuilt the same layout to the byte and passed the release run again.
+No metal-only change has yet been made on the spare cells. None has been routed, simulated, timed or signed off, and the two changes of Solent-SIC floorplan, section Two metal-only changes, were worked on paper only.
+
+No item is open, and there is no ``signoff/pending``. Release 1.1 is signed off on its whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 007c261 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is the layout of commit 4fe68a9. Its release run, at commit 0e59499, passed in the same way, and a replay in a fresh clone at commit 0155dfd rebuilt it to the byte (run record Final whole sign-off).
