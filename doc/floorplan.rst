@@ -166,7 +166,7 @@ M6 and M7 carry no straps and keep their tracks for the clock trunks. In the cor
 
 A tap bank draws its current through its M4 rails, and the cuts where the M5 stripes cross them set the worst drop. With M8 every 10.8 um and six-cut stacks everywhere, the third whole sign-off dropped 3.06% on VDD and 3.65% on VSS at the tap bank of lane 4, against 2%. M8 every 5.4 um with eight-cut stacks over the macros, and then M5 stripes of 0.216 um with two bar cuts at each rail crossing, brought the drop down (run records M8 pitch and full stacks over the macros, and Static IR drop into the bank rails).
 
-The final whole sign-off (commit 4fe68a9) puts the drop of the final layout at 1.40% on VDD and 1.48% on VSS, both at the tap bank of lane 4, and Solent-SIC integration, section Supplies, gives the details. The drop rests on the macros' typical-only Liberty power with the specification's macro powers added, so it is an estimate.
+The whole sign-off of release 1.1 (commit 3382e63) puts the drop at 1.40% on VDD and 1.47% on VSS, both at the tap bank of lane 4 (1.40% and 1.48% in release 1.0), and Solent-SIC integration, section Supplies, gives the details. The drop rests on the macros' typical-only Liberty power with the specification's macro powers added, so it is an estimate.
 
 Scan
 ----
@@ -244,7 +244,7 @@ The densities below are those of the quarters of the bounding box, by the defini
 
 Setup repair sizes cells first, which met every path on this placement (+39.2 ps with its own margin), and then tries a round of buffering, which it keeps when the worst slack improves at all. On this placement the round added 15,072 buffers and inverters for 0.4 ps, and on that of release 1.0 it added 4,281 for 8.9 ps. The same script thus gave 11,343 more placed cells than release 1.0, 816 of them spares, and 2.7 points of utilization. A run that left buffering out of setup repair at placement kept the cell area at that of release 1.0 plus the spares, but ended with 2.0 ps less setup slack at SS than release 1.0, so the setting of release 1.0 was kept (run record Release 1.1).
 
-The floorplan and place stages ran on 4 threads. The clock tree and the final routing move these figures, and the stage logs of those steps and the sign-off run give their own. The routing stage leaves 132 markers of the detailed router between the transmit reference pins and the notch, which it takes for an obstruction (an end-of-line spacing and a short on each pin). The routing check of the final whole sign-off finds no violation there, or anywhere else.
+The floorplan and place stages ran on 4 threads. The clock tree and the final routing move these figures, and the stage logs of those steps and the sign-off run give their own. The routing stage leaves 132 markers of the detailed router between the transmit reference pins and the notch, which it takes for an obstruction (an end-of-line spacing and a short on each pin). The routing check of the whole sign-off of release 1.1 finds no violation there, or anywhere else.
 
 Equivalence of the placed netlist with the RTL is part of ``make ci``, and passed on the placed netlist of the release 1.1 layout in a working build with the same DEF. The whole sign-off of release 1.1 proved the final netlist equal to the synthesized one, and compared it with the RTL, where 1,174 of 27,454 compare points rest on 20,000 random cycles rather than a proof. The same three checks of the sign-off command also passed on the placed netlist, before routing (run record Release 1.1).
 
