@@ -260,6 +260,12 @@ Registers
      - 7:0 DELAY
      - 0
      - Alignment delay D in samples
+   * - 0x010
+     - STATUS (release 1.2)
+     - RO, write 1 to clear
+     - 0 RXOUT_STALL
+     - 0 after a core reset
+     - 1 once ``m_axis_rxout_tvalid`` has been high with ``m_axis_rxout_tready`` low at a core edge since the flag was last cleared
    * - 0x400 + 8 (32 l + s)
      - TAP_I(l, s)
      - RO
@@ -286,6 +292,40 @@ Tap readback
 A read in the tap window asks the core for one word of a tap bank. The core reads the bank in frame cycle 35, or in any cycle in which no frame, write-back or history write is in flight, so a readback never meets a tap update. The answer holds every update of every frame that started before the read's address was accepted, and none of a frame that starts after ``s_axil_rvalid`` rises. Frames between the two may or may not be included. Each read of TAP_I or TAP_Q makes a read of its own, so a coherent I and Q pair is read with FREEZE set. The response comes within 64 core cycles while the core runs.
 
 A core reset that is asserted while a readback is in flight ends it with SLVERR and zero data. A register reset cancels the request, and the core drops its answer.
+
+Output stall flag
+^^^^^^^^^^^^^^^^^
+
+STATUS is added in release 1.2 as a metal-only change. In release 1.1 offset 0x010 is unmapped, so it reads zero with OKAY, and a write to it changes nothing and is answered OKAY.
+
+RXOUT_STALL is a register of the core clock domain. It tells software that the sink of the cancelled stream has held a word back, so that the receive chain ahead of the block had to buffer. In the rules below a core edge is a rising edge of ``clk``, and every second core edge is also a register edge. Each rule is exact.
+
+.. list-table:: Events of the output stall flag
+   :header-rows: 1
+
+   * - Event
+     - Core edges at which it acts
+     - Flag after the edge
+   * - Stall: ``m_axis_rxout_tvalid`` high and ``m_axis_rxout_tready`` low
+     - The edge that samples them
+     - 1
+   * - Clear: a write to 0x010 with ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` both high
+     - The core edge one core cycle after the register edge that accepts the later of address and data, and the next register edge, which raises ``s_axil_bvalid``
+     - The stall sampled at that edge
+   * - Core reset, ``rst_n`` first sampled low at edge k and first sampled high again at edge m
+     - Edges k + 2 to m + 1
+     - 0, whatever the stall
+   * - Read of 0x010
+     - Samples the flag at the register edge that raises ``s_axil_rvalid``, one register cycle after the edge that accepts the address
+     - Unchanged
+
+A stall and a clear at the same edge leave the flag set. A clear therefore discards every stall sampled up to and including the core edge one core cycle after the accepting edge, and a stall sampled at the edge that raises ``s_axil_bvalid`` sets the flag again. A write to 0x010 with ``s_axil_wdata[0]`` low, or with ``s_axil_wstrb[0]`` low, leaves the flag. Bits 31:1 read zero and ignore writes, and every write to 0x010 is answered OKAY.
+
+A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it. It includes every stall sampled at that edge or earlier and not yet cleared, and it does not include a stall sampled at the edge that raises ``s_axil_rvalid``. The other registers are sampled one register cycle earlier, at the accepting edge.
+
+The core reset wins over a stall. The flag is cleared from the second core edge after ``rst_n`` is first sampled low, and a stall sampled at that edge, which is the last edge at which ``m_axis_rxout_tvalid`` can still be high, does not set it. A stall sampled at the first edge after the reset is sampled low still sets the flag for one core cycle. After the release the flag can be set again from the second core edge after ``rst_n`` is first sampled high. A read accepted before the core reset completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
+
+A register reset alone leaves the flag, with one exception. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag, and nothing is accepted after E until the reset ends.
 
 Scan
 ----
