@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, and a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,18 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - The structure, equiv and rtl checks judge the placed netlist through ``-D stage=place`` with an output folder of their own. The project's scan shift simulation covers the spare flops, and power and IR are judged on the routed layout.
      - Those runs on the placed release 1.1 netlist and the scan shift over every chain (run record Release 1.1)
+   * - F1
+     - The mapping worked on paper drives long new nets from the smallest spares, and no cell may be resized: the OAI21xp5 that joins read data drives 28.7 um (about 163 ps rise at SS), the flag's QN at least 5.4 fF and the OR2x2 of the stall 61.7 um, all against the 80 ps slew limit.
+     - high
+     - Every new net and every existing net that gains a tap stays within the load that its driver carries at 80 ps at SS. Long runs start at a spare BUFx2 or BUFx4, and the read join is taken from the module beside the AO221 that it feeds.
+     - Slew at SS in the electrical check of the change's sign-off, and the mapping table with each net's driver, load, wire and slew (floorplan document, section Output stall flag)
+   * - F2
+     - A STATUS write whose address and data are held when the register reset is first sampled low commits over two core edges and clears the flag, while the reset drops the write without a response, so a register reset alone changes the flag.
+     - medium
+     - The interface states that such a write clears the flag without a response, at each edge, and that a register reset otherwise leaves the flag.
+     - ``test=reset_axil``: a register reset at each edge of a STATUS write's commit
+   * - F3
+     - With ``rst_n`` sampled low during an output stall, ``regs_core_rst_n`` is low one edge before ``m_axis_rxout_tvalid`` falls, and a flag mapped as stall OR held flag is set at that edge, where a flag coded with its reset first is cleared, so a STATUS read one edge later returns 1 from the layout and 0 from the RTL.
+     - medium
+     - The stall enters the flag through a NAND2 with ``regs_core_rst_n``, so the core reset wins over a stall, and the patched RTL states the gates' priorities and read term in every state.
+     - Equivalence of the changed layout with the patched RTL in the change's sign-off, and ``test=reset_core``: a core reset during an output stall with a STATUS read across it

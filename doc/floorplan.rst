@@ -324,111 +324,463 @@ Of the 48 points, 24 fell in macros, halos or strips, or too near a module alrea
 
 The clock stage splits each lane gate's sinks into leaf groups by place, and a spare flop joins the leaf gate of the group it stands in. Its report ``build/cts/spare_clocks.txt`` gives each spare flop's arrival against the median of the other flops within 10 um. On the release 1.1 layout the 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS (late) and -2.1 to +2.4 ps at FF (early), and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
 
-Two metal-only changes
-----------------------
+Metal-only changes
+------------------
 
-The spare cells of release 1.1 were tried on paper against two changes of the kinds that they are meant for: a status bit on the register port, with its decode and a sticky flop, and a lane control term delayed by one cycle. Neither change was made, simulated or timed. Places were read from the routed DEF of the release 1.1 layout at commit 3382e63, the DEF that ``make views`` maps into ``build/views/spares/solent_sic.spares.txt``. A wire length is the Manhattan distance between the centres of two cells, each taken as the cell origin plus half its size, and a connection to an existing net is measured to the nearest pin that stays on that net. Slacks and clock arrivals are those of the sign-off timing of the same layout in the functional mode, and the skews of the spare flops those of the clock stage report.
+Release 1.2 makes the first metal-only change on the spare cells of release 1.1, the output stall flag at register offset 0x010. A second change, a lane control term delayed by one cycle, was tried on paper only and is kept below as a worked case. Places in both were read from the routed DEF of the release 1.1 layout, whose sha256 is recorded in ``eco/stall_flag/base.sha256``.
 
-Status bit on the register port
+Output stall flag (release 1.2)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The bit reports that the sink of the cancelled receive stream has held a result word back, which is the case at every core edge where ``m_axis_rxout_tvalid`` is high and ``m_axis_rxout_tready`` low. It takes the unused offset 0x010 (word 4) of the register map.
+The flag and its rules are given in the specification (section Output stall flag) and the interface. The stage script ``flow/stall_flag.tcl`` opens the routed database of release 1.1, stops unless its DEF has the recorded sha256, connects 20 spare gates, an inverter and four buffers in five modules and one spare ``clk`` flop, and routes the touched nets incrementally. No cell is added, removed, moved or resized, the filler stays, and M8, M9 and V8 are not touched. The script writes ``build/stall_flag/eco/nets.txt`` (every touched net with its driver, load, wire and slew at SS) and ``paths.rpt`` (the three new paths).
 
-.. list-table:: Register added by the change
+The mapping started from a status bit worked on paper for release 1.1 (20 cells in four modules) and changed in three places:
+
+- The clear also takes ``s_axil_wdata[0]``, from the strong copy of the held write data bit that the register bank already routes north (``net97556``, a BUFx3), through the OAI21 of the write decode.
+- No new net is driven over more than its driver carries at 80 ps at SS. On paper an OAI21xp5 drove 28.7 um into the read data term, the flag's QN about 24 um and an OR2x2 61.7 um for the stall. Here each long run has a spare BUFx2 or BUFx4 at its start, the read join is an OAI21 of spare_3_1, 5.8 um from the AO221 that it feeds, and the read decode is taken from spare_1_0, whose inputs are the buffered copies of the held read address.
+- The core reset wins over a stall. On paper the stall went straight into the flag's OAI21, so a stall in the cycle before ``m_axis_rxout_tvalid`` falls, with ``regs_core_rst_n`` already low, set the flag, while a flag coded with its reset first is cleared there. Here the stall enters through a NAND2 with ``regs_core_rst_n``, and the patched RTL gives the reset first.
+
+.. list-table:: Spare modules used
    :header-rows: 1
 
-   * - Offset
-     - Name
-     - Access
-     - Bits
-     - Reset
-     - Description
-   * - 0x010
-     - STATUS
-     - RO, a write clears
-     - 0 STALL
-     - 0 after a core reset
-     - 1 once the output has stalled since the flag was last cleared
+   * - Module
+     - Domain of its flops
+     - Cells used
+     - Function
+   * - spare_0_2, at (10.8, 54.0) um
+     - ``clk``
+     - NOR2, BUFx4
+     - Stall, from the inverted ``m_axis_rxout_tvalid`` flop output and the port buffer of ``m_axis_rxout_tready``, 5.3 and 16.3 um of wire
+   * - spare_2_0, at (54.0, 10.8) um
+     - ``s_axil_aclk``
+     - 2 NOR2, AOI22, 2 NAND2, OR2, AND2, OAI21, BUFx2
+     - Clear, a full decode of word 4 of the held write address with the commit, ``write_strobe[0]`` and ``write_data[0]``
+   * - spare_2_1, at (52.4, 32.4) um
+     - ``clk``, leaf ``clknet_leaf_232_clk``
+     - SDFHx1 (the flag), AOI22, NAND2, OAI21, BUFx2
+     - The flag and its next state
+   * - spare_1_0, at (32.4, 10.8) um
+     - ``s_axil_aclk``
+     - 2 NOR2, AOI22, 2 NAND2, AND2, OR2, BUFx4
+     - Read decode, word 4 of the held read address in the decode state
+   * - spare_3_1, at (71.8, 18.4) um
+     - ``s_axil_aclk``
+     - INVx1, OAI21
+     - Join of the flag into the register term of read data bit 0
 
-A write to STATUS with ``s_axil_wstrb[0]`` set clears the flag at the edge that raises ``s_axil_bvalid``, whatever the data. The clear is held for one register cycle, so it acts at two core edges. A stall seen at the second of them sets the flag again, and a stall seen only at the first is lost. A read returns the flag as it stands at the edge that loads ``s_axil_rdata``, one register cycle after the edge that accepts the address, whereas the other registers return their value at the accepting edge. A register reset leaves the flag as it is.
+The flag is ``spare_2_1_flop0``. Its D comes from an OAI21 of its own QN, the clear-or-reset term and the inverted qualified stall, so ``flag' = core_reset_n & (stall | flag & !clear)``. The clear-or-reset term is an AOI22 of ``regs_core_rst_n`` with the inverted address decode and the inverted enable from spare_2_0, and the qualified stall a NAND2 of the buffered stall and ``regs_core_rst_n``. An AOI22 whose A2 and B2 stay on the module's high tie is a NOR2 of A1 and B1, and an OAI21 whose A2 stays on the low tie a NAND2 of A1 and B. Every unused input stays on its module's ties and every unused output stays open. The flag's SE, SI and clock are unchanged, and its QN still feeds the scan input of ``spare_2_1_flop1``, so the flag stays on its scan chain.
 
-The flag is ``spare_2_1_flop0`` in the ``clk`` domain, on ``clknet_leaf_232_clk``. Its D comes from an OAI21 whose OR inputs are its own QN and the clear, and whose third input is the inverted stall, so a stall sets the flag and the flag otherwise holds until it is cleared. The inverted stall is an OR2 of the inverted tvalid and of tready, taken next to the output buffer at the west edge (the tvalid flop stands at (6.1, 56.3) um and the port buffer of tready at (1.5, 63.0) um). The clear is a NAND2 of the inverted write decode and ``regs_core_rst_n`` (at (53.0, 24.4) um), so that the core reset clears the flag as well.
+The read join replaces the register term of read data bit 0 at input C of the AO221 ``_48543_`` by an OAI21 of the buffered inverted read decode, the buffered inverted flag and the inverted old term. The decode includes the decode state of the read sequence (``_10953_``), so every response other than a read of word 4 in that state passes the old term unchanged. The patched RTL states exactly this: STATUS is one more entry of the register read multiplexer, which the sequence loads only in the decode state.
 
-The write decode takes the held write address ``u_regs.write_address`` (flops at x = 42 to 50 um and y = 1 to 5 um), the write commit (``_48397_``, the AND2 of both held flags) and ``write_strobe[0]``. Of the existing decode of the register bank only the zero test of bits 7:4 (``_49850_``) fits word 4, because its other shared term (``_49854_``) also requires bit 2 low. The decode therefore takes eight gates: two NOR2 for bits 3, 8, 9 and 1, an AND2 of commit and strobe, two NAND2 (one of them for bit 2 and the zero test), the AOI22 and the OAI21 wired as a NOR2 and a NAND2, and an OR2 that adds bit 0 and gives the inverted clear.
-
-The read decode takes the held read address ``u_regs.read_address`` (x = 43 to 47 um and y = 5 to 8 um) and the existing OR4 of its bits 7:4 (``_48530_``), in six gates of the same kinds (two NOR2, the AOI22 wired as a NOR2, two NAND2 and an OR2). It needs no term of the read state, because the read data register takes its input only with a response, and the held address is word 4 then only on a read of STATUS. The result joins the register term of bit 0 (``_10974_``, from the AO33 ``_48542_``) at the C input of the AO221 ``_48543_`` at (70.7, 23.9) um, which with the AO32 ``_48559_`` loads ``s_axil_rdata[0]``. The join is an OAI21 of the inverted decode, the QN of the flag and the existing term inverted by a spare inverter, so every address other than word 4 passes the existing term unchanged.
-
-.. list-table:: Spare cells of the status bit, in modules spare_1_0, spare_0_2, spare_2_1 and spare_2_0 (centres at (32.0, 10.7), (10.4, 53.9), (52.0, 32.5) and (53.6, 10.7) um)
+.. list-table:: Spare cells of the output stall flag and the nets their pins join
    :header-rows: 1
 
    * - Cell
-     - Pins, with the pin each connects to and its wire in um
-     - Wire (um)
-   * - ``spare_1_0_nor0``
-     - A ``_79570_/Y`` (write_address[3]) 26.0, B ``_79580_/Y`` (write_address[8]) 25.8
-     - 51.8
-   * - ``spare_1_0_nor1``
-     - A ``_79582_/Y`` (write_address[9]) 26.8, B ``rebuffer107221/A`` (write_address[1]) 21.1
-     - 47.9
-   * - ``spare_1_0_and0``
-     - A ``_48398_/A`` (commit) 21.0, B ``_49876_/C`` (write_strobe[0]) 15.0
-     - 36.0
-   * - ``spare_1_0_nand0``
-     - A nor0 3.6, B nor1 2.5
-     - 6.1
-   * - ``spare_1_0_nand1``
-     - A ``rebuffer107222/A`` (write_address[2]) 22.2, B ``_49851_/C`` (bits 7:4 zero) 18.1
-     - 40.3
-   * - ``spare_1_0_aoi0``
-     - A1 and A2 nand0 2.3, B1 and B2 nand1 3.1
-     - 5.4
-   * - ``spare_1_0_oai0``
-     - A1 and A2 aoi0 1.5, B and0 0.5
-     - 2.0
-   * - ``spare_1_0_or0``
-     - A oai0 0.4, B ``_49851_/B`` (write_address[0]) 19.3
-     - 19.7
-   * - ``spare_0_2_or0``
-     - A ``_53499_/B`` (tvalid inverted) 7.7, B ``_79560_/B`` (tready) 7.5
-     - 15.2
-   * - ``spare_2_1_nand0``
-     - A ``spare_1_0_or0`` 40.4, B ``rebuffer107231/Y`` (regs_core_rst_n) 7.7
-     - 48.1
-   * - ``spare_2_1_oai0``
-     - A1 flop0 QN 1.5, A2 nand0 0.7, B ``spare_0_2_or0`` 61.7
-     - 63.9
-   * - ``spare_2_1_flop0``
-     - D oai0 1.5 (CLK, SE and SI unchanged)
-     - 1.5
+     - Kind
+     - Pins and nets
+   * - ``spare_0_2_nor0``
+     - NOR2xp33
+     - A ``_08098_``, B ``net93348``, Y ``rxout_stall_local``
+   * - ``spare_0_2_buffer1``
+     - BUFx4
+     - A ``rxout_stall_local``, Y ``rxout_stall``
    * - ``spare_2_0_nor0``
-     - A ``load_slew97511/Y`` (read_address[3]) 11.8, B ``load_slew97510/Y`` (read_address[8]) 10.1
-     - 21.9
+     - NOR2xp33
+     - A ``_12304_``, B ``_12307_``, Y ``status_write_bits_0_1``
    * - ``spare_2_0_nor1``
-     - A ``_48545_/Y`` (read_address[9]) 10.3, B ``_48530_/Y`` (bits 7:4 not zero) 16.6
-     - 26.9
+     - NOR2xp33
+     - A ``_46494_``, B ``_08042_``, Y ``status_write_bits_2_9``
    * - ``spare_2_0_aoi0``
-     - A1 and A2 ``load_slew97516/Y`` (read_address[1]) 12.6, B1 and B2 ``_48533_/Y`` (read_address[0]) 11.3
-     - 23.9
+     - AOI22xp5
+     - A1 ``_46482_``, B1 ``_46492_``, Y ``status_write_bits_3_8``
    * - ``spare_2_0_nand0``
-     - A nor0 2.3, B nor1 2.1
-     - 4.4
+     - NAND2xp5
+     - A ``status_write_bits_2_9``, B ``_12305_``, Y ``status_write_address_high_n``
    * - ``spare_2_0_nand1``
-     - A aoi0 2.4, B ``load_slew97512/Y`` (read_address[2]) 13.5
-     - 15.9
+     - NAND2xp5
+     - A ``status_write_bits_0_1``, B ``status_write_bits_3_8``, Y ``status_write_address_low_n``
    * - ``spare_2_0_or0``
-     - A nand0 1.3, B nand1 0.6
-     - 1.9
-   * - ``spare_2_0_inverter0``
-     - A ``_48542_/Y`` (register term of bit 0) 22.0
-     - 22.0
+     - OR2x2
+     - A ``status_write_address_low_n``, B ``status_write_address_high_n``, Y ``status_write_address_n``
+   * - ``spare_2_0_and0``
+     - AND2x2
+     - A ``_10829_``, B ``_12303_``, Y ``status_write_enable``
    * - ``spare_2_0_oai0``
-     - A1 or0 0.8, A2 ``spare_2_1_flop0`` QN 23.0, B inverter0 1.1, Y ``_48543_/C`` 28.7
-     - 53.6
-   * - Total
-     - 20 cells: a flop, 18 gates and an inverter
-     - 508.4
+     - OAI21xp5
+     - A1 ``status_write_enable``, B ``net97556``, Y ``status_write_data_n``
+   * - ``spare_2_0_buffer0``
+     - BUFx2
+     - A ``status_write_data_n``, Y ``status_write_data_n_buffered``
+   * - ``spare_2_1_aoi0``
+     - AOI22xp5
+     - A1 ``_10940_``, A2 ``status_write_address_n``, B1 ``_10940_``, B2 ``status_write_data_n_buffered``, Y ``status_clear_or_reset``
+   * - ``spare_2_1_nand0``
+     - NAND2xp5
+     - A ``rxout_stall``, B ``_10940_``, Y ``rxout_stall_qualified_n``
+   * - ``spare_2_1_oai0``
+     - OAI21xp5
+     - A1 ``spare_2_1_flop0_scan``, A2 ``status_clear_or_reset``, B ``rxout_stall_qualified_n``, Y ``status_flag_next``
+   * - ``spare_2_1_flop0``
+     - SDFHx1
+     - D ``status_flag_next``
+   * - ``spare_2_1_buffer0``
+     - BUFx2
+     - A ``spare_2_1_flop0_scan``, Y ``status_flag_n``
+   * - ``spare_1_0_nor0``
+     - NOR2xp33
+     - A ``net97486``, B ``net97485``, Y ``status_read_bits_0_1``
+   * - ``spare_1_0_nor1``
+     - NOR2xp33
+     - A ``net97480``, B ``net97479``, Y ``status_read_bits_3_8``
+   * - ``spare_1_0_aoi0``
+     - AOI22xp5
+     - A1 ``net105142``, B1 ``_10962_``, Y ``status_read_bits_4_7_9``
+   * - ``spare_1_0_nand0``
+     - NAND2xp5
+     - A ``status_read_bits_0_1``, B ``status_read_bits_3_8``, Y ``status_read_address_low_n``
+   * - ``spare_1_0_and0``
+     - AND2x2
+     - A ``net97481``, B ``_10953_``, Y ``status_read_decode``
+   * - ``spare_1_0_nand1``
+     - NAND2xp5
+     - A ``status_read_bits_4_7_9``, B ``status_read_decode``, Y ``status_read_address_high_n``
+   * - ``spare_1_0_or0``
+     - OR2x2
+     - A ``status_read_address_low_n``, B ``status_read_address_high_n``, Y ``status_read_select_n``
+   * - ``spare_1_0_buffer1``
+     - BUFx4
+     - A ``status_read_select_n``, Y ``status_read_select_n_buffered``
+   * - ``spare_3_1_inverter0``
+     - INVx1
+     - A ``_10974_``, Y ``register_term_n``
+   * - ``spare_3_1_oai0``
+     - OAI21xp5
+     - A1 ``status_read_select_n_buffered``, A2 ``status_flag_n``, B ``register_term_n``, Y ``register_term``
 
-Both crossings are single-cycle paths of one core period (904.2 ps), since ``s_axil_aclk`` is ``clk`` divided by two with rising edges aligned and every path between them is timed. The flag reaches the D pin of ``s_axil_rdata[0]`` from a ``clk`` edge at the next ``s_axil_aclk`` edge, less the setup uncertainty of 54.3 ps of the register clock, through one spare gate, the AO221, the AO32 and 51.7 um of new wire. The existing path from ``regs_core_rst_n`` into the same D pin passes eight cells, the same AO221 and AO32 among them, and has +345.3 ps at SS. The clear leaves the write address flops at an ``s_axil_aclk`` edge and must reach the D pin of the flag by the next ``clk`` edge, less 27.1 ps, through seven spare gates and the 40.4 um between the two modules. The worst existing path in that direction, from ``u_regs.cfg_delay[1]`` to an address flop of the alignment memory, has +232.9 ps at SS. The inverted stall starts at the input ``m_axis_rxout_tready``, whose input delay takes 361.7 ps of the period, and crosses 61.7 um to the flag. These paths, and hold on them at FF, must be timed on the changed layout before the change is taken.
+.. list-table:: New and tapped nets at SS
+   :header-rows: 1
+
+   * - Net
+     - Signal
+     - Driver
+     - Load (fF)
+     - Wire (um)
+     - Slew (ps)
+   * - ``_08098_``
+     - ``m_axis_rxout_tvalid``, inverted
+     - ``u_sequencer.u_output.m_axis_rxout_tvalid$_SDFF_PP0_/QN``
+     - 1.85
+     - 5.3
+     - 50.6
+   * - ``net93348``
+     - ``m_axis_rxout_tready``
+     - ``input93348/Y``
+     - 3.20
+     - 16.3
+     - 35.0
+   * - ``rxout_stall_local``
+     - stall
+     - ``spare_0_2_nor0/Y``
+     - 0.70
+     - 1.8
+     - 48.8
+   * - ``rxout_stall``
+     - stall
+     - ``spare_0_2_buffer1/Y``
+     - 8.02
+     - 63.6
+     - 43.6
+   * - ``_12304_``
+     - write address bit 0
+     - ``_49849_/Y``
+     - 3.81
+     - 17.2
+     - 68.9
+   * - ``_12307_``
+     - write address bit 1
+     - ``_49852_/Y``
+     - 4.01
+     - 16.7
+     - 74.4
+   * - ``status_write_bits_0_1``
+     - write address bits 0 and 1 zero
+     - ``spare_2_0_nor0/Y``
+     - 0.99
+     - 3.5
+     - 61.7
+   * - ``_46494_``
+     - write address bit 9
+     - ``_79582_/Y``
+     - 2.95
+     - 12.6
+     - 55.8
+   * - ``_08042_``
+     - write address bit 2, inverted
+     - ``u_regs.write_address[2]$_DFFE_PP_/QN``
+     - 2.87
+     - 12.6
+     - 65.3
+   * - ``status_write_bits_2_9``
+     - write address bit 2 one, bit 9 zero
+     - ``spare_2_0_nor1/Y``
+     - 0.76
+     - 2.0
+     - 54.2
+   * - ``_46482_``
+     - write address bit 3
+     - ``_79570_/Y``
+     - 2.98
+     - 15.1
+     - 56.1
+   * - ``_46492_``
+     - write address bit 8
+     - ``_79580_/Y``
+     - 3.38
+     - 14.3
+     - 61.5
+   * - ``status_write_bits_3_8``
+     - write address bits 3 and 8 zero
+     - ``spare_2_0_aoi0/Y``
+     - 0.77
+     - 2.4
+     - 46.9
+   * - ``_12305_``
+     - write address bits 7:4 all zero
+     - ``_49850_/Y``
+     - 3.69
+     - 19.1
+     - 72.4
+   * - ``status_write_address_high_n``
+     - inverted decode of bits 2, 9 and 7:4
+     - ``spare_2_0_nand0/Y``
+     - 0.57
+     - 1.3
+     - 33.3
+   * - ``status_write_address_low_n``
+     - inverted decode of bits 0, 1, 3 and 8
+     - ``spare_2_0_nand1/Y``
+     - 0.43
+     - 0.5
+     - 29.4
+   * - ``status_write_address_n``
+     - write address not word 4
+     - ``spare_2_0_or0/Y``
+     - 3.28
+     - 24.1
+     - 31.9
+   * - ``_10829_``
+     - write commit
+     - ``_48397_/Y``
+     - 4.16
+     - 17.2
+     - 42.5
+   * - ``_12303_``
+     - ``write_strobe[0]``
+     - ``_49848_/Y``
+     - 4.97
+     - 21.9
+     - 51.9
+   * - ``status_write_enable``
+     - commit and strobe
+     - ``spare_2_0_and0/Y``
+     - 0.70
+     - 1.5
+     - 15.2
+   * - ``net97556``
+     - ``write_data[0]``
+     - ``load_slew97587/Y``
+     - 6.85
+     - 40.8
+     - 43.8
+   * - ``status_write_data_n``
+     - no clear by enable and data
+     - ``spare_2_0_oai0/Y``
+     - 0.97
+     - 3.1
+     - 41.4
+   * - ``status_write_data_n_buffered``
+     - no clear by enable and data
+     - ``spare_2_0_buffer0/Y``
+     - 3.37
+     - 22.3
+     - 33.1
+   * - ``_10940_``
+     - ``regs_core_rst_n``
+     - ``_48508_/Y``
+     - 4.74
+     - 13.6
+     - 49.1
+   * - ``status_clear_or_reset``
+     - clear or core reset
+     - ``spare_2_1_aoi0/Y``
+     - 0.43
+     - 0.4
+     - 39.4
+   * - ``rxout_stall_qualified_n``
+     - no stall, or core reset
+     - ``spare_2_1_nand0/Y``
+     - 0.58
+     - 0.8
+     - 28.6
+   * - ``spare_2_1_flop0_scan``
+     - flag, inverted
+     - ``spare_2_1_flop0/QN``
+     - 1.78
+     - 3.7
+     - 49.6
+   * - ``status_flag_next``
+     - flag, next state
+     - ``spare_2_1_oai0/Y``
+     - 0.76
+     - 2.0
+     - 39.0
+   * - ``status_flag_n``
+     - flag, inverted
+     - ``spare_2_1_buffer0/Y``
+     - 5.28
+     - 34.0
+     - 48.4
+   * - ``net97486``
+     - read address bit 0
+     - ``load_slew97517/Y``
+     - 6.90
+     - 33.0
+     - 46.1
+   * - ``net97485``
+     - read address bit 1
+     - ``load_slew97516/Y``
+     - 7.98
+     - 37.5
+     - 51.2
+   * - ``status_read_bits_0_1``
+     - read address bits 0 and 1 zero
+     - ``spare_1_0_nor0/Y``
+     - 0.99
+     - 3.7
+     - 58.4
+   * - ``net97480``
+     - read address bit 3
+     - ``load_slew97511/Y``
+     - 6.75
+     - 38.6
+     - 43.5
+   * - ``net97479``
+     - read address bit 8
+     - ``load_slew97510/Y``
+     - 7.61
+     - 40.2
+     - 47.8
+   * - ``status_read_bits_3_8``
+     - read address bits 3 and 8 zero
+     - ``spare_1_0_nor1/Y``
+     - 0.75
+     - 2.3
+     - 52.2
+   * - ``net105142``
+     - read address bit 9
+     - ``rebuffer105173/Y``
+     - 6.14
+     - 32.2
+     - 54.3
+   * - ``_10962_``
+     - read address bits 7:4 not all zero
+     - ``_48530_/Y``
+     - 4.00
+     - 24.7
+     - 68.3
+   * - ``status_read_bits_4_7_9``
+     - read address bits 9 and 7:4 zero
+     - ``spare_1_0_aoi0/Y``
+     - 0.90
+     - 2.9
+     - 51.7
+   * - ``status_read_address_low_n``
+     - inverted decode of bits 0, 1, 3 and 8
+     - ``spare_1_0_nand0/Y``
+     - 0.41
+     - 0.2
+     - 27.5
+   * - ``net97481``
+     - read address bit 2
+     - ``load_slew97512/Y``
+     - 6.30
+     - 35.6
+     - 40.4
+   * - ``_10953_``
+     - read sequence in its decode state
+     - ``_48521_/Y``
+     - 7.65
+     - 35.0
+     - 40.5
+   * - ``status_read_decode``
+     - read address bit 2 in the decode state
+     - ``spare_1_0_and0/Y``
+     - 0.68
+     - 1.9
+     - 15.1
+   * - ``status_read_address_high_n``
+     - inverted decode of bits 2, 9 and 7:4 and the state
+     - ``spare_1_0_nand1/Y``
+     - 0.56
+     - 1.3
+     - 29.3
+   * - ``status_read_select_n``
+     - STATUS not read
+     - ``spare_1_0_or0/Y``
+     - 0.93
+     - 3.2
+     - 15.5
+   * - ``status_read_select_n_buffered``
+     - STATUS not read
+     - ``spare_1_0_buffer1/Y``
+     - 7.66
+     - 49.5
+     - 42.4
+   * - ``_10974_``
+     - register term of read data bit 0
+     - ``_48542_/Y``
+     - 5.79
+     - 31.7
+     - 49.4
+   * - ``register_term_n``
+     - register term, inverted
+     - ``spare_3_1_inverter0/Y``
+     - 0.67
+     - 1.5
+     - 24.3
+   * - ``register_term``
+     - register term with the flag
+     - ``spare_3_1_oai0/Y``
+     - 1.18
+     - 5.8
+     - 49.5
+
+The three write address nets ``_12304_``, ``_12307_`` and ``_12305_`` (bits 0 and 1 and the zero test of bits 7:4) are the heaviest loads that the change puts on an existing driver: an INVx1 or AND4x1 at the south edge drives 16.7 to 19.1 um of wire to spare_2_0, and their slews of 68.9 to 74.4 ps at SS are the highest of the change, against 80 ps. No module stands nearer to the write address flops, which sit in the pin strip at the south edge, so a shorter wire would need a new cell.
+
+Timing of the new paths
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Both crossings are single-cycle paths of one core period, since ``s_axil_aclk`` is ``clk`` divided by two with rising edges aligned and the SDC times the two clocks together. The stage's timing on its extracted wires gives the figures below, with the plan's budgets for comparison. The sign-off figures of the same layout are in the run record of release 1.2.
+
+.. list-table:: New paths on the release 1.2 layout (ECO stage timing)
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Clear, ``u_regs.write_*`` to the flag
+     - About 700 of 904 ps
+     - 265.1
+     - 65.4
+   * - Stall, ``m_axis_rxout_tready`` to the flag
+     - About 640 of 904 ps
+     - 231.9
+     - 37.9
+   * - Read, the flag to ``u_regs.s_axil_rdata[0]``
+     - About 560 of 904 ps
+     - 475.2
+     - 73.9
 
 First-term flag delayed by one cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -544,13 +896,13 @@ Mix and pitch against these changes
    * - A new flop and four gates
      - 1 flop, 4 gates
      - 1
-   * - Status bit on the register port (above)
-     - 1 flop, 18 gates, 1 inverter
-     - 4
+   * - Output stall flag of release 1.2 (above)
+     - 1 flop, 20 gates, 1 inverter, 4 buffers
+     - 5
    * - First-term flag delayed in lane 0 (above)
      - 1 flop
      - 1
 
-A module holds two flops, nine gates and two inverters, so it serves a two-gate change and a change with a new flop and four gates. The status bit is far larger than either, because a new word needs a full decode of both held addresses and shares only the test of bits 7:4 with the existing decode. Each of the two decodes fills the two NAND2, the two NOR2, the AOI22 and the OAI21 of one module, while its XOR2 stays unused. The five modules at the register port (spare_1_0, spare_2_0, spare_3_0, spare_3_1 and spare_4_0) hold the decodes of about two such bits, or somewhat more where a later bit shares a decode with an earlier one.
+A module holds two flops, nine gates and two inverters, so it serves a two-gate change and a change with a new flop and four gates. The output stall flag is far larger than either, because a new word needs a full decode of both held addresses and shares only the zero tests of bits 7:4 with the existing decodes. Each of its two decodes took the two NOR2, the AOI22, the two NAND2, the AND2 and the OR2 of one module (spare_2_0 and spare_1_0), and left the XOR2, the inverters and one buffer. Of the five modules at the register port, spare_3_0 and spare_4_0 are still whole after release 1.2, so they hold the decodes of one more bit of this kind, or of two or three bits that share their decode with STATUS.
 
-The pitch serves both changes. Every existing pin of the status bit lies within 28.7 um of the spare cell that it connects to, and the long wires of the change join modules that were chosen for their domain. In the lanes the limit is the clock of a module, which follows the span, while the logic that a change reaches has moved out of the spans towards the elbow.
+The pitch served the change except at the south edge, where the write address flops stand in the pin strip about 16 um from the nearest module, so three of their nets end at 68.9 to 74.4 ps at SS. Every other tapped net stays under 69 ps, and the long runs between modules are driven by the modules' buffers. In the lanes the limit is the clock of a module, which follows the span, while the logic that a change reaches has moved out of the spans towards the elbow.
