@@ -25,15 +25,30 @@ define layout_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run a stage script in the router, keeping its log and dropping a half-written database
+# run a stage script in the router, with any further settings in $(2), keeping its log and dropping a
+# half-written database
 define router_stage
 	$(if $(PNR),,$(error PNR, the router's command, is not set))
 	@echo "$(PNR) -exit $(1)"
-	@NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) $(PNR) -exit $(1) > $(basename $@).log 2>&1 \
+	@$(2) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) $(PNR) -exit $(1) > $(basename $@).log 2>&1 \
 	  || (rm -f $@; tail -20 $(basename $@).log; exit 1)
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE
+# stream a routed DEF, keeping the kit's cells as instances and the fake macros empty
+define stream_gds
+	DESIGN=solent_sic DEF=$(1) GDS=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 \
+	  || (rm -f $@; tail -20 $(@D)/gds.log; exit 1)
+endef
+
+# a picture of a layout without its supply grid
+define layout_picture
+	@mkdir -p $(@D)
+	DEF=$(1) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+endef
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE \
+  stall-flag-eco stall-flag-gds stall-flag-picture
 
 floorplan: build/floorplan/solent_sic.odb
 place: build/place/solent_sic.odb
@@ -77,10 +92,8 @@ build/eco/solent_sic.def build/eco/solent_sic.v: build/eco/solent_sic.odb ;
 build/gds/inputs.sha256: FORCE | build/eco/solent_sic.odb
 	$(call layout_stamp,$(GDS_INPUTS))
 
-# the stream keeps the kit's cells as instances, and the fake macros stay empty
 build/gds/solent_sic.gds: build/gds/inputs.sha256
-	DESIGN=solent_sic DEF=build/eco/solent_sic.def GDS=$@ klayout -zz -r flow/gds.py > build/gds/gds.log 2>&1 \
-	  || (rm -f $@; tail -20 build/gds/gds.log; exit 1)
+	$(call stream_gds,build/eco/solent_sic.def)
 
 cts: build/cts/solent_sic.odb
 route: build/route/solent_sic.odb
@@ -90,12 +103,40 @@ layout: gds
 routed-picture: build/gds/solent_sic.png
 
 build/gds/solent_sic.png: build/eco/solent_sic.odb flow/picture.tcl
-	DEF=build/eco/solent_sic.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
-	  > build/gds/picture.log 2>&1 || (tail -20 build/gds/picture.log; exit 1)
+	$(call layout_picture,build/eco/solent_sic.def)
 
 build/place/solent_sic.png: build/place/solent_sic.odb flow/picture.tcl
-	DEF=build/place/solent_sic.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
-	  > build/place/picture.log 2>&1 || (tail -20 build/place/picture.log; exit 1)
+	$(call layout_picture,build/place/solent_sic.def)
+
+# Release 1.2, a metal-only change of the routed layout of release 1.1. The base is read by path and never made
+# from here, so that the change cannot start a stage of the base, and the script checks its sha256.
+BASE_LAYOUT := build/eco/solent_sic
+STALL_FLAG_INPUTS := flow/stall_flag.tcl flow/corners.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl \
+  $(sort $(wildcard eco/stall_flag/*)) $(BASE_LAYOUT).def $(BASE_LAYOUT).odb
+
+$(STALL_FLAG_BUILD)/eco/inputs.sha256: $(LAYOUT_GRADE) FORCE
+	@for file in $(BASE_LAYOUT).def $(BASE_LAYOUT).odb; do \
+	  [ -f $$file ] || { echo "no base layout: $$file is missing, and make gds builds it" >&2; exit 1; }; \
+	done
+	$(call layout_stamp,$(STALL_FLAG_INPUTS))
+
+$(STALL_FLAG_BUILD)/eco/solent_sic.odb: $(STALL_FLAG_BUILD)/eco/inputs.sha256
+	$(call router_stage,flow/stall_flag.tcl,START_DEF=$(BASE_LAYOUT).def OUT=$(@D))
+
+$(addprefix $(STALL_FLAG_BUILD)/eco/solent_sic,.def .v .spef): $(STALL_FLAG_BUILD)/eco/solent_sic.odb ;
+
+$(STALL_FLAG_BUILD)/gds/inputs.sha256: FORCE | $(STALL_FLAG_BUILD)/eco/solent_sic.odb
+	$(call layout_stamp,flow/gds.py $(STALL_FLAG_BUILD)/eco/solent_sic.def)
+
+$(STALL_FLAG_BUILD)/gds/solent_sic.gds: $(STALL_FLAG_BUILD)/gds/inputs.sha256
+	$(call stream_gds,$(STALL_FLAG_BUILD)/eco/solent_sic.def)
+
+$(STALL_FLAG_BUILD)/gds/solent_sic.png: $(STALL_FLAG_BUILD)/eco/solent_sic.odb flow/picture.tcl
+	$(call layout_picture,$(STALL_FLAG_BUILD)/eco/solent_sic.def)
+
+stall-flag-eco: $(STALL_FLAG_BUILD)/eco/solent_sic.odb
+stall-flag-gds: $(STALL_FLAG_BUILD)/gds/solent_sic.gds
+stall-flag-picture: $(STALL_FLAG_BUILD)/gds/solent_sic.png
 
 build/place/check_inputs.sha256: FORCE | build/place/solent_sic.odb
 	$(call layout_stamp,$(CHECK_INPUTS))

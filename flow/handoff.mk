@@ -1,10 +1,9 @@
 # The views read the routed database by path and never start a stage, so a missing layout fails its stamp.
-HANDOFF_DEF ?= build/eco/solent_sic.def
-HANDOFF_RUN ?= build/signoff/solent_sic
+HANDOFF_DEF ?= $(VIEWS_LAYOUT).def
+HANDOFF_RUN ?= $(VIEWS_SIGNOFF)
 HANDOFF_MODES := func shift
 STITCHED_CHAINS ?= build/place/scan_chains.txt
 OPENROAD ?= openroad
-VIEWS_DIR := build/views
 VIEWS_KIT := $(GRADE_KIT) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 SPEF_VIEW := $(VIEWS_DIR)/spef/solent_sic.spef
 SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/solent_sic.$(mode).sdc)

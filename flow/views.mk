@@ -1,8 +1,9 @@
 VIEWS_LAYOUT ?= build/eco/solent_sic
 VIEWS_SIGNOFF ?= build/signoff/solent_sic
-LEF_DIR := build/views/lef
-LIB_DIR := build/views/lib
-LEF_SCRATCH := build/views/tmp_lef
+VIEWS_DIR ?= build/views
+LEF_DIR := $(VIEWS_DIR)/lef
+LIB_DIR := $(VIEWS_DIR)/lib
+LEF_SCRATCH := $(VIEWS_DIR)/tmp_lef
 OPENROAD ?= openroad
 STA ?= sta
 

@@ -170,6 +170,28 @@ if {"density" in $checks} {
   result density $faults [join $detail ", "]
 }
 
+# Routed wires are judged segment by segment, along their centre lines, since the box of a net that runs
+# around the inner corner covers the notch.
+proc wire_in_notch {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode in {0 1 2 3}} {
+      set last ""
+    } elseif {$opcode in {4 5}} {
+      set point [lrange [$decoder getPoint] 0 1]
+      lassign [expr {$last eq "" ? $point : $last}] x1 y1
+      lassign $point x2 y2
+      if {max($x1, $x2) > $::inner_x && min($x1, $x2) < $::width && max($y1, $y2) > $::inner_y && min($y1, $y2) < $::height} {
+        return 1
+      }
+      set last $point
+    }
+  }
+  return 0
+}
+
 if {"notch" in $checks} {
   set faults {}
   foreach inst [$block getInsts] {
@@ -191,7 +213,7 @@ if {"notch" in $checks} {
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $inner_x $inner_y $width $height]} {
+    if {$wire ne "NULL" && [wire_in_notch $wire]} {
       lappend faults "[$net getName] wire in the notch"
     }
   }

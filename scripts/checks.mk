@@ -11,9 +11,11 @@ CHECK_DEF ?= build/$(CHECK_STAGE)/solent_sic.def
 CHECK_NETLIST ?= build/$(CHECK_STAGE)/solent_sic.v
 CHECK_SPEF ?= $(wildcard build/$(CHECK_STAGE)/solent_sic.spef)
 CHECK_MODES := func shift
-BENCH_LOG ?= build/bench/test=gaps.log
+BENCH_LOG ?= $(BENCH_DIR)/test=gaps.log
+XCHECK_DESIGN ?= design.json
+XCHECK_NETLIST ?=
 
-.PHONY: own-checks own-checks-bad worst-paths $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+.PHONY: own-checks own-checks-bad worst-paths stall-flag-checks check-placement $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 # every check and every bad input, carrying on past a failure
 own-checks:
@@ -40,9 +42,10 @@ check-scan-shift-bad:
 	grep -m 1 "^chain 1: bit .* as x" $(CHECKS_DIR)/bad/scan_shift_open.txt | sed 's/^/expected failure: scan shift /'
 	grep -m 1 "^chain 1: .* flops" $(CHECKS_DIR)/bad/scan_shift_open.txt | sed 's/^/expected failure: scan shift /'
 
-# no control output unknown after reset, four-state
+# no control output unknown after reset, four-state, on the RTL or on a netlist
 check-xcheck:
-	XCHECK_DIR=$(CHECKS_DIR)/xcheck tools/xcheck.sh
+	XCHECK_DIR=$(CHECKS_DIR)/xcheck XCHECK_DESIGN=$(XCHECK_DESIGN) XCHECK_NETLIST=$(XCHECK_NETLIST) \
+	  XCHECK_MODELS=$(BENCH_MODEL_DIR) tools/xcheck.sh
 
 check-xcheck-bad:
 	! XCHECK_DIR=$(CHECKS_DIR)/bad/xcheck tools/xcheck.sh $$(cat tests/cases/xcheck_no_register_reset.args) \
@@ -63,6 +66,13 @@ check-clock-slew-bad:
 	! DEF=tests/cases/clock_tree_case.def SDC=tests/cases/clock_tree_case.sdc MODE=case OUT=$(CHECKS_DIR)/bad \
 	  $(OPENROAD) -no_init -threads 4 -exit scripts/check_clock_slew.tcl > $(CHECKS_DIR)/bad/clock_slew.txt 2>&1
 	grep "^FAIL clock_slew: case ss" $(CHECKS_DIR)/bad/clock_slew.txt | sed 's/^FAIL/expected failure:/'
+
+# the placement checks on a later layout
+check-placement:
+	@mkdir -p $(CHECKS_DIR)
+	DEF=$(CHECK_DEF) CHECKS="$(PLACE_CHECKS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/check_placement.log 2>&1 || { grep -E "^(check_floorplan|FAIL|Error)" $(CHECKS_DIR)/check_placement.log; exit 1; }
+	grep -E "^(check_floorplan|PASS)" $(CHECKS_DIR)/check_placement.log
 
 # clock trunks on M6 and M7
 check-clock-trunk:
@@ -149,3 +159,14 @@ worst-paths-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	! python3 scripts/worst_paths.py tests/cases/worst_paths_no_register_clock > $(CHECKS_DIR)/bad/worst_paths.txt 2>&1
 	grep "^worst_paths: .*no path group s_axil_aclk" $(CHECKS_DIR)/bad/worst_paths.txt | sed 's/^/expected failure: /'
+
+# Every own check on the changed layout of release 1.2 and on the bench of its patched copy. The bad inputs
+# are left to the base's pass, and the placement checks stand in for the floorplan check, whose earlier
+# stages the change keeps.
+STALL_FLAG_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS)) check-placement
+STALL_FLAG_LAYOUT := $(STALL_FLAG_BUILD)/eco/solent_sic
+
+stall-flag-checks: $(STALL_FLAG_BUILD)/design.json
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(STALL_FLAG_CHECKS) \
+	  CHECK_DEF=$(STALL_FLAG_LAYOUT).def CHECK_NETLIST=$(STALL_FLAG_LAYOUT).v CHECK_SPEF=$(STALL_FLAG_LAYOUT).spef \
+	  CHECKS_DIR=$(STALL_FLAG_BUILD)/checks XCHECK_DESIGN=$< XCHECK_NETLIST=$(STALL_FLAG_LAYOUT).v $(STALL_FLAG_BENCH)

@@ -14,6 +14,11 @@ proc um {dbu} {
   format %.3f [expr {$dbu / 1000.0}]
 }
 
+# cell kinds and their counts as a list for the reader
+proc mix {kinds} {
+  join [lmap {kind count} $kinds { expr {$count > 1 ? "$count $kind" : $kind} }] ", "
+}
+
 # clock port of a net, through buffers and clock gates
 proc clock_port {net} {
   foreach bterm [$net getBTerms] {
@@ -45,6 +50,7 @@ if {![dict size $modules]} {
 }
 
 set rows {}
+set use {}
 dict for {module cells} $modules {
   set x1 {}
   set kinds {}
@@ -73,6 +79,48 @@ dict for {module cells} $modules {
   if {[llength $cells] != $expected_cells} {
     lappend faults "$module has [llength $cells] cells, not $expected_cells"
   }
+
+  # Ties aside, a change has taken a cell when an input is on a net other than the module's ties, or a gate's
+  # output is connected. A flop's scan and clock pins and its output stay on the chain.
+  set ties {}
+  foreach inst $cells {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set ties [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set taken {}
+  set left {}
+  foreach inst $cells {
+    set kind [regsub {_ASAP7_75t_[RLS]+$} [[$inst getMaster] getName] {}]
+    if {[string match TIE* $kind]} {
+      continue
+    }
+    set flop [string match SDF* $kind]
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set used [expr {$used || (!$flop && $net ne "NULL")}]
+      } elseif {![$iterm isInputSignal] || ($flop && $pin in {SI SE CLK})} {
+        continue
+      } elseif {$net eq "NULL"} {
+        lappend faults "[$inst getName]/$pin is open"
+      } elseif {![dict exists $ties [$net getName]]} {
+        set used 1
+      }
+    }
+    if {$used} {
+      lappend taken "[string range [$inst getName] [string length $module]+1 end] $kind"
+    } else {
+      dict incr left $kind
+    }
+  }
+  dict set use $module [list $taken $left]
   if {![info exists mix]} {
     set mix $kinds
   } elseif {[lsort -stride 2 $kinds] ne [lsort -stride 2 $mix]} {
@@ -84,8 +132,8 @@ dict for {module cells} $modules {
   }
   regexp {^spare_([0-9]+)_([0-9]+)$} $module -> column row
   lappend rows [list $column $row $module [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]] \
-    [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] [join $domains ,] [string map {\\ {}} [join [lsort -unique $leaves] ,]] \
-    [join [lmap {kind count} $kinds { expr {$count > 1 ? "$count $kind" : $kind} }] ", "]]
+    [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] [llength $taken] [tcl::mathop::+ 0 {*}[dict values $left]] \
+    [join $domains ,] [string map {\\ {}} [join [lsort -unique $leaves] ,]] [mix $kinds]]
 }
 if {[llength $faults]} {
   foreach fault $faults {
@@ -130,16 +178,42 @@ dict with counts {
 
 set out [open $::env(OUT) w]
 puts $out "# spare modules of [$block getName] in $::env(DEF)"
-puts $out "# Each module lies within the box given by its centre and size, and its flops' functional D is tied low."
-puts $out [format "%-12s %9s %9s %7s %7s  %-12s %s" module x_um y_um w_um h_um domain clock_leaf]
-foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
-  lassign $row - - module x y w h domain leaves
-  puts $out [format "%-12s %9s %9s %7s %7s  %-12s %s" $module $x $y $w $h $domain $leaves]
+puts $out "# Each module lies within the box given by its centre and size. A cell is taken when a change has"
+puts $out "# connected it, and a cell left keeps every input tied and a flop's functional D low. Ties are not counted."
+puts $out [format "%-12s %9s %9s %7s %7s %5s %5s  %-12s %s" module x_um y_um w_um h_um taken left domain clock_leaf]
+set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+foreach row $rows {
+  lassign $row - - module x y w h taken left domain leaves
+  puts $out [format "%-12s %9s %9s %7s %7s %5d %5d  %-12s %s" $module $x $y $w $h $taken $left $domain $leaves]
 }
 puts $out "\n# cells of every module"
 puts $out [lindex [lindex $rows 0] end]
+
+puts $out "\n# cells taken by changes, and those left, in each module that a change uses"
+set taken_cells 0
+set left_cells 0
+set used_modules 0
+foreach row $rows {
+  set module [lindex $row 2]
+  lassign [dict get $use $module] taken left
+  incr taken_cells [llength $taken]
+  incr left_cells [tcl::mathop::+ 0 {*}[dict values $left]]
+  if {[llength $taken]} {
+    incr used_modules
+    puts $out [format "%-12s taken: %s" $module [join $taken ", "]]
+    puts $out [format "%-12s left: %s" "" [mix $left]]
+  }
+}
+if {!$used_modules} {
+  puts $out "none"
+}
+set spare_use [format "%d of %d spare cells taken in %d module%s, %d left" $taken_cells \
+  [expr {$taken_cells + $left_cells}] $used_modules [expr {$used_modules == 1 ? "" : "s"}] $left_cells]
+puts $out "\n# spare cells, ties aside"
+puts $out $spare_use
 puts $out "\n# the layout"
 puts $out $summary
 close $out
 puts "spare_map: $summary"
+puts "spare_map: $spare_use"
 puts "PASS spare_map: [llength $rows] modules of $expected_cells cells written to $::env(OUT)"
