@@ -48,7 +48,7 @@ define layout_picture
 endef
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE \
-  stall-flag-eco stall-flag-gds stall-flag-picture
+  stall-flag-eco stall-flag-gds stall-flag-picture stall-flag-change-picture
 
 floorplan: build/floorplan/solent_sic.odb
 place: build/place/solent_sic.odb
@@ -134,6 +134,14 @@ $(STALL_FLAG_BUILD)/gds/solent_sic.gds: $(STALL_FLAG_BUILD)/gds/inputs.sha256
 $(STALL_FLAG_BUILD)/gds/solent_sic.png: $(STALL_FLAG_BUILD)/eco/solent_sic.odb flow/picture.tcl
 	$(call layout_picture,$(STALL_FLAG_BUILD)/eco/solent_sic.def)
 
+# the nets of the change over the south-west corner, for the run record
+$(STALL_FLAG_BUILD)/gds/solent_sic_change.png: $(STALL_FLAG_BUILD)/eco/solent_sic.odb flow/change_picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(STALL_FLAG_BUILD)/eco/solent_sic.def NETS=$(STALL_FLAG_BUILD)/eco/nets.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui flow/change_picture.tcl > $(@D)/change_picture.log 2>&1 < /dev/null \
+	  || (tail -20 $(@D)/change_picture.log; exit 1)
+
+stall-flag-change-picture: $(STALL_FLAG_BUILD)/gds/solent_sic_change.png
 stall-flag-eco: $(STALL_FLAG_BUILD)/eco/solent_sic.odb
 stall-flag-gds: $(STALL_FLAG_BUILD)/gds/solent_sic.gds
 stall-flag-picture: $(STALL_FLAG_BUILD)/gds/solent_sic.png
