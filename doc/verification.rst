@@ -55,6 +55,33 @@ Where the interface allows a window (a register write taking effect, a readback 
 
 In back-to-back frames a readback is made in cycle 35 of the newest frame that had started when its address was accepted, and the answer must hold that frame's updates. A slot is written back in the frames of its own group only, so the ``readback`` run reads every slot in frames of all four groups and fails if the frame schedule left one out. Slot 31 is written back in cycle 34, so a write-back that lands one cycle late meets the read and is caught.
 
+Output stall flag (release 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The patch of release 1.2 adds STATUS to the bench and the model, and keeps the twelve runs. The model gains a port-level model of the flag (``sic_status_model`` in ``tb/sic_model.sv``), driven only by what the bench sees at the ports: the stall at each core edge, the register handshakes, and the edges at which each reset is sampled. It applies at each core edge the clear, then the stall, then the core reset, and drops a write half that was not joined by its partner at the first register edge that samples the register reset low. Every STATUS read in every run is checked at the edge that raises ``s_axil_rvalid`` against the flag as the core edge before it left it, with bits 31:1 zero and OKAY. Each directed case also checks that the edge alignment it aims at was reached, so none can pass without testing its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case of the interface
+     - Run
+   * - A stall sets the flag, and no stall leaves it clear
+     - ``regs``, ``workload`` (0 after 6,000 words with the sink always ready), and a STATUS read after the first resets and at the end of every run
+   * - A clear with ``s_axil_wdata[0]`` high, and writes with it or ``s_axil_wstrb[0]`` low, the ten addresses one bit from 0x010 and the ignored address bits
+     - ``regs``, and random STATUS reads and writes in ``stalls``
+   * - A stall at each core edge of a clear: at neither, the first only (discarded), the second only (kept) and both, with a read before, at and after the clear
+     - ``regs``
+   * - A read across a stall: the flag first set at the edge before the sampling edge, first set at the sampling edge (not included), and cleared at the edge before it
+     - ``regs``
+   * - A core reset during an output stall, ``rst_n`` first sampled low from two edges before to one edge after a STATUS read's edge, and a stall at the first and second edge after the reset is sampled low
+     - ``reset_core``
+   * - A register reset at each edge of a STATUS write: both halves before edge E, the later half at E in either order, one half only, a write answered before E and one offered at E and taken after the reset, none of the cut writes answered
+     - ``reset_axil``
+   * - A STATUS read in the first cycle after each reset, and both resets during an output stall
+     - ``reset_core``, ``reset_axil``, ``reset_both``
+
+The rule that the flag can be set again from the second core edge after a core reset is released is not seen at the ports, since ``m_axis_rxout_tvalid`` stays low for at least 45 cycles after the release. A stall that wins over the core reset shows at the ports only because ``m_axis_rxout_tvalid`` stays high up to the second edge after ``rst_n`` is sampled low, the latest edge that the interface allows. Six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run: a clear without the data bit (``regs``, ``stalls``), without the strobe (``regs``, ``stalls``), a write decode that ignores byte address bit 2 (``regs``), a stall not qualified by the core reset (``reset_core``), a clear winning over a stall (``regs``, ``reset_axil``) and a read sampling one core cycle early (``regs``, ``reset_core``, ``reset_axil``). The base bench of release 1.1 still reads zero at 0x010 with OKAY in ``regs``.
+
 Results
 -------
 
@@ -82,6 +109,12 @@ Results
    * - Idle latencies
      - 50 and 45 cycles, as the interface states
      - ``gaps``
+   * - Bench, coverage and mutants of the patched copy (release 1.2)
+     - bench pass, 12 runs; 98.8% of lines, 97.8% of branches; mutants 28 of 30 and 18 of 20, the four survivors below, none in the new logic
+     - whole sign-off of the change, ``signoff/solent_sic_stall_flag.toml`` (run record Release 1.2)
+   * - Planted faults of release 1.2
+     - a spare pin of the change moved to another signal caught by equiv, a clear that ignores the write data caught by ``stalls``
+     - same run
    * - Random start states
      - all 144 runs pass: every run from random starts (``+verilator+rand+reset+2``) and from all ones (``+verilator+rand+reset+1``), seeds 1 to 6
      - Verilator, on the bench of commit 7c56b61
