@@ -3,7 +3,7 @@ Solent-SIC integration
 
 Solent-SIC is taken into the chip as a hardened block, one instance for each antenna pair, so the chip carries two. Each instance is an L whose notch holds the transmit front end of its pair. The chip connects the three streams, the register port, scan and the supplies, and times the block with its views. Ports, registers and their behaviour are given in Solent-SIC interface, and the layout in Solent-SIC floorplan.
 
-This page describes release 1.1. It has the RTL, constraints, outline and macros of release 1.0, and adds 48 spare modules for functional changes in the metal layers alone (section Spare cells). Each port stands at a written place, the one that it had in release 1.0, and the two releases are pin-compatible (section Pins).
+This page describes release 1.2. It is the layout of release 1.1 with one register added in the metal layers alone, STATUS at offset 0x010, which records that the sink of the cancelled stream held a word back (section Output stall flag). Release 1.1 had the RTL, constraints, outline and macros of release 1.0 and added 48 spare modules for such changes (section Spare cells). Each port stands at a written place, the one that it had in release 1.0, so the three releases are pin-compatible (section Pins). The change moved no cell and rerouted 57 nets near the register port and the west edge, so every figure of the layout that this page gives for release 1.1 holds for release 1.2 unless this page says otherwise.
 
 The figures on this page come from the layout of release 1.1, built at commit 3382e63 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record``. Later commits change no input of the layout. Stage figures are those of the logs of the layout flow in that build. Sign-off figures are those of the whole sign-off, the run of ``signoff run signoff/solent_sic.toml --record`` inside the same ``make signoff`` (run record Release 1.1), and own-check figures those of the project's own checks that it ran next. View figures come from ``make views`` on the same build at commit 84f2cdd. The whole sign-off ended SIGNOFF PASS with 29 checks passed and every own check passed, so this layout is release 1.1 (section Limits of the hand-off).
 
@@ -347,6 +347,15 @@ The chains hold 8,303 flops, the 96 spare flops among them (section Spare cells)
 
 ``build/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the routed netlist of release 1.1, over 8,303 of 8,303 scan flops with all 96 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.35 ns at SS and a hold slack of 8.9 ps at FF.
 
+Output stall flag
+-----------------
+
+Release 1.2 adds STATUS at offset 0x010, read-only with write 1 to clear. Bit 0, RXOUT_STALL, is set at every core edge at which ``m_axis_rxout_tvalid`` is high and ``m_axis_rxout_tready`` low, and cleared by a write with ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` set and by a core reset. The edges at which each event acts, and the edge at which a read samples the flag, are given in Solent-SIC interface, section Output stall flag. In release 1.1 and 1.0 the offset is unmapped and reads zero with OKAY, so software can tell the releases apart only by the flag's behaviour, and a driver that writes 1 to clear is harmless on both.
+
+The flag is a ``clk`` register that registers the input ``m_axis_rxout_tready`` through two gates, so it is a port register of that input. Its clock arrives within the port skew limit of the other ``clk`` port registers (14.9 ps over 260 port registers, the flag among them, against 45.2 ps). The input keeps the budget of 40% of the core period, and the path from it to the flag has +237.2 ps of setup at SS and +36.4 ps of hold at FF. The read of the flag into ``s_axil_rdata[0]`` has +481.3 ps and +72.2 ps, and the clear from the register flops to the flag +278.6 ps and +62.0 ps (``make new-paths`` on the change's sign-off, run record Release 1.2). No port, budget or timing view entry changes otherwise.
+
+The change took 26 spare cells in five modules (section Spare cells) and left the other 694. Its sign-off configuration, ``signoff/solent_sic_stall_flag.toml``, holds it to the routed database of release 1.1 with a [frozen] table, and both configurations include the same locked limits.
+
 Spare cells
 -----------
 
@@ -396,9 +405,33 @@ Module ``spare_<column>_<row>`` stands near the grid point ((column + 1/2) x 21.
 
 A spare flop is a sink of its domain's clock tree in the base layout, and a change that uses it therefore changes no clock net. A flop in a lane's span is clocked with the gated lane flops around it, and like them it is clocked only while that lane's gate is open. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/cts/spare_clocks.txt``). The 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS and -2.1 to +2.4 ps at FF, and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
 
-The map below is the output of ``make spare-map`` on the release 1.1 layout (``spares/solent_sic.spares.txt`` of the views). The place of a module is the centre of the box around its 17 cells, and a module whose two flops stand on different leaves lists both.
+The map below was made by ``make spare-map`` on the release 1.1 layout. The place of a module is the centre of the box around its 17 cells, and a module whose two flops stand on different leaves lists both. On the release 1.2 layout the map also counts, for each module, the cells that a change took and those left, ties aside. Release 1.2 took 26 of the 720 cells, in five modules, and 694 are left:
 
-.. list-table:: Spare-cell map of the release 1.1 layout, ``make spare-map``
+.. list-table:: Spare cells taken by release 1.2, spare map of ``make views``
+   :header-rows: 1
+
+   * - Module
+     - Taken
+     - Left
+   * - spare_0_2
+     - NOR2xp33, BUFx4
+     - 13
+   * - spare_1_0
+     - 2 NOR2xp33, AOI22xp5, 2 NAND2xp5, AND2x2, OR2x2, BUFx4
+     - 7: 2 SDFHx1, 2 INVx1, BUFx2, XOR2xp5, OAI21xp5
+   * - spare_2_0
+     - 2 NOR2xp33, AOI22xp5, 2 NAND2xp5, AND2x2, OR2x2, OAI21xp5, BUFx2
+     - 6: 2 SDFHx1, 2 INVx1, BUFx4, XOR2xp5
+   * - spare_2_1
+     - SDFHx1 (the flag, ``spare_2_1_flop0``), AOI22xp5, NAND2xp5, OAI21xp5, BUFx2
+     - 10
+   * - spare_3_1
+     - INVx1, OAI21xp5
+     - 13
+
+Every other module keeps its 15 cells. Of the five modules at the register port, spare_3_0 and spare_4_0 are whole, so a later register bit of the size of STATUS takes its decodes from them.
+
+.. list-table:: Spare-cell map of the release 1.1 layout, ``make spare-map``, places and domains unchanged in release 1.2
    :header-rows: 1
 
    * - Module
@@ -651,7 +684,7 @@ The map ends with the cells and the utilization of the layout, where taps, end c
 
     71844 standard cells of 9126.8 um2, 71028 of 9041.4 um2 without the spares; utilization of the L 64.2 %, 63.8 % without the spares
 
-A metal-only change starts from the routed database of release 1.1, changes no cell, place, fill or pin, and only adds or changes wires and vias. The routed DEF and GDS of release 1.1 have the sha256 sums below, by which a rebuilt base is recognized as the released one. A second fresh clone with an empty build folder at commit 5a67123 rebuilt both files to the same sums (run record Release 1.1).
+A metal-only change starts from the routed database of release 1.1, changes no cell, place, fill or pin, and only adds or changes wires and vias. The routed DEF and GDS of release 1.1 have the sha256 sums below, by which a rebuilt base is recognized as the released one, and the ECO stage of release 1.2 stops unless the DEF has its sum. A second fresh clone with an empty build folder at commit 7d78767 rebuilt the files of both releases to the same sums (run record Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -662,8 +695,12 @@ A metal-only change starts from the routed database of release 1.1, changes no c
      - ``51e994b5595c3eeb9ee16c1ca986ea2ece759d70d0820e77d1d3f4fb193ac34d``
    * - ``build/gds/solent_sic.gds``
      - ``e5693716264834d47b4deb09e77da0d25e8471679e8279e979bc45c33c2000e3``
+   * - ``build/stall_flag/eco/solent_sic.def`` (release 1.2)
+     - ``a18016196637b04948b7726db5edb86051962d843688973615d7ba94dd808328``
+   * - ``build/stall_flag/gds/solent_sic.gds`` (release 1.2)
+     - ``1d9028257391893c2d897519536aadb3cb943f49700645a5514f71bb6d30fa6b``
 
-Solent-SIC floorplan, section Two metal-only changes, works two changes against this map on paper: a status bit at a new register address, which takes a spare flop, 18 gates and an inverter from four modules, and the first-term flag of a lane's accumulator delayed by one cycle, which takes a spare flop and in most lanes an inverter. It also finds a limit of the rule that clocks a module by the lane span it stands in. A module in a lane's span stands near the lane's banks, but the accumulators of lanes 0 to 8 stand in the elbow, whose modules take the ungated ``clk``. In lane 5 the whole flag chain stands in the elbow, and in lane 7 the flag starts in the span of lane 5, so in these two lanes the delayed flag takes 164.5 and 89.5 um of new wire from a module on the lane's own gate. A flop of a nearer elbow module would also sample while the lane's gate is closed, and could then hold a newer value than the flop of the RTL change.
+Solent-SIC floorplan, section Metal-only changes, gives the mapping of release 1.2, with each spare pin and the driver, load, wire and slew of every net that it made or tapped, and works a second change against this map on paper: the first-term flag of a lane's accumulator delayed by one cycle, which takes a spare flop and in most lanes an inverter. It also finds a limit of the rule that clocks a module by the lane span it stands in. A module in a lane's span stands near the lane's banks, but the accumulators of lanes 0 to 8 stand in the elbow, whose modules take the ungated ``clk``. In lane 5 the whole flag chain stands in the elbow, and in lane 7 the flag starts in the span of lane 5, so in these two lanes the delayed flag takes 164.5 and 89.5 um of new wire from a module on the lane's own gate. A flop of a nearer elbow module would also sample while the lane's gate is closed, and could then hold a newer value than the flop of the RTL change.
 
 Supplies
 --------
@@ -873,6 +910,6 @@ In the whole sign-off the DRC deck ran on 58 of the 289 windows of the die, and 
 
 The clock slew figure of the sign-off command, 25.2 ps, covers only the 8,303 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the release 1.1 layout it reads 45.0 ps at SS, 34.4 ps at TT and 31.1 ps at FF over 11,969 pins, in both modes.
 
-No metal-only change has yet been made on the spare cells. None has been routed, simulated, timed or signed off, and the two changes of Solent-SIC floorplan, section Two metal-only changes, were worked on paper only.
+Release 1.2 is the first metal-only change on the spare cells. It was simulated in the patched testbench, proved equal to the patched RTL, timed and signed off on its own configuration (run record Release 1.2). The delayed first-term flag of Solent-SIC floorplan, section Metal-only changes, was worked on paper only.
 
 No item is open, and there is no ``signoff/pending``. Release 1.1 is signed off on its whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 007c261 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is the layout of commit 4fe68a9. Its release run, at commit 0e59499, passed in the same way, and a replay in a fresh clone at commit 0155dfd rebuilt it to the byte (run record Final whole sign-off).

@@ -150,7 +150,16 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - 9,127
      - ``release_1_1.rst``, ``pin_assignment.rst``
+   * - Release 1.2, the output stall flag as a metal-only change of release 1.1, from an empty build (commit 6ab0e07)
+     - ECO, GDS and sign-off of both releases
+     - +33.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,127
+     - ``release_1_2.rst``
 
-The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. ``solent_sic_routed.png`` is the routed layout of release 1.1 (``make routed-picture``, scaled down).
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. ``solent_sic_routed.png`` is the routed layout of release 1.2 (``make stall-flag-picture``, scaled down), and ``solent_sic_stall_flag.png`` the nets of its change (``make stall-flag-change-picture``).
 
 The layout stages run in the router with 8 threads, the floorplan and placement with 4. From an empty build folder, synthesis takes about a minute and the layout to GDS under 2 minutes, and a whole sign-off run about 16 minutes.

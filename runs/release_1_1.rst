@@ -132,7 +132,7 @@ The sign-off command judged the spares before routing, with the structure, equiv
 
 The command needed no entry for the tied spares, and the whole sign-off of the routed layout passed the same checks. The scan shift simulation of the routed netlist shifted every chain with no wrong or unknown bit, and counted all 96 spare flops on the chains.
 
-Two changes were worked on paper against the map (Solent-SIC floorplan, section Two metal-only changes). A delayed lane control term takes one spare flop and a few tens of um of wire in eight of the ten lanes. A status bit at a new register address takes 20 cells from four modules, because a new word needs a full decode of both held addresses, so the five modules at the register port hold about two such bits. The mix and the 21.6 um pitch were kept. The lane rule, which clocks a module by the lane span it stands in, meets a limit in lanes 5 and 7, whose accumulators stand in the elbow, where the modules take the ungated clock. There the delayed flag takes 164.5 and 89.5 um of new wire.
+Two changes were worked on paper against the map (Solent-SIC floorplan, then section Two metal-only changes, now Metal-only changes). A delayed lane control term takes one spare flop and a few tens of um of wire in eight of the ten lanes. A status bit at a new register address takes 20 cells from four modules, because a new word needs a full decode of both held addresses, so the five modules at the register port hold about two such bits. The mix and the 21.6 um pitch were kept. The lane rule, which clocks a module by the lane span it stands in, meets a limit in lanes 5 and 7, whose accumulators stand in the elbow, where the modules take the ungated clock. There the delayed flag takes 164.5 and 89.5 um of new wire.
 
 Pins and chains
 ---------------

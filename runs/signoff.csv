@@ -15,3 +15,19 @@ solent_sic,setup_slack_ns,0.032977
 solent_sic,synth_cells,41329
 solent_sic,timed_endpoints,38822
 solent_sic,wire_length_um,337527
+solent_sic_stall_flag,bench_cancellation_db,20.7
+solent_sic_stall_flag,bench_cycles_per_sample,36
+solent_sic_stall_flag,bench_latency_receive_cycles,45
+solent_sic_stall_flag,bench_latency_transmit_cycles,50
+solent_sic_stall_flag,cell_area_um2,9126.82
+solent_sic_stall_flag,core_area_um2,27626.4
+solent_sic_stall_flag,die_area_um2,28349.1
+solent_sic_stall_flag,excepted_endpoints,0
+solent_sic_stall_flag,exceptions,2
+solent_sic_stall_flag,hold_slack_ns,0.008919
+solent_sic_stall_flag,period_ns,0.904224
+solent_sic_stall_flag,power_mw,195.112
+solent_sic_stall_flag,setup_slack_ns,0.032977
+solent_sic_stall_flag,synth_cells,41179
+solent_sic_stall_flag,timed_endpoints,38824
+solent_sic_stall_flag,wire_length_um,338074
