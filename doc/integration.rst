@@ -5,7 +5,7 @@ Solent-SIC is taken into the chip as a hardened block, one instance for each ant
 
 This page describes release 1.2. It is the layout of release 1.1 with one register added in the metal layers alone, STATUS at offset 0x010, which records that the sink of the cancelled stream held a word back (section Output stall flag). Release 1.1 had the RTL, constraints, outline and macros of release 1.0 and added 48 spare modules for such changes (section Spare cells). Each port stands at a written place, the one that it had in release 1.0, so the three releases are pin-compatible (section Pins). The change moved no cell and rerouted 57 nets near the register port and the west edge, so every figure of the layout that this page gives for release 1.1 holds for release 1.2 unless this page says otherwise.
 
-The figures on this page come from the layout of release 1.1, built at commit 3382e63 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record``. Later commits change no input of the layout. Stage figures are those of the logs of the layout flow in that build. Sign-off figures are those of the whole sign-off, the run of ``signoff run signoff/solent_sic.toml --record`` inside the same ``make signoff`` (run record Release 1.1), and own-check figures those of the project's own checks that it ran next. View figures come from ``make views`` on the same build at commit 84f2cdd. The whole sign-off ended SIGNOFF PASS with 29 checks passed and every own check passed, so this layout is release 1.1 (section Limits of the hand-off).
+The figures on this page come from the layouts of release 1.1 and 1.2, both built at commit 6ab0e07 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record`` (run record Release 1.2). The base in that build has the DEF and GDS of release 1.1 to the byte, so the figures of release 1.1 stand as they were first measured at commit 3382e63 (run record Release 1.1). Stage figures are those of the logs of the layout flow. Sign-off figures are those of the whole sign-offs inside the same ``make signoff``, of ``signoff/solent_sic.toml`` for the base and ``signoff/solent_sic_stall_flag.toml`` for the change, and own-check figures those of the project's own checks on each layout. View figures come from ``make views`` on the same build at commit 304561f, which builds the views of release 1.2, and on the release 1.1 build at commit 84f2cdd where this page names release 1.1. Both whole sign-offs ended SIGNOFF PASS and every own check passed, so these layouts are releases 1.1 and 1.2 (section Limits of the hand-off).
 
 Outline and notch
 -----------------
@@ -186,7 +186,7 @@ Each port has a budget outside the block, given as a share of the period of the 
 
 ``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 160.6 ps of setup at SS (``scan_out[13]``) and 49.0 ps of hold at FF (``m_axis_rxout_tdata[4]``). The table gives the slack left beyond the budgets for each interface, from the timing report of ``make views`` on the hand-off SPEF.
 
-.. list-table:: Worst slack of the port paths by interface, mode func, timing report of ``make views`` on the release 1.1 layout
+.. list-table:: Worst slack of the port paths by interface, mode func, timing report of ``make views`` on the release 1.2 layout
    :header-rows: 1
 
    * - Interface
@@ -199,16 +199,16 @@ Each port has a budget outside the block, given as a share of the period of the 
    * - Transmit reference
      - In
      - 65
-     - 275.7 ps
+     - 275.6 ps
      - 42.7 ps
-     - 413.1 ps
+     - 413.0 ps
      - 11.1 ps
    * - Transmit reference
      - Out (``s_axis_txref_tready``)
      - 1
-     - 299.8 ps
-     - 198.6 ps
-     - 441.9 ps
+     - 299.9 ps
+     - 198.5 ps
+     - 442.0 ps
      - 90.1 ps
    * - Receive in
      - In
@@ -227,10 +227,10 @@ Each port has a budget outside the block, given as a share of the period of the 
    * - Cancelled receive out
      - In (``m_axis_rxout_tready``)
      - 1
-     - 169.5 ps
-     - 42.6 ps
-     - 339.2 ps
-     - 15.7 ps
+     - 164.8 ps
+     - 45.6 ps
+     - 337.1 ps
+     - 17.0 ps
    * - Cancelled receive out
      - Out
      - 65
@@ -241,14 +241,14 @@ Each port has a budget outside the block, given as a share of the period of the 
    * - Register port
      - In
      - 66
-     - 456.1 ps
-     - 37.8 ps
-     - 612.5 ps
-     - 12.0 ps
+     - 456.0 ps
+     - 37.7 ps
+     - 612.4 ps
+     - 11.9 ps
    * - Register port
      - Out
      - 41
-     - 540.5 ps
+     - 540.4 ps
      - 122.2 ps
      - 657.7 ps
      - 53.6 ps
@@ -707,7 +707,7 @@ Supplies
 
 The block has one supply, ``VDD``, and ground ``VSS``. Their pins are the vertical M9 straps, 1.6 um wide, each net every 21.6 um, eight shapes a net. The four straps of each net over the west half run the full height of the L, and the four over the south arm stop at the notch. Below them M8 straps run every 5.4 um. The chip's mesh must land on the M9 straps.
 
-.. list-table:: Static IR drop, whole sign-off of release 1.1
+.. list-table:: Static IR drop, whole sign-off of release 1.2, the same as release 1.1
    :header-rows: 1
 
    * - Rail
@@ -750,7 +750,7 @@ The whole sign-off gives a power of 195.2 mW at TT on the ``workload`` run of th
 Views
 -----
 
-The views are made from the routed database of the ECO stage (``build/eco``) and, for the IR report, from the sign-off run that judged it. ``make views`` builds all of them into ``build/views/``, and each part has its own target. The targets read the layout by path and start no layout stage, so a missing database fails them. Each is redone only when the content of its inputs changes. The views are never committed.
+The views of release 1.2 are made from the routed database of its ECO stage (``build/stall_flag/eco``) and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic_stall_flag``). ``make views`` builds all of them into ``build/stall_flag/views/``, and ``make views VIEWS_RELEASE=1.1`` builds those of release 1.1 from ``build/eco`` into ``build/views/``. Each part has its own target. The targets read the layout by path and start no layout stage, so a missing database fails them. Each is redone only when the content of its inputs changes. The views are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -760,8 +760,8 @@ The views are made from the routed database of the ECO stage (``build/eco``) and
      - Target
      - Held to
    * - Layout
-     - ``build/gds/solent_sic.gds``
-     - ``make layout``
+     - ``build/stall_flag/gds/solent_sic.gds`` (release 1.1: ``build/gds/solent_sic.gds``)
+     - ``make stall-flag-gds`` (release 1.1: ``make layout``)
      - DRC and LVS of the sign-off run
    * - Abstract
      - ``lef/solent_sic.lef``
@@ -912,4 +912,4 @@ The clock slew figure of the sign-off command, 25.2 ps, covers only the 8,303 re
 
 Release 1.2 is the first metal-only change on the spare cells. It was simulated in the patched testbench, proved equal to the patched RTL, timed and signed off on its own configuration (run record Release 1.2). The delayed first-term flag of Solent-SIC floorplan, section Metal-only changes, was worked on paper only.
 
-No item is open, and there is no ``signoff/pending``. Release 1.1 is signed off on its whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 007c261 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is the layout of commit 4fe68a9. Its release run, at commit 0e59499, passed in the same way, and a replay in a fresh clone at commit 0155dfd rebuilt it to the byte (run record Final whole sign-off).
+No item is open, and there is no ``signoff/pending``. Release 1.2 is signed off on the whole sign-offs of both configurations in its release build, and the release run of the change (``signoff run signoff/solent_sic_stall_flag.toml --release``, at commit 304561f on the same build) ended SIGNOFF PASS with 31 checks passed and nothing open (run record Release 1.2). Release 1.1 is signed off on its whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 007c261 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is the layout of commit 4fe68a9. Its release run, at commit 0e59499, passed in the same way, and a replay in a fresh clone at commit 0155dfd rebuilt it to the byte (run record Final whole sign-off).
