@@ -897,7 +897,7 @@ Pin table
 Reports
 ^^^^^^^
 
-``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 1.1 layout is committed as ``runs/handoff_reports.rst``.
+``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 1.2 layout is committed as ``runs/handoff_reports.rst``.
 
 On the views' own extraction the clock-pin transition is at most 44.8 ps at SS, 34.9 ps at TT and 31.7 ps at FF in both modes, over 11,969 pins, against 50 ps. The trunk nets lie 98.7% on M6 and M7, of 7,154.9 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The port timing and the clock insertion delay of the release 1.1 layout are given in sections Port timing and Clocks. The summary at the end of each timing report gives the worst slack over both clocks, 8.9 ps of hold at FF in mode func.
 

@@ -108,7 +108,7 @@ Release 1.0 figures are those of its final whole sign-off (commit 4fe68a9, ``sig
 
 No margin of release 1.0 is lost beyond the spread of a rebuild. The clock-pin transition moved by 0.1 ps and the trunk share by 0.1 point, within the 44.7 to 45.7 ps that layouts with the same clock stage gave (``clock_slew_margin.rst``).
 
-The port paths move with the placement, although every pin stands where it stood. On the hand-off SPEF the transmit reference inputs keep +11.1 ps of hold at FF against +17.1 ps in release 1.0, the register port inputs +12.0 ps against +8.4 ps, and the register port inputs +456.1 ps of setup at SS against +494.1 ps (timing reports of ``make views``, excerpts in ``handoff_reports.rst``). The scan outputs lost most, +160.6 ps of setup at SS in the sign-off against +225.7 ps, because the stitcher no longer moves a port to its chain's last flop. Every port path keeps more than the block's worst hold of +8.9 ps and 160 ps of setup, so the timing views of release 1.0 do not serve release 1.1 and are rebuilt by ``make views``.
+The port paths move with the placement, although every pin stands where it stood. On the hand-off SPEF the transmit reference inputs keep +11.1 ps of hold at FF against +17.1 ps in release 1.0, the register port inputs +12.0 ps against +8.4 ps, and the register port inputs +456.1 ps of setup at SS against +494.1 ps (timing reports of ``make views``; ``handoff_reports.rst`` now holds the excerpts of release 1.2, whose port paths differ from these by at most 0.1 ps except ``m_axis_rxout_tready``). The scan outputs lost most, +160.6 ps of setup at SS in the sign-off against +225.7 ps, because the stitcher no longer moves a port to its chain's last flop. Every port path keeps more than the block's worst hold of +8.9 ps and 160 ps of setup, so the timing views of release 1.0 do not serve release 1.1 and are rebuilt by ``make views``.
 
 The cells and the utilization grew by more than the spares. Setup repair at the place stage first sizes cells, which met every path on this placement (+39.2 ps with the margin it keeps), and then tries a round of buffering, which it keeps whenever the worst slack gains. Here the round added 15,072 buffers and inverters and removed 1,658 for a gain of 0.4 ps (from +39.2 to +39.5 ps), where on the placement of release 1.0 it added 4,281 for 8.9 ps, of 4,845 over the whole repair (place stage logs).
 

@@ -119,7 +119,7 @@ The final setup slack is set by the tap write-back of lane 8, a stage that the f
 Release run (commit 0e59499)
 ----------------------------
 
-The release run, ``signoff run signoff/solent_sic.toml --release``, judged the same build after the run records and ``signoff.csv`` had landed, so that its record check compares the figures with the file. A first try read the older ``signoff.csv`` of the working copy and failed that check alone (``cell_area_um2: 8576.9, recorded as 9014.8``). Run again at commit 0e59499 it ended as below, with nothing open. ``make views`` built every hand-off view from the same build, and its report excerpts are in ``handoff_reports.rst``.
+The release run, ``signoff run signoff/solent_sic.toml --release``, judged the same build after the run records and ``signoff.csv`` had landed, so that its record check compares the figures with the file. A first try read the older ``signoff.csv`` of the working copy and failed that check alone (``cell_area_um2: 8576.9, recorded as 9014.8``). Run again at commit 0e59499 it ended as below, with nothing open. ``make views`` built every hand-off view from the same build, and its report excerpts were then committed as ``handoff_reports.rst``, which now holds those of release 1.2.
 
 ::
 
