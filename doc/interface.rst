@@ -323,7 +323,7 @@ A stall and a clear at the same edge leave the flag set. A clear therefore disca
 
 A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it. It includes every stall sampled at that edge or earlier and not yet cleared, and it does not include a stall sampled at the edge that raises ``s_axil_rvalid``. The other registers are sampled one register cycle earlier, at the accepting edge.
 
-The core reset wins over a stall. The flag is cleared from the second core edge after ``rst_n`` is first sampled low, and a stall sampled at that edge, which is the last edge at which ``m_axis_rxout_tvalid`` can still be high, does not set it. A stall sampled at the first edge after the reset is sampled low still sets the flag for one core cycle. After the release the flag can be set again from the second core edge after ``rst_n`` is first sampled high. A read accepted before the core reset completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
+The core reset wins over a stall. The flag is cleared from the second core edge after ``rst_n`` is first sampled low, and a stall sampled at that edge, which is the last edge at which ``m_axis_rxout_tvalid`` can still be high, does not set it. A stall sampled at the first edge after the reset is sampled low still sets the flag for one core cycle. After the release the flag can be set again from the second core edge after ``rst_n`` is first sampled high. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
 
 A register reset alone leaves the flag, with one exception. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag, and nothing is accepted after E until the reset ends.
 
