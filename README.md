@@ -4,7 +4,7 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 
 ![Routed layout of release 1.2](runs/solent_sic_routed.png)
 
-Release 1.2 is **signed off**. It is release 1.1 with one register added as a metal-only change: STATUS at offset 0x010, whose bit 0 records that the sink of the cancelled stream held an output word back (doc/interface.rst, section Output stall flag). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 6ab0e07, rebuilt release 1.1 to its recorded DEF and GDS and ended SIGNOFF PASS for it (29 checks passed), then built the change and ended SIGNOFF PASS for `signoff/solent_sic_stall_flag.toml` (30 checks passed), with every own check passing on both layouts and signoff/pending empty. `make views` on that build, at commit 304561f, built and read back every view of release 1.2, the pin table matching the assignment for all 371 ports and the spare map listing the 26 cells that the change took, `make handoff-bad` saw every guard of the views fail on its bad input, and `signoff run signoff/solent_sic_stall_flag.toml --release` on the same build and commit ended SIGNOFF PASS with 31 checks passed and nothing open. The routed DEF of release 1.2 has sha256 `a1801619…dd808328` and its GDS `1d902825…6d30fa6b`, and `make gds stall-flag-gds` in a second fresh clone at commit 7d78767 gave the same DEF and GDS for both releases (full sums in runs/release_1_2.rst).
+Release 1.2 is **signed off**. It is release 1.1 with one register added as a metal-only change: STATUS at offset 0x010, whose bit 0 records that the sink of the cancelled stream held an output word back (doc/interface.rst, section Output stall flag). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 6ab0e07, rebuilt release 1.1 to its recorded DEF and GDS and ended SIGNOFF PASS for it (29 checks passed), then built the change and ended SIGNOFF PASS for `signoff/solent_sic_stall_flag.toml` (30 checks passed), with every own check passing on both layouts and signoff/pending empty. `make views` on that build, at commit 304561f, built and read back every view of release 1.2, the pin table matching the assignment for all 371 ports and the spare map listing the 26 cells that the change took, `make handoff-bad` saw every guard of the views fail on its bad input, and `signoff run signoff/solent_sic_stall_flag.toml --release` on the same build and commit ended SIGNOFF PASS with 31 checks passed and nothing open. The routed DEF of release 1.2 has sha256 `a1801619…dd808328` and its GDS `1d902825…6d30fa6b`, and `make gds stall-flag-gds` in a second fresh clone at commit 7d78767 gave the same DEF and GDS for both releases (full sums in runs/release_1_2.rst). Later commits change no input of either layout.
 
 ### What changed from release 1.1
 
