@@ -47,8 +47,7 @@ define layout_picture
 	  > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE \
-  stall-flag-eco stall-flag-gds stall-flag-picture stall-flag-change-picture
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE
 
 floorplan: build/floorplan/solent_sic.odb
 place: build/place/solent_sic.odb
@@ -107,44 +106,6 @@ build/gds/solent_sic.png: build/eco/solent_sic.odb flow/picture.tcl
 
 build/place/solent_sic.png: build/place/solent_sic.odb flow/picture.tcl
 	$(call layout_picture,build/place/solent_sic.def)
-
-# Release 1.2, a metal-only change of the routed layout of release 1.1. The base is read by path and never made
-# from here, so that the change cannot start a stage of the base, and the script checks its sha256.
-BASE_LAYOUT := build/eco/solent_sic
-STALL_FLAG_INPUTS := flow/stall_flag.tcl flow/corners.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl \
-  $(sort $(wildcard eco/stall_flag/*)) $(BASE_LAYOUT).def $(BASE_LAYOUT).odb
-
-$(STALL_FLAG_BUILD)/eco/inputs.sha256: $(LAYOUT_GRADE) FORCE
-	@for file in $(BASE_LAYOUT).def $(BASE_LAYOUT).odb; do \
-	  [ -f $$file ] || { echo "no base layout: $$file is missing, and make gds builds it" >&2; exit 1; }; \
-	done
-	$(call layout_stamp,$(STALL_FLAG_INPUTS))
-
-$(STALL_FLAG_BUILD)/eco/solent_sic.odb: $(STALL_FLAG_BUILD)/eco/inputs.sha256
-	$(call router_stage,flow/stall_flag.tcl,START_DEF=$(BASE_LAYOUT).def OUT=$(@D))
-
-$(addprefix $(STALL_FLAG_BUILD)/eco/solent_sic,.def .v .spef): $(STALL_FLAG_BUILD)/eco/solent_sic.odb ;
-
-$(STALL_FLAG_BUILD)/gds/inputs.sha256: FORCE | $(STALL_FLAG_BUILD)/eco/solent_sic.odb
-	$(call layout_stamp,flow/gds.py $(STALL_FLAG_BUILD)/eco/solent_sic.def)
-
-$(STALL_FLAG_BUILD)/gds/solent_sic.gds: $(STALL_FLAG_BUILD)/gds/inputs.sha256
-	$(call stream_gds,$(STALL_FLAG_BUILD)/eco/solent_sic.def)
-
-$(STALL_FLAG_BUILD)/gds/solent_sic.png: $(STALL_FLAG_BUILD)/eco/solent_sic.odb flow/picture.tcl
-	$(call layout_picture,$(STALL_FLAG_BUILD)/eco/solent_sic.def)
-
-# the nets of the change over the south-west corner, for the run record
-$(STALL_FLAG_BUILD)/gds/solent_sic_change.png: $(STALL_FLAG_BUILD)/eco/solent_sic.odb flow/change_picture.tcl
-	@mkdir -p $(@D)
-	DEF=$(STALL_FLAG_BUILD)/eco/solent_sic.def NETS=$(STALL_FLAG_BUILD)/eco/nets.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -gui flow/change_picture.tcl > $(@D)/change_picture.log 2>&1 < /dev/null \
-	  || (tail -20 $(@D)/change_picture.log; exit 1)
-
-stall-flag-change-picture: $(STALL_FLAG_BUILD)/gds/solent_sic_change.png
-stall-flag-eco: $(STALL_FLAG_BUILD)/eco/solent_sic.odb
-stall-flag-gds: $(STALL_FLAG_BUILD)/gds/solent_sic.gds
-stall-flag-picture: $(STALL_FLAG_BUILD)/gds/solent_sic.png
 
 build/place/check_inputs.sha256: FORCE | build/place/solent_sic.odb
 	$(call layout_stamp,$(CHECK_INPUTS))

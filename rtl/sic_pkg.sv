@@ -44,6 +44,7 @@ package sic_pkg;
   localparam int REG_CONTROL = 12'h004;
   localparam int REG_STEP = 12'h008;
   localparam int REG_DELAY = 12'h00C;
+  localparam int REG_STATUS = 12'h010;
   localparam int TAP_WINDOW = 12'h400;
   localparam logic [STEP_W-1:0] STEP_RESET = 16'h0100;
 

@@ -1,6 +1,8 @@
 module sic_regs
   import sic_pkg::*;
 (
+  input  logic        clk,
+  input  logic        rxout_stall,
   input  logic        s_axil_aclk,
   input  logic        axil_rst_n,
   input  logic        s_axil_aresetn,
@@ -38,6 +40,7 @@ module sic_regs
   localparam logic [9:0] CONTROL_WORD = 10'(REG_CONTROL / 4);
   localparam logic [9:0] STEP_WORD = 10'(REG_STEP / 4);
   localparam logic [9:0] DELAY_WORD = 10'(REG_DELAY / 4);
+  localparam logic [9:0] STATUS_WORD = 10'(REG_STATUS / 4);
   localparam logic [3:0] TAP_PAGE = 4'(TAP_WINDOW / 256);
   localparam logic [4:0] TAP_PAGE_END = 5'(TAP_WINDOW / 256 + LANES);
   localparam logic [31:0] INFO_VALUE = {8'd0, 8'(CONJ_TAPS), 8'(DIRECT_TAPS), 8'(LANES)};
@@ -157,6 +160,24 @@ module sic_regs
     end
   end
 
+  // Output stall flag, a core register. The clear comes straight from the
+  // register flops and holds for one register cycle, so it acts at two core
+  // edges. The core reset wins over a stall, and a stall over a clear.
+  logic status_clear;
+  logic rxout_stall_seen;
+
+  assign status_clear = write_commit && write_address == STATUS_WORD && write_strobe[0] && write_data[0];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rxout_stall_seen <= 1'b0;
+    end else if (rxout_stall) begin
+      rxout_stall_seen <= 1'b1;
+    end else if (status_clear) begin
+      rxout_stall_seen <= 1'b0;
+    end
+  end
+
   // read address and register snapshot
   read_state_t read_state;
   logic        read_accept;
@@ -201,6 +222,7 @@ module sic_regs
       CONTROL_WORD: register_value = {31'd0, snapshot_freeze};
       STEP_WORD: register_value = {16'd0, snapshot_step};
       DELAY_WORD: register_value = {24'd0, snapshot_delay};
+      STATUS_WORD: register_value = {31'd0, rxout_stall_seen};
       default: register_value = 32'd0;
     endcase
   end

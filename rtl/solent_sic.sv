@@ -82,6 +82,8 @@ module solent_sic
   logic [TAP_WORD_W-1:0]       rb_data;
 
   sic_regs u_regs (
+    .clk(clk),
+    .rxout_stall(m_axis_rxout_tvalid && !m_axis_rxout_tready),
     .s_axil_aclk(s_axil_aclk),
     .axil_rst_n(axil_rst_n),
     .s_axil_aresetn(s_axil_aresetn),

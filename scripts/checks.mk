@@ -15,7 +15,7 @@ BENCH_LOG ?= $(BENCH_DIR)/test=gaps.log
 XCHECK_DESIGN ?= design.json
 XCHECK_NETLIST ?=
 
-.PHONY: own-checks own-checks-bad worst-paths new-paths stall-flag-checks check-placement $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+.PHONY: own-checks own-checks-bad worst-paths check-placement $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 # every check and every bad input, carrying on past a failure
 own-checks:
@@ -159,25 +159,3 @@ worst-paths-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	! python3 scripts/worst_paths.py tests/cases/worst_paths_no_register_clock > $(CHECKS_DIR)/bad/worst_paths.txt 2>&1
 	grep "^worst_paths: .*no path group s_axil_aclk" $(CHECKS_DIR)/bad/worst_paths.txt | sed 's/^/expected failure: /'
-
-# Every own check on the changed layout of release 1.2 and on the bench of its patched copy. The bad inputs
-# are left to the base's pass, and the placement checks stand in for the floorplan check, whose earlier
-# stages the change keeps.
-STALL_FLAG_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS)) check-placement
-STALL_FLAG_LAYOUT := $(STALL_FLAG_BUILD)/eco/solent_sic
-
-stall-flag-checks: $(STALL_FLAG_BUILD)/design.json
-	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(STALL_FLAG_CHECKS) \
-	  CHECK_DEF=$(STALL_FLAG_LAYOUT).def CHECK_NETLIST=$(STALL_FLAG_LAYOUT).v CHECK_SPEF=$(STALL_FLAG_LAYOUT).spef \
-	  CHECKS_DIR=$(STALL_FLAG_BUILD)/checks XCHECK_DESIGN=$< XCHECK_NETLIST=$(STALL_FLAG_LAYOUT).v $(STALL_FLAG_BENCH)
-
-# the three paths of the stall flag on the last sign-off run of the change, for the run record
-STALL_FLAG_SIGNOFF ?= build/signoff/solent_sic_stall_flag
-
-new-paths:
-	@mkdir -p $(STALL_FLAG_BUILD)
-	for corner in SS FF; do \
-	  RUN=$(STALL_FLAG_SIGNOFF) CORNER=$$corner $(OPENROAD) -no_init -threads 4 -exit scripts/new_paths.tcl \
-	    > $(STALL_FLAG_BUILD)/new_paths_$$corner.log 2>&1 || { tail -5 $(STALL_FLAG_BUILD)/new_paths_$$corner.log; exit 1; }; \
-	  grep -E "^(clear|stall|read) " $(STALL_FLAG_BUILD)/new_paths_$$corner.log; \
-	done | tee $(STALL_FLAG_BUILD)/new_paths.txt

@@ -49,6 +49,23 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]"]
 reason = "every write is answered OKAY, and a read OKAY or SLVERR, which differ only in bit 1"
 
+# release 2.0 against release 1.2: less cell area for no loss of the margins that earlier releases kept
+[[goal]]
+figure = "cell_area_um2"
+max = 8650
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0212
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0083
+
+[[goal]]
+figure = "power_mw"
+max = 195.1
+
 [[fault]]
 name = "grade_no_aging"
 patch = "tests/faults/grade_no_aging.patch"
@@ -59,4 +76,9 @@ needs = ["build/eco/solent_sic.def", "build/eco/solent_sic.v"]
 [[fault]]
 name = "tap_writeback_late"
 patch = "tests/faults/tap_writeback_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_ignores_data"
+patch = "tests/faults/clear_ignores_data.patch"
 fails = "bench"

@@ -16,11 +16,3 @@ $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt &: FORCE
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/files.f
 	@$(BENCH_JSON) '"\n".join(d["bench"]["plusargs"])' > $(BENCH_DIR)/runs.txt
-
-# every run of the patched copy of release 1.2, in a folder of its own
-STALL_FLAG_BENCH := BENCH_DESIGN=$(STALL_FLAG_BUILD)/design.json BENCH_DIR=$(STALL_FLAG_BUILD)/bench \
-  BENCH_MODEL_DIR=$(STALL_FLAG_BUILD)/src/models
-
-.PHONY: stall-flag-bench
-stall-flag-bench: $(STALL_FLAG_BUILD)/design.json
-	$(MAKE) --no-print-directory bench $(STALL_FLAG_BENCH)

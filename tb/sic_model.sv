@@ -343,4 +343,131 @@ package sic_model_pkg;
 
   endclass
 
+  // STATUS.RXOUT_STALL, edge by edge, from what is seen at the ports; -1 stands for unknown
+  localparam logic [11:0] STATUS_ADDRESS = 12'h010;
+  localparam int STATUS_HISTORY = 4096;
+
+  class sic_status_model;
+    int flag = -1;
+    int history[STATUS_HISTORY];
+    longint last_edge = -1;
+
+    // core reset: first edge sampled low (k), and the edges at which a released one acts (k + 2 to m + 1)
+    bit core_low = 0;
+    longint reset_from = -1;
+    longint released_from = -1;
+    longint released_until = -1;
+
+    // write halves in progress, and the first core edge of every accepted clear
+    bit address_in = 0;
+    bit data_in = 0;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint clear_first[$];
+    longint last_commit = -1;
+    bit register_low = 0;
+    bit first_stall = 0;
+
+    // cases reached: stalls at the two edges of a clear, at k + 1 and k + 2 of a core reset,
+    // and clears accepted at E - 2 and at E of a register reset
+    int clear_stalls[4];
+    int reset_stalls[2];
+    int commits_at_reset[2];
+    int clears = 0;
+
+    function new();
+      foreach (history[i])
+        history[i] = -1;
+      clear_stalls = '{0, 0, 0, 0};
+      reset_stalls = '{0, 0};
+      commits_at_reset = '{0, 0};
+    endfunction
+
+    function bit reset_acts(longint at_edge);
+      if (core_low && at_edge >= reset_from + 2)
+        return 1;
+      return released_from >= 0 && at_edge >= released_from + 2 && at_edge <= released_until;
+    endfunction
+
+    // a register edge: handshakes, and the register reset as sampled there
+    function void register_edge(longint at_edge, bit reset_low, bit address_taken, logic [11:0] address_value,
+                                bit data_taken, logic [31:0] data_value, logic [3:0] strobe_value);
+      if (address_taken) begin
+        address_in = 1;
+        address = address_value;
+      end
+      if (data_taken) begin
+        data_in = 1;
+        data = data_value;
+        strobe = strobe_value;
+      end
+      if (address_in && data_in) begin
+        if (address[11:2] == STATUS_ADDRESS[11:2] && strobe[0] === 1'b1 && data[0] === 1'b1) begin
+          clear_first.push_back(at_edge + 1);
+          clears++;
+        end
+        last_commit = at_edge;
+        address_in = 0;
+        data_in = 0;
+      end
+
+      // a half whose partner was not accepted by the first low edge is dropped
+      if (reset_low && !register_low) begin
+        if (last_commit == at_edge - 2)
+          commits_at_reset[0]++;
+        if (last_commit == at_edge)
+          commits_at_reset[1]++;
+      end
+      if (reset_low) begin
+        address_in = 0;
+        data_in = 0;
+      end
+      register_low = reset_low;
+    endfunction
+
+    // a core edge: clear, then stall, then core reset
+    function void core_edge(longint at_edge, bit reset_low, logic valid, logic ready);
+      int next = flag;
+      bit stall_known = !$isunknown(valid) && !$isunknown(ready);
+      bit stall = stall_known && valid && !ready;
+      if (reset_low && !core_low)
+        reset_from = at_edge;
+      if (!reset_low && core_low) begin
+        released_from = reset_from;
+        released_until = at_edge + 1;
+      end
+      core_low = reset_low;
+
+      while (clear_first.size() != 0 && clear_first[0] + 1 < at_edge)
+        void'(clear_first.pop_front());
+      if (clear_first.size() != 0 && clear_first[0] == at_edge) begin
+        next = 0;
+        first_stall = stall;
+      end else if (clear_first.size() != 0 && clear_first[0] + 1 == at_edge) begin
+        next = 0;
+        clear_stalls[{stall, first_stall}]++;
+        void'(clear_first.pop_front());
+      end
+      if (stall)
+        next = 1;
+      else if (!stall_known && next != 1)
+        next = -1;
+      if (core_low && stall && (at_edge == reset_from + 1 || at_edge == reset_from + 2))
+        reset_stalls[at_edge - reset_from - 1]++;
+      if (reset_acts(at_edge))
+        next = 0;
+      flag = next;
+      history[at_edge % STATUS_HISTORY] = flag;
+      last_edge = at_edge;
+    endfunction
+
+    // the flag as a core edge left it
+    function int after(longint at_edge);
+      if (at_edge < 0 || at_edge > last_edge || at_edge <= last_edge - STATUS_HISTORY)
+        return -1;
+      return history[at_edge % STATUS_HISTORY];
+    endfunction
+  endclass
+
 endpackage
