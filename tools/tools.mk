@@ -21,19 +21,6 @@ build/synth/solent_sic.v: build/synth/inputs.stamp
 	@grep -h "^Note: \[FLOW-04[02]\]" build/synth/synth.log || true
 	@cat build/synth/counts.txt
 
-# The patched copy of release 1.2 at the same settings, only as the reference for equivalence of its layout
-$(STALL_FLAG_BUILD)/synth/inputs.stamp: build/grade/grade.sdc $(STALL_FLAG_BUILD)/design.json FORCE
-	$(call content_stamp,$(SYNTH_INPUTS) $(call design_files,$(STALL_FLAG_BUILD)/design.json),$(SYNTH_VERSION))
-
-$(STALL_FLAG_BUILD)/synth/solent_sic.v: $(STALL_FLAG_BUILD)/synth/inputs.stamp
-	$(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(call design_files,$(STALL_FLAG_BUILD)/design.json) \
-	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "^Note: \[FLOW-04[02]\]" $(@D)/synth.log || true
-	@cat $(@D)/counts.txt
-
-.PHONY: stall-flag-synth
-stall-flag-synth: $(STALL_FLAG_BUILD)/synth/solent_sic.v
-
 # Trial sizes: sic_pkg is copied with another LANES, for the count alone.
 LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/sic_pkg.sv)
 LANES_TRIALS := $(filter-out $(LANES),6 7 8 9 10)
