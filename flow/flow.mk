@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/pin_assignment.txt flow/scan_swap.tcl flow/pdn.tcl \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE)
-PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/floorplan/inputs.sha256
+PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_rules.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/floorplan/inputs.sha256
 CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl build/place/inputs.sha256
 ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYOUT_GRADE) build/cts/inputs.sha256
 ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/route/inputs.sha256

@@ -1,6 +1,8 @@
 # Spare modules for metal-only changes, one near each point of a 21.6 um grid over the L. The points follow
 # from the outline, and one that falls in a macro, its halo, a pin strip, the core margin or the notch moves
-# to the nearest place where a module's footprint is free.
+# to the nearest place where a module's footprint is free. The lanes and the register port then get modules on
+# their own clocks near their logic as global placement left it (flow/spare_rules.tcl).
+source flow/spare_rules.tcl
 set spare_pitch 21.6
 set spare_cells {
   flop0 SDFHx1 flop1 SDFHx1 inverter0 INVx1 inverter1 INVx1 buffer0 BUFx2 buffer1 BUFx4
@@ -133,10 +135,57 @@ proc spare_clock {x y} {
   return [list "clk lane $lane" [dict get $::lane_clocks $lane]]
 }
 
-set spare_report [open build/place/spares.txt w]
-puts $spare_report [format "%-12s %9s %9s %9s %9s  %s" module grid_x grid_y x y clock]
-set spare_modules 0
+# one module around a point, with its flops on a clock net
+proc spare_module {name x y clock_net} {
+  lappend ::keep_outs [list [expr {$x - $::spare_width - $::spare_apart}] [expr {$y - $::spare_height - $::spare_apart}] \
+    [expr {$x + $::spare_width + $::spare_apart}] [expr {$y + $::spare_height + $::spare_apart}]]
+  set cells {}
+  set index 0
+  foreach {cell master} $::spare_cells {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster ${master}_ASAP7_75t_R] "${name}_$cell"]
+    $inst setLocation [expr {round(($x - $::spare_width / 2) * 1000) + $index % 4 * 810}] \
+      [expr {round(($y - $::spare_height / 2) * 1000) + $index / 4 * 270}]
+    $inst setPlacementStatus PLACED
+    dict set cells $cell $inst
+    incr index
+    set ::spare_area [expr {$::spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+  }
+
+  set high [odb::dbNet_create $::block "${name}_high"]
+  set low [odb::dbNet_create $::block "${name}_low"]
+  [[dict get $cells tie_high] findITerm H] connect $high
+  [[dict get $cells tie_low] findITerm L] connect $low
+  dict for {cell inst} $cells {
+    if {[string match flop* $cell]} {
+      [$inst findITerm D] connect $low
+      [$inst findITerm SE] connect $::scan_enable
+      [$inst findITerm CLK] connect $clock_net
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [expr {$cell in $::tied_high ? $high : $low}]
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  $high setDoNotTouch 1
+  $low setDoNotTouch 1
+}
+
+proc spare_reclock {module clock_net} {
+  foreach {cell master} $::spare_cells {
+    if {[string match flop* $cell]} {
+      set iterm [[$::block findInst "${module}_$cell"] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+  }
+}
+
+# the grid, clocked by the elbow rule
 set spare_area 0.0
+set spare_rows {}
 for {set column 0} {($column + 0.5) * $spare_pitch < $die_width} {incr column} {
   for {set row 0} {($row + 0.5) * $spare_pitch < $die_height} {incr row} {
     set grid_x [expr {($column + 0.5) * $spare_pitch}]
@@ -145,47 +194,151 @@ for {set column 0} {($column + 0.5) * $spare_pitch < $die_width} {incr column} {
       continue
     }
     lassign [spare_place $grid_x $grid_y] x y
-    lappend keep_outs [list [expr {$x - $spare_width - $spare_apart}] [expr {$y - $spare_height - $spare_apart}] \
-      [expr {$x + $spare_width + $spare_apart}] [expr {$y + $spare_height + $spare_apart}]]
     lassign [spare_clock $x $y] clock_name clock_net
     set name "spare_${column}_${row}"
-
-    set cells {}
-    set index 0
-    foreach {cell master} $spare_cells {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_R] "${name}_$cell"]
-      $inst setLocation [expr {round(($x - $spare_width / 2) * 1000) + $index % 4 * 810}] \
-        [expr {round(($y - $spare_height / 2) * 1000) + $index / 4 * 270}]
-      $inst setPlacementStatus PLACED
-      dict set cells $cell $inst
-      incr index
-      set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
-    }
-
-    set high [odb::dbNet_create $block "${name}_high"]
-    set low [odb::dbNet_create $block "${name}_low"]
-    [[dict get $cells tie_high] findITerm H] connect $high
-    [[dict get $cells tie_low] findITerm L] connect $low
-    dict for {cell inst} $cells {
-      if {[string match flop* $cell]} {
-        [$inst findITerm D] connect $low
-        [$inst findITerm SE] connect $scan_enable
-        [$inst findITerm CLK] connect $clock_net
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect [expr {$cell in $tied_high ? $high : $low}]
-        }
-      }
-      $inst setDoNotTouch 1
-    }
-    $high setDoNotTouch 1
-    $low setDoNotTouch 1
-    puts $spare_report [format "%-12s %9.3f %9.3f %9.3f %9.3f  %s" $name $grid_x $grid_y $x $y $clock_name]
-    incr spare_modules
+    spare_module $name $x $y $clock_net
+    dict set spare_rows $name [list [format %.3f $grid_x] [format %.3f $grid_y] $x $y $clock_name grid]
   }
 }
+set grid_modules [dict size $spare_rows]
+
+# The register port's module takes s_axil_aclk and must have every write address and data flop within
+# port_reach. A grid module that already does is taken, or else one is added at the centre of their box.
+set port [port_flops $block]
+if {![llength $port]} {
+  error "no write address or data flop of u_regs"
+}
+set serving {}
+set moved 0
+dict for {module place} [spare_modules $block] {
+  lassign $place x y
+  if {![dict size $serving] && [lindex [flop_span $x $y $port] 1] <= $port_reach} {
+    spare_reclock $module $register_clock
+    dict set serving $module "register port"
+    dict set spare_rows $module [lreplace [dict get $spare_rows $module] 4 5 s_axil_aclk "register port"]
+    incr moved
+  }
+}
+if {![dict size $serving]} {
+  set xs [lmap flop $port { lindex $flop 1 }]
+  set ys [lmap flop $port { lindex $flop 2 }]
+  lassign [spare_place [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] x y
+  spare_module spare_register_port $x $y $register_clock
+  dict set serving spare_register_port "register port"
+  dict set spare_rows spare_register_port [list - - $x $y s_axil_aclk "register port"]
+}
+
+# Modules on a lane's gate within lane_reach of its logic serve that lane. A lane short of lane_modules takes
+# grid modules within reach whose clock serves no rule, the nearest first, and then new modules at the nearest
+# free place to its logic.
+set gates [lane_flops $block]
+if {[lsort -integer [dict keys $gates]] ne $spare_lanes} {
+  error "lane clock gates [dict keys $gates] do not match the lanes of the banks, $spare_lanes"
+}
+set lane_places {}
+dict for {lane gate} $gates {
+  dict set lane_places $lane [lrange [lane_logic [lindex $gate 1]] 1 2]
+}
+set modules [spare_modules $block]
+dict for {lane gate} $gates {
+  lassign [dict get $lane_places $lane] logic_x logic_y
+  dict for {module place} $modules {
+    lassign $place x y nets
+    if {$nets eq [list [lindex $gate 0]] && hypot($x - $logic_x, $y - $logic_y) <= $lane_reach} {
+      dict set serving $module "lane $lane"
+    }
+  }
+}
+set added [expr {[dict exists $spare_rows spare_register_port] ? 1 : 0}]
+dict for {lane gate} $gates {
+  set net [lindex $gate 0]
+  lassign [dict get $lane_places $lane] logic_x logic_y
+  set count [llength [lsearch -all -exact [dict values $serving] "lane $lane"]]
+  set free {}
+  dict for {module place} $modules {
+    lassign $place x y
+    set distance [expr {hypot($x - $logic_x, $y - $logic_y)}]
+    if {![dict exists $serving $module] && $distance <= $lane_reach} {
+      lappend free [list $module $distance]
+    }
+  }
+  foreach candidate [lsort -real -index 1 $free] {
+    if {$count >= $lane_modules} {
+      break
+    }
+    set module [lindex $candidate 0]
+    spare_reclock $module $net
+    dict set serving $module "lane $lane"
+    dict set spare_rows $module [lreplace [dict get $spare_rows $module] 4 5 "clk lane $lane" "lane $lane"]
+    incr count
+    incr moved
+  }
+  for {set index 0} {$count < $lane_modules} {incr index} {
+    set module "spare_lane${lane}_$index"
+    lassign [spare_place $logic_x $logic_y] x y
+    spare_module $module $x $y $net
+    dict set serving $module "lane $lane"
+    dict set spare_rows $module [list - - $x $y "clk lane $lane" "lane $lane"]
+    incr count
+    incr added
+  }
+}
+
+# the rules measured again on the database
+set rules [spare_rules $block]
+
+set spare_report [open build/place/spares.txt w]
+puts $spare_report "# each module's grid point, the point that it took, the clock of its flops and the rule that set it"
+puts $spare_report [format "%-20s %9s %9s %9s %9s  %-14s %s" module grid_x grid_y x y clock rule]
+dict for {module row} $spare_rows {
+  lassign $row grid_x grid_y x y clock_name rule
+  puts $spare_report [format "%-20s %9s %9s %9.3f %9.3f  %-14s %s" $module $grid_x $grid_y $x $y $clock_name $rule]
+}
+
+puts $spare_report "\n# the logic of each lane, at the flop behind its gate with the most of its flops within $lane_reach um,"
+puts $spare_report "# and the modules on its gate within $lane_reach um of it"
+puts $spare_report [format "%-4s %9s %9s %6s %6s %8s  %s" lane x y flops near modules flop]
+dict for {lane result} [dict get $rules lanes] {
+  lassign $result logic flops modules
+  lassign $logic flop x y near
+  set within 0
+  foreach module $modules {
+    incr within [expr {[lindex $module 3] <= $lane_reach}]
+  }
+  puts $spare_report [format "%-4s %9.3f %9.3f %6d %6d %8d  %s" $lane $x $y $flops $near $within [string map {\\ {}} $flop]]
+}
+
+puts $spare_report "\n# modules on each lane's gate, by the distance from the centre of the box around their cells to its logic"
+puts $spare_report [format "%-4s %-20s %9s %9s %11s  %s" lane module x y distance_um within]
+dict for {lane result} [dict get $rules lanes] {
+  foreach module [lindex $result 2] {
+    lassign $module name x y distance
+    puts $spare_report [format "%-4s %-20s %9.3f %9.3f %11.1f  %s" $lane $name $x $y $distance \
+      [expr {$distance <= $lane_reach ? "yes" : "no"}]]
+  }
+}
+
+puts $spare_report "\n# s_axil_aclk modules by their distance to the [dict get $rules port_flops] write address and data flops of u_regs"
+puts $spare_report [format "%-20s %9s %9s %10s %11s  %s" module x y nearest_um farthest_um within]
+foreach module [dict get $rules port] {
+  lassign $module name x y nearest farthest
+  puts $spare_report [format "%-20s %9.3f %9.3f %10.1f %11.1f  %s" $name $x $y $nearest $farthest \
+    [expr {$farthest <= $port_reach ? "yes" : "no"}]]
+}
+
+set summary [format "%d modules, %d on the grid, %d added, %d moved to another clock; %d cells, %.1f um2" \
+  [dict size $spare_rows] $grid_modules $added $moved [expr {[dict size $spare_rows] * [llength $spare_cells] / 2}] $spare_area]
+puts $spare_report "\n# modules"
+puts $spare_report $summary
+foreach fault [dict get $rules faults] {
+  puts $spare_report "FAIL $fault"
+}
 close $spare_report
-puts [format "spares: %d modules, %d cells, %.1f um2" $spare_modules \
-  [expr {$spare_modules * [llength $spare_cells] / 2}] $spare_area]
+puts "spares: $summary"
+if {[llength [dict get $rules faults]]} {
+  foreach fault [dict get $rules faults] {
+    puts "spares: $fault"
+  }
+  error "spare modules short of their rules, see build/place/spares.txt"
+}
