@@ -16,7 +16,7 @@ CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl) flow/txref_pi
 
 FLOORPLAN_CHECKS := outline utilization notch strips pins macros layers
 GLOBAL_CHECKS := density
-PLACE_CHECKS := outline notch halos pins pin_order macros chains layers
+PLACE_CHECKS := outline notch halos pins pin_order macros chains spares layers
 
 # a stage runs again only when the content of its inputs changes
 define layout_stamp
@@ -120,12 +120,15 @@ build/place/check_floorplan.txt: build/place/check_inputs.sha256
 	grep -hE "^(PASS|FAIL|check_floorplan)" build/floorplan/check_floorplan.log build/place/check_global.log \
 	  build/place/check_floorplan.log | tee $@
 
-# a transmit reference pin on the west edge must fail the pin check, and two swapped ones the pin order
-build/place/check_floorplan_bad.txt: scripts/check_floorplan.tcl flow/txref_pins.txt tests/cases/txref_on_west_edge.def \
-  tests/cases/txref_pins_swapped.def
+# A transmit reference pin on the west edge must fail the pin check, two swapped ones the pin order, and a lane
+# with one spare module near its logic the spare rules.
+build/place/check_floorplan_bad.txt: scripts/check_floorplan.tcl flow/txref_pins.txt flow/spare_rules.tcl \
+  tests/cases/txref_on_west_edge.def tests/cases/txref_pins_swapped.def tests/cases/spares_one_near_lane.def
 	@mkdir -p $(@D)
 	! DEF=tests/cases/txref_on_west_edge.def CHECKS=pins $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $@ 2>&1
 	grep -q "^FAIL pins: s_axis_txref" $@
 	! DEF=tests/cases/txref_pins_swapped.def CHECKS=pin_order $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $@ 2>&1
 	grep -q "^FAIL pin_order: notch_west: s_axis_txref_tdata\[6\] stands where" $@
-	sed -n 's/^FAIL \(pins\|pin_order\)/expected failure: \1/p' $@
+	! DEF=tests/cases/spares_one_near_lane.def CHECKS=spares $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $@ 2>&1
+	grep -q "^FAIL spares: lane 0: 1 module on its gate within 21.6 um" $@
+	sed -n 's/^FAIL \(pins\|pin_order\|spares\)/expected failure: \1/p' $@

@@ -572,6 +572,23 @@ if {"chains" in $checks} {
   result chains $faults "[llength $lengths] chains over $flops flops, the longest $longest"
 }
 
+if {"spares" in $checks} {
+  source flow/spare_rules.tcl
+  set rules [spare_rules $block]
+  set counts {}
+  dict for {lane result} [dict get $rules lanes] {
+    set near 0
+    foreach module [lindex $result 2] {
+      incr near [expr {[lindex $module 3] <= $lane_reach}]
+    }
+    lappend counts $near
+  }
+  set port [lindex [dict get $rules port] 0]
+  result spares [dict get $rules faults] [format "modules on lane gates within %.1f um of lanes %s: %s, register port module %s" \
+    $lane_reach [join [dict keys [dict get $rules lanes]] ,] [join $counts ,] \
+    [expr {[llength $port] ? [format "%.1f um from its farthest flop" [lindex $port 4]] : "none"}]]
+}
+
 if {"layers" in $checks} {
   set faults {}
   foreach script [glob flow/*.tcl] {
