@@ -37,10 +37,27 @@ proc clock_port {net} {
   return ""
 }
 
+# lane of a net's datapath clock gate, through buffers, or "-" when no lane gate drives it
+proc clock_lane {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "-"
+  }
+  set inst [$driver getInst]
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_gate\.} [$inst getName] -> lane]} {
+    return $lane
+  }
+  set input [$inst findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    return [clock_lane [$input getNet]]
+  }
+  return "-"
+}
+
 # the spare cells by module
 set modules {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> module]} {
+  if {[regexp {^(spare_.+)_([a-z]+[0-9]|tie_high|tie_low)$} [$inst getName] -> module]} {
     dict lappend modules $module $inst
   }
 }
@@ -56,6 +73,7 @@ dict for {module cells} $modules {
   set kinds {}
   set leaves {}
   set domains {}
+  set lanes {}
   foreach inst $cells {
     set box [$inst getBBox]
     if {$x1 eq ""} {
@@ -74,6 +92,7 @@ dict for {module cells} $modules {
       }
       lappend leaves [[$clock getNet] getName]
       lappend domains [clock_port [$clock getNet]]
+      lappend lanes [clock_lane [$clock getNet]]
     }
   }
   if {[llength $cells] != $expected_cells} {
@@ -130,10 +149,9 @@ dict for {module cells} $modules {
   if {[llength $domains] != 1 || $domains eq ""} {
     lappend faults "$module: its flops are clocked from '$domains'"
   }
-  regexp {^spare_([0-9]+)_([0-9]+)$} $module -> column row
-  lappend rows [list $column $row $module [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]] \
+  lappend rows [list $module [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]] \
     [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] [llength $taken] [tcl::mathop::+ 0 {*}[dict values $left]] \
-    [join $domains ,] [string map {\\ {}} [join [lsort -unique $leaves] ,]] [mix $kinds]]
+    [join $domains ,] [join [lsort -unique $lanes] ,] [string map {\\ {}} [join [lsort -unique $leaves] ,]] [mix $kinds]]
 }
 if {[llength $faults]} {
   foreach fault $faults {
@@ -180,11 +198,12 @@ set out [open $::env(OUT) w]
 puts $out "# spare modules of [$block getName] in $::env(DEF)"
 puts $out "# Each module lies within the box given by its centre and size. A cell is taken when a change has"
 puts $out "# connected it, and a cell left keeps every input tied and a flop's functional D low. Ties are not counted."
-puts $out [format "%-12s %9s %9s %7s %7s %5s %5s  %-12s %s" module x_um y_um w_um h_um taken left domain clock_leaf]
-set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+puts $out [format "%-20s %9s %9s %7s %7s %5s %5s  %-12s %-4s %s" module x_um y_um w_um h_um taken left domain lane \
+  clock_leaf]
+set rows [lsort -dictionary -index 0 $rows]
 foreach row $rows {
-  lassign $row - - module x y w h taken left domain leaves
-  puts $out [format "%-12s %9s %9s %7s %7s %5d %5d  %-12s %s" $module $x $y $w $h $taken $left $domain $leaves]
+  lassign $row module x y w h taken left domain lane leaves
+  puts $out [format "%-20s %9s %9s %7s %7s %5d %5d  %-12s %-4s %s" $module $x $y $w $h $taken $left $domain $lane $leaves]
 }
 puts $out "\n# cells of every module"
 puts $out [lindex [lindex $rows 0] end]
@@ -194,14 +213,14 @@ set taken_cells 0
 set left_cells 0
 set used_modules 0
 foreach row $rows {
-  set module [lindex $row 2]
+  set module [lindex $row 0]
   lassign [dict get $use $module] taken left
   incr taken_cells [llength $taken]
   incr left_cells [tcl::mathop::+ 0 {*}[dict values $left]]
   if {[llength $taken]} {
     incr used_modules
-    puts $out [format "%-12s taken: %s" $module [join $taken ", "]]
-    puts $out [format "%-12s left: %s" "" [mix $left]]
+    puts $out [format "%-20s taken: %s" $module [join $taken ", "]]
+    puts $out [format "%-20s left: %s" "" [mix $left]]
   }
 }
 if {!$used_modules} {
