@@ -291,13 +291,16 @@ Floorplan check
    * - chains
      - Every scan flop in a chain from ``scan_in[i]`` to ``scan_out[i]``, at most 300 flops and one clock domain a chain
      - placed
+   * - spares
+     - The spare module rules of section Spare cells, on the places after legalization
+     - placed
    * - layers
      - No flow script routes signals above M7, no signal wire or pin above M7, and a supply mesh on M8 and M9
      - floorplan, placed
 
 ``make signoff`` runs the floorplan check among the own checks. On the release 1.1 layout it passed every check of the table: 7 on the floorplan, the density on the first placement and 8 on the placed DEF. The pin assignment check runs beside it on the routed DEF, and is seen to fail on ``tests/cases/pin_assignment_moved.def``, which moves one port by a track.
 
-The check is seen to fail on two outlines kept in ``tests/cases/``: ``txref_on_west_edge.def``, with one transmit reference pin on the west edge, and ``txref_pins_swapped.def``, with two of them swapped on the notch. ``make check-floorplan-bad`` passes only if the pins check fails on the first and the pin_order check on the second, and ``make check-floorplan`` runs it first.
+The check is seen to fail on three layouts kept in ``tests/cases/``: ``txref_on_west_edge.def``, with one transmit reference pin on the west edge, ``txref_pins_swapped.def``, with two of them swapped on the notch, and ``spares_one_near_lane.def``, with one spare module near the logic of its lane and none on ``s_axil_aclk`` near the register port. ``make check-floorplan-bad`` passes only if the pins check fails on the first, the pin_order check on the second and the spares check on the third, and ``make check-floorplan`` runs it first.
 
 Spare cells
 -----------
@@ -323,6 +326,68 @@ The spare modules (Solent-SIC specification, section Spare cells) are placed by 
 Of the 48 points, 24 fell in macros, halos or strips, or too near a module already placed, and moved. Most of those are the points over the lane columns at the north and south edges, which moved to the logic in front of the banks. One point of the south arm's bottom row moved into the elbow near the south edge, and one point inside the east alignment memory moved below it, so both took ``s_axil_aclk``. The grid alone leaves lanes 2 and 6 without a point in their spans, since a span (16.4 um in the north arm, 16.6 um in the south arm) is narrower than the pitch, but moved points give lane 2 three modules and lane 6 one.
 
 The clock stage splits each lane gate's sinks into leaf groups by place, and a spare flop joins the leaf gate of the group it stands in. Its report ``build/cts/spare_clocks.txt`` gives each spare flop's arrival against the median of the other flops within 10 um. On the release 1.1 layout the 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS (late) and -2.1 to +2.4 ps at FF (early), and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
+
+Lane and register port modules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The logic of a lane does not keep to its span (the first-term flags of lanes 5 and 7 stand in the elbow), and the write address and data flops of the register port stand in the pin strip at the south edge, 9.2 to 17.7 um from the nearest grid module. From release 2.0 two rules therefore follow the grid, applied to the places of the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Modules
+     - Clock of their flops
+   * - Each lane
+     - At least 2 within 21.6 um of the lane's logic
+     - The lane's datapath clock gate, the ICG ``g_lane[N].u_lane.u_gate.*``
+   * - Register port
+     - 1 within 8 um of every write address and write data flop of ``u_regs``
+     - ``s_axil_aclk``
+
+The logic of a lane stands at its densest flop, the flop behind the lane's gate that has the most of the lane's flops within 21.6 um, and a module is within 21.6 um of that logic when the centre of the box around its cells lies at most 21.6 um from that flop in a straight line. The nearest lane flop would let a few stray flops count, and the centroid of a lane split between its banks and the elbow falls between the two groups or in a macro, far from the flops that a change would connect.
+
+A lane short of modules first takes grid modules within reach whose clock serves neither rule, the nearest first, and its gate then clocks their flops. Only when none is left is a module added, at the nearest free place to the densest flop (``spare_lane<N>_<index>``). The register port would take a grid module in the same way, and otherwise gets ``spare_register_port`` at the centre of the box around its flops. An added module holds the same 17 cells, 1.78 um2 of cell area. Grid modules that no rule touches keep the clock that their place gives them (Solent-SIC specification, section Spare cells). Global placement gives the same places at every rebuild on 4 threads, so the modules and their clocks do not change between rebuilds.
+
+``flow/spare_rules.tcl`` measures both rules again on the database after the insertion, and the place stage stops when one is not met. ``build/place/spares.txt`` then also gives each lane's densest flop, the modules on each lane's gate with their distances to it and each ``s_axil_aclk`` module's distance to the nearest and farthest register port flop. The floorplan check holds the placed DEF to the same rules, on the places after legalization.
+
+.. list-table:: Modules within reach on the synthesized netlist of release 1.1, place stage (``build/place/spares.txt``)
+   :header-rows: 1
+
+   * - Logic
+     - Grid alone
+     - With the rules
+     - Modules moved or added
+   * - Lanes 0, 3, 4, 8, 9
+     - 3, 4, 3, 3, 5
+     - 3, 4, 3, 3, 5
+     - None
+   * - Lane 1, logic at (21.0, 70.0) um
+     - 0
+     - 2 (11.9 and 12.5 um)
+     - spare_0_3 and spare_1_3 from ``clk``
+   * - Lane 2, logic at (42.3, 101.0) um
+     - 1
+     - 2 (10.8 and 20.6 um)
+     - spare_1_4 from the gate of lane 1
+   * - Lane 5, logic at (27.8, 20.8) um
+     - 0
+     - 2 (10.9 and 12.3 um)
+     - spare_1_0 from ``s_axil_aclk``, spare_1_1 from ``clk``
+   * - Lane 6, logic at (104.5, 57.1) um
+     - 1
+     - 2 (7.8 and 11.0 um)
+     - spare_4_2 from the gate of lane 5
+   * - Lane 7, logic at (53.6, 21.6) um
+     - 0
+     - 2 (10.8 and 10.9 um)
+     - spare_2_0 from ``s_axil_aclk``, spare_2_1 from ``clk``
+   * - Register port, farthest flop
+     - 17.7 um (spare_2_0)
+     - 5.5 um
+     - spare_register_port added at (44.1, 3.2) um
+
+The rules add one module, so the place stage holds 49 modules of 833 cells and 87.2 um2. The first-term flag ``first_d5`` of lane 5 now stands 3.9 um from spare_1_1 on its own gate, against 67.3 um to the nearest module on that gate on the grid alone, and that of lane 7 stands 2.5 um from spare_2_1, against 72.2 um. Four modules remain on ``s_axil_aclk``.
 
 Metal-only changes
 ------------------
