@@ -57,6 +57,9 @@ endif
 # the project's own sign-off checks
 include scripts/checks.mk
 
+# run-record reports of a routed layout
+include scripts/reports.mk
+
 # hand-off views of the routed block, read from its layout and its last sign-off run
 VIEWS_LAYOUT := build/eco/solent_sic
 VIEWS_SIGNOFF := build/signoff/solent_sic
