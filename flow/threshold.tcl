@@ -1,0 +1,194 @@
+set start_time [clock milliseconds]
+set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/route/solent_sic.odb"}]
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/threshold"}]
+file mkdir $out
+source flow/corners.tcl
+set_thread_count 4
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set design [$block getName]
+
+# timing on the extracted routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$design.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/$design.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup floor, which FLOOR replaces for a small case. Swaps keep the setup slack that release 1.0 signed off
+# with, in the flow's terms, and never lower the worst slack that the layout already has.
+# sign-off setup slack of release 1.0 at SS
+set signoff_slack 21.2
+# flow minus sign-off on release 1.1: +24.7 ps in the eco stage, +33.0 ps at sign-off
+set flow_signoff_gap -8.3
+set start_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set floor [expr {max($start_slack, $signoff_slack + $flow_signoff_gap)}]
+if {[info exists ::env(FLOOR)]} {
+  set floor $::env(FLOOR)
+}
+puts [format "setup floor %.1f ps, worst setup slack at ss %.1f ps" $floor $start_slack]
+
+# A swap can raise an output transition by 22 to 40 %, so a swapped driver is held 8 ps inside the grade's
+# 80 ps data limit.
+set transition_limit 72.0
+
+proc worst_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc net_pins {pin direction} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+}
+
+proc threshold_mix {} {
+  set mix {R 0 L 0 SL 0}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      dict incr mix $flavour
+    }
+  }
+  return [join [lmap {flavour count} $mix { list $flavour $count }] ", "]
+}
+set mix_before [threshold_mix]
+
+# Candidates with the flavours that they may take, in the same footprint. Clock tree cells, clock gates,
+# registers, spares and dont_touch cells keep their threshold.
+set twins {}
+set candidates {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavour] || [regexp {^(TAPCELL|FILLER|DECAP|ICG)} $base]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[regexp {^(spare_|clkbuf)} [$inst getName]] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {1 in [lmap pin [get_pins -of_objects $cell] { get_property $pin is_clock }]} {
+    continue
+  }
+  if {![dict exists $twins $master]} {
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set targets {}
+    foreach target [expr {$flavour eq "SL" ? {R L} : {R}}] {
+      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$target]
+      if {$twin ne "NULL" && [$twin getWidth] == $width && [llength [get_lib_cells -quiet */[$twin getName]]]} {
+        lappend targets [$twin getName]
+      }
+    }
+    dict set twins $master $targets
+  }
+  if {[llength [dict get $twins $master]]} {
+    set slack [worst_slack [get_pins -of_objects $cell -filter "direction == output"]]
+    lappend candidates [list $slack $cell $master [dict get $twins $master]]
+  }
+}
+puts "[llength $candidates] cells may take a higher threshold"
+
+# Swap one cell at a time, most slack first, on incremental timing. A swap is undone when the swapped
+# driver's transition passes its limit, or when the slack through the cell, through the cells that drive it
+# or through the cells that it drives falls below the floor.
+set swaps [open $out/swaps.txt w]
+set counts {SL->R 0 SL->L 0 L->R 0 floor 0 transition 0}
+set loop_start [clock milliseconds]
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate order_slack cell master targets
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set guarded $outputs
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach driver [net_pins $pin output] {
+      lappend guarded {*}[get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == output"]
+    }
+  }
+  foreach pin $outputs {
+    foreach load [net_pins $pin input] {
+      lappend guarded {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    }
+  }
+  set slack [worst_slack $outputs]
+  set slack_text [expr {$slack == 1e30 ? "unconstrained" : [format %.1f $slack]}]
+
+  foreach target $targets {
+    replace_cell $cell $target
+    set transition [tcl::mathfunc::max 0.0 {*}[lmap pin $outputs { get_property $pin slew_max }]]
+    set worst [expr {$transition > $transition_limit ? "" : [worst_slack $guarded]}]
+    set line "[get_full_name $cell] $master $target slack $slack_text"
+    if {$worst eq ""} {
+      replace_cell $cell $master
+      puts $swaps [format "%s undone transition %.1f ps" $line $transition]
+      dict incr counts transition
+    } elseif {$worst < $floor} {
+      replace_cell $cell $master
+      puts $swaps [format "%s undone floor %.1f ps" $line $worst]
+      dict incr counts floor
+    } else {
+      puts $swaps $line
+      dict incr counts [regsub {.*_ASAP7_75t_} $master ""]->[regsub {.*_ASAP7_75t_} $target ""]
+      break
+    }
+  }
+}
+set loop_time [expr {([clock milliseconds] - $loop_start) / 1000.0}]
+
+# reports
+set end_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold_ff [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set hold_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_tns -min -digits 1
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $out/hold_ff.rpt
+report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded > $out/hold_ss.rpt
+report_design_area
+
+set summary [list \
+  [format "swaps: SL->R %d, SL->L %d, L->R %d, undone by floor %d, undone by transition %d" {*}[dict values $counts]] \
+  [format "worst setup at ss: %.1f ps before, %.1f ps after, floor %.1f ps" $start_slack $end_slack $floor] \
+  [format "worst hold: %.1f ps at ff, %.1f ps at ss" $hold_ff $hold_ss] \
+  "cells by threshold before: $mix_before" \
+  "cells by threshold after: [threshold_mix]" \
+  [format "run time: %.0f s, of which %.0f s in the swaps" [expr {([clock milliseconds] - $start_time) / 1000.0}] \
+    $loop_time]]
+puts $swaps [join $summary \n]
+close $swaps
+puts [join $summary \n]
+
+# the stage fails on a limit, on setup below the floor or on negative hold
+set limits [open $out/limits.rpt]
+set faults {}
+if {[string trim [read $limits]] ne ""} {
+  lappend faults "limits violated, see $out/limits.rpt"
+}
+close $limits
+if {$end_slack < $floor} {
+  lappend faults [format "worst setup slack %.2f ps is below the floor of %.2f ps" $end_slack $floor]
+}
+if {min($hold_ff, $hold_ss) < 0} {
+  lappend faults [format "hold fails: %.1f ps at ff, %.1f ps at ss" $hold_ff $hold_ss]
+}
+if {[llength $faults]} {
+  error [join $faults "; "]
+}
+
+write_db $out/$design.odb
+write_def $out/$design.def
