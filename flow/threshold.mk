@@ -1,6 +1,7 @@
 THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/route/inputs.sha256
+THRESHOLD_CASE_DIR := build/threshold_case
 
-.PHONY: threshold
+.PHONY: threshold threshold-case
 
 build/threshold/inputs.sha256: FORCE | build/route/solent_sic.odb
 	$(call layout_stamp,$(THRESHOLD_INPUTS))
@@ -11,3 +12,22 @@ build/threshold/solent_sic.odb: build/threshold/inputs.sha256
 build/threshold/solent_sic.def: build/threshold/solent_sic.odb ;
 
 threshold: build/threshold/solent_sic.odb
+
+# The guard on a small routed case: the buffer's swap takes its transition past the limit, and the inverter's
+# swap to R takes its path below a fixed floor, which L keeps. A floor above the slack and constraints that
+# the case misses must then fail the stage.
+threshold-case:
+	$(if $(PNR),,$(error PNR, the router's command, is not set))
+	rm -rf $(THRESHOLD_CASE_DIR)
+	mkdir -p $(THRESHOLD_CASE_DIR)
+	OUT=$(THRESHOLD_CASE_DIR) $(PNR) -exit tests/cases/threshold_case.tcl > $(THRESHOLD_CASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(THRESHOLD_CASE_DIR)/build.log; exit 1; }
+	START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/guard SDC=tests/cases/threshold_case.sdc \
+	  FLOOR=21 $(PNR) -exit flow/threshold.tcl > $(THRESHOLD_CASE_DIR)/guard.log 2>&1 \
+	  || { tail -20 $(THRESHOLD_CASE_DIR)/guard.log; exit 1; }
+	grep "^drive BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R .* undone transition" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
+	grep "^path_middle INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R .* undone floor" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
+	grep "^path_middle INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L slack [0-9.]*$$" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
+	! START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/bad SDC=tests/cases/threshold_case_bad.sdc \
+	  FLOOR=40 $(PNR) -exit flow/threshold.tcl > $(THRESHOLD_CASE_DIR)/bad.log 2>&1
+	grep -o "limits violated.*below the floor.*hold fails.*" $(THRESHOLD_CASE_DIR)/bad.log | sed 's/^/expected failure: /'
