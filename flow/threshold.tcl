@@ -163,7 +163,7 @@ report_design_area
 
 set summary [list \
   [format "swaps: SL->R %d, SL->L %d, L->R %d, undone by floor %d, undone by transition %d" {*}[dict values $counts]] \
-  [format "worst setup at ss: %.1f ps before, %.1f ps after, floor %.1f ps" $start_slack $end_slack $floor] \
+  [format "worst setup at ss: %.2f ps before, %.2f ps after, floor %.2f ps" $start_slack $end_slack $floor] \
   [format "worst hold: %.1f ps at ff, %.1f ps at ss" $hold_ff $hold_ss] \
   "cells by threshold before: $mix_before" \
   "cells by threshold after: [threshold_mix]" \
