@@ -14,8 +14,8 @@ build/threshold/solent_sic.def: build/threshold/solent_sic.odb ;
 threshold: build/threshold/solent_sic.odb
 
 # The guard on a small routed case: the buffer's swap takes its transition past the limit, and the inverter's
-# swap to R takes its path below a fixed floor, which L keeps. A floor above the slack and constraints that
-# the case misses must then fail the stage.
+# swap to R takes its path below a fixed floor, which L keeps, while the clock buffer is never tried. A floor
+# above the slack and constraints that the case misses must then fail the stage.
 threshold-case:
 	$(if $(PNR),,$(error PNR, the router's command, is not set))
 	rm -rf $(THRESHOLD_CASE_DIR)
@@ -28,6 +28,7 @@ threshold-case:
 	grep "^drive BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R .* undone transition" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
 	grep "^path_middle INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R .* undone floor" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
 	grep "^path_middle INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L slack [0-9.]*$$" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
+	! grep "^clock_root " $(THRESHOLD_CASE_DIR)/guard/swaps.txt
 	! START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/bad SDC=tests/cases/threshold_case_bad.sdc \
 	  FLOOR=40 $(PNR) -exit flow/threshold.tcl > $(THRESHOLD_CASE_DIR)/bad.log 2>&1
 	grep -o "limits violated.*below the floor.*hold fails.*" $(THRESHOLD_CASE_DIR)/bad.log | sed 's/^/expected failure: /'

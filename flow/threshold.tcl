@@ -79,7 +79,7 @@ foreach cell [get_cells *] {
   if {[regexp {^(spare_|clkbuf)} [$inst getName]] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
     continue
   }
-  if {1 in [lmap pin [get_pins -of_objects $cell] { get_property $pin is_clock }]} {
+  if {[llength [join [lmap pin [get_pins -of_objects $cell] { get_property $pin clocks }]]]} {
     continue
   }
   if {![dict exists $twins $master]} {

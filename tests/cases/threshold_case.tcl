@@ -21,10 +21,11 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7
 place_pins -hor_layers M4 -ver_layers M5
 
-# a buffer with its loads some way off, and a short path between two flops
+# a buffer with its loads some way off, and a short path between two flops behind a clock buffer
 place_inst -name drive -location {2.16 4.32}
 place_inst -name load0 -location {12.96 4.32}
 place_inst -name load1 -location {12.96 4.86}
+place_inst -name clock_root -location {2.16 10.80}
 place_inst -name launch -location {2.16 12.96}
 place_inst -name path_first -location {4.32 12.96}
 place_inst -name path_middle -location {5.40 12.96}
