@@ -61,7 +61,7 @@ include scripts/checks.mk
 include scripts/reports.mk
 
 # hand-off views of the routed block, read from its layout and its last sign-off run
-VIEWS_LAYOUT := build/eco/solent_sic
+VIEWS_LAYOUT := build/threshold/solent_sic
 VIEWS_SIGNOFF := build/signoff/solent_sic
 VIEWS_DIR := build/views
 include flow/views.mk flow/handoff.mk

@@ -10,7 +10,7 @@ PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_rules.t
 CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl build/place/inputs.sha256
 ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYOUT_GRADE) build/cts/inputs.sha256
 ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/route/inputs.sha256
-GDS_INPUTS := flow/gds.py build/eco/inputs.sha256
+GDS_INPUTS := flow/gds.py build/threshold/inputs.sha256
 CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl) flow/txref_pins.txt \
   build/floorplan/inputs.sha256 build/place/inputs.sha256
 
@@ -88,11 +88,14 @@ build/eco/solent_sic.odb: build/eco/inputs.sha256
 
 build/eco/solent_sic.def build/eco/solent_sic.v: build/eco/solent_sic.odb ;
 
-build/gds/inputs.sha256: FORCE | build/eco/solent_sic.odb
+# threshold by slack on the routed and repaired layout, the last layout stage
+include flow/threshold.mk
+
+build/gds/inputs.sha256: FORCE | build/threshold/solent_sic.odb
 	$(call layout_stamp,$(GDS_INPUTS))
 
 build/gds/solent_sic.gds: build/gds/inputs.sha256
-	$(call stream_gds,build/eco/solent_sic.def)
+	$(call stream_gds,build/threshold/solent_sic.def)
 
 cts: build/cts/solent_sic.odb
 route: build/route/solent_sic.odb
@@ -101,8 +104,8 @@ gds: build/gds/solent_sic.gds
 layout: gds
 routed-picture: build/gds/solent_sic.png
 
-build/gds/solent_sic.png: build/eco/solent_sic.odb flow/picture.tcl
-	$(call layout_picture,build/eco/solent_sic.def)
+build/gds/solent_sic.png: build/threshold/solent_sic.odb flow/picture.tcl
+	$(call layout_picture,build/threshold/solent_sic.def)
 
 build/place/solent_sic.png: build/place/solent_sic.odb flow/picture.tcl
 	$(call layout_picture,build/place/solent_sic.def)

@@ -106,14 +106,74 @@ if {[string trim $setup_log] ne ""} {
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
+# The worst transition on a net, over its driver and load pins
+proc net_transition {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Drivers sized for their loads. Synthesis leaves every scan flop and most inverters at their smallest size,
+# and repair buffers such a net rather than sizing its driver, so a driver whose net breaks the transition limit
+# first takes the smallest size of its cell and flavour that meets it. A driver that no size helps is left to
+# repair.
+set transition_limit 80.0
+set sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> base - flavour]
+        && ![regexp {^(SDFL|ICG|DFFHQx4|TIE|TAP|FILLER|DECAP)} $base]} {
+      dict lappend sizes $base/$flavour [list [expr {[$master getWidth] * [$master getHeight]}] [$master getName]]
+    }
+  }
+}
+set driver_sized 0
+set driver_left 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> base - flavour]
+      || ![dict exists $sizes $base/$flavour]} {
+    continue
+  }
+  set outputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  if {![llength $outputs] || [tcl::mathfunc::max {*}[lmap net $outputs { net_transition $net }]] <= $transition_limit} {
+    continue
+  }
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set met 0
+  foreach size [lsort -real -index 0 [dict get $sizes $base/$flavour]] {
+    lassign $size size_area size_master
+    if {$size_area <= $area} {
+      continue
+    }
+    replace_cell [$inst getName] $size_master
+    if {[tcl::mathfunc::max {*}[lmap net $outputs { net_transition $net }]] <= $transition_limit} {
+      set met 1
+      break
+    }
+  }
+  if {$met} {
+    incr driver_sized
+  } else {
+    replace_cell [$inst getName] $master
+    incr driver_left
+  }
+}
+puts "drivers sized for their loads: $driver_sized, left to repair: $driver_left"
+
 # scan_en is a constant in the functional mode, so repair would leave its fanout whole
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 
-# setup repair with ideal clocks, so that the tree starts from met paths
-repair_timing -setup
+# Setup repair with ideal clocks, so that the tree starts from met paths. Sizing comes first, and buffering
+# only where sizing leaves a path short, since the repair would otherwise go on buffering met paths for any
+# gain in the worst slack.
 
 detailed_placement
 check_placement -verbose

@@ -57,15 +57,16 @@ proc lane_logic {flops} {
   return $best
 }
 
-# write address and write data flops of the register port
+# write address flops of the register port, and its write data flops
 proc port_flops {block} {
-  set flops {}
+  set address {}
+  set data {}
   foreach inst [$block getInsts] {
-    if {[regexp {^u_regs\.write_(address|data)\\?\[[0-9]+\\?\]} [$inst getName]]} {
-      lappend flops [list [$inst getName] {*}[inst_centre $inst]]
+    if {[regexp {^u_regs\.write_(address|data)(\\?\[[0-9]+\\?\]|_held)} [$inst getName] -> kind]} {
+      lappend $kind [list [$inst getName] {*}[inst_centre $inst]]
     }
   }
-  lsort -index 0 $flops
+  list [lsort -index 0 $address] [lsort -index 0 $data]
 }
 
 # spare modules by name: the centre of the box around their cells and the clock nets of their flops
@@ -104,8 +105,18 @@ proc flop_span {x y flops} {
   list [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]
 }
 
+# A change at the register port decodes the whole write address and takes one data bit, so a module serves it
+# when every write address flop and the nearest write data flop lie within port_reach: the larger of the two
+# distances is its reach.
+proc port_span {x y flops} {
+  lassign $flops address data
+  set farthest [lindex [flop_span $x $y $address] 1]
+  set nearest [lindex [flop_span $x $y $data] 0]
+  list $farthest $nearest [expr {max($farthest, $nearest)}]
+}
+
 # Each lane needs lane_modules modules on its own gate within lane_reach of its logic, and the register port
-# one module on s_axil_aclk with every write address and data flop within port_reach. Distances run from the
+# one module on s_axil_aclk within port_reach of its write address and data flops. Distances run from the
 # centre of the box around a module's cells.
 proc spare_rules {block} {
   set faults {}
@@ -148,7 +159,7 @@ proc spare_rules {block} {
   set port {}
   set flops [port_flops $block]
   set bterm [$block findBTerm s_axil_aclk]
-  if {![llength $flops]} {
+  if {![llength [lindex $flops 0]] || ![llength [lindex $flops 1]]} {
     lappend faults "no write address or data flop of u_regs"
   } elseif {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     lappend faults "no s_axil_aclk net"
@@ -156,14 +167,14 @@ proc spare_rules {block} {
     dict for {module place} $modules {
       lassign $place x y nets
       if {$nets eq [list [$bterm getNet]]} {
-        lappend port [list $module $x $y {*}[flop_span $x $y $flops]]
+        lappend port [list $module $x $y {*}[port_span $x $y $flops]]
       }
     }
-    set port [lsort -real -index 4 $port]
-    if {![llength $port] || [lindex $port 0 4] > $::port_reach} {
-      lappend faults [format "no s_axil_aclk module has the %d write address and data flops within %.1f um%s" \
-        [llength $flops] $::port_reach [expr {[llength $port] ? [format ", the best %.1f um" [lindex $port 0 4]] : ""}]]
+    set port [lsort -real -index 5 $port]
+    if {![llength $port] || [lindex $port 0 5] > $::port_reach} {
+      lappend faults [format "no s_axil_aclk module has the %d write address flops and a write data flop within %.1f um%s" \
+        [llength [lindex $flops 0]] $::port_reach [expr {[llength $port] ? [format ", the best %.1f um" [lindex $port 0 5]] : ""}]]
     }
   }
-  dict create lanes $lanes port $port port_flops [llength $flops] faults $faults
+  dict create lanes $lanes port $port port_flops [llength [lindex $flops 0]] faults $faults
 }

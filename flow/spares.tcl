@@ -202,17 +202,17 @@ for {set column 0} {($column + 0.5) * $spare_pitch < $die_width} {incr column} {
 }
 set grid_modules [dict size $spare_rows]
 
-# The register port's module takes s_axil_aclk and must have every write address and data flop within
-# port_reach. A grid module that already does is taken, or else one is added at the centre of their box.
+# The register port's module takes s_axil_aclk and must lie within port_reach of its write address and data
+# flops. A grid module that already does is taken, or else one is added at the centre of the address flops.
 set port [port_flops $block]
-if {![llength $port]} {
+if {![llength [lindex $port 0]] || ![llength [lindex $port 1]]} {
   error "no write address or data flop of u_regs"
 }
 set serving {}
 set moved 0
 dict for {module place} [spare_modules $block] {
   lassign $place x y
-  if {![dict size $serving] && [lindex [flop_span $x $y $port] 1] <= $port_reach} {
+  if {![dict size $serving] && [lindex [port_span $x $y $port] 2] <= $port_reach} {
     spare_reclock $module $register_clock
     dict set serving $module "register port"
     dict set spare_rows $module [lreplace [dict get $spare_rows $module] 4 5 s_axil_aclk "register port"]
@@ -220,8 +220,8 @@ dict for {module place} [spare_modules $block] {
   }
 }
 if {![dict size $serving]} {
-  set xs [lmap flop $port { lindex $flop 1 }]
-  set ys [lmap flop $port { lindex $flop 2 }]
+  set xs [lmap flop [lindex $port 0] { lindex $flop 1 }]
+  set ys [lmap flop [lindex $port 0] { lindex $flop 2 }]
   lassign [spare_place [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] x y
   spare_module spare_register_port $x $y $register_clock
@@ -237,6 +237,10 @@ if {[lsort -integer [dict keys $gates]] ne $spare_lanes} {
   error "lane clock gates [dict keys $gates] do not match the lanes of the banks, $spare_lanes"
 }
 set lane_places {}
+
+# Legalization and repair move the flops that mark a lane's logic, so modules are chosen within a reach one
+# module width short of the rule, which the placed layout is then held to.
+set insert_reach [expr {$lane_reach - $spare_width}]
 dict for {lane gate} $gates {
   dict set lane_places $lane [lrange [lane_logic [lindex $gate 1]] 1 2]
 }
@@ -245,7 +249,7 @@ dict for {lane gate} $gates {
   lassign [dict get $lane_places $lane] logic_x logic_y
   dict for {module place} $modules {
     lassign $place x y nets
-    if {$nets eq [list [lindex $gate 0]] && hypot($x - $logic_x, $y - $logic_y) <= $lane_reach} {
+    if {$nets eq [list [lindex $gate 0]] && hypot($x - $logic_x, $y - $logic_y) <= $insert_reach} {
       dict set serving $module "lane $lane"
     }
   }
@@ -259,7 +263,7 @@ dict for {lane gate} $gates {
   dict for {module place} $modules {
     lassign $place x y
     set distance [expr {hypot($x - $logic_x, $y - $logic_y)}]
-    if {![dict exists $serving $module] && $distance <= $lane_reach} {
+    if {![dict exists $serving $module] && $distance <= $insert_reach} {
       lappend free [list $module $distance]
     }
   }
@@ -319,12 +323,12 @@ dict for {lane result} [dict get $rules lanes] {
   }
 }
 
-puts $spare_report "\n# s_axil_aclk modules by their distance to the [dict get $rules port_flops] write address and data flops of u_regs"
-puts $spare_report [format "%-20s %9s %9s %10s %11s  %s" module x y nearest_um farthest_um within]
+puts $spare_report "\n# s_axil_aclk modules by their distance to the farthest of the [dict get $rules port_flops] write address flops of u_regs and to its nearest write data flop"
+puts $spare_report [format "%-20s %9s %9s %10s %10s  %s" module x y address_um data_um within]
 foreach module [dict get $rules port] {
-  lassign $module name x y nearest farthest
-  puts $spare_report [format "%-20s %9.3f %9.3f %10.1f %11.1f  %s" $name $x $y $nearest $farthest \
-    [expr {$farthest <= $port_reach ? "yes" : "no"}]]
+  lassign $module name x y farthest nearest reach
+  puts $spare_report [format "%-20s %9.3f %9.3f %10.1f %10.1f  %s" $name $x $y $farthest $nearest \
+    [expr {$reach <= $port_reach ? "yes" : "no"}]]
 }
 
 set summary [format "%d modules, %d on the grid, %d added, %d moved to another clock; %d cells, %.1f um2" \

@@ -1,15 +1,15 @@
-THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/route/inputs.sha256
+THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/eco/inputs.sha256
 THRESHOLD_CASE_DIR := build/threshold_case
 
 .PHONY: threshold threshold-case
 
-build/threshold/inputs.sha256: FORCE | build/route/solent_sic.odb
+build/threshold/inputs.sha256: FORCE | build/eco/solent_sic.odb
 	$(call layout_stamp,$(THRESHOLD_INPUTS))
 
 build/threshold/solent_sic.odb: build/threshold/inputs.sha256
 	$(call router_stage,flow/threshold.tcl)
 
-build/threshold/solent_sic.def: build/threshold/solent_sic.odb ;
+build/threshold/solent_sic.def build/threshold/solent_sic.v build/threshold/solent_sic.spef: build/threshold/solent_sic.odb ;
 
 threshold: build/threshold/solent_sic.odb
 

@@ -1,5 +1,5 @@
 set start_time [clock milliseconds]
-set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/route/solent_sic.odb"}]
+set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/eco/solent_sic.odb"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/threshold"}]
 file mkdir $out
 source flow/corners.tcl
@@ -34,6 +34,7 @@ puts [format "setup floor %.1f ps, worst setup slack at ss %.1f ps" $floor $star
 # A swap can raise an output transition by 22 to 40 %, so a swapped driver is held 8 ps inside the grade's
 # 80 ps data limit.
 set transition_limit 72.0
+set data_transition_limit 80.0
 
 proc worst_slack {pins} {
   set worst 1e30
@@ -66,8 +67,59 @@ proc threshold_mix {} {
 }
 set mix_before [threshold_mix]
 
+# Registers that keep their threshold, so that port skew and the hold at the macros stay as the tree was built
+# for them: those that a data port or a macro pin reaches through logic alone, either way.
+proc register_reach {nets forward} {
+  set registers {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+set port_nets {in {} out {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni {clk s_axil_aclk scan_en} && [$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL"} {
+    dict lappend port_nets [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}] [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        dict lappend port_nets [expr {[$iterm isOutputSignal] ? "in" : "out"}] [$iterm getNet]
+      }
+    }
+  }
+}
+set kept_registers [dict merge [register_reach [dict get $port_nets in] 1] [register_reach [dict get $port_nets out] 0]]
+puts "[dict size $kept_registers] registers at ports and macro pins keep their threshold"
+
 # Candidates with the flavours that they may take, in the same footprint. Clock tree cells, clock gates,
-# registers, spares and dont_touch cells keep their threshold.
+# the registers above, spares and dont_touch cells keep their threshold.
 set twins {}
 set candidates {}
 foreach cell [get_cells *] {
@@ -76,10 +128,14 @@ foreach cell [get_cells *] {
     continue
   }
   set inst [sta::sta_to_db_inst $cell]
-  if {[regexp {^(spare_|clkbuf)} [$inst getName]] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
+  if {[regexp {^(spare_|clkbuf)} [$inst getName]] || [$inst isDoNotTouch]} {
     continue
   }
-  if {[llength [join [lmap pin [get_pins -of_objects $cell] { get_property $pin clocks }]]]} {
+  if {[[$inst getMaster] isSequential]} {
+    if {[dict exists $kept_registers [$inst getName]]} {
+      continue
+    }
+  } elseif {[llength [join [lmap pin [get_pins -of_objects $cell] { get_property $pin clocks }]]]} {
     continue
   }
   if {![dict exists $twins $master]} {
@@ -101,15 +157,17 @@ foreach cell [get_cells *] {
 puts "[llength $candidates] cells may take a higher threshold"
 
 # Swap one cell at a time, most slack first, on incremental timing. A swap is undone when the swapped
-# driver's transition passes its limit, or when the slack through the cell, through the cells that drive it
-# or through the cells that it drives falls below the floor.
+# driver's transition passes its limit, when its input capacitance takes a net that feeds it past the grade's
+# limit, or when the slack through the cell, through the cells that drive it or through the cells that it
+# drives falls below the floor.
 set swaps [open $out/swaps.txt w]
-set counts {SL->R 0 SL->L 0 L->R 0 floor 0 transition 0}
+set counts {SL->R 0 SL->L 0 L->R 0 floor 0 transition 0 restore 0}
+set kept {}
 set loop_start [clock milliseconds]
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   lassign $candidate order_slack cell master targets
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  set guarded $outputs
+  set guarded [concat $outputs [get_pins -of_objects $cell -filter "direction == input"]]
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     foreach driver [net_pins $pin output] {
       lappend guarded {*}[get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == output"]
@@ -120,17 +178,22 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       lappend guarded {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
     }
   }
+  set feeding {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    lappend feeding {*}[net_pins $pin output] {*}[net_pins $pin input]
+  }
   set slack [worst_slack $outputs]
   set slack_text [expr {$slack == 1e30 ? "unconstrained" : [format %.1f $slack]}]
 
   foreach target $targets {
     replace_cell $cell $target
     set transition [tcl::mathfunc::max 0.0 {*}[lmap pin $outputs { get_property $pin slew_max }]]
-    set worst [expr {$transition > $transition_limit ? "" : [worst_slack $guarded]}]
+    set fed [tcl::mathfunc::max 0.0 {*}[lmap pin $feeding { get_property $pin slew_max }]]
+    set worst [expr {$transition > $transition_limit || $fed > $data_transition_limit ? "" : [worst_slack $guarded]}]
     set line "[get_full_name $cell] $master $target slack $slack_text"
     if {$worst eq ""} {
       replace_cell $cell $master
-      puts $swaps [format "%s undone transition %.1f ps" $line $transition]
+      puts $swaps [format "%s undone transition %.1f ps, %.1f ps at its inputs" $line $transition $fed]
       dict incr counts transition
     } elseif {$worst < $floor} {
       replace_cell $cell $master
@@ -139,9 +202,47 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     } else {
       puts $swaps $line
       dict incr counts [regsub {.*_ASAP7_75t_} $master ""]->[regsub {.*_ASAP7_75t_} $target ""]
+      lappend kept [list $cell $master]
       break
     }
   }
+}
+
+# A swap also moves the transitions that reach the cells beyond those that the guard reads, which can take a
+# path a few femtoseconds below the floor. While one is, the latest swap within two nets of its cells is undone.
+while {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $floor} {
+  set near {}
+  foreach pin [[[lindex [find_timing_paths -path_delay max -sort_by_slack] 0] path] pins] {
+    if {![llength [get_property $pin clocks]]} {
+      set near [concat $near [get_cells -quiet -of_objects $pin]]
+    }
+  }
+  foreach step {1 2} {
+    foreach cell $near {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach driver [net_pins $pin output] {
+          lappend near [get_cells -of_objects $driver]
+        }
+      }
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach load [net_pins $pin input] {
+          lappend near [get_cells -of_objects $load]
+        }
+      }
+    }
+    set near [lsort -unique $near]
+  }
+  set index [llength $kept]
+  while {[incr index -1] >= 0 && [lindex $kept $index 0] ni $near} {}
+  if {$index < 0} {
+    break
+  }
+  lassign [lindex $kept $index] cell master
+  replace_cell $cell $master
+  set kept [lreplace $kept $index $index]
+  puts $swaps [format "%s %s restored near a path at %.2f ps" [get_full_name $cell] $master \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
+  dict incr counts restore
 }
 set loop_time [expr {([clock milliseconds] - $loop_start) / 1000.0}]
 
@@ -162,7 +263,8 @@ report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_
 report_design_area
 
 set summary [list \
-  [format "swaps: SL->R %d, SL->L %d, L->R %d, undone by floor %d, undone by transition %d" {*}[dict values $counts]] \
+  [format "swaps: SL->R %d, SL->L %d, L->R %d, undone by floor %d, undone by transition %d, restored %d" \
+    {*}[dict values $counts]] \
   [format "worst setup at ss: %.2f ps before, %.2f ps after, floor %.2f ps" $start_slack $end_slack $floor] \
   [format "worst hold: %.1f ps at ff, %.1f ps at ss" $hold_ff $hold_ss] \
   "cells by threshold before: $mix_before" \
@@ -192,3 +294,4 @@ if {[llength $faults]} {
 
 write_db $out/$design.odb
 write_def $out/$design.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $out/$design.v

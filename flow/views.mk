@@ -1,4 +1,4 @@
-VIEWS_LAYOUT ?= build/eco/solent_sic
+VIEWS_LAYOUT ?= build/threshold/solent_sic
 VIEWS_SIGNOFF ?= build/signoff/solent_sic
 VIEWS_DIR ?= build/views
 LEF_DIR := $(VIEWS_DIR)/lef

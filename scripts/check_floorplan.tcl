@@ -586,7 +586,7 @@ if {"spares" in $checks} {
   set port [lindex [dict get $rules port] 0]
   result spares [dict get $rules faults] [format "modules on lane gates within %.1f um of lanes %s: %s, register port module %s" \
     $lane_reach [join [dict keys [dict get $rules lanes]] ,] [join $counts ,] \
-    [expr {[llength $port] ? [format "%.1f um from its farthest flop" [lindex $port 4]] : "none"}]]
+    [expr {[llength $port] ? [format "%.1f um from its farthest address flop and %.1f um from a data flop" [lindex $port 3] [lindex $port 4]] : "none"}]]
 }
 
 if {"layers" in $checks} {

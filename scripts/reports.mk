@@ -1,5 +1,5 @@
-REPORT_DEF ?= build/eco/solent_sic.def
-REPORT_SPEF ?= build/eco/solent_sic.spef
+REPORT_DEF ?= build/threshold/solent_sic.def
+REPORT_SPEF ?= build/threshold/solent_sic.spef
 REPORT_DIR ?= build/reports
 OPENROAD ?= openroad
 

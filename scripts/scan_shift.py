@@ -117,7 +117,7 @@ if sum(lengths) != flops:
 netlist = os.path.join(args.out, "netlist.v")
 with open(netlist, "w") as copy:
     renamed = re.sub(r"\b(\w+_ASAP7_75t)_(L|SL)\b", r"\1_R", text)
-    copy.write(re.sub(r"^(\s*)SDFHx1_ASAP7_75t_R\b", r"\1scan_flop_delayed", renamed, flags=re.M))
+    copy.write(re.sub(r"^(\s*)SDFHx[1-4]_ASAP7_75t_R\b", r"\1scan_flop_delayed", renamed, flags=re.M))
 
 # testbench
 cycles = max(lengths) + args.extra

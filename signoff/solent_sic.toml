@@ -3,7 +3,7 @@ design = "design.json"
 
 # the layout judged, routed by default; -D stage=place reads the placed netlist before routing
 [vars]
-stage = "eco"
+stage = "threshold"
 
 [files]
 synth = "build/synth/solent_sic.v"
@@ -71,7 +71,7 @@ name = "grade_no_aging"
 patch = "tests/faults/grade_no_aging.patch"
 command = "make check-grade"
 says = "FAIL grade: late cell_delay derate 1.0500 against 1.09"
-needs = ["build/eco/solent_sic.def", "build/eco/solent_sic.v"]
+needs = ["build/threshold/solent_sic.def", "build/threshold/solent_sic.v"]
 
 [[fault]]
 name = "tap_writeback_late"
