@@ -22,8 +22,8 @@ report_worst_slack -min -digits 1
 # with, in the flow's terms, and never lower the worst slack that the layout already has.
 # sign-off setup slack of release 1.0 at SS
 set signoff_slack 21.2
-# flow minus sign-off on release 1.1: +24.7 ps in the eco stage, +33.0 ps at sign-off
-set flow_signoff_gap -8.3
+# flow minus sign-off, measured on a layout of this flow: +17.6 ps at the end of this stage, +21.8 ps at sign-off
+set flow_signoff_gap -4.2
 set start_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set floor [expr {max($start_slack, $signoff_slack + $flow_signoff_gap)}]
 if {[info exists ::env(FLOOR)]} {

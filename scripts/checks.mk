@@ -1,6 +1,6 @@
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency \
-  check-floorplan check-pin-assignment
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad
+  check-floorplan check-pin-assignment check-leakage
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad reports-bad threshold-case
 CHECKS_DIR := build/checks
 OPENROAD ?= openroad
 STA ?= sta
