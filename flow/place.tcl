@@ -96,51 +96,6 @@ foreach blockage [$block getBlockages] {
 
 source flow/scan_stitch.tcl
 
-# One tie cell for the write masks of each bank, which the RTL holds at one. Repair would otherwise give every
-# mask pin a tie cell of its own, about 1,100 in all, although a tie drives no transition and a bank's mask
-# pins lie along one edge.
-set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
-set mask_ties 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set masks {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![string match wmask* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
-      continue
-    }
-    set drivers [lmap driver [$net getITerms] { expr {[$driver isOutputSignal] ? [[$driver getInst] getMaster] : [continue]} }]
-    if {[llength $drivers] == 1 && [string match TIEHI* [[lindex $drivers 0] getName]]} {
-      lappend masks $iterm
-    }
-  }
-  if {![llength $masks]} {
-    continue
-  }
-  set x 0.0
-  set y 0.0
-  foreach iterm $masks {
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $masks]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $masks]}]
-  }
-  set bank [$inst getBBox]
-  set x [expr {$x < ([$bank xMin] + [$bank xMax]) / 2 ? [$bank xMin] - 2160 - [$tie_master getWidth] : [$bank xMax] + 2160}]
-  set tie [odb::dbInst_create $block $tie_master "[$inst getName]_mask_tie"]
-  $tie setLocation [expr {round($x)}] [expr {round($y)}]
-  $tie setPlacementStatus PLACED
-  set high [odb::dbNet_create $block "[$inst getName]_mask_high"]
-  [$tie findITerm H] connect $high
-  foreach iterm $masks {
-    $iterm connect $high
-  }
-  $high setDoNotTouch 1
-  incr mask_ties
-}
-puts "write mask ties: $mask_ties"
-
 # constraints cover every endpoint, scan ports included
 tee -variable setup_log {check_setup -verbose}
 if {[string trim $setup_log] ne ""} {

@@ -49,12 +49,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-
-# The repairs before it leave met paths far past their margin (+30 ps), so spare slack is given back for area
-# and power down to 15 ps, which detailed routing and the threshold stage's floor need. Hold then keeps 10 ps,
-# since sign-off reads hold at FF up to 1 ps off the flow.
-repair_timing -recover_power 100 -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

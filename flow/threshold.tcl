@@ -156,15 +156,19 @@ foreach cell [get_cells *] {
 }
 puts "[llength $candidates] cells may take a higher threshold"
 
-# Swap one cell at a time, most slack first, on incremental timing. A swap is undone when the swapped
-# driver's transition passes its limit, when its input capacitance takes a net that feeds it past the grade's
-# limit, or when the slack through the cell, through the cells that drive it or through the cells that it
-# drives falls below the floor.
+# Swap one cell at a time on incremental timing, SLVT cells first and each flavour in order of falling slack.
+# A step from SLVT saves about eight times the leakage of a step from LVT, and LVT cells with more slack would
+# otherwise use up the slack of paths that the two share. A swap is undone when the swapped driver's
+# transition passes its limit, when its input capacitance takes a net that feeds it past the grade's limit,
+# or when the slack through the cell, through the cells that drive it or through the cells that it drives
+# falls below the floor.
 set swaps [open $out/swaps.txt w]
 set counts {SL->R 0 SL->L 0 L->R 0 floor 0 transition 0 restore 0}
 set kept {}
 set loop_start [clock milliseconds]
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+set order [concat [lsort -real -decreasing -index 0 [lsearch -all -inline -glob -index 2 $candidates *_SL]] \
+  [lsort -real -decreasing -index 0 [lsearch -all -inline -glob -index 2 $candidates *_L]]]
+foreach candidate $order {
   lassign $candidate order_slack cell master targets
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   set guarded [concat $outputs [get_pins -of_objects $cell -filter "direction == input"]]
