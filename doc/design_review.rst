@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, and a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, and a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,28 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - The stall enters the flag through a NAND2 with ``regs_core_rst_n``, so the core reset wins over a stall, and the patched RTL states the gates' priorities and read term in every state.
      - Equivalence of the changed layout with the patched RTL in the change's sign-off, and ``test=reset_core``: a core reset during an output stall with a STATUS read across it
+   * - G1
+     - A threshold swap of every cell whose worst path keeps more than a floor, in one pass, charges a path the sum of its cells' increases. LVT to RVT adds 11 to 17 ps a gate at SS (12 to 19 ps with the late derate), so a ten-gate lane path at +100 ps ends between -20 and -90 ps.
+     - high
+     - Cells are taken one at a time in order of falling slack on incremental timing. Each swap is charged against the slack through the cell, through the cells that drive it and through the cells it drives, and undone below the higher of the worst slack before the stage and +21.2 ps plus the flow-to-sign-off gap (-4.2 ps). A swap that moves a path further than the guard reads is undone afterwards, nearest the worst path first.
+     - Setup at SS before and after in the threshold stage's log, and the sign-off's setup at SS (run record Release 2.0)
+   * - G2
+     - Output transition at SS rises about 22% from LVT to RVT and 40% from SLVT to RVT (AO21x1 at 5.76 fF from 71.1 to 87.0 ps), so an LVT-driven net above about 66 ps fails after a swap.
+     - high
+     - A swap is undone when the swapped driver's transition at SS passes 72 ps, or when its input capacitance takes a net that feeds it past 80 ps. The stage fails on any slew, capacitance or fanout violation at its end.
+     - The stage's limits report, ``make threshold-case`` (a buffer whose swap passes 72 ps is undone), and the sign-off's electrical check on the release 2.0 layout
+   * - G3
+     - The sign-off's leakage figure is taken at TT only and includes the typical-only leakage of the 22 macros (2.84 mW), against about 0.1 mW of standard-cell leakage, so half of the sign-off figure cannot be reached and SS leakage is no sign-off figure at all.
+     - high
+     - Standard-cell leakage is measured by the project's own script at TT and at SS, one corner a session, with the macros apart. Only area, power and timing are sign-off goals.
+     - ``make leakage`` on the release 1.2 and 2.0 layouts, ``make check-leakage`` and ``make reports-bad`` (a missing corner and a cell without Liberty fail)
+   * - G4
+     - The recorded build without setup buffering at placement gave 8,661 um2 and +19.2 ps at SS, over an area target of 8,550 um2 and under the +21.2 ps floor, and added lane modules cost 1.78 um2 each.
+     - high
+     - The area target is 8,650 um2 with the spares. Buffering is kept for the paths that need it, after the clock tree. Lane modules are added only where a lane's logic stands more than 21.6 um from a module on its gate.
+     - Cells and area by class for release 1.2 and 2.0 (run record Release 2.0), and the sign-off's cell area and setup goals
+   * - G5
+     - SS leakage is 13.8 times TT for RVT but 6.0 times for SLVT, so the RVT flops, leaf gates and clock buffers hold a share of SS leakage that no swap moves, and halving SS leakage would need about 92% of the SLVT cells raised, many of them on paths that were short of time.
+     - medium
+     - The leakage target is set at TT and the SS figure is reported beside it. The baseline gives the SLVT and LVT cells' slack histogram.
+     - The baseline histogram and the leakage table at both corners (run record Release 2.0)

@@ -361,14 +361,16 @@ From release 1.1 the block carries spare cells, so that a later functional chang
 
 The inputs of the NAND, AND and AOI gates are tied high and all other gate inputs low, from the module's own ties, and the outputs are open. The gates and ties are dont_touch, so no repair changes them. The flops are left free, because the tree builder stops on a dont_touch flop. A spare flop's functional D is tied low, its SE is ``scan_en``, and it stands on the nearest chain of its domain.
 
-A spare flop must be clocked with the flops that a change would connect it to, because a metal-only change cannot move its clock pin. A module in the span of a lane takes that lane's datapath clock gate, and is clocked with the gated lane flops around it rather than 30 to 55 ps after them on an ungated leaf. A module in the elbow takes the ungated ``clk``, and one within 30 um of the south edge, where the register port stands, takes ``s_axil_aclk``. The lane spans are those of the floorplan, the width of each arm divided by its lane count, so the domain of a module also follows from the outline. The clock stage prints each spare flop's arrival against the median of the flops within 10 um, late at SS and early at FF.
+A spare flop must be clocked with the flops that a change would connect it to, because a metal-only change cannot move its clock pin. A grid module in the span of a lane takes that lane's datapath clock gate, and is clocked with the gated lane flops around it rather than 30 to 55 ps after them on an ungated leaf. A grid module in the elbow takes the ungated ``clk``, and one within 30 um of the south edge, where the register port stands, takes ``s_axil_aclk``. The lane spans are those of the floorplan, the width of each arm divided by its lane count, so this first choice follows from the outline. The clock stage prints each spare flop's arrival against the median of the flops within 10 um, late at SS and early at FF.
+
+Placement does not keep a lane's logic in its span, so from release 2.0 two rules are applied on the first placement. Every lane has at least two modules on its own datapath gate within 21.6 um of its logic, and one ``s_axil_aclk`` module stands within 8 um of every write address flop of the register port and of its nearest write data flop. A lane's logic is taken to stand at its densest flop, the flop behind its gate that has the most of the lane's flops within 21.6 um. A lane short of modules first takes grid modules within reach whose clock serves no rule, and a module is added only where none is left. The floorplan document gives the modules of the release 2.0 layout.
 
 A later metal-only change starts from the routed database of the release, changes no cell, place, fill or pin, and only adds or changes wires and vias. The RTL and scripts of the release stay as they are, so that make rebuilds that database, and the change is a script on it with its own sign-off configuration.
 
 Output stall flag
 -----------------
 
-Release 1.2 adds STATUS at offset 0x010, whose bit 0 (RXOUT_STALL) records that the sink of the cancelled stream has held an output word back. The register and its edge rules are given in the interface. The change is made in the metal layers of release 1.1 alone: its gates and its flop are spare cells of that layout, and no cell is added, removed, moved or resized.
+STATUS at offset 0x010 has bit 0 (RXOUT_STALL), which records that the sink of the cancelled stream has held an output word back. The register and its edge rules are given in the interface. The flag came in release 1.2 as a change in the metal layers of release 1.1, built from its spare cells (run record Release 1.2). From release 2.0 it is part of the RTL and is synthesized and laid out with the rest of the block.
 
 The flag is a ``clk`` register of the register unit (``rxout_stall_seen`` in ``sic_regs``). Its next state is
 
@@ -378,29 +380,9 @@ The flag is a ``clk`` register of the register unit (``rxout_stall_seen`` in ``s
    stall = m_axis_rxout_tvalid & !m_axis_rxout_tready
    clear = write_commit & (write_address == 4) & write_strobe[0] & write_data[0]
 
-where ``core_reset_n`` is the copy of the core reset that the register unit takes (``regs_core_rst_n``), so the core reset wins over a stall, and a stall over a clear. The clear is decoded from the register unit's held write address, strobe and data and its commit flag, all ``s_axil_aclk`` flops, and lasts one register cycle, so it acts at two core edges. The flag joins read data bit 0 through the register term of the read decode, ANDed with the decode state and a full decode of word 4 of the held read address, so a read samples it at the edge that loads ``s_axil_rdata``, one register cycle after the accepting edge, and every other register and every response is unchanged in every state of the read sequence.
+where ``core_reset_n`` is the copy of the core reset that the register unit takes (``regs_core_rst_n``), so the core reset wins over a stall, and a stall over a clear. The clear is decoded from the register unit's held write address, strobe and data and its commit flag, all ``s_axil_aclk`` flops, and lasts one register cycle, so it acts at two core edges. The flag joins read data bit 0 through the register term of the read decode, so a read samples it at the edge that loads ``s_axil_rdata``, one register cycle after the accepting edge. The RTL states these priorities in every state, not only in the reachable ones, because the gates of release 1.2 were proved equal to it register by register.
 
-Both crossings are single-cycle paths of one core period, since ``s_axil_aclk`` is ``clk`` divided by two with rising edges aligned and the SDC times the two clocks together. The stall path starts at the input ``m_axis_rxout_tready``, which has 40% of the core period outside the block. The flag flop now registers that input, so it is a port register, and its clock arrival must lie within the port skew limit of the mean of the other ``clk`` port registers.
-
-.. list-table:: Budgets of the three new paths (plan figures, before layout)
-   :header-rows: 1
-
-   * - Path
-     - Clocks
-     - Budget
-   * - Clear, write address and data flops to the flag
-     - ``s_axil_aclk`` to ``clk``, one core period
-     - About 700 of 904 ps: 136 ps clock to output (SS, aged), eight gates and a buffer, 76 um of wire, setup, 27.1 ps uncertainty and OCV on both insertion delays
-   * - Stall, ``m_axis_rxout_tready`` to the flag
-     - Input at 40% of the core period
-     - About 640 of 904 ps: 361.7 ps outside, the port buffer, 62 um behind a spare buffer, two gates, setup
-   * - Read, flag to ``s_axil_rdata[0]``
-     - ``clk`` to ``s_axil_aclk``, one core period
-     - About 560 of 904 ps: clock to output, a buffer, three gates, 52 um, 54.3 ps capture uncertainty and OCV on both insertion delays
-
-Hold at FF on each new path passes through at least two gates against 8 ps of uncertainty. The routed figures are given in the floorplan document (section Output stall flag) and in the run record of release 1.2.
-
-The RTL, reference model and testbench of release 1.2 are one patch, ``eco/stall_flag/stall_flag.patch``, which make applies to a copy in ``build/stall_flag/src``. The base's RTL and scripts stay as in release 1.1, so make rebuilds the 1.1 layout, whose routed DEF must have the sha256 recorded in ``eco/stall_flag/base.sha256``. The patched RTL is synthesized by the base's synthesis script as the reference for equivalence alone and is never laid out.
+Both crossings are single-cycle paths of one core period, since ``s_axil_aclk`` is ``clk`` divided by two with rising edges aligned and the SDC times the two clocks together. The stall path starts at the input ``m_axis_rxout_tready``, which has 40% of the core period outside the block, so the flag is a port register and its clock arrival lies within the port skew limit of the mean of the other ``clk`` port registers.
 
 Pin assignment
 --------------
