@@ -5,7 +5,7 @@ Solent-SIC is placed flat on an L-shaped die: a bounding box of W by H from whic
 
 The layout scripts are in ``flow/`` and run in the router from the project's root. ``make floorplan`` builds the outline, macros, pins, taps, scan flops and power grid. ``make place`` places, stitches the scan chains and repairs. ``make picture`` draws the placed layout, and ``make check-floorplan`` holds the floorplan and both placements to the targets below.
 
-The figures on this page come from the layout of release 1.1, built at commit 3382e63 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record`` and judged by the whole sign-off of that run (run record Release 1.1). Each figure names the stage log or run that gave it.
+The outline, macros, pins, power grid and scan figures on this page come from the layout of release 1.1, built at commit 3382e63 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record`` (run record Release 1.1), and release 2.0 keeps them. The placement, threshold and spare figures come from the layout of release 2.0 (run record Release 2.0). Each figure names the stage log or run that gave it.
 
 Outline
 -------
@@ -196,59 +196,92 @@ The core domain needs 28 chains for the limit, and the three other chains of the
 Placement
 ---------
 
-Global placement is timing driven, with ideal clocks, a target density of 0.5 and the netlist left as it is, so the first placement measures the synthesized cells alone. The spare modules are created next (section Spare cells), and then the chains are stitched. Every data port then gets a BUFx4 buffer (``scan_en``, under case analysis at that point, gets none), and ``repair_design`` repairs slew (80 ps on data), capacitance and fanout against the SDC. ``scan_en`` is held at 0 by case analysis in the functional mode, and the repair would leave a constant net with all its loads, so the case analysis is lifted while it runs and ``scan_en`` gets its buffer tree. ``repair_timing`` then repairs setup with ideal clocks, so that the clock tree starts from met paths, and the detailed placer legalizes.
+Global placement is timing driven, with ideal clocks, a target density of 0.5 and the netlist left as it is, so the first placement measures the synthesized cells alone. The spare modules are created next (section Spare cells), and then the chains are stitched. Every data port then gets a BUFx4 buffer (``scan_en``, under case analysis at that point, gets none).
 
-The place step fails on an unconstrained endpoint or any other gap that ``check_setup`` finds, on an SDC name that matches nothing, on a macro that is not fixed, is turned other than R0 or MY, overlaps another or leaves the core, on an illegal placement, and on a supply pin without a net or a supply net that ``check_power_grid`` finds broken.
+Before electrical repair, each driver whose net breaks the 80 ps data transition at SS takes the smallest size of its own cell and threshold that meets the limit, and a driver that no size helps is left as it was. Synthesis leaves every scan flop at SDFHx1 and many inverters at INVx1, and ``repair_design`` buffers such a net rather than sizing its driver, so in release 1.2 the scan flops alone took 2,606 of the 9,353 slew repair buffers. The flow's cell list therefore no longer bars the larger scan flops (SDFHx2 to SDFHx4). ``repair_design`` then repairs slew, capacitance and fanout against the SDC. ``scan_en`` is held at 0 by case analysis in the functional mode, and the repair would leave a constant net with all its loads, so the case analysis is lifted while it runs and ``scan_en`` gets its buffer tree.
+
+Setup is not repaired at placement. With ideal clocks, sizing alone met every path there by about 40 ps more than the tree leaves, and the repair then tried buffering and kept it for any gain in the worst slack, which in release 1.2 added 15,072 buffers and inverters for 0.4 ps. Setup is repaired once the tree is built, and again on the global routes, each time only at endpoints short of a 5 ps margin. The repair sizes first and buffers only the paths that sizing leaves short. The detailed placer then legalizes.
+
+The place step fails on an unconstrained endpoint or any other gap that ``check_setup`` finds, on an SDC name that matches nothing, on a macro that is not fixed, is turned other than R0 or MY, overlaps another or leaves the core, on an illegal placement, on a spare rule that does not hold, and on a supply pin without a net or a supply net that ``check_power_grid`` finds broken.
 
 The densities below are those of the quarters of the bounding box, by the definition of utilization above, each over the part of the core in its quarter.
 
-.. list-table:: Placement of the release 1.1 layout
+.. list-table:: Placement of the release 2.0 layout
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
-   * - Instances from synthesis
-     - 41,351, of them 22 macros
-     - floorplan stage log
    * - Density southwest, southeast, northwest, first placement
-     - 50.5%, 51.7%, 53.9%
-     - floorplan check on the first placement
+     - 50.9%, 52.3%, 54.5%
+     - place stage log
    * - Spare cells
-     - 48 modules, 816 cells, 85.4 um2
+     - 52 modules, 884 cells, 92.5 um2
      - place stage log
    * - Port buffers
      - 207 on inputs, 136 on outputs
      - place stage log
+   * - Drivers sized for their loads
+     - 4,030, and 2,653 that no size helps (full adders, which have one size, and long nets)
+     - place stage log
    * - ``repair_design``
-     - 9,353 buffers in 7,130 nets and 2,593 cells resized, for 7,363 slew and 34 capacitance violations
+     - 6,899 buffers in 4,816 nets and 1,405 cells resized, for 2,973 slew and 33 capacitance violations
      - place stage log
-   * - Setup WNS at SS after ``repair_design``
-     - -138.7 ps
-     - place stage log
-   * - ``repair_timing``
-     - 15,072 buffers inserted and 1,658 removed, 39,635 cells resized (28,201 of them to another threshold)
-     - place stage log
-   * - Setup WNS and TNS at SS, placed
-     - +31.9 ps, 0 ps
+   * - Setup WNS at SS, placed, ideal clocks
+     - -92.8 ps, repaired after the tree
      - place stage log
    * - Density southwest, southeast, northwest, placed
-     - 61.1%, 60.1%, 62.2%, tap and end cap cells included
+     - 55.9%, 56.3%, 58.3%, tap and end cap cells included
+     - place stage log
+   * - Utilization of the L, placed
+     - 56.8%, 56.4% without the spares
      - place stage log
    * - Threshold mix of the logic cells, placed
-     - RVT 64.6%, LVT 22.5%, SLVT 12.9%
+     - RVT 73.2%, LVT 15.4%, SLVT 11.4%
      - place stage log
+   * - Setup repair after the tree
+     - 805 endpoints short of the margin, 3,515 buffers inserted and 983 removed, 35,119 cells resized (20,466 of them to another threshold)
+     - clock stage log
    * - Global route estimate
-     - 15.8% of the tracks used, 16 gcell edges over capacity at the end (1 on the placement of release 1.0), 0.0% of the die above capacity. The route stage's own global routing, with its layer reserves, ends with none
-     - place stage log, route stage log
+     - 15.7% of the tracks used, no gcell edge over capacity
+     - place stage log
 
-Setup repair sizes cells first, which met every path on this placement (+39.2 ps with its own margin), and then tries a round of buffering, which it keeps when the worst slack improves at all. On this placement the round added 15,072 buffers and inverters for 0.4 ps, and on that of release 1.0 it added 4,281 for 8.9 ps. The same script thus gave 11,343 more placed cells than release 1.0, 816 of them spares, and 2.7 points of utilization. A run that left buffering out of setup repair at placement kept the cell area at that of release 1.0 plus the spares, but ended with 2.0 ps less setup slack at SS than release 1.0, so the setting of release 1.0 was kept (run record Release 1.1).
+The slew repair buffers of the placement come from full adders (2,318), inverters (1,514), scan flops (1,335), port and synthesis buffers (716) and the ``scan_en`` tree (689), counted by the cell that drives each buffered net. FAx1 is the kit's only full adder, and a synthesis that left it out cost 855 um2 more (run record Release 2.0).
 
-The floorplan and place stages ran on 4 threads. The clock tree and the final routing move these figures, and the stage logs of those steps and the sign-off run give their own. The routing stage leaves 132 markers of the detailed router between the transmit reference pins and the notch, which it takes for an obstruction (an end-of-line spacing and a short on each pin). The routing check of the whole sign-off of release 1.1 finds no violation there, or anywhere else.
+The floorplan and place stages ran on 4 threads. The routing stage leaves 132 markers of the detailed router between the transmit reference pins and the notch, which it takes for an obstruction (an end-of-line spacing and a short on each pin). The routing check of the whole sign-off finds no violation there, or anywhere else.
 
-Equivalence of the placed netlist with the RTL is part of ``make ci``, and passed on the placed netlist of the release 1.1 layout in a working build with the same DEF. The whole sign-off of release 1.1 proved the final netlist equal to the synthesized one, and compared it with the RTL, where 1,174 of 27,454 compare points rest on 20,000 random cycles rather than a proof. The same three checks of the sign-off command also passed on the placed netlist, before routing (run record Release 1.1).
+Equivalence of the placed netlist with the RTL is part of ``make ci``. The whole sign-off proved the final netlist equal to the synthesized one, and compared it with the RTL, where 1,174 compare points rest on 20,000 random cycles rather than a proof.
 
-``build/place/`` holds the placed database, ``solent_sic.def``, the placed netlist ``solent_sic.v`` (tap cells left out, for equivalence), ``global.def`` of the first placement, ``timing.rpt`` and ``scan_chains.txt``, and after ``make picture`` the picture ``solent_sic.png``.
+``build/place/`` holds the placed database, ``solent_sic.def``, the placed netlist ``solent_sic.v`` (tap cells left out, for equivalence), ``global.def`` of the first placement, ``timing.rpt``, ``spares.txt`` and ``scan_chains.txt``, and after ``make picture`` the picture ``solent_sic.png``.
+
+Threshold by slack
+------------------
+
+The last layout stage, ``flow/threshold.tcl``, raises logic cells to a higher threshold of the same footprint on the routed and repaired layout, which needs no new routing. It extracts the routed wires and times both corners, and then swaps one cell at a time with ``replace_cell`` on incremental timing. SLVT cells are taken first and LVT cells after them, each flavour in order of falling slack (the worst setup slack at SS through the cell's outputs). An SLVT cell tries RVT and then LVT, and an LVT cell tries RVT. A step from SLVT saves about eight times the leakage of a step from LVT, and in plain order of falling slack the LVT cells with more slack used up the slack of paths that they share with SLVT cells (64.3 against 58.3 uW at TT on the same layout, run record Release 2.0).
+
+Each swap is charged at its derated delay against every path through the cell and through its loads. It is undone when the worst setup slack at SS over the pins of the swapped cell, of the cells that drive its inputs or of the cells that its outputs drive falls below the floor. The floor is the higher of the block's worst setup slack before the stage and +21.2 ps (the setup slack of release 1.0) plus the gap between the flow's timing and the sign-off's, -4.2 ps as measured on this flow, so the stage never lowers the worst slack. A swap is also undone when the swapped driver's output transition at SS passes 72 ps, since a swap can raise it by 22 to 40%, or when its input capacitance takes a net that feeds it past the grade's 80 ps. A swap can move transitions beyond the cells that the guard reads, so after the pass, while the worst slack lies below the floor, the latest swap within two nets of the worst path is undone.
+
+Clock tree cells and clock gates keep their threshold, and so do the registers that a data port or a macro pin reaches through logic alone (2,774 of them), so that insertion delay, port skew and the hold at the macros stay as the tree was built for them. Spare cells are dont_touch and stay RVT. The stage fails on any slew, capacitance or fanout violation at its end (with ``scan_en`` free), on setup below the floor and on negative hold, and writes every swap and undo with its reason to ``build/threshold/swaps.txt``. ``make threshold-case`` runs it on a small routed case in ``tests/cases``, where a buffer's swap passes 72 ps and an inverter's swap to RVT goes below a fixed floor, and holds both undos, the inverter's LVT swap and the clock buffer left untried.
+
+.. list-table:: Threshold stage on the release 2.0 layout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Candidates
+     - 14,454 logic cells and registers
+   * - Swaps kept
+     - SLVT to RVT 2,219, SLVT to LVT 1,138, LVT to RVT 5,398
+   * - Tries undone
+     - 6,282 by the floor, 2,583 by transition, 29 restored after the pass
+   * - Worst setup at SS (flow's timing)
+     - +17.56 ps before, +17.57 ps after, floor +17.56 ps
+   * - Logic cells RVT, LVT, SLVT
+     - 43,058, 9,803, 5,401 before, 50,646, 5,572, 2,044 after
+   * - Standard-cell leakage at TT (``make leakage``)
+     - 119.9 uW before, 58.3 uW after (469.0 uW at SS)
+   * - Run time
+     - 80 s on 4 threads, 75 s of it in the swaps
 
 Floorplan check
 ---------------
@@ -307,21 +340,25 @@ Spare cells
 
 The spare modules (Solent-SIC specification, section Spare cells) are placed by ``flow/spares.tcl`` in the place stage, right after the first global placement. Their grid points lie at (i + 1/2) times 21.6 um in x and y, eight columns and eight rows over the bounding box, and the 16 points in the notch are dropped, which leaves 48. A module's footprint is taken as 3.24 by 1.35 um. A point whose footprint would overlap a macro with its halo, a pin strip, the core margin, the notch or another module (with 5.4 um between modules) moves to the nearest free point on a 0.54 um raster. The script prints each module's grid point, the point it took and its clock in ``build/place/spares.txt``. The cells of a module are set down around its point, and the detailed placer legalizes them with the rest. On the routed layout every spare cell lies within 4.5 um of its module's point, in x plus y.
 
-.. list-table:: Spare modules of the release 1.1 layout by clock (``build/place/spares.txt``)
+.. list-table:: Spare modules by clock (``build/place/spares.txt``)
    :header-rows: 1
 
    * - Clock of the flops
-     - Modules
+     - Release 1.1
+     - Release 2.0
      - Where
    * - ``s_axil_aclk``, ungated
      - 6
+     - 3
      - The elbow within 30 um of the south edge, beside the register port
    * - ``clk``, ungated
      - 11
+     - 9
      - The rest of the elbow
    * - ``clk``, a lane's datapath gate
      - 31
-     - The spans of the ten lanes, 1 to 5 modules a lane
+     - 40
+     - The spans of the ten lanes, and from release 2.0 each lane's logic wherever it stands
 
 Of the 48 points, 24 fell in macros, halos or strips, or too near a module already placed, and moved. Most of those are the points over the lane columns at the north and south edges, which moved to the logic in front of the banks. One point of the south arm's bottom row moved into the elbow near the south edge, and one point inside the east alignment memory moved below it, so both took ``s_axil_aclk``. The grid alone leaves lanes 2 and 6 without a point in their spans, since a span (16.4 um in the north arm, 16.6 um in the south arm) is narrower than the pitch, but moved points give lane 2 three modules and lane 6 one.
 
@@ -342,52 +379,70 @@ The logic of a lane does not keep to its span (the first-term flags of lanes 5 a
      - At least 2 within 21.6 um of the lane's logic
      - The lane's datapath clock gate, the ICG ``g_lane[N].u_lane.u_gate.*``
    * - Register port
-     - 1 within 8 um of every write address and write data flop of ``u_regs``
+     - 1 within 8 um of every write address flop and of the nearest write data flop of ``u_regs``
      - ``s_axil_aclk``
 
 The logic of a lane stands at its densest flop, the flop behind the lane's gate that has the most of the lane's flops within 21.6 um, and a module is within 21.6 um of that logic when the centre of the box around its cells lies at most 21.6 um from that flop in a straight line. The nearest lane flop would let a few stray flops count, and the centroid of a lane split between its banks and the elbow falls between the two groups or in a macro, far from the flops that a change would connect.
 
-A lane short of modules first takes grid modules within reach whose clock serves neither rule, the nearest first, and its gate then clocks their flops. Only when none is left is a module added, at the nearest free place to the densest flop (``spare_lane<N>_<index>``). The register port would take a grid module in the same way, and otherwise gets ``spare_register_port`` at the centre of the box around its flops. An added module holds the same 17 cells, 1.78 um2 of cell area. Grid modules that no rule touches keep the clock that their place gives them (Solent-SIC specification, section Spare cells). Global placement gives the same places at every rebuild on 4 threads, so the modules and their clocks do not change between rebuilds.
+A lane short of modules first takes grid modules within reach whose clock serves neither rule, the nearest first, and its gate then clocks their flops. Only when none is left is a module added, at the nearest free place to the densest flop (``spare_lane<N>_<index>``). The register port would take a grid module in the same way, and otherwise gets ``spare_register_port`` at the centre of the box around its write address flops. An added module holds the same 17 cells, 1.78 um2 of cell area. Grid modules that no rule touches keep the clock that their place gives them (Solent-SIC specification, section Spare cells). Global placement gives the same places at every rebuild on 4 threads, so the modules and their clocks do not change between rebuilds.
 
-``flow/spare_rules.tcl`` measures both rules again on the database after the insertion, and the place stage stops when one is not met. ``build/place/spares.txt`` then also gives each lane's densest flop, the modules on each lane's gate with their distances to it and each ``s_axil_aclk`` module's distance to the nearest and farthest register port flop. The floorplan check holds the placed DEF to the same rules, on the places after legalization.
+``flow/spare_rules.tcl`` measures both rules again on the database after the insertion, and the place stage stops when one is not met. ``build/place/spares.txt`` then also gives each lane's densest flop, the modules on each lane's gate with their distances to it and each ``s_axil_aclk`` module's distance to the farthest write address flop and the nearest write data flop. The floorplan check holds the placed DEF to the same rules, on the places after legalization.
 
-.. list-table:: Modules within reach on the synthesized netlist of release 1.1, place stage (``build/place/spares.txt``)
+.. list-table:: Modules within reach on the release 2.0 layout, first placement (``build/place/spares.txt``)
    :header-rows: 1
 
    * - Logic
-     - Grid alone
-     - With the rules
-     - Modules moved or added
-   * - Lanes 0, 3, 4, 8, 9
-     - 3, 4, 3, 3, 5
-     - 3, 4, 3, 3, 5
+     - Densest flop (um)
+     - Modules on its gate within 21.6 um (distance)
+     - Moved or added by the rules
+   * - Lane 0
+     - (13.5, 114.6)
+     - spare_0_5 (5.1), spare_0_7 (16.2), spare_0_4 (17.7)
      - None
-   * - Lane 1, logic at (21.0, 70.0) um
-     - 0
-     - 2 (11.9 and 12.5 um)
-     - spare_0_3 and spare_1_3 from ``clk``
-   * - Lane 2, logic at (42.3, 101.0) um
-     - 1
-     - 2 (10.8 and 20.6 um)
-     - spare_1_4 from the gate of lane 1
-   * - Lane 5, logic at (27.8, 20.8) um
-     - 0
-     - 2 (10.9 and 12.3 um)
-     - spare_1_0 from ``s_axil_aclk``, spare_1_1 from ``clk``
-   * - Lane 6, logic at (104.5, 57.1) um
-     - 1
-     - 2 (7.8 and 11.0 um)
-     - spare_4_2 from the gate of lane 5
-   * - Lane 7, logic at (53.6, 21.6) um
-     - 0
-     - 2 (10.8 and 10.9 um)
-     - spare_2_0 from ``s_axil_aclk``, spare_2_1 from ``clk``
-   * - Register port, farthest flop
-     - 17.7 um (spare_2_0)
-     - 5.5 um
-     - spare_register_port added at (44.1, 3.2) um
+   * - Lane 1
+     - (18.6, 70.5)
+     - spare_0_3 (9.5), spare_1_3 (14.5)
+     - Both from ``clk``
+   * - Lane 2
+     - (38.3, 100.1)
+     - spare_lane2_0 (4.9), spare_1_4 (6.8)
+     - spare_lane2_0 added, spare_1_4 from the gate of lane 1
+   * - Lane 3
+     - (54.1, 95.3)
+     - spare_2_4 (1.9), spare_lane3_0 (5.9), spare_3_6 (21.1)
+     - spare_lane3_0 added
+   * - Lane 4
+     - (74.1, 101.5)
+     - spare_3_4 (4.5), spare_3_7 (9.8), spare_3_5 (17.3)
+     - None
+   * - Lane 5
+     - (28.3, 12.1)
+     - spare_1_0 (4.1), spare_0_0 (17.8)
+     - Both from ``s_axil_aclk``
+   * - Lane 6
+     - (62.4, 14.7)
+     - spare_2_0 (9.4), spare_3_1 (9.9)
+     - Both from ``s_axil_aclk``
+   * - Lane 7
+     - (110.8, 57.9)
+     - spare_5_2 (8.2), spare_5_0 (14.3)
+     - None
+   * - Lane 8
+     - (147.4, 66.3)
+     - spare_6_3 (11.8), spare_6_2 (13.8), spare_6_0 (20.6)
+     - None
+   * - Lane 9
+     - (131.6, 64.7)
+     - spare_lane9_0 (0.2), spare_5_3 (16.9)
+     - spare_lane9_0 added, spare_5_3 from ``clk``
+   * - Register port
+     - write address flops at the south pin strip, x 44.3 to 52.8 um
+     - spare_register_port, 4.5 um from the farthest write address flop and 1.2 um from the nearest write data flop
+     - spare_register_port added at (49.0, 1.8)
 
-The rules add one module, so the place stage holds 49 modules of 833 cells and 87.2 um2. The first-term flag ``first_d5`` of lane 5 now stands 3.9 um from spare_1_1 on its own gate, against 67.3 um to the nearest module on that gate on the grid alone, and that of lane 7 stands 2.5 um from spare_2_1, against 72.2 um. Four modules remain on ``s_axil_aclk``.
+Lanes are chosen one module width (3.24 um) inside the rule, since legalization and repair move the flops that mark a lane's logic. On the placed layout the floorplan check counts 3, 2, 2, 2, 3, 2, 2, 2, 3 and 2 modules within 21.6 um of lanes 0 to 9 (spare_3_6 of lane 3 then stands just beyond), and the register port module 5.0 um from its farthest address flop. The write data flops of bits 1 to 7 and 11 stand 19 to 26 um north of the pin strip, near their loads, so the rule takes the whole write address and the nearest data flop, which is what a new register bit needs.
+
+The rules add four modules and move eight to another clock, so the place stage holds 52 modules of 884 cells and 92.5 um2. Three modules remain on ``s_axil_aclk`` (against six in release 1.1), because the logic of lanes 5 and 6 now stands in the south-west of the elbow and takes four modules that the grid had given to the register clock.
 
 Metal-only changes
 ------------------
