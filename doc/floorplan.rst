@@ -447,7 +447,7 @@ The rules add four modules and move eight to another clock, so the place stage h
 Metal-only changes
 ------------------
 
-Release 1.2 makes the first metal-only change on the spare cells of release 1.1, the output stall flag at register offset 0x010. A second change, a lane control term delayed by one cycle, was tried on paper only and is kept below as a worked case. Places in both were read from the routed DEF of the release 1.1 layout, whose sha256 is recorded in ``eco/stall_flag/base.sha256``.
+Release 1.2 makes the first metal-only change on the spare cells of release 1.1, the output stall flag at register offset 0x010. A second change, a lane control term delayed by one cycle, was tried on paper only, first on the release 1.1 layout and again on that of release 2.0, and is kept below as a worked case. Places of the stall flag were read from the routed DEF of the release 1.1 layout, whose sha256 is recorded in ``eco/stall_flag/base.sha256``.
 
 Output stall flag (release 1.2)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -905,101 +905,187 @@ Both crossings are single-cycle paths of one core period, since ``s_axil_aclk`` 
 First-term flag delayed by one cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The accumulator of a lane starts a sum on the first-term flag ``first_d5``, which is ``first_d4`` one cycle later (``rtl/sic_lane.sv``). Both are flops on the lane's datapath clock gate. The change makes the flag reach the accumulator one cycle later. The spare flop is put between ``first_d4`` and ``first_d5`` rather than after ``first_d5``, so ``first_d5`` still launches the accumulator path, which is the tightest path of the flag (+46.9 ps at SS in lane 0), and the spare flop stands on the path from ``first_d4`` to ``first_d5``, which has +623.3 ps.
+The accumulator of a lane starts a sum on the first-term flag ``first_d5``, which is ``first_d4`` one cycle later (``rtl/sic_lane.sv``). Both are flops on the lane's datapath clock gate. The change makes the flag reach the accumulator one cycle later. The spare flop is put between ``first_d4`` and ``first_d5`` rather than after ``first_d5``, so ``first_d5`` still launches the accumulator path. On the release 2.0 layout that path is the tightest of the flag, with +17.6 to +27.4 ps at SS over the ten lanes, while the path from ``first_d4`` to ``first_d5`` has +570.2 to +705.0 ps.
 
-In lane 0, ``g_lane[0].u_lane.first_d4`` stands at (16.1, 109.8) um in the span of the lane and ``g_lane[0].u_lane.first_d5`` at (15.3, 67.1) um in the elbow, next to the accumulator. The flag runs between them through three inverters, ``_79623_``, ``rebuffer111916`` at (15.0, 96.8) um and ``rebuffer111917`` at (15.0, 83.6) um. Module spare_0_4, at (10.4, 97.1) um on leaf ``u_icg_leaf40`` of lane 0's gate, stands 4.3 um from the second inverter. Its flop ``spare_0_4_flop1`` takes the true flag from the output net of the first inverter (``_46535_``), and its QN, the inverted flag one cycle later, drives the third inverter in place of the second. No gate is needed, and ``rebuffer111916`` is left without a load.
+The spare flop takes the flag at a net of the chain between the two flops (the tap), and its QN drives the rest of the chain from an input pin that is moved off the chain (the cut). A spare flop has only QN, so a spare inverter follows it where the polarity at the cut is that of the tap. The chains also carry scan connections, and a scan input fed from the spare flop would join two scan chains in shift, so a chain is cut only below its last scan input. On the release 1.1 layout this took 21.3 to 43.8 um of new wire in eight lanes, but 164.5 um in lane 5 and 89.5 um in lane 7, whose flag chains stood far from every module on their own gate. These two lanes led to the lane rule (section Lane and register port modules).
 
-.. list-table:: Spare cell of the delayed flag in lane 0
-   :header-rows: 1
+On the release 2.0 layout (threshold stage DEF, sha256 ``2000783fe4d5af8cedb0112bbbd3eb72317435f380f3ff190e8dce292e025472``) the last scan input of every chain is on the QN net of ``first_d4`` itself, so the cut can be made at any input from the first cell after ``first_d4`` down to the D pin of ``first_d5``. Each lane takes the tap, the cut and the spare flop with the least new wire, from every module whose flops are clocked by a leaf of the lane's gate (``build/place/spares.txt``). Positions are cell centres.
 
-   * - Cell
-     - Pins, with the pin each connects to and its wire in um
-     - Wire (um)
-   * - ``spare_0_4_flop1``
-     - D to net ``_46535_`` at ``rebuffer111916/A`` 4.3, QN to ``rebuffer111917/A`` (cut from ``net111885``) 17.0. CLK, SE and SI unchanged
-     - 21.3
-
-The clock stage reports ``spare_0_4_flop1`` 2.7 ps (SS) and 1.0 ps (FF) ahead of the median of the flops within 10 um. In the sign-off timing it is clocked 2.2 ps (SS) and 2.9 ps (FF) before ``first_d4``, and 0.8 ps before (SS) and 3.4 ps after (FF) ``first_d5``. Hold at FF on the two new paths gains 2.9 and 3.4 ps, and setup at SS moves by less than 3 ps on paths that had +623.3 ps as one.
-
-The flag chains also carry scan connections. The QN of ``first_d4`` in lane 0 feeds the scan input of ``u_cmul.ac_low[0]``, and a scan input fed from the spare flop would join two scan chains in shift, so a chain is cut only below its last scan input. With that rule the change takes the new wire below in each lane, from the nearest module on the lane's own gate.
-
-.. list-table:: The delayed flag in each lane
+.. list-table:: The delayed flag in each lane on the release 2.0 layout
    :header-rows: 1
 
    * - Lane
-     - Modules on the lane's gate
+     - Modules on the lane's gate, nearest to its logic first
      - ``first_d4`` (um)
      - ``first_d5`` (um)
-     - Cells
+     - Flag chain between them
+     - Spare cells of the change
      - New wire (um)
    * - 0
-     - spare_0_4, spare_0_5, spare_0_6, spare_0_7
-     - (16.1, 109.8)
-     - (15.3, 67.1)
-     - flop
-     - 21.3
+     - spare_0_5, spare_0_7, spare_0_4, spare_0_6
+     - (25.3, 97.3)
+     - (28.7, 81.1)
+     - ``_79390_`` (INVx1)
+     - ``spare_0_4_flop1``, ``spare_0_4_inverter1``
+     - 35.8
    * - 1
-     - spare_1_4, spare_1_5
-     - (27.7, 88.2)
-     - (36.0, 72.8)
-     - flop and inverter
-     - 39.1
+     - spare_0_3, spare_1_3, spare_1_5
+     - (26.8, 96.3)
+     - (31.1, 75.7)
+     - ``load_slew94773`` (BUFx2), ``_79389_`` (INVx1)
+     - ``spare_1_3_flop0``
+     - 8.5
    * - 2
-     - spare_1_6, spare_1_7, spare_2_6
-     - (42.6, 109.2)
-     - (42.2, 78.2)
-     - flop and inverter
-     - 43.8
+     - spare_lane2_0, spare_1_4, spare_2_6, spare_1_7, spare_1_6
+     - (37.9, 113.3)
+     - (36.7, 78.7)
+     - ``_79391_`` (INVx2)
+     - ``spare_lane2_0_flop0``, ``spare_lane2_0_inverter1``
+     - 17.7
    * - 3
-     - spare_2_4, spare_2_5, spare_2_7, spare_3_6
-     - (52.1, 114.6)
-     - (49.8, 67.9)
-     - flop and inverter
-     - 27.2
+     - spare_2_4, spare_lane3_0, spare_3_6, spare_2_5, spare_2_7
+     - (51.7, 117.9)
+     - (51.5, 78.4)
+     - ``load_slew94774`` (BUFx2), ``_79393_`` (INVx1)
+     - ``spare_2_4_flop0``, ``spare_2_4_buffer0``
+     - 22.4
    * - 4
-     - spare_3_4, spare_3_5, spare_3_7
-     - (63.9, 106.0)
-     - (55.3, 72.8)
-     - flop and inverter
-     - 38.2
+     - spare_3_4, spare_3_7, spare_3_5
+     - (64.2, 109.2)
+     - (62.9, 76.0)
+     - ``_79392_`` (INVx2)
+     - ``spare_3_7_flop1``, ``spare_3_7_inverter0``
+     - 27.3
    * - 5
-     - spare_4_1, spare_4_2, spare_4_3
-     - (33.2, 5.8)
-     - (32.9, 28.8)
-     - flop
-     - 164.5
+     - spare_1_0, spare_0_0, spare_4_1, spare_4_2, spare_4_3
+     - (38.4, 11.5)
+     - (40.0, 23.6)
+     - ``_79394_`` (INVx1)
+     - ``spare_1_0_flop1``, ``spare_1_0_buffer0``
+     - 33.0
    * - 6
-     - spare_5_1
-     - (110.0, 60.9)
-     - (75.0, 63.9)
-     - flop and inverter
-     - 29.6
+     - spare_2_0, spare_3_1, spare_5_1
+     - (74.7, 5.8)
+     - (48.4, 46.3)
+     - ``_79396_`` (INVx1), ``load_slew96960`` (BUFx2), ``rebuffer102403`` (BUFx4f)
+     - ``spare_2_0_flop1``, ``spare_2_0_inverter1``
+     - 13.8
    * - 7
-     - spare_5_0, spare_5_2, spare_5_3
-     - (90.6, 49.0)
-     - (49.9, 30.9)
-     - flop and inverter
-     - 89.5
+     - spare_5_2, spare_5_0
+     - (113.7, 60.6)
+     - (79.8, 62.5)
+     - ``load_slew94775`` (BUFx3), ``_79395_`` (INVx1)
+     - ``spare_5_2_flop0``, ``spare_5_2_inverter0``
+     - 19.7
    * - 8
-     - spare_6_0, spare_6_2, spare_6_3
-     - (140.4, 63.3)
-     - (70.1, 65.7)
-     - flop and inverter
-     - 35.6
+     - spare_6_3, spare_6_2, spare_6_0
+     - (141.0, 60.9)
+     - (85.3, 71.4)
+     - ``_79397_`` (INVx1), ``load_slew108265`` (BUFx2), ``load_slew96961`` (BUFx10)
+     - ``spare_6_2_flop0``
+     - 17.7
    * - 9
-     - spare_6_1, spare_7_0, spare_7_1, spare_7_2, spare_7_3
-     - (161.8, 56.0)
-     - (91.3, 79.5)
-     - flop and inverter
-     - 37.0
+     - spare_lane9_0, spare_5_3, spare_6_1, spare_7_2, spare_7_1, spare_7_3, spare_7_0
+     - (155.5, 58.2)
+     - (91.8, 67.4)
+     - ``_79398_`` (INVx3), ``rebuffer101854`` (INVx4), ``rebuffer101855`` (INVx4)
+     - ``spare_7_1_flop0``, ``spare_7_1_inverter0``
+     - 19.8
 
-Every lane has a module on its own gate in its span. The grid alone leaves lanes 2 and 6 without one, since the pitch of 21.6 um is wider than a span of 16.4 um in the north arm and 16.6 um in the south arm, and the eight grid columns miss these two spans. They get modules only from points that were pushed out of the macros (spare_1_6, spare_1_7 and spare_2_6 in lane 2, spare_5_1 in lane 6).
+In lanes 3 and 5 the QN of the spare flop (SDFHx1) would drive about 20 um to the D pin of ``first_d5`` and end at 83.6 and 85.1 ps at SS, against 80 ps. There the module's BUFx2 (``buffer0``) drives the run, and the QN drives only the buffer and its own scan successor. The buffer keeps the polarity, so neither lane needs an inverter.
 
-A module in a lane's span stands near the lane's banks, but the accumulator of the lane does not. ``first_d5`` and the sums of lanes 0 to 8 stand in the elbow, and ``first_d5`` and most sums of lane 9 in the span of lane 5, 28 to 86 um from the nearest module on their own gate and 1.2 to 13.2 um from a module on another clock. In lane 5 the whole flag chain stands in the elbow near its south edge, and ``first_d4`` of lane 7 stands in the span of lane 5, so in these two lanes the change takes 164.5 and 89.5 um of new wire. A change in such a lane takes one of these:
+In lane 5 the whole chain stands in the elbow near its south edge, 10.1 um from the lane's logic. The spare flop ``spare_1_0_flop1`` takes the inverted flag from the QN net of ``first_d4`` (``_08198_``), and its QN, the true flag one cycle later, drives ``spare_1_0_buffer0``, whose output takes the D pin of ``first_d5`` from the inverter ``_79394_``. That inverter is left without a load.
 
-- two runs of about 82 um each from a module on the lane's own gate, as in the table for lane 5
-- a flop of an elbow module on the ungated clock (``spare_1_1_flop0``, 4.9 um from ``first_d5`` of lane 5), which also samples while the lane's gate is closed and can then hold a newer value than the flop of the RTL change
-- new base layers
+In lane 7 ``first_d4`` stands in the span of lane 6 above its banks, 4.0 um from the logic of lane 7, and ``first_d5`` stands in the elbow. The flag leaves ``first_d4`` through ``load_slew94775`` beside it, which drives 28.8 um of routed wire to ``_79395_`` at (87.8, 62.2) um next to ``first_d5``. The spare flop ``spare_5_2_flop0`` takes the inverted flag from the QN net of ``first_d4`` (``_08199_``). Its QN drives ``spare_5_2_inverter0``, and the inverter takes the input of ``load_slew94775`` off ``_08199_``, so the long run keeps its buffer and its route.
+
+.. list-table:: New and changed nets of lanes 5 and 7, with the transition of each driver at SS
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads, new ones marked (new)
+     - Wire (um)
+     - Load (fF)
+     - Input transition (ps)
+     - Transition (ps)
+   * - ``_08198_``
+     - ``g_lane[5].u_lane.first_d4/QN`` (SDFHx2)
+     - ``_79394_/A``, ``u_tap_bank.rdata[43]/SI``, ``spare_1_0_flop1/D`` (new)
+     - 12.6 + 8.0
+     - 5.20
+     - 19.3 (CLK)
+     - 61.3
+   * - ``spare_1_0_flop1_scan``
+     - ``spare_1_0_flop1/QN`` (SDFHx1)
+     - ``u_cmul.bc_low[5]/SI``, ``spare_1_0_buffer0/A`` (new)
+     - 1.6 + 2.6
+     - 1.78
+     - 19.1 (CLK)
+     - 43.9
+   * - ``lane5_first_delayed``
+     - ``spare_1_0_buffer0/Y`` (BUFx2)
+     - ``g_lane[5].u_lane.first_d5/D`` (new)
+     - 22.4
+     - 4.43
+     - 43.9
+     - 37.6
+   * - ``_08199_``
+     - ``g_lane[7].u_lane.first_d4/QN`` (SDFHx1)
+     - ``u_tap_bank.rdata[43]/SI``, ``spare_5_2_flop0/D`` (new)
+     - 0.7 + 8.9
+     - 2.74
+     - 20.0 (CLK)
+     - 57.1
+   * - ``spare_5_2_flop0_scan``
+     - ``spare_5_2_flop0/QN`` (SDFHx1)
+     - ``u_update.sign_store[12][1]/SI``, ``spare_5_2_inverter0/A`` (new)
+     - 0.6 + 0.5
+     - 1.30
+     - 20.2 (CLK)
+     - 38.5
+   * - ``lane7_first_delayed``
+     - ``spare_5_2_inverter0/Y`` (INVx1)
+     - ``load_slew94775/A`` (new)
+     - 10.2
+     - 2.36
+     - 38.5
+     - 42.3
+
+Names in the table drop the suffixes ``$_DFF_P_`` and ``$_DFFE_PP_``, and the prefix ``g_lane[N].u_lane.`` of a load. Each spare flop also leaves its module's low tie at D, and the spare inverter and buffer leave it at A. A changed net keeps its routed length from the DEF, and the first figure of its wire is that length, while every new connection is estimated as the Manhattan distance between pin centres. None of the change was routed or extracted. The load is the pin capacitance of the SS Liberty plus 0.173 fF per um of wire, the platform's signal wire value (``setRC.tcl``), without wire resistance. The extraction gives ``_08198_`` 1.50 fF for its 12.6 um as routed, 0.12 fF per um, so the estimate is on the high side. Without the buffer the QN net of ``spare_1_0_flop1`` would carry 21.6 um and 4.85 fF and end at 85.1 ps. Before the change the two QN nets of ``first_d4`` end at 46.5 and 37.7 ps on the extraction.
+
+The transitions and the timing below come from a timing session on the DEF and extraction of release 2.0 with the SS and FF Liberty of all three thresholds and the macros, ``constraints/func.sdc`` with the grade and propagated clocks. The change was made in its netlist, and the touched nets were taken off the extraction and given the loads above. Clock arrivals are the latest arrival of the rising edge at SS.
+
+.. list-table:: Clock arrival at SS and slack of the new paths in lanes 5 and 7 (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Spare flop clock
+     - ``first_d4`` clock
+     - ``first_d5`` clock
+     - Setup at SS, spare flop to ``first_d5``
+     - Setup at SS, ``first_d4`` to spare flop
+     - Hold at FF, into and out of the spare flop
+     - Before, ``first_d4`` to ``first_d5``, setup at SS and hold at FF
+   * - 5
+     - 273.2
+     - 277.6
+     - 281.7
+     - +694.6
+     - +695.4
+     - +32.2, +33.3
+     - +705.0, +25.1
+   * - 7
+     - 286.6
+     - 293.2
+     - 288.3
+     - +603.5
+     - +696.4
+     - +22.8, +43.4
+     - +623.5, +34.4
+
+The spare flop is clocked 4.4 ps before ``first_d4`` and 8.5 ps before ``first_d5`` in lane 5, and 6.6 and 1.7 ps before them in lane 7. The worst slacks of the layout in this session stay at +17.6 ps for setup at SS and +9.3 ps for hold at FF, and no net exceeds 80 ps.
+
+On the release 1.1 layout the modules on a lane's gate stood in the lane's span near its banks, while the flag chains of lanes 5 and 7 stood in the elbow or in the span of another lane. That layout left three ways for such a lane: two runs of about 82 um each from a module on the lane's own gate, a flop of an elbow module on the ungated clock, which also samples while the lane's gate is closed and can then hold a newer value than the flop of the RTL change, or new base layers. The lane rule of release 2.0 puts spare_1_0 4.1 um and spare_5_2 8.2 um from the logic of lanes 5 and 7, and ``first_d4`` of both lanes stands within 10.1 um of that logic. Lanes 5 and 7 therefore take 33.0 and 19.7 um of new wire, within the 8.5 to 35.8 um of the ten lanes, and none of the three ways is needed. The rule places modules by the densest flop of a lane and not by the flag chain, so on another netlist a chain can again stand far from the modules, and the table above then shows it as a long new wire.
 
 Mix and pitch against these changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1019,10 +1105,10 @@ Mix and pitch against these changes
    * - Output stall flag of release 1.2 (above)
      - 1 flop, 20 gates, 1 inverter, 4 buffers
      - 5
-   * - First-term flag delayed in lane 0 (above)
-     - 1 flop
+   * - First-term flag delayed in one lane, release 2.0 (above)
+     - 1 flop, with an inverter or a buffer in eight lanes
      - 1
 
 A module holds two flops, nine gates and two inverters, so it serves a two-gate change and a change with a new flop and four gates. The output stall flag is far larger than either, because a new word needs a full decode of both held addresses and shares only the zero tests of bits 7:4 with the existing decodes. Each of its two decodes took the two NOR2, the AOI22, the two NAND2, the AND2 and the OR2 of one module (spare_2_0 and spare_1_0), and left the XOR2, the inverters and one buffer. Of the five modules at the register port, spare_3_0 and spare_4_0 are still whole after release 1.2, so they hold the decodes of one more bit of this kind, or of two or three bits that share their decode with STATUS.
 
-The pitch served the change except at the south edge, where the write address flops stand in the pin strip about 16 um from the nearest module, so three of their nets end at 68.9 to 74.4 ps at SS. Every other tapped net stays under 69 ps, and the long runs between modules are driven by the modules' buffers. In the lanes the limit is the clock of a module, which follows the span, while the logic that a change reaches has moved out of the spans towards the elbow.
+The pitch served the change except at the south edge, where the write address flops stand in the pin strip about 16 um from the nearest module, so three of their nets end at 68.9 to 74.4 ps at SS. Every other tapped net stays under 69 ps, and the long runs between modules are driven by the modules' buffers. On the release 1.1 layout the limit in the lanes was the clock of a module, which followed the span, while the logic that a change reaches had moved out of the spans towards the elbow. The lane rule of release 2.0 puts modules on each lane's gate near that logic, and the delayed flag then takes at most 35.8 um of new wire in a lane.
