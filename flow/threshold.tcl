@@ -18,9 +18,9 @@ foreach corner {ss ff} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup floor, which FLOOR replaces for a small case. Swaps keep the setup slack that release 1.0 signed off
-# with, in the flow's terms, and never lower the worst slack that the layout already has. A path that already
-# lies below the floor is never slowed.
+# Setup floor. Swaps keep the setup slack that release 1.0 signed off with, in the flow's terms, and never
+# lower the worst slack that the layout already has. A path that already lies below the floor is never slowed,
+# and the stage then ends no lower than it began. FLOOR replaces both for a small case.
 # sign-off setup slack of release 1.0 at SS
 set signoff_slack 21.2
 # Flow minus sign-off, measured on two layouts of this flow (+17.6 ps against +21.8 and +21.2 ps). The floor
@@ -28,8 +28,10 @@ set signoff_slack 21.2
 set flow_signoff_gap -3.5
 set start_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set floor [expr {max($start_slack, $signoff_slack + $flow_signoff_gap)}]
+set least [expr {min($floor, $start_slack)}]
 if {[info exists ::env(FLOOR)]} {
   set floor $::env(FLOOR)
+  set least $floor
 }
 puts [format "setup floor %.1f ps, worst setup slack at ss %.1f ps" $floor $start_slack]
 
@@ -216,7 +218,7 @@ foreach candidate $order {
 
 # A swap also moves the transitions that reach the cells beyond those that the guard reads, which can take a
 # path a few femtoseconds below the floor. While one is, the latest swap within two nets of its cells is undone.
-while {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < min($floor, $start_slack)} {
+while {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $least} {
   set near {}
   foreach pin [[[lindex [find_timing_paths -path_delay max -sort_by_slack] 0] path] pins] {
     if {![llength [get_property $pin clocks]]} {
@@ -288,7 +290,7 @@ if {[string trim [read $limits]] ne ""} {
   lappend faults "limits violated, see $out/limits.rpt"
 }
 close $limits
-if {$end_slack < min($floor, $start_slack)} {
+if {$end_slack < $least} {
   lappend faults [format "worst setup slack %.2f ps is below the floor of %.2f ps" $end_slack $floor]
 }
 if {min($hold_ff, $hold_ss) < 0} {
