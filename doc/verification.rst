@@ -55,10 +55,10 @@ Where the interface allows a window (a register write taking effect, a readback 
 
 In back-to-back frames a readback is made in cycle 35 of the newest frame that had started when its address was accepted, and the answer must hold that frame's updates. A slot is written back in the frames of its own group only, so the ``readback`` run reads every slot in frames of all four groups and fails if the frame schedule left one out. Slot 31 is written back in cycle 34, so a write-back that lands one cycle late meets the read and is caught.
 
-Output stall flag (release 1.2)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Output stall flag
+^^^^^^^^^^^^^^^^^
 
-The patch of release 1.2 adds STATUS to the bench and the model, and keeps the twelve runs. The model gains a port-level model of the flag (``sic_status_model`` in ``tb/sic_model.sv``), driven only by what the bench sees at the ports: the stall at each core edge, the register handshakes, and the edges at which each reset is sampled. It applies at each core edge the clear, then the stall, then the core reset, and drops a write half that was not joined by its partner at the first register edge that samples the register reset low. Every STATUS read in every run is checked at the edge that raises ``s_axil_rvalid`` against the flag as the core edge before it left it, with bits 31:1 zero and OKAY. Each directed case also checks that the edge alignment it aims at was reached, so none can pass without testing its edge.
+STATUS came into the bench and the model with release 1.2, in the twelve runs that the bench already had. From release 2.0 the three sources of ``tb/`` are locked as release 1.2 left them, so every figure of release 2.0 is judged by an unchanged bench, and a bench failure on 2.0 would be a fault of the design. The model gains a port-level model of the flag (``sic_status_model`` in ``tb/sic_model.sv``), driven only by what the bench sees at the ports: the stall at each core edge, the register handshakes, and the edges at which each reset is sampled. It applies at each core edge the clear, then the stall, then the core reset, and drops a write half that was not joined by its partner at the first register edge that samples the register reset low. Every STATUS read in every run is checked at the edge that raises ``s_axil_rvalid`` against the flag as the core edge before it left it, with bits 31:1 zero and OKAY. Each directed case also checks that the edge alignment it aims at was reached, so none can pass without testing its edge.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The patch of release 1.2 adds STATUS to the bench and the model, and keeps the t
    * - A STATUS read in the first cycle after each reset, and both resets during an output stall
      - ``reset_core``, ``reset_axil``, ``reset_both``
 
-The rule that the flag can be set again from the second core edge after a core reset is released is not seen at the ports, since ``m_axis_rxout_tvalid`` stays low for at least 45 cycles after the release. A stall that wins over the core reset shows at the ports only because ``m_axis_rxout_tvalid`` stays high up to the second edge after ``rst_n`` is sampled low, the latest edge that the interface allows. Six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run: a clear without the data bit (``regs``, ``stalls``), without the strobe (``regs``, ``stalls``), a write decode that ignores byte address bit 2 (``regs``), a stall not qualified by the core reset (``reset_core``), a clear winning over a stall (``regs``, ``reset_axil``) and a read sampling one core cycle early (``regs``, ``reset_core``, ``reset_axil``). The base bench of release 1.1 still reads zero at 0x010 with OKAY in ``regs``.
+The rule that the flag can be set again from the second core edge after a core reset is released is not seen at the ports, since ``m_axis_rxout_tvalid`` stays low for at least 45 cycles after the release. A stall that wins over the core reset shows at the ports only because ``m_axis_rxout_tvalid`` stays high up to the second edge after ``rst_n`` is sampled low, the latest edge that the interface allows. For release 1.2, six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run: a clear without the data bit (``regs``, ``stalls``), without the strobe (``regs``, ``stalls``), a write decode that ignores byte address bit 2 (``regs``), a stall not qualified by the core reset (``reset_core``), a clear winning over a stall (``regs``, ``reset_axil``) and a read sampling one core cycle early (``regs``, ``reset_core``, ``reset_axil``). In release 1.1 the bench read zero at 0x010 with OKAY in ``regs``.
 
 Results
 -------
