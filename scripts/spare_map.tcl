@@ -140,9 +140,14 @@ dict for {module cells} $modules {
     }
   }
   dict set use $module [list $taken $left]
+  # Repair may size a spare flop up, since flops are not dont_touch, so flops are compared by function alone.
+  set functions {}
+  dict for {kind count} $kinds {
+    dict incr functions [regsub {^SDFHx[0-9]+$} $kind SDFH] $count
+  }
   if {![info exists mix]} {
-    set mix $kinds
-  } elseif {[lsort -stride 2 $kinds] ne [lsort -stride 2 $mix]} {
+    set mix $functions
+  } elseif {[lsort -stride 2 $functions] ne [lsort -stride 2 $mix]} {
     lappend faults "$module holds another mix of cells than the first module"
   }
   set domains [lsort -unique $domains]
