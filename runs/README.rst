@@ -159,7 +159,34 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - 9,127
      - ``release_1_2.rst``
+   * - Release 1.2 rebuilt from commit 23800db, the baseline of release 2.0
+     - GDS and sign-off of the change (lock fails on the locked testbench)
+     - +33.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,127
+     - ``release_2_0.rst``
+   * - Release 2.0 trials: setup repair at placement, mask ties, recovery at global route, synthesis without SLVT, threshold order
+     - GDS, some with sign-off
+     - +15.6 to +30.2 (flow)
+     - 0
+     - +7.7 to +10.1 (flow)
+     - not read
+     - not run
+     - 8,566 to 9,335
+     - ``release_2_0.rst``
+   * - Release 2.0, from an empty build (commit @COMMIT@)
+     - GDS and sign-off
+     - +21.3
+     - 0
+     - +8.7
+     - 3
+     - 0
+     - 8,616
+     - ``release_2_0.rst``
 
-The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. ``solent_sic_routed.png`` is the routed layout of release 1.2 (``make stall-flag-picture``, scaled down), and ``solent_sic_stall_flag.png`` the nets of its change (``make stall-flag-change-picture``).
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. ``solent_sic_routed.png`` is the routed layout of release 2.0 (``make routed-picture``, scaled down to 800 pixels), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
 
-The layout stages run in the router with 8 threads, the floorplan and placement with 4. From an empty build folder, synthesis takes about a minute and the layout to GDS under 2 minutes, and a whole sign-off run about 16 minutes.
+The layout stages run in the router with 8 threads, the floorplan, placement and threshold stages with 4. From an empty build folder, synthesis takes under a minute and the layout to GDS about 4 minutes, and a whole sign-off run about 16 minutes.

@@ -1,20 +1,20 @@
 name,figure,value
-solent_sic,bench_cancellation_db,20.8
+solent_sic,bench_cancellation_db,20.7
 solent_sic,bench_cycles_per_sample,36
 solent_sic,bench_latency_receive_cycles,45
 solent_sic,bench_latency_transmit_cycles,50
-solent_sic,cell_area_um2,9126.82
+solent_sic,cell_area_um2,8615.73
 solent_sic,core_area_um2,27626.4
 solent_sic,die_area_um2,28349.1
 solent_sic,excepted_endpoints,0
 solent_sic,exceptions,2
-solent_sic,hold_slack_ns,0.008919
+solent_sic,hold_slack_ns,0.008692
 solent_sic,period_ns,0.904224
-solent_sic,power_mw,195.186
-solent_sic,setup_slack_ns,0.032977
-solent_sic,synth_cells,41329
-solent_sic,timed_endpoints,38822
-solent_sic,wire_length_um,337527
+solent_sic,power_mw,194.953
+solent_sic,setup_slack_ns,0.021347
+solent_sic,synth_cells,41179
+solent_sic,timed_endpoints,38850
+solent_sic,wire_length_um,332217
 solent_sic_stall_flag,bench_cancellation_db,20.7
 solent_sic_stall_flag,bench_cycles_per_sample,36
 solent_sic_stall_flag,bench_latency_receive_cycles,45
