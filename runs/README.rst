@@ -177,7 +177,7 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - not run
      - 8,566 to 9,335
      - ``release_2_0.rst``
-   * - Release 2.0, from an empty build (commit @COMMIT@)
+   * - Release 2.0, from an empty build (commit 0f49541)
      - GDS and sign-off
      - +21.3
      - 0
