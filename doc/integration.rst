@@ -3,16 +3,16 @@ Solent-SIC integration
 
 Solent-SIC is taken into the chip as a hardened block, one instance for each antenna pair, so the chip carries two. Each instance is an L whose notch holds the transmit front end of its pair. The chip connects the three streams, the register port, scan and the supplies, and times the block with its views. Ports, registers and their behaviour are given in Solent-SIC interface, and the layout in Solent-SIC floorplan.
 
-This page describes release 1.2. It is the layout of release 1.1 with one register added in the metal layers alone, STATUS at offset 0x010, which records that the sink of the cancelled stream held a word back (section Output stall flag). Release 1.1 had the RTL, constraints, outline and macros of release 1.0 and added 48 spare modules for such changes (section Spare cells). Each port stands at a written place, the one that it had in release 1.0, so the three releases are pin-compatible (section Pins). The change moved no cell and rerouted 57 nets near the register port and the west edge, so every figure of the layout that this page gives for release 1.1 holds for release 1.2 unless this page says otherwise.
+This page describes release 2.0, a new revision of every mask. The block was synthesized, placed, clocked and routed again with the function, pins and outline of release 1.2, and takes less cell area and less standard-cell leakage. Release 1.1 added spare cells to the layout of release 1.0, and release 1.2 used some of them to add STATUS at offset 0x010 in the metal layers alone. In release 2.0 that register is part of the RTL (section Output stall flag), so the register map is that of release 1.2. Each port stands at the written place that it has had since release 1.0, so the four releases are pin-compatible (section Pins) and release 2.0 drops into the chip in place of release 1.2. The layout carries 52 spare modules for later changes in the metal layers (section Spare cells).
 
-The figures on this page come from the layouts of release 1.1 and 1.2, both built at commit 6ab0e07 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record`` (run record Release 1.2). The base in that build has the DEF and GDS of release 1.1 to the byte, so the figures of release 1.1 stand as they were first measured at commit 3382e63 (run record Release 1.1). Stage figures are those of the logs of the layout flow. Sign-off figures are those of the whole sign-offs inside the same ``make signoff``, of ``signoff/solent_sic.toml`` for the base and ``signoff/solent_sic_stall_flag.toml`` for the change, and own-check figures those of the project's own checks on each layout. View figures come from ``make views`` on the same build at commit 304561f, which builds the views of release 1.2, and on the release 1.1 build at commit 84f2cdd where this page names release 1.1. Both whole sign-offs ended SIGNOFF PASS and every own check passed, so these layouts are releases 1.1 and 1.2 (section Limits of the hand-off).
+The figures on this page come from the release build of release 2.0, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder at commit @COMMIT@ (run record Release 2.0). Stage figures are those of the logs of the layout flow, sign-off figures those of the whole sign-off of ``signoff/solent_sic.toml`` inside the same ``make signoff``, and own-check figures those of the project's own checks on the same layout. View figures come from ``make views`` on the same build. The whole sign-off ended SIGNOFF PASS and every own check passed, so this layout is release 2.0 (section Limits of the hand-off).
 
 Outline and notch
 -----------------
 
 The die is a bounding box of W by H from which the northeast quarter is cut away. The transmit front end of the same antenna pair sits in that quarter, against the notch's west edge (x = W/2) and south edge (y = H/2), and the two edges meet at the inner corner (W/2, H/2). No cell, row, wire or pin of the block lies in the notch, and only the transmit reference pins stand on its two edges (floorplan check on the floorplan and placed DEFs). The detailed router of the block counts 132 markers at those pins, an end-of-line spacing and a short on each, because it takes the notch for an obstruction. The routing check of the whole sign-off finds none.
 
-.. list-table:: Outline of the release 1.1 layout
+.. list-table:: Outline of the release 2.0 layout
    :header-rows: 1
 
    * - Quantity
@@ -39,7 +39,7 @@ The outline has been fixed since RTL freeze (commit db47dcb). The sign-off goal 
 Pins
 ^^^^
 
-.. list-table:: Pin edges of the release 1.1 layout, pin table of ``make views``
+.. list-table:: Pin edges of the release 2.0 layout, pin table of ``make views``
    :header-rows: 1
 
    * - Ports
@@ -67,13 +67,13 @@ Pins
      - M9
      - Section Supplies
 
-Every port stands at a written place in the pin assignment ``flow/pin_assignment.txt``. A line gives the port's edge, the corner that its offset counts from, the offset of the pin centre along the edge, the layer and the shape. The notch edges count from the inner corner, the west and south edges from the southwest corner, the east edge from the southeast corner and the north edge from the northwest corner. The floorplan places and fixes every port from this file, and no later stage moves a port. ``make check-pin-assignment``, one of the own checks of ``make signoff``, holds the routed layout to the assignment, and on the release 1.1 layout it found all 371 ports at their assigned places.
+Every port stands at a written place in the pin assignment ``flow/pin_assignment.txt``. A line gives the port's edge, the corner that its offset counts from, the offset of the pin centre along the edge, the layer and the shape. The notch edges count from the inner corner, the west and south edges from the southwest corner, the east edge from the southeast corner and the north edge from the northwest corner. The floorplan places and fixes every port from this file, and no later stage moves a port. ``make check-pin-assignment``, one of the own checks of ``make signoff``, holds the routed layout to the assignment, and on the release 2.0 layout it found all 371 ports at their assigned places.
 
-The assignment was generated once from the routed pins of release 1.0 and is an input from then on. Port by port, all 371 signal ports match the pin table of release 1.0 in edge, offset and layer (run record Pin assignment), and release 1.1 is therefore pin-compatible with release 1.0. The scan ports keep their release 1.0 places, and each chain is stitched between its fixed ``scan_in`` and ``scan_out`` (section Scan). The pin table of ``make views`` on the release 1.1 layout does not differ from that of release 1.0.
+The assignment was generated once from the routed pins of release 1.0 and is an input from then on. Port by port, all 371 signal ports match the pin table of release 1.0 in edge, offset and layer (run record Pin assignment), so every release since then is pin-compatible with release 1.0. The scan ports keep their release 1.0 places, and each chain is stitched between its fixed ``scan_in`` and ``scan_out`` (section Scan). The pin table of ``make views`` on the release 2.0 layout matches the assignment in every port.
 
-The pin order of the notch is written in ``flow/txref_pins.txt`` and handed to the transmit front end. It counts each pin from the inner corner outwards at a pitch of 0.576 um. The pin assignment puts each of these pins on the next routing track past its written offset, and the pin order check holds them to the written order. The table gives the pin centres of the release 1.1 layout.
+The pin order of the notch is written in ``flow/txref_pins.txt`` and handed to the transmit front end. It counts each pin from the inner corner outwards at a pitch of 0.576 um. The pin assignment puts each of these pins on the next routing track past its written offset, and the pin order check holds them to the written order. The table gives the pin centres of the release 2.0 layout.
 
-.. list-table:: Notch pins of the release 1.1 layout, pin table of ``make views``
+.. list-table:: Notch pins of the release 2.0 layout, pin table of ``make views``
    :header-rows: 1
 
    * - Edge
@@ -118,7 +118,7 @@ The two clocks are synchronous. Every path between them is timed with no synchro
 
 The paths between the two clocks lie inside the block, so a Liberty view of the block does not show them. Any skew that the chip adds between the two clock pins is not covered by the sign-off of the block, and must be checked by flat timing of the chip with the netlist and SPEF of the block.
 
-.. list-table:: Clock insertion delay of the release 1.1 layout, mode func
+.. list-table:: Clock insertion delay of the release 2.0 layout, mode func, whole sign-off
    :header-rows: 1
 
    * - Clock
@@ -128,28 +128,28 @@ The paths between the two clocks lie inside the block, so a Liberty view of the 
      - FF
    * - ``clk``
      - Mean arrival at the registers
-     - 250.0 ps
-     - 183.6 ps
-     - 146.2 ps
+     - 256.3 ps
+     - 189.7 ps
+     - 152.5 ps
    * - ``clk``
-     - Earliest to latest sink
-     - 197.8 to 293.4 ps
-     - 148.2 to 216.7 ps
-     - 119.8 to 175.2 ps
+     - Earliest to latest register
+     - 238.4 to 273.6 ps
+     - 176.0 to 204.2 ps
+     - 139.7 to 165.7 ps
    * - ``s_axil_aclk``
      - Mean arrival at the registers
-     - 246.9 ps
-     - 181.3 ps
-     - 142.9 ps
+     - 277.7 ps
+     - 205.0 ps
+     - 162.2 ps
    * - ``s_axil_aclk``
-     - Earliest to latest sink
-     - 224.0 to 271.7 ps
-     - 163.9 to 198.6 ps
-     - 128.7 to 155.8 ps
+     - Earliest to latest register
+     - 275.5 to 283.5 ps
+     - 203.1 to 208.8 ps
+     - 160.0 to 164.9 ps
 
-The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and the timing report of ``make views`` gives the same values on its own extraction. The earliest and latest sinks come from that report (``report_clock_latency``, rising edges) and include the macro clock pins. The earliest ``clk`` sink is a tap bank, because every macro is clocked ahead of the flops that feed it (Solent-SIC specification, section Macro clocks).
+The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and the constraints of ``make views`` carry the same values. The earliest and latest registers come from the arrival that the sign-off's timing gives at each of the 8,312 register clock pins (rising edges, spare flops included). The macro clock pins are not in these ranges. Every macro is clocked ahead of the flops that feed it (Solent-SIC specification, section Macro clocks), by 26.3 to 57.8 ps at SS in the clock stage log.
 
-The register tree, with 155 sinks (12 of them spare flops), is far shallower than the core tree, so the clock stage adds buffers at its root until the mean arrival of ``clk`` is less than 12 ps later than that of ``s_axil_aclk``. On the release 1.1 layout the clock stage log ends with ``s_axil_aclk`` 7.2 ps earlier than ``clk``, and the whole sign-off puts it 3.1 ps earlier at SS, with a clock skew of 30.3 ps. The port registers lie within 14.9 ps of the mean arrival of ``clk`` and within 1.5 ps of that of ``s_axil_aclk`` at SS, against a bar of 5% of each period.
+The register tree, with 149 sinks (6 of them spare flops), is far shallower than the core tree, so the clock stage adds buffers at its root until the mean arrival of ``clk`` is less than 12 ps later than that of ``s_axil_aclk``. Each buffer delays the register tree by about 26 ps. On the release 2.0 layout the stage added seven, and its log ends with ``s_axil_aclk`` 13.9 ps later than ``clk``. The whole sign-off puts ``s_axil_aclk`` 21.4 ps later at SS, with a clock skew of 35.2 ps. The 263 port registers of ``clk`` lie within 17.4 ps of its mean arrival and the 81 of ``s_axil_aclk`` within 2.2 ps of its own at SS, against a bar of 5% of each period (45.2 and 90.4 ps).
 
 Port timing
 -----------
@@ -184,9 +184,9 @@ Each port has a budget outside the block, given as a share of the period of the 
      - ``clk``
      - 40%, 361.7 ps
 
-``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 160.6 ps of setup at SS (``scan_out[13]``) and 49.0 ps of hold at FF (``m_axis_rxout_tdata[4]``). The table gives the slack left beyond the budgets for each interface, from the timing report of ``make views`` on the hand-off SPEF.
+``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 235.8 ps of setup at SS (``scan_out[28]``) and 48.9 ps of hold at FF (``m_axis_rxout_tdata[54]``). The table gives the slack left beyond the budgets for each interface. It comes from the port paths that ``make liberty`` times on the routed block under the sign-off constraints (``lib/*/signoff.tsv`` of the views), where a port that no timed path reaches has no figure.
 
-.. list-table:: Worst slack of the port paths by interface, mode func, timing report of ``make views`` on the release 1.2 layout
+.. list-table:: Worst slack of the port paths by interface, mode func, release 2.0 layout
    :header-rows: 1
 
    * - Interface
@@ -199,75 +199,75 @@ Each port has a budget outside the block, given as a share of the period of the 
    * - Transmit reference
      - In
      - 65
-     - 275.6 ps
-     - 42.7 ps
-     - 413.0 ps
-     - 11.1 ps
+     - 285.6 ps
+     - 55.8 ps
+     - 424.1 ps
+     - 15.4 ps
    * - Transmit reference
      - Out (``s_axis_txref_tready``)
      - 1
-     - 299.9 ps
-     - 198.5 ps
-     - 442.0 ps
-     - 90.1 ps
+     - 320.1 ps
+     - 187.7 ps
+     - 443.0 ps
+     - 88.7 ps
    * - Receive in
      - In
      - 65
-     - 161.5 ps
-     - 46.0 ps
-     - 336.5 ps
-     - 13.0 ps
+     - 129.1 ps
+     - 35.4 ps
+     - 323.3 ps
+     - 10.6 ps
    * - Receive in
      - Out (``s_axis_rxin_tready``)
      - 1
-     - 302.8 ps
-     - 162.3 ps
-     - 417.9 ps
-     - 73.4 ps
+     - 326.0 ps
+     - 144.6 ps
+     - 429.4 ps
+     - 63.5 ps
    * - Cancelled receive out
      - In (``m_axis_rxout_tready``)
      - 1
-     - 164.8 ps
-     - 45.6 ps
-     - 337.1 ps
-     - 17.0 ps
+     - 165.6 ps
+     - 45.9 ps
+     - 339.6 ps
+     - 20.3 ps
    * - Cancelled receive out
      - Out
      - 65
-     - 311.2 ps
-     - 114.1 ps
-     - 422.5 ps
-     - 49.0 ps
+     - 299.4 ps
+     - 115.9 ps
+     - 418.1 ps
+     - 49.3 ps
    * - Register port
      - In
      - 66
-     - 456.0 ps
-     - 37.7 ps
-     - 612.4 ps
-     - 11.9 ps
+     - 466.7 ps
+     - 34.0 ps
+     - 615.6 ps
+     - 9.4 ps
    * - Register port
      - Out
      - 41
-     - 540.4 ps
-     - 122.2 ps
-     - 657.7 ps
-     - 53.6 ps
+     - 513.4 ps
+     - 124.4 ps
+     - 647.4 ps
+     - 56.7 ps
    * - Core reset and scan
      - In
      - 33
-     - 243.2 ps
-     - 30.7 ps
-     - 377.4 ps
-     - 10.6 ps
+     - 242.2 ps
+     - 42.2 ps
+     - 369.8 ps
+     - 12.6 ps
    * - Core reset and scan
      - Out
      - 31
-     - 161.7 ps
-     - 118.9 ps
-     - 331.2 ps
-     - 50.5 ps
+     - 235.1 ps
+     - 106.0 ps
+     - 382.6 ps
+     - 51.7 ps
 
-The least hold slack of the ports, 10.6 ps at FF, is that of ``scan_in[5]`` into the first flop of chain 5. In mode shift every port has a budget of 40% of the 10 ns shift period against its own clock, and the port paths of the same report have at least 5,350.3 ps of setup at SS and 9.6 ps of hold at FF. The timing of the block takes a BUFx2_ASAP7_75t_R as the driver of every input and 5 fF as the load of every output. Although every pin stands where it stood in release 1.0, the placement behind the pins has changed, and the port slacks differ from those of release 1.0 by up to 64.4 ps (the scan outputs at SS). The timing views of release 1.0 therefore do not serve release 1.1.
+The least setup slack of the ports, 129.1 ps at SS, is that of ``s_axis_rxin_tvalid``, and the least hold slack, 9.4 ps at FF, that of ``s_axil_wdata[15]``. In mode shift every port has a budget of 40% of the 10 ns shift period against its own clock. The port paths then have at least 5,313.6 ps of setup at SS, and at SS their hold slacks are those of mode func. The timing of the block takes a BUFx2_ASAP7_75t_R as the driver of every input and 5 fF as the load of every output. Although every pin stands where it stood in release 1.0, the placement behind the pins is new, so the port slacks are not those of release 1.2 and the timing views of release 1.2 do not serve release 2.0.
 
 Every data port with logic behind it has a BUFx4_ASAP7_75t_R beside its pin (207 inputs and 136 outputs, place stage log), except ``scan_en``, which drives a buffer tree. The inputs that nothing reads are ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]``. ``s_axil_bresp[1:0]`` and ``s_axil_rresp[0]`` are constant 0.
 
@@ -321,45 +321,43 @@ Scan
      - Not used, timed against ``clk``
      - Chain outputs
 
-Every flop is a scan flop with an inverting output (SDFHx1_ASAP7_75t_R, QN only), so a chain of an odd number of flops inverts its data and a chain of an even number does not. Each chain holds the flops of one clock domain. In scan shift ``scan_en`` is 1, which opens every clock gate, and both clock pins carry the shift clock in phase. ``scan_en`` must be 0 in functional operation.
+Every flop is an SDFH scan flop with an inverting output (SDFHx1 to SDFHx4, QN only), so a chain of an odd number of flops inverts its data and a chain of an even number does not. Each chain holds the flops of one clock domain. In scan shift ``scan_en`` is 1, which opens every clock gate, and both clock pins carry the shift clock in phase. ``scan_en`` must be 0 in functional operation.
 
-.. list-table:: Chains of the release 1.1 layout, place stage and chain list of ``make views``
+.. list-table:: Chains of the release 2.0 layout, place stage and chain list of ``make views``
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops a chain
      - Output
-   * - 0, 1, 2, 3, 5, 9, 10, 11, 12, 16, 17, 19, 20, 21, 22, 26, 28, 29
+   * - 1, 2, 4, 5, 6, 8 to 21, 23 to 30
      - ``clk``
      - 272
      - Not inverted
-   * - 4, 6, 8, 13, 14, 15, 18, 23, 24, 25, 27, 30
+   * - 0, 3, 22
      - ``clk``
-     - 271
+     - 273
      - Inverted
    * - 7
      - ``s_axil_aclk``
-     - 155
+     - 149
      - Inverted
 
-The chains hold 8,303 flops, the 96 spare flops among them (section Spare cells). Each spare flop stands on the chain of its own domain nearest to it, with its functional D tied low. Scan shift passes through it like any other flop. Chain 7 carries the 12 spare flops of the register domain, and 84 more stand on 22 of the core chains. The register domain's chain is chain 7 in release 1.1 and was chain 30 in release 1.0, because each chain now runs between fixed scan ports and the register domain took the port pair nearest its flops. A scan pattern written for release 1.0 therefore does not apply to release 1.1.
+The chains hold 8,312 flops, the 104 spare flops among them (section Spare cells). Each spare flop stands on the chain of its own domain nearest to it, with its functional D tied low. Scan shift passes through it like any other flop. Chain 7 carries the 6 spare flops of the register domain, and 98 more stand on 24 of the core chains. Each chain runs between the same scan ports as in release 1.1, and the register domain keeps chain 7. The flops of each chain and their order follow the new placement, so a scan pattern written for release 1.2 does not apply to release 2.0.
 
-``build/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the routed netlist of release 1.1, over 8,303 of 8,303 scan flops with all 96 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.35 ns at SS and a hold slack of 8.9 ps at FF.
+``build/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the routed netlist of release 2.0, over 8,312 of 8,312 scan flops with all 104 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.32 ns at SS and a hold slack of 8.7 ps at FF.
 
 Output stall flag
 -----------------
 
-Release 1.2 adds STATUS at offset 0x010, read-only with write 1 to clear. Bit 0, RXOUT_STALL, is set at every core edge at which ``m_axis_rxout_tvalid`` is high and ``m_axis_rxout_tready`` low, and cleared by a write with ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` set and by a core reset. The edges at which each event acts, and the edge at which a read samples the flag, are given in Solent-SIC interface, section Output stall flag. In release 1.1 and 1.0 the offset is unmapped and reads zero with OKAY, so software can tell the releases apart only by the flag's behaviour, and a driver that writes 1 to clear is harmless on both.
+STATUS at offset 0x010 came in release 1.2 and is unchanged in release 2.0. It is read-only with write 1 to clear. Bit 0, RXOUT_STALL, is set at every core edge at which ``m_axis_rxout_tvalid`` is high and ``m_axis_rxout_tready`` low, and cleared by a write with ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` set and by a core reset. The edges at which each event acts, and the edge at which a read samples the flag, are given in Solent-SIC interface, section Output stall flag. In release 1.1 and 1.0 the offset is unmapped and reads zero with OKAY, so software can tell those releases from 1.2 and 2.0 only by the flag's behaviour, and a driver that writes 1 to clear is harmless on all of them.
 
-The flag is a ``clk`` register that registers the input ``m_axis_rxout_tready`` through two gates, so it is a port register of that input. Its clock arrives within the port skew limit of the other ``clk`` port registers (14.9 ps over 260 port registers, the flag among them, against 45.2 ps). The input keeps the budget of 40% of the core period, and the path from it to the flag has +237.2 ps of setup at SS and +36.4 ps of hold at FF. The read of the flag into ``s_axil_rdata[0]`` has +481.3 ps and +72.2 ps, and the clear from the register flops to the flag +278.6 ps and +62.0 ps (``make new-paths`` on the change's sign-off, run record Release 1.2). No port, budget or timing view entry changes otherwise.
-
-The change took 26 spare cells in five modules (section Spare cells) and left the other 694. Its sign-off configuration, ``signoff/solent_sic_stall_flag.toml``, holds it to the routed database of release 1.1 with a [frozen] table, and both configurations include the same locked limits.
+Release 1.2 built the flag from spare cells. In release 2.0 it is an ordinary ``clk`` register of the RTL (``u_regs.rxout_stall_seen``) that registers the input ``m_axis_rxout_tready`` through logic, so it is a port register of that input. The port skew check of the whole sign-off covers it with the other port registers (17.4 ps over the 263 port registers of ``clk`` at SS, against 45.2 ps), and its clock arrives 11.4 ps before the mean arrival of ``clk`` at SS. The input keeps the budget of 40% of the core period, and the worst path into the flag, from ``m_axis_rxout_tready``, has +245.1 ps of setup at SS and +21.5 ps of hold at FF in the whole sign-off. No port, budget or timing view entry changes otherwise.
 
 Spare cells
 -----------
 
-The block carries 48 spare modules, so that a later functional change can be made in the metal layers alone. Each module holds the same 17 RVT cells, named ``spare_<column>_<row>_<cell>`` after the grid point of the module:
+The block carries 52 spare modules, so that a later functional change can be made in the metal layers alone. Release 2.0 takes none of them, and every module is whole. Of these modules, 48 stand on a grid over the L, and the rules of the lanes and the register port added four more (Solent-SIC floorplan, section Lane and register port modules). A grid module is named ``spare_<column>_<row>`` after its grid point, an added lane module ``spare_lane<N>_<index>`` after its lane, and the register port module ``spare_register_port``. Each cell is named after its module (``spare_<column>_<row>_<cell>``, for example), and every module was placed with the same 17 RVT cells:
 
 .. list-table:: Cells of one spare module
    :header-rows: 1
@@ -381,11 +379,25 @@ The block carries 48 spare modules, so that a later functional change can be mad
      - The module's low net
    * - TIEHIx1, TIELOx1
      - ``tie_high``, ``tie_low``
-     - None. They drive the high net ``spare_<column>_<row>_high`` and the low net ``spare_<column>_<row>_low``
+     - None. They drive the module's high net (``spare_<column>_<row>_high``) and low net (``spare_<column>_<row>_low``)
 
-Every gate input is tied to the TIEHI or TIELO net of its own module, and every gate output is open. The gates, inverters, buffers, ties and both tie nets are dont_touch, and no repair of the flow has changed them. The flops are not dont_touch, because the clock tree builder stops on a dont_touch flop. The sign-off command needs no entry for the tied spares, and its structure, equiv and rtl checks passed both on the placed netlist of the release build and in the whole sign-off (run record Release 1.1). A spare flop's QN carries its chain on to the scan input of the next flop, directly or, for 24 of the 96 spare flops, through a buffer, and a change may add loads to it. A change that uses a spare flop moves its D from the low net to the new logic and leaves CLK, SE and SI as they are.
+Every gate input is tied to the TIEHI or TIELO net of its own module, and every gate output is open. The gates, inverters, buffers, ties and both tie nets are dont_touch, and no repair of the flow has changed them. The flops are not dont_touch, because the clock tree builder stops on a dont_touch flop, and the repairs of the flow sized 16 of the 104 spare flops up. Each keeps its threshold, pins, clock and place in its chain:
 
-Module ``spare_<column>_<row>`` stands near the grid point ((column + 1/2) x 21.6 um, (row + 1/2) x 21.6 um), at the pitch of the M9 straps, which was chosen to bring a module within about 21.6 um of wire of any cell. Of the 64 points of the bounding box, the 16 in the notch are dropped. A point whose module would overlap a macro with its halo, a pin strip, the core margin, the notch or another module moves to the nearest free place. The places therefore follow from the outline and the macros alone (Solent-SIC floorplan, section Spare cells). On the routed layout every spare cell lies within 4.5 um of the place that its module took.
+.. list-table:: Spare flops sized up by the repairs
+   :header-rows: 1
+
+   * - Cell
+     - Flops
+   * - SDFHx2_ASAP7_75t_R
+     - ``spare_0_4_flop1``, ``spare_0_7_flop0``, ``spare_1_1_flop0``, ``spare_2_0_flop1``, ``spare_2_6_flop0``, ``spare_3_1_flop0``, ``spare_3_2_flop0``, ``spare_4_3_flop0``, ``spare_7_0_flop0``, ``spare_7_2_flop0``, ``spare_7_2_flop1``, ``spare_lane9_0_flop0``
+   * - SDFHx4_ASAP7_75t_R
+     - ``spare_3_0_flop1``, ``spare_3_4_flop0``, ``spare_4_0_flop0``, ``spare_4_1_flop1``
+
+The sign-off command needs no entry for the tied spares, and its structure, equiv and rtl checks passed in the whole sign-off. A spare flop's QN carries its chain on to the scan input of the next flop, directly or, for 13 of the 104 spare flops, through a buffer, and a change may add loads to it. A change that uses a spare flop moves its D from the low net to the new logic and leaves CLK, SE and SI as they are.
+
+Module ``spare_<column>_<row>`` stands near the grid point ((column + 1/2) x 21.6 um, (row + 1/2) x 21.6 um), at the pitch of the M9 straps, which was chosen to bring a module within about 21.6 um of wire of any cell. Of the 64 points of the bounding box, the 16 in the notch are dropped. A point whose module would overlap a macro with its halo, a pin strip, the core margin, the notch or another module moves to the nearest free place. On the routed layout every spare cell lies within 4.5 um of the place that its module took.
+
+A module in a lane's span first takes that lane's datapath clock gate, one in the elbow the ungated ``clk``, and one within 30 um of the south edge ``s_axil_aclk``. Two rules then follow on the first placement. Every lane has at least two modules on its own gate within 21.6 um of its logic, and one ``s_axil_aclk`` module stands within 8 um of every write address flop of the register port and of its nearest write data flop. The rules moved eight grid modules to another clock and added ``spare_lane2_0``, ``spare_lane3_0``, ``spare_lane9_0`` and ``spare_register_port``. On the placed layout the floorplan check counts 3, 2, 2, 2, 3, 2, 2, 2, 3 and 2 modules within reach of lanes 0 to 9, and the register port module stands 5.0 um from its farthest write address flop and 1.1 um from a write data flop.
 
 .. list-table:: Clock domains of the spare flops
    :header-rows: 1
@@ -394,44 +406,20 @@ Module ``spare_<column>_<row>`` stands near the grid point ((column + 1/2) x 21.
      - Modules
      - Where
    * - ``s_axil_aclk``, ungated
-     - 6
-     - The elbow within 30 um of the south edge, beside the register port
+     - 3
+     - ``spare_register_port`` at the register port's pin strip, ``spare_3_0`` and ``spare_4_0`` in the elbow near the south edge
    * - ``clk``, ungated
-     - 11
+     - 9
      - The rest of the elbow
    * - ``clk``, a leaf of one lane's datapath clock gate
-     - 31
-     - The spans of the ten lanes, one to five modules a lane
+     - 40
+     - Near the logic of each lane, in the lane's span or wherever that logic stands, two to seven modules a lane
 
-A spare flop is a sink of its domain's clock tree in the base layout, and a change that uses it therefore changes no clock net. A flop in a lane's span is clocked with the gated lane flops around it, and like them it is clocked only while that lane's gate is open. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/cts/spare_clocks.txt``). The 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS and -2.1 to +2.4 ps at FF, and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
+A spare flop is a sink of its domain's clock tree in the base layout, and a change that uses it therefore changes no clock net. A flop on a lane gate is clocked with the gated lane flops around it, and like them it is clocked only while that lane's gate is open. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/cts/spare_clocks.txt``). The 80 flops on lane gates lie within -4.9 to +7.2 ps of their neighbours at SS and -2.5 to +2.5 ps at FF. The 18 ungated ``clk`` flops lie within -20.1 to +8.2 ps at SS and -9.0 to +5.0 ps at FF, and the 6 ``s_axil_aclk`` flops +13.3 to +19.1 ps at SS and +11.5 to +13.4 ps at FF.
 
-The map below was made by ``make spare-map`` on the release 1.1 layout. The place of a module is the centre of the box around its 17 cells, and a module whose two flops stand on different leaves lists both. On the release 1.2 layout the map also counts, for each module, the cells that a change took and those left, ties aside. Release 1.2 took 26 of the 720 cells, in five modules, and 694 are left:
+The map gives the place that each module took in the place stage (``build/place/spares.txt``) and the clock leaves of its two flops (``build/cts/spare_clocks.txt``). A module whose two flops stand on different leaves lists both.
 
-.. list-table:: Spare cells taken by release 1.2, spare map of ``make views``
-   :header-rows: 1
-
-   * - Module
-     - Taken
-     - Left
-   * - spare_0_2
-     - NOR2xp33, BUFx4
-     - 13
-   * - spare_1_0
-     - 2 NOR2xp33, AOI22xp5, 2 NAND2xp5, AND2x2, OR2x2, BUFx4
-     - 7: 2 SDFHx1, 2 INVx1, BUFx2, XOR2xp5, OAI21xp5
-   * - spare_2_0
-     - 2 NOR2xp33, AOI22xp5, 2 NAND2xp5, AND2x2, OR2x2, OAI21xp5, BUFx2
-     - 6: 2 SDFHx1, 2 INVx1, BUFx4, XOR2xp5
-   * - spare_2_1
-     - SDFHx1 (the flag, ``spare_2_1_flop0``), AOI22xp5, NAND2xp5, OAI21xp5, BUFx2
-     - 10
-   * - spare_3_1
-     - INVx1, OAI21xp5
-     - 13
-
-Every other module keeps its 15 cells. Of the five modules at the register port, spare_3_0 and spare_4_0 are whole, so a later register bit of the size of STATUS takes its decodes from them.
-
-.. list-table:: Spare-cell map of the release 1.1 layout, ``make spare-map``, places and domains unchanged in release 1.2
+.. list-table:: Spare modules of the release 2.0 layout
    :header-rows: 1
 
    * - Module
@@ -440,274 +428,288 @@ Every other module keeps its 15 cells. Of the five modules at the register port,
      - Flop domain
      - Clock leaf
    * - spare_0_0
-     - 10.4
-     - 10.7
-     - ``s_axil_aclk``
-     - ``clknet_leaf_4_s_axil_aclk``
+     - 10.8
+     - 10.8
+     - ``clk``, gate of lane 5
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf1_gclk``
    * - spare_0_1
-     - 10.1
-     - 32.3
+     - 10.8
+     - 32.4
      - ``clk``
-     - ``clknet_leaf_255_clk``
+     - ``clknet_leaf_146_clk``
    * - spare_0_2
-     - 10.4
-     - 53.9
+     - 10.8
+     - 54.0
      - ``clk``
-     - ``clknet_leaf_308_clk``
+     - ``clknet_leaf_170_clk``, ``clknet_leaf_176_clk``
    * - spare_0_3
-     - 10.6
+     - 10.8
      - 75.6
-     - ``clk``
-     - ``clknet_leaf_314_clk``, ``clknet_leaf_315_clk``
+     - ``clk``, gate of lane 1
+     - ``g_lane[1].u_lane.u_gate.u_icg_leaf35_gclk``
    * - spare_0_4
-     - 10.4
-     - 97.1
-     - ``clk``
-     - ``g_lane[0].u_lane.u_gate.u_icg_leaf40_gclk``
+     - 10.8
+     - 97.2
+     - ``clk``, gate of lane 0
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf41_gclk``, ``g_lane[0].u_lane.u_gate.u_icg_leaf42_gclk``
    * - spare_0_5
      - 10.8
      - 118.8
-     - ``clk``
-     - ``g_lane[0].u_lane.u_gate.u_icg_leaf71_gclk``
+     - ``clk``, gate of lane 0
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf78_gclk``
    * - spare_0_6
-     - 15.3
+     - 15.7
      - 138.2
-     - ``clk``
-     - ``g_lane[0].u_lane.u_gate.u_icg_leaf108_gclk``, ``g_lane[0].u_lane.u_gate.u_icg_leaf109_gclk``
+     - ``clk``, gate of lane 0
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf109_gclk``, ``g_lane[0].u_lane.u_gate.u_icg_leaf111_gclk``
    * - spare_0_7
-     - 15.2
-     - 130.4
-     - ``clk``
-     - ``g_lane[0].u_lane.u_gate.u_icg_leaf92_gclk``
+     - 15.7
+     - 130.7
+     - ``clk``, gate of lane 0
+     - ``g_lane[0].u_lane.u_gate.u_icg_leaf101_gclk``, ``g_lane[0].u_lane.u_gate.u_icg_leaf103_gclk``
    * - spare_1_0
-     - 32.0
-     - 10.7
-     - ``s_axil_aclk``
-     - ``clknet_leaf_4_s_axil_aclk``
+     - 32.4
+     - 10.8
+     - ``clk``, gate of lane 5
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf28_gclk``, ``g_lane[5].u_lane.u_gate.u_icg_leaf29_gclk``
    * - spare_1_1
-     - 31.7
+     - 32.4
      - 32.4
      - ``clk``
-     - ``clknet_leaf_245_clk``
+     - ``clknet_leaf_144_clk``
    * - spare_1_2
-     - 32.0
-     - 53.9
+     - 32.4
+     - 54.0
      - ``clk``
-     - ``clknet_leaf_274_clk``, ``clknet_leaf_286_clk``
+     - ``clknet_leaf_172_clk``, ``clknet_leaf_173_clk``
    * - spare_1_3
-     - 32.3
+     - 32.4
      - 75.6
-     - ``clk``
-     - ``clknet_leaf_217_clk``
+     - ``clk``, gate of lane 1
+     - ``g_lane[1].u_lane.u_gate.u_icg_leaf57_gclk``, ``g_lane[1].u_lane.u_gate.u_icg_leaf59_gclk``
    * - spare_1_4
-     - 31.9
-     - 97.1
-     - ``clk``
-     - ``g_lane[1].u_lane.u_gate.u_icg_leaf85_gclk``, ``g_lane[1].u_lane.u_gate.u_icg_leaf86_gclk``
+     - 32.4
+     - 97.2
+     - ``clk``, gate of lane 2
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf44_gclk``
    * - spare_1_5
-     - 32.0
-     - 118.5
-     - ``clk``
-     - ``g_lane[1].u_lane.u_gate.u_icg_leaf92_gclk``, ``g_lane[1].u_lane.u_gate.u_icg_leaf93_gclk``
+     - 32.4
+     - 118.8
+     - ``clk``, gate of lane 1
+     - ``g_lane[1].u_lane.u_gate.u_icg_leaf93_gclk``, ``g_lane[1].u_lane.u_gate.u_icg_leaf94_gclk``
    * - spare_1_6
-     - 48.1
+     - 48.6
      - 138.2
-     - ``clk``
+     - ``clk``, gate of lane 2
      - ``g_lane[2].u_lane.u_gate.u_icg_leaf110_gclk``
    * - spare_1_7
-     - 48.3
-     - 130.9
-     - ``clk``
-     - ``g_lane[2].u_lane.u_gate.u_icg_leaf100_gclk``, ``g_lane[2].u_lane.u_gate.u_icg_leaf102_gclk``
+     - 48.6
+     - 130.7
+     - ``clk``, gate of lane 2
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf103_gclk``
    * - spare_2_0
-     - 53.6
-     - 10.7
-     - ``s_axil_aclk``
-     - ``clknet_leaf_11_s_axil_aclk``
+     - 54.0
+     - 10.8
+     - ``clk``, gate of lane 6
+     - ``g_lane[6].u_lane.u_gate.u_icg_leaf5_gclk``, ``g_lane[6].u_lane.u_gate.u_icg_leaf7_gclk``
    * - spare_2_1
-     - 52.0
-     - 32.5
+     - 52.4
+     - 32.4
      - ``clk``
-     - ``clknet_leaf_232_clk``
+     - ``clknet_leaf_120_clk``
    * - spare_2_2
-     - 52.0
-     - 53.6
+     - 52.4
+     - 54.0
      - ``clk``
-     - ``clknet_leaf_282_clk``
+     - ``clknet_leaf_186_clk``
    * - spare_2_3
-     - 53.0
-     - 75.5
+     - 54.0
+     - 75.6
      - ``clk``
-     - ``clknet_leaf_220_clk``
+     - ``clknet_leaf_209_clk``
    * - spare_2_4
-     - 53.9
+     - 54.0
      - 97.2
-     - ``clk``
-     - ``g_lane[3].u_lane.u_gate.u_icg_leaf52_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf53_gclk``
+     - ``clk``, gate of lane 3
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf50_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf51_gclk``
    * - spare_2_5
      - 54.0
-     - 118.4
-     - ``clk``
-     - ``g_lane[3].u_lane.u_gate.u_icg_leaf74_gclk``
+     - 118.8
+     - ``clk``, gate of lane 3
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf73_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf74_gclk``
    * - spare_2_6
-     - 43.4
-     - 121.2
-     - ``clk``
-     - ``g_lane[2].u_lane.u_gate.u_icg_leaf88_gclk``, ``g_lane[2].u_lane.u_gate.u_icg_leaf89_gclk``
+     - 43.7
+     - 121.5
+     - ``clk``, gate of lane 2
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf90_gclk``, ``g_lane[2].u_lane.u_gate.u_icg_leaf93_gclk``
    * - spare_2_7
-     - 64.2
-     - 120.8
-     - ``clk``
-     - ``g_lane[3].u_lane.u_gate.u_icg_leaf89_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf91_gclk``
+     - 64.3
+     - 121.0
+     - ``clk``, gate of lane 3
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf94_gclk``
    * - spare_3_0
-     - 75.7
-     - 10.5
+     - 75.6
+     - 10.8
      - ``s_axil_aclk``
-     - ``clknet_leaf_15_s_axil_aclk``
+     - ``clknet_leaf_11_s_axil_aclk``, ``clknet_leaf_12_s_axil_aclk``
    * - spare_3_1
-     - 71.4
+     - 71.8
      - 18.4
-     - ``s_axil_aclk``
-     - ``clknet_leaf_14_s_axil_aclk``
+     - ``clk``, gate of lane 6
+     - ``g_lane[6].u_lane.u_gate.u_icg_leaf31_gclk``, ``g_lane[6].u_lane.u_gate.u_icg_leaf83_gclk``
    * - spare_3_2
-     - 75.3
-     - 62.9
+     - 75.6
+     - 63.2
      - ``clk``
-     - ``clknet_leaf_325_clk``
+     - ``clknet_leaf_198_clk``
    * - spare_3_3
-     - 75.1
-     - 75.5
+     - 75.6
+     - 75.6
      - ``clk``
-     - ``clknet_leaf_328_clk``
+     - ``clknet_leaf_210_clk``
    * - spare_3_4
-     - 75.4
+     - 75.6
      - 97.2
-     - ``clk``
-     - ``g_lane[4].u_lane.u_gate.u_icg_leaf58_gclk``, ``g_lane[4].u_lane.u_gate.u_icg_leaf61_gclk``
+     - ``clk``, gate of lane 4
+     - ``g_lane[4].u_lane.u_gate.u_icg_leaf55_gclk``, ``g_lane[4].u_lane.u_gate.u_icg_leaf61_gclk``
    * - spare_3_5
-     - 75.2
-     - 118.7
-     - ``clk``
-     - ``g_lane[4].u_lane.u_gate.u_icg_leaf79_gclk``
+     - 75.6
+     - 118.8
+     - ``clk``, gate of lane 4
+     - ``g_lane[4].u_lane.u_gate.u_icg_leaf93_gclk``
    * - spare_3_6
-     - 65.0
+     - 65.3
      - 113.4
-     - ``clk``
+     - ``clk``, gate of lane 3
      - ``g_lane[3].u_lane.u_gate.u_icg_leaf86_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf87_gclk``
    * - spare_3_7
-     - 75.4
+     - 75.6
      - 111.2
-     - ``clk``
-     - ``g_lane[4].u_lane.u_gate.u_icg_leaf71_gclk``
+     - ``clk``, gate of lane 4
+     - ``g_lane[4].u_lane.u_gate.u_icg_leaf89_gclk``
    * - spare_4_0
-     - 83.2
-     - 3.0
+     - 83.7
+     - 3.2
      - ``s_axil_aclk``
-     - ``clknet_leaf_15_s_axil_aclk``
+     - ``clknet_leaf_11_s_axil_aclk``
    * - spare_4_1
-     - 97.1
-     - 47.7
-     - ``clk``
-     - ``g_lane[5].u_lane.u_gate.u_icg_leaf126_gclk``
-   * - spare_4_2
-     - 97.0
-     - 54.8
-     - ``clk``
-     - ``g_lane[5].u_lane.u_gate.u_icg_leaf130_gclk``, ``g_lane[5].u_lane.u_gate.u_icg_leaf131_gclk``
-   * - spare_4_3
-     - 96.7
-     - 75.5
-     - ``clk``
-     - ``g_lane[5].u_lane.u_gate.u_icg_leaf132_gclk``
-   * - spare_5_0
-     - 120.0
-     - 47.1
-     - ``clk``
-     - ``g_lane[7].u_lane.u_gate.u_icg_leaf110_gclk``
-   * - spare_5_1
-     - 109.2
-     - 47.4
-     - ``clk``
-     - ``g_lane[6].u_lane.u_gate.u_icg_leaf49_gclk``, ``g_lane[6].u_lane.u_gate.u_icg_leaf50_gclk``
-   * - spare_5_2
-     - 118.7
-     - 55.1
-     - ``clk``
-     - ``g_lane[7].u_lane.u_gate.u_icg_leaf115_gclk``, ``g_lane[7].u_lane.u_gate.u_icg_leaf116_gclk``
-   * - spare_5_3
-     - 118.2
-     - 75.6
-     - ``clk``
-     - ``g_lane[7].u_lane.u_gate.u_icg_leaf119_gclk``
-   * - spare_6_0
-     - 140.2
-     - 46.8
-     - ``clk``
-     - ``g_lane[8].u_lane.u_gate.u_icg_leaf93_gclk``
-   * - spare_6_1
-     - 151.0
+     - 97.2
      - 47.5
-     - ``clk``
-     - ``g_lane[9].u_lane.u_gate.u_icg_leaf13_gclk``
-   * - spare_6_2
-     - 139.8
-     - 54.3
-     - ``clk``
-     - ``g_lane[8].u_lane.u_gate.u_icg_leaf101_gclk``
-   * - spare_6_3
-     - 140.0
-     - 75.6
-     - ``clk``
-     - ``g_lane[8].u_lane.u_gate.u_icg_leaf127_gclk``
-   * - spare_7_0
-     - 162.2
-     - 47.4
-     - ``clk``
-     - ``g_lane[9].u_lane.u_gate.u_icg_leaf91_gclk``
-   * - spare_7_1
-     - 161.7
+     - ``clk``, gate of lane 5
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf129_gclk``
+   * - spare_4_2
+     - 97.2
      - 55.1
-     - ``clk``
-     - ``g_lane[9].u_lane.u_gate.u_icg_leaf107_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf108_gclk``
-   * - spare_7_2
-     - 161.9
-     - 62.5
-     - ``clk``
-     - ``g_lane[9].u_lane.u_gate.u_icg_leaf111_gclk``
-   * - spare_7_3
-     - 161.8
+     - ``clk``, gate of lane 5
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf133_gclk``, ``g_lane[5].u_lane.u_gate.u_icg_leaf134_gclk``
+   * - spare_4_3
+     - 97.2
      - 75.6
-     - ``clk``
-     - ``g_lane[9].u_lane.u_gate.u_icg_leaf119_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf128_gclk``
+     - ``clk``, gate of lane 5
+     - ``g_lane[5].u_lane.u_gate.u_icg_leaf135_gclk``
+   * - spare_5_0
+     - 120.4
+     - 47.0
+     - ``clk``, gate of lane 7
+     - ``g_lane[7].u_lane.u_gate.u_icg_leaf86_gclk``
+   * - spare_5_1
+     - 110.2
+     - 47.5
+     - ``clk``, gate of lane 6
+     - ``g_lane[6].u_lane.u_gate.u_icg_leaf131_gclk``, ``g_lane[6].u_lane.u_gate.u_icg_leaf133_gclk``
+   * - spare_5_2
+     - 118.8
+     - 55.1
+     - ``clk``, gate of lane 7
+     - ``g_lane[7].u_lane.u_gate.u_icg_leaf103_gclk``, ``g_lane[7].u_lane.u_gate.u_icg_leaf106_gclk``
+   * - spare_5_3
+     - 118.8
+     - 75.6
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf31_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf52_gclk``
+   * - spare_6_0
+     - 140.4
+     - 47.0
+     - ``clk``, gate of lane 8
+     - ``g_lane[8].u_lane.u_gate.u_icg_leaf26_gclk``, ``g_lane[8].u_lane.u_gate.u_icg_leaf27_gclk``
+   * - spare_6_1
+     - 151.2
+     - 47.5
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf80_gclk``
+   * - spare_6_2
+     - 140.4
+     - 54.5
+     - ``clk``, gate of lane 8
+     - ``g_lane[8].u_lane.u_gate.u_icg_leaf28_gclk``
+   * - spare_6_3
+     - 140.4
+     - 75.6
+     - ``clk``, gate of lane 8
+     - ``g_lane[8].u_lane.u_gate.u_icg_leaf60_gclk``, ``g_lane[8].u_lane.u_gate.u_icg_leaf64_gclk``
+   * - spare_7_0
+     - 162.0
+     - 47.5
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf94_gclk``
+   * - spare_7_1
+     - 162.0
+     - 55.1
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf121_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf122_gclk``
+   * - spare_7_2
+     - 162.0
+     - 62.6
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf127_gclk``
+   * - spare_7_3
+     - 162.0
+     - 75.6
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf127_gclk``
+   * - spare_lane2_0
+     - 38.3
+     - 105.0
+     - ``clk``, gate of lane 2
+     - ``g_lane[2].u_lane.u_gate.u_icg_leaf47_gclk``, ``g_lane[2].u_lane.u_gate.u_icg_leaf60_gclk``
+   * - spare_lane3_0
+     - 54.1
+     - 89.4
+     - ``clk``, gate of lane 3
+     - ``g_lane[3].u_lane.u_gate.u_icg_leaf36_gclk``, ``g_lane[3].u_lane.u_gate.u_icg_leaf37_gclk``
+   * - spare_lane9_0
+     - 131.6
+     - 64.7
+     - ``clk``, gate of lane 9
+     - ``g_lane[9].u_lane.u_gate.u_icg_leaf44_gclk``, ``g_lane[9].u_lane.u_gate.u_icg_leaf45_gclk``
+   * - spare_register_port
+     - 49.2
+     - 1.8
+     - ``s_axil_aclk``
+     - ``clknet_leaf_7_s_axil_aclk``
 
-The map ends with the cells and the utilization of the layout, where taps, end caps, fill and decaps are not counted::
+The layout holds 58,262 standard cells of 8,615.7 um2, and 57,378 of 8,522.7 um2 without the spares, where taps, end caps, fill and decaps are not counted. With the macros they take 61.7% of the core of the L, and 61.3% without the spares.
 
-    71844 standard cells of 9126.8 um2, 71028 of 9041.4 um2 without the spares; utilization of the L 64.2 %, 63.8 % without the spares
-
-A metal-only change starts from the routed database of release 1.1, changes no cell, place, fill or pin, and only adds or changes wires and vias. The routed DEF and GDS of release 1.1 have the sha256 sums below, by which a rebuilt base is recognized as the released one, and the ECO stage of release 1.2 stops unless the DEF has its sum. A second fresh clone with an empty build folder at commit 7d78767 rebuilt the files of both releases to the same sums (run record Release 1.2).
+A metal-only change starts from the routed database of the release, changes no cell, place, fill or pin, and only adds or changes wires and vias. The routed DEF and GDS of release 2.0 have the sha256 sums below, by which a rebuilt layout is recognized as the released one. A second fresh clone with an empty build folder rebuilt both files to the same sums. The sums of releases 1.1 and 1.2 are given in run record Release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - sha256
-   * - ``build/eco/solent_sic.def``
-     - ``51e994b5595c3eeb9ee16c1ca986ea2ece759d70d0820e77d1d3f4fb193ac34d``
+   * - ``build/threshold/solent_sic.def``
+     - ``22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112``
    * - ``build/gds/solent_sic.gds``
-     - ``e5693716264834d47b4deb09e77da0d25e8471679e8279e979bc45c33c2000e3``
-   * - ``build/stall_flag/eco/solent_sic.def`` (release 1.2)
-     - ``a18016196637b04948b7726db5edb86051962d843688973615d7ba94dd808328``
-   * - ``build/stall_flag/gds/solent_sic.gds`` (release 1.2)
-     - ``1d9028257391893c2d897519536aadb3cb943f49700645a5514f71bb6d30fa6b``
+     - ``eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24``
 
-Solent-SIC floorplan, section Metal-only changes, gives the mapping of release 1.2, with each spare pin and the driver, load, wire and slew of every net that it made or tapped, and works a second change against this map on paper: the first-term flag of a lane's accumulator delayed by one cycle, which takes a spare flop and in most lanes an inverter. It also finds a limit of the rule that clocks a module by the lane span it stands in. A module in a lane's span stands near the lane's banks, but the accumulators of lanes 0 to 8 stand in the elbow, whose modules take the ungated ``clk``. In lane 5 the whole flag chain stands in the elbow, and in lane 7 the flag starts in the span of lane 5, so in these two lanes the delayed flag takes 164.5 and 89.5 um of new wire from a module on the lane's own gate. A flop of a nearer elbow module would also sample while the lane's gate is closed, and could then hold a newer value than the flop of the RTL change.
+Solent-SIC floorplan, section Metal-only changes, gives the mapping of release 1.2 and works a second change on paper, the first-term flag of a lane's accumulator delayed by one cycle, which takes a spare flop and in some lanes an inverter. On the release 1.1 layout the flag chains of lanes 5 and 7 stood far from every module on their own gates and took 164.5 and 89.5 um of new wire, which led to the lane rule. On the release 2.0 layout these two lanes take 33.0 and 19.7 um.
 
 Supplies
 --------
 
 The block has one supply, ``VDD``, and ground ``VSS``. Their pins are the vertical M9 straps, 1.6 um wide, each net every 21.6 um, eight shapes a net. The four straps of each net over the west half run the full height of the L, and the four over the south arm stop at the notch. Below them M8 straps run every 5.4 um. The chip's mesh must land on the M9 straps.
 
-.. list-table:: Static IR drop, whole sign-off of release 1.2, the same as release 1.1
+.. list-table:: Static IR drop, whole sign-off of release 2.0
    :header-rows: 1
 
    * - Rail
@@ -719,13 +721,13 @@ The block has one supply, ``VDD``, and ground ``VSS``. Their pins are the vertic
      - 2%
      - Tap bank of lane 4, (80.012, 130.992) um
    * - ``VSS``
-     - 1.47% (10.3 mV)
+     - 1.48% (10.3 mV)
      - 2%
      - Tap bank of lane 4, (80.012, 130.224) um
 
-The drop is static, with ideal supplies on the M9 pin shapes and a 0.7 V supply. The drop of the chip grid up to those pins adds to that of the block. The block is held to 2% per rail and uses up to 1.47%, so the chip grid must fit in the share of the rail budget that the chip keeps for its own level. The analysis takes each macro at its Liberty power on the ``workload`` run of the testbench, to which it adds the power that the specification assumes.
+The drop is static, with ideal supplies on the M9 pin shapes and a 0.7 V supply. The drop of the chip grid up to those pins adds to that of the block. The block is held to 2% per rail and uses up to 1.48%, so the chip grid must fit in the share of the rail budget that the chip keeps for its own level. The analysis takes each macro at its Liberty power on the ``workload`` run of the testbench, to which it adds the power that the specification assumes.
 
-.. list-table:: Macro power in the IR analysis, IR report of ``make views``
+.. list-table:: Macro power in the IR analysis, Liberty power of the whole sign-off's power run with the power assumed
    :header-rows: 1
 
    * - Macro
@@ -745,12 +747,12 @@ The drop is static, with ideal supplies on the M9 pin shapes and a 0.7 V supply.
      - 0.8 mW each
      - 3.91 mW
 
-The whole sign-off gives a power of 195.2 mW at TT on the ``workload`` run of the testbench, with activity from a simulation without cell delays. It rests on the macros' typical-only Liberty, so it is an estimate.
+The whole sign-off gives a power of 194.95 mW at TT on the ``workload`` run of the testbench, with activity from a simulation without cell delays. It rests on the macros' typical-only Liberty, so it is an estimate. The leakage of the standard cells is 58.3 uW at TT and 469.1 uW at SS (``make leakage``, with the macros apart).
 
 Views
 -----
 
-The views of release 1.2 are made from the routed database of its ECO stage (``build/stall_flag/eco``) and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic_stall_flag``). ``make views`` builds all of them into ``build/stall_flag/views/``, and ``make views VIEWS_RELEASE=1.1`` builds those of release 1.1 from ``build/eco`` into ``build/views/``. Each part has its own target. The targets read the layout by path and start no layout stage, so a missing database fails them. Each is redone only when the content of its inputs changes. The views are never committed.
+The views of release 2.0 are made from the routed database of the threshold stage (``build/threshold``) and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic``). ``make views`` builds all of them into ``build/views/``. Each part has its own target. The targets read the layout by path and start no layout stage, so a missing database fails them. Each is redone only when the content of its inputs changes. The views are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -760,8 +762,8 @@ The views of release 1.2 are made from the routed database of its ECO stage (``b
      - Target
      - Held to
    * - Layout
-     - ``build/stall_flag/gds/solent_sic.gds`` (release 1.1: ``build/gds/solent_sic.gds``)
-     - ``make stall-flag-gds`` (release 1.1: ``make layout``)
+     - ``build/gds/solent_sic.gds``
+     - ``make layout``
      - DRC and LVS of the sign-off run
    * - Abstract
      - ``lef/solent_sic.lef``
@@ -798,6 +800,8 @@ The views of release 1.2 are made from the routed database of its ECO stage (``b
 
 The comparisons of the abstract, the timing views, the chain list and the IR report, and the guards of the SPEF, SDC, pin table and spare-cell map, are each seen to fail on a bad input kept in ``tests/cases/``. These are an abstract with one pin moved by a pitch and one with a pin on the wrong layer, a lone cell with one setup arc changed by 25 ps, a chain list that the stitch reversed, a sign-off run that judged another layout, extraction rules of two RC corners and a layout without wires, constraints with a clock-group command that the timer writes over several lines, a port 48 nm off the edge, a pin table with one port moved by one track, and a layout without spare cells.
 
+Releases 1.2 and 1.1 are built from commit 23800db. After ``git checkout 23800db``, ``make gds stall-flag`` builds the layouts of both, ``make views`` builds the views of release 1.2 into ``build/stall_flag/views/``, and ``make views VIEWS_RELEASE=1.1`` those of release 1.1 into ``build/views/``. Release 1.0 is built by ``make layout`` and ``make views`` at commit 0037861.
+
 Abstract
 ^^^^^^^^
 
@@ -809,7 +813,7 @@ The kit's technology LEF has its OVERLAP layer commented out, so a tool that rea
     PASS pins: 373 pins and 387 shapes at the positions and on the layers of the layout
     PASS obstructions: the L on M1, M2, M3, M4, M5, M6, M7, M8
     PASS outline: OVERLAP is the die of 6 corners, 21261.8 um2
-    compare_lef: build/views/lef/solent_sic.lef agrees with build/eco/solent_sic.def
+    compare_lef: build/views/lef/solent_sic.lef agrees with build/threshold/solent_sic.def
 
 The first pass gives the same lines, except that it cannot read the outline.
 
@@ -840,7 +844,7 @@ Timing views
      - SS, as ``func_ss``
      - Scan shift
 
-The cell is ``solent_sic`` in every view. The router writes each view from the routed database and the SPEF of the ECO stage, with its corner loaded alone. It reads the constraints of the mode without their ``set_driving_cell`` lines (run-time copies in ``lib/func.sdc`` and ``lib/shift.sdc``), so that no arc holds the delay of a driver on a clock port. The hand-off constraints are those of ``sdc/``.
+The cell is ``solent_sic`` in every view. The router writes each view from the routed database and the SPEF of the threshold stage, with its corner loaded alone. It reads the constraints of the mode without their ``set_driving_cell`` lines (run-time copies in ``lib/func.sdc`` and ``lib/shift.sdc``), so that no arc holds the delay of a driver on a clock port. The hand-off constraints are those of ``sdc/``.
 
 The setup and hold arcs of the inputs include the block's derates. The clock-to-output arcs include none, so the chip must derate the cell as the long-life grade does, with a ``set_timing_derate`` that names no objects. A port that no timed path reaches has no arc: ``scan_en``, which both modes hold constant, ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axil_wdata[31:16]``, ``s_axil_wstrb[3:2]``, ``s_axil_bresp[1:0]`` and ``s_axil_rresp[0]``.
 
@@ -854,35 +858,35 @@ Each view is read back in OpenSTA as a lone cell, with the block's clocks, uncer
      - Outputs against the block
      - Outputs against the sign-off
    * - ``func_ss``
-     - +0.17 / -14.38 ps
-     - +0.11 / -1.70 ps
-     - +5.73 / -6.32 ps
+     - +0.16 / -14.50 ps
+     - +0.11 / -1.86 ps
+     - +4.13 / -6.82 ps
    * - ``func_tt``
-     - +0.11 / -9.81 ps
-     - +0.05 / -2.04 ps
-     - +3.00 / -4.86 ps
+     - +0.04 / -9.86 ps
+     - +0.10 / -1.85 ps
+     - +2.48 / -4.58 ps
    * - ``func_ff``
-     - +0.05 / -7.16 ps
-     - +0.10 / -1.90 ps
-     - +2.45 / -3.55 ps
+     - +0.07 / -7.23 ps
+     - +0.12 / -1.59 ps
+     - +1.80 / -3.47 ps
    * - ``shift_ss``
-     - +0.17 / -14.38 ps
-     - +0.11 / -1.70 ps
-     - +5.73 / -6.32 ps
+     - +0.16 / -14.50 ps
+     - +0.11 / -1.86 ps
+     - +4.13 / -6.82 ps
 
-The widest gap is the hold of ``s_axil_wdata[8]``, where the view is 14.4 ps more pessimistic than the block at SS. Its path runs from the port buffer into one AO32x1 cell, whose arc the router timed 13 ps faster than OpenSTA when this was traced on an earlier layout. The outputs differ more from the sign-off than from the block because the sign-off extracts the layout with its own tools. On an earlier layout, the block timed on the sign-off's SPEF matched the sign-off's output slacks to 0.01 ps. The per-interface figures are in ``lib/*/compare.txt``.
+The widest gap is the hold of ``s_axil_araddr[10]``, where the view is 14.5 ps more pessimistic than the block at SS. The outputs differ more from the sign-off than from the block because the sign-off extracts the layout with its own tools. On an earlier layout, the block timed on the sign-off's SPEF matched the sign-off's output slacks to 0.01 ps. The per-interface figures are in ``lib/*/compare.txt``.
 
 Netlists and scan chains
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``netlist/solent_sic.v`` is the scan-inserted netlist as routed, with its 71,844 standard cells (816 of them spare) and 22 macros and without physical-only cells, for timing and simulation. ``netlist/solent_sic.physical.v`` adds the 70,351 physical-only cells (tap, end cap, fill and decap cells of 22 masters) and the supply pins of every cell, for LVS.
+``netlist/solent_sic.v`` is the scan-inserted netlist as routed, with its 58,262 standard cells (884 of them spare) and 22 macros and without physical-only cells, for timing and simulation. ``netlist/solent_sic.physical.v`` adds the 69,115 physical-only cells (tap, end cap, fill and decap cells of 22 masters) and the supply pins of every cell, for LVS.
 
-``netlist/scan_chains.txt`` gives, for each chain, its scan input and output, clock domain, length and flop order, traced through the routed netlist. Every SDFH stage inverts through QN, and the list gives each flop's polarity and that of ``scan_out``. The trace is held to the stitch list of the place stage, and on the release 1.1 layout its 31 chains over 8,303 flops (155 to 272 long) agree with it.
+``netlist/scan_chains.txt`` gives, for each chain, its scan input and output, clock domain, length and flop order, traced through the routed netlist. Every SDFH stage inverts through QN, and the list gives each flop's polarity and that of ``scan_out``. The trace is held to the stitch list of the place stage, and on the release 2.0 layout its 31 chains over 8,312 flops (149 to 273 long) agree with it.
 
 Parasitics
 ^^^^^^^^^^
 
-``spef/solent_sic.spef`` holds the parasitics of all 77,009 nets of the routed layout, extracted in OpenROAD with the kit's ``rcx_patterns.rules`` and the via resistances of its ``setRC.tcl``. The kit has one extraction rule set, so the one file serves the SS, TT and FF corners alike (``spef/solent_sic.corners.txt``). The sign-off run extracts the layout with its own tools, so timing on this SPEF differs from the sign-off by a few picoseconds. The worst setup at SS is +33.0 ps on both, and the worst hold path of the sign-off, from ``g_lane[4].u_lane.frame_read_q`` to the scan input of ``g_lane[4].u_lane.frame_busy[2]`` at FF, has +8.9 ps on both.
+``spef/solent_sic.spef`` holds the parasitics of the 63,296 nets of the routed layout that have a load, extracted in OpenROAD with the kit's ``rcx_patterns.rules`` and the via resistances of its ``setRC.tcl``. The kit has one extraction rule set, so the one file serves the SS, TT and FF corners alike (``spef/solent_sic.corners.txt``). The sign-off run extracts the layout with its own tools, so timing on this SPEF differs from the sign-off by a few picoseconds. The threshold stage, which extracts with the same rules, ends at +17.6 ps of setup at SS and +7.8 ps of hold at FF, where the sign-off gives +21.3 and +8.7 ps.
 
 Constraints
 ^^^^^^^^^^^
@@ -892,24 +896,24 @@ Constraints
 Pin table
 ^^^^^^^^^
 
-``pins/solent_sic.pins.txt`` gives each of the 371 signal ports with its direction, edge, offset along the edge, layer and centre, and the two supply ports with their 8 shapes on M9. The notch edges are measured from the inner corner and the outer edges from the corner nearer the origin. Before the table is written, the pins and pin_order checks of the floorplan check run on the same DEF, and on the release 1.1 layout they found all 66 transmit reference pins in the written order, each within 0.048 um past its offset. The table is then compared with the pin assignment, port by port in edge, offset and layer, and deleted where a port differs. On the release 1.1 layout all 371 ports matched. The tables of section Outline and notch come from this file.
+``pins/solent_sic.pins.txt`` gives each of the 371 signal ports with its direction, edge, offset along the edge, layer and centre, and the two supply ports with their 8 shapes on M9. The notch edges are measured from the inner corner and the outer edges from the corner nearer the origin. Before the table is written, the pins and pin_order checks of the floorplan check run on the same DEF, and on the release 2.0 layout they found all 66 transmit reference pins in the written order, each within 0.048 um past its offset. The table is then compared with the pin assignment, port by port in edge, offset and layer, and deleted where a port differs. On the release 2.0 layout all 371 ports matched. The tables of section Outline and notch come from this file.
 
 Reports
 ^^^^^^^
 
 ``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 1.2 layout is committed as ``runs/handoff_reports.rst``.
 
-On the views' own extraction the clock-pin transition is at most 44.8 ps at SS, 34.9 ps at TT and 31.7 ps at FF in both modes, over 11,969 pins, against 50 ps. The trunk nets lie 98.7% on M6 and M7, of 7,154.9 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The port timing and the clock insertion delay of the release 1.1 layout are given in sections Port timing and Clocks. The summary at the end of each timing report gives the worst slack over both clocks, 8.9 ps of hold at FF in mode func.
+On the views' own extraction the clock-pin transition is at most 44.8 ps at SS, 34.9 ps at TT and 31.7 ps at FF in both modes, over 11,969 pins, against 50 ps. The trunk nets lie 98.7% on M6 and M7, of 7,154.9 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The summary at the end of each timing report gives the worst slack over both clocks, 8.9 ps of hold at FF in mode func.
 
 Limits of the hand-off
 ----------------------
 
 The three macros are the kit's fake memories. Each has a single Liberty view, made at 0.7 V and 25 C, which the grade set-up derates by 0.90 early and 1.14 late, and no layout. Timing through the macros, the static IR drop and the power therefore rest on typical-only models and are estimates. The GDS holds the macros as empty cells, so the deck checks DRC and LVS at their LEF pins only.
 
-In the whole sign-off the DRC deck ran on 58 of the 289 windows of the die, and LVS traced the metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck. Antenna rules are not checked, because the kit has none. The same run proved the final netlist equal to the synthesized one. Against the RTL, 1,174 of 27,454 compare points rest on 20,000 random cycles rather than a proof.
+In the whole sign-off the DRC deck ran on 58 of the 289 windows of the die, and LVS traced the metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck. Antenna rules are not checked, because the kit has none. The same run proved the final netlist equal to the synthesized one. Against the RTL, 1,174 of 27,474 compare points rest on 20,000 random cycles rather than a proof.
 
-The clock slew figure of the sign-off command, 25.2 ps, covers only the 8,303 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the release 1.1 layout it reads 45.0 ps at SS, 34.4 ps at TT and 31.1 ps at FF over 11,969 pins, in both modes.
+The clock slew figure of the sign-off command, 26.3 ps, covers only the 8,312 register clock pins at TT, against a bar of 60 ps. The grade's 50 ps limit on every pin of both trees is held by the project's own clock slew check (``make check-clock-slew``). On the release 2.0 layout it reads 45.1 ps at SS, 35.5 ps at TT and 31.5 ps at FF over 11,794 pins, in both modes. The own trunk check finds 98.8% of the 7,306.2 um of trunk on M6 and M7.
 
-Release 1.2 is the first metal-only change on the spare cells. It was simulated in the patched testbench, proved equal to the patched RTL, timed and signed off on its own configuration (run record Release 1.2). The delayed first-term flag of Solent-SIC floorplan, section Metal-only changes, was worked on paper only.
+The delayed first-term flag of Solent-SIC floorplan, section Metal-only changes, was worked on paper only, on the layouts of releases 1.1 and 2.0.
 
-No item is open, and there is no ``signoff/pending``. Release 1.2 is signed off on the whole sign-offs of both configurations in its release build, and the release run of the change (``signoff run signoff/solent_sic_stall_flag.toml --release``, at commit 304561f on the same build) ended SIGNOFF PASS with 31 checks passed and nothing open (run record Release 1.2). Release 1.1 is signed off on its whole sign-off, and the release run of the sign-off command (``signoff run signoff/solent_sic.toml --release``, at commit 007c261 on the same build) ended SIGNOFF PASS with 30 checks passed and nothing open. Release 1.0 is the layout of commit 4fe68a9. Its release run, at commit 0e59499, passed in the same way, and a replay in a fresh clone at commit 0155dfd rebuilt it to the byte (run record Final whole sign-off).
+No item is open, and there is no ``signoff/pending``. Release 2.0 is signed off on the whole sign-off of its release build, which ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record do not apply), and every own check passed (run record Release 2.0). @RELEASE_RUN@ Releases 1.2 and 1.1 were signed off at commits 304561f and 007c261 by their release runs (run records Release 1.2 and Release 1.1). Release 1.0 is the layout of commit 4fe68a9, and its release run, at commit 0e59499, passed in the same way (run record Final whole sign-off).
