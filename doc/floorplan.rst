@@ -259,7 +259,7 @@ Threshold by slack
 
 The last layout stage, ``flow/threshold.tcl``, raises logic cells to a higher threshold of the same footprint on the routed and repaired layout, which needs no new routing. It extracts the routed wires and times both corners, and then swaps one cell at a time with ``replace_cell`` on incremental timing. SLVT cells are taken first and LVT cells after them, each flavour in order of falling slack (the worst setup slack at SS through the cell's outputs). An SLVT cell tries RVT and then LVT, and an LVT cell tries RVT. A step from SLVT saves about eight times the leakage of a step from LVT, and in plain order of falling slack the LVT cells with more slack used up the slack of paths that they share with SLVT cells (64.3 against 58.3 uW at TT on the same layout, run record Release 2.0).
 
-Each swap is charged at its derated delay against every path through the cell and through its loads. It is undone when the worst setup slack at SS over the pins of the swapped cell, of the cells that drive its inputs or of the cells that its outputs drive falls below the floor. The floor is the higher of the block's worst setup slack before the stage and +21.2 ps (the setup slack of release 1.0) plus the gap between the flow's timing and the sign-off's, -4.2 ps as measured on this flow, so the stage never lowers the worst slack. A swap is also undone when the swapped driver's output transition at SS passes 72 ps, since a swap can raise it by 22 to 40%, or when its input capacitance takes a net that feeds it past the grade's 80 ps. A swap can move transitions beyond the cells that the guard reads, so after the pass, while the worst slack lies below the floor, the latest swap within two nets of the worst path is undone.
+Each swap is charged at its derated delay against every path through the cell and through its loads. It is undone when the worst setup slack at SS over the pins of the swapped cell, of the cells that drive its inputs or of the cells that its outputs drive falls below the floor. The floor is the higher of the block's worst setup slack before the stage and +21.2 ps (the setup slack of release 1.0) plus the gap between the flow's timing and the sign-off's, which was measured as -4.2 and -3.6 ps on two layouts of this flow and is taken as -3.5 ps. The stage never lowers the worst slack, and where the layout starts below the floor it slows no path that lies below it. A swap is also undone when the swapped driver's output transition at SS passes 72 ps, since a swap can raise it by 22 to 40%, or when its input capacitance takes a net that feeds it past the grade's 80 ps. A swap can move transitions beyond the cells that the guard reads, so after the pass, while the worst slack lies below the floor, the latest swap within two nets of the worst path is undone.
 
 Clock tree cells and clock gates keep their threshold, and so do the registers that a data port or a macro pin reaches through logic alone (2,774 of them), so that insertion delay, port skew and the hold at the macros stay as the tree was built for them. Spare cells are dont_touch and stay RVT. The stage fails on any slew, capacitance or fanout violation at its end (with ``scan_en`` free), on setup below the floor and on negative hold, and writes every swap and undo with its reason to ``build/threshold/swaps.txt``. ``make threshold-case`` runs it on a small routed case in ``tests/cases``, where a buffer's swap passes 72 ps and an inverter's swap to RVT goes below a fixed floor, and holds both undos, the inverter's LVT swap and the clock buffer left untried.
 
@@ -271,17 +271,17 @@ Clock tree cells and clock gates keep their threshold, and so do the registers t
    * - Candidates
      - 14,454 logic cells and registers
    * - Swaps kept
-     - SLVT to RVT 2,219, SLVT to LVT 1,138, LVT to RVT 5,398
+     - SLVT to RVT 2,216, SLVT to LVT 1,137, LVT to RVT 5,396
    * - Tries undone
-     - 6,282 by the floor, 2,583 by transition, 29 restored after the pass
+     - 6,290 by the floor, 2,584 by transition, none restored after the pass
    * - Worst setup at SS (flow's timing)
-     - +17.56 ps before, +17.57 ps after, floor +17.56 ps
+     - +17.56 ps before, +17.60 ps after, floor +17.70 ps
    * - Logic cells RVT, LVT, SLVT
-     - 43,058, 9,803, 5,401 before, 50,646, 5,572, 2,044 after
+     - 43,058, 9,803, 5,401 before, 50,670, 5,544, 2,048 after
    * - Standard-cell leakage at TT (``make leakage``)
-     - 119.9 uW before, 58.3 uW after (469.0 uW at SS)
+     - 119.9 uW before, 58.3 uW after (469.1 uW at SS)
    * - Run time
-     - 80 s on 4 threads, 75 s of it in the swaps
+     - 92 s on 4 threads, 87 s of it in the swaps
 
 Floorplan check
 ---------------
@@ -447,12 +447,12 @@ The rules add four modules and move eight to another clock, so the place stage h
 Metal-only changes
 ------------------
 
-Release 1.2 makes the first metal-only change on the spare cells of release 1.1, the output stall flag at register offset 0x010. A second change, a lane control term delayed by one cycle, was tried on paper only, first on the release 1.1 layout and again on that of release 2.0, and is kept below as a worked case. Places of the stall flag were read from the routed DEF of the release 1.1 layout, whose sha256 is recorded in ``eco/stall_flag/base.sha256``.
+Release 1.2 makes the first metal-only change on the spare cells of release 1.1, the output stall flag at register offset 0x010. A second change, a lane control term delayed by one cycle, was tried on paper only, first on the release 1.1 layout and again on that of release 2.0, and is kept below as a worked case. Places of the stall flag were read from the routed DEF of the release 1.1 layout (sha256 ``51e994b5…93ac34d``). The change's stage script, patch and sign-off configuration stand at commit 23800db, and release 2.0 builds the flag from its RTL.
 
 Output stall flag (release 1.2)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The flag and its rules are given in the specification (section Output stall flag) and the interface. The stage script ``flow/stall_flag.tcl`` opens the routed database of release 1.1, stops unless its DEF has the recorded sha256, connects 20 spare gates, an inverter and four buffers in five modules and one spare ``clk`` flop, and routes the touched nets incrementally. No cell is added, removed, moved or resized, the filler stays, and M8, M9 and V8 are not touched. The script writes ``build/stall_flag/eco/nets.txt`` (every touched net with its driver, load, wire and slew at SS) and ``paths.rpt`` (the three new paths).
+The flag and its rules are given in the specification (section Output stall flag) and the interface. The stage script of release 1.2, ``flow/stall_flag.tcl`` at commit 23800db, opens the routed database of release 1.1, stops unless its DEF has the recorded sha256, connects 20 spare gates, an inverter and four buffers in five modules and one spare ``clk`` flop, and routes the touched nets incrementally. No cell is added, removed, moved or resized, the filler stays, and M8, M9 and V8 are not touched. The script writes ``build/stall_flag/eco/nets.txt`` (every touched net with its driver, load, wire and slew at SS) and ``paths.rpt`` (the three new paths).
 
 The mapping started from a status bit worked on paper for release 1.1 (20 cells in four modules) and changed in three places:
 
@@ -909,7 +909,7 @@ The accumulator of a lane starts a sum on the first-term flag ``first_d5``, whic
 
 The spare flop takes the flag at a net of the chain between the two flops (the tap), and its QN drives the rest of the chain from an input pin that is moved off the chain (the cut). A spare flop has only QN, so a spare inverter follows it where the polarity at the cut is that of the tap. The chains also carry scan connections, and a scan input fed from the spare flop would join two scan chains in shift, so a chain is cut only below its last scan input. On the release 1.1 layout this took 21.3 to 43.8 um of new wire in eight lanes, but 164.5 um in lane 5 and 89.5 um in lane 7, whose flag chains stood far from every module on their own gate. These two lanes led to the lane rule (section Lane and register port modules).
 
-On the release 2.0 layout (threshold stage DEF, sha256 ``2000783fe4d5af8cedb0112bbbd3eb72317435f380f3ff190e8dce292e025472``) the last scan input of every chain is on the QN net of ``first_d4`` itself, so the cut can be made at any input from the first cell after ``first_d4`` down to the D pin of ``first_d5``. Each lane takes the tap, the cut and the spare flop with the least new wire, from every module whose flops are clocked by a leaf of the lane's gate (``build/place/spares.txt``). Positions are cell centres.
+On the release 2.0 layout (a build whose threshold stage DEF, sha256 ``2000783fe4d5af8cedb0112bbbd3eb72317435f380f3ff190e8dce292e025472``, has the cells, places and wires of the release and differs from it only in the threshold of 127 cells, since the release's stage took a floor 0.14 ps higher) the last scan input of every chain is on the QN net of ``first_d4`` itself, so the cut can be made at any input from the first cell after ``first_d4`` down to the D pin of ``first_d5``. Each lane takes the tap, the cut and the spare flop with the least new wire, from every module whose flops are clocked by a leaf of the lane's gate (``build/place/spares.txt``). Positions are cell centres.
 
 .. list-table:: The delayed flag in each lane on the release 2.0 layout
    :header-rows: 1

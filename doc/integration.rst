@@ -5,7 +5,7 @@ Solent-SIC is taken into the chip as a hardened block, one instance for each ant
 
 This page describes release 2.0, a new revision of every mask. The block was synthesized, placed, clocked and routed again with the function, pins and outline of release 1.2, and takes less cell area and less standard-cell leakage. Release 1.1 added spare cells to the layout of release 1.0, and release 1.2 used some of them to add STATUS at offset 0x010 in the metal layers alone. In release 2.0 that register is part of the RTL (section Output stall flag), so the register map is that of release 1.2. Each port stands at the written place that it has had since release 1.0, so the four releases are pin-compatible (section Pins) and release 2.0 drops into the chip in place of release 1.2. The layout carries 52 spare modules for later changes in the metal layers (section Spare cells).
 
-The figures on this page come from the release build of release 2.0, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder at commit @COMMIT@ (run record Release 2.0). Stage figures are those of the logs of the layout flow, sign-off figures those of the whole sign-off of ``signoff/solent_sic.toml`` inside the same ``make signoff``, and own-check figures those of the project's own checks on the same layout. View figures come from ``make views`` on the same build. The whole sign-off ended SIGNOFF PASS and every own check passed, so this layout is release 2.0 (section Limits of the hand-off).
+The figures on this page come from the release build of release 2.0, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder at commit 0f49541 (run record Release 2.0). Stage figures are those of the logs of the layout flow, sign-off figures those of the whole sign-off of ``signoff/solent_sic.toml`` inside the same ``make signoff``, and own-check figures those of the project's own checks on the same layout. View figures come from ``make views`` on the same build at commit 82780e6, which changes no input of the layout. The whole sign-off ended SIGNOFF PASS and every own check passed, so this layout is release 2.0 (section Limits of the hand-off).
 
 Outline and notch
 -----------------
@@ -901,9 +901,9 @@ Pin table
 Reports
 ^^^^^^^
 
-``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 1.2 layout is committed as ``runs/handoff_reports.rst``.
+``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 2.0 layout is committed as ``runs/handoff_reports.rst``.
 
-On the views' own extraction the clock-pin transition is at most 44.8 ps at SS, 34.9 ps at TT and 31.7 ps at FF in both modes, over 11,969 pins, against 50 ps. The trunk nets lie 98.7% on M6 and M7, of 7,154.9 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The summary at the end of each timing report gives the worst slack over both clocks, 8.9 ps of hold at FF in mode func.
+On the views' own extraction the clock-pin transition is at most 45.2 ps at SS, 35.7 ps at TT and 31.8 ps at FF in both modes, over 11,794 pins, against 50 ps. The trunk nets lie 98.8% on M6 and M7, of 7,306.2 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The summary at the end of each timing report gives the worst slack over both clocks, 8.7 ps of hold at FF in mode func and 7.1 ps in mode shift, where the sign-off reads 8.7 ps in both.
 
 Limits of the hand-off
 ----------------------
@@ -916,4 +916,4 @@ The clock slew figure of the sign-off command, 26.3 ps, covers only the 8,312 re
 
 The delayed first-term flag of Solent-SIC floorplan, section Metal-only changes, was worked on paper only, on the layouts of releases 1.1 and 2.0.
 
-No item is open, and there is no ``signoff/pending``. Release 2.0 is signed off on the whole sign-off of its release build, which ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record do not apply), and every own check passed (run record Release 2.0). @RELEASE_RUN@ Releases 1.2 and 1.1 were signed off at commits 304561f and 007c261 by their release runs (run records Release 1.2 and Release 1.1). Release 1.0 is the layout of commit 4fe68a9, and its release run, at commit 0e59499, passed in the same way (run record Final whole sign-off).
+No item is open, and there is no ``signoff/pending``. Release 2.0 is signed off on the whole sign-off of its release build, which ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record do not apply), and every own check passed (run record Release 2.0). The release run of the sign-off command on the same build, ``signoff run signoff/solent_sic.toml --release`` at commit 0c7a44f, ended SIGNOFF PASS with 30 checks passed and nothing open, its record check holding the figures within 2% of ``runs/signoff.csv``. Releases 1.2 and 1.1 were signed off at commits 304561f and 007c261 by their release runs (run records Release 1.2 and Release 1.1). Release 1.0 is the layout of commit 4fe68a9, and its release run, at commit 0e59499, passed in the same way (run record Final whole sign-off).

@@ -296,7 +296,7 @@ A core reset that is asserted while a readback is in flight ends it with SLVERR 
 Output stall flag
 ^^^^^^^^^^^^^^^^^
 
-STATUS is added in release 1.2 as a metal-only change. In release 1.1 offset 0x010 is unmapped, so it reads zero with OKAY, and a write to it changes nothing and is answered OKAY.
+STATUS came in release 1.2 and stands unchanged in release 2.0. In release 1.1 offset 0x010 is unmapped, so it reads zero with OKAY, and a write to it changes nothing and is answered OKAY.
 
 RXOUT_STALL is a register of the core clock domain. It tells software that the sink of the cancelled stream has held a word back, so that the receive chain ahead of the block had to buffer. In the rules below a core edge is a rising edge of ``clk``, and every second core edge is also a register edge. Each rule is exact.
 

@@ -109,11 +109,17 @@ Results
    * - Idle latencies
      - 50 and 45 cycles, as the interface states
      - ``gaps``
-   * - Bench, coverage and mutants of the patched copy (release 1.2)
+   * - Bench, coverage and mutants of the patched copy of release 1.2
      - bench pass, 12 runs; 98.8% of lines, 97.8% of branches; mutants 28 of 30 and 18 of 20, the four survivors below, none in the new logic
      - whole sign-off of the change, ``signoff/solent_sic_stall_flag.toml`` (run record Release 1.2)
-   * - Planted faults of release 1.2
+   * - Planted faults of release 1.2, its metal-only change
      - a spare pin of the change moved to another signal caught by equiv, a clear that ignores the write data caught by ``stalls``
+     - same run
+   * - Bench, coverage and mutants of release 2.0, the stall flag in the base RTL
+     - bench pass, 12 runs; 98.8% of lines, 97.8% of branches; mutants 28 of 30 and 18 of 20, the same four survivors
+     - whole sign-off of release 2.0 (run record Release 2.0)
+   * - Planted faults of release 2.0
+     - grade set-up without aging caught by the grade check, tap write-back one cycle late caught by ``readback``, a clear that ignores the write data caught by ``stalls``
      - same run
    * - Random start states
      - all 144 runs pass: every run from random starts (``+verilator+rand+reset+2``) and from all ones (``+verilator+rand+reset+1``), seeds 1 to 6
