@@ -16,7 +16,7 @@ The goals read ``cell_area_um2`` 8615.7 (at most 8650), ``setup_slack_func_SS_ns
 
 Every own check passed on the 2.0 layout, and each was seen to fail on its bad input. The scan shift covered 31 chains over 8,312 scan flops with the 104 spare flops among them, the four-state reset run passed, the clock slew check read 45.1 ps at SS over 11,794 clock-tree pins, the trunk 98.8% on M6 and M7, the Vt mix 3.5% SLVT of the placed cells, the pin assignment 371 of 371 ports, the floorplan check every rule including the spare rules, and the leakage check 58.3 uW at TT against 62.68 uW. The routed DEF has sha256 ``22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112`` and the GDS ``eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24``. ``make gds`` in a second fresh clone at the same commit gave the same two sums, as did a first release build at commit a55fc37, whose later changes touched no input of the layout but the threshold stage's end check.
 
-``make views`` and ``make handoff-bad`` on that build, at commit 82780e6, which changes no input of the layout, built and read back every view: the abstract at the routed pins, the four timing views within their limits (958 arcs each), the chain list against the stitch list, the SPEF, both SDC files, the pin table (371 of 371 ports at their assigned places) and the spare map (52 modules of 17 cells, 58,262 standard cells of 8,615.7 um2, 61.7% of the L, 61.3% without the spares). The spare map first failed on the release build, because repair had sized 16 of the 104 spare flops up to SDFHx2 or SDFHx4, and its guard compared cell sizes. It now compares scan flops by function (commit 82780e6). The release run on the same build at commit 0c7a44f ended::
+``make views`` and ``make handoff-bad`` on that build, at commit 82780e6, which changes no input of the layout, built and read back every view: the abstract at the routed pins, the four timing views within their limits (958 arcs each), the chain list against the stitch list, the SPEF, both SDC files, the pin table (371 of 371 ports at their assigned places) and the spare map (52 modules of 17 cells, 58,262 standard cells of 8,615.7 um2, 61.7% of the L, 61.3% without the spares). The spare map first failed on the first release build (commit a55fc37), because repair had sized 16 of the 104 spare flops up to SDFHx2 or SDFHx4, and its guard compared cell sizes. It now compares scan flops by function (commit 82780e6). The release run on the same build at commit 0c7a44f ended::
 
     PASS  faults       3 of 3 items passed, 49 s
     PASS  record       18 of 18 items passed, 0 s
@@ -166,7 +166,7 @@ A copy of the place stage that stopped before ``repair_design``, and one that tr
 - Synthesis left many inverters at INVx1 and left fan-out trees to layout.
 - FAx1 is the kit's only full adder. Its output passes 80 ps at about 2 fF at SS, so a second full adder a few um away already needs a buffer.
 
-The place stage now sizes drivers for their loads before ``repair_design``: each driver whose net breaks 80 ps at SS takes the smallest size of its cell and threshold that meets it, and SDFHx2 to SDFHx4 are no longer barred. On the 2.0 placement 4,030 drivers were sized and 2,653 left to repair, and ``repair_design`` found 2,973 slew violations and inserted 6,899 buffers in 4,816 nets, on nets of full adders (2,318), inverters (1,514), scan flops (1,335), buffers (716) and ``scan_en`` (689). A synthesis with a tighter transition limit (60 ps) gave the same netlist, and one without FAx1 gave 47,950 cells and 855.8 um2 more, so the adders keep their buffers. No register feeds every lane through a net that repair buffered, so no fan-out tree was added to the RTL.
+The place stage now sizes drivers for their loads before ``repair_design``: each driver whose net breaks 80 ps at SS takes the smallest size of its cell and threshold that meets it, and SDFHx2 to SDFHx4 are no longer barred. On the 2.0 placement 4,030 drivers were sized and 2,653 left to repair, and ``repair_design`` found 2,973 slew violations and inserted 6,899 buffers in 4,816 nets, on nets of full adders (2,318), inverters (1,514), scan flops (1,335), buffers (716) and ``scan_en`` (689). A synthesis with a tighter transition limit (60 ps) gave the same netlist, and one without FAx1 gave 47,950 cells and 855.8 um2 more, so the adders keep their buffers. The scan flop nets with the longest wires at placement (110 to 143 um, four to six loads) are read data registers of one lane's tap bank (``g_lane[0].u_lane.u_tap_bank.rdata[29]``, for example), not registers shared by the lanes, so no fan-out tree was added to the RTL. The search for such a register went no further than the nets of the largest slews and fan-outs.
 
 Setup repair at placement
 -------------------------
