@@ -51,11 +51,11 @@ lanes: build/synth/lanes.txt
 # own folder, so it runs in the real folder with its inputs one below, and the scan outputs leave both sides.
 EQUIV_NETLIST ?= build/synth/solent_sic.v
 
-build/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) build/synth/solent_sic.v FORCE
+$(BLOCK_BUILD)/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) build/synth/solent_sic.v FORCE
 	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION))
 
-build/ci/eqcheck/passed: build/ci/eqcheck/inputs.stamp
-	$(eval EQCHECK_DIR := $(realpath build/ci/eqcheck))
+$(BLOCK_BUILD)/ci/eqcheck/passed: $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp
+	$(eval EQCHECK_DIR := $(realpath $(BLOCK_BUILD)/ci/eqcheck))
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/report.json
 	mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTH) ref --top solent_sic $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
@@ -67,7 +67,7 @@ build/ci/eqcheck/passed: build/ci/eqcheck/inputs.stamp
 	tail -3 $(EQCHECK_DIR)/eqcheck.log
 	touch $@
 
-equivalence: build/ci/eqcheck/passed
+equivalence: $(BLOCK_BUILD)/ci/eqcheck/passed
 
 
 # the router's markers at the pins of a polygon notch, on a small case, against the kit's deck
