@@ -8,6 +8,17 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# The block built and checked: the L, or the derivative on its rectangle. Both take the one synthesized netlist,
+# and each has its own settings in flow/BLOCK/ and its own build folder.
+BLOCKS := solent_sic solent_sic_r
+BLOCK ?= solent_sic
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS))
+endif
+BLOCK_DIR := flow/$(BLOCK)
+BLOCK_BUILD := build/$(BLOCK)
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+
 # build output goes through the build link, or into a plain folder on a clean clone
 $(shell if [ ! -d build/ ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir build; fi; fi)
 
@@ -35,8 +46,8 @@ grade: build/grade/grade.sdc build/grade/clock_trunk.tcl
 
 # The last netlist and layout are those of global placement where the flow is present, else synthesis.
 ifneq ($(wildcard flow/flow.mk),)
-EQUIV_NETLIST ?= build/place/solent_sic.v
-EARLY_LAYOUT ?= build/place/solent_sic.def
+EQUIV_NETLIST ?= $(BLOCK_BUILD)/place/solent_sic.v
+EARLY_LAYOUT ?= $(BLOCK_BUILD)/place/solent_sic.def
 endif
 
 # synthesis, trial sizes, equivalence
@@ -49,9 +60,9 @@ include tb/bench.mk tools/sim.mk
 
 # floorplan and placement
 ifneq ($(wildcard flow/flow.mk),)
-include flow/flow.mk
+include flow/flow.mk $(BLOCK_DIR)/block.mk
 
-build/place/solent_sic.def build/place/solent_sic.v: build/place/solent_sic.odb ;
+$(BLOCK_BUILD)/place/solent_sic.def $(BLOCK_BUILD)/place/solent_sic.v: $(BLOCK_BUILD)/place/solent_sic.odb ;
 endif
 
 # the project's own sign-off checks
@@ -61,9 +72,9 @@ include scripts/checks.mk
 include scripts/reports.mk
 
 # hand-off views of the routed block, read from its layout and its last sign-off run
-VIEWS_LAYOUT := build/threshold/solent_sic
-VIEWS_SIGNOFF := build/signoff/solent_sic
-VIEWS_DIR := build/views
+VIEWS_LAYOUT := $(BLOCK_BUILD)/threshold/solent_sic
+VIEWS_SIGNOFF := build/signoff/$(BLOCK)
+VIEWS_DIR := $(BLOCK_BUILD)/views
 include flow/views.mk flow/handoff.mk
 
 .PHONY: views
@@ -73,17 +84,26 @@ views: lef liberty netlists spef sdc pin-table spare-map reports
 EARLY_LAYOUT ?= build/synth/solent_sic.v
 
 early: grade $(EARLY_LAYOUT)
-	signoff run signoff/solent_sic.toml --early $(EARLY_LAYOUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT)
 
 ci: place equivalence early check-floorplan
 
-# Whole sign-off and the project's own checks. The checks run even where the sign-off fails, and the target
-# fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off of every block and the project's own checks on each. The checks run even where the sign-off
+# fails, and the target fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block
+# takes the block that BLOCK names.
 SIGNOFF_ARGS ?=
 
-signoff: grade layout
+.PHONY: signoff-block
+signoff: grade synth
+	status=0; \
+	for block in $(BLOCKS); do \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	done; \
+	exit $$status
+
+signoff-block: grade layout
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/solent_sic.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory BLOCK=$(BLOCK) own-checks || status=1; \
 	exit $$status

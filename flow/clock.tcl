@@ -1,5 +1,7 @@
-set start_db build/place/solent_sic.odb
+source flow/block.tcl
+set start_db $build/place/solent_sic.odb
 source flow/corners.tcl
+source $block_dir/clock.tcl
 set_routing_layers -signal M2-M7
 source build/grade/clock_trunk.tcl
 set_wire_rc -clock -layer M6
@@ -37,8 +39,6 @@ proc split_sinks {sinks size span} {
 }
 
 # clock gates cloned to the leaf level, each copy amid the flops that it drives
-set gate_group_size 8
-set gate_group_span 20000
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -85,9 +85,9 @@ detailed_placement
 global_connect
 
 # tree on the ungated nets alone, so that each leaf gate drives its flops directly
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets {clk s_axil_aclk} -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -distance_between_buffers 60
+clock_tree_synthesis -clk_nets {clk s_axil_aclk} -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+  -distance_between_buffers $tree_buffer_distance
 
 # flops that drive an instance's inputs, through the inverters, buffers and delay cells in between
 proc driving_flops {inst} {
@@ -160,10 +160,9 @@ proc macro_clock_cell {pin master name output} {
   return $inst
 }
 
-# A head buffer stands beside the tree buffer that drives it. Where that is over 60 um from the head's loads,
-# a repeater halfway gives the macro's gate or pin buffers a fast edge; it is placed anew each time the head
-# moves.
-set repeater_reach 60000
+# A head buffer stands beside the tree buffer that drives it. Where that is over the repeater reach from the
+# head's loads, a repeater halfway gives the macro's gate or pin buffers a fast edge; it is placed anew each
+# time the head moves.
 proc place_head {head} {
   set head_cell [$head getInst]
   lassign [[[[$head getNet] getFirstOutput] getInst] getLocation] head_x head_y
@@ -370,11 +369,10 @@ proc mean_arrival {clock} {
 }
 
 # The register tree is shorter than the core tree, so buffers at its root bring both to one mean arrival.
-set balance_buffer BUFx4_ASAP7_75t_L
 for {set step 0} {$step < 16} {incr step} {
   set gap [expr {[mean_arrival clk] - [mean_arrival s_axil_aclk]}]
   puts [format "mean arrival of clk over s_axil_aclk: %.1f ps" $gap]
-  if {$gap < 12} {
+  if {$gap < $balance_gap} {
     break
   }
   set root [get_nets -of_objects [get_ports s_axil_aclk]]
@@ -392,8 +390,8 @@ puts [format "mean clock arrival at ss: clk %.1f ps, s_axil_aclk %.1f ps" [mean_
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -404,10 +402,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/cts/limits.rpt
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > build/cts/setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > build/cts/hold_ff.rpt
-report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded > build/cts/hold_ss.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts/limits.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $build/cts/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $build/cts/hold_ff.rpt
+report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded > $build/cts/hold_ss.rpt
 report_design_area
 
 # Each spare flop's clock against the median of the flops within 10 um, late at SS and early at FF. An ECO
@@ -425,7 +423,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set report [open build/cts/spare_clocks.txt w]
+set report [open $build/cts/spare_clocks.txt w]
 puts $report [format "%-22s %-28s %5s %9s %9s %9s %9s" flop clock_net flops ss_ps ss_skew_ps ff_ps ff_skew_ps]
 set worst {ss 0.0 ff 0.0}
 foreach spare $flops {
@@ -463,5 +461,5 @@ close $report
 puts [format "spare flop clock against the flops within 10 um: worst %+.1f ps at ss (%s), %+.1f ps at ff (%s)" \
   [dict get $worst ss] [dict get $worst ss_flop] [dict get $worst ff] [dict get $worst ff_flop]]
 
-write_db build/cts/solent_sic.odb
-write_def build/cts/solent_sic.def
+write_db $build/cts/solent_sic.odb
+write_def $build/cts/solent_sic.def

@@ -69,3 +69,6 @@ proc report_clock_slew {} {
   }
   puts [format "worst clock pin transition at ss: %.1f ps at %s, of %d pins" $worst $worst_pin $count]
 }
+
+# the block's own settings
+source $block_dir/setup.tcl

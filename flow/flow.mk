@@ -4,19 +4,22 @@ LAYOUT_GRADE ?= build/grade/grade.sdc
 ROUTE_HOOK ?= tools/trunk_routing.tcl
 OPENROAD ?= openroad
 
-FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/pin_assignment.txt flow/scan_swap.tcl flow/pdn.tcl \
-  $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE)
-PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_rules.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/floorplan/inputs.sha256
-CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/grade/clock_trunk.tcl build/place/inputs.sha256
-ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYOUT_GRADE) build/cts/inputs.sha256
-ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/route/inputs.sha256
-GDS_INPUTS := flow/gds.py build/threshold/inputs.sha256
-CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl) flow/txref_pins.txt \
-  build/floorplan/inputs.sha256 build/place/inputs.sha256
+# every stage reads the block's own settings beside the shared stage scripts
+BLOCK_SETUP := flow/block.tcl $(BLOCK_DIR)/setup.tcl
+FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/floorplan.tcl \
+  $(wildcard $(BLOCK_DIR)/*.txt) flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE)
+PLACE_INPUTS := flow/setup.tcl flow/place.tcl $(BLOCK_SETUP) flow/spares.tcl flow/spare_rules.tcl flow/scan_stitch.tcl \
+  $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/floorplan/inputs.sha256
+CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) \
+  build/grade/clock_trunk.tcl $(BLOCK_BUILD)/place/inputs.sha256
+ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(BLOCK_SETUP) $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYOUT_GRADE) \
+  $(BLOCK_BUILD)/cts/inputs.sha256
+ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/eco.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) \
+  $(BLOCK_BUILD)/route/inputs.sha256
+GDS_INPUTS := flow/gds.py $(BLOCK_BUILD)/threshold/inputs.sha256
+CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl $(BLOCK_DIR)/*) \
+  $(BLOCK_BUILD)/floorplan/inputs.sha256 $(BLOCK_BUILD)/place/inputs.sha256
 
-FLOORPLAN_CHECKS := outline utilization notch strips pins macros layers
-GLOBAL_CHECKS := density
-PLACE_CHECKS := outline notch halos pins pin_order macros chains spares layers
 
 # a stage runs again only when the content of its inputs changes
 define layout_stamp
@@ -30,7 +33,8 @@ endef
 define router_stage
 	$(if $(PNR),,$(error PNR, the router's command, is not set))
 	@echo "$(PNR) -exit $(1)"
-	@$(2) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) $(PNR) -exit $(1) > $(basename $@).log 2>&1 \
+	@$(2) BLOCK=$(BLOCK) BUILD=$(BLOCK_BUILD) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) $(PNR) -exit $(1) \
+	  > $(basename $@).log 2>&1 \
 	  || (rm -f $@; tail -20 $(basename $@).log; exit 1)
 endef
 
@@ -49,89 +53,76 @@ endef
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE
 
-floorplan: build/floorplan/solent_sic.odb
-place: build/place/solent_sic.odb
-picture: build/place/solent_sic.png
-check-floorplan: build/place/check_floorplan_bad.txt build/place/check_floorplan.txt
-check-floorplan-bad: build/place/check_floorplan_bad.txt
+floorplan: $(BLOCK_BUILD)/floorplan/solent_sic.odb
+place: $(BLOCK_BUILD)/place/solent_sic.odb
+picture: $(BLOCK_BUILD)/place/solent_sic.png
+check-floorplan: $(BLOCK_BUILD)/place/check_floorplan_bad.txt $(BLOCK_BUILD)/place/check_floorplan.txt
+check-floorplan-bad: $(BLOCK_BUILD)/place/check_floorplan_bad.txt
 
-build/floorplan/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE) FORCE
+$(BLOCK_BUILD)/floorplan/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE) FORCE
 	$(call layout_stamp,$(FLOORPLAN_INPUTS))
 
-build/floorplan/solent_sic.odb: build/floorplan/inputs.sha256
+$(BLOCK_BUILD)/floorplan/solent_sic.odb: $(BLOCK_BUILD)/floorplan/inputs.sha256
 	$(call router_stage,flow/floorplan.tcl)
 
-build/place/inputs.sha256: FORCE | build/floorplan/solent_sic.odb
+$(BLOCK_BUILD)/place/inputs.sha256: FORCE | $(BLOCK_BUILD)/floorplan/solent_sic.odb
 	$(call layout_stamp,$(PLACE_INPUTS))
 
-build/place/solent_sic.odb: build/place/inputs.sha256
+$(BLOCK_BUILD)/place/solent_sic.odb: $(BLOCK_BUILD)/place/inputs.sha256
 	$(call router_stage,flow/place.tcl)
 
-build/cts/inputs.sha256: FORCE | build/place/solent_sic.odb
+$(BLOCK_BUILD)/cts/inputs.sha256: FORCE | $(BLOCK_BUILD)/place/solent_sic.odb
 	$(call layout_stamp,$(CTS_INPUTS))
 
-build/cts/solent_sic.odb: build/cts/inputs.sha256
+$(BLOCK_BUILD)/cts/solent_sic.odb: $(BLOCK_BUILD)/cts/inputs.sha256
 	$(call router_stage,flow/clock.tcl)
 
-build/route/inputs.sha256: FORCE | build/cts/solent_sic.odb
+$(BLOCK_BUILD)/route/inputs.sha256: FORCE | $(BLOCK_BUILD)/cts/solent_sic.odb
 	$(call layout_stamp,$(ROUTE_INPUTS))
 
-build/route/solent_sic.odb: export PRE_GLOBAL_ROUTE_TCL := $(ROUTE_HOOK)
-build/route/solent_sic.odb: build/route/inputs.sha256
+$(BLOCK_BUILD)/route/solent_sic.odb: export PRE_GLOBAL_ROUTE_TCL := $(ROUTE_HOOK)
+$(BLOCK_BUILD)/route/solent_sic.odb: $(BLOCK_BUILD)/route/inputs.sha256
 	$(call router_stage,flow/route.tcl)
 
-build/eco/inputs.sha256: FORCE | build/route/solent_sic.odb
+$(BLOCK_BUILD)/eco/inputs.sha256: FORCE | $(BLOCK_BUILD)/route/solent_sic.odb
 	$(call layout_stamp,$(ECO_INPUTS))
 
-build/eco/solent_sic.odb: build/eco/inputs.sha256
+$(BLOCK_BUILD)/eco/solent_sic.odb: $(BLOCK_BUILD)/eco/inputs.sha256
 	$(call router_stage,flow/eco.tcl)
 
-build/eco/solent_sic.def build/eco/solent_sic.v: build/eco/solent_sic.odb ;
+$(BLOCK_BUILD)/eco/solent_sic.def $(BLOCK_BUILD)/eco/solent_sic.v: $(BLOCK_BUILD)/eco/solent_sic.odb ;
 
 # threshold by slack on the routed and repaired layout, the last layout stage
 include flow/threshold.mk
 
-build/gds/inputs.sha256: FORCE | build/threshold/solent_sic.odb
+$(BLOCK_BUILD)/gds/inputs.sha256: FORCE | $(BLOCK_BUILD)/threshold/solent_sic.odb
 	$(call layout_stamp,$(GDS_INPUTS))
 
-build/gds/solent_sic.gds: build/gds/inputs.sha256
-	$(call stream_gds,build/threshold/solent_sic.def)
+$(BLOCK_BUILD)/gds/solent_sic.gds: $(BLOCK_BUILD)/gds/inputs.sha256
+	$(call stream_gds,$(BLOCK_BUILD)/threshold/solent_sic.def)
 
-cts: build/cts/solent_sic.odb
-route: build/route/solent_sic.odb
-eco: build/eco/solent_sic.odb
-gds: build/gds/solent_sic.gds
+cts: $(BLOCK_BUILD)/cts/solent_sic.odb
+route: $(BLOCK_BUILD)/route/solent_sic.odb
+eco: $(BLOCK_BUILD)/eco/solent_sic.odb
+gds: $(BLOCK_BUILD)/gds/solent_sic.gds
 layout: gds
-routed-picture: build/gds/solent_sic.png
+routed-picture: $(BLOCK_BUILD)/gds/solent_sic.png
 
-build/gds/solent_sic.png: build/threshold/solent_sic.odb flow/picture.tcl
-	$(call layout_picture,build/threshold/solent_sic.def)
+$(BLOCK_BUILD)/gds/solent_sic.png: $(BLOCK_BUILD)/threshold/solent_sic.odb flow/picture.tcl
+	$(call layout_picture,$(BLOCK_BUILD)/threshold/solent_sic.def)
 
-build/place/solent_sic.png: build/place/solent_sic.odb flow/picture.tcl
-	$(call layout_picture,build/place/solent_sic.def)
+$(BLOCK_BUILD)/place/solent_sic.png: $(BLOCK_BUILD)/place/solent_sic.odb flow/picture.tcl
+	$(call layout_picture,$(BLOCK_BUILD)/place/solent_sic.def)
 
-build/place/check_inputs.sha256: FORCE | build/place/solent_sic.odb
+$(BLOCK_BUILD)/place/check_inputs.sha256: FORCE | $(BLOCK_BUILD)/place/solent_sic.odb
 	$(call layout_stamp,$(CHECK_INPUTS))
 
-build/place/check_floorplan.txt: build/place/check_inputs.sha256
-	DEF=build/floorplan/solent_sic.def CHECKS="$(FLOORPLAN_CHECKS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > build/floorplan/check_floorplan.log 2>&1 || (grep -E "^(PASS|FAIL|Error)" build/floorplan/check_floorplan.log; exit 1)
-	DEF=build/place/global.def CHECKS="$(GLOBAL_CHECKS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > build/place/check_global.log 2>&1 || (grep -E "^(PASS|FAIL|Error)" build/place/check_global.log; exit 1)
-	DEF=build/place/solent_sic.def CHECKS="$(PLACE_CHECKS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > build/place/check_floorplan.log 2>&1 || (grep -E "^(PASS|FAIL|Error)" build/place/check_floorplan.log; exit 1)
-	grep -hE "^(PASS|FAIL|check_floorplan)" build/floorplan/check_floorplan.log build/place/check_global.log \
-	  build/place/check_floorplan.log | tee $@
-
-# A transmit reference pin on the west edge must fail the pin check, two swapped ones the pin order, and a lane
-# with one spare module near its logic the spare rules.
-build/place/check_floorplan_bad.txt: scripts/check_floorplan.tcl flow/txref_pins.txt flow/spare_rules.tcl \
-  tests/cases/txref_on_west_edge.def tests/cases/txref_pins_swapped.def tests/cases/spares_one_near_lane.def
-	@mkdir -p $(@D)
-	! DEF=tests/cases/txref_on_west_edge.def CHECKS=pins $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $@ 2>&1
-	grep -q "^FAIL pins: s_axis_txref" $@
-	! DEF=tests/cases/txref_pins_swapped.def CHECKS=pin_order $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $@ 2>&1
-	grep -q "^FAIL pin_order: notch_west: s_axis_txref_tdata\[6\] stands where" $@
-	! DEF=tests/cases/spares_one_near_lane.def CHECKS=spares $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $@ 2>&1
-	grep -q "^FAIL spares: lane 0: 1 module on its gate within 21.6 um" $@
-	sed -n 's/^FAIL \(pins\|pin_order\|spares\)/expected failure: \1/p' $@
+$(BLOCK_BUILD)/place/check_floorplan.txt: $(BLOCK_BUILD)/place/check_inputs.sha256
+	DEF=$(BLOCK_BUILD)/floorplan/solent_sic.def CHECKS="$(FLOORPLAN_CHECKS)" TXREF_PINS=$(BLOCK_DIR)/txref_pins.txt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BLOCK_BUILD)/floorplan/check_floorplan.log 2>&1 || (grep -E "^(PASS|FAIL|Error)" $(BLOCK_BUILD)/floorplan/check_floorplan.log; exit 1)
+	DEF=$(BLOCK_BUILD)/place/global.def CHECKS="$(GLOBAL_CHECKS)" TXREF_PINS=$(BLOCK_DIR)/txref_pins.txt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BLOCK_BUILD)/place/check_global.log 2>&1 || (grep -E "^(PASS|FAIL|Error)" $(BLOCK_BUILD)/place/check_global.log; exit 1)
+	DEF=$(BLOCK_BUILD)/place/solent_sic.def CHECKS="$(PLACE_CHECKS)" TXREF_PINS=$(BLOCK_DIR)/txref_pins.txt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BLOCK_BUILD)/place/check_floorplan.log 2>&1 || (grep -E "^(PASS|FAIL|Error)" $(BLOCK_BUILD)/place/check_floorplan.log; exit 1)
+	grep -hE "^(PASS|FAIL|check_floorplan)" $(BLOCK_BUILD)/floorplan/check_floorplan.log $(BLOCK_BUILD)/place/check_global.log \
+	  $(BLOCK_BUILD)/place/check_floorplan.log | tee $@

@@ -2,7 +2,7 @@
 HANDOFF_DEF ?= $(VIEWS_LAYOUT).def
 HANDOFF_RUN ?= $(VIEWS_SIGNOFF)
 HANDOFF_MODES := func shift
-STITCHED_CHAINS ?= build/place/scan_chains.txt
+STITCHED_CHAINS ?= $(BLOCK_BUILD)/place/scan_chains.txt
 OPENROAD ?= openroad
 VIEWS_KIT := $(GRADE_KIT) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 SPEF_VIEW := $(VIEWS_DIR)/spef/solent_sic.spef
@@ -91,15 +91,15 @@ $(VIEWS_DIR)/bad/sdc.txt: flow/handoff_sdc.tcl tests/cases/handoff_clock_groups.
 
 # every port's edge, offset and layer, with the notch pins held to the written order and every port to the assignment
 $(VIEWS_DIR)/pins/inputs.stamp: FORCE
-	$(call content_stamp,flow/handoff_pins.tcl scripts/check_floorplan.tcl flow/txref_pins.txt flow/pin_assignment.txt \
+	$(call content_stamp,flow/handoff_pins.tcl scripts/check_floorplan.tcl $(BLOCK_DIR)/txref_pins.txt $(BLOCK_DIR)/pin_assignment.txt \
 	  scripts/compare_pin_table.py $(HANDOFF_DEF))
 
 $(VIEWS_DIR)/pins/solent_sic.pins.txt: $(VIEWS_DIR)/pins/inputs.stamp
-	$(call handoff_openroad,DEF=$(HANDOFF_DEF) CHECKS="pins pin_order",$(VIEWS_DIR)/pins/check_floorplan.log,scripts/check_floorplan.tcl)
+	$(call handoff_openroad,DEF=$(HANDOFF_DEF) CHECKS="pins pin_order" TXREF_PINS=$(BLOCK_DIR)/txref_pins.txt,$(VIEWS_DIR)/pins/check_floorplan.log,scripts/check_floorplan.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/pins/check_floorplan.log
 	$(call handoff_openroad,DEF=$(HANDOFF_DEF) OUT=$@,$(VIEWS_DIR)/pins/pins.log,flow/handoff_pins.tcl)
 	@grep -h "^PASS" $(VIEWS_DIR)/pins/pins.log
-	python3 scripts/compare_pin_table.py $@ flow/pin_assignment.txt
+	python3 scripts/compare_pin_table.py $@ $(BLOCK_DIR)/pin_assignment.txt
 
 # a port 48 nm inside the south edge must stop the pin table
 $(VIEWS_DIR)/bad/pins.txt: flow/handoff_pins.tcl tests/cases/handoff_pin_off_edge.def
@@ -110,9 +110,9 @@ $(VIEWS_DIR)/bad/pins.txt: flow/handoff_pins.tcl tests/cases/handoff_pin_off_edg
 	sed -n 's/^FAIL pin_table/expected failure: pin_table/p' $@
 
 # a table with one port 48 nm from its assigned offset must fail the comparison
-$(VIEWS_DIR)/bad/pin_assignment.txt: scripts/compare_pin_table.py flow/pin_assignment.txt tests/cases/pin_table_moved.txt
+$(VIEWS_DIR)/bad/pin_assignment.txt: scripts/compare_pin_table.py flow/solent_sic/pin_assignment.txt tests/cases/pin_table_moved.txt
 	@mkdir -p $(@D)
-	! python3 scripts/compare_pin_table.py tests/cases/pin_table_moved.txt flow/pin_assignment.txt > $@ 2>&1
+	! python3 scripts/compare_pin_table.py tests/cases/pin_table_moved.txt flow/solent_sic/pin_assignment.txt > $@ 2>&1
 	[ $$(grep -c "^FAIL" $@) -eq 1 ]
 	grep -q "^FAIL pin_table_assignment: s_axil_wdata\[12\] offset 52.620 um assigned, 52.668 um in the table" $@
 	sed -n 's/^FAIL pin_table_assignment/expected failure: pin_table_assignment/p' $@

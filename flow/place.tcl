@@ -1,63 +1,11 @@
-set start_db build/floorplan/solent_sic.odb
+source flow/block.tcl
+set start_db $build/floorplan/solent_sic.odb
 source flow/setup.tcl
 set_routing_layers -signal M2-M7
 set block [ord::get_db_block]
 
-# the core L: its bounding box and its inner corner, one margin short of the notch's corner at the die's centre
-proc core_shape {} {
-  set core [$::block getCoreArea]
-  set die [$::block getDieArea]
-  return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
-    [expr {[$core xMax] - [$die xMax] / 2}] [expr {[$core yMax] - [$die yMax] / 2}]]
-}
-
-# cell and macro area over the core in each quarter of the bounding box
-proc report_density {stage} {
-  lassign [core_shape] left bottom right top inner_x inner_y
-  set core [list [list $left $bottom $right $inner_y] [list $left $inner_y $inner_x $top]]
-  set die [$::block getDieArea]
-  set half_x [expr {[$die xMax] / 2}]
-  set half_y [expr {[$die yMax] / 2}]
-  set quarters [list southwest [list 0 0 $half_x $half_y] southeast [list $half_x 0 [$die xMax] $half_y] \
-    northwest [list 0 $half_y $half_x [$die yMax]]]
-  set total_core 0.0
-  set total_used 0.0
-  set total_spare 0.0
-  foreach {name quarter} $quarters {
-    lassign $quarter qx1 qy1 qx2 qy2
-    set area 0.0
-    foreach rect $core {
-      lassign $rect x1 y1 x2 y2
-      set area [expr {$area + max(0.0, min($x2, $qx2) - max($x1, $qx1)) * max(0.0, min($y2, $qy2) - max($y1, $qy1))}]
-    }
-    set used 0.0
-    set spare 0.0
-    foreach inst [$::block getInsts] {
-      if {![$inst isPlaced]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set dx [expr {min([$box xMax], $qx2) - max([$box xMin], $qx1)}]
-      set dy [expr {min([$box yMax], $qy2) - max([$box yMin], $qy1)}]
-      if {$dx > 0 && $dy > 0} {
-        set used [expr {$used + double($dx) * $dy}]
-        if {[string match spare_* [$inst getName]]} {
-          set spare [expr {$spare + double($dx) * $dy}]
-        }
-      }
-    }
-    puts [format "%s density %s: %.1f %%" $stage $name [expr {100.0 * $used / $area}]]
-    set total_core [expr {$total_core + $area}]
-    set total_used [expr {$total_used + $used}]
-    set total_spare [expr {$total_spare + $spare}]
-  }
-  puts [format "%s utilization of the L: %.1f %% of %.0f um2, %.1f %% without the spares" $stage \
-    [expr {100.0 * $total_used / $total_core}] [expr {$total_core / 1e6}] \
-    [expr {100.0 * ($total_used - $total_spare) / $total_core}]]
-}
-
-# macros legal: fixed, turned R0 or MY, inside the core, out of the notch and apart
-lassign [core_shape] left bottom right top inner_x inner_y
+# macros legal: fixed, turned R0 or MY, inside the core and apart
+set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -69,8 +17,8 @@ foreach inst $macros {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$inst getOrient] ni {R0 MY}} {
     error "macro [$inst getName] is not fixed or is turned"
   }
-  if {[$box xMin] < $left || [$box yMin] < $bottom || [$box xMax] > $right || [$box yMax] > $top
-      || [$box xMax] > $inner_x && [$box yMax] > $inner_y} {
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+      || [macro_outside_core $box]} {
     error "macro [$inst getName] lies outside the core"
   }
   foreach other $macros {
@@ -83,9 +31,9 @@ foreach inst $macros {
 }
 
 # first placement, timing driven with ideal clocks, with the netlist left as it is
-global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 report_density "global placement"
-write_def build/place/global.def
+write_def $build/place/global.def
 
 source flow/spares.tcl
 
@@ -195,7 +143,7 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > build/place/timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/place/timing.rpt
 report_design_area
 report_cell_usage
 
@@ -211,9 +159,9 @@ dict for {flavour count} $flavours {
   puts [format "threshold %s: %d cells, %.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
 }
 
-write_db build/place/solent_sic.odb
-write_def build/place/solent_sic.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} build/place/solent_sic.v
+write_db $build/place/solent_sic.odb
+write_def $build/place/solent_sic.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place/solent_sic.v
 
 # congestion estimate
 global_route -allow_congestion -verbose

@@ -1,13 +1,14 @@
-set start_db build/cts/solent_sic.odb
+source flow/block.tcl
+set start_db $build/cts/solent_sic.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Signals on M2 to M7, trunks on M6 and M7. Pins lie on M1 to M5 alone, so M6 and M7 keep less in reserve
-# for pin access. Over a macro M6 is the only horizontal layer left.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
+# signals on M2 to M7, trunks on M6 and M7
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_routing_layers -signal M2-M7
 source build/grade/clock_trunk.tcl
 
@@ -40,7 +41,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 }
 
 # global route and repair on its wires
-global_route -guide_file build/route/route.guide -congestion_iterations 50 -congestion_report_file build/route/congestion.rpt \
+global_route -guide_file $build/route/route.guide -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -48,8 +49,8 @@ report_worst_slack -min -digits 1
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -60,7 +61,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # detailed route
-detailed_route -output_drc build/route/drc.rpt -droute_end_iter 64 -droute_time_limit 3000 -verbose 1
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -droute_time_limit 3000 -verbose 1
 
 # share of the trunks' routed length on the trunk layers
 tee -quiet -variable trunk_log [list report_wire_length -net $trunks -detailed_route -verbose]
@@ -76,7 +77,7 @@ set on_trunk_layers 0.0
 foreach layer $clock_trunk_layers {
   set on_trunk_layers [expr {$on_trunk_layers + [dict get $lengths $layer]}]
 }
-set report [open build/route/clock_trunks.txt w]
+set report [open $build/route/clock_trunks.txt w]
 puts $report [format "trunk nets %d, leaf nets %d" [llength $trunks] [llength $leaves]]
 dict for {layer length} $lengths {
   puts $report [format "%-4s %9.1f um" $layer $length]
@@ -84,7 +85,7 @@ dict for {layer length} $lengths {
 puts $report [format "on %s: %.1f of %.1f um, %.1f %%" [join $clock_trunk_layers " and "] $on_trunk_layers $total \
   [expr {100.0 * $on_trunk_layers / $total}]]
 close $report
-puts [exec cat build/route/clock_trunks.txt]
+puts [exec cat $build/route/clock_trunks.txt]
 
 # fill every row in each threshold flavour, decaps first
 set fillers {}
@@ -97,21 +98,21 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db build/route/solent_sic.odb
-write_def build/route/solent_sic.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} build/route/solent_sic.v
+write_db $build/route/solent_sic.odb
+write_def $build/route/solent_sic.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build/route/solent_sic.v
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/route/solent_sic.spef
+write_spef $build/route/solent_sic.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner build/route/solent_sic.spef
+  read_spef -corner $corner $build/route/solent_sic.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_tns -min -digits 1
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > build/route/setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > build/route/hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/route/limits.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $build/route/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $build/route/hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route/limits.rpt
 report_design_area

@@ -186,7 +186,7 @@ foreach cost [lsort -real -index 0 $costs] {
 }
 
 set rows {}
-set report [open build/place/scan_chains.txt w]
+set report [open $build/place/scan_chains.txt w]
 puts $report "chain  clock        flops  length_um  first  last"
 set total_length 0.0
 foreach g [lsort -integer [dict keys $assigned]] {

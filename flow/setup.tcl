@@ -40,3 +40,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+
+# the block's own settings
+source $block_dir/setup.tcl

@@ -1,6 +1,6 @@
-# Spare modules for metal-only changes, one near each point of a 21.6 um grid over the L. The points follow
-# from the outline, and one that falls in a macro, its halo, a pin strip, the core margin or the notch moves
-# to the nearest place where a module's footprint is free. The lanes and the register port then get modules on
+# Spare modules for metal-only changes, one near each point of a 21.6 um grid over the outline. The points
+# follow from the outline, and one that falls in a macro, its halo, a pin strip, the core margin or outside
+# the core moves to the nearest place where a module's footprint is free. The lanes and the register port then get modules on
 # their own clocks near their logic as global placement left it (flow/spare_rules.tcl).
 source flow/spare_rules.tcl
 set spare_pitch 21.6
@@ -12,7 +12,6 @@ set spare_cells {
 set spare_width 3.24
 set spare_height 1.35
 set spare_apart 5.4
-set register_reach 30.0
 
 # inputs of the AND-like gates are tied high, all others low
 set tied_high {nand0 nand1 and0 aoi0}
@@ -20,8 +19,6 @@ set tied_high {nand0 nand1 and0 aoi0}
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
-set notch_x [expr {$die_width / 2}]
-set notch_y [expr {$die_height / 2}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / 1000.0}]
 set core_bottom [expr {[$core yMin] / 1000.0}]
@@ -52,7 +49,7 @@ proc spare_free {x y} {
   if {$x1 < $::core_left || $y1 < $::core_bottom || $x2 > $::core_right || $y2 > $::core_top} {
     return 0
   }
-  if {$x2 > $::notch_x - $::margin && $y2 > $::notch_y - $::margin} {
+  if {[spare_outside_core $x1 $y1 $x2 $y2]} {
     return 0
   }
   foreach box $::keep_outs {
@@ -112,29 +109,6 @@ set register_clock [[$block findBTerm s_axil_aclk] getNet]
 set core_clock [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Flops in a lane's span join its datapath gate, so that they are clocked with the lane's flops. Those of
-# the elbow take the ungated clock, and near the south edge, where the register port stands, its clock.
-proc spare_clock {x y} {
-  if {$x < $::notch_x && $y < $::notch_y} {
-    if {$y < $::register_reach} {
-      return [list s_axil_aclk $::register_clock]
-    }
-    return [list clk $::core_clock]
-  }
-  if {$y >= $::notch_y} {
-    set lanes $::north_lanes
-    set left $::margin
-    set right [expr {$::notch_x - $::margin}]
-  } else {
-    set lanes $::south_lanes
-    set left $::notch_x
-    set right [expr {$::die_width - $::margin}]
-  }
-  set index [expr {min([llength $lanes] - 1, int(($x - $left) / ($right - $left) * [llength $lanes]))}]
-  set lane [lindex $lanes $index]
-  return [list "clk lane $lane" [dict get $::lane_clocks $lane]]
-}
-
 # one module around a point, with its flops on a clock net
 proc spare_module {name x y clock_net} {
   lappend ::keep_outs [list [expr {$x - $::spare_width - $::spare_apart}] [expr {$y - $::spare_height - $::spare_apart}] \
@@ -190,7 +164,7 @@ for {set column 0} {($column + 0.5) * $spare_pitch < $die_width} {incr column} {
   for {set row 0} {($row + 0.5) * $spare_pitch < $die_height} {incr row} {
     set grid_x [expr {($column + 0.5) * $spare_pitch}]
     set grid_y [expr {($row + 0.5) * $spare_pitch}]
-    if {$grid_x > $notch_x && $grid_y > $notch_y} {
+    if {[spare_grid_skip $grid_x $grid_y]} {
       continue
     }
     lassign [spare_place $grid_x $grid_y] x y
@@ -292,7 +266,7 @@ dict for {lane gate} $gates {
 # the rules measured again on the database
 set rules [spare_rules $block]
 
-set spare_report [open build/place/spares.txt w]
+set spare_report [open $build/place/spares.txt w]
 puts $spare_report "# each module's grid point, the point that it took, the clock of its flops and the rule that set it"
 puts $spare_report [format "%-20s %9s %9s %9s %9s  %-14s %s" module grid_x grid_y x y clock rule]
 dict for {module row} $spare_rows {
@@ -344,5 +318,5 @@ if {[llength [dict get $rules faults]]} {
   foreach fault [dict get $rules faults] {
     puts "spares: $fault"
   }
-  error "spare modules short of their rules, see build/place/spares.txt"
+  error "spare modules short of their rules, see $build/place/spares.txt"
 }

@@ -1,17 +1,17 @@
-THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) build/eco/inputs.sha256
-THRESHOLD_CASE_DIR := build/threshold_case
+THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/eco/inputs.sha256
+THRESHOLD_CASE_DIR := $(BLOCK_BUILD)/threshold_case
 
 .PHONY: threshold threshold-case
 
-build/threshold/inputs.sha256: FORCE | build/eco/solent_sic.odb
+$(BLOCK_BUILD)/threshold/inputs.sha256: FORCE | $(BLOCK_BUILD)/eco/solent_sic.odb
 	$(call layout_stamp,$(THRESHOLD_INPUTS))
 
-build/threshold/solent_sic.odb: build/threshold/inputs.sha256
+$(BLOCK_BUILD)/threshold/solent_sic.odb: $(BLOCK_BUILD)/threshold/inputs.sha256
 	$(call router_stage,flow/threshold.tcl)
 
-build/threshold/solent_sic.def build/threshold/solent_sic.v build/threshold/solent_sic.spef: build/threshold/solent_sic.odb ;
+$(BLOCK_BUILD)/threshold/solent_sic.def $(BLOCK_BUILD)/threshold/solent_sic.v $(BLOCK_BUILD)/threshold/solent_sic.spef: $(BLOCK_BUILD)/threshold/solent_sic.odb ;
 
-threshold: build/threshold/solent_sic.odb
+threshold: $(BLOCK_BUILD)/threshold/solent_sic.odb
 
 # The guard on a small routed case: the buffer's swap takes its transition past the limit, and the inverter's
 # swap to R takes its path below a fixed floor, which L keeps, while the clock buffer is never tried. A floor
@@ -22,13 +22,13 @@ threshold-case:
 	mkdir -p $(THRESHOLD_CASE_DIR)
 	OUT=$(THRESHOLD_CASE_DIR) $(PNR) -exit tests/cases/threshold_case.tcl > $(THRESHOLD_CASE_DIR)/build.log 2>&1 \
 	  || { tail -20 $(THRESHOLD_CASE_DIR)/build.log; exit 1; }
-	START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/guard SDC=tests/cases/threshold_case.sdc \
+	BLOCK=$(BLOCK) BUILD=$(BLOCK_BUILD) START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/guard SDC=tests/cases/threshold_case.sdc \
 	  FLOOR=21 $(PNR) -exit flow/threshold.tcl > $(THRESHOLD_CASE_DIR)/guard.log 2>&1 \
 	  || { tail -20 $(THRESHOLD_CASE_DIR)/guard.log; exit 1; }
 	grep "^drive BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R .* undone transition" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
 	grep "^path_middle INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R .* undone floor" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
 	grep "^path_middle INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L slack [0-9.]*$$" $(THRESHOLD_CASE_DIR)/guard/swaps.txt
 	! grep "^clock_root " $(THRESHOLD_CASE_DIR)/guard/swaps.txt
-	! START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/bad SDC=tests/cases/threshold_case_bad.sdc \
+	! BLOCK=$(BLOCK) BUILD=$(BLOCK_BUILD) START_DB=$(THRESHOLD_CASE_DIR)/threshold_case.odb OUT=$(THRESHOLD_CASE_DIR)/bad SDC=tests/cases/threshold_case_bad.sdc \
 	  FLOOR=40 $(PNR) -exit flow/threshold.tcl > $(THRESHOLD_CASE_DIR)/bad.log 2>&1
 	grep -o "limits violated.*below the floor.*hold fails.*" $(THRESHOLD_CASE_DIR)/bad.log | sed 's/^/expected failure: /'

@@ -1,6 +1,7 @@
+source flow/block.tcl
 set start_time [clock milliseconds]
-set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/eco/solent_sic.odb"}]
-set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/threshold"}]
+set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/eco/solent_sic.odb"}]
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/threshold"}]
 file mkdir $out
 source flow/corners.tcl
 set_thread_count 4
@@ -18,16 +19,12 @@ foreach corner {ss ff} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup floor. Swaps keep the setup slack that release 1.0 signed off with, in the flow's terms, and never
-# lower the worst slack that the layout already has. A path that already lies below the floor is never slowed,
-# and the stage then ends no lower than it began. FLOOR replaces both for a small case.
-# sign-off setup slack of release 1.0 at SS
-set signoff_slack 21.2
-# Flow minus sign-off, measured on two layouts of this flow (+17.6 ps against +21.8 and +21.2 ps). The floor
-# takes -3.5 ps, 0.1 ps inside the smaller gap, for the rounding of the reports.
-set flow_signoff_gap -3.5
+# Setup floor. Swaps keep the block's sign-off setup slack in the flow's terms, by the block's own rule. A path
+# that already lies below the floor is never slowed, and the stage then ends no lower than it began. FLOOR
+# replaces both for a small case.
+source $block_dir/threshold.tcl
 set start_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set floor [expr {max($start_slack, $signoff_slack + $flow_signoff_gap)}]
+set floor [setup_floor $start_slack]
 set least [expr {min($floor, $start_slack)}]
 if {[info exists ::env(FLOOR)]} {
   set floor $::env(FLOOR)
@@ -35,9 +32,6 @@ if {[info exists ::env(FLOOR)]} {
 }
 puts [format "setup floor %.1f ps, worst setup slack at ss %.1f ps" $floor $start_slack]
 
-# A swap can raise an output transition by 22 to 40 %, so a swapped driver is held 8 ps inside the grade's
-# 80 ps data limit.
-set transition_limit 72.0
 set data_transition_limit 80.0
 
 proc worst_slack {pins} {

@@ -1,6 +1,6 @@
-VIEWS_LAYOUT ?= build/threshold/solent_sic
-VIEWS_SIGNOFF ?= build/signoff/solent_sic
-VIEWS_DIR ?= build/views
+VIEWS_LAYOUT ?= $(BLOCK_BUILD)/threshold/solent_sic
+VIEWS_SIGNOFF ?= build/signoff/$(BLOCK)
+VIEWS_DIR ?= $(BLOCK_BUILD)/views
 LEF_DIR := $(VIEWS_DIR)/lef
 LIB_DIR := $(VIEWS_DIR)/lib
 LEF_SCRATCH := $(VIEWS_DIR)/tmp_lef

@@ -1,15 +1,15 @@
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency \
   check-floorplan check-pin-assignment check-leakage
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad reports-bad threshold-case
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BLOCK_BUILD)/checks
 OPENROAD ?= openroad
 STA ?= sta
 
 # the last layout of the flow, routed where it exists; the checks only read it, so they never start a stage
-CHECK_STAGE ?= $(firstword $(foreach stage,threshold eco route place,$(if $(wildcard build/$(stage)/solent_sic.def),$(stage))) place)
-CHECK_DEF ?= build/$(CHECK_STAGE)/solent_sic.def
-CHECK_NETLIST ?= build/$(CHECK_STAGE)/solent_sic.v
-CHECK_SPEF ?= $(wildcard build/$(CHECK_STAGE)/solent_sic.spef)
+CHECK_STAGE ?= $(firstword $(foreach stage,threshold eco route place,$(if $(wildcard $(BLOCK_BUILD)/$(stage)/solent_sic.def),$(stage))) place)
+CHECK_DEF ?= $(BLOCK_BUILD)/$(CHECK_STAGE)/solent_sic.def
+CHECK_NETLIST ?= $(BLOCK_BUILD)/$(CHECK_STAGE)/solent_sic.v
+CHECK_SPEF ?= $(wildcard $(BLOCK_BUILD)/$(CHECK_STAGE)/solent_sic.spef)
 CHECK_MODES := func shift
 BENCH_LOG ?= $(BENCH_DIR)/test=gaps.log
 XCHECK_DESIGN ?= design.json
@@ -90,24 +90,24 @@ check-clock-trunk-bad:
 # every port at its place in the pin assignment
 check-pin-assignment:
 	@mkdir -p $(CHECKS_DIR)
-	DEF=$(CHECK_DEF) ASSIGNMENT=flow/pin_assignment.txt $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl \
+	DEF=$(CHECK_DEF) ASSIGNMENT=$(BLOCK_DIR)/pin_assignment.txt $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl \
 	  > $(CHECKS_DIR)/pin_assignment.log 2>&1 || { grep -E "^(check_pin_assignment|FAIL|Error)" $(CHECKS_DIR)/pin_assignment.log; exit 1; }
 	grep -E "^(check_pin_assignment|PASS)" $(CHECKS_DIR)/pin_assignment.log
 
 check-pin-assignment-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/pin_assignment.txt \
+	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/solent_sic/pin_assignment.txt \
 	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment.txt 2>&1
 	[ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/pin_assignment.txt) -eq 1 ]
 	grep "^FAIL pin_assignment: s_axil_wdata\[12\] offset 52.620 um assigned, 52.668 um found" \
 	  $(CHECKS_DIR)/bad/pin_assignment.txt | sed 's/^FAIL/expected failure:/'
-	! DEF=tests/cases/clock_tree_case.def ASSIGNMENT=flow/pin_assignment.txt \
+	! DEF=tests/cases/clock_tree_case.def ASSIGNMENT=flow/solent_sic/pin_assignment.txt \
 	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment_no_notch.txt 2>&1
 	grep "^FAIL pin_assignment: the outline of tests/cases/clock_tree_case.def has no notch" \
 	  $(CHECKS_DIR)/bad/pin_assignment_no_notch.txt | sed 's/^FAIL/expected failure:/'
-	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/txref_pins.txt \
+	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/solent_sic/txref_pins.txt \
 	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment_unparsed.txt 2>&1
-	grep -m 1 "^FAIL pin_assignment: line [0-9]* of flow/txref_pins.txt is not understood" \
+	grep -m 1 "^FAIL pin_assignment: line [0-9]* of flow/solent_sic/txref_pins.txt is not understood" \
 	  $(CHECKS_DIR)/bad/pin_assignment_unparsed.txt | sed 's/^FAIL/expected failure:/'
 
 # share of SLVT instances
@@ -148,7 +148,7 @@ check-latency-bad:
 	sed 's/^FAIL/expected failure:/' $(CHECKS_DIR)/bad/latency.txt
 
 # worst paths of the last whole sign-off run, for the run record
-SIGNOFF_RUN ?= build/signoff/solent_sic
+SIGNOFF_RUN ?= build/signoff/$(BLOCK)
 
 worst-paths:
 	@mkdir -p $(CHECKS_DIR)

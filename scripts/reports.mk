@@ -1,6 +1,6 @@
-REPORT_DEF ?= build/threshold/solent_sic.def
-REPORT_SPEF ?= build/threshold/solent_sic.spef
-REPORT_DIR ?= build/reports
+REPORT_DEF ?= $(BLOCK_BUILD)/threshold/solent_sic.def
+REPORT_SPEF ?= $(BLOCK_BUILD)/threshold/solent_sic.spef
+REPORT_DIR ?= $(BLOCK_BUILD)/reports
 OPENROAD ?= openroad
 
 .PHONY: cell-classes leakage reports-bad

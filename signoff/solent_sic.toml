@@ -7,8 +7,8 @@ stage = "threshold"
 
 [files]
 synth = "build/synth/solent_sic.v"
-def = "build/$stage/solent_sic.def"
-gds = "build/gds/solent_sic.gds"
+def = "build/solent_sic/$stage/solent_sic.def"
+gds = "build/solent_sic/gds/solent_sic.gds"
 
 [[mode]]
 name = "func"
@@ -71,7 +71,7 @@ name = "grade_no_aging"
 patch = "tests/faults/grade_no_aging.patch"
 command = "make check-grade"
 says = "FAIL grade: late cell_delay derate 1.0500 against 1.09"
-needs = ["build/threshold/solent_sic.def", "build/threshold/solent_sic.v"]
+needs = ["build/solent_sic/threshold/solent_sic.def", "build/solent_sic/threshold/solent_sic.v"]
 
 [[fault]]
 name = "tap_writeback_late"

@@ -1,0 +1,105 @@
+# The L: the northeast quarter of the bounding box is cut away for the transmit front end, and the core
+# follows the outline one margin inside it.
+
+# the core L: its bounding box and its inner corner, one margin short of the notch's corner at the die's centre
+proc core_shape {} {
+  set core [$::block getCoreArea]
+  set die [$::block getDieArea]
+  return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
+    [expr {[$core xMax] - [$die xMax] / 2}] [expr {[$core yMax] - [$die yMax] / 2}]]
+}
+
+# cell and macro area over the core in each quarter of the bounding box
+proc report_density {stage} {
+  lassign [core_shape] left bottom right top inner_x inner_y
+  set core [list [list $left $bottom $right $inner_y] [list $left $inner_y $inner_x $top]]
+  set die [$::block getDieArea]
+  set half_x [expr {[$die xMax] / 2}]
+  set half_y [expr {[$die yMax] / 2}]
+  set quarters [list southwest [list 0 0 $half_x $half_y] southeast [list $half_x 0 [$die xMax] $half_y] \
+    northwest [list 0 $half_y $half_x [$die yMax]]]
+  set total_core 0.0
+  set total_used 0.0
+  set total_spare 0.0
+  foreach {name quarter} $quarters {
+    lassign $quarter qx1 qy1 qx2 qy2
+    set area 0.0
+    foreach rect $core {
+      lassign $rect x1 y1 x2 y2
+      set area [expr {$area + max(0.0, min($x2, $qx2) - max($x1, $qx1)) * max(0.0, min($y2, $qy2) - max($y1, $qy1))}]
+    }
+    set used 0.0
+    set spare 0.0
+    foreach inst [$::block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set dx [expr {min([$box xMax], $qx2) - max([$box xMin], $qx1)}]
+      set dy [expr {min([$box yMax], $qy2) - max([$box yMin], $qy1)}]
+      if {$dx > 0 && $dy > 0} {
+        set used [expr {$used + double($dx) * $dy}]
+        if {[string match spare_* [$inst getName]]} {
+          set spare [expr {$spare + double($dx) * $dy}]
+        }
+      }
+    }
+    puts [format "%s density %s: %.1f %%" $stage $name [expr {100.0 * $used / $area}]]
+    set total_core [expr {$total_core + $area}]
+    set total_used [expr {$total_used + $used}]
+    set total_spare [expr {$total_spare + $spare}]
+  }
+  puts [format "%s utilization of the L: %.1f %% of %.0f um2, %.1f %% without the spares" $stage \
+    [expr {100.0 * $total_used / $total_core}] [expr {$total_core / 1e6}] \
+    [expr {100.0 * ($total_used - $total_spare) / $total_core}]]
+}
+
+proc macro_outside_core {box} {
+  lassign [core_shape] left bottom right top inner_x inner_y
+  expr {[$box xMax] > $inner_x && [$box yMax] > $inner_y}
+}
+
+# placement
+set place_density 0.5
+
+# spare modules: the notch and its core margin are closed to them, and no grid point stands in the notch
+proc spare_outside_core {x1 y1 x2 y2} {
+  expr {$x2 > $::die_width / 2 - $::margin && $y2 > $::die_height / 2 - $::margin}
+}
+
+proc spare_grid_skip {x y} {
+  expr {$x > $::die_width / 2 && $y > $::die_height / 2}
+}
+
+set register_reach 30.0
+
+# Flops in a lane's span join its datapath gate, so that they are clocked with the lane's flops. Those of
+# the elbow take the ungated clock, and near the south edge, where the register port stands, its clock.
+proc spare_clock {x y} {
+  set notch_x [expr {$::die_width / 2}]
+  set notch_y [expr {$::die_height / 2}]
+  if {$x < $notch_x && $y < $notch_y} {
+    if {$y < $::register_reach} {
+      return [list s_axil_aclk $::register_clock]
+    }
+    return [list clk $::core_clock]
+  }
+  if {$y >= $notch_y} {
+    set lanes $::north_lanes
+    set left $::margin
+    set right [expr {$notch_x - $::margin}]
+  } else {
+    set lanes $::south_lanes
+    set left $notch_x
+    set right [expr {$::die_width - $::margin}]
+  }
+  set index [expr {min([llength $lanes] - 1, int(($x - $left) / ($right - $left) * [llength $lanes]))}]
+  set lane [lindex $lanes $index]
+  return [list "clk lane $lane" [dict get $::lane_clocks $lane]]
+}
+
+# Signals on M2 to M7, trunks on M6 and M7. Pins lie on M1 to M5 alone, so M6 and M7 keep less in reserve
+# for pin access. Over a macro M6 is the only horizontal layer left.
+set route_adjustments {M2-M5 0.25 M6-M7 0.15}
+set route_setup_margin 5
+set route_hold_margin 5
