@@ -4,16 +4,11 @@ file mkdir $out
 
 set_thread_count 4
 
-# slow corner in three flavours, macros last
+# slow corner in three flavours, macros last, as the corner's Liberty list names them
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] 0]
-  }
-}
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach library $::env(LIBERTY) {
+  read_liberty $library
 }
 
 # wires from the technology

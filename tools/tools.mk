@@ -7,16 +7,19 @@ EQCHECK_VERSION := $(shell $(EQCHECK) --version)
 comma := ,
 space := $(empty) $(empty)
 
-SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))))
-MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl
+SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl flow/liberty/SS.txt
+
+# The slow corner's Liberty list, cells and then macros, which synthesis and the reference read. The list's own
+# check fails the recipe on a missing file or a cell defined twice.
+SS_LIBERTY = libraries=$$(python3 scripts/liberty_list.py SS) || { echo "$$libraries"; exit 1; }
 
 # synthesis at the committed size
 build/synth/inputs.stamp: build/grade/grade.sdc FORCE
 	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION))
 
 build/synth/solent_sic.v: build/synth/inputs.stamp
-	$(SYNTH) tools/synth.tcl build/synth constraints/func.sdc $(DESIGN_FILES) > build/synth/synth.log 2>&1 \
+	$(SS_LIBERTY); \
+	LIBERTY="$$libraries" $(SYNTH) tools/synth.tcl build/synth constraints/func.sdc $(DESIGN_FILES) > build/synth/synth.log 2>&1 \
 	  || { tail -20 build/synth/synth.log; exit 1; }
 	@grep -h "^Note: \[FLOW-04[02]\]" build/synth/synth.log || true
 	@cat build/synth/counts.txt
@@ -31,8 +34,9 @@ build/synth/lanes_%/inputs.stamp: build/grade/grade.sdc FORCE
 build/synth/lanes_%/counts.txt: build/synth/lanes_%/inputs.stamp
 	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' rtl/sic_pkg.sv > $(@D)/sic_pkg.sv
 	grep -q 'localparam int LANES = $*;' $(@D)/sic_pkg.sv
-	$(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(@D)/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(DESIGN_FILES)) \
-	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SS_LIBERTY); \
+	LIBERTY="$$libraries" $(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(@D)/sic_pkg.sv \
+	  $(filter-out rtl/sic_pkg.sv,$(DESIGN_FILES)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 build/synth/lanes.txt: build/synth/solent_sic.v $(foreach lanes,$(LANES_TRIALS),build/synth/lanes_$(lanes)/counts.txt)
 	@{ printf '%-6s %8s %8s %10s %7s %9s\n' LANES cells unbuffered area_um2 SLVT slack_ps; \
@@ -58,11 +62,12 @@ $(BLOCK_BUILD)/ci/eqcheck/passed: $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp
 	$(eval EQCHECK_DIR := $(realpath $(BLOCK_BUILD)/ci/eqcheck))
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/report.json
 	mkdir -p $(EQCHECK_DIR)/in
-	$(SYNTH) ref --top solent_sic $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	$(SS_LIBERTY); \
+	$(SYNTH) ref --top solent_sic $$(printf -- '--lib %s ' $$libraries) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1; \
+	sed "s|@LIBS@|$$(echo $$libraries | sed 's/ /, /g')|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	awk -f tools/eqcheck.awk -v port=scan_out $(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r build/synth/stages $(EQCHECK_DIR)/in/stages
-	sed 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(EQCHECK_DIR)/eqcheck.log
 	touch $@
