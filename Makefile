@@ -34,7 +34,9 @@ endef
 FORCE:
 
 # grade set-up
-GRADE_KIT := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/*.lib*)) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/config.mk
+LIBERTY_LISTS := flow/liberty.tcl $(wildcard flow/liberty/*.txt)
+GRADE_KIT := $(LIBERTY_LISTS) $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(sort $(shell grep -hv '^\#' flow/liberty/*.txt))) \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/config.mk
 
 build/grade/inputs.stamp: FORCE
 	$(call content_stamp,scripts/grade_setup.tcl design.json $(GRADE_KIT))
@@ -66,7 +68,7 @@ $(BLOCK_BUILD)/place/solent_sic.def $(BLOCK_BUILD)/place/solent_sic.v: $(BLOCK_B
 endif
 
 # the project's own sign-off checks
-include scripts/checks.mk
+include scripts/checks.mk scripts/liberty.mk
 
 # run-record reports of a routed layout
 include scripts/reports.mk

@@ -2,17 +2,15 @@ set_thread_count 8
 
 # slow and fast corners, with the one typical view of each macro read into both
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
+source flow/liberty.tcl
 define_corners ss ff
 foreach {corner process} {ss SS ff FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*] 0]
-    }
+  foreach library [liberty_files $process] {
+    read_liberty -corner $corner $library
   }
-  foreach macro $macros {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
+}
+foreach {corner process} {ss SS ff FF} {
+  check_liberty $process $corner
 }
 
 read_db $start_db

@@ -28,7 +28,9 @@ read_def $::env(DEF)
 
 # The via resistances of the kit's RC script go into the technology, where extraction reads them. The
 # script needs the units of a Liberty file.
-read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_*] 0]
+source flow/liberty.tcl
+read_liberty [liberty_files TT *_INVBUF_RVT_*]
+check_liberty TT "" *_INVBUF_RVT_*
 source $platform/setRC.tcl
 
 define_process_corner -ext_model_index 0 X

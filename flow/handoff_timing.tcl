@@ -13,15 +13,14 @@ foreach macro $macros {
 }
 
 # libraries of each corner; the macros have one view only
+source flow/liberty.tcl
 define_corners {*}$corners
 foreach corner $corners {
   set process [string toupper $corner]
-  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${process}_nldm_*.lib*]] {
+  foreach library [liberty_files $process] {
     read_liberty -corner $corner $library
   }
-  foreach macro $macros {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
+  check_liberty $process $corner
 }
 read_def $::env(DEF)
 foreach corner $corners {

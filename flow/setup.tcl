@@ -1,16 +1,13 @@
 set_thread_count 4
 
-# slow corner libraries
+# slow corner libraries, as the corner's list names them
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
-  }
+source flow/liberty.tcl
+foreach library [liberty_files SS] {
+  read_liberty $library
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+check_liberty SS
 
 # design
 if {[info exists start_db]} {

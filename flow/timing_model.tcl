@@ -5,15 +5,14 @@ set_thread_count 4
 # enable or SE held at 1 the timer passes no clock edge through it and leaves its registers untimed.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
+source flow/liberty.tcl
+foreach library [liberty_files $corner] {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set library $::env(CELL_LIBS)/[file tail $library]
   }
-  read_liberty [lindex [glob $::env(CELL_LIBS)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*] 0]
+  read_liberty $library
 }
-foreach macro {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+check_liberty $corner
 
 # the router reads its own database, the timer the DEF
 if {[file extension $::env(LAYOUT)] eq ".odb"} {

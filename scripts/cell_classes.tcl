@@ -11,14 +11,11 @@ foreach macro $macros {
 }
 
 # slow corner libraries
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
-  }
+source flow/liberty.tcl
+foreach library [liberty_files SS] {
+  read_liberty $library
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+check_liberty SS
 if {![file exists $layout]} {
   puts "FAIL cell_classes: $layout is missing"
   exit 1

@@ -1,10 +1,8 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_*.lib*]] {
+source flow/liberty.tcl
+foreach library [liberty_files SS] {
   read_liberty $library
 }
-foreach macro {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+check_liberty SS
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 foreach sdc $::env(SDC) {

@@ -75,12 +75,12 @@ switch $::env(STEP) {
   model {
     # the view as a lone cell. The clocks, loads, drivers and derates of the block go on the wrapper, so
     # the top's cell derate reaches the delay arcs of the view as it will at integration.
-    set platform $::env(FLOW_HOME)/platforms/asap7
-    foreach vt {RVT LVT SLVT} {
-      foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_$::env(CORNER)_nldm_*] 0]
-      }
+    source flow/liberty.tcl
+    set groups {*_AO_* *_INVBUF_* *_OA_* *_SIMPLE_*}
+    foreach library [liberty_files $::env(CORNER) $groups] {
+      read_liberty $library
     }
+    check_liberty $::env(CORNER) "" $groups
     read_liberty $::env(LIBERTY)
     set cell [get_lib_cells */$::env(CELL)]
     if {[llength $cell] != 1} {

@@ -32,10 +32,22 @@ if {$platform eq "" || $out eq ""} {
 file mkdir $out
 set report {}
 
-# kit limits on transition
-set cell_libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_*.lib*]]
+# kit limits on transition, over the Liberty lists of all three corners
+source flow/liberty.tcl
+set listed {}
+foreach corner {SS TT FF} {
+  if {[catch {liberty_files $corner} files]} {
+    refuse $files
+  }
+  lappend listed {*}$files
+}
+set listed [lsort -unique $listed]
+if {[file normalize [file dirname [lindex $listed 0]]] ne [file normalize $platform/lib/NLDM]} {
+  refuse "the Liberty lists take the kit from [file dirname [lindex $listed 0]], not from $platform"
+}
+set cell_libraries [lsearch -all -inline -glob $listed */asap7sc7p5t_*]
 if {[llength $cell_libraries] < 45} {
-  refuse "found [llength $cell_libraries] cell libraries under $platform/lib/NLDM, expected 45"
+  refuse "found [llength $cell_libraries] cell libraries in the Liberty lists, expected 45"
 }
 set design [json::json2dict [read_text design.json]]
 set macros [dict get $design macros]
@@ -69,7 +81,9 @@ lappend report "tightest transition limit of the cells: $kit_transition_ps ps ($
 # macro views
 set typical_only {}
 foreach macro $macros {
-  set views [glob -nocomplain $platform/lib/*/$macro.lib* $platform/lib/*/${macro}_*.lib*]
+  set views [lmap path $listed {
+    expr {[string match $macro.lib* [file tail $path]] || [string match ${macro}_*.lib* [file tail $path]] ? $path : [continue]}
+  }]
   if {![llength $views]} {
     refuse "no Liberty view of $macro in the kit"
   }

@@ -14,40 +14,16 @@ foreach lef [expr {[info exists ::env(LEFS)] ? $::env(LEFS) : ""}] {
   read_lef $lef
 }
 
-# exactly one library of each group and flavour at this corner, where a second name may link to the first
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found {}
-    foreach path [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-      while {[file type $path] eq "link"} {
-        set path [file join [file dirname $path] [file readlink $path]]
-      }
-      lappend found [file normalize $path]
-    }
-    set found [lsort -unique $found]
-    if {[llength $found] > 1} {
-      puts "FAIL leakage: [llength $found] libraries of $group $vt at $corner: $found"
-      exit 1
-    }
-    lappend libraries {*}$found
-  }
-}
-if {![llength $libraries]} {
-  puts "FAIL leakage: no Liberty files for corner $corner in $platform/lib/NLDM"
-  exit 1
-}
-if {[llength $libraries] != 15} {
-  puts "FAIL leakage: [llength $libraries] of the 15 standard-cell libraries at $corner"
+# the corner's list
+source flow/liberty.tcl
+if {[catch {liberty_files $corner} libraries]} {
+  puts "FAIL leakage: no Liberty files for corner $corner ($libraries)"
   exit 1
 }
 foreach library $libraries {
   read_liberty $library
 }
-foreach macro $macros {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+check_liberty $corner
 
 # OpenSTA keeps no leakage of a Liberty cell that Tcl can reach, and its report_power weighs the kit's states
 # as if the output were independent of the inputs, which gives about 0.6 of the cell's own figure. So each

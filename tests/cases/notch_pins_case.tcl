@@ -5,9 +5,11 @@ set out $::env(OUT)
 # cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-foreach group {INVBUF SEQ} {
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_TT_nldm_*] 0]
+source flow/liberty.tcl
+foreach library [liberty_files TT {*_INVBUF_RVT_* *_SEQ_RVT_*}] {
+  read_liberty $library
 }
+check_liberty TT "" {*_INVBUF_RVT_* *_SEQ_RVT_*}
 read_verilog tests/cases/notch_pins_case.v
 link_design notch_pins_case
 

@@ -7,11 +7,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
-  }
+source flow/liberty.tcl
+foreach library [liberty_files SS {*_INVBUF_* *_SEQ_*}] {
+  read_liberty $library
 }
+check_liberty SS "" {*_INVBUF_* *_SEQ_*}
 read_verilog tests/cases/threshold_case.v
 link_design threshold_case
 
