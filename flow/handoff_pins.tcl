@@ -13,27 +13,30 @@ proc um {dbu} {
   return [expr {$dbu / 1000.0}]
 }
 
-# bounding box and the inner corner of the notch, the one corner of the outline inside the box
+# bounding box and the inner corner of the notch, the one corner of the outline inside the box (none on a rectangle)
 set die [$block getDieArea]
 set width [$die xMax]
 set height [$die yMax]
 set outline [[$block getDieAreaPolygon] getPoints]
+set corners {}
 set inner_x $width
 set inner_y $height
 for {set i 0} {$i < [$outline size]} {incr i} {
   set point [$outline get $i]
+  lappend corners [list [$point x] [$point y]]
   if {[$point x] ni [list 0 $width] && [$point y] ni [list 0 $height]} {
     set inner_x [$point x]
     set inner_y [$point y]
   }
 }
-if {$inner_x == $width} {
-  puts "FAIL pin_table: the outline of $::env(DEF) has no notch"
+set notched [expr {$inner_x != $width}]
+if {!$notched && [llength [lsort -unique $corners]] != 4} {
+  puts "FAIL pin_table: the outline of $::env(DEF) is neither an L nor a rectangle"
   exit 1
 }
 
 # Each edge is measured from one corner: the notch edges from the inner corner outwards, the outer edges
-# from the corner nearer the origin.
+# from the corner nearer the origin, on the L as on the rectangle.
 set order {notch_west notch_south west south east north}
 set rows {}
 set supplies {}
@@ -55,9 +58,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
-  if {[$box xMax] == $inner_x && [$box yMin] >= $inner_y} {
+  if {$notched && [$box xMax] == $inner_x && [$box yMin] >= $inner_y} {
     lassign [list notch_west [expr {$y - $inner_y}] "inner corner"] edge distance from
-  } elseif {[$box yMax] == $inner_y && [$box xMin] >= $inner_x} {
+  } elseif {$notched && [$box yMax] == $inner_y && [$box xMin] >= $inner_x} {
     lassign [list notch_south [expr {$x - $inner_x}] "inner corner"] edge distance from
   } elseif {[$box xMin] == 0} {
     lassign [list west $y "southwest corner"] edge distance from
@@ -82,8 +85,12 @@ if {[llength $faults]} {
 
 set table [open $::env(OUT) w]
 puts $table "# ports of [$block getName] on the routed outline of $::env(DEF)"
-puts $table [format "# die %.3f by %.3f um with the inner corner of the notch at %.3f %.3f um, each offset measured along its edge from the corner named" \
-  [um $width] [um $height] [um $inner_x] [um $inner_y]]
+if {$notched} {
+  puts $table [format "# die %.3f by %.3f um with the inner corner of the notch at %.3f %.3f um, each offset measured along its edge from the corner named" \
+    [um $width] [um $height] [um $inner_x] [um $inner_y]]
+} else {
+  puts $table [format "# die %.3f by %.3f um, each offset measured along its edge from the corner named" [um $width] [um $height]]
+}
 puts $table [format "%-26s %-9s %-12s %10s  %-17s %-5s %9s %9s" port direction edge offset_um from layer x_um y_um]
 foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
   lassign $row - distance name direction edge from layer x y

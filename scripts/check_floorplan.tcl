@@ -14,12 +14,15 @@ set failed 0
 
 # targets of the specification
 set start_utilization 52.0
-set utilization_tolerance 2.0
+set utilization_tolerance {L 2.0 rectangle 0.5}
 set quarter_limit 60.0
 set chain_limit 300
 set halo_x 1.08
 set halo_y 0.54
 set top_signal_layer 7
+set rectangle_width 168.264
+set rectangle_height 125.82
+set core_margin 1.08
 
 proc um {dbu} {
   return [expr {$dbu / 1000.0}]
@@ -43,7 +46,7 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {min([$box xMax], $x2) > max([$box xMin], $x1) && min([$box yMax], $y2) > max([$box yMin], $y1)}]
 }
 
-# the L: bounding box and inner corner of the notch
+# bounding box, and the inner corner of the notch on the L
 set die [$block getDieArea]
 set width [$die xMax]
 set height [$die yMax]
@@ -64,6 +67,10 @@ foreach point $points {
   }
 }
 lassign [expr {$inner eq "" ? [list $width $height] : $inner}] inner_x inner_y
+
+# A die of four corners is judged by the rules of the rectangle and any other by those of the L, whose
+# outline check then fails.
+set shape [expr {[llength $points] == 4 && $inner eq "" ? "rectangle" : "L"}]
 
 # area enclosed by a polygon, from its corners in order
 proc polygon_area {points} {
@@ -102,7 +109,7 @@ if {$margin ne ""} {
 set core_area [expr {abs([polygon_area $core_points])}]
 
 # utilization, here and in the density of each quarter
-set utilization_definition "standard cells and macros without taps, end caps, fill and decaps, over the core of the L"
+set utilization_definition "standard cells and macros without taps, end caps, fill and decaps, over the core of the $shape"
 
 # core area of each quarter of the bounding box
 set half_x [expr {$width / 2}]
@@ -111,8 +118,40 @@ set quarters [dict create \
   southwest [list $margin $margin $half_x $half_y] \
   southeast [list $half_x $margin [expr {$width - $margin}] [expr {$inner_y - $margin}]] \
   northwest [list $margin $half_y [expr {$inner_x - $margin}] [expr {$height - $margin}]]]
+if {$shape eq "rectangle"} {
+  dict set quarters southeast [list $half_x $margin [expr {$width - $margin}] $half_y]
+  dict set quarters northwest [list $margin $half_y $half_x [expr {$height - $margin}]]
+  dict set quarters northeast [list $half_x $half_y [expr {$width - $margin}] [expr {$height - $margin}]]
+}
 
-if {"outline" in $checks} {
+if {"outline" in $checks && $shape eq "rectangle"} {
+  set faults {}
+  if {$width != round($rectangle_width * 1000) || $height != round($rectangle_height * 1000)} {
+    lappend faults [format "the rectangle is %.3f by %.3f um, not %.3f by %.3f um" [um $width] [um $height] \
+      $rectangle_width $rectangle_height]
+  }
+
+  # core edges from the rows, each one margin inside the die
+  set core {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set core [expr {$core eq "" ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] :
+      [list [expr {min([lindex $core 0], [$box xMin])}] [expr {min([lindex $core 1], [$box yMin])}] \
+        [expr {max([lindex $core 2], [$box xMax])}] [expr {max([lindex $core 3], [$box yMax])}]]}]
+  }
+  if {$core eq ""} {
+    lappend faults "no rows, so no core"
+  } else {
+    lassign $core core_x1 core_y1 core_x2 core_y2
+    foreach edge {west south east north} gap [list $core_x1 $core_y1 [expr {$width - $core_x2}] [expr {$height - $core_y2}]] {
+      if {$gap != round($core_margin * 1000)} {
+        lappend faults [format "core %.3f um inside the %s edge, not %.3f um" [um $gap] $edge $core_margin]
+      }
+    }
+  }
+  result outline $faults [format "%.3f by %.3f um, rectangle core %.3f by %.3f um, %.0f um2" [um $width] [um $height] \
+    [um [expr {$width - 2 * $margin}]] [um [expr {$height - 2 * $margin}]] [expr {$core_area / 1e6}]]
+} elseif {"outline" in $checks} {
   set faults {}
   if {[llength $points] != 6 || $inner eq ""} {
     lappend faults "the die is not an L"
@@ -136,7 +175,7 @@ if {"utilization" in $checks} {
   } else {
     set utilization [expr {100.0 * $area / $core_area}]
   }
-  if {abs($utilization - $start_utilization) > $utilization_tolerance} {
+  if {abs($utilization - $start_utilization) > [dict get $utilization_tolerance $shape]} {
     lappend faults [format "%.1f %%, not %.0f %% (%s: %.0f of %.0f um2)" $utilization $start_utilization \
       $utilization_definition [expr {$area / 1e6}] [expr {$core_area / 1e6}]]
   }
@@ -192,7 +231,9 @@ proc wire_in_notch {wire} {
   return 0
 }
 
-if {"notch" in $checks} {
+if {"notch" in $checks && $shape eq "rectangle"} {
+  result notch [list "the outline is a rectangle, with no notch to judge"] ""
+} elseif {"notch" in $checks} {
   set faults {}
   foreach inst [$block getInsts] {
     if {[overlaps [$inst getBBox] $inner_x $inner_y $width $height]} {
@@ -277,7 +318,51 @@ if {"strips" in $checks} {
   result strips $faults "a part-density strip on the pin side of every macro"
 }
 
-if {"pins" in $checks} {
+if {"pins" in $checks && $shape eq "rectangle"} {
+  set faults {}
+  set north_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    set west [expr {[$box xMin] == 0}]
+    set south [expr {[$box yMin] == 0}]
+    set east [expr {[$box xMax] == $width}]
+    set north [expr {[$box yMax] == $height}]
+    if {$north} {
+      lappend north_pins [list $name [$box xCenter]]
+    }
+    if {[string match s_axis_txref_* $name]} {
+      set side $north
+    } elseif {[string match s_axis_rxin_* $name] || [string match m_axis_rxout_* $name]} {
+      set side [expr {$west && !$north}]
+    } elseif {[string match s_axil_* $name] || $name in {clk rst_n}} {
+      set side $south
+    } else {
+      set side [expr {($west || $south || $east) && !$north}]
+    }
+    if {!$side} {
+      lappend faults [format "%s on the wrong edge at %.3f %.3f" $name [um [$box xCenter]] [um [$box yCenter]]]
+    }
+  }
+
+  # the transmit reference in one run along the north edge, with no other pin between
+  set names [lmap pin [lsort -integer -index 1 $north_pins] { lindex $pin 0 }]
+  set ends [lsearch -all -glob $names s_axis_txref_*]
+  foreach name [expr {[llength $ends] ? [lrange $names [lindex $ends 0] [lindex $ends end]] : {}}] {
+    if {![string match s_axis_txref_* $name]} {
+      lappend faults "$name stands between transmit reference pins on the north edge"
+    }
+  }
+  result pins $faults "transmit reference in one run on the north edge, receive on the west, register port, clocks\
+    and resets on the south, scan and any other port off the north edge"
+} elseif {"pins" in $checks} {
   set faults {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -320,21 +405,33 @@ if {"pins" in $checks} {
 if {"pin_order" in $checks} {
   set faults {}
 
-  # written order, from the inner corner outwards on each notch edge
+  # Written order, from the inner corner outwards on each notch edge of the L and from the northwest corner
+  # along the north edge of the rectangle. A file that can't be read fails the check.
   set written {}
-  set order [open flow/txref_pins.txt]
-  while {[gets $order line] >= 0} {
-    if {![regexp {^\s*(#|$)} $line]} {
-      lassign $line edge offset port
-      dict lappend written $edge [list $port $offset]
+  set order_file [expr {[info exists ::env(TXREF_PINS)] ? $::env(TXREF_PINS) : ""}]
+  if {$order_file eq "" || ![file readable $order_file]} {
+    lappend faults "no written order to read (TXREF_PINS is '$order_file')"
+  } else {
+    set order [open $order_file]
+    set number 0
+    while {[gets $order line] >= 0} {
+      incr number
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {[regexp {^\s*(\S+)\s+(\d+\.\d+)\s+(\S+)\s*$} $line -> edge offset port]} {
+        dict lappend written $edge [list $port $offset]
+      } else {
+        lappend faults "line $number of $order_file is not understood: [string trim $line]"
+      }
     }
+    close $order
   }
-  close $order
   set listed [concat {*}[lmap {edge entries} $written { lmap entry $entries { lindex $entry 0 } }]]
 
   # The floorplan puts each pin on the first routing track at or past its written offset, so the DEF may lie
-  # up to one track pitch beyond it.
-  set pitch 0.048
+  # up to one track pitch of the pin's layer beyond it.
+  set pitches {}
   set placed {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -347,13 +444,26 @@ if {"pin_order" in $checks} {
     set box [$bterm getBBox]
     if {[llength [$bterm getBPins]] == 0} {
       lappend faults "$name is not placed"
+      continue
+    }
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {$shape eq "rectangle" && [$box yMax] == $height} {
+      set pitch [um [$layer getPitchX]]
+      dict lappend placed north [list $name [um [$box xCenter]] $pitch]
+    } elseif {$shape eq "rectangle"} {
+      lappend faults [format "%s is not on the north edge, at %.3f %.3f" $name [um [$box xCenter]] [um [$box yCenter]]]
+      continue
     } elseif {[$box xMax] == $inner_x && [$box yMin] >= $inner_y} {
-      dict lappend placed notch_west [list $name [um [expr {[$box yCenter] - $inner_y}]]]
+      set pitch [um [$layer getPitchY]]
+      dict lappend placed notch_west [list $name [um [expr {[$box yCenter] - $inner_y}]] $pitch]
     } elseif {[$box yMax] == $inner_y && [$box xMin] >= $inner_x} {
-      dict lappend placed notch_south [list $name [um [expr {[$box xCenter] - $inner_x}]]]
+      set pitch [um [$layer getPitchX]]
+      dict lappend placed notch_south [list $name [um [expr {[$box xCenter] - $inner_x}]] $pitch]
     } else {
       lappend faults [format "%s is on no notch edge, at %.3f %.3f" $name [um [$box xCenter]] [um [$box yCenter]]]
+      continue
     }
+    lappend pitches [format %.3f $pitch]
   }
 
   # each edge in sequence, and each pin at its offset
@@ -361,7 +471,7 @@ if {"pin_order" in $checks} {
     set found [expr {[dict exists $placed $edge] ? [lsort -real -index 1 [dict get $placed $edge]] : {}}]
     foreach entry $entries pin $found {
       lassign $entry port offset
-      lassign $pin name distance
+      lassign $pin name distance pitch
       if {$port eq ""} {
         lappend faults "$name on $edge is past the end of the written order"
       } elseif {$name eq ""} {
@@ -373,8 +483,8 @@ if {"pin_order" in $checks} {
       }
     }
   }
-  result pin_order $faults [format "%d transmit reference pins on the notch edges in the written order, each within %.3f um past its offset" \
-    [llength $listed] $pitch]
+  result pin_order $faults [format "%d transmit reference pins on the %s in the written order, each within %s um past its offset" \
+    [llength $listed] [expr {$shape eq "rectangle" ? "north edge" : "notch edges"}] [join [lsort -unique $pitches] " or "]]
 }
 
 if {"macros" in $checks} {
@@ -391,7 +501,7 @@ if {"macros" in $checks} {
       dict set lanes $lane $master $inst
     } elseif {$master eq "fakeram7_256x32"} {
       set box [$inst getBBox]
-      if {[$box xMax] > $half_x || [$box yMax] > $half_y} {
+      if {$shape eq "L" && ([$box xMax] > $half_x || [$box yMax] > $half_y)} {
         lappend faults "alignment memory [$inst getName] outside the elbow"
       }
       lappend alignment $inst
@@ -414,11 +524,13 @@ if {"macros" in $checks} {
     set history [[dict get $lanes $lane fakeregfile_64x64] getBBox]
     set taps [[dict get $lanes $lane fakeregfile_32x46] getBBox]
     set north [expr {[lsearch [lsort -integer [dict keys $lanes]] $lane] < $north_count}]
-    if {$north && ([$history yMin] < $half_y || [$history xMax] > $half_x || [$history yMax] < $height - $margin - 100
+
+    # The rectangle leaves the lanes' places to its floorplan, so only the L's columns are judged.
+    if {$shape eq "L" && $north && ([$history yMin] < $half_y || [$history xMax] > $half_x || [$history yMax] < $height - $margin - 100
         || [$taps yMax] > [$history yMin] || [$history yMin] - [$taps yMax] > 1000)} {
       lappend faults "lane $lane is not a column on the north edge with its history bank over its tap bank"
     }
-    if {!$north && ([$history yMax] > $half_y || [$history xMin] < $half_x || [$history yMin] > $margin + 100
+    if {$shape eq "L" && !$north && ([$history yMax] > $half_y || [$history xMin] < $half_x || [$history yMin] > $margin + 100
         || [$taps yMin] < [$history yMax] || [$taps yMin] - [$history yMax] > 1000)} {
       lappend faults "lane $lane is not a column on the south edge with its history bank under its tap bank"
     }
@@ -456,7 +568,12 @@ if {"macros" in $checks} {
       lappend faults [format "%s faces away from its cells (median at x %.1f um)" [$inst getName] $centre]
     }
   }
-  result macros $faults "[dict size $lanes] lanes in columns, pins on vertical edges facing their logic"
+  if {$shape eq "rectangle"} {
+    result macros $faults [format "%d lanes and %d alignment memories turned R0 or MY, pins facing their logic" \
+      [dict size $lanes] [llength $alignment]]
+  } else {
+    result macros $faults "[dict size $lanes] lanes in columns, pins on vertical edges facing their logic"
+  }
 }
 
 if {"chains" in $checks} {
@@ -591,7 +708,7 @@ if {"spares" in $checks} {
 
 if {"layers" in $checks} {
   set faults {}
-  foreach script [glob flow/*.tcl] {
+  foreach script [glob -nocomplain flow/*.tcl flow/*/*.tcl] {
     set text [read [set file [open $script]]]
     close $file
     foreach {- top} [regexp -all -inline -- {set_routing_layers[^\n]*-signal\s+M\d+-M(\d+)} $text] {

@@ -35,6 +35,13 @@ proc decimals {values} {
   return 1
 }
 
+proc outline_text {outline} {
+  if {[llength $outline] == 4} {
+    return [format "%s by %s um with the inner corner at %s %s um" {*}$outline]
+  }
+  format "%s by %s um, a rectangle" {*}$outline
+}
+
 proc stop {faults} {
   foreach fault $faults {
     puts "FAIL pin_assignment: $fault"
@@ -42,7 +49,7 @@ proc stop {faults} {
   exit 1
 }
 
-# bounding box and the inner corner of the notch, the one corner of the outline inside the box
+# bounding box and the inner corner of the notch, the one corner of the outline inside the box (none on a rectangle)
 set die [$block getDieArea]
 set width [$die xMax]
 set height [$die yMax]
@@ -56,9 +63,7 @@ for {set i 0} {$i < [$outline size]} {incr i} {
     set inner_y [$point y]
   }
 }
-if {$inner_x == $width} {
-  stop [list "the outline of $::env(DEF) has no notch"]
-}
+set notched [expr {$inner_x != $width}]
 
 # the assignment, read whole before any port is judged
 set corners {notch_west inner notch_south inner west southwest south southwest east southeast north northwest}
@@ -72,6 +77,10 @@ while {[gets $file line] >= 0} {
   if {[regexp {^# die (\S+) by (\S+) um, inner corner of the notch at (\S+) (\S+) um$} $line -> die_width die_height \
       corner_x corner_y]} {
     set outline_assigned [list $die_width $die_height $corner_x $corner_y]
+    continue
+  }
+  if {[regexp {^# die (\S+) by (\S+) um$} $line -> die_width die_height]} {
+    set outline_assigned [list $die_width $die_height]
     continue
   }
   if {[regexp {^\s*(#|$)} $line]} {
@@ -90,7 +99,12 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-if {[llength $outline_assigned] != 4 || ![decimals $outline_assigned]} {
+
+# An L's assignment, or one without a die line, read against a rectangle fails on the outline alone.
+if {!$notched && [llength $outline_assigned] != 2} {
+  stop [list "the outline of $::env(DEF) has no notch"]
+}
+if {[llength $outline_assigned] ni {2 4} || ![decimals $outline_assigned]} {
   lappend faults "$assignment_file gives no die and inner corner"
 }
 if {![dict size $assigned]} {
@@ -101,23 +115,27 @@ if {[llength $faults]} {
 }
 
 # same outline, since every offset is measured from one of its corners
-set outline_found [lmap dbu [list $width $height $inner_x $inner_y] { um $dbu }]
-if {[lmap value $outline_assigned { nm $value }] ne [list $width $height $inner_x $inner_y]} {
-  lappend faults [format "outline %s by %s um with the inner corner at %s %s um assigned, %s by %s um at %s %s um found" \
-    {*}$outline_assigned {*}$outline_found]
+set outline_found [lmap dbu [expr {$notched ? [list $width $height $inner_x $inner_y] : [list $width $height]}] { um $dbu }]
+if {[llength $outline_assigned] == 4 && $notched} {
+  if {[lmap value $outline_assigned { nm $value }] ne [list $width $height $inner_x $inner_y]} {
+    lappend faults [format "outline %s by %s um with the inner corner at %s %s um assigned, %s by %s um at %s %s um found" \
+      {*}$outline_assigned {*}$outline_found]
+  }
+} elseif {[lmap value $outline_assigned { nm $value }] ne [lmap value $outline_found { nm $value }]} {
+  lappend faults "outline [outline_text $outline_assigned] assigned, [outline_text $outline_found] found"
 }
 
 # Edge, offset of the centre from the edge's corner, and the shape along and into the die. The outer
 # side must lie on the edge and the shape within the edge's length.
 proc place_of {box} {
-  global width height inner_x inner_y
+  global width height inner_x inner_y notched
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set dx [expr {[$box xMax] - [$box xMin]}]
   set dy [expr {[$box yMax] - [$box yMin]}]
-  if {[$box xMax] == $inner_x && [$box yMin] >= $inner_y && [$box yMax] <= $height} {
+  if {$notched && [$box xMax] == $inner_x && [$box yMin] >= $inner_y && [$box yMax] <= $height} {
     return [list notch_west [expr {$y - $inner_y}] $dy $dx]
-  } elseif {[$box yMax] == $inner_y && [$box xMin] >= $inner_x && [$box xMax] <= $width} {
+  } elseif {$notched && [$box yMax] == $inner_y && [$box xMin] >= $inner_x && [$box xMax] <= $width} {
     return [list notch_south [expr {$x - $inner_x}] $dx $dy]
   } elseif {[$box xMin] == 0 && [$box yMin] >= 0 && [$box yMax] <= $height} {
     return [list west $y $dy $dx]

@@ -70,7 +70,7 @@ check-clock-slew-bad:
 # the placement checks on a later layout
 check-placement:
 	@mkdir -p $(CHECKS_DIR)
-	DEF=$(CHECK_DEF) CHECKS="$(PLACE_CHECKS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	DEF=$(CHECK_DEF) CHECKS="$(PLACE_CHECKS)" TXREF_PINS=$(BLOCK_DIR)/txref_pins.txt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(CHECKS_DIR)/check_placement.log 2>&1 || { grep -E "^(check_floorplan|FAIL|Error)" $(CHECKS_DIR)/check_placement.log; exit 1; }
 	grep -E "^(check_floorplan|PASS)" $(CHECKS_DIR)/check_placement.log
 

@@ -5,8 +5,9 @@ EDGES = ["notch_west", "notch_south", "west", "south", "east", "north"]
 CORNERS = {"notch_west": "inner", "notch_south": "inner", "west": "southwest", "south": "southwest",
            "east": "southeast", "north": "northwest"}
 DECIMAL = r"\d+\.\d{3}"
-ASSIGNMENT_DIE = re.compile(r"# die (%s) by (%s) um, inner corner of the notch at (%s) (%s) um$" % ((DECIMAL,) * 4))
-TABLE_DIE = re.compile(r"# die (%s) by (%s) um with the inner corner of the notch at (%s) (%s) um," % ((DECIMAL,) * 4))
+ASSIGNMENT_DIE = re.compile(r"# die (%s) by (%s) um(?:, inner corner of the notch at (%s) (%s) um)?$" % ((DECIMAL,) * 4))
+TABLE_DIE = re.compile(r"# die (%s) by (%s) um(?: with the inner corner of the notch at (%s) (%s) um)?, each offset"
+                       % ((DECIMAL,) * 4))
 TABLE_ROW = re.compile(r"(\S+) +(input|output|inout) +(\S+) +(%s) +(\S+) corner +(M\d+) +-?%s +-?%s$"
                        % (DECIMAL, DECIMAL, DECIMAL))
 SUPPLY_ROW = re.compile(r"\S+ +(input|output|inout) +\d+ shapes on .+$")
@@ -18,6 +19,16 @@ def nm(value):
 
 def um(value):
     return "%.3f" % (value / 1000)
+
+
+def die_of(match):
+    return [nm(value) for value in match.groups() if value is not None]
+
+
+def outline_text(die):
+    if len(die) == 4:
+        return "%s by %s um with the inner corner at %s %s um" % tuple(um(value) for value in die)
+    return "%s by %s um, a rectangle" % tuple(um(value) for value in die)
 
 
 def fail(faults):
@@ -41,7 +52,7 @@ def read_assignment(path):
     for number, line in enumerate(read_lines(path), 1):
         match = ASSIGNMENT_DIE.match(line)
         if match:
-            die = [nm(value) for value in match.groups()]
+            die = die_of(match)
             continue
         if not line.strip() or line.startswith("#"):
             continue
@@ -68,7 +79,7 @@ def read_table(path):
     for number, line in enumerate(read_lines(path), 1):
         match = TABLE_DIE.match(line)
         if match:
-            die = [nm(value) for value in match.groups()]
+            die = die_of(match)
             continue
         if line.strip() == "# supply ports":
             supplies = True
@@ -101,9 +112,11 @@ if assignment_faults or table_faults:
     fail(assignment_faults + table_faults)
 
 faults = []
-if table_die != assigned_die:
+if table_die != assigned_die and len(table_die) == len(assigned_die) == 4:
     faults.append("outline %s by %s um with the inner corner at %s %s um assigned, %s by %s um at %s %s um in the table"
                   % tuple(um(value) for value in assigned_die + table_die))
+elif table_die != assigned_die:
+    faults.append("outline %s assigned, %s in the table" % (outline_text(assigned_die), outline_text(table_die)))
 
 # port by port, in the order of the assignment
 matched = dict.fromkeys(EDGES, 0)
@@ -128,9 +141,9 @@ for port, (edge, offset, layer) in table.items():
     if port not in assigned:
         faults.append("%s on %s at %s um in the table, not assigned" % (port, edge, um(offset)))
 
-# counts by edge
+# counts by edge, the notch edges on the L alone
 print("%-12s %9s %9s %9s" % ("edge", "assigned", "in table", "matched"))
-for edge in EDGES:
+for edge in EDGES if len(assigned_die) == 4 else EDGES[2:]:
     print("%-12s %9d %9d %9d" % (edge, sum(place[0] == edge for place in assigned.values()),
                                  sum(place[0] == edge for place in table.values()), matched[edge]))
 print("%-12s %9d %9d %9d" % ("all", len(assigned), len(table), sum(matched.values())))

@@ -13,7 +13,7 @@ proc um {dbu} {
   format %.3f [expr {$dbu / 1000.0}]
 }
 
-# bounding box and the inner corner of the notch
+# bounding box and the inner corner of the notch, unless the outline is a rectangle
 set die [$block getDieArea]
 set width [$die xMax]
 set height [$die yMax]
@@ -21,13 +21,17 @@ set inner_x [expr {$width / 2}]
 set inner_y [expr {$height / 2}]
 set outline [[$block getDieAreaPolygon] getPoints]
 set found 0
+set notched 0
 for {set i 0} {$i < [$outline size]} {incr i} {
   set point [$outline get $i]
   if {[$point x] == $inner_x && [$point y] == $inner_y} {
     set found 1
   }
+  if {[$point x] ni [list 0 $width] && [$point y] ni [list 0 $height]} {
+    set notched 1
+  }
 }
-if {!$found} {
+if {$notched && !$found} {
   error "the outline of $::env(DEF) has no inner corner at [um $inner_x] [um $inner_y]"
 }
 
@@ -48,9 +52,9 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set dx [expr {[$box xMax] - [$box xMin]}]
   set dy [expr {[$box yMax] - [$box yMin]}]
-  if {[$box xMax] == $inner_x && [$box yMin] >= $inner_y} {
+  if {$notched && [$box xMax] == $inner_x && [$box yMin] >= $inner_y} {
     set row [list notch_west inner [expr {$y - $inner_y}] $dy $dx]
-  } elseif {[$box yMax] == $inner_y && [$box xMin] >= $inner_x} {
+  } elseif {$notched && [$box yMax] == $inner_y && [$box xMin] >= $inner_x} {
     set row [list notch_south inner [expr {$x - $inner_x}] $dx $dy]
   } elseif {[$box xMin] == 0} {
     set row [list west southwest $y $dy $dx]
@@ -67,12 +71,21 @@ foreach bterm [$block getBTerms] {
 }
 
 set out [open $::env(OUT) w]
-puts $out "# Pin assignment of solent_sic, an input of the floorplan from release 1.1 on. Generated once by"
-puts $out "# scripts/pin_assignment.tcl from the routed layout of release 1.0 ($::env(SOURCE))."
+if {$notched} {
+  puts $out "# Pin assignment of solent_sic, an input of the floorplan from release 1.1 on. Generated once by"
+  puts $out "# scripts/pin_assignment.tcl from the routed layout of release 1.0 ($::env(SOURCE))."
+} else {
+  puts $out "# Pin assignment of solent_sic_r, an input of the floorplan once its first layout was routed. Generated"
+  puts $out "# once by scripts/pin_assignment.tcl from that routed layout ($::env(SOURCE))."
+}
 puts $out "# The offset is that of the pin centre along its edge from the corner named, and the pin's outer side"
 puts $out "# lies on the edge. Along and depth give the shape along the edge and into the die."
-puts $out [format "# die %s by %s um, inner corner of the notch at %s %s um" [um $width] [um $height] \
-  [um $inner_x] [um $inner_y]]
+if {$notched} {
+  puts $out [format "# die %s by %s um, inner corner of the notch at %s %s um" [um $width] [um $height] \
+    [um $inner_x] [um $inner_y]]
+} else {
+  puts $out [format "# die %s by %s um" [um $width] [um $height]]
+}
 puts $out [format "%-26s %-12s %-10s %10s  %-5s %8s %8s" "# port" edge corner offset_um layer along_um depth_um]
 foreach row [lsort -integer -index 0 [lsort -integer -index 4 $rows]] {
   lassign $row - name edge corner offset along depth layer
