@@ -4,6 +4,46 @@ source flow/setup.tcl
 set_routing_layers -signal M2-M7
 set block [ord::get_db_block]
 
+# cell and macro area over the core in each of the block's density quarters
+proc report_density {stage} {
+  set core [core_regions]
+  set quarters [density_quarters]
+  set total_core 0.0
+  set total_used 0.0
+  set total_spare 0.0
+  foreach {name quarter} $quarters {
+    lassign $quarter qx1 qy1 qx2 qy2
+    set area 0.0
+    foreach rect $core {
+      lassign $rect x1 y1 x2 y2
+      set area [expr {$area + max(0.0, min($x2, $qx2) - max($x1, $qx1)) * max(0.0, min($y2, $qy2) - max($y1, $qy1))}]
+    }
+    set used 0.0
+    set spare 0.0
+    foreach inst [$::block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set dx [expr {min([$box xMax], $qx2) - max([$box xMin], $qx1)}]
+      set dy [expr {min([$box yMax], $qy2) - max([$box yMin], $qy1)}]
+      if {$dx > 0 && $dy > 0} {
+        set used [expr {$used + double($dx) * $dy}]
+        if {[string match spare_* [$inst getName]]} {
+          set spare [expr {$spare + double($dx) * $dy}]
+        }
+      }
+    }
+    puts [format "%s density %s: %.1f %%" $stage $name [expr {100.0 * $used / $area}]]
+    set total_core [expr {$total_core + $area}]
+    set total_used [expr {$total_used + $used}]
+    set total_spare [expr {$total_spare + $spare}]
+  }
+  puts [format "%s utilization of the core: %.1f %% of %.0f um2, %.1f %% without the spares" $stage \
+    [expr {100.0 * $total_used / $total_core}] [expr {$total_core / 1e6}] \
+    [expr {100.0 * ($total_used - $total_spare) / $total_core}]]
+}
+
 # macros legal: fixed, turned R0 or MY, inside the core and apart
 set core [$block getCoreArea]
 set macros {}

@@ -9,51 +9,21 @@ proc core_shape {} {
     [expr {[$core xMax] - [$die xMax] / 2}] [expr {[$core yMax] - [$die yMax] / 2}]]
 }
 
-# cell and macro area over the core in each quarter of the bounding box
-proc report_density {stage} {
+# the core as rectangles, and the three quarters of the bounding box that hold it, in database units
+proc core_regions {} {
   lassign [core_shape] left bottom right top inner_x inner_y
-  set core [list [list $left $bottom $right $inner_y] [list $left $inner_y $inner_x $top]]
+  list [list $left $bottom $right $inner_y] [list $left $inner_y $inner_x $top]
+}
+
+proc density_quarters {} {
   set die [$::block getDieArea]
   set half_x [expr {[$die xMax] / 2}]
   set half_y [expr {[$die yMax] / 2}]
-  set quarters [list southwest [list 0 0 $half_x $half_y] southeast [list $half_x 0 [$die xMax] $half_y] \
-    northwest [list 0 $half_y $half_x [$die yMax]]]
-  set total_core 0.0
-  set total_used 0.0
-  set total_spare 0.0
-  foreach {name quarter} $quarters {
-    lassign $quarter qx1 qy1 qx2 qy2
-    set area 0.0
-    foreach rect $core {
-      lassign $rect x1 y1 x2 y2
-      set area [expr {$area + max(0.0, min($x2, $qx2) - max($x1, $qx1)) * max(0.0, min($y2, $qy2) - max($y1, $qy1))}]
-    }
-    set used 0.0
-    set spare 0.0
-    foreach inst [$::block getInsts] {
-      if {![$inst isPlaced]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set dx [expr {min([$box xMax], $qx2) - max([$box xMin], $qx1)}]
-      set dy [expr {min([$box yMax], $qy2) - max([$box yMin], $qy1)}]
-      if {$dx > 0 && $dy > 0} {
-        set used [expr {$used + double($dx) * $dy}]
-        if {[string match spare_* [$inst getName]]} {
-          set spare [expr {$spare + double($dx) * $dy}]
-        }
-      }
-    }
-    puts [format "%s density %s: %.1f %%" $stage $name [expr {100.0 * $used / $area}]]
-    set total_core [expr {$total_core + $area}]
-    set total_used [expr {$total_used + $used}]
-    set total_spare [expr {$total_spare + $spare}]
-  }
-  puts [format "%s utilization of the L: %.1f %% of %.0f um2, %.1f %% without the spares" $stage \
-    [expr {100.0 * $total_used / $total_core}] [expr {$total_core / 1e6}] \
-    [expr {100.0 * ($total_used - $total_spare) / $total_core}]]
+  list southwest [list 0 0 $half_x $half_y] southeast [list $half_x 0 [$die xMax] $half_y] \
+    northwest [list 0 $half_y $half_x [$die yMax]]
 }
 
+# a macro in the notch
 proc macro_outside_core {box} {
   lassign [core_shape] left bottom right top inner_x inner_y
   expr {[$box xMax] > $inner_x && [$box yMax] > $inner_y}

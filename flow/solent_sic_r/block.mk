@@ -1,0 +1,18 @@
+# the derivative's floorplan checks, at the floorplan, at global placement and on the placed layout
+FLOORPLAN_CHECKS := outline utilization strips pins macros layers
+GLOBAL_CHECKS := density
+PLACE_CHECKS := outline halos pins pin_order macros chains spares layers
+
+# A transmit reference pin on the west edge must fail the pin check, two swapped ones the pin order, and a lane
+# with one spare module near its logic the spare rules, each on the rectangle.
+$(BLOCK_BUILD)/place/check_floorplan_bad.txt: scripts/check_floorplan.tcl tests/cases/rect_txref_pins.txt flow/spare_rules.tcl \
+  tests/cases/rect_txref_on_west_edge.def tests/cases/rect_txref_pins_swapped.def tests/cases/rect_spares_one_near_lane.def
+	@mkdir -p $(@D)
+	! DEF=tests/cases/rect_txref_on_west_edge.def CHECKS=pins $(OPENROAD) -no_init -threads 4 -exit scripts/check_floorplan.tcl > $@ 2>&1
+	grep -q "^FAIL pins: s_axis_txref_tdata\[0\] on the wrong edge" $@
+	! DEF=tests/cases/rect_txref_pins_swapped.def CHECKS=pin_order TXREF_PINS=tests/cases/rect_txref_pins.txt \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/check_floorplan.tcl >> $@ 2>&1
+	grep -q "^FAIL pin_order: north: s_axis_txref_tdata\[2\] stands where" $@
+	! DEF=tests/cases/rect_spares_one_near_lane.def CHECKS=spares $(OPENROAD) -no_init -threads 4 -exit scripts/check_floorplan.tcl >> $@ 2>&1
+	grep -q "^FAIL spares: lane 5: 1 module on its gate within 21.6 um" $@
+	sed -n 's/^FAIL \(pins\|pin_order\|spares\)/expected failure: \1/p' $@
