@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 
 # every stage reads the block's own settings beside the shared stage scripts
 BLOCK_SETUP := flow/block.tcl $(BLOCK_DIR)/setup.tcl
-FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/floorplan.tcl \
+FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/place_pins.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/floorplan.tcl \
   $(wildcard $(BLOCK_DIR)/*.txt) flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GRADE)
 PLACE_INPUTS := flow/setup.tcl flow/place.tcl $(BLOCK_SETUP) flow/spares.tcl flow/spare_rules.tcl flow/scan_stitch.tcl \
   $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/floorplan/inputs.sha256
