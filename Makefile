@@ -23,11 +23,12 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 $(shell if [ ! -d build/ ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir build; fi; fi)
 
 # A stage's stamp is rewritten only when the content of its inputs or its settings change,
-# so dates alone never redo a stage.
+# so dates alone never redo a stage. The new stamp has a name of its own in each shell, since the two
+# blocks can build side by side and share the grade and synthesis stamps.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: FORCE grade synth lanes bench early equivalence ci signoff
@@ -62,7 +63,7 @@ include tb/bench.mk tools/sim.mk
 
 # floorplan and placement
 ifneq ($(wildcard flow/flow.mk),)
-include flow/flow.mk $(BLOCK_DIR)/block.mk
+include $(BLOCK_DIR)/block.mk flow/flow.mk
 
 $(BLOCK_BUILD)/place/solent_sic.def $(BLOCK_BUILD)/place/solent_sic.v: $(BLOCK_BUILD)/place/solent_sic.odb ;
 endif

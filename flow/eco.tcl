@@ -8,13 +8,6 @@ set_routing_layers -signal M2-M7
 source build/grade/clock_trunk.tcl
 
 # timing on the extracted routed wires
-proc extract_timing {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
 extract_timing $build/eco/solent_sic.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -2,6 +2,7 @@ LAYOUT_NETLIST ?= build/synth/solent_sic.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_GRADE ?= build/grade/grade.sdc
 ROUTE_HOOK ?= tools/trunk_routing.tcl
+ECO_HOOK ?= tools/eco_repair.tcl
 OPENROAD ?= openroad
 
 # every stage reads the block's own settings beside the shared stage scripts
@@ -12,10 +13,10 @@ PLACE_INPUTS := flow/setup.tcl flow/place.tcl $(BLOCK_SETUP) flow/spares.tcl flo
   $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/floorplan/inputs.sha256
 CTS_INPUTS := flow/corners.tcl flow/clock.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/clock.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) \
   build/grade/clock_trunk.tcl $(BLOCK_BUILD)/place/inputs.sha256
-ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(BLOCK_SETUP) $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYOUT_GRADE) \
-  $(BLOCK_BUILD)/cts/inputs.sha256
-ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/eco.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) \
-  $(BLOCK_BUILD)/route/inputs.sha256
+ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(BLOCK_SETUP) $(EXTRACTION_INPUTS) $(ROUTE_HOOK) $(LAYOUT_SDC) \
+  $(LAYOUT_GRADE) $(BLOCK_BUILD)/cts/inputs.sha256
+ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(BLOCK_SETUP) $(EXTRACTION_INPUTS) $(ECO_HOOK) $(BLOCK_DIR)/eco.tcl \
+  $(BLOCK_DIR)/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/route/inputs.sha256
 GDS_INPUTS := flow/gds.py $(BLOCK_BUILD)/threshold/inputs.sha256
 CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl $(BLOCK_DIR)/*) \
   $(BLOCK_BUILD)/floorplan/inputs.sha256 $(BLOCK_BUILD)/place/inputs.sha256
@@ -24,8 +25,8 @@ CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl $(BLOCK_DIR)/*
 # a stage runs again only when the content of its inputs changes
 define layout_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # run a stage script in the router, with any further settings in $(2), keeping its log and dropping a
@@ -88,7 +89,7 @@ $(BLOCK_BUILD)/eco/inputs.sha256: FORCE | $(BLOCK_BUILD)/route/solent_sic.odb
 	$(call layout_stamp,$(ECO_INPUTS))
 
 $(BLOCK_BUILD)/eco/solent_sic.odb: $(BLOCK_BUILD)/eco/inputs.sha256
-	$(call router_stage,flow/eco.tcl)
+	$(call router_stage,flow/eco.tcl,ECO_HOOK=$(ECO_HOOK))
 
 $(BLOCK_BUILD)/eco/solent_sic.def $(BLOCK_BUILD)/eco/solent_sic.v: $(BLOCK_BUILD)/eco/solent_sic.odb ;
 

@@ -103,11 +103,7 @@ write_def $build/route/solent_sic.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build/route/solent_sic.v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route/solent_sic.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/route/solent_sic.spef
-}
+extract_timing $build/route/solent_sic.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

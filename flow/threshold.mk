@@ -1,4 +1,4 @@
-THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(BLOCK_SETUP) $(BLOCK_DIR)/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/eco/inputs.sha256
+THRESHOLD_INPUTS := flow/corners.tcl flow/threshold.tcl $(BLOCK_SETUP) $(EXTRACTION_INPUTS) $(BLOCK_DIR)/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/eco/inputs.sha256
 THRESHOLD_CASE_DIR := $(BLOCK_BUILD)/threshold_case
 
 .PHONY: threshold threshold-case

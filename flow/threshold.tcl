@@ -11,11 +11,7 @@ set_propagated_clock [all_clocks]
 set design [$block getName]
 
 # timing on the extracted routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/$design.spef
-}
+extract_timing $out/$design.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

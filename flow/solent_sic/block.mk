@@ -1,3 +1,6 @@
+# the routed layout is timed on the router's own extraction
+EXTRACTION_INPUTS :=
+
 # the L's floorplan checks, at the floorplan, at global placement and on the placed layout
 FLOORPLAN_CHECKS := outline utilization notch strips pins macros layers
 GLOBAL_CHECKS := density

@@ -68,6 +68,15 @@ proc spare_clock {x y} {
   return [list "clk lane $lane" [dict get $::lane_clocks $lane]]
 }
 
+# timing on the router's own extraction of the routed wires, read at both corners
+proc extract_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Signals on M2 to M7, trunks on M6 and M7. Pins lie on M1 to M5 alone, so M6 and M7 keep less in reserve
 # for pin access. Over a macro M6 is the only horizontal layer left.
 set route_adjustments {M2-M5 0.25 M6-M7 0.15}

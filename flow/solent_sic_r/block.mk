@@ -1,3 +1,6 @@
+# the routed layout is timed on the extraction of the hand-off SPEF
+EXTRACTION_INPUTS := flow/handoff_spef.tcl
+
 # the derivative's floorplan checks, at the floorplan, at global placement and on the placed layout
 FLOORPLAN_CHECKS := outline utilization strips pins macros layers
 GLOBAL_CHECKS := density

@@ -123,6 +123,28 @@ proc spare_clock {x y} {
   return [list clk $::core_clock]
 }
 
+# The routed layout is timed on the extraction of the hand-off SPEF, OpenRCX with the kit's via resistances.
+# The router's own extraction reads 10% more wire capacitance and no via resistance, which moves each
+# endpoint's setup slack by 0.3 to 9 ps against the sign-off, so no single floor both holds and is near.
+proc extract_timing {spef} {
+  set def [file rootname $spef].extracted.def
+  write_def $def
+  exec env DEF=$def OUT=$spef openroad -no_init -threads 4 -exit flow/handoff_spef.tcl \
+    > [file rootname $spef].extraction.log 2>@1
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+
+  # The port budgets count from the mean clock arrival, which the constraints take from the timing at the
+  # time they are read, so they are read again on the extracted wires, and the wires once more for the
+  # port loads that they set.
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Signals on M2 to M7, trunks on M6 and M7. Pins lie on M1 to M5 alone, so M6 and M7 keep less in reserve
 # for pin access. Over a macro M6 is the only horizontal layer left.
 set route_adjustments {M2-M5 0.25 M6-M7 0.15}

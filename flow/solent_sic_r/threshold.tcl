@@ -1,12 +1,15 @@
 # sign-off setup slack that the derivative must keep at SS
 set signoff_slack 21.2
 
-# flow minus sign-off
-set flow_signoff_gap -3.5
+# The flow times on the sign-off's kind of extraction, on which the router's timer read the worst path 0.04
+# to 0.22 ps below the sign-off's. That small pessimism is kept, and the floor adds 0.1 ps for the rounding
+# of the reports.
+set flow_signoff_gap 0.0
+set rounding 0.1
 
 # The floor is held alone, so a layout that the route stage leaves above it trades the surplus for leakage.
 proc setup_floor {start_slack} {
-  expr {$::signoff_slack + $::flow_signoff_gap}
+  expr {$::signoff_slack + $::flow_signoff_gap + $::rounding}
 }
 
 # A swap can raise an output transition by 22 to 40 %, so a swapped driver is held 8 ps inside the grade's
