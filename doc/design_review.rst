@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, and a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, and a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,33 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - The leakage target is set at TT and the SS figure is reported beside it. The baseline gives the SLVT and LVT cells' slack histogram.
      - The baseline histogram and the leakage table at both corners (run record Release 2.0)
+   * - H1
+     - The derivative's floor is set from the cause of the flow-to-sign-off gap. The L's own layout reads a gap of -3.7 ps, and any gap below -3.64 ps takes the L's floor from +17.70 to +17.56 ps, which changes the threshold of 127 cells and the DEF sum. A fix of the gap inside the flow (extraction, pessimism removal) would move every repair of the L.
+     - high
+     - The L's block files in ``flow/solent_sic/`` keep its released settings, the floor of +17.70 ps from a gap of -3.5 ps and the router's own extraction included. The cause of the gap and the change of how the flow times (extraction of the routed layout by OpenRCX with the kit's via resistances) go only into ``flow/solent_sic_r/``.
+     - ``make gds`` for ``solent_sic`` in a fresh clone at the release 3.0 build gives DEF ``22c9e58b…`` and GDS ``eafd9651…``, with the threshold log's floor +17.70 ps and swaps 2,216, 1,137 and 5,396 (run record Release 3.0)
+   * - H2
+     - Both levels synthesize ``solent_sic`` from one RTL, so an RTL change for the derivative moves the L. One more transport register between lanes and tree adds 580 scan flops, about 211 um2, taking both blocks over 8,650 um2.
+     - medium
+     - The RTL is frozen for both blocks. Both levels take the one synthesized netlist, and a later derivative-only change would be a top-level parameter whose default gives the L's netlist unchanged.
+     - The synthesized netlist of the release 3.0 build has release 2.0's sha256 ``653bb013…`` (run record Release 3.0)
+   * - H3
+     - Setup repair stops at +5 ps and the threshold stage never lowers its starting slack, so setup and leakage rest on where routing happens to end. In release 2.0 a start of +17.56 ps met setup by 0.15 ps, +11.8 ps missed it, and starts of +26.3 to +30.2 ps left 69.5 to 83.2 uW against 62.68 uW.
+     - medium
+     - The derivative's ECO stage sizes cells up to its floor where setup falls short, and its threshold stage holds the floor alone, trading any surplus for leakage.
+     - The derivative's ECO log (+24.42 ps against a floor of +21.30 ps) and threshold log (+21.32 ps at the end), ``make check-leakage`` and the sign-off's setup goal of the derivative (run record Release 3.0)
+   * - H4
+     - The flow and several own scripts took each corner's Liberty by the first file that a pattern found, in the file system's order, and some read both names of the FF SIMPLE RVT library (211120 and 250407). On a machine with another directory order the flow reads the other name and the layout can move.
+     - high
+     - One list for each corner in ``flow/liberty/`` names every Liberty file by version, the sign-off's set. Synthesis, every stage, the views and every own script read the list and fail on a missing file, a file that the list does not name or a cell defined twice. In the kit the FF SIMPLE RVT file of 211120 is a link to that of 250407, so the two names hold the same cells, and the lists name 211120, as the sign-off does.
+     - ``make check-liberty`` and its bad inputs in ``tests/cases`` (both FF names, a missing file, an unparsed line, a file that the list does not name), and the L's unchanged netlist, DEF and GDS sums
+   * - H5
+     - The gap of the L's floor (-3.6, -3.7 and -4.2 ps) had no stated cause, so a new outline can change it and put the sign-off slack under the goal.
+     - medium
+     - The worst path was read in the flow and in the sign-off step by step. Extraction alone makes the gap: the router's extraction reads 10.3% more wire capacitance than OpenRCX with the same rules and no via resistance, so the credit differs from endpoint to endpoint (2.3 to 20.3 ps on the L, 0.26 to 9.2 ps on the derivative's first routed layout) and no single floor is both safe and near. The derivative times its routed layout on OpenRCX with the kit's via resistances, where the router's timer reads 0.04 to 0.22 ps below the sign-off, and its floor is +21.2 ps plus 0.1 ps for rounding.
+     - The path comparison (``scripts/path_gap.tcl``) and the endpoint tables (``scripts/endpoint_gap.tcl``) in run record Release 3.0, and the derivative's sign-off setup goal
+   * - H6
+     - The route stage of release 2.0 starts detailed routing with three gcell edges one track over on M6 along a clock trunk.
+     - medium
+     - The derivative starts detailed routing with no overflow. The L keeps its sums, and the finding stays open for its next full-layer revision.
+     - The derivative's route stage log (overflow 3, then none after the third extra iteration, and no congestion on any layer in the final report)

@@ -3,6 +3,8 @@ Solent-SIC floorplan
 
 Solent-SIC is placed flat on an L-shaped die: a bounding box of W by H from which the northeast quarter, W/2 by H/2, is removed for the transmit front end. The router takes the L as a polygon die (a ``DIEAREA`` of six points), and its rows, power straps, pin placer and global router keep to the polygon, so the notch needs no blockage. OpenROAD reads the same DEF for the picture, the floorplan check and the early sign-off run. The notch holds nothing but the transmit reference pins on its two inner edges.
 
+Release 3.0 adds a second level, the derivative ``solent_sic_r``, which places the same netlist on a rectangle (section Derivative on a rectangle). The flow is a library: the stage scripts in ``flow/`` are shared, and each block has its own setup, floorplan, clock, ECO and threshold files in ``flow/BLOCK/``, with its make settings in ``flow/BLOCK/block.mk``. The make variable ``BLOCK`` (``solent_sic`` by default, or ``solent_sic_r``) chooses the block, and each block builds in ``build/BLOCK/``, so both can be built side by side from the one synthesized netlist in ``build/synth/``. The L's block files hold its settings as released, so its layout keeps the sums of release 2.0.
+
 The layout scripts are in ``flow/`` and run in the router from the project's root. ``make floorplan`` builds the outline, macros, pins, taps, scan flops and power grid. ``make place`` places, stitches the scan chains and repairs. ``make picture`` draws the placed layout, and ``make check-floorplan`` holds the floorplan and both placements to the targets below.
 
 The outline, macros, pins, power grid and scan figures on this page come from the layout of release 1.1, built at commit 3382e63 in a fresh clone with an empty build folder by ``make signoff SIGNOFF_ARGS=--record`` (run record Release 1.1), and release 2.0 keeps them. The placement, threshold and spare figures come from the layout of release 2.0 (run record Release 2.0). Each figure names the stage log or run that gave it.
@@ -175,7 +177,7 @@ After the floorplan every DFFHQN flop is replaced by SDFHx1_ASAP7_75t_R under th
 
 After the first global placement the chains are stitched by location. A flop's domain is the clock port that its clock pin reaches through buffers and clock gates. Each domain gets enough chains for at most 300 flops each, and the remaining chains of the ``scan_in`` width (SCAN_CHAINS, 31) go one by one to the domain with the longest chains, so that every scan port is used. A domain's flops are split into groups of equal count by cutting across the longer side of their bounding box. The scan ports have fixed places, so each group then takes a pair of ``scan_in[i]`` and ``scan_out[i]``: the pairs are given out by the distance from each port to the nearest flop of the group, the cheapest first. A group is ordered along bands in alternating direction, across its width or its height, starting from either end, and of these four orders the stitcher keeps the one with the shortest wire from ``scan_in[i]`` through the flops to ``scan_out[i]``. Chain i runs from ``scan_in[i]`` through QN to SI to ``scan_out[i]``, and the constant that drove ``scan_out[i]`` is removed. ``build/place/scan_chains.txt`` lists each chain's domain, length, wire length from port to port and end flops.
 
-.. list-table:: Chains of the release 1.1 layout, place stage (``build/place/scan_chains.txt``)
+.. list-table:: Chains of the release 1.1 layout, place stage (``build/solent_sic/place/scan_chains.txt``)
    :header-rows: 1
 
    * - Domain
@@ -252,7 +254,7 @@ The floorplan and place stages ran on 4 threads. The routing stage leaves 132 ma
 
 Equivalence of the placed netlist with the RTL is part of ``make ci``. The whole sign-off proved the final netlist equal to the synthesized one, and compared it with the RTL, where 1,174 compare points rest on 20,000 random cycles rather than a proof.
 
-``build/place/`` holds the placed database, ``solent_sic.def``, the placed netlist ``solent_sic.v`` (tap cells left out, for equivalence), ``global.def`` of the first placement, ``timing.rpt``, ``spares.txt`` and ``scan_chains.txt``, and after ``make picture`` the picture ``solent_sic.png``.
+``build/solent_sic/place/`` (``build/BLOCK/place/`` for either block) holds the placed database, ``solent_sic.def``, the placed netlist ``solent_sic.v`` (tap cells left out, for equivalence), ``global.def`` of the first placement, ``timing.rpt``, ``spares.txt`` and ``scan_chains.txt``, and after ``make picture`` the picture ``solent_sic.png``.
 
 Threshold by slack
 ------------------
@@ -340,7 +342,7 @@ Spare cells
 
 The spare modules (Solent-SIC specification, section Spare cells) are placed by ``flow/spares.tcl`` in the place stage, right after the first global placement. Their grid points lie at (i + 1/2) times 21.6 um in x and y, eight columns and eight rows over the bounding box, and the 16 points in the notch are dropped, which leaves 48. A module's footprint is taken as 3.24 by 1.35 um. A point whose footprint would overlap a macro with its halo, a pin strip, the core margin, the notch or another module (with 5.4 um between modules) moves to the nearest free point on a 0.54 um raster. The script prints each module's grid point, the point it took and its clock in ``build/place/spares.txt``. The cells of a module are set down around its point, and the detailed placer legalizes them with the rest. On the routed layout every spare cell lies within 4.5 um of its module's point, in x plus y.
 
-.. list-table:: Spare modules by clock (``build/place/spares.txt``)
+.. list-table:: Spare modules by clock (``build/solent_sic/place/spares.txt``)
    :header-rows: 1
 
    * - Clock of the flops
@@ -362,7 +364,7 @@ The spare modules (Solent-SIC specification, section Spare cells) are placed by 
 
 Of the 48 points, 24 fell in macros, halos or strips, or too near a module already placed, and moved. Most of those are the points over the lane columns at the north and south edges, which moved to the logic in front of the banks. One point of the south arm's bottom row moved into the elbow near the south edge, and one point inside the east alignment memory moved below it, so both took ``s_axil_aclk``. The grid alone leaves lanes 2 and 6 without a point in their spans, since a span (16.4 um in the north arm, 16.6 um in the south arm) is narrower than the pitch, but moved points give lane 2 three modules and lane 6 one.
 
-The clock stage splits each lane gate's sinks into leaf groups by place, and a spare flop joins the leaf gate of the group it stands in. Its report ``build/cts/spare_clocks.txt`` gives each spare flop's arrival against the median of the other flops within 10 um. On the release 1.1 layout the 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS (late) and -2.1 to +2.4 ps at FF (early), and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
+The clock stage splits each lane gate's sinks into leaf groups by place, and a spare flop joins the leaf gate of the group it stands in. Its report ``build/solent_sic/cts/spare_clocks.txt`` gives each spare flop's arrival against the median of the other flops within 10 um. On the release 1.1 layout the 62 flops on lane gates lie within -4.9 to +4.2 ps of their neighbours at SS (late) and -2.1 to +2.4 ps at FF (early), and the 34 ungated flops within -13.6 to +9.8 ps at SS and -4.2 to +6.9 ps at FF.
 
 Lane and register port modules
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -386,9 +388,9 @@ The logic of a lane stands at its densest flop, the flop behind the lane's gate 
 
 A lane short of modules first takes grid modules within reach whose clock serves neither rule, the nearest first, and its gate then clocks their flops. Only when none is left is a module added, at the nearest free place to the densest flop (``spare_lane<N>_<index>``). The register port would take a grid module in the same way, and otherwise gets ``spare_register_port`` at the centre of the box around its write address flops. An added module holds the same 17 cells, 1.78 um2 of cell area. Grid modules that no rule touches keep the clock that their place gives them (Solent-SIC specification, section Spare cells). Global placement gives the same places at every rebuild on 4 threads, so the modules and their clocks do not change between rebuilds.
 
-``flow/spare_rules.tcl`` measures both rules again on the database after the insertion, and the place stage stops when one is not met. ``build/place/spares.txt`` then also gives each lane's densest flop, the modules on each lane's gate with their distances to it and each ``s_axil_aclk`` module's distance to the farthest write address flop and the nearest write data flop. The floorplan check holds the placed DEF to the same rules, on the places after legalization.
+``flow/spare_rules.tcl`` measures both rules again on the database after the insertion, and the place stage stops when one is not met. ``build/solent_sic/place/spares.txt`` then also gives each lane's densest flop, the modules on each lane's gate with their distances to it and each ``s_axil_aclk`` module's distance to the farthest write address flop and the nearest write data flop. The floorplan check holds the placed DEF to the same rules, on the places after legalization.
 
-.. list-table:: Modules within reach on the release 2.0 layout, first placement (``build/place/spares.txt``)
+.. list-table:: Modules within reach on the release 2.0 layout, first placement (``build/solent_sic/place/spares.txt``)
    :header-rows: 1
 
    * - Logic
@@ -1112,3 +1114,136 @@ Mix and pitch against these changes
 A module holds two flops, nine gates and two inverters, so it serves a two-gate change and a change with a new flop and four gates. The output stall flag is far larger than either, because a new word needs a full decode of both held addresses and shares only the zero tests of bits 7:4 with the existing decodes. Each of its two decodes took the two NOR2, the AOI22, the two NAND2, the AND2 and the OR2 of one module (spare_2_0 and spare_1_0), and left the XOR2, the inverters and one buffer. Of the five modules at the register port, spare_3_0 and spare_4_0 are still whole after release 1.2, so they hold the decodes of one more bit of this kind, or of two or three bits that share their decode with STATUS.
 
 The pitch served the change except at the south edge, where the write address flops stand in the pin strip about 16 um from the nearest module, so three of their nets end at 68.9 to 74.4 ps at SS. Every other tapped net stays under 69 ps, and the long runs between modules are driven by the modules' buffers. On the release 1.1 layout the limit in the lanes was the clock of a module, which followed the span, while the logic that a change reaches had moved out of the spans towards the elbow. The lane rule of release 2.0 puts modules on each lane's gate near that logic, and the delayed flag then takes at most 35.8 um of new wire in a lane.
+
+Derivative on a rectangle
+-------------------------
+
+``solent_sic_r`` is the same netlist as the L, at LANES = 10, on a rectangle of 168.264 by 125.82 um that sits directly south of the transmit front end of a second SoC. The rectangle is as wide as the L and holds the L's core area: with the core margin of 1.08 um the core is 166.104 by 123.66 um, 20,540 um2, so the netlist starts at the same utilization. The die is 466 rows of 0.27 um high and 3,116 sites of 0.054 um wide, and its 21,171 um2 stand under the locked limit of 21,172 um2. Its files are ``flow/solent_sic_r/``: ``setup.tcl`` (outline, bands, lane spans, density quarters, spare rules and the extraction it times on), ``floorplan.tcl``, ``clock.tcl`` (the L's settings), ``eco.tcl``, ``threshold.tcl``, ``txref_pins.txt`` and ``pin_assignment.txt``.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Regions of the derivative
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North band, middle
+     - Both alignment memories, flush with the core's top, facing each other across a channel of 21.6 um under the transmit pins (stream 0 turned MY at x = 64.96 um, stream 1 turned R0 at x = 94.93 um). The port, write and broadcast registers stand in the channel.
+   * - North band, either side
+     - Lanes 0 and 1 west of the memories as a pair facing each other, lanes 2 to 4 east of them, each facing west
+   * - South band
+     - Register port logic at the middle, under its pins (x = 66.85 to 101.41 um). Lanes 5 and 6 west of it facing east, lanes 7 to 9 east of it facing west, so that every south lane faces the port and the tap readback
+   * - Middle band
+     - 31.6 um high between the tap banks of the two bands. Accumulation tree and residual towards the west edge and its receive pins, sequencer and adaptation control at the centre, tap readback beside the register port
+
+A lane is a column of its history bank at the band's edge and its tap bank inward, pins facing the lane's logic (R0 or MY). The two banks stand 1.18 um apart, two halos and 0.1 um, which leaves no row between them but lets the tap bank's read wires cross the column on M2 and M4. With the banks 0.1 um apart only M6 crossed the south columns, and global routing overflowed over lane 6. Each lane's span is the width that its column takes in its band, from the band's edge to 6.5 um past the tap bank, where the pin-side strip ends. The halos, pin-side strips and taps are those of the L.
+
+The floorplan was settled at placement and global route, one change at a time, on the prototype runs below. The figures are the flow's own: the worst slack and total negative slack at placement with ideal clocks, the density of each quarter at global placement as the place stage log gives it (tap cells counted), the global router's gcell edges over capacity after its first routes and before detailed routing, and setup at SS and hold at FF after the threshold stage. Cell area there counts the tap cells. These runs timed on the router's own extraction with the L's floor of +17.7 ps, before the timing and repair of the next section, so their setup and area figures are not those of the release.
+
+.. list-table:: Floorplan trials of the derivative
+   :header-rows: 1
+
+   * - Trial
+     - Change and reason
+     - Density SW/SE/NW/NE (%)
+     - Placement WNS / TNS (ps)
+     - Overflow
+     - Setup / hold (ps)
+   * - 1
+     - The plan as written, the L's pair rule on both sides of the memories
+     - 48.8/53.8/53.3/53.9
+     - -118.9 / -10,567
+     - not routed
+     - not routed
+   * - 2
+     - Lane 2, turned MY, had its logic west of its banks under the memories, so the east lanes face west
+     - 49.1/53.6/52.9/54.3
+     - -94.6 / -10,063
+     - 29 edges, 12 before detailed routing
+     - +8.4 / +10.5
+   * - 3
+     - A channel of 10.8 um between the memories: lane 2 drifted further, taken back
+     - 49.3/53.3/53.1/54.3
+     - -100.7 / -11,042
+     - not routed
+     - not routed
+   * - 5
+     - A south channel of 10.8 um under the memories' channel, where the broadcast comes down
+     - 50.4/52.2/53.4/54.0
+     - -98.0 / -11,489
+     - 12, then 4 over lane 5's tap bank
+     - +16.4 / +9.9
+   * - 6
+     - Banks 1.18 um apart, so that crossings get M2 and M4 at the tap read pins
+     - 50.6/52.2/53.4/53.8
+     - -81.9 / -8,287
+     - 2, then 3
+     - +10.8 / +6.4
+   * - 7
+     - Register port at the middle of the south edge: the readback gathers all ten lanes at the centre, and its read bus crossed the columns to the southwest corner
+     - 50.3/52.3/53.3/54.2
+     - -115.9 / -9,810
+     - 3, then 2 (lane 6's own write data across its column)
+     - +17.9 / +7.7
+   * - 8
+     - The lanes west of the port face east, towards the port and the readback (kept)
+     - 50.9/52.2/53.0/53.8
+     - -64.3 / -6,489
+     - none before detailed routing
+     - +16.9 / +10.2
+   * - 9
+     - Trial 8 with a channel of 10.8 um between the memories: worse at placement, taken back
+     - 50.9/51.8/52.9/54.3
+     - -88.0 / -9,179
+     - none
+     - +16.2 / +9.8
+
+Trial 4 took trial 2 through the threshold stage. The worst paths of every trial are the lane-local multiplier stages, as in the L; the tree and residual paths stay between -8 and -35 ps before repair. Lane 2 still places part of its logic in the memories' channel, and its wires cross the east memory on M6.
+
+Pins
+~~~~
+
+The 66 transmit reference ports stand alone on the north edge, on M5 at a pitch of 0.288 um from x = 74.796 to 93.516 um, above the memories' channel, in the written order of ``flow/solent_sic_r/txref_pins.txt`` (``tdata[0]`` to ``tdata[31]``, ``tvalid``, ``tready``, ``tdata[32]`` to ``tdata[63]`` from west to east). That file is the order handed to the transmit front end. Receive in and cancelled receive out (132 ports) stand on the west edge on M4 at 0.288 um, centred on y = 62.9 um at the middle band, receive in to the north. The register port, then ``s_axil_aresetn``, ``s_axil_aclk``, ``clk``, ``rst_n`` and ``scan_en``, stand on the south edge on M5 at 0.288 um from x = 67.93 um, under the register port. The 31 pairs of scan ports are spread evenly along the free lengths of the west, south and east edges, each ``scan_in`` beside its ``scan_out``, and the stitcher gives each chain the pair nearest to its flops.
+
+These places were set by rule in the floorplan of the first routed layout and written once from it by ``scripts/pin_assignment.tcl`` into ``flow/solent_sic_r/pin_assignment.txt`` (commit 37a6552). From then on the floorplan places every port from that file, through ``flow/place_pins.tcl`` as the L does, and the pin assignment check holds every later layout to it. The floorplan placed from the file is the same, to the DEF's sum, as the one placed by rule.
+
+Power grid, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the L's (``flow/pdn.tcl``), whose straps follow from the die's origin and need no change for the rectangle. The clock stage takes the L's settings (``flow/solent_sic_r/clock.tcl``): leaf gates of at most 8 flops within 20 um, the tree on M6 and M7 in LVT buffers, each macro's clock hung above the leaf drivers of its input flops. Every macro's clock leads its flops by 25 to 40 ps at SS (clock stage log: 30.2 and 32.6 ps for the alignment memories). The 31 chains hold 149 to 272 flops, 18,441 um from port to port, against 16,843 um on the L, since the scan ports stand farther from the lanes.
+
+Timing and repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative times its routed layout on the extraction of the hand-off SPEF, OpenRCX with the kit's rules and via resistances (``extract_timing`` in ``flow/solent_sic_r/setup.tcl``), and reads its constraints again on the extracted wires, since the port budgets count from a mean clock arrival that is taken when they are read. The router's own extraction, which the L keeps, reads 10.3% more wire capacitance and no via resistance, so its setup slack lies below the sign-off's by a credit that differs from endpoint to endpoint: 0.26 to 9.2 ps on the derivative's first routed layout (run record Release 3.0). A floor in those terms is either unsafe for the endpoints with the least credit or gives away slack on all others. On the new extraction the router's timer read the worst path 0.04 to 0.22 ps below the sign-off's, and the constraints read again gave the worst hold, a scan input port path, as the sign-off gives it.
+
+.. list-table:: Floors of the derivative's repair after routing
+   :header-rows: 1
+
+   * - Floor
+     - Value
+     - Reason
+   * - Setup at SS
+     - +21.3 ps
+     - The goal of +21.2 ps and 0.1 ps for the rounding of the reports. The router's timer on this extraction reads at most 0.22 ps below the sign-off, which is kept as margin.
+   * - Drive strength given back
+     - on paths with over 60 ps
+     - Repair before routing sized cells on estimated wires. The ECO stage gives that drive strength back where a path keeps 60 ps, which the threshold stage could not use up, and leaves the paths nearer the floor to that stage, which turns their slack into lower leakage.
+   * - Hold at FF
+     - +9.0 ps
+     - The goal of +8.3 ps and 0.7 ps in hand. Hold is repaired only at the ends that miss it, since the router otherwise pads every end that meets hold narrowly (990 buffers on the first layout for one end that missed).
+
+The ECO stage sizes cells up to the setup floor where routing leaves setup short, gives drive strength back, repairs the hold ends that miss, and routes the changed nets. The threshold stage then holds the setup floor alone, so a layout that routing leaves above it trades the surplus for leakage. On the release layout the ECO stage began at +22.83 ps and gave back 200 um2 of cell area, which raised the worst slack to +24.42 ps through the lighter loads, and the threshold stage ended at +21.32 ps against its floor of +21.30 ps.
+
+Spares and density
+~~~~~~~~~~~~~~~~~~
+
+Spare modules stand at the points of the 21.6 um grid laid over the rectangle, 48 of them, with the module, pitch and tie rules of the L. The rule for a module's clock follows from the outline alone: a module in a lane's span joins that lane's datapath gate, one in the register port's region takes ``s_axil_aclk``, and the middle band and the memories' channel take the ungated core clock. The lane and register port rules of release 2.0 then hold as on the L: two modules on each lane's own gate within 21.6 um of its logic, and one ``s_axil_aclk`` module within 8 um of the register port's write address and data flops. The placed layout has 50 modules, two added for lanes and five moved to another clock, 850 cells and 88.9 um2 (place stage log), with 2 to 4 modules on each lane's gate and the register port's module 4.9 um from its farthest write address flop.
+
+At the first placement the four quarters of the die stand at 50.4, 51.5, 52.6 and 53.0% (southwest, southeast, northwest, northeast) by the floorplan check, under the limit of 60%, and utilization is 51.9%, within 0.5 points of 52%.
+
+Floorplan check of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` reads the outline from the DEF and applies the rectangle's rules to a die of four corners: the outline of 168.264 by 125.82 um and its core, utilization at 52% within 0.5 points, four density quarters, the transmit reference alone on the north edge in one run in its written order, receive on the west, the register port, clocks and resets on the south, scan ports off the north edge, macros turned R0 or MY and facing their logic, halos, strips, chains, spares and layers. ``make check-floorplan BLOCK=solent_sic_r`` runs it at the floorplan, at global placement and on the placed layout, and sees it fail on three small rectangular cases in ``tests/cases``: a transmit reference pin on the west edge, two transmit pins swapped against a written order, and a lane with one spare module near its logic.

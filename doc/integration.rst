@@ -345,7 +345,7 @@ Every flop is an SDFH scan flop with an inverting output (SDFHx1 to SDFHx4, QN o
 
 The chains hold 8,312 flops, the 104 spare flops among them (section Spare cells). Each spare flop stands on the chain of its own domain nearest to it, with its functional D tied low. Scan shift passes through it like any other flop. Chain 7 carries the 6 spare flops of the register domain, and 98 more stand on 24 of the core chains. Each chain runs between the same scan ports as in release 1.1, and the register domain keeps chain 7. The flops of each chain and their order follow the new placement, so a scan pattern written for release 1.2 does not apply to release 2.0.
 
-``build/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the routed netlist of release 2.0, over 8,312 of 8,312 scan flops with all 104 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.32 ns at SS and a hold slack of 8.7 ps at FF.
+``build/solent_sic/place/scan_chains.txt`` lists every chain with its clock, its length and its first and last flop, and the chain list of the views gives every flop in order (section Views). The scan shift simulation (``make check-scan-shift``) shifted a pattern through all 31 chains of the routed netlist of release 2.0, over 8,312 of 8,312 scan flops with all 104 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.32 ns at SS and a hold slack of 8.7 ps at FF.
 
 Output stall flag
 -----------------
@@ -415,9 +415,9 @@ A module in a lane's span first takes that lane's datapath clock gate, one in th
      - 40
      - Near the logic of each lane, in the lane's span or wherever that logic stands, two to seven modules a lane
 
-A spare flop is a sink of its domain's clock tree in the base layout, and a change that uses it therefore changes no clock net. A flop on a lane gate is clocked with the gated lane flops around it, and like them it is clocked only while that lane's gate is open. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/cts/spare_clocks.txt``). The 80 flops on lane gates lie within -4.9 to +7.2 ps of their neighbours at SS and -2.5 to +2.5 ps at FF. The 18 ungated ``clk`` flops lie within -20.1 to +8.2 ps at SS and -9.0 to +5.0 ps at FF, and the 6 ``s_axil_aclk`` flops +13.3 to +19.1 ps at SS and +11.5 to +13.4 ps at FF.
+A spare flop is a sink of its domain's clock tree in the base layout, and a change that uses it therefore changes no clock net. A flop on a lane gate is clocked with the gated lane flops around it, and like them it is clocked only while that lane's gate is open. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/solent_sic/cts/spare_clocks.txt``). The 80 flops on lane gates lie within -4.9 to +7.2 ps of their neighbours at SS and -2.5 to +2.5 ps at FF. The 18 ungated ``clk`` flops lie within -20.1 to +8.2 ps at SS and -9.0 to +5.0 ps at FF, and the 6 ``s_axil_aclk`` flops +13.3 to +19.1 ps at SS and +11.5 to +13.4 ps at FF.
 
-The map gives the place that each module took in the place stage (``build/place/spares.txt``) and the clock leaves of its two flops (``build/cts/spare_clocks.txt``). A module whose two flops stand on different leaves lists both.
+The map gives the place that each module took in the place stage (``build/solent_sic/place/spares.txt``) and the clock leaves of its two flops (``build/solent_sic/cts/spare_clocks.txt``). A module whose two flops stand on different leaves lists both.
 
 .. list-table:: Spare modules of the release 2.0 layout
    :header-rows: 1
@@ -697,9 +697,9 @@ A metal-only change starts from the routed database of the release, changes no c
 
    * - File
      - sha256
-   * - ``build/threshold/solent_sic.def``
+   * - ``build/solent_sic/threshold/solent_sic.def``
      - ``22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112``
-   * - ``build/gds/solent_sic.gds``
+   * - ``build/solent_sic/gds/solent_sic.gds``
      - ``eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24``
 
 Solent-SIC floorplan, section Metal-only changes, gives the mapping of release 1.2 and works a second change on paper, the first-term flag of a lane's accumulator delayed by one cycle, which takes a spare flop and in some lanes an inverter. On the release 1.1 layout the flag chains of lanes 5 and 7 stood far from every module on their own gates and took 164.5 and 89.5 um of new wire, which led to the lane rule. On the release 2.0 layout these two lanes take 33.0 and 19.7 um.
@@ -752,7 +752,7 @@ The whole sign-off gives a power of 194.95 mW at TT on the ``workload`` run of t
 Views
 -----
 
-The views of release 2.0 are made from the routed database of the threshold stage (``build/threshold``) and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic``). ``make views`` builds all of them into ``build/views/``. Each part has its own target. The targets read the layout by path and start no layout stage, so a missing database fails them. Each is redone only when the content of its inputs changes. The views are never committed.
+The views of release 2.0 are made from the routed database of the threshold stage (``build/solent_sic/threshold``) and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic``). ``make views`` builds all of them into ``build/views/``. Each part has its own target. The targets read the layout by path and start no layout stage, so a missing database fails them. Each is redone only when the content of its inputs changes. The views are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +762,7 @@ The views of release 2.0 are made from the routed database of the threshold stag
      - Target
      - Held to
    * - Layout
-     - ``build/gds/solent_sic.gds``
+     - ``build/solent_sic/gds/solent_sic.gds``
      - ``make layout``
      - DRC and LVS of the sign-off run
    * - Abstract
