@@ -79,7 +79,7 @@ proc box_in_outline {x0 y0 x1 y1} {
   return 1
 }
 
-# an empty answer where the boxes cover exactly the L
+# an empty answer where the boxes cover exactly the outline
 proc outline_mismatch {boxes} {
   set area 0
   set outside 0
@@ -93,7 +93,7 @@ proc outline_mismatch {boxes} {
   if {[llength $boxes] && !$outside && $area == $::outline_area} {
     return ""
   }
-  format "covers %.1f um2 against the %.1f um2 of the L, with %d of its %d shapes outside the outline" \
+  format "covers %.1f um2 against the %.1f um2 of the outline, with %d of its %d shapes outside the outline" \
     [expr {$area / 1e6}] [expr {$::outline_area / 1e6}] $outside [llength $boxes]
 }
 
@@ -167,7 +167,7 @@ if {$failures == $before} {
   puts "PASS pins: $pin_count pins and $shapes shapes at the positions and on the layers of the layout"
 }
 
-# every routing layer below the supply pins is blocked over exactly the L, and no other routing layer
+# every routing layer below the supply pins is blocked over exactly the outline, and no other routing layer
 set layers {}
 foreach obstruction [$master getObstructions] {
   dict lappend layers [[$obstruction getTechLayer] getName] \
@@ -197,7 +197,7 @@ foreach layer [$tech getLayers] {
 if {![llength $blocked] && $failures == $before} {
   fail obstructions "no routing layer is blocked"
 } elseif {$failures == $before} {
-  puts "PASS obstructions: the L on [join $blocked {, }]"
+  puts "PASS obstructions: the outline on [join $blocked {, }]"
 }
 
 # outline on OVERLAP, where the technology defines that layer
