@@ -175,10 +175,10 @@ $(VIEWS_DIR)/reports/clock_trunks.rpt: $(VIEWS_DIR)/reports/clock_trunks.stamp
 
 # static IR drop of the sign-off run on this layout
 $(VIEWS_DIR)/reports/ir.stamp: FORCE
-	$(call content_stamp,scripts/ir_report.tcl signoff/solent_sic.limits.toml $(HANDOFF_DEF) $(IR_RUN_FILES))
+	$(call content_stamp,scripts/ir_report.tcl signoff/$(BLOCK).limits.toml $(HANDOFF_DEF) $(IR_RUN_FILES))
 
 $(VIEWS_DIR)/reports/ir.rpt: $(VIEWS_DIR)/reports/ir.stamp $(VIEWS_DIR)/reports/bad/ir.txt
-	tclsh scripts/ir_report.tcl $(HANDOFF_RUN) signoff/solent_sic.limits.toml $(HANDOFF_DEF) $@
+	tclsh scripts/ir_report.tcl $(HANDOFF_RUN) signoff/$(BLOCK).limits.toml $(HANDOFF_DEF) $@
 
 # a run that judged another layout must fail the report
 $(VIEWS_DIR)/reports/bad/ir.txt: scripts/ir_report.tcl tests/cases/ir_run_other_layout/report.json tests/cases/clock_tree_case.def
