@@ -1,11 +1,11 @@
 Solent-SIC integration
 ======================
 
-Solent-SIC is taken into the chip as a hardened block, one instance for each antenna pair, so the chip carries two. Each instance is an L whose notch holds the transmit front end of its pair. The chip connects the three streams, the register port, scan and the supplies, and times the block with its views. Ports, registers and their behaviour are given in Solent-SIC interface, and the layout in Solent-SIC floorplan.
+Solent-SIC is taken into the chip as a hardened block, one instance for each antenna pair, so the chip carries two. Each instance is an L whose notch holds the transmit front end of its pair. The chip connects the three streams, the register port, scan and the supplies, and times the block with its views. Ports, registers and their behaviour are given in Solent-SIC interface, and the layout in Solent-SIC floorplan. Release 3.0 adds a derivative, ``solent_sic_r``, the same netlist on a rectangle for a second SoC that takes one Solent-SIC into a slot directly south of its transmit front end (section Derivative solent_sic_r).
 
-This page describes release 2.0, a new revision of every mask. The block was synthesized, placed, clocked and routed again with the function, pins and outline of release 1.2, and takes less cell area and less standard-cell leakage. Release 1.1 added spare cells to the layout of release 1.0, and release 1.2 used some of them to add STATUS at offset 0x010 in the metal layers alone. In release 2.0 that register is part of the RTL (section Output stall flag), so the register map is that of release 1.2. Each port stands at the written place that it has had since release 1.0, so the four releases are pin-compatible (section Pins) and release 2.0 drops into the chip in place of release 1.2. The layout carries 52 spare modules for later changes in the metal layers (section Spare cells).
+This page describes both blocks of release 3.0. The L, ``solent_sic``, is the layout of release 2.0 unchanged, and the sections before section Derivative solent_sic_r describe it. Release 2.0 is a new revision of every mask. The block was synthesized, placed, clocked and routed again with the function, pins and outline of release 1.2, and takes less cell area and less standard-cell leakage. Release 1.1 added spare cells to the layout of release 1.0, and release 1.2 used some of them to add STATUS at offset 0x010 in the metal layers alone. In release 2.0 that register is part of the RTL (section Output stall flag), so the register map is that of release 1.2. Each port stands at the written place that it has had since release 1.0, so the four releases are pin-compatible (section Pins) and release 2.0 drops into the chip in place of release 1.2. The layout carries 52 spare modules for later changes in the metal layers (section Spare cells).
 
-The figures on this page come from the release build of release 2.0, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder at commit 0f49541 (run record Release 2.0). Stage figures are those of the logs of the layout flow, sign-off figures those of the whole sign-off of ``signoff/solent_sic.toml`` inside the same ``make signoff``, and own-check figures those of the project's own checks on the same layout. View figures come from ``make views`` on the same build at commit 82780e6, which changes no input of the layout. The whole sign-off ended SIGNOFF PASS and every own check passed, so this layout is release 2.0 (section Limits of the hand-off).
+The figures of the L come from the release build of release 2.0, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder at commit 0f49541 (run record Release 2.0). Stage figures are those of the logs of the layout flow, sign-off figures those of the whole sign-off of ``signoff/solent_sic.toml`` inside the same ``make signoff``, and own-check figures those of the project's own checks on the same layout. View figures come from ``make views`` on the same build at commit 82780e6, which changes no input of the layout. The whole sign-off ended SIGNOFF PASS and every own check passed, so this layout is release 2.0 (section Limits of the hand-off).
 
 Outline and notch
 -----------------
@@ -904,6 +904,444 @@ Reports
 ``reports/`` holds the timing of each mode at SS, TT and FF (``timing_func.rpt``, ``timing_shift.rpt``), with the worst paths, the port paths by interface and both trees at each corner. It also holds the clock-pin transition at every pin of both trees (``clock_slew.rpt``), the routed length of every trunk net by layer (``clock_trunks.rpt``) and the static IR drop of the sign-off run (``ir.rpt``). ``excerpts.rst`` collects short excerpts of each, and its copy from the release 2.0 layout is committed as ``runs/handoff_reports.rst``.
 
 On the views' own extraction the clock-pin transition is at most 45.2 ps at SS, 35.7 ps at TT and 31.8 ps at FF in both modes, over 11,794 pins, against 50 ps. The trunk nets lie 98.8% on M6 and M7, of 7,306.2 um. The IR report reads the last sign-off run, and it fails if that run judged another layout. The summary at the end of each timing report gives the worst slack over both clocks, 8.7 ps of hold at FF in mode func and 7.1 ps in mode shift, where the sign-off reads 8.7 ps in both.
+
+Derivative solent_sic_r
+-----------------------
+
+``solent_sic_r`` is the netlist of the L placed on a rectangle, for a second SoC that takes one Solent-SIC into a slot directly south of its transmit front end. Its function, ports, registers, clocks, resets, port budgets, scan, grade and targets are those of release 2.0, and the sections above apply to it unless this section says otherwise. The outline, the edge of the transmit reference and the layout behind the pins differ, and this section gives the derivative's figures for them. The layout is described in Solent-SIC floorplan, section Derivative on a rectangle. The views of the derivative name the cell ``solent_sic``, as those of the L do, so a chip takes the views of one of the two blocks alone.
+
+The figures of this section come from the derivative's layout of release 3.0, whose routed DEF and GDS have the sums below in the release build and in every build of the working tree since commit f9361b1 (run record Release 3.0). Sign-off figures are those of the whole sign-off of ``signoff/solent_sic_r.toml`` on that layout, own-check figures those of the project's own checks with ``BLOCK=solent_sic_r`` on the same layout, and stage figures those of the flow's logs in ``build/solent_sic_r/``. View figures come from ``make views BLOCK=solent_sic_r`` on the same layout. The whole sign-off of the release build (``make signoff SIGNOFF_ARGS=--record`` at commit eecbd9e) ended SIGNOFF PASS with every goal met, and wrote the derivative's figures into ``runs/signoff.csv``. Each own check quoted in this section passed. The limits of section Limits of the hand-off hold for the derivative as well. Its DRC deck ran on 45 of the 221 windows of the die, and against the RTL 1,174 of 27,458 compare points rest on 20,000 random cycles rather than a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``build/solent_sic_r/threshold/solent_sic.def``
+     - ``04e8ce79bd1b5ca5d30f3a27d39f24ab7bfcebdeb958afbd1aca1c6243e425cd``
+   * - ``build/solent_sic_r/gds/solent_sic.gds``
+     - ``0b55491980d9f85cbbb01c914b121242832a9ad7cc5b1a8b5a6effff1c787ecf``
+
+Outline and edges
+^^^^^^^^^^^^^^^^^
+
+The die is a rectangle as wide as the L's bounding box, with the L's core margin of 1.08 um on every edge. The transmit front end of the second SoC lies directly north of it, so the transmit reference stands on the north edge, and the north edge holds no other port. Receive in and cancelled receive out stand on the west edge, and the register port, both clocks, both resets and ``scan_en`` on the south edge, as on the L. The 31 pairs of scan ports stand on the west, south and east edges. No cell lies outside the die and no signal net has a wire or pin wholly outside it (placement and routing checks of the whole sign-off).
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Die W by H
+     - 168.264 by 125.820 um (21,171 um2, against the goal of 21,172 um2)
+     - Whole sign-off
+   * - Core
+     - 166.104 by 123.660 um (20,540 um2)
+     - Whole sign-off, floorplan check on the floorplan
+   * - Utilization at the floorplan
+     - 51.9% (10,661 of 20,540 um2)
+     - Floorplan check on the floorplan
+   * - Cell area
+     - 8,458.6 um2 (against the goal of 8,650 um2)
+     - Whole sign-off
+   * - Standard cells and macros over the core
+     - 61.5%
+     - Whole sign-off
+
+Pins and pin order
+^^^^^^^^^^^^^^^^^^
+
+The 66 transmit reference ports stand on the north edge on M5, west to east in the written order of ``flow/solent_sic_r/txref_pins.txt``, which is the pin order handed to the transmit front end. The file gives the offset of each pin centre from the northwest corner, from 74.796 to 93.516 um at a pitch of 0.288 um, above the channel between the two alignment memories. Each pin shape is 0.024 by 0.084 um and reaches the edge from inside the block. The pin table of ``make views`` gives every transmit reference pin at its written offset, and the pin order check of the same run found all 66 in the written order.
+
+.. list-table:: Pin order of the north edge, ``flow/solent_sic_r/txref_pins.txt``
+   :header-rows: 1
+
+   * - Pins from the west
+     - Ports
+     - Pin centre from the northwest corner
+   * - 1
+     - ``s_axis_txref_tdata[0]``
+     - 74.796 um
+   * - 2
+     - ``s_axis_txref_tdata[1]``
+     - 75.084 um
+   * - 3 to 31
+     - ``s_axis_txref_tdata[2]`` to ``[30]``
+     - 75.372 to 83.436 um
+   * - 32
+     - ``s_axis_txref_tdata[31]``
+     - 83.724 um
+   * - 33
+     - ``s_axis_txref_tvalid``
+     - 84.012 um
+   * - 34
+     - ``s_axis_txref_tready``
+     - 84.300 um
+   * - 35
+     - ``s_axis_txref_tdata[32]``
+     - 84.588 um
+   * - 36 to 64
+     - ``s_axis_txref_tdata[33]`` to ``[61]``
+     - 84.876 to 92.940 um
+   * - 65
+     - ``s_axis_txref_tdata[62]``
+     - 93.228 um
+   * - 66
+     - ``s_axis_txref_tdata[63]``
+     - 93.516 um
+
+Every port of the derivative stands at a written place in ``flow/solent_sic_r/pin_assignment.txt``, in the format of the L's assignment. It was written once from the derivative's first routed layout (commit 37a6552, as its header records) and has been an input of the floorplan from then on. The pin assignment check (``make check-pin-assignment BLOCK=solent_sic_r``) found all 371 ports of the release layout at their assigned places, and the pin table of ``make views`` matched the assignment in every port.
+
+.. list-table:: Pin edges of the derivative, pin table of ``make views``
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - North
+     - 66, the transmit reference
+     - M5
+     - x from 74.796 to 93.516 um
+   * - West
+     - 148, the 132 ports of receive in and cancelled receive out and 8 scan pairs
+     - M4
+     - Receive ports at y from 44.190 to 81.918 um, ``m_axis_rxout_*`` to the south
+   * - South
+     - 135, the 106 register port signals, ``s_axil_aresetn``, ``s_axil_aclk``, ``clk``, ``rst_n`` and ``scan_en``, and 12 scan pairs
+     - M5
+     - Register port, clocks and resets at x from 67.932 to 99.612 um
+   * - East
+     - 22, 11 scan pairs
+     - M4
+     - y from 9.147 to 119.386 um
+   * - ``VDD``, ``VSS``
+     - 8 shapes a net
+     - M9
+     - Section Supplies and IR of the derivative
+
+Port timing by interface
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets, their reference pins and the minimum delays are those of section Port timing, and the constraints of ``make views`` carry 738 port delays in each mode, as the L's do. The table gives the slack left beyond the budgets, from the port paths by interface in ``reports/timing_func.rpt`` of ``make views``, which times the routed layout on the views' SPEF. A port that no timed path reaches has no figure.
+
+.. list-table:: Worst slack of the port paths by interface, mode func, derivative
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - Ports
+     - Setup at SS
+     - Hold at FF
+   * - Transmit reference
+     - In
+     - 65
+     - 283.5 ps
+     - 9.6 ps
+   * - Transmit reference
+     - Out (``s_axis_txref_tready``)
+     - 1
+     - 286.8 ps
+     - 99.1 ps
+   * - Receive in
+     - In
+     - 65
+     - 166.0 ps
+     - 12.6 ps
+   * - Receive in
+     - Out (``s_axis_rxin_tready``)
+     - 1
+     - 282.6 ps
+     - 85.9 ps
+   * - Cancelled receive out
+     - In (``m_axis_rxout_tready``)
+     - 1
+     - 178.3 ps
+     - 16.8 ps
+   * - Cancelled receive out
+     - Out
+     - 65
+     - 286.2 ps
+     - 53.5 ps
+   * - Register port
+     - In
+     - 66
+     - 493.8 ps
+     - 9.4 ps
+   * - Register port
+     - Out
+     - 41
+     - 536.1 ps
+     - 55.7 ps
+   * - Core reset and scan
+     - In
+     - 33
+     - 209.8 ps
+     - 13.4 ps
+   * - Core reset and scan
+     - Out
+     - 31
+     - 111.8 ps
+     - 46.4 ps
+
+The least setup slack of the ports, 111.8 ps at SS, is that of ``scan_out[20]``. Its chain ends at a read data flop of the stream 0 alignment memory (``u_align.g_stream[0].u_memory.rdata[11]``) in the north band, and its port stands near the southeast corner. The whole sign-off reads the same path at 113.0 ps. Of the functional ports, ``s_axis_rxin_tvalid`` has the least setup slack, 166.0 ps. The least hold slack, 9.4 ps at FF, is that of ``s_axil_wdata[8]``, with ``s_axis_txref_tdata[13]`` next at 9.6 ps. In mode shift (``reports/timing_shift.rpt``) the port paths have at least 5,296.4 ps of setup at SS and 9.5 ps of hold at FF. The placement behind the pins is not that of the L, so the L's timing views do not serve the derivative.
+
+Clocks
+^^^^^^
+
+.. list-table:: Clock insertion delay of the derivative, mode func, whole sign-off
+   :header-rows: 1
+
+   * - Clock
+     - Figure
+     - SS
+     - FF
+   * - ``clk``
+     - Mean arrival at the registers
+     - 255.9 ps
+     - 150.8 ps
+   * - ``clk``
+     - Earliest to latest register
+     - 246.5 to 266.2 ps
+     - 144.5 to 159.4 ps
+   * - ``s_axil_aclk``
+     - Mean arrival at the registers
+     - 258.9 ps
+     - 151.3 ps
+   * - ``s_axil_aclk``
+     - Earliest to latest register
+     - 257.1 to 264.1 ps
+     - 148.8 to 153.7 ps
+
+The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and the earliest and latest registers come from the arrival that its timing gives at each of the 8,308 register clock pins. The constraints of ``make views`` carry the same mean arrivals. The clock stage balances the register tree at its root as on the L, and its log ends with the mean arrival of ``clk`` 5.1 ps later than that of ``s_axil_aclk``. Every macro is clocked 26.1 to 39.2 ps ahead of its flops at SS (clock stage log).
+
+.. list-table:: Skew, clock pin transition and trunks of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - Clock skew at SS
+     - 19.7 ps
+     - None
+     - Whole sign-off
+   * - Port registers of ``clk`` from its mean arrival at SS
+     - 10.2 ps over 261 registers
+     - 45.2 ps
+     - Whole sign-off
+   * - Port registers of ``s_axil_aclk`` from its mean arrival at SS
+     - 2.1 ps over 81 registers
+     - 90.4 ps
+     - Whole sign-off
+   * - Clock pin transition, every pin of both trees
+     - 45.4 ps at SS, 35.3 ps at TT and 31.8 ps at FF over 11,924 pins, in both modes
+     - 50 ps
+     - Own clock slew check
+   * - Clock pin transition, register clock pins at TT
+     - 26.6 ps over 8,308 pins
+     - 60 ps
+     - Whole sign-off
+   * - Trunk on M6 and M7
+     - 98.7% of 7,248.9 um over 298 trunk nets
+     - At least 90%
+     - Own trunk check
+
+The worst clock pin transition at SS is at ``g_lane[2].u_lane.u_gate.u_icg_leaf3/CLK``, and at TT and FF at ``clkbuf_leaf_149_clk/A``. On the views' own extraction (``reports/clock_slew.rpt`` and ``reports/clock_trunks.rpt`` of ``make views``) the clock pin transition and the trunk share come out the same, 45.4, 35.3 and 31.8 ps over 11,924 pins in both modes and 98.7% of 7,248.9 um on M6 and M7.
+
+Scan
+^^^^
+
+The derivative has the 31 chains and the scan ports of the L, stitched on its own placement. Each chain holds the flops of one clock domain, and the register domain's chain is chain 12, where it is chain 7 on the L. The flops of each chain and their order are not those of the L, so a scan pattern written for the L does not apply to the derivative.
+
+.. list-table:: Chains of the derivative, place stage and chain list of ``make views``
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Output
+   * - 0 to 11, 13 to 26, 28 to 30
+     - ``clk``
+     - 272
+     - Not inverted
+   * - 27
+     - ``clk``
+     - 271
+     - Inverted
+   * - 12
+     - ``s_axil_aclk``
+     - 149
+     - Inverted
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and each ``scan_in`` stands 0.288 um from its ``scan_out``. The pairs are spread along the free lengths of the west, south and east edges, and the stitcher gave each chain the pair nearest to its flops.
+
+.. list-table:: Scan port pairs of the derivative, pin table of ``make views``
+   :header-rows: 1
+
+   * - Edge
+     - Chains
+     - Place of the pairs
+   * - West
+     - 0 to 7
+     - y from 4.117 to 37.390 um (chains 4 to 7) and from 86.113 to 119.386 um (chains 0 to 3), either side of the receive ports
+   * - South
+     - 8 to 19
+     - x from 8.750 to 64.014 um (chains 8 to 13) and from 109.281 to 164.544 um (chains 14 to 19), either side of the register port
+   * - East
+     - 20 to 30
+     - y from 9.147 to 119.386 um
+
+The chains hold 8,308 flops with the 100 spare flops among them, and the place stage puts 18,441.4 um of wire from port to port. The chain list of ``make views``, traced through the routed netlist, agrees with the stitch list of the place stage. The scan shift simulation (``make check-scan-shift BLOCK=solent_sic_r``) shifted a pattern through all 31 chains of the routed netlist, over 8,308 of 8,308 scan flops with all 100 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.30 ns at SS and a hold slack of 9.1 ps at FF.
+
+Spare cells
+^^^^^^^^^^^
+
+The derivative carries 50 spare modules of the L's 17 cells, with the L's naming and tie rules, and no change has taken any of them. Of these, 48 stand at the points of the 21.6 um grid over the rectangle, and the lane and register port rules added ``spare_lane3_0`` and ``spare_register_port``. A module in a lane's span joins that lane's datapath clock gate, one in the register port's region takes ``s_axil_aclk``, and one in the middle band or the memories' channel takes the ungated ``clk``. The lane rule then moved five grid modules to another lane's gate: ``spare_3_4`` to lane 2, ``spare_4_0`` and ``spare_4_1`` to lane 7, ``spare_5_2`` to lane 8 and ``spare_5_3`` to lane 3 (place stage, ``build/solent_sic_r/place/spares.txt``).
+
+.. list-table:: Clock domains of the spare flops of the derivative
+   :header-rows: 1
+
+   * - Clock of the flops
+     - Modules
+     - Where
+   * - ``s_axil_aclk``, ungated
+     - 3
+     - ``spare_register_port`` under the register port's pins, ``spare_3_0`` and ``spare_3_1`` in the register port's region
+   * - ``clk``, ungated
+     - 10
+     - The middle band and the memories' channel (``spare_0_2``, ``spare_1_2``, ``spare_2_2``, ``spare_3_2``, ``spare_3_3``, ``spare_3_5``, ``spare_4_2``, ``spare_4_3``, ``spare_6_2``, ``spare_7_2``)
+   * - ``clk``, a leaf of one lane's datapath clock gate
+     - 37
+     - In the lanes' spans, two to six modules a lane
+
+On the placed layout the floorplan check counts 4, 2, 2, 4, 3, 4, 2, 2, 2 and 2 modules on their own gates within 21.6 um of the logic of lanes 0 to 9, and the register port module stands 4.9 um from its farthest write address flop and 1.5 um from a write data flop. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/solent_sic_r/cts/spare_clocks.txt``). The 74 flops on lane gates lie within -6.8 to +5.5 ps of their neighbours at SS and -2.5 to +4.3 ps at FF, the 20 ungated ``clk`` flops within -9.3 to +7.3 ps at SS and -3.1 to +4.7 ps at FF, and the 6 ``s_axil_aclk`` flops within -5.9 to -1.6 ps at SS and +0.1 to +1.5 ps at FF.
+
+The repairs of the flow sized 20 of the 100 spare flops up to SDFHx2_ASAP7_75t_R, and none to SDFHx4 (routed DEF): ``spare_0_1_flop1``, ``spare_0_3_flop1``, ``spare_0_4_flop0``, ``spare_0_5_flop0``, ``spare_0_5_flop1``, ``spare_1_0_flop0``, ``spare_1_5_flop0``, ``spare_2_1_flop0``, ``spare_3_1_flop0``, ``spare_4_4_flop1``, ``spare_4_5_flop0``, ``spare_4_5_flop1``, ``spare_5_5_flop0``, ``spare_6_0_flop0``, ``spare_6_2_flop1``, ``spare_7_0_flop0``, ``spare_7_1_flop0``, ``spare_7_3_flop1``, ``spare_7_4_flop1`` and ``spare_7_5_flop0``. The spare-cell map of ``make views`` (``spares/solent_sic.spares.txt``) gives each module's box, flop domain, lane and clock leaves, and takes the place of the L's module table for the derivative.
+
+The layout holds 56,581 standard cells of 8,458.6 um2 (whole sign-off), where taps, end caps, fill and decaps are not counted.
+
+Supplies and IR
+^^^^^^^^^^^^^^^
+
+The power grid is that of the L. The pins of ``VDD`` and ``VSS`` are eight vertical M9 straps a net, 1.6 um wide and 21.6 um apart for each net, and on the rectangle every strap runs from y = 1.071 to 125.38 um (abstract of ``make views``). The chip's mesh must land on these straps.
+
+.. list-table:: Static IR drop, whole sign-off of the derivative
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst place
+   * - ``VDD``
+     - 1.20% (8.37 mV)
+     - 2%
+     - Read clock buffer of the history bank of lane 9, (157.14, 27.27) um
+   * - ``VSS``
+     - 1.27% (8.87 mV)
+     - 2%
+     - Tap bank of lane 9, (164.144, 38.064) um
+
+The analysis is that of the L, static with ideal supplies on the M9 pin shapes and a 0.7 V supply, so the chip grid must fit in the share of the rail budget that the chip keeps for its own level. Each macro takes its Liberty power on the ``workload`` run of the testbench, to which the analysis adds the power that the specification assumes.
+
+.. list-table:: Macro power in the IR analysis of the derivative, whole sign-off
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Power assumed
+     - Mean power in the analysis
+   * - Tap bank (fakeregfile_32x46)
+     - 10
+     - 1.2 mW each
+     - 7.29 mW
+   * - History bank (fakeregfile_64x64)
+     - 10
+     - 1.5 mW each
+     - 7.59 mW
+   * - Alignment memory (fakeram7_256x32)
+     - 2
+     - 0.8 mW each
+     - 3.91 mW
+
+The whole sign-off gives a power of 194.18 mW at TT on the ``workload`` run, against the goal of 195.1 mW, and like the L's it rests on the macros' typical-only Liberty, so it is an estimate. The leakage of the standard cells is 53.18 uW at TT, against the target of 62.68 uW, and 431.72 uW at SS (``make check-leakage BLOCK=solent_sic_r``, with the macros apart).
+
+Views
+^^^^^
+
+``make views BLOCK=solent_sic_r`` builds the derivative's views into ``build/solent_sic_r/views/`` from its threshold database and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic_r``). The targets, file names and guards are those of section Views, and the layout is ``build/solent_sic_r/gds/solent_sic.gds``. 
+
+The same run (``make BLOCK=solent_sic_r views handoff-bad``) also fed the comparisons and guards of section Views their bad inputs in ``tests/cases/``, and each failed as expected.
+
+.. list-table:: Views of the derivative, ``make views BLOCK=solent_sic_r``
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/solent_sic_r/views/``
+     - What the read-back printed
+   * - Layout
+     - ``build/solent_sic_r/gds/solent_sic.gds``
+     - The GDS holds every wire, via, pin and cell of the database, and DRC and LVS passed (whole sign-off)
+   * - Abstract
+     - ``lef/solent_sic.lef``
+     - Agrees with the routed DEF in both passes (below)
+   * - Timing views
+     - ``lib/solent_sic_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``, ``_shift_ss.lib``
+     - All four within the limits on their 958 arcs (table below)
+   * - Netlists and scan chains
+     - ``netlist/solent_sic.v``, ``solent_sic.physical.v``, ``scan_chains.txt``
+     - 56,581 standard cells and 22 macros, and 69,330 physical-only cells of 22 masters. 31 chains over 8,308 flops (149 to 272 long, 18,681.0 um from port to port) agree with the stitch list of the place stage
+   * - Parasitics
+     - ``spef/solent_sic.spef``
+     - Written from the one RC corner of the kit's ``rcx_patterns.rules``
+   * - Constraints
+     - ``sdc/solent_sic.func.sdc``, ``solent_sic.shift.sdc``
+     - 8 clock lines, 738 port delays and 384 other lines in each mode
+   * - Pin table
+     - ``pins/solent_sic.pins.txt``
+     - The pins and pin_order checks passed, and 371 of 371 ports stand on their assigned edge, offset and layer
+   * - Spare-cell map
+     - ``spares/solent_sic.spares.txt``
+     - 50 modules of 17 cells
+   * - Reports
+     - ``reports/*.rpt``, ``reports/excerpts.rst``
+     - The IR report read the sign-off run of the same DEF, ``VDD`` 1.20% and ``VSS`` 1.27% against 2.0%
+
+The abstract is a BLOCK of 168.264 by 125.82 um, with the rectangle on the OVERLAP layer and M1 to M8 blocked over the whole die. Each of the 371 signal ports keeps its routed shape and layer, and ``VDD`` and ``VSS`` are the eight M9 straps of each net. The second read-back pass, with OVERLAP defined, gave::
+
+    PASS size: 168.264 by 125.820 um
+    PASS pins: 373 pins and 387 shapes at the positions and on the layers of the layout
+    PASS outline: OVERLAP is the die of 4 corners, 21171.0 um2
+    compare_lef: build/solent_sic_r/views/lef/solent_sic.lef agrees with build/solent_sic_r/threshold/solent_sic.def
+
+Its obstruction check passed on M1 to M8. The first pass, with the kit's technology LEF, gave the same lines except the outline, which it cannot read.
+
+.. list-table:: Agreement of the derivative's timing views, ``make views`` (most optimistic and most pessimistic arc, positive where the view promises more slack)
+   :header-rows: 1
+
+   * - View
+     - Inputs against the block
+     - Outputs against the block
+     - Outputs against the sign-off
+   * - ``func_ss``
+     - +0.26 / -14.63 ps
+     - +0.07 / -2.12 ps
+     - +0.07 / -2.12 ps
+   * - ``func_tt``
+     - +0.19 / -9.98 ps
+     - +0.06 / -1.98 ps
+     - +0.06 / -1.98 ps
+   * - ``func_ff``
+     - +0.09 / -7.39 ps
+     - +0.08 / -1.93 ps
+     - +0.08 / -1.93 ps
+   * - ``shift_ss``
+     - +0.26 / -14.63 ps
+     - +0.07 / -2.12 ps
+     - +0.07 / -2.12 ps
+
+The widest gap is again the hold of ``s_axil_araddr[10]``, where the view is 14.63 ps more pessimistic than the block at SS, and the widest at the outputs is ``scan_out[20]``. The limits are those of the L, at most 8 ps optimistic and 27.1 ps pessimistic. The summary of ``reports/timing_func.rpt`` gives 21.4 ps of setup at SS and 9.1 ps of hold at FF, and that of ``reports/timing_shift.rpt`` 5,296.4 ps and 9.1 ps, where the whole sign-off reads +21.4 ps, 9.1 ps and 5,297.6 ps.
 
 Limits of the hand-off
 ----------------------
