@@ -1,7 +1,7 @@
 Runs
 ====
 
-Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um and closed at 904.224 ps at SS with the long-life derates. The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers of the sign-off routing check and the kit's deck. The detailed router's own 132 markers at the notch pins stand in every routed layout and are the router's fault (``tools/README.rst``). Cell area is that of the standard cells without fill, decap and macros: the sign-off command's ``cell_area_um2`` for a whole sign-off, and the stage's area report less the 4,064 um2 of macros for the earlier runs, which also counts the tap cells (about 117 um2). Utilization, defined once in Solent-SIC floorplan, is given in the README.
+Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (``solent_sic``) and, from release 3.0, on the rectangle of 168.264 by 125.82 um (``solent_sic_r``), and closed at 904.224 ps at SS with the long-life derates. The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers of the sign-off routing check and the kit's deck. The detailed router's own 132 markers at the notch pins stand in every routed layout and are the router's fault (``tools/README.rst``). Cell area is that of the standard cells without fill, decap and macros: the sign-off command's ``cell_area_um2`` for a whole sign-off, and the stage's area report less the 4,064 um2 of macros for the earlier runs, which also counts the tap cells (about 117 um2). Utilization, defined once in Solent-SIC floorplan, is given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,61 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um an
      - 0
      - 8,616
      - ``release_2_0.rst``
+   * - Release 3.0, the L through the flow's split by block and the Liberty lists (commits 3566be1 to f9361b1)
+     - GDS
+     - +17.6 (flow)
+     - 0
+     - +7.8 (flow)
+     - 3
+     - not run
+     - 8,616 (same DEF as release 2.0)
+     - ``release_3_0.rst``
+   * - Derivative floorplan trials 1 to 9, on the router's extraction
+     - Placement, some GDS
+     - +8.4 to +17.9 (flow)
+     - 0
+     - +6.4 to +10.5 (flow)
+     - 0 to 12 before detailed routing
+     - not run
+     - 8,659 to 8,717
+     - ``release_3_0.rst``, Solent-SIC floorplan
+   * - Derivative, first layout, floor +17.7 ps on the router's extraction (commit 37a6552)
+     - GDS, sign-off of slack on the ECO layout
+     - +22.8
+     - 0
+     - +7.7
+     - 0
+     - not run
+     - 8,662
+     - ``release_3_0.rst``
+   * - Derivative, timed on OpenRCX, floor +21.3 ps
+     - GDS, sign-off of slack and electrical
+     - +21.3
+     - 0
+     - +7.6
+     - 0
+     - not run
+     - 8,659
+     - ``release_3_0.rst``
+   * - Derivative, drive strength given back above 60 ps, hold repaired where missed (commit f9361b1)
+     - GDS and sign-off
+     - +21.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,459
+     - ``release_3_0.rst``
+   * - Release 3.0, both levels from an empty build (commit eecbd9e)
+     - GDS and sign-off of both
+     - +21.3 and +21.4
+     - 0
+     - +8.7 and +9.1
+     - 3 and 0
+     - 0
+     - 8,616 and 8,459
+     - ``release_3_0.rst``
 
-The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. ``solent_sic_routed.png`` is the routed layout of release 2.0 (``make routed-picture``, scaled down to 800 pixels), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
 
 The layout stages run in the router with 8 threads, the floorplan, placement and threshold stages with 4. From an empty build folder, synthesis takes under a minute and the layout to GDS about 4 minutes, and a whole sign-off run about 16 minutes.

@@ -1,0 +1,374 @@
+Release 3.0
+===========
+
+Release 3.0 adds the derivative ``solent_sic_r``, the L's netlist on a rectangle of 168.264 by 125.82 um, beside ``solent_sic``, which stays as released in 2.0. The flow became a library with setup, floorplan, clock, ECO and threshold files for each block, every Liberty read now goes through one list for each corner, and the cause of the L's flow-to-sign-off gap was found. This record keeps the runs that decided the derivative and the checks that the L did not move.
+
+The L through the split
+-----------------------
+
+The flow was split into shared stage scripts and the L's block files in steps, and after each step the L was built to GDS from the same synthesized netlist and compared with the release build of release 2.0. Every build gave the same sums at every stage, so the split, the Liberty lists and the shared pin placement changed no command that the L runs.
+
+.. list-table:: The L's sums through the split (working tree, ``make gds``)
+   :header-rows: 1
+
+   * - Step
+     - Synthesized netlist
+     - Floorplan, place, clock, route, ECO DEF
+     - Threshold DEF
+     - GDS
+   * - Release 2.0 build (commit 0f49541)
+     - ``653bb013…``
+     - ``f5fbb45f…``, ``852b81b0…``, ``68531806…``, ``c8c3ab53…``, ``c8c3ab53…``
+     - ``22c9e58b…``
+     - ``eafd9651…``
+   * - Stages split by block (commit 3566be1)
+     - same
+     - same
+     - same
+     - same
+   * - Liberty lists (commit 6b6c0ca)
+     - same
+     - same
+     - same
+     - same
+   * - Density report and extraction by block, pin placement shared, race-free stamps (commits 0cf3671 and f9361b1)
+     - same
+     - same
+     - same
+     - same
+
+Every one of these L builds ended its threshold stage at a floor of +17.70 ps with 2,216, 1,137 and 5,396 swaps, as release 2.0 did. A build of both blocks side by side first failed, since both make runs rewrote the shared grade stamp at once (``rm: cannot remove 'build/grade/inputs.stamp.new'``), and the stamps now take a name of their own in each shell.
+
+Liberty lists
+-------------
+
+The flow, synthesis, the views and the own scripts picked each corner's Liberty by the first file that a pattern found. Read against the sign-off's set, the FF SIMPLE RVT library was the only file with two versions, and in the kit its 211120 file is a link to the 250407 file, so both names hold the same cells. The flow's glob found 211120 first on this machine, and three scripts read both names: the clock slew check and the hand-off timing and constraint scripts at FF, and the grade set-up script, which counted 46 libraries where there are 45. None of their figures moved with the lists. On the release 2.0 layout the leakage (58.341 uW at TT, 469.127 uW at SS), cell classes (8,752.93 um2), clock slew (45.1, 31.5 and 35.5 ps) and the grade set-up files came out the same, and only the grade report's count of libraries changed.
+
+Flow-to-sign-off gap
+--------------------
+
+The threshold stage of release 2.0 takes its floor as +21.2 ps plus a gap of -3.5 ps, measured as -3.6, -3.7 and -4.2 ps on three layouts with no cause stated. The sign-off's worst setup path of the release 2.0 layout (``g_lane[5].u_lane.first_d5`` to ``g_lane[5].u_lane.sum_q[23]``) was timed in the flow's session and moved one setting at a time towards the sign-off's (``scripts/path_gap.tcl``).
+
+.. list-table:: The sign-off's worst path in the flow's session, release 2.0 layout (ps)
+   :header-rows: 1
+
+   * - Step
+     - Slack
+     - Data arrival
+     - Capture clock
+     - Setup
+     - Worst of the design
+   * - Flow: two corners, the router's extraction
+     - 18.58
+     - 1074.45
+     - 223.14
+     - 33.76
+     - 17.57
+   * - The sign-off's parasitics read instead
+     - 21.35
+     - 1071.29
+     - 223.02
+     - 34.03
+     - 21.35
+   * - The sign-off's analysis settings, its order of SPEF and SDC, one corner a session
+     - 21.35
+     - 1071.29
+     - 223.02
+     - 34.03
+     - 21.35
+   * - The sign-off's own run
+     - 21.3
+     - 1071.3
+     - 223.0
+     - 34.0
+     - 21.347
+
+Derates, uncertainty, Liberty, the number of corners in a session and pessimism removal (26.55 ps of clock reconvergence credit in both) changed nothing. The extraction makes the whole gap. The router's extraction gives 52.50 pF of wire capacitance where OpenRCX with the same rules gives 47.60 pF (10.3% more), and it takes no via resistance, where the sign-off sets the kit's 6.3 to 17.2 ohm per cut. On this path the capacitance costs about 5.7 ps and the missing via resistance gives back about 3.0 ps.
+
+Both parts scale with each path's own wiring, so the gap is no fixed credit. ``scripts/endpoint_gap.tcl`` compares every endpoint's setup slack at SS in the flow with the sign-off's table of the same layout:
+
+.. list-table:: Sign-off minus flow, by endpoint (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Endpoints
+     - Smallest
+     - Median
+     - Largest
+   * - L, release 2.0, within 30 ps of the flow's worst
+     - 937
+     - 2.276
+     - 5.626
+     - 20.303
+   * - L, release 2.0, flow slack under 60 ps
+     - 1,085
+     - 2.276
+     - 5.617
+     - 20.303
+   * - Derivative, first routed layout (ECO stage), within 30 ps
+     - 167
+     - 2.941
+     - 5.473
+     - 8.504
+   * - Derivative, the same, within 60 ps
+     - 725
+     - 0.260
+     - 5.262
+     - 9.165
+
+The recorded -3.5 to -4.2 ps were the smallest credits among the paths that the threshold stage stacked at its floor. A path with 2.3 ps of credit at the L's floor of +17.70 ps would sign off near +20.0 ps, and on the derivative an endpoint at +56.9 ps in the flow has a credit of 0.26 ps, so a single floor in the router's terms must either give away slack everywhere or miss the goal where the credit is small. The L keeps its floor and its extraction (review row H1). The derivative times its routed layout on OpenRCX with the kit's via resistances, the extraction of the hand-off SPEF, where the router's timer read the L's worst path 0.04 ps and its worst slack 0.22 ps below the sign-off's, and takes its floor as +21.2 ps plus 0.1 ps for rounding.
+
+Floorplan of the derivative
+---------------------------
+
+The floorplan was built from the plan's bands and changed at placement and global route, one reason at a time. The trials and their figures are in Solent-SIC floorplan, section Derivative on a rectangle. The decisive changes: the lanes east of the memories face west, since lane 2 turned MY placed its logic west of its banks under the memories; the banks of a column stand 1.18 um apart, which gave the tap bank's read wires M2 and M4 across the column, where only M6 had crossed and overflowed; the register port moved from the southwest corner to the middle of the south edge, since the tap readback gathers all ten lanes at the centre and its read bus crossed the columns; and the lanes west of it face east, towards it. That floorplan placed at -64.3 ps and -6,489 ps (-94.6 ps and -10,063 ps for the second trial) and routed with no overflow before detailed routing. The first routed layout of it (commit 37a6552, DEF ``63cab270…``) gave the pin assignment.
+
+Timing and repair of the derivative
+-----------------------------------
+
+.. list-table:: Derivative runs after the floorplan was settled (flow figures unless marked)
+   :header-rows: 1
+
+   * - Run
+     - Timing of the routed layout
+     - ECO stage
+     - Threshold stage
+     - Cell area (um2)
+     - Leakage at TT (uW)
+   * - First layout, floor +17.7 ps (commit 37a6552)
+     - Router's extraction
+     - +16.90 to +18.46 ps, one cell sized; 37 hold buffers
+     - +18.46 to +17.70 ps
+     - 8,661.5
+     - 55.7
+   * - The same ECO layout in the sign-off (``--only slack``)
+     - Sign-off
+     - setup +22.83 ps, hold +7.7 ps at FF
+     - not run
+     - not run
+     - not run
+   * - OpenRCX timing, floor +21.3 ps
+     - OpenRCX with via resistances
+     - +22.83 ps, no repair needed by the flow's reading
+     - +22.83 to +21.30 ps
+     - 8,659
+     - 54.0
+   * - The same in the sign-off (``--only slack,electrical``)
+     - Sign-off
+     - not run
+     - setup +21.32 ps, hold +7.63 ps at FF
+     - not run
+     - not run
+   * - Constraints read again on the extracted wires, drive strength given back above 60 ps, hold only where missed (commit f9361b1)
+     - OpenRCX with via resistances
+     - +22.83 ps and hold +7.62 ps read, then +24.42 ps and +9.09 ps; 7 hold buffers
+     - +24.42 to +21.32 ps
+     - 8,458.6 (sign-off)
+     - 53.2
+
+The first layout met its floor in the flow, but the sign-off read its setup 4.4 ps better and its hold 2.5 ps worse than the flow: the worst hold, +7.7 ps against the goal of +8.3 ps, was the scan input ``scan_in[0]`` into ``u_align.port_word[1]``, a port path. With OpenRCX the flow read the sign-off's setup exactly (+22.83 ps) but still missed that hold path, which it read at +9.44 ps. The port budgets count from the mean clock arrival that the constraints take when they are read, and the flow had read them before the extracted wires. Read again on those wires the path came out at +7.62 ps, as the sign-off has it.
+
+Repairing that one end with a margin of +9.0 ps took 990 hold buffers (+0.6% of the area), since the router pads every end that meets hold narrowly (RSZ-9495). Repair of the missed ends alone (``tools/eco_repair.tcl``) took 7 buffers and gave +9.09 ps.
+
+The cell area of 8,659 um2 stood 9 um2 over the goal, from repair before routing that sizes cells on estimated wires. Giving drive strength back on the extracted layout was judged by its outcome in the ECO stage alone, on the same routed layout:
+
+.. list-table:: Drive strength given back in the ECO stage, by the slack kept (ECO stage, OpenRCX timing)
+   :header-rows: 1
+
+   * - Slack kept
+     - Outcome
+     - Worst setup after
+     - Design area (um2)
+   * - +21.3 ps (the floor)
+     - taken back by the router, worst slack +21.14 ps
+     - +22.83
+     - 12,839
+   * - +21.5 ps and +22.5 ps
+     - taken back, worst slack +21.25 and +21.77 ps
+     - +22.83
+     - 12,839
+   * - +31.3 ps, counting ends under +21.3 ps as missed
+     - taken back, worst slack +22.66 ps
+     - +22.83
+     - 12,839
+   * - +45 ps
+     - kept
+     - +22.55
+     - 12,637
+   * - +60 ps
+     - kept
+     - +24.42
+     - 12,639
+
+Asked to keep the floor or up to 31.3 ps, the recovery took the worst slack 0.2 to 1.7 ps below the figure that it was asked to keep, and the router took the whole recovery back. Asked to keep 45 or 60 ps, it gave back drive strength on the paths with that much slack, about 200 um2, which also lightened the loads of the near-critical paths, and it left those paths to the threshold stage. The threshold stage then ended both at +21.32 ps, with 53.74 uW at TT for 45 ps and 53.18 uW for 60 ps. The stage keeps 60 ps.
+
+Release build
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit eecbd9e with an empty build folder, in 46 min 39 s. It built both layouts, ended SIGNOFF PASS for ``signoff/solent_sic.toml`` and for ``signoff/solent_sic_r.toml`` (29 checks passed each, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable, every goal met), and every own check passed on both layouts, each also seen to fail on its bad input. ``runs/signoff.csv`` now holds both levels' figures. ``make gds`` and ``make gds BLOCK=solent_sic_r`` in a second fresh clone at commit cdbe075 gave the same netlist, DEF and GDS sums in 10 min 55 s.
+
+.. list-table:: Sums of the release build
+   :header-rows: 1
+
+   * - Level
+     - Synthesized netlist
+     - Routed DEF
+     - GDS
+   * - ``solent_sic``
+     - ``653bb0136b90ce5b…b7bc743d9``, as release 2.0
+     - ``22c9e58b6034d7d7…8e29e5112``, as release 2.0
+     - ``eafd9651dec8e592…15159ca24``, as release 2.0
+   * - ``solent_sic_r``
+     - the same netlist
+     - ``04e8ce79bd1b5ca5…c6243e425cd``
+     - ``0b55491980d9f85c…ff1c787ecf``
+
+The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swaps, and its whole sign-off gave every figure of release 2.0. The derivative's ECO log reads +22.83 ps and hold +7.62 ps before repair, +24.42 ps and +9.09 ps after it, with 7 hold buffers, and its threshold log +21.32 ps against the floor of +21.30 ps, with 1,766, 1,221 and 5,128 swaps.
+
+.. list-table:: The derivative against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 2.0 (``solent_sic``)
+     - ``solent_sic_r``
+     - Source
+   * - Die area
+     - at most 28,350 um2 (L), 21,172 um2 (rectangle)
+     - 28,349 um2
+     - 21,171 um2
+     - sign-off goals
+   * - Cell area, spares included
+     - at most 8,650 um2
+     - 8,615.7 um2
+     - 8,458.6 um2
+     - sign-off goals
+   * - Setup at SS with OCV and aging
+     - at least +21.2 ps
+     - +21.3 ps
+     - +21.4 ps
+     - sign-off goals
+   * - Hold at FF
+     - at least +8.3 ps
+     - +8.7 ps
+     - +9.1 ps
+     - sign-off goals
+   * - Power at TT, workload run
+     - at most 195.1 mW
+     - 194.95 mW
+     - 194.18 mW
+     - sign-off goals
+   * - Standard-cell leakage at TT (SS)
+     - at most 62.68 uW
+     - 58.3 uW (469.1 uW)
+     - 53.2 uW (431.7 uW)
+     - own check, leakage
+   * - Starting utilization
+     - 52% (the rectangle within 0.5 points)
+     - 51.9%
+     - 51.9%
+     - floorplan check
+   * - Global route overflow before detailed routing
+     - none
+     - 3 gcell edges on M6
+     - none
+     - route stage log
+   * - Register clock setup, hold at SS
+     - at least 0
+     - +221.6 ps, +24.4 ps
+     - +266.7 ps, +27.1 ps
+     - sign-off slack, ``make worst-paths``
+   * - Port skew at the port registers
+     - 5% of the period
+     - 17.4 ps (clk), 2.2 ps (register clock)
+     - 10.2 ps, 2.1 ps
+     - sign-off clocks
+   * - Data and clock transition
+     - 80 ps, 50 ps
+     - 76.5 ps, 45.1 ps
+     - 75.1 ps, 45.4 ps
+     - sign-off electrical, own check
+   * - Trunk share on M6 and M7
+     - at least 90%
+     - 98.8%
+     - 98.7%
+     - own check
+   * - SLVT share of instances
+     - at most 35%
+     - 5.7%
+     - 5.4%
+     - own check
+   * - Static IR drop, VDD and VSS
+     - at most 2%
+     - 1.40%, 1.48%
+     - 1.20%, 1.27%
+     - sign-off ir
+   * - Scan chains
+     - at most 300 flops
+     - 31, 149 to 273, every flop shifted
+     - 31, 149 to 272, every flop shifted
+     - own checks
+   * - Rate and latencies
+     - 36 cycles a sample, two samples, 11 cycles
+     - 36, exact, 9 and 8
+     - the same RTL and bench
+     - bench, own check
+   * - Placed cells
+     - none
+     - 58,262
+     - 56,581
+     - sign-off placement
+   * - Utilization at the end, without the spares
+     - none
+     - 61.7%, 61.3%
+     - 61.0%, 60.5%
+     - floorplan check on the routed DEF
+   * - Routed wire length
+     - none
+     - 332,217 um
+     - 331,027 um
+     - sign-off routing
+
+Port timing by interface is given in Solent-SIC integration, section Derivative solent_sic_r. The derivative's worst setup port path at SS keeps 111.8 ps (``scan_out[20]``), its worst functional input 166.0 ps (``s_axis_rxin_tvalid``), and its worst hold at a port 9.4 ps (``s_axil_wdata[8]``), on the views' extraction.
+
+.. list-table:: Stage wall times of the release build, from each stage's input stamp to its log
+   :header-rows: 1
+
+   * - Stage
+     - ``solent_sic``
+     - ``solent_sic_r``
+   * - Synthesis (shared)
+     - 9 s
+     - the same netlist
+   * - Floorplan
+     - 2 s
+     - 1 s
+   * - Placement
+     - 23 s
+     - 17 s
+   * - Clock tree
+     - 19 s
+     - 20 s
+   * - Route
+     - 18 s
+     - 41 s
+   * - ECO
+     - 3 s
+     - 56 s
+   * - Threshold
+     - 90 s
+     - 104 s
+   * - GDS
+     - 35 s
+     - 38 s
+
+The derivative's route, ECO and threshold stages take longer, since each extraction of its routed layout runs in OpenROAD on a DEF that the stage writes, and its ECO stage routes the cells that the recovery changed.
+
+Not run or not kept
+-------------------
+
+- The router's extraction with the kit's via resistances was compared with OpenRCX by capacitance only, and not timed.
+- The endpoint comparison covers setup at SS in mode func. Hold, mode shift and the FF corner were compared on the worst paths of each run only.
+- A floor in the router's terms from the smallest endpoint credit (+20.94 ps on the derivative's first layout, or +18.9 ps on the L's) was worked out and not built, since a single floor there either fails the endpoints with the least credit or gives away slack at all others.
+- The L was not moved to the new extraction. Its gap stays as released, and its floor holds the goal on this layout only because the endpoints at the floor have more credit than it assumes.
+- No metal-only change was routed on the derivative's spares.
