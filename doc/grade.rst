@@ -1,7 +1,7 @@
 Long-life grade set-up
 ======================
 
-Solent-SIC is closed on the long-life grade: the slow corner (SS, 0.63 V, 100 C) with on-chip variation and aging for setup, and hold at SS and FF without aging on its data paths. The grade set-up is not committed. It is generated at build time from the installed ASAP7 kit by ``scripts/grade_setup.tcl`` (``make grade``), which reads the kit's Liberty files, its technology LEF and the platform's routing settings, and writes into ``build/grade``:
+Solent-SIC is closed on the long-life grade: the slow corner (SS, 0.63 V, 100 C) with on-chip variation and aging for setup, and hold at SS and FF without aging on its data paths. The grade set-up is not committed. It is generated at build time from the installed ASAP7 kit by ``scripts/grade_setup.tcl`` (``make grade``), which reads the kit's Liberty files through the lists of ``flow/liberty/`` (one for each corner, naming every file by version), its technology LEF and the platform's routing settings, and writes into ``build/grade``:
 
 .. list-table::
    :header-rows: 1

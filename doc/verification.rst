@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``tb/solent_sic_tb.sv``) drives every port of ``solent_sic`` and compares every output word, bit for bit, with the reference model (``tb/sic_model.sv``). The model is untimed and follows the specification's section Reference model. It was written from the specification, apart from the RTL. The bench reads LANES from the INFO register, so it runs at every accepted size.
+The top-level testbench (``tb/solent_sic_tb.sv``) drives every port of ``solent_sic`` and compares every output word, bit for bit, with the reference model (``tb/sic_model.sv``). The model is untimed and follows the specification's section Reference model. It was written from the specification, apart from the RTL. The bench reads LANES from the INFO register, so it runs at every accepted size. Both levels, the L and the derivative ``solent_sic_r``, take the one RTL and this bench, so each level's sign-off runs the same bench, coverage and mutants, and CI runs them once. The gate-level runs, equivalence and the scan shift simulation are run on each level's own netlists.
 
 Runs
 ----
