@@ -16,7 +16,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # M6 and M7 carry no straps and keep their tracks for the clock trunks, so the stacks from M5 to M8 stay
 # six cuts long. The cut pitches keep the V6 and V8 spacing of the kit's deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $core_stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: wide M5 pairs across their M4 rails, so each crossing takes two bar cuts, stacked to the M8 straps

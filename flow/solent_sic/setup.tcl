@@ -32,6 +32,9 @@ proc macro_outside_core {box} {
 # placement
 set place_density 0.5
 
+# power grid: stacks from M5 to M8 in the core of six cuts, which a trunk passes with a short jog
+set core_stack_cuts 6
+
 # spare modules: the notch and its core margin are closed to them, and no grid point stands in the notch
 proc spare_outside_core {x1 y1 x2 y2} {
   expr {$x2 > $::die_width / 2 - $::margin && $y2 > $::die_height / 2 - $::margin}

@@ -7,7 +7,11 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set tree_root_buffer BUFx12f_ASAP7_75t_L
 set sink_cluster_size 16
 set sink_cluster_diameter 30
-set tree_buffer_distance 60
+
+# Buffers every 50 um rather than the L's 60: on the derivative's layout the level-4 net into
+# clkbuf_5_11__f_clk, already driven by a BUFx16f, read 47.1 ps at the tree stage and 51.2 ps routed, over
+# the grade's 50 ps.
+set tree_buffer_distance 50
 
 # macro branches: a repeater beyond 60 um
 set repeater_reach 60000

@@ -105,6 +105,11 @@ proc spare_grid_skip {x y} {
 # placement
 set place_density 0.5
 
+# Power grid. A stack from M5 to M8 in the core takes three cuts. With six, the stacks under the M8 strap
+# that the middle band's clock trunk follows left one M6 gcell edge beside the trunk over capacity at global
+# routing.
+set core_stack_cuts 3
+
 # A module in a lane's span joins that lane's gate. One in the register port's region takes its clock, and
 # the middle band and the alignment memories' channel take the ungated core clock.
 proc spare_clock {x y} {
