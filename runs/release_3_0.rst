@@ -139,7 +139,7 @@ and its route stage log, before detailed routing::
     [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
     [INFO GRT-9011] Tightest area (94.6, 84.4) (96.9, 86.6) um: 95% of what detailed routing can fill; 0.0% of the die is above 100%.
 
-after which the final congestion report shows no overflow on any layer, and none returns in the incremental routes of the repairs. The placed layout (``solent_sic_r_placed.png``, ``make picture BLOCK=solent_sic_r`` scaled to 800 pixels) shows the two memories at the middle of the north edge with their channel under the transmit pins, the lanes of each band facing their logic, and the register port's logic at the middle of the south edge. The densest spot at global route lies at the east side of the memories' channel, where lane 2's logic and the broadcast meet.
+after which the final congestion report shows no overflow on any layer, so detailed routing starts with none. The ECO stage's incremental route of the 10,475 nets that the recovery and the hold repair changed left an overflow of 24 before it rerouted them with their neighbours, and its detailed routing ended with no violation. The placed layout (``solent_sic_r_placed.png``, ``make picture BLOCK=solent_sic_r`` scaled to 800 pixels) shows the two memories at the middle of the north edge with their channel under the transmit pins, the lanes of each band facing their logic, and the register port's logic at the middle of the south edge. The densest spot at global route lies at the east side of the memories' channel, where lane 2's logic and the broadcast meet.
 
 Timing and repair of the derivative
 -----------------------------------
@@ -219,6 +219,37 @@ The cell area of 8,659 um2 stood 9 um2 over the goal, from repair before routing
      - 12,639
 
 Asked to keep the floor or up to 31.3 ps, the recovery took the worst slack 0.2 to 1.7 ps below the figure that it was asked to keep, and the router took the whole recovery back. Asked to keep 45 or 60 ps, it gave back drive strength on the paths with that much slack, about 200 um2, which also lightened the loads of the near-critical paths, and it left those paths to the threshold stage. The threshold stage then ended both at +21.32 ps, with 53.74 uW at TT for 45 ps and 53.18 uW for 60 ps. The stage keeps 60 ps.
+
+Pins on the track grid, power stacks and the tree
+-------------------------------------------------
+
+A first release build at commit eecbd9e signed off both levels, but the router's own check of the derivative's detailed routing ended with 194 markers (``RightWayOnGridOnly``), one at each of the 132 receive pins and 62 scan pins on the west and east edges, which the sign-off's routing check and the kit's deck did not mark. Those pins had been placed by rule at offsets off the M4 tracks (offset 0.012 um, pitch 0.048 um), and 24 scan pins on the south edge stood off the M5 tracks in the same way. A neighbour's router would have to reach them off its grid, so every such pin was moved to the nearest track of its layer, at most 0.024 um, and the pin assignment was written again from the layout that followed. Detailed routing of the route stage then ended with no violation.
+
+The moved pins changed the placement, and the global route of the new layout ended with gcell edges of M6 over the reserved capacity, each beside a clock trunk in the middle band, where the trunk follows an M8 strap whose stacks down to the M5 straps take M6 tracks:
+
+.. list-table:: Global route of the derivative with its pins on the tracks (route stage log)
+   :header-rows: 1
+
+   * - Layout
+     - Gcell edges over at the end of global routing
+     - Routed clock pin transition at SS
+   * - Stacks of six cuts, 15% kept on M6 and M7 (as the L)
+     - 3, one track each, beside ``clknet_2_0_0_clk`` at (98.0, 59.3) um
+     - 51.2 ps at ``clkbuf_5_11__f_clk/A``
+   * - The same with 10% kept on M6 and M7
+     - 1, at the same place
+     - not run past the route stage
+   * - Stacks of three cuts in the core, 15% kept
+     - none
+     - 51.5 ps at ``clkbuf_5_11__f_clk/A``
+   * - Stacks of three cuts, tree buffers every 50 um in place of 60 um (kept)
+     - 1, one track, beside ``clknet_3_0_0_clk`` at (49.6, 54.2) um, with free tracks
+     - 45.2 ps at the tree stage, no pin over 50 ps routed
+   * - The same with 10% kept on M6 and M7
+     - 1, at the same place
+     - 45.2 ps at the tree stage
+
+The three-cut stacks free M6 beside the trunks, and the power grid keeps its IR margin with them (section Release build). The net into ``clkbuf_5_11__f_clk`` is a level-4 net of the tree, already driven by a BUFx16f, which read 47.1 ps at the tree stage and over 50 ps once routed. A repair that made every tree buffer driving a pin above 45 ps a BUFx16f, in rounds, found that driver already at that size, and was not kept. Buffers every 50 um shorten that net and keep every routed clock pin under 50 ps, but the tree that they build leaves one gcell edge of M6 one track over the reserved capacity beside another trunk, with free tracks, and a smaller reserve on M6 and M7 does not remove it. Detailed routing of that layout ends with no violation. The derivative's target of no overflow before detailed routing is therefore missed by that one edge, after three attempts at its cause (the reserve, the stacks and the reserve with the stacks), and stands on the pending list with this figure.
 
 Release build
 -------------
