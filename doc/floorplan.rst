@@ -1199,19 +1199,19 @@ The floorplan was settled at placement and global route, one change at a time, o
      - none
      - +16.2 / +9.8
 
-Trial 4 took trial 2 through the threshold stage. The worst paths of every trial are the lane-local multiplier stages, as in the L; the tree and residual paths stay between -8 and -35 ps before repair. Lane 2 still places part of its logic in the memories' channel, and its wires cross the east memory on M6.
+Trial 4 took trial 2 through the threshold stage. The release layout keeps trial 8's floorplan with its pins moved onto the tracks (section Pins below), its power stacks of three cuts and its tree buffers every 50 um. The worst paths of every trial are the lane-local multiplier stages, as in the L; the tree and residual paths stay between -8 and -35 ps before repair. Lane 2 still places part of its logic in the memories' channel, and its wires cross the east memory on M6.
 
 Pins
 ~~~~
 
-The 66 transmit reference ports stand alone on the north edge, on M5 at a pitch of 0.288 um from x = 74.796 to 93.516 um, above the memories' channel, in the written order of ``flow/solent_sic_r/txref_pins.txt`` (``tdata[0]`` to ``tdata[31]``, ``tvalid``, ``tready``, ``tdata[32]`` to ``tdata[63]`` from west to east). That file is the order handed to the transmit front end. Receive in and cancelled receive out (132 ports) stand on the west edge on M4 at 0.288 um, centred on y = 62.9 um at the middle band, receive in to the north. The register port, then ``s_axil_aresetn``, ``s_axil_aclk``, ``clk``, ``rst_n`` and ``scan_en``, stand on the south edge on M5 at 0.288 um from x = 67.93 um, under the register port. The 31 pairs of scan ports are spread evenly along the free lengths of the west, south and east edges, each ``scan_in`` beside its ``scan_out``, and the stitcher gives each chain the pair nearest to its flops.
+The 66 transmit reference ports stand alone on the north edge, on M5 at a pitch of 0.288 um from x = 74.796 to 93.516 um, above the memories' channel, in the written order of ``flow/solent_sic_r/txref_pins.txt`` (``tdata[0]`` to ``tdata[31]``, ``tvalid``, ``tready``, ``tdata[32]`` to ``tdata[63]`` from west to east). That file is the order handed to the transmit front end. Receive in and cancelled receive out (132 ports) stand on the west edge on M4 at 0.288 um, from y = 44.172 to 81.900 um at the middle band, receive in to the north. The register port, then ``s_axil_aresetn``, ``s_axil_aclk``, ``clk``, ``rst_n`` and ``scan_en``, stand on the south edge on M5 at 0.288 um from x = 67.93 um, under the register port. The 31 pairs of scan ports are spread evenly along the free lengths of the west, south and east edges, each ``scan_in`` beside its ``scan_out``, and the stitcher gives each chain the pair nearest to its flops.
 
-These places were set by rule in the floorplan of the first routed layout and written once from it by ``scripts/pin_assignment.tcl`` into ``flow/solent_sic_r/pin_assignment.txt`` (commit 37a6552). From then on the floorplan places every port from that file, through ``flow/place_pins.tcl`` as the L does, and the pin assignment check holds every later layout to it. The floorplan placed from the file is the same, to the DEF's sum, as the one placed by rule.
+These places were set by rule in the floorplan of the first routed layout and written from it by ``scripts/pin_assignment.tcl`` into ``flow/solent_sic_r/pin_assignment.txt`` (commit 37a6552). The rule had left the west and east pins and the south scan pins off the tracks of their layers, which the router's own check marked at 194 pins, so each was moved to its nearest track (at most 0.024 um) and the file written again from the routed layout of commit 26ca9ec. Every pin now stands on a track of its layer (M4: offset 0.012 um, pitch 0.048 um across the west and east edges; M5 the same along the north and south edges). The floorplan places every port from that file, through ``flow/place_pins.tcl`` as the L does, and the pin assignment check holds every later layout to it.
 
 Power grid, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power grid is the L's (``flow/pdn.tcl``), whose straps follow from the die's origin and need no change for the rectangle. The clock stage takes the L's settings (``flow/solent_sic_r/clock.tcl``): leaf gates of at most 8 flops within 20 um, the tree on M6 and M7 in LVT buffers, each macro's clock hung above the leaf drivers of its input flops. Every macro's clock leads its flops by 25 to 40 ps at SS (clock stage log: 30.2 and 32.6 ps for the alignment memories). The 31 chains hold 149 to 272 flops, 18,441 um from port to port, against 16,843 um on the L, since the scan ports stand farther from the lanes.
+The power grid is the L's (``flow/pdn.tcl``), whose straps follow from the die's origin, except that a stack from M5 to M8 in the core takes three cuts where the L's takes six (``core_stack_cuts``). The middle band's clock trunks follow M8 straps there, and with six cuts the stacks under them took enough of M6 that gcell edges beside the trunks ended over capacity at global routing (run record Release 3.0). The clock stage takes the L's settings (``flow/solent_sic_r/clock.tcl``) but for the distance between tree buffers, 50 um in place of 60 um: leaf gates of at most 8 flops within 20 um, the tree on M6 and M7 in LVT buffers, each macro's clock hung above the leaf drivers of its input flops. With 60 um a level-4 net of the tree, already driven by a BUFx16f, reached 51 ps at a clock pin once routed. Every lane bank's clock leads its flops by 27.2 to 55.7 ps at SS, and the alignment memories', which the stage leaves as built, by 27.1 and 62.5 ps (clock stage log). The 31 chains hold 149 to 272 flops, 18,516 um from port to port, against 16,843 um on the L, since the scan ports stand farther from the lanes.
 
 Timing and repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1234,14 +1234,14 @@ The derivative times its routed layout on the extraction of the hand-off SPEF, O
      - +9.0 ps
      - The goal of +8.3 ps and 0.7 ps in hand. Hold is repaired only at the ends that miss it, since the router otherwise pads every end that meets hold narrowly (990 buffers on the first layout for one end that missed).
 
-The ECO stage sizes cells up to the setup floor where routing leaves setup short, gives drive strength back, repairs the hold ends that miss, and routes the changed nets. The threshold stage then holds the setup floor alone, so a layout that routing leaves above it trades the surplus for leakage. On the release layout the ECO stage began at +22.83 ps and gave back 200 um2 of cell area, which raised the worst slack to +24.42 ps through the lighter loads, and the threshold stage ended at +21.32 ps against its floor of +21.30 ps.
+The ECO stage sizes cells up to the setup floor where routing leaves setup short, gives drive strength back, repairs the hold ends that miss, and routes the changed nets. The threshold stage then holds the setup floor alone, so a layout that routing leaves above it trades the surplus for leakage. On the release layout the ECO stage began at +24.93 ps with hold at +8.57 ps, gave back 221 um2 of design area, repaired hold with 8 buffers to +9.00 ps and ended at +24.96 ps, and the threshold stage ended at +21.34 ps against its floor of +21.30 ps.
 
 Spares and density
 ~~~~~~~~~~~~~~~~~~
 
-Spare modules stand at the points of the 21.6 um grid laid over the rectangle, 48 of them, with the module, pitch and tie rules of the L. The rule for a module's clock follows from the outline alone: a module in a lane's span joins that lane's datapath gate, one in the register port's region takes ``s_axil_aclk``, and the middle band and the memories' channel take the ungated core clock. The lane and register port rules of release 2.0 then hold as on the L: two modules on each lane's own gate within 21.6 um of its logic, and one ``s_axil_aclk`` module within 8 um of the register port's write address and data flops. The placed layout has 50 modules, two added for lanes and five moved to another clock, 850 cells and 88.9 um2 (place stage log), with 2 to 4 modules on each lane's gate and the register port's module 4.9 um from its farthest write address flop.
+Spare modules stand at the points of the 21.6 um grid laid over the rectangle, 48 of them, with the module, pitch and tie rules of the L. The rule for a module's clock follows from the outline alone: a module in a lane's span joins that lane's datapath gate, one in the register port's region takes ``s_axil_aclk``, and the middle band and the memories' channel take the ungated core clock. The lane and register port rules of release 2.0 then hold as on the L: two modules on each lane's own gate within 21.6 um of its logic, and one ``s_axil_aclk`` module within 8 um of the register port's write address and data flops. The placed layout has 50 modules, two added for lanes and five moved to another clock, 850 cells and 88.9 um2 (place stage log).
 
-At the first placement the four quarters of the die stand at 50.4, 51.5, 52.6 and 53.0% (southwest, southeast, northwest, northeast) by the floorplan check, under the limit of 60%, and utilization is 51.9%, within 0.5 points of 52%.
+At the first placement every quarter of the die stands under the limit of 60% by the floorplan check, and utilization is 51.9%, within 0.5 points of 52% (figures in Solent-SIC integration, section Derivative solent_sic_r).
 
 Floorplan check of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
