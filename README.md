@@ -9,12 +9,12 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 |---|---|
 | ![Routed layout of solent_sic](runs/solent_sic_routed.png) | ![Routed layout of solent_sic_r](runs/solent_sic_r_routed.png) |
 
-Release 3.0 is **signed off** for both levels. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit eecbd9e, built both layouts and ended SIGNOFF PASS for `signoff/solent_sic.toml` and for `signoff/solent_sic_r.toml`, every goal met, with every own check passing on both layouts and signoff/pending and tb/pending empty (runs/release_3_0.rst).
+Release 3.0: `solent_sic` is **signed off**, and `solent_sic_r` passes the sign-off command and every own check but **misses one target of its own**: its global route ends with one gcell edge of M6 one track over the router's reserved capacity before detailed routing, where the target is none (tb/pending). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit ea6543d, built both layouts and ended SIGNOFF PASS for `signoff/solent_sic.toml` and for `signoff/solent_sic_r.toml`, every goal met, with every own check passing on both layouts (runs/release_3_0.rst).
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
 | `solent_sic` | `22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112` | `eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24` |
-| `solent_sic_r` | `04e8ce79bd1b5ca5d30f3a27d39f24ab7bfcebdeb958afbd1aca1c6243e425cd` | `0b55491980d9f85cbbb01c914b121242832a9ad7cc5b1a8b5a6effff1c787ecf` |
+| `solent_sic_r` | `bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b` | `59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896` |
 
 The L's synthesized netlist (sha256 `653bb013…b7bc743d9`), DEF and GDS are those of release 2.0, and its threshold stage ends at its floor of +17.70 ps with 2,216, 1,137 and 5,396 swaps, as release 2.0 did.
 
@@ -31,51 +31,51 @@ Release 2.0 is the L of this release, and `make gds` at every commit of release 
 
 ## Targets and results
 
-Figures come from the whole sign-off of each level in the release build of release 3.0 at commit eecbd9e (runs/release_3_0.rst). Rows marked own check come from the own checks inside the same `make signoff`, and rows marked views from `make views` on the same layouts. The L's figures are those of release 2.0, whose layout it is.
+Figures come from the whole sign-off of each level in the release build of release 3.0 at commit ea6543d (runs/release_3_0.rst). Rows marked own check come from the own checks inside the same `make signoff`, and rows marked views from `make views` on the same layouts. The L's figures are those of release 2.0, whose layout it is.
 
 | Target | Limit | `solent_sic` | `solent_sic_r` | Source |
 |---|---|---|---|---|
-| Cell area, spares included | at most 8,650 um2 | 8,615.7 um2 | 8,458.6 um2 | sign-off goals |
-| Core clock setup at SS, OCV and aging | 904.224 ps, slack at least +21.2 ps | +21.3 ps (TT +257.2, FF +323.9) | +21.4 ps (TT +249.0, FF +325.5) | sign-off slack and goals |
-| Register clock setup | 1808.448 ps, slack >= 0 | +221.6 ps | +266.7 ps | sign-off timing, `make worst-paths` |
-| Hold at SS and FF, fresh | slack >= 0, at least +8.3 ps at FF | +24.4 ps at SS, +8.7 ps at FF | +27.1 ps at SS, +9.1 ps at FF | sign-off slack and goals |
-| Power at TT, workload run | at most 195.1 mW | 194.95 mW | 194.18 mW | sign-off power and goals |
-| Standard-cell leakage at TT | at most 62.68 uW | 58.3 uW (469.1 uW at SS) | 53.2 uW (431.7 uW at SS) | own check, leakage |
-| Scan shift | 10 ns | setup +5,315 ps, hold +8.7 ps | setup +5,298 ps, hold +9.1 ps | sign-off slack, mode shift |
+| Cell area, spares included | at most 8,650 um2 | 8,615.7 um2 | 8,422.0 um2 | sign-off goals |
+| Core clock setup at SS, OCV and aging | 904.224 ps, slack at least +21.2 ps | +21.3 ps (TT +257.2, FF +323.9) | +21.4 ps (TT +258.1, FF +332.3) | sign-off slack and goals |
+| Register clock setup | 1808.448 ps, slack >= 0 | +221.6 ps | +256.3 ps | sign-off timing, `make worst-paths` |
+| Hold at SS and FF, fresh | slack >= 0, at least +8.3 ps at FF | +24.4 ps at SS, +8.7 ps at FF | +23.8 ps at SS, +8.7 ps at FF | sign-off slack and goals |
+| Power at TT, workload run | at most 195.1 mW | 194.95 mW | 194.30 mW | sign-off power and goals |
+| Standard-cell leakage at TT | at most 62.68 uW | 58.3 uW (469.1 uW at SS) | 58.0 uW (459.6 uW at SS) | own check, leakage |
+| Scan shift | 10 ns | setup +5,315 ps, hold +8.7 ps | setup +5,325 ps, hold +8.7 ps | sign-off slack, mode shift |
 | Uncertainty | setup 3% of period (27.1 ps), hold 8 ps | as set, in both modes | as set, in both modes | own check, grade |
 | Aging derate and transition limits | 4% late on every cell; 80 ps data, 50 ps clock | as set, in both modes | as set, in both modes | own check, grade |
 | Transmit reference port budget | 35% of the period outside the block | setup +286.3 ps at SS, hold +15.1 ps at FF (inputs) | setup +283.5 ps at SS, hold +9.6 ps at FF (inputs) | views, timing report |
 | Receive ports budget | 40% | setup +130.7 ps (in) and +302.8 ps (out) at SS, hold +11.0 ps at FF | setup +166.0 ps (in) and +282.6 ps (out) at SS, hold +12.6 ps at FF | views, timing report |
 | Register port budget | 55% of its own period | setup +468.7 ps (in) and +516.3 ps (out) at SS, hold +10.4 ps at FF | setup +493.8 ps (in) and +536.1 ps (out) at SS, hold +9.4 ps at FF | views, timing report |
-| Port skew at the port registers | 5% of the period | 17.4 ps on `clk` over 263 port registers, 2.2 ps on `s_axil_aclk` over 81 | 10.2 ps on `clk` over 261, 2.1 ps on `s_axil_aclk` over 81 | sign-off clocks |
+| Port skew at the port registers | 5% of the period | 17.4 ps on `clk` over 263 port registers, 2.2 ps on `s_axil_aclk` over 81 | 17.3 ps on `clk` over 261, 3.8 ps on `s_axil_aclk` over 81 | sign-off clocks |
 | Sustained rate | 36 cycles per sample at most | 36 | 36 | bench, run workload |
 | Adaptation delay | exactly two samples | bit-exact against the reference model | the same RTL and bench | bench, every run |
 | Latency from a branch's last tap read | 11 cycles at most | 9 and 8 | 9 and 8 | bench and own check, latency |
-| Cells | about 50,000 (6 to 10 lanes) | 41,179 synthesized at 10 lanes, 58,262 placed | the same netlist, 56,581 placed | sign-off size and placement |
+| Cells | about 50,000 (6 to 10 lanes) | 41,179 synthesized at 10 lanes, 58,262 placed | the same netlist, 56,053 placed | sign-off size and placement |
 | Macros | 22 (2 + 2 x 10) | 22 | 22 | sign-off macros |
-| Data transition | 80 ps | 76.5 ps worst at SS | 75.1 ps worst at SS | sign-off electrical |
-| Clock transition | 50 ps at every pin of both trees | 45.1 ps at SS, 35.5 at TT, 31.5 at FF | 45.4 ps at SS, 35.3 at TT, 31.8 at FF | own check, clock slew |
-| Trunk length on M6 and M7 | at least 90% | 98.8% | 98.7% | own check, clock trunk |
-| SLVT share | at most 35% of instances | 5.7% of instances, 3.5% of placed cells | 5.4% of instances, 3.3% of placed cells | own check, Vt mix |
+| Data transition | 80 ps | 76.5 ps worst at SS | 77.0 ps worst at SS | sign-off electrical |
+| Clock transition | 50 ps at every pin of both trees | 45.1 ps at SS, 35.5 at TT, 31.5 at FF | 46.1 ps at SS, 36.6 at TT, 33.3 at FF | own check, clock slew |
+| Trunk length on M6 and M7 | at least 90% | 98.8% | 98.8% | own check, clock trunk |
+| SLVT share | at most 35% of instances | 5.7% of instances, 3.5% of placed cells | 6.5% of instances, 3.6% of placed cells | own check, Vt mix |
 | Scan | full scan, chains of at most 300 flops | 31 chains, 149 to 273 flops, every flop shifted | 31 chains, 149 to 272 flops, every flop shifted | own checks, scan shift and floorplan |
 | Outline | an L (solent_sic), a rectangle of 168.264 by 125.82 um (solent_sic_r) | 168.264 by 168.48 um, notch 84.132 by 84.24 um | 168.264 by 125.82 um | floorplan check |
 | Die area | at most 28,350 um2 and 21,172 um2 | 28,349 um2 | 21,171 um2 | sign-off goals |
 | Starting utilization | 52% (the rectangle within 0.5 points) | 51.9% | 51.9% | floorplan check |
 | Edges | L: transmit reference on the notch; rectangle: on the north edge alone; receive west, register port south | as written, in the written pin order | as written, in the written pin order | floorplan check, pins and pin order |
 | Pin assignment | every port at its written place | 371 of 371 | 371 of 371 | own check, pin assignment |
-| Spare cells | two modules on each lane's gate within 21.6 um of its logic, one within 8 um of the register port's flops | 2 or 3 a lane; 52 modules | 2 to 4 a lane, the register port module 4.9 um from its farthest address flop; 50 modules | place stage, floorplan check |
+| Spare cells | two modules on each lane's gate within 21.6 um of its logic, one within 8 um of the register port's flops | 2 or 3 a lane; 52 modules | 2 to 4 a lane, the register port module 4.5 um from its farthest address flop; 50 modules | place stage, floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | no net above M7 | no net above M7 | sign-off routing, floorplan check |
-| Static IR drop per rail | 2% | 1.40% VDD, 1.48% VSS | 1.20% VDD, 1.27% VSS | sign-off ir |
-| Global route overflow | none before detailed routing | 3 gcell edges one track over on M6 along a clock trunk, resolved by detailed routing | none | route stage log |
+| Static IR drop per rail | 2% | 1.40% VDD, 1.48% VSS | 1.25% VDD, 1.36% VSS | sign-off ir |
+| Global route overflow | none before detailed routing | 3 gcell edges one track over on M6 along a clock trunk, resolved by detailed routing | 1 gcell edge one track over on M6 beside a clock trunk, with free tracks, resolved by detailed routing (missed, tb/pending) | route stage log |
 | DRC and LVS | no error class beyond a stock block's | pass | pass | sign-off drc, lvs |
 
-Utilization is the area of the standard cells (without taps, fill and decaps) and the macros over the core (20,539 um2 for the L, 20,540 um2 for the rectangle): at the first placement 51.9% on both, and at the end 61.7% on the L (61.3% without the spares) and 61.0% on the rectangle (60.5% without them). The routed wire length is 332,217 um on the L and 331,027 um on the rectangle (sign-off). The IR figures use the macro power that the specification assumes (1.2 mW per tap bank, 1.5 mW per history bank, 0.8 mW per alignment memory) and the macros' typical-only Liberty, so they are estimates, as is every timing figure through a macro. The fake macros have no layout, so DRC and LVS take them as their LEF pins.
+Utilization is the area of the standard cells (without taps, fill and decaps) and the macros over the core (20,539 um2 for the L, 20,540 um2 for the rectangle): at the first placement 51.9% on both, and at the end 61.7% on the L (61.3% without the spares) and 60.8% on the rectangle (60.4% without them). The routed wire length is 332,217 um on the L and 331,291 um on the rectangle (sign-off). The IR figures use the macro power that the specification assumes (1.2 mW per tap bank, 1.5 mW per history bank, 0.8 mW per alignment memory) and the macros' typical-only Liberty, so they are estimates, as is every timing figure through a macro. The fake macros have no layout, so DRC and LVS take them as their LEF pins.
 
 ## What is closed and what is open
 
 Closed, on both levels: every check of the sign-off command and every goal (the faults planted for the block included: a grade set-up without aging, a tap write-back one cycle late and a status clear that ignores the write data), and every own check, rebuilt from an empty build folder; the leakage target; the locked testbench (12 runs, bit-exact against the reference model, coverage 98.8% of lines and 97.8% of branches, 28 of 30 and 18 of 20 mutants caught, the four survivors unobservable at the ports); equivalence of each block's placed netlist with the RTL in CI; the Liberty lists and their check; the hand-off views of both blocks, each read back (doc/integration.rst, section Views).
 
-Open: nothing is listed in signoff/pending or tb/pending. The L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage still starts detailed routing with three gcell edges one track over on M6 along one clock trunk, which detailed routing resolved; both stay for the L's next full-layer revision, since the L keeps the sums of release 2.0. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint (runs/release_3_0.rst), so its floor of +17.70 ps keeps the sign-off goal only because the endpoints that its threshold stage brought to that floor have more than 3.5 ps of credit on this layout, while the smallest credit of any endpoint within 30 ps is 2.3 ps. The derivative holds setup by 0.2 ps over its goal, by design, and power by 0.9 mW. Its floorplan leaves lane 2 with part of its logic in the alignment memories' channel, with wires over the east memory on M6. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on 58 of the L's 289 windows and 45 of the derivative's 221, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and 1,174 of about 27,450 compare points of the RTL check rest on 20,000 random cycles on each level. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst). No metal-only change has been routed on the spares of either level.
+Open: tb/pending lists one item, the derivative's global route overflow above; detailed routing of that layout ends with no violation (runs/release_3_0.rst). The L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage still starts detailed routing with three gcell edges one track over on M6 along one clock trunk, which detailed routing resolved; both stay for the L's next full-layer revision, since the L keeps the sums of release 2.0. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint (runs/release_3_0.rst), so its floor of +17.70 ps keeps the sign-off goal only because the endpoints that its threshold stage brought to that floor have more than 3.5 ps of credit on this layout, while the smallest credit of any endpoint within 30 ps is 2.3 ps. The derivative holds setup by 0.2 ps over its goal, by design, and power by 0.8 mW. Its floorplan leaves lane 2 with part of its logic in the alignment memories' channel, with wires over the east memory on M6. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on 58 of the L's 289 windows and 45 of the derivative's 221, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and 1,174 of about 27,450 compare points of the RTL check rest on 20,000 random cycles on each level. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst). No metal-only change has been routed on the spares of either level.
 
 RTL freeze is declared at commit db47dcb. The L's outline is then fixed at W = 168.264 um and H = 168.48 um, a bounding box of 28,349 um2, from which the northeast quarter is cut away, and the derivative's at 168.264 by 125.82 um from its first floorplan (doc/floorplan.rst).
 
