@@ -19,18 +19,18 @@ solent_sic_r,bench_cancellation_db,20.7
 solent_sic_r,bench_cycles_per_sample,36
 solent_sic_r,bench_latency_receive_cycles,45
 solent_sic_r,bench_latency_transmit_cycles,50
-solent_sic_r,cell_area_um2,8458.59
+solent_sic_r,cell_area_um2,8421.98
 solent_sic_r,core_area_um2,20540.4
 solent_sic_r,die_area_um2,21171
 solent_sic_r,excepted_endpoints,0
 solent_sic_r,exceptions,2
-solent_sic_r,hold_slack_ns,0.009082
+solent_sic_r,hold_slack_ns,0.00871
 solent_sic_r,period_ns,0.904224
-solent_sic_r,power_mw,194.181
-solent_sic_r,setup_slack_ns,0.021359
+solent_sic_r,power_mw,194.298
+solent_sic_r,setup_slack_ns,0.021383
 solent_sic_r,synth_cells,41179
-solent_sic_r,timed_endpoints,38812
-solent_sic_r,wire_length_um,331027
+solent_sic_r,timed_endpoints,38828
+solent_sic_r,wire_length_um,331291
 solent_sic_stall_flag,bench_cancellation_db,20.7
 solent_sic_stall_flag,bench_cycles_per_sample,36
 solent_sic_stall_flag,bench_latency_receive_cycles,45
