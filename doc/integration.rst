@@ -910,7 +910,7 @@ Derivative solent_sic_r
 
 ``solent_sic_r`` is the netlist of the L placed on a rectangle, for a second SoC that takes one Solent-SIC into a slot directly south of its transmit front end. Its function, ports, registers, clocks, resets, port budgets, scan, grade and targets are those of release 2.0, and the sections above apply to it unless this section says otherwise. The outline, the edge of the transmit reference and the layout behind the pins differ, and this section gives the derivative's figures for them. The layout is described in Solent-SIC floorplan, section Derivative on a rectangle. The views of the derivative name the cell ``solent_sic``, as those of the L do, so a chip takes the views of one of the two blocks alone.
 
-The figures of this section come from the derivative's layout of release 3.0, whose routed DEF and GDS have the sums below in the release build and in every build of the working tree since commit f9361b1 (run record Release 3.0). Sign-off figures are those of the whole sign-off of ``signoff/solent_sic_r.toml`` on that layout, own-check figures those of the project's own checks with ``BLOCK=solent_sic_r`` on the same layout, and stage figures those of the flow's logs in ``build/solent_sic_r/``. View figures come from ``make views BLOCK=solent_sic_r`` on the same layout. The whole sign-off of the release build (``make signoff SIGNOFF_ARGS=--record`` at commit eecbd9e) ended SIGNOFF PASS with every goal met, and wrote the derivative's figures into ``runs/signoff.csv``. Each own check quoted in this section passed. The limits of section Limits of the hand-off hold for the derivative as well. Its DRC deck ran on 45 of the 221 windows of the die, and against the RTL 1,174 of 27,458 compare points rest on 20,000 random cycles rather than a proof.
+The figures of this section come from the derivative's layout of release 3.0, built at commit 26ca9ec with its pins on the tracks of their layers, its core power stacks of three cuts and its tree buffers every 50 um (run record Release 3.0). Its routed DEF and GDS have the sums below. Sign-off figures are those of the whole sign-off of ``signoff/solent_sic_r.toml`` on that layout, own-check figures those of the project's own checks with ``BLOCK=solent_sic_r`` on the same layout, and stage figures those of the flow's logs in ``build/solent_sic_r/``. View figures come from ``make views BLOCK=solent_sic_r`` on the same layout. The whole sign-off ended SIGNOFF PASS with 30 checks passed (frozen, antenna, rebuilt and levels do not apply) and every goal met, and its record check held the figures within 2% of ``runs/signoff.csv``. The release build of release 3.0 at commit ea6543d gave the same DEF and GDS and ended SIGNOFF PASS for the derivative as well. Each own check quoted in this section passed. The limits of section Limits of the hand-off hold for the derivative as well. Its DRC deck ran on 45 of the 221 windows of the die, and against the RTL 1,174 of 27,459 compare points rest on 20,000 random cycles rather than a proof.
 
 .. list-table::
    :header-rows: 1
@@ -918,9 +918,11 @@ The figures of this section come from the derivative's layout of release 3.0, wh
    * - File
      - sha256
    * - ``build/solent_sic_r/threshold/solent_sic.def``
-     - ``04e8ce79bd1b5ca5d30f3a27d39f24ab7bfcebdeb958afbd1aca1c6243e425cd``
+     - ``bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b``
    * - ``build/solent_sic_r/gds/solent_sic.gds``
-     - ``0b55491980d9f85cbbb01c914b121242832a9ad7cc5b1a8b5a6effff1c787ecf``
+     - ``59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896``
+
+The derivative misses one target of the flow, a global route with no overflow. Global routing ends with one gcell edge of M6 one track over the reserved capacity, with free tracks, beside the clock trunk ``clknet_3_0_0_clk`` at (49.6, 54.2) um, and detailed routing then ends with no violation (route stage log). The miss stands on the pending list with that figure.
 
 Outline and edges
 ^^^^^^^^^^^^^^^^^
@@ -942,11 +944,14 @@ The die is a rectangle as wide as the L's bounding box, with the L's core margin
    * - Utilization at the floorplan
      - 51.9% (10,661 of 20,540 um2)
      - Floorplan check on the floorplan
+   * - Density of the quarters at the first placement
+     - 50.3% southwest, 51.5% southeast, 52.5% northwest and 53.2% northeast
+     - Floorplan check on the global placement
    * - Cell area
-     - 8,458.6 um2 (against the goal of 8,650 um2)
+     - 8,422.0 um2 (against the goal of 8,650 um2)
      - Whole sign-off
    * - Standard cells and macros over the core
-     - 61.5%
+     - 61.4%
      - Whole sign-off
 
 Pins and pin order
@@ -991,7 +996,7 @@ The 66 transmit reference ports stand on the north edge on M5, west to east in t
      - ``s_axis_txref_tdata[63]``
      - 93.516 um
 
-Every port of the derivative stands at a written place in ``flow/solent_sic_r/pin_assignment.txt``, in the format of the L's assignment. It was written once from the derivative's first routed layout (commit 37a6552, as its header records) and has been an input of the floorplan from then on. The pin assignment check (``make check-pin-assignment BLOCK=solent_sic_r``) found all 371 ports of the release layout at their assigned places, and the pin table of ``make views`` matched the assignment in every port.
+Every port of the derivative stands at a written place in ``flow/solent_sic_r/pin_assignment.txt``, in the format of the L's assignment, and the floorplan places every port from it. The pins stand on the tracks of their layers (M4 across the west and east edges, M5 along the north and south edges, at an offset of 0.012 um and a pitch of 0.048 um), and the assignment was written again from the layout of commit 26ca9ec after the first routed layout had left 194 of them off the grid. The pin assignment check (``make check-pin-assignment BLOCK=solent_sic_r``) found all 371 ports of the release layout at their assigned places, and the pin table of ``make views`` matched the assignment in every port.
 
 .. list-table:: Pin edges of the derivative, pin table of ``make views``
    :header-rows: 1
@@ -1007,7 +1012,7 @@ Every port of the derivative stands at a written place in ``flow/solent_sic_r/pi
    * - West
      - 148, the 132 ports of receive in and cancelled receive out and 8 scan pairs
      - M4
-     - Receive ports at y from 44.190 to 81.918 um, ``m_axis_rxout_*`` to the south
+     - Receive ports at y from 44.172 to 81.900 um, ``m_axis_rxout_*`` to the south
    * - South
      - 135, the 106 register port signals, ``s_axil_aresetn``, ``s_axil_aclk``, ``clk``, ``rst_n`` and ``scan_en``, and 12 scan pairs
      - M5
@@ -1015,7 +1020,7 @@ Every port of the derivative stands at a written place in ``flow/solent_sic_r/pi
    * - East
      - 22, 11 scan pairs
      - M4
-     - y from 9.147 to 119.386 um
+     - y from 9.132 to 119.388 um
    * - ``VDD``, ``VSS``
      - 8 shapes a net
      - M9
@@ -1037,55 +1042,55 @@ The port budgets, their reference pins and the minimum delays are those of secti
    * - Transmit reference
      - In
      - 65
-     - 283.5 ps
-     - 9.6 ps
+     - 278.2 ps
+     - 11.1 ps
    * - Transmit reference
      - Out (``s_axis_txref_tready``)
      - 1
-     - 286.8 ps
-     - 99.1 ps
+     - 285.2 ps
+     - 98.8 ps
    * - Receive in
      - In
      - 65
-     - 166.0 ps
-     - 12.6 ps
+     - 140.5 ps
+     - 15.2 ps
    * - Receive in
      - Out (``s_axis_rxin_tready``)
      - 1
-     - 282.6 ps
-     - 85.9 ps
+     - 261.8 ps
+     - 92.7 ps
    * - Cancelled receive out
      - In (``m_axis_rxout_tready``)
      - 1
-     - 178.3 ps
-     - 16.8 ps
+     - 155.3 ps
+     - 23.6 ps
    * - Cancelled receive out
      - Out
      - 65
-     - 286.2 ps
-     - 53.5 ps
+     - 303.6 ps
+     - 54.5 ps
    * - Register port
      - In
      - 66
-     - 493.8 ps
-     - 9.4 ps
+     - 491.7 ps
+     - 9.3 ps
    * - Register port
      - Out
      - 41
-     - 536.1 ps
-     - 55.7 ps
+     - 547.3 ps
+     - 56.1 ps
    * - Core reset and scan
      - In
      - 33
-     - 209.8 ps
-     - 13.4 ps
+     - 210.9 ps
+     - 10.4 ps
    * - Core reset and scan
      - Out
      - 31
-     - 111.8 ps
-     - 46.4 ps
+     - 143.3 ps
+     - 40.5 ps
 
-The least setup slack of the ports, 111.8 ps at SS, is that of ``scan_out[20]``. Its chain ends at a read data flop of the stream 0 alignment memory (``u_align.g_stream[0].u_memory.rdata[11]``) in the north band, and its port stands near the southeast corner. The whole sign-off reads the same path at 113.0 ps. Of the functional ports, ``s_axis_rxin_tvalid`` has the least setup slack, 166.0 ps. The least hold slack, 9.4 ps at FF, is that of ``s_axil_wdata[8]``, with ``s_axis_txref_tdata[13]`` next at 9.6 ps. In mode shift (``reports/timing_shift.rpt``) the port paths have at least 5,296.4 ps of setup at SS and 9.5 ps of hold at FF. The placement behind the pins is not that of the L, so the L's timing views do not serve the derivative.
+The least setup slack of the ports, 140.5 ps at SS, is that of ``s_axis_rxin_tvalid`` into the ready flop of the receive buffer (``u_sequencer.u_receive.s_axis_rxin_tready``), and the whole sign-off reads the same path at 140.6 ps. Of the outputs, ``scan_out[19]`` has the least setup slack, 143.3 ps. Its chain ends at a multiplier flop of lane 2 (``g_lane[2].u_lane.u_cmul.product_q[19]``) in the north half of the die, and its port stands near the southeast corner. The least hold slack, 9.3 ps at FF, is that of ``s_axil_wdata[6]``, with ``scan_in[26]`` next at 10.4 ps. In mode shift (``reports/timing_shift.rpt``) the port paths have at least 5,330.1 ps of setup at SS and 9.2 ps of hold at FF. The placement behind the pins is not that of the L, so the L's timing views do not serve the derivative.
 
 Clocks
 ^^^^^^
@@ -1099,22 +1104,22 @@ Clocks
      - FF
    * - ``clk``
      - Mean arrival at the registers
-     - 255.9 ps
-     - 150.8 ps
+     - 253.1 ps
+     - 151.4 ps
    * - ``clk``
      - Earliest to latest register
-     - 246.5 to 266.2 ps
-     - 144.5 to 159.4 ps
+     - 235.0 to 264.5 ps
+     - 140.9 to 158.7 ps
    * - ``s_axil_aclk``
      - Mean arrival at the registers
-     - 258.9 ps
-     - 151.3 ps
+     - 253.1 ps
+     - 148.6 ps
    * - ``s_axil_aclk``
      - Earliest to latest register
-     - 257.1 to 264.1 ps
-     - 148.8 to 153.7 ps
+     - 250.8 to 257.8 ps
+     - 147.1 to 150.9 ps
 
-The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and the earliest and latest registers come from the arrival that its timing gives at each of the 8,308 register clock pins. The constraints of ``make views`` carry the same mean arrivals. The clock stage balances the register tree at its root as on the L, and its log ends with the mean arrival of ``clk`` 5.1 ps later than that of ``s_axil_aclk``. Every macro is clocked 26.1 to 39.2 ps ahead of its flops at SS (clock stage log).
+The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and the earliest and latest registers come from the arrival that its timing gives at each of the 8,308 register clock pins. The constraints of ``make views`` carry the same mean arrivals. The clock stage balances the register tree at its root as on the L, and its log ends with the mean arrival of ``clk`` 7.0 ps later than that of ``s_axil_aclk``. The tree buffers of the derivative stand every 50 um, where the L's stand every 60 um. Every macro is clocked 27.1 to 62.5 ps ahead of its flops at SS (clock stage log).
 
 .. list-table:: Skew, clock pin transition and trunks of the derivative
    :header-rows: 1
@@ -1124,31 +1129,31 @@ The mean arrivals are the ``clock_arrival`` figures of the whole sign-off, and t
      - Limit
      - Run
    * - Clock skew at SS
-     - 19.7 ps
+     - 29.5 ps
      - None
      - Whole sign-off
    * - Port registers of ``clk`` from its mean arrival at SS
-     - 10.2 ps over 261 registers
+     - 17.3 ps over 261 registers
      - 45.2 ps
      - Whole sign-off
    * - Port registers of ``s_axil_aclk`` from its mean arrival at SS
-     - 2.1 ps over 81 registers
+     - 3.8 ps over 81 registers
      - 90.4 ps
      - Whole sign-off
    * - Clock pin transition, every pin of both trees
-     - 45.4 ps at SS, 35.3 ps at TT and 31.8 ps at FF over 11,924 pins, in both modes
+     - 46.1 ps at SS, 36.6 ps at TT and 33.3 ps at FF over 11,744 pins, in both modes
      - 50 ps
      - Own clock slew check
    * - Clock pin transition, register clock pins at TT
-     - 26.6 ps over 8,308 pins
+     - 24.6 ps over 8,308 pins
      - 60 ps
      - Whole sign-off
    * - Trunk on M6 and M7
-     - 98.7% of 7,248.9 um over 298 trunk nets
+     - 98.8% of 7,182.6 um over 203 trunk nets
      - At least 90%
      - Own trunk check
 
-The worst clock pin transition at SS is at ``g_lane[2].u_lane.u_gate.u_icg_leaf3/CLK``, and at TT and FF at ``clkbuf_leaf_149_clk/A``. On the views' own extraction (``reports/clock_slew.rpt`` and ``reports/clock_trunks.rpt`` of ``make views``) the clock pin transition and the trunk share come out the same, 45.4, 35.3 and 31.8 ps over 11,924 pins in both modes and 98.7% of 7,248.9 um on M6 and M7.
+The worst clock pin transition at SS is at ``g_lane[9].u_lane.u_gate.u_icg_leaf69/CLK``, and at TT and FF at ``g_lane[7].u_lane.u_gate.u_icg_leaf130/CLK``. On the views' own extraction (``reports/clock_slew.rpt`` and ``reports/clock_trunks.rpt`` of ``make views``) the clock pin transition and the trunk share come out the same, 46.1, 36.6 and 33.3 ps over 11,744 pins in both modes and 98.8% of 7,182.6 um on M6 and M7.
 
 Scan
 ^^^^
@@ -1185,15 +1190,15 @@ Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and each ``scan_in`` stands
      - Place of the pairs
    * - West
      - 0 to 7
-     - y from 4.117 to 37.390 um (chains 4 to 7) and from 86.113 to 119.386 um (chains 0 to 3), either side of the receive ports
+     - y from 4.140 to 37.404 um (chains 4 to 7) and from 86.124 to 119.388 um (chains 0 to 3), either side of the receive ports
    * - South
      - 8 to 19
-     - x from 8.750 to 64.014 um (chains 8 to 13) and from 109.281 to 164.544 um (chains 14 to 19), either side of the register port
+     - x from 8.748 to 63.996 um (chains 8 to 13) and from 109.260 to 164.556 um (chains 14 to 19), either side of the register port
    * - East
      - 20 to 30
-     - y from 9.147 to 119.386 um
+     - y from 9.132 to 119.388 um
 
-The chains hold 8,308 flops with the 100 spare flops among them, and the place stage puts 18,441.4 um of wire from port to port. The chain list of ``make views``, traced through the routed netlist, agrees with the stitch list of the place stage. The scan shift simulation (``make check-scan-shift BLOCK=solent_sic_r``) shifted a pattern through all 31 chains of the routed netlist, over 8,308 of 8,308 scan flops with all 100 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.30 ns at SS and a hold slack of 9.1 ps at FF.
+The chains hold 8,308 flops with the 100 spare flops among them, and the place stage puts 18,516.4 um of wire from port to port. The chain list of ``make views``, traced through the routed netlist, agrees with the stitch list of the place stage. The scan shift simulation (``make check-scan-shift BLOCK=solent_sic_r``) shifted a pattern through all 31 chains of the routed netlist, over 8,308 of 8,308 scan flops with all 100 spare flops among them, with no wrong or unknown bit. In mode shift the whole sign-off gives a setup slack of 5.33 ns at SS and a hold slack of 8.7 ps at FF.
 
 Spare cells
 ^^^^^^^^^^^
@@ -1216,16 +1221,16 @@ The derivative carries 50 spare modules of the L's 17 cells, with the L's naming
      - 37
      - In the lanes' spans, two to six modules a lane
 
-On the placed layout the floorplan check counts 4, 2, 2, 4, 3, 4, 2, 2, 2 and 2 modules on their own gates within 21.6 um of the logic of lanes 0 to 9, and the register port module stands 4.9 um from its farthest write address flop and 1.5 um from a write data flop. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/solent_sic_r/cts/spare_clocks.txt``). The 74 flops on lane gates lie within -6.8 to +5.5 ps of their neighbours at SS and -2.5 to +4.3 ps at FF, the 20 ungated ``clk`` flops within -9.3 to +7.3 ps at SS and -3.1 to +4.7 ps at FF, and the 6 ``s_axil_aclk`` flops within -5.9 to -1.6 ps at SS and +0.1 to +1.5 ps at FF.
+On the placed layout the floorplan check counts 4, 2, 2, 4, 3, 4, 2, 2, 2 and 2 modules on their own gates within 21.6 um of the logic of lanes 0 to 9, and the register port module stands 4.5 um from its farthest write address flop and 2.0 um from a write data flop. The clock stage reports each spare flop's arrival against the median of the flops within 10 um (``build/solent_sic_r/cts/spare_clocks.txt``). The 74 flops on lane gates lie within -11.8 to +8.7 ps of their neighbours at SS and -6.6 to +2.5 ps at FF, the 20 ungated ``clk`` flops within -6.9 to +9.6 ps at SS and -2.3 to +4.5 ps at FF, and the 6 ``s_axil_aclk`` flops within +0.1 to +3.1 ps at SS and +0.1 to +5.2 ps at FF.
 
-The repairs of the flow sized 20 of the 100 spare flops up to SDFHx2_ASAP7_75t_R, and none to SDFHx4 (routed DEF): ``spare_0_1_flop1``, ``spare_0_3_flop1``, ``spare_0_4_flop0``, ``spare_0_5_flop0``, ``spare_0_5_flop1``, ``spare_1_0_flop0``, ``spare_1_5_flop0``, ``spare_2_1_flop0``, ``spare_3_1_flop0``, ``spare_4_4_flop1``, ``spare_4_5_flop0``, ``spare_4_5_flop1``, ``spare_5_5_flop0``, ``spare_6_0_flop0``, ``spare_6_2_flop1``, ``spare_7_0_flop0``, ``spare_7_1_flop0``, ``spare_7_3_flop1``, ``spare_7_4_flop1`` and ``spare_7_5_flop0``. The spare-cell map of ``make views`` (``spares/solent_sic.spares.txt``) gives each module's box, flop domain, lane and clock leaves, and takes the place of the L's module table for the derivative.
+The repairs of the flow sized 13 of the 100 spare flops up to SDFHx2_ASAP7_75t_R, and none to SDFHx4 (routed DEF): ``spare_0_4_flop0``, ``spare_0_5_flop1``, ``spare_1_5_flop1``, ``spare_2_1_flop0``, ``spare_3_0_flop0``, ``spare_3_1_flop0``, ``spare_3_3_flop0``, ``spare_4_3_flop0``, ``spare_6_1_flop1``, ``spare_6_2_flop1``, ``spare_7_2_flop1``, ``spare_7_3_flop1`` and ``spare_7_4_flop1``. The spare-cell map of ``make views`` (``spares/solent_sic.spares.txt``) gives each module's box, flop domain, lane and clock leaves, and takes the place of the L's module table for the derivative.
 
-The layout holds 56,581 standard cells of 8,458.6 um2 (whole sign-off), where taps, end caps, fill and decaps are not counted.
+The layout holds 56,053 standard cells of 8,422.0 um2 (whole sign-off), where taps, end caps, fill and decaps are not counted.
 
 Supplies and IR
 ^^^^^^^^^^^^^^^
 
-The power grid is that of the L. The pins of ``VDD`` and ``VSS`` are eight vertical M9 straps a net, 1.6 um wide and 21.6 um apart for each net, and on the rectangle every strap runs from y = 1.071 to 125.38 um (abstract of ``make views``). The chip's mesh must land on these straps.
+The power grid is that of the L, except that a via stack from M5 to M8 in the core takes three cuts where the L's takes six. The fewer cuts leave M6 tracks free beside the clock trunks of the middle band, which follow M8 straps. The pins of ``VDD`` and ``VSS`` are eight vertical M9 straps a net, 1.6 um wide and 21.6 um apart for each net, and on the rectangle the ``VDD`` straps run from y = 1.071 to 125.38 um and the ``VSS`` straps from y = 1.071 to 124.749 um (abstract of ``make views``). The chip's mesh must land on these straps.
 
 .. list-table:: Static IR drop, whole sign-off of the derivative
    :header-rows: 1
@@ -1235,13 +1240,13 @@ The power grid is that of the L. The pins of ``VDD`` and ``VSS`` are eight verti
      - Limit
      - Worst place
    * - ``VDD``
-     - 1.20% (8.37 mV)
+     - 1.25% (8.75 mV)
      - 2%
-     - Read clock buffer of the history bank of lane 9, (157.14, 27.27) um
+     - Clock head buffer of the tap bank of lane 3, (126.954, 83.97) um
    * - ``VSS``
-     - 1.27% (8.87 mV)
+     - 1.36% (9.52 mV)
      - 2%
-     - Tap bank of lane 9, (164.144, 38.064) um
+     - Clock head buffer of the history bank of lane 3, (126.954, 83.16) um
 
 The analysis is that of the L, static with ideal supplies on the M9 pin shapes and a 0.7 V supply, so the chip grid must fit in the share of the rail budget that the chip keeps for its own level. Each macro takes its Liberty power on the ``workload`` run of the testbench, to which the analysis adds the power that the specification assumes.
 
@@ -1265,14 +1270,14 @@ The analysis is that of the L, static with ideal supplies on the M9 pin shapes a
      - 0.8 mW each
      - 3.91 mW
 
-The whole sign-off gives a power of 194.18 mW at TT on the ``workload`` run, against the goal of 195.1 mW, and like the L's it rests on the macros' typical-only Liberty, so it is an estimate. The leakage of the standard cells is 53.18 uW at TT, against the target of 62.68 uW, and 431.72 uW at SS (``make check-leakage BLOCK=solent_sic_r``, with the macros apart).
+The whole sign-off gives a power of 194.30 mW at TT on the ``workload`` run, against the goal of 195.1 mW, and like the L's it rests on the macros' typical-only Liberty, so it is an estimate. The leakage of the standard cells is 57.98 uW at TT, against the target of 62.68 uW, and 459.63 uW at SS (``make check-leakage BLOCK=solent_sic_r``, with the macros apart).
 
 Views
 ^^^^^
 
-``make views BLOCK=solent_sic_r`` builds the derivative's views into ``build/solent_sic_r/views/`` from its threshold database and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic_r``). The targets, file names and guards are those of section Views, and the layout is ``build/solent_sic_r/gds/solent_sic.gds``. 
+``make views BLOCK=solent_sic_r`` builds the derivative's views into ``build/solent_sic_r/views/`` from its threshold database and, for the IR report and the timing view comparison, from the sign-off run that judged it (``build/signoff/solent_sic_r``). The targets, file names and guards are those of section Views, and the layout is ``build/solent_sic_r/gds/solent_sic.gds``.
 
-The same run (``make BLOCK=solent_sic_r views handoff-bad``) also fed the comparisons and guards of section Views their bad inputs in ``tests/cases/``, and each failed as expected.
+The same run (``make BLOCK=solent_sic_r views handoff-bad``) fed the abstract and timing view comparisons their bad inputs in ``tests/cases/``, and each failed as expected. The other guards of section Views belong to ``handoff-bad``, which make found up to date from an earlier run, so they were not run again on this layout.
 
 .. list-table:: Views of the derivative, ``make views BLOCK=solent_sic_r``
    :header-rows: 1
@@ -1291,7 +1296,7 @@ The same run (``make BLOCK=solent_sic_r views handoff-bad``) also fed the compar
      - All four within the limits on their 958 arcs (table below)
    * - Netlists and scan chains
      - ``netlist/solent_sic.v``, ``solent_sic.physical.v``, ``scan_chains.txt``
-     - 56,581 standard cells and 22 macros, and 69,330 physical-only cells of 22 masters. 31 chains over 8,308 flops (149 to 272 long, 18,681.0 um from port to port) agree with the stitch list of the place stage
+     - 56,053 standard cells and 22 macros, and 69,142 physical-only cells of 22 masters. 31 chains over 8,308 flops (149 to 272 long, 18,761.3 um from port to port) agree with the stitch list of the place stage
    * - Parasitics
      - ``spef/solent_sic.spef``
      - Written from the one RC corner of the kit's ``rcx_patterns.rules``
@@ -1306,7 +1311,7 @@ The same run (``make BLOCK=solent_sic_r views handoff-bad``) also fed the compar
      - 50 modules of 17 cells
    * - Reports
      - ``reports/*.rpt``, ``reports/excerpts.rst``
-     - The IR report read the sign-off run of the same DEF, ``VDD`` 1.20% and ``VSS`` 1.27% against 2.0%
+     - The IR report read the sign-off run of the same DEF, ``VDD`` 1.25% and ``VSS`` 1.36% against 2.0%
 
 The abstract is a BLOCK of 168.264 by 125.82 um, with the rectangle on the OVERLAP layer and M1 to M8 blocked over the whole die. Each of the 371 signal ports keeps its routed shape and layer, and ``VDD`` and ``VSS`` are the eight M9 straps of each net. The second read-back pass, with OVERLAP defined, gave::
 
@@ -1325,23 +1330,23 @@ Its obstruction check passed on M1 to M8. The first pass, with the kit's technol
      - Outputs against the block
      - Outputs against the sign-off
    * - ``func_ss``
-     - +0.26 / -14.63 ps
+     - +0.26 / -14.50 ps
      - +0.07 / -2.12 ps
      - +0.07 / -2.12 ps
    * - ``func_tt``
-     - +0.19 / -9.98 ps
-     - +0.06 / -1.98 ps
-     - +0.06 / -1.98 ps
+     - +0.22 / -9.84 ps
+     - +0.08 / -2.06 ps
+     - +0.08 / -2.06 ps
    * - ``func_ff``
-     - +0.09 / -7.39 ps
-     - +0.08 / -1.93 ps
-     - +0.08 / -1.93 ps
+     - +0.08 / -7.28 ps
+     - +0.07 / -2.06 ps
+     - +0.07 / -2.06 ps
    * - ``shift_ss``
-     - +0.26 / -14.63 ps
+     - +0.26 / -14.50 ps
      - +0.07 / -2.12 ps
      - +0.07 / -2.12 ps
 
-The widest gap is again the hold of ``s_axil_araddr[10]``, where the view is 14.63 ps more pessimistic than the block at SS, and the widest at the outputs is ``scan_out[20]``. The limits are those of the L, at most 8 ps optimistic and 27.1 ps pessimistic. The summary of ``reports/timing_func.rpt`` gives 21.4 ps of setup at SS and 9.1 ps of hold at FF, and that of ``reports/timing_shift.rpt`` 5,296.4 ps and 9.1 ps, where the whole sign-off reads +21.4 ps, 9.1 ps and 5,297.6 ps.
+The widest gap is again the hold of ``s_axil_araddr[10]``, where the view is 14.50 ps more pessimistic than the block at SS, and the widest at the outputs is ``scan_out[18]``. The limits are those of the L, at most 8 ps optimistic and 27.1 ps pessimistic. The summary of ``reports/timing_func.rpt`` gives 21.4 ps of setup at SS and 8.7 ps of hold at FF, and that of ``reports/timing_shift.rpt`` 5,330.1 ps and 9.2 ps, where the whole sign-off reads +21.4 ps and 8.7 ps in mode func and 5,325.2 ps and 8.7 ps in mode shift.
 
 Limits of the hand-off
 ----------------------
@@ -1354,4 +1359,4 @@ The clock slew figure of the sign-off command, 26.3 ps, covers only the 8,312 re
 
 The delayed first-term flag of Solent-SIC floorplan, section Metal-only changes, was worked on paper only, on the layouts of releases 1.1 and 2.0.
 
-No item is open, and there is no ``signoff/pending``. Release 2.0 is signed off on the whole sign-off of its release build, which ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record do not apply), and every own check passed (run record Release 2.0). The release run of the sign-off command on the same build, ``signoff run signoff/solent_sic.toml --release`` at commit 0c7a44f, ended SIGNOFF PASS with 30 checks passed and nothing open, its record check holding the figures within 2% of ``runs/signoff.csv``. Releases 1.2 and 1.1 were signed off at commits 304561f and 007c261 by their release runs (run records Release 1.2 and Release 1.1). Release 1.0 is the layout of commit 4fe68a9, and its release run, at commit 0e59499, passed in the same way (run record Final whole sign-off).
+For the L no item is open, and there is no ``signoff/pending``. The derivative's one open item, its global route overflow, stands in ``tb/pending`` (section Derivative solent_sic_r). Release 2.0 is signed off on the whole sign-off of its release build, which ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record do not apply), and every own check passed (run record Release 2.0). The release run of the sign-off command on the same build, ``signoff run signoff/solent_sic.toml --release`` at commit 0c7a44f, ended SIGNOFF PASS with 30 checks passed and nothing open, its record check holding the figures within 2% of ``runs/signoff.csv``. Releases 1.2 and 1.1 were signed off at commits 304561f and 007c261 by their release runs (run records Release 1.2 and Release 1.1). Release 1.0 is the layout of commit 4fe68a9, and its release run, at commit 0e59499, passed in the same way (run record Final whole sign-off).
