@@ -254,7 +254,7 @@ The three-cut stacks free M6 beside the trunks, and the power grid keeps its IR 
 Release build
 -------------
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit eecbd9e with an empty build folder, in 46 min 39 s. It built both layouts, ended SIGNOFF PASS for ``signoff/solent_sic.toml`` and for ``signoff/solent_sic_r.toml`` (29 checks passed each, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable, every goal met), and every own check passed on both layouts, each also seen to fail on its bad input. ``runs/signoff.csv`` now holds both levels' figures. ``make gds`` and ``make gds BLOCK=solent_sic_r`` in a second fresh clone at commit cdbe075 gave the same netlist, DEF and GDS sums in 10 min 55 s.
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit ea6543d with an empty build folder. It built both layouts, ended SIGNOFF PASS for ``signoff/solent_sic.toml`` and for ``signoff/solent_sic_r.toml`` (29 checks passed each, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable, every goal met), and every own check passed on both layouts, each also seen to fail on its bad input. ``runs/signoff.csv`` holds both levels' figures. ``make gds`` and ``make gds BLOCK=solent_sic_r`` in a second fresh clone gave the same netlist, DEF and GDS sums.
 
 .. list-table:: Sums of the release build
    :header-rows: 1
@@ -269,10 +269,10 @@ Release build
      - ``eafd9651dec8e592…15159ca24``, as release 2.0
    * - ``solent_sic_r``
      - the same netlist
-     - ``04e8ce79bd1b5ca5…c6243e425cd``
-     - ``0b55491980d9f85c…ff1c787ecf``
+     - ``bb68805d5bcccce7…481fbb42b``
+     - ``59867a252f376b39…63c5de896``
 
-The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swaps, and its whole sign-off gave every figure of release 2.0. The derivative's ECO log reads +22.83 ps and hold +7.62 ps before repair, +24.42 ps and +9.09 ps after it, with 7 hold buffers, and its threshold log +21.32 ps against the floor of +21.30 ps, with 1,766, 1,221 and 5,128 swaps.
+The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swaps, and its whole sign-off gave every figure of release 2.0. Its views are those of release 2.0: the LEF, the netlists and the Liberty views have the same sums, and the SPEF, the constraints, the pin table, the spare map and the timing reports differ only in their date or in the build paths that their first lines name. The scripts that had read both FF names of the SIMPLE RVT library therefore moved no view. The derivative's ECO log reads +24.93 ps and hold +8.57 ps before repair, +24.96 ps and +9.00 ps after it, with 8 hold buffers, and its threshold log +21.34 ps against the floor of +21.30 ps, with 2,610, 1,349 and 5,468 swaps.
 
 .. list-table:: The derivative against release 2.0
    :header-rows: 1
@@ -290,7 +290,7 @@ The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swap
    * - Cell area, spares included
      - at most 8,650 um2
      - 8,615.7 um2
-     - 8,458.6 um2
+     - 8,422.0 um2
      - sign-off goals
    * - Setup at SS with OCV and aging
      - at least +21.2 ps
@@ -300,17 +300,17 @@ The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swap
    * - Hold at FF
      - at least +8.3 ps
      - +8.7 ps
-     - +9.1 ps
+     - +8.7 ps
      - sign-off goals
    * - Power at TT, workload run
      - at most 195.1 mW
      - 194.95 mW
-     - 194.18 mW
+     - 194.30 mW
      - sign-off goals
    * - Standard-cell leakage at TT (SS)
      - at most 62.68 uW
      - 58.3 uW (469.1 uW)
-     - 53.2 uW (431.7 uW)
+     - 58.0 uW (459.6 uW)
      - own check, leakage
    * - Starting utilization
      - 52% (the rectangle within 0.5 points)
@@ -320,37 +320,37 @@ The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swap
    * - Global route overflow before detailed routing
      - none
      - 3 gcell edges on M6
-     - none
+     - 1 gcell edge on M6, with free tracks (missed)
      - route stage log
    * - Register clock setup, hold at SS
      - at least 0
      - +221.6 ps, +24.4 ps
-     - +266.7 ps, +27.1 ps
+     - +256.3 ps, +23.8 ps
      - sign-off slack, ``make worst-paths``
    * - Port skew at the port registers
      - 5% of the period
      - 17.4 ps (clk), 2.2 ps (register clock)
-     - 10.2 ps, 2.1 ps
+     - 17.3 ps, 3.8 ps
      - sign-off clocks
    * - Data and clock transition
      - 80 ps, 50 ps
      - 76.5 ps, 45.1 ps
-     - 75.1 ps, 45.4 ps
+     - 77.0 ps, 46.1 ps
      - sign-off electrical, own check
    * - Trunk share on M6 and M7
      - at least 90%
      - 98.8%
-     - 98.7%
+     - 98.8%
      - own check
    * - SLVT share of instances
      - at most 35%
      - 5.7%
-     - 5.4%
+     - 6.5%
      - own check
    * - Static IR drop, VDD and VSS
      - at most 2%
      - 1.40%, 1.48%
-     - 1.20%, 1.27%
+     - 1.25%, 1.36%
      - sign-off ir
    * - Scan chains
      - at most 300 flops
@@ -365,20 +365,20 @@ The L's threshold log reads a floor of +17.70 ps and 2,216, 1,137 and 5,396 swap
    * - Placed cells
      - none
      - 58,262
-     - 56,581
+     - 56,053
      - sign-off placement
    * - Utilization at the end, without the spares
      - none
      - 61.7%, 61.3%
-     - 61.0%, 60.5%
+     - 60.8%, 60.4%
      - floorplan check on the routed DEF
    * - Routed wire length
      - none
      - 332,217 um
-     - 331,027 um
+     - 331,291 um
      - sign-off routing
 
-Port timing by interface is given in Solent-SIC integration, section Derivative solent_sic_r. The derivative's worst setup port path at SS keeps 111.8 ps (``scan_out[20]``), its worst functional input 166.0 ps (``s_axis_rxin_tvalid``), and its worst hold at a port 9.4 ps (``s_axil_wdata[8]``), on the views' extraction.
+Port timing by interface is given in Solent-SIC integration, section Derivative solent_sic_r. The derivative's worst setup port path at SS keeps 140.5 ps (``s_axis_rxin_tvalid``), and its worst hold at a port 9.3 ps (``s_axil_wdata[6]``), on the views' extraction.
 
 .. list-table:: Stage wall times of the release build, from each stage's input stamp to its log
    :header-rows: 1
@@ -390,26 +390,28 @@ Port timing by interface is given in Solent-SIC integration, section Derivative 
      - 9 s
      - the same netlist
    * - Floorplan
-     - 2 s
+     - under 1 s
      - 1 s
    * - Placement
-     - 23 s
-     - 17 s
-   * - Clock tree
-     - 19 s
-     - 20 s
-   * - Route
      - 18 s
-     - 41 s
-   * - ECO
-     - 3 s
-     - 56 s
-   * - Threshold
-     - 90 s
-     - 104 s
-   * - GDS
+     - 21 s
+   * - Clock tree
+     - 18 s
+     - 19 s
+   * - Route
+     - 15 s
      - 35 s
-     - 38 s
+   * - ECO
+     - 5 s
+     - 60 s
+   * - Threshold
+     - 84 s
+     - 113 s
+   * - GDS
+     - 33 s
+     - 37 s
+
+The whole ``make signoff`` of both levels took 52 min 58 s.
 
 The derivative's route, ECO and threshold stages take longer, since each extraction of its routed layout runs in OpenROAD on a DEF that the stage writes, and its ECO stage routes the cells that the recovery changed.
 

@@ -44,9 +44,9 @@ Figures come from the whole sign-off of each level in the release build of relea
 | Scan shift | 10 ns | setup +5,315 ps, hold +8.7 ps | setup +5,325 ps, hold +8.7 ps | sign-off slack, mode shift |
 | Uncertainty | setup 3% of period (27.1 ps), hold 8 ps | as set, in both modes | as set, in both modes | own check, grade |
 | Aging derate and transition limits | 4% late on every cell; 80 ps data, 50 ps clock | as set, in both modes | as set, in both modes | own check, grade |
-| Transmit reference port budget | 35% of the period outside the block | setup +286.3 ps at SS, hold +15.1 ps at FF (inputs) | setup +283.5 ps at SS, hold +9.6 ps at FF (inputs) | views, timing report |
-| Receive ports budget | 40% | setup +130.7 ps (in) and +302.8 ps (out) at SS, hold +11.0 ps at FF | setup +166.0 ps (in) and +282.6 ps (out) at SS, hold +12.6 ps at FF | views, timing report |
-| Register port budget | 55% of its own period | setup +468.7 ps (in) and +516.3 ps (out) at SS, hold +10.4 ps at FF | setup +493.8 ps (in) and +536.1 ps (out) at SS, hold +9.4 ps at FF | views, timing report |
+| Transmit reference port budget | 35% of the period outside the block | setup +286.3 ps at SS, hold +15.1 ps at FF (inputs) | setup +278.2 ps at SS, hold +11.1 ps at FF (inputs) | views, timing report |
+| Receive ports budget | 40% | setup +130.7 ps (in) and +302.8 ps (out) at SS, hold +11.0 ps at FF | setup +140.5 ps (in) and +261.8 ps (out) at SS, hold +15.2 ps at FF | views, timing report |
+| Register port budget | 55% of its own period | setup +468.7 ps (in) and +516.3 ps (out) at SS, hold +10.4 ps at FF | setup +491.7 ps (in) and +547.3 ps (out) at SS, hold +9.3 ps at FF | views, timing report |
 | Port skew at the port registers | 5% of the period | 17.4 ps on `clk` over 263 port registers, 2.2 ps on `s_axil_aclk` over 81 | 17.3 ps on `clk` over 261, 3.8 ps on `s_axil_aclk` over 81 | sign-off clocks |
 | Sustained rate | 36 cycles per sample at most | 36 | 36 | bench, run workload |
 | Adaptation delay | exactly two samples | bit-exact against the reference model | the same RTL and bench | bench, every run |
