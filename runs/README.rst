@@ -231,14 +231,32 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - 0
      - 8,459
      - ``release_3_0.rst``
-   * - Release 3.0, both levels from an empty build (commit eecbd9e)
+   * - Release 3.0, first release build of both levels (commit eecbd9e), the derivative's pins off the track grid
      - GDS and sign-off of both
      - +21.3 and +21.4
      - 0
      - +8.7 and +9.1
      - 3 and 0
-     - 0
+     - 0 (194 router markers at the derivative's pins)
      - 8,616 and 8,459
+     - ``release_3_0.rst``
+   * - Derivative with its pins on the tracks: six-cut stacks, a 10% reserve on M6 and M7, three-cut stacks, tree buffers every 50 um
+     - Route, some GDS
+     - +21.3 to +21.4 (flow)
+     - 0
+     - +8.7 to +9.0 (flow)
+     - 3, 1, 0 (routed clock pin 51.5 ps), 1, 1
+     - 0
+     - 8,422 to 8,460
+     - ``release_3_0.rst``
+   * - Release 3.0, both levels from an empty build (commit ea6543d)
+     - GDS and sign-off of both
+     - +21.3 and +21.4
+     - 0
+     - +8.7 and +8.7
+     - 3 and 1
+     - 0
+     - 8,616 and 8,422
      - ``release_3_0.rst``
 
 The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
