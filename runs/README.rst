@@ -247,7 +247,7 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - +8.7 to +9.0 (flow)
      - 3, 1, 0 (routed clock pin 51.5 ps), 1, 1
      - 0
-     - 8,422 to 8,460
+     - about 8,420 to 8,450 (design area less macros and taps)
      - ``release_3_0.rst``
    * - Release 3.0, both levels from an empty build (commit ea6543d)
      - GDS and sign-off of both
