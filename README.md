@@ -9,7 +9,7 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 |---|---|
 | ![Routed layout of solent_sic](runs/solent_sic_routed.png) | ![Routed layout of solent_sic_r](runs/solent_sic_r_routed.png) |
 
-Release 3.0: `solent_sic` is **signed off**, and `solent_sic_r` passes the sign-off command and every own check but **misses one target of its own**: its global route ends with one gcell edge of M6 one track over the router's reserved capacity before detailed routing, where the target is none (tb/pending). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit ea6543d, built both layouts and ended SIGNOFF PASS for `signoff/solent_sic.toml` and for `signoff/solent_sic_r.toml`, every goal met, with every own check passing on both layouts (runs/release_3_0.rst).
+Release 3.0: `solent_sic` is **signed off**, and `solent_sic_r` passes the sign-off command and every own check but **misses one target of its own**: its global route ends with one gcell edge of M6 one track over the router's reserved capacity before detailed routing, where the target is none (tb/pending). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit ea6543d, built both layouts and ended SIGNOFF PASS for `signoff/solent_sic.toml` and for `signoff/solent_sic_r.toml`, every goal met, with every own check passing on both layouts (runs/release_3_0.rst). On the same build at commit b07a881, `make views handoff-bad` for each block built and read back every view (LEF, four timing views, netlists and scan chains, SPEF, SDC, the pin table matching the assignment for all 371 ports, the spare map) and saw every guard fail on its bad input, and `signoff run ... --release` ended SIGNOFF PASS with 30 checks passed and nothing open for each level. `make gds` for both blocks in a second fresh clone at commit 76c44fc gave the same sums.
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
