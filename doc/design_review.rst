@@ -196,7 +196,7 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - Setup repair stops at +5 ps and the threshold stage never lowers its starting slack, so setup and leakage rest on where routing happens to end. In release 2.0 a start of +17.56 ps met setup by 0.15 ps, +11.8 ps missed it, and starts of +26.3 to +30.2 ps left 69.5 to 83.2 uW against 62.68 uW.
      - medium
      - The derivative's ECO stage sizes cells up to its floor where setup falls short, and its threshold stage holds the floor alone, trading any surplus for leakage.
-     - The derivative's ECO log (+24.42 ps against a floor of +21.30 ps) and threshold log (+21.32 ps at the end), ``make check-leakage`` and the sign-off's setup goal of the derivative (run record Release 3.0)
+     - The derivative's ECO log (+24.96 ps against a floor of +21.30 ps) and threshold log (+21.34 ps at the end), ``make check-leakage`` and the sign-off's setup goal of the derivative (run record Release 3.0)
    * - H4
      - The flow and several own scripts took each corner's Liberty by the first file that a pattern found, in the file system's order, and some read both names of the FF SIMPLE RVT library (211120 and 250407). On a machine with another directory order the flow reads the other name and the layout can move.
      - high
@@ -211,4 +211,4 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - The route stage of release 2.0 starts detailed routing with three gcell edges one track over on M6 along a clock trunk.
      - medium
      - The derivative starts detailed routing with no overflow. The L keeps its sums, and the finding stays open for its next full-layer revision.
-     - The derivative's route stage log (overflow 3, then none after the third extra iteration, and no congestion on any layer in the final report)
+     - The derivative's route stage log. The release layout ends global routing with one gcell edge of M6 one track over the reserved capacity beside a clock trunk, with free tracks, after three attempts at the cause (a smaller reserve on M6 and M7, power stacks of three cuts, and both), so the target is missed and stands in ``tb/pending`` (run record Release 3.0)

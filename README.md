@@ -23,7 +23,7 @@ The L's synthesized netlist (sha256 `653bb013…b7bc743d9`), DEF and GDS are tho
 - The derivative `solent_sic_r`, with its own floorplan, pin assignment, written transmit pin order, spare grid and sign-off configuration (doc/floorplan.rst, section Derivative on a rectangle; doc/integration.rst, section Derivative solent_sic_r).
 - The flow is a library: shared stage scripts in `flow/`, and setup, floorplan, clock, ECO and threshold files for each block in `flow/solent_sic/` and `flow/solent_sic_r/`. The make variable `BLOCK` chooses the block, which builds in `build/BLOCK/`. The L's files keep every released setting.
 - One Liberty list for each corner (`flow/liberty/`) names every file by version, the sign-off's set. Synthesis, every stage, the views and every own script read it and fail on a missing file, a file that it does not name or a cell defined twice (`make check-liberty`).
-- The flow-to-sign-off setup gap of the L has its cause: the router's own extraction reads 10.3% more wire capacitance and no via resistance, which moves each endpoint by its own amount (runs/release_3_0.rst). The derivative times its routed layout on the extraction of the hand-off SPEF, holds its setup at +21.3 ps in the ECO and threshold stages, gives back drive strength on paths with over 60 ps, and repairs hold only where it misses +9.0 ps. The L keeps its own settings.
+- The flow-to-sign-off setup gap of the L has its cause: the router's own extraction reads 10.3% more wire capacitance and no via resistance, which moves each endpoint by its own amount (runs/release_3_0.rst). The derivative times its routed layout on the extraction of the hand-off SPEF, holds its setup at +21.3 ps in the ECO and threshold stages, gives back drive strength on paths with over 60 ps, and repairs hold only where it misses +9.0 ps. Its pins stand on the tracks of their layers, its core power stacks take three cuts and its clock tree buffers stand every 50 um. The L keeps its own settings.
 
 ### Earlier releases
 
