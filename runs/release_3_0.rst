@@ -123,23 +123,23 @@ Floorplan of the derivative
 
 The floorplan was built from the plan's bands and changed at placement and global route, one reason at a time. The trials and their figures are in Solent-SIC floorplan, section Derivative on a rectangle. The decisive changes: the lanes east of the memories face west, since lane 2 turned MY placed its logic west of its banks under the memories; the banks of a column stand 1.18 um apart, which gave the tap bank's read wires M2 and M4 across the column, where only M6 had crossed and overflowed; the register port moved from the southwest corner to the middle of the south edge, since the tap readback gathers all ten lanes at the centre and its read bus crossed the columns; and the lanes west of it face east, towards it. That floorplan placed at -64.3 ps and -6,489 ps (-94.6 ps and -10,063 ps for the second trial) and routed with no overflow before detailed routing. The first routed layout of it (commit 37a6552, DEF ``63cab270…``) gave the pin assignment.
 
-The release layout places and routes as the kept trial did. Its place stage log reads::
+The release layout keeps that floorplan with its pins on the tracks (section Pins on the track grid, power stacks and the tree). Its place stage log reads::
 
-    global placement density southwest: 50.9 %
+    global placement density southwest: 50.8 %
     global placement density southeast: 52.2 %
     global placement density northwest: 53.0 %
-    global placement density northeast: 53.8 %
-    worst slack max -64.3
+    global placement density northeast: 53.9 %
 
-and its route stage log, before detailed routing::
+with the worst slack at -91.3 ps after placement, and its route stage log, before detailed routing::
 
-    [INFO GRT-9038] Overflow of the first routes: 1582 tracks on 1078 gcell edges, 522 edges short of tracks.
-    [INFO GRT-9038] Overflow: 215 tracks on 215 gcell edges, 1 edges short of tracks.
-    [INFO GRT-9038] Overflow: 48 tracks on 48 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (94.6, 84.4) (96.9, 86.6) um: 95% of what detailed routing can fill; 0.0% of the die is above 100%.
+    [INFO GRT-9038] Overflow of the first routes: 2275 tracks on 1369 gcell edges, 774 edges short of tracks.
+    [INFO GRT-9038] Overflow: 249 tracks on 248 gcell edges, 1 edges short of tracks.
+    [INFO GRT-9038] Overflow: 53 tracks on 53 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9038] Overflow: 9 tracks on 9 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
 
-after which the final congestion report shows no overflow on any layer, so detailed routing starts with none. The ECO stage's incremental route of the 10,475 nets that the recovery and the hold repair changed left an overflow of 24 before it rerouted them with their neighbours, and its detailed routing ended with no violation. The placed layout (``solent_sic_r_placed.png``, ``make picture BLOCK=solent_sic_r`` scaled to 800 pixels) shows the two memories at the middle of the north edge with their channel under the transmit pins, the lanes of each band facing their logic, and the register port's logic at the middle of the south edge. The densest spot at global route lies at the east side of the memories' channel, where lane 2's logic and the broadcast meet.
+Detailed routing of the route stage then ends with no violation. The ECO stage's incremental route of the 11,524 nets that the recovery and the hold repair changed left an overflow of 50 before it rerouted them with their neighbours, and its detailed routing also ended with no violation. The placed layout (``solent_sic_r_placed.png``, ``make picture BLOCK=solent_sic_r`` scaled to 800 pixels) shows the two memories at the middle of the north edge with their channel under the transmit pins, the lanes of each band facing their logic, and the register port's logic at the middle of the south edge. The tightest spot at global route, at (120.8, 33.1) um, lies in the south band beside lane 7's column.
 
 Timing and repair of the derivative
 -----------------------------------
