@@ -190,6 +190,58 @@ dict for {port place} $assigned {
   }
 }
 
+# Every signal pin on a track of its layer, from the layout's own track grid, and as wide across the
+# track as the layer's routing width (the 0.024 um of every assigned pin is the kit's M4 and M5 width).
+set tracks [dict create]
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach box [shapes_of $bterm] {
+    incr pins
+    set layer [$box getTechLayer]
+    set layer_name [$layer getName]
+    if {![dict exists $tracks $layer_name]} {
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL" || [$layer getDirection] ni {HORIZONTAL VERTICAL}} {
+        dict set tracks $layer_name {}
+        lappend faults "$layer_name has no track grid in $::env(DEF), so its pins cannot be held to their tracks"
+      } elseif {[$layer getDirection] eq "HORIZONTAL"} {
+        dict set tracks $layer_name [lsort -integer -unique [$grid getGridY]]
+      } else {
+        dict set tracks $layer_name [lsort -integer -unique [$grid getGridX]]
+      }
+    }
+    set grid [dict get $tracks $layer_name]
+    if {![llength $grid]} {
+      continue
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [list y [$box yMin] [$box yMax]] axis low high
+    } else {
+      lassign [list x [$box xMin] [$box xMax]] axis low high
+    }
+    if {$high - $low != [$layer getWidth]} {
+      lappend faults "[$bterm getName] on $layer_name is [um [expr {$high - $low}]] um wide across its track,\
+        the layer's routing width is [um [$layer getWidth]] um"
+    }
+
+    # nearest track to the centre line, in doubled units so that a half nanometre is not lost
+    set index [lsearch -sorted -integer -bisect $grid [expr {($low + $high) / 2}]]
+    set nearest {}
+    foreach track [lrange $grid [expr {max($index, 0)}] [expr {$index + 1}]] {
+      if {$nearest eq "" || abs(2 * $track - $low - $high) < abs(2 * $nearest - $low - $high)} {
+        set nearest $track
+      }
+    }
+    if {2 * $nearest != $low + $high} {
+      lappend faults "[$bterm getName] on $layer_name off its track at $axis [um [expr {($low + $high) / 2.0}]] um,\
+        nearest track at $axis [um $nearest] um"
+    }
+  }
+}
+
 # no signal port outside the assignment
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -211,3 +263,4 @@ if {[llength $faults]} {
   stop $faults
 }
 puts "PASS pin_assignment: [dict size $assigned] ports at their assigned places"
+puts "PASS pin_assignment: $pins pins on the tracks of [join [lsort [dict keys $tracks]] {, }] at the routing width"

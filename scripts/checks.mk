@@ -98,9 +98,18 @@ check-pin-assignment-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	! DEF=tests/cases/pin_assignment_moved.def ASSIGNMENT=flow/solent_sic/pin_assignment.txt \
 	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment.txt 2>&1
-	[ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/pin_assignment.txt) -eq 1 ]
+	[ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/pin_assignment.txt) -eq 3 ]
 	grep "^FAIL pin_assignment: s_axil_wdata\[12\] offset 52.620 um assigned, 52.668 um found" \
 	  $(CHECKS_DIR)/bad/pin_assignment.txt | sed 's/^FAIL/expected failure:/'
+	[ $$(grep -c "^FAIL pin_assignment: M[45] has no track grid in tests/cases/pin_assignment_moved.def" \
+	  $(CHECKS_DIR)/bad/pin_assignment.txt) -eq 2 ]
+	grep "^FAIL pin_assignment: M[45] has no track grid" \
+	  $(CHECKS_DIR)/bad/pin_assignment.txt | sed 's/^FAIL/expected failure:/'
+	! DEF=tests/cases/pin_off_track.def ASSIGNMENT=tests/cases/pin_off_track_assignment.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_off_track.txt 2>&1
+	[ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/pin_off_track.txt) -eq 1 ]
+	grep "^FAIL pin_assignment: m_axis_rxout_tdata\[12\] on M4 off its track at y 59.448 um, nearest track at y 59.436 um" \
+	  $(CHECKS_DIR)/bad/pin_off_track.txt | sed 's/^FAIL/expected failure:/'
 	! DEF=tests/cases/clock_tree_case.def ASSIGNMENT=flow/solent_sic/pin_assignment.txt \
 	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment_no_notch.txt 2>&1
 	grep "^FAIL pin_assignment: the outline of tests/cases/clock_tree_case.def has no notch" \
@@ -109,6 +118,36 @@ check-pin-assignment-bad:
 	  $(OPENROAD) -no_init -exit scripts/check_pin_assignment.tcl > $(CHECKS_DIR)/bad/pin_assignment_unparsed.txt 2>&1
 	grep -m 1 "^FAIL pin_assignment: line [0-9]* of flow/solent_sic/txref_pins.txt is not understood" \
 	  $(CHECKS_DIR)/bad/pin_assignment_unparsed.txt | sed 's/^FAIL/expected failure:/'
+
+# masks that a metal-only change cuts again, layer by layer against the released GDS
+BASE_GDS ?= $(BLOCK_BUILD)/gds/solent_sic.gds
+CHANGE_GDS ?= $(CLIP_BUILD)/gds/solent_sic.gds
+ALLOWED_MASKS ?= M2 M3 M4 V1 V2 V3
+
+.PHONY: check-masks check-masks-bad
+
+check-masks:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_GDS) -rd change=$(CHANGE_GDS) -rd allowed="$(ALLOWED_MASKS)" \
+	  > $(CHECKS_DIR)/masks.log 2>&1 || { grep -E "^(compare_masks|masks|FAIL|ERROR)" $(CHECKS_DIR)/masks.log; exit 1; }
+	grep -E "^(compare_masks|masks|PASS)" $(CHECKS_DIR)/masks.log
+
+# The copy with a moved M5 shape is written at test time and deleted after use, since no GDS is kept.
+check-masks-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	klayout -zz -r tests/cases/gds_m5_moved.py -rd gds=$(BASE_GDS) -rd moved=$(CHECKS_DIR)/bad/m5_moved.gds \
+	  > $(CHECKS_DIR)/bad/m5_moved.log 2>&1 || { cat $(CHECKS_DIR)/bad/m5_moved.log; exit 1; }
+	! klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_GDS) -rd change=$(CHECKS_DIR)/bad/m5_moved.gds \
+	  -rd allowed="$(ALLOWED_MASKS)" > $(CHECKS_DIR)/bad/masks.txt 2>&1
+	rm -f $(CHECKS_DIR)/bad/m5_moved.gds
+	grep -q "^masks that differ: 1 (M5)$$" $(CHECKS_DIR)/bad/masks.txt
+	[ $$(grep -c "^FAIL" $(CHECKS_DIR)/bad/masks.txt) -eq 1 ]
+	grep "^FAIL compare_masks: M5 differs from the base and is not an allowed mask" \
+	  $(CHECKS_DIR)/bad/masks.txt | sed 's/^FAIL/expected failure:/'
+	! klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_GDS) -rd change=$(CHECKS_DIR)/bad/missing.gds \
+	  -rd allowed="$(ALLOWED_MASKS)" > $(CHECKS_DIR)/bad/masks_missing.txt 2>&1
+	grep "^FAIL compare_masks: .*missing.gds cannot be read" \
+	  $(CHECKS_DIR)/bad/masks_missing.txt | sed 's/^FAIL/expected failure:/'
 
 # share of SLVT instances
 check-vt-mix:
