@@ -24,6 +24,22 @@ build/synth/solent_sic.v: build/synth/inputs.stamp
 	@grep -h "^Note: \[FLOW-04[02]\]" build/synth/synth.log || true
 	@cat build/synth/counts.txt
 
+# synthesis of the patched copy of release 3.1, the reference of the change's equivalence, never laid out
+CLIP_SYNTH_DIR := $(CLIP_BUILD)/synth
+
+$(CLIP_SYNTH_DIR)/inputs.stamp: build/grade/grade.sdc $(CLIP_BUILD)/design.json FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(CLIP_BUILD)/source.stamp,$(SYNTH_VERSION))
+
+$(CLIP_SYNTH_DIR)/solent_sic.v: $(CLIP_SYNTH_DIR)/inputs.stamp
+	$(SS_LIBERTY); \
+	LIBERTY="$$libraries" $(SYNTH) tools/synth.tcl $(CLIP_SYNTH_DIR) constraints/func.sdc \
+	  $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLIP_BUILD)/design.json) \
+	  > $(CLIP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(CLIP_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(CLIP_SYNTH_DIR)/counts.txt
+
+.PHONY: clip-flag-synth
+clip-flag-synth: $(CLIP_SYNTH_DIR)/solent_sic.v
+
 # Trial sizes: sic_pkg is copied with another LANES, for the count alone.
 LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/sic_pkg.sv)
 LANES_TRIALS := $(filter-out $(LANES),6 7 8 9 10)
