@@ -261,11 +261,11 @@ Registers
      - 0
      - Alignment delay D in samples
    * - 0x010
-     - STATUS (release 1.2)
+     - STATUS (release 1.2, bit 1 from release 3.1)
      - RO, write 1 to clear
-     - 0 RXOUT_STALL
+     - 0 RXOUT_STALL, 1 RXOUT_CLIP
      - 0 after a core reset
-     - 1 once ``m_axis_rxout_tvalid`` has been high with ``m_axis_rxout_tready`` low at a core edge since the flag was last cleared
+     - Bit 0 is 1 once ``m_axis_rxout_tvalid`` has been high with ``m_axis_rxout_tready`` low at a core edge since the flag was last cleared. Bit 1 is 1 once a cancelled sample of either branch, I or Q, has been clipped since the flag was last cleared.
    * - 0x400 + 8 (32 l + s)
      - TAP_I(l, s)
      - RO
@@ -296,7 +296,7 @@ A core reset that is asserted while a readback is in flight ends it with SLVERR 
 Output stall flag
 ^^^^^^^^^^^^^^^^^
 
-STATUS came in release 1.2 and stands unchanged in release 2.0. In release 1.1 offset 0x010 is unmapped, so it reads zero with OKAY, and a write to it changes nothing and is answered OKAY.
+STATUS came in release 1.2 and stands unchanged in releases 2.0 and 3.0. Release 3.1 adds bit 1 (see Output clip flag). In release 1.1 offset 0x010 is unmapped, so it reads zero with OKAY, and a write to it changes nothing and is answered OKAY.
 
 RXOUT_STALL is a register of the core clock domain. It tells software that the sink of the cancelled stream has held a word back, so that the receive chain ahead of the block had to buffer. In the rules below a core edge is a rising edge of ``clk``, and every second core edge is also a register edge. Each rule is exact.
 
@@ -319,13 +319,54 @@ RXOUT_STALL is a register of the core clock domain. It tells software that the s
      - Samples the flag at the register edge that raises ``s_axil_rvalid``, one register cycle after the edge that accepts the address
      - Unchanged
 
-A stall and a clear at the same edge leave the flag set. A clear therefore discards every stall sampled up to and including the core edge one core cycle after the accepting edge, and a stall sampled at the edge that raises ``s_axil_bvalid`` sets the flag again. A write to 0x010 with ``s_axil_wdata[0]`` low, or with ``s_axil_wstrb[0]`` low, leaves the flag. Bits 31:1 read zero and ignore writes, and every write to 0x010 is answered OKAY.
+A stall and a clear at the same edge leave the flag set. A clear therefore discards every stall sampled up to and including the core edge one core cycle after the accepting edge, and a stall sampled at the edge that raises ``s_axil_bvalid`` sets the flag again. A write to 0x010 with ``s_axil_wdata[0]`` low, or with ``s_axil_wstrb[0]`` low, leaves the flag. Bits 31:2 read zero and ignore writes (bits 31:1 before release 3.1), and every write to 0x010 is answered OKAY.
 
 A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it. It includes every stall sampled at that edge or earlier and not yet cleared, and it does not include a stall sampled at the edge that raises ``s_axil_rvalid``. The other registers are sampled one register cycle earlier, at the accepting edge.
 
 The core reset wins over a stall. The flag is cleared from the second core edge after ``rst_n`` is first sampled low, and a stall sampled at that edge, which is the last edge at which ``m_axis_rxout_tvalid`` can still be high, does not set it. A stall sampled at the first edge after the reset is sampled low still sets the flag for one core cycle. After the release the flag can be set again from the second core edge after ``rst_n`` is first sampled high. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
 
 A register reset alone leaves the flag, with one exception. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag, and nothing is accepted after E until the reset ends.
+
+Output clip flag
+^^^^^^^^^^^^^^^^
+
+RXOUT_CLIP is bit 1 of STATUS from release 3.1. It reads zero in releases 1.0 to 3.0, where a write of 1 to it changes nothing. It tells software that the residual unit has saturated a cancelled sample, which means that the estimate has diverged or that the receive chain is overdriven. Software that sees only the output stream cannot tell a clipped word from a word at full scale.
+
+A sample is clipped when the difference of the receive sample and the estimate, before saturation, lies outside -32768 to 32767 (Solent-SIC specification, section Reference model). A difference of 32767 or -32768 leaves the flag, and one of 32768 or -32769 sets it. Each of the four parts of an output word counts, I and Q of branch 0 and of branch 1. Only the samples of a frame's output word count. The residual unit works in every cycle, and a difference that it forms outside the two result cycles of a frame never sets the flag.
+
+RXOUT_CLIP is a register of the core clock domain, and a clip reaches it through one more core register. In the rules below, edge R0 of frame n is the core edge that registers the residual of branch 0 (R + 7 of the read of slot 30), and edge R1 = R0 + 1 registers that of branch 1 (R + 7 of the read of slot 31). Edge R1 + 1 writes output word n into the output buffer, and with the output free it is the edge that raises ``m_axis_rxout_tvalid`` with word n. Each rule is exact.
+
+.. list-table:: Events of the output clip flag
+   :header-rows: 1
+
+   * - Event
+     - Core edges at which it acts
+     - Flag after the edge
+   * - Clip of branch 0, I or Q, in frame n
+     - R0 + 1, one core edge before the edge that writes word n into the output buffer
+     - 1
+   * - Clip of branch 1, I or Q, in frame n
+     - R1 + 1, the edge that writes word n into the output buffer
+     - 1
+   * - Clear: a write to 0x010 with ``s_axil_wstrb[0]`` and ``s_axil_wdata[1]`` both high
+     - The core edge one core cycle after the register edge that accepts the later of address and data, and the next register edge, which raises ``s_axil_bvalid``
+     - 1 if a clip acts at that edge, else 0
+   * - Core reset, ``rst_n`` first sampled low at edge k and first sampled high again at edge m
+     - Edges k + 2 to m + 1
+     - 0, whatever the clip
+   * - Read of 0x010
+     - Samples the flag at the register edge that raises ``s_axil_rvalid``, one register cycle after the edge that accepts the address
+     - Unchanged
+
+A clip sets the flag at the core edge that the table gives, whether or not that edge is a register edge, so a frame in which only branch 0 clips sets the flag at either phase of the register clock. The flag keeps its value at every other core edge. The clip register of the residual unit samples the difference at R0 and R1 alone, and a difference out of range at any other edge, the edge after R1 included, does not set the flag.
+
+A clip and a clear at the same edge leave the flag set. A clear therefore discards every clip that acts up to and including the core edge one core cycle after the accepting edge, and a clip that acts at the edge that raises ``s_axil_bvalid`` sets the flag again. A clip of branch 0 that acts at the first clear edge is discarded only if no clip of branch 1 acts at the second. The clear of each bit of STATUS depends on its own data bit alone. A write of 0x1 clears RXOUT_STALL and leaves RXOUT_CLIP, a write of 0x2 clears RXOUT_CLIP and leaves RXOUT_STALL, and a write of 0x3 clears both at the same two edges. A clear acts whether or not the stream is moving, since the flag is clocked by ``clk`` without a clock gate.
+
+A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it, as for RXOUT_STALL. It includes every clip that acts at that edge or earlier and is not yet cleared, and it does not include a clip that acts at the edge that raises ``s_axil_rvalid``.
+
+The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 3 until the first frame after the reset, so no frame started before the reset sets the flag after it. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
+
+A register reset alone leaves the flag, with the exception that RXOUT_STALL has. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag.
 
 Scan
 ----
