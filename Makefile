@@ -18,6 +18,7 @@ endif
 BLOCK_DIR := flow/$(BLOCK)
 BLOCK_BUILD := build/$(BLOCK)
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+CLIP_BUILD := $(BLOCK_BUILD)/clip_flag
 
 # build output goes through the build link, or into a plain folder on a clean clone
 $(shell if [ ! -d build/ ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir build; fi; fi)
@@ -66,6 +67,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include $(BLOCK_DIR)/block.mk flow/flow.mk
 
 $(BLOCK_BUILD)/place/solent_sic.def $(BLOCK_BUILD)/place/solent_sic.v: $(BLOCK_BUILD)/place/solent_sic.odb ;
+
+# the output clip flag of release 3.1, a metal-only change of the block's released layout
+include flow/clip_flag.mk
 endif
 
 # the project's own sign-off checks
@@ -91,9 +95,10 @@ early: grade $(EARLY_LAYOUT)
 
 ci: place equivalence early check-floorplan
 
-# Whole sign-off of every block and the project's own checks on each. The checks run even where the sign-off
-# fails, and the target fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block
-# takes the block that BLOCK names.
+# Whole sign-off of every block and of its change of release 3.1, and the project's own checks on each of the
+# four layouts. The checks run even where the sign-off fails, and the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block and signoff-clip-flag take the block that BLOCK
+# names.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-block
@@ -101,6 +106,7 @@ signoff: grade synth
 	status=0; \
 	for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-clip-flag || status=1; \
 	done; \
 	exit $$status
 
