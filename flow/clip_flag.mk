@@ -72,15 +72,19 @@ clip-flag-bench: $(CLIP_BUILD)/design.json
 
 clip-flag: clip-flag-synth clip-flag-gds clip-flag-bench clip-flag-picture
 
-# the own checks that read a layout, on the changed one, and the masks that it cuts again
+# The own checks that read a layout, on the changed one, and the masks that it cuts again. The placement
+# checks are left to the base, whose cells the change does not move, and its bad inputs are run by the
+# base's own checks.
 CLIP_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade \
-  check-latency check-pin-assignment check-placement check-leakage check-masks
+  check-latency check-pin-assignment check-leakage check-masks
 
 clip-flag-checks: $(CLIP_BUILD)/gds/solent_sic.gds
 	$(MAKE) --no-print-directory -k BLOCK=$(BLOCK) CHECKS_DIR=$(CLIP_BUILD)/checks \
 	  CHECK_DEF=$(CLIP_BUILD)/eco/solent_sic.def CHECK_NETLIST=$(CLIP_BUILD)/eco/solent_sic.v \
 	  CHECK_SPEF=$(CLIP_BUILD)/eco/solent_sic.spef BENCH_DIR=$(CLIP_BUILD)/bench BENCH_DESIGN=$(CLIP_BUILD)/design.json \
-	  XCHECK_DESIGN=$(CLIP_BUILD)/design.json CHANGE_GDS=$(CLIP_BUILD)/gds/solent_sic.gds $(CLIP_CHECKS)
+	  XCHECK_DESIGN=$(CLIP_BUILD)/design.json CHANGE_GDS=$(CLIP_BUILD)/gds/solent_sic.gds \
+	  REPORT_DEF=$(CLIP_BUILD)/eco/solent_sic.def REPORT_SPEF=$(CLIP_BUILD)/eco/solent_sic.spef \
+	  REPORT_DIR=$(CLIP_BUILD)/reports $(CLIP_CHECKS)
 
 signoff-clip-flag: grade clip-flag
 	@mkdir -p build/signoff
