@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, and a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, and a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,28 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - The derivative starts detailed routing with no overflow. The L keeps its sums, and the finding stays open for its next full-layer revision.
      - The derivative's route stage log. The release layout ends global routing with one gcell edge of M6 one track over the reserved capacity beside a clock trunk, with free tracks, after three attempts at the cause (a smaller reserve on M6 and M7, power stacks of three cuts, and both), so the target is missed and stands in ``tb/pending`` (run record Release 3.0)
+   * - J1
+     - The flag at the register port would be a ``s_axil_aclk`` flop, which samples every second core edge, so a frame in which only branch 0 clips, with its clip edge between register edges, leaves the flag at 0. A flop of a lane module stops with its lane's gate, so a write of 0x2 with the stream stopped would not clear it.
+     - high
+     - The clip register, the second result cycle and the flag are spare flops on ungated ``clk`` leaves of modules outside the lanes, chosen by clock arrival and distance. The clear and the read run between the flag and the register port, with a spare BUFx4 or BUFx2 at the start of each long run.
+     - ``test=saturation``: a clip of branch 0 alone with its edge on and between register edges, and clears with the stream stopped; ``test=stalls``: clears of 0x2 and 0x3 with the output held. The mapping tables in Solent-SIC floorplan (section Output clip flag) name each flop's clock.
+   * - J2
+     - Qualified by the output buffer's write strobe, one cycle after the detect's result cycles, a clip of branch 0's I at 32768 is lost while branch 1 is in range, and a difference of -40000 in the cycle after branch 1's result sets the flag.
+     - medium
+     - The clip is qualified by the result valid, high in the two cycles in which the residual register's input holds a frame's result. The specification names it: stage 10 of the result pipeline, or its copy one cycle later.
+     - ``test=saturation``: each part of each branch on both sides of each limit, and a frame whose difference is out of range only outside the result cycles. The planted fault ``clip_ignores_valid`` (a clip that ignores the valid) is caught by the bench.
+   * - J3
+     - The residual stage is a full stage with the detect late in it, so a long run, a buffer and two gates after the detect do not fit in one core period.
+     - high
+     - The qualified clip is registered in a spare flop beside the detects through one AOI22, and the flag is set from that flop one core edge later, which the specification and the patch state.
+     - Setup at SS of the path from the detect to the clip register in the change's stage report and sign-off (run record Release 3.1). The load of the gate on the detect nets costs the residual stage 4.3 ps on the L and 2.9 ps on the derivative, so the setup goal of +21.2 ps is missed on both (tb/pending).
+   * - J4
+     - The L meets its setup goal by 0.15 ps. A stub on a tapped net and a new wire beside an existing one add capacitance, and a path near the floor drops below +21.2 ps, with no cell that can be resized to repay it.
+     - high
+     - Taps and routes are chosen from what each costs the paths through the tapped nets at SS, read on both bases before the mapping. Stage 11, whose every net lies on the residual stage's worst paths, is not tapped. Every other wire stays as released, so no neighbour moves. The paths through each tapped net are reported before and after.
+     - The readings of both bases and the table of every changed net with the slack through it before and after (Solent-SIC floorplan, section Output clip flag; run record Release 3.1). The one gate after the detect does not fit within the setup goal on either base.
+   * - J5
+     - The new check of pins on their tracks runs on the rectangle, whose first build of release 3.0 had 194 pins off the grid, and the change cannot move a pin.
+     - low
+     - Release 3.0 moved those pins onto their tracks before its release build. The check ran first on both released databases.
+     - ``make check-pin-assignment`` on both released layouts (371 pins on the tracks of M4 and M5 on each, none off), on both changed layouts, and ``make check-pin-assignment-bad`` with a pin moved 12 nm off its track

@@ -1247,3 +1247,129 @@ Floorplan check of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_floorplan.tcl`` reads the outline from the DEF and applies the rectangle's rules to a die of four corners: the outline of 168.264 by 125.82 um and its core, utilization at 52% within 0.5 points, four density quarters, the transmit reference alone on the north edge in one run in its written order, receive on the west, the register port, clocks and resets on the south, scan ports off the north edge, macros turned R0 or MY and facing their logic, halos, strips, chains, spares and layers. ``make check-floorplan BLOCK=solent_sic_r`` runs it at the floorplan, at global placement and on the placed layout, and sees it fail on three small rectangular cases in ``tests/cases``: a transmit reference pin on the west edge, two transmit pins swapped against a written order, and a lane with one spare module near its logic.
+
+Output clip flag (release 3.1)
+------------------------------
+
+Release 3.1 adds STATUS bit 1, RXOUT_CLIP, to both released layouts in their metal layers alone, from their own spare modules. The flag and its edges are given in the specification (section Output clip flag) and the interface. The change starts from each routed release database, whose DEF must have the sum recorded in ``eco/clip_flag/BLOCK.sha256``, and it may change M2, M3, M4 and the cuts V1, V2 and V3 alone, so every other mask of the release is reused. No cell is added, removed, moved or resized.
+
+Routing with every other wire held
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage of release 1.2 destroyed the wires of every touched net and let the router route them again, so tapped nets were rerouted whole, neighbours moved and long runs climbed to M6 and M7, which re-cut twelve masks. The stage of release 3.1 (``make clip-flag-eco``, in ``build/BLOCK/clip_flag/eco/``) works in four steps:
+
+1. ``flow/clip_flag.tcl`` opens the routed database, connects the spare pins of the block's mapping (``flow/BLOCK/clip_flag.tcl``) and writes ``changes.txt``, every net whose pins change: a new net, a tapped net that gains pins, or a net that loses a pin (a tie, or the net that a cut leaves). For a tapped net it names the old pin that the branch starts from, the nearest one to the new pins, scan pins aside, or the one that the mapping names.
+2. ``flow/route_held.tcl`` reads the patched DEF into a scratch copy. Every net not in the list becomes special, with its routed shapes as special wires, which the router keeps as they are and routes around. The old wires and pins of a tapped net go to a special net of their own, and the net keeps only its tap pin and its new pins. The router then routes the listed nets on M2 to M4.
+3. ``flow/splice_routes.py`` splices the new wires into the patched DEF. A tapped net keeps every old wire and gains its branch, which ends on its tap pin beside the old via. A new net and a net that lost a pin take the new wires.
+4. ``flow/clip_flag_timing.tcl`` times the spliced layout on the block's own extraction and writes ``nets.txt`` (every changed net: driver, load, wire, slew at SS and the slack through a tapped net before and after) and ``paths.txt``.
+
+The scratch router reports every tap as a short and a small M1 area between the net and its held copy, since they are different nets there, and nothing else. The spliced layout is judged by the sign-off's routing, DRC and LVS checks, and ``make check-masks`` compares each layer of its GDS with the released GDS.
+
+Reading the bases before mapping
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/clip_taps.tcl`` reads a released layout on the sign-off's own SS extraction: its worst setup slack, the residual stage, and the driver, load, arrival and slack of each candidate tap. The detect of each part is a net that is true when the difference is in range, the AO32 that feeds the saturation multiplexers of its 15 lower bits. On the L each of the two also has a buffered copy, which drives those multiplexers. Signal names are those of the synthesized netlist, the same on both blocks.
+
+.. list-table:: The released bases at SS on the sign-off's extraction (``scripts/clip_taps.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - ``solent_sic``
+     - ``solent_sic_r``
+   * - Worst setup slack, and endpoints within 10 ps of it
+     - +21.3 ps, 506 (22 at the residual register)
+     - +21.4 ps, 562 (23 at the residual register)
+   * - Residual stage, worst slack
+     - +24.0 ps
+     - +22.4 ps
+   * - I detect (in range): driver, load, arrival, slack
+     - ``net103143``, BUFx3 copy of ``_16711_``: 7.5 fF, 1022.2 ps, +24.8 ps
+     - ``_16711_``, AO32x2: 7.6 fF, 1036.5 ps, +24.4 ps
+   * - Q detect (in range): driver, load, arrival, slack
+     - ``net103026``, BUFx4f copy of ``_16933_``: 9.3 fF, 1020.9 ps, +24.5 ps
+     - ``_16933_``, AO32x2: 9.2 fF, 1038.7 ps, +22.4 ps
+   * - Result stage 10, inverted (``_02173_``): slack
+     - +570.6 ps
+     - +543.9 ps
+   * - Result stage 11, inverted (``_02174_``), and every copy of it
+     - +27.0 ps, the copies +27.0 to +40.6 ps
+     - +26.8 ps, the copies +26.8 to +38.7 ps
+
+Arrivals count from the clock source, with about 265 ps of insertion. The goal of the setup slack is +21.2 ps, so the residual stage has 2.8 ps to give on the L and 1.2 ps on the derivative. The detect nets drive the saturation multiplexers right ahead of the residual register, so any load on them delays those paths. Stage 11 selects the receive sample of each branch, so every net of it also lies on the residual stage's paths. Stage 10 has more than half a period to spare.
+
+The one gate after the detect does not fit on either base within the setup goal. The first mapping took both stages of the valid through an AND2 beside the stage flops and tapped the detects' buffered copies, and the L's stage timing fell from +18.1 to +7.4 ps, since the stub on stage 11 alone cost about 7 ps. The second takes the second result cycle from a spare flop that holds stage 10 one cycle later, so nothing touches stage 11, and taps each detect from the old pin nearest to a module. The sign-off then reads +19.7 ps on the L and +19.5 ps on the derivative, with the worst path on the Q detect of the L (``rebuffer103057``, 9.3 to 11.4 fF) and on the I detect of the derivative. The third tapped the derivative's I detect at its driver instead, and its stage timing fell a further 0.7 ps. No spare module stands within a few um of the detects, and the pin of the gate alone adds about 0.6 fF to a net whose loads are all on the stage's worst paths. The change is mapped as the second attempt, with the setup goal missed by 1.5 ps on the L and 1.7 ps on the derivative (run record Release 3.1).
+
+Mapping
+^^^^^^^
+
+The clip register is a spare flop beside the detects, fed by one AOI22 whose inputs are the two in-range nets and the two inverted result cycles, so that its output is the qualified clip. The second result cycle comes from a spare flop that holds stage 10 one cycle later. The flag is a spare flop near the register port's reset copy, set from the clip register through an OR2 and an AOI22 whose fourth input stays high. The clear is decoded beside the register port's write flops in seven gates and driven to the flag by a BUFx4. The read joins read data bit 1 ahead of its flop through an OAI21 that takes the decoded read of 0x010, the inverted flag and the inverted old data bit. All three flops are on ungated ``clk`` leaves of modules outside the lanes, and every run longer than its driver carries at 80 ps has a spare buffer at its start.
+
+.. list-table:: Mapping on the L
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Clock and arrival at SS
+     - Taps
+     - Layers, new wire
+   * - Second result cycle
+     - ``spare_0_1``: flop0, AND2 of stage 10 and the flop
+     - flop0 on ``clknet_leaf_146_clk``, 266.5 ps
+     - ``_17936_`` (stage 10), ``_02173_`` (stage 10 inverted)
+     - M2 to M4, 45 um
+   * - Clip register
+     - ``spare_0_2``: AOI22, flop0, BUFx4
+     - flop0 on ``clknet_leaf_176_clk``, 267.9 ps (residual register 263.2 to 270.4 ps)
+     - ``net103143``, ``net103026``
+     - M2 to M4, 81 um
+   * - Clear
+     - ``spare_register_port``: 2 NAND2, 2 NOR2, AND2, OR2, OAI21, BUFx4; ``spare_2_1``: BUFx4 of write data bit 1 inverted
+     - none
+     - ``_10830_``, ``_11957_``, ``_46422_``, ``_08041_``, ``_08048_``, ``_08049_``, ``_07973_``, ``_00600_``
+     - M2 to M4, 104 um
+   * - Flag
+     - ``spare_2_1``: flop0, OR2, AOI22
+     - flop0 on ``clknet_leaf_120_clk``, 268.4 ps
+     - ``_08051_`` (core reset copy, inverted)
+     - M2 to M4, 16 um
+   * - Read
+     - ``spare_2_1``: 2 NOR2, AND2, NAND2, INVx1, OAI21, BUFx2
+     - none
+     - ``_10930_``, ``_10949_``, ``_10922_``, ``_10931_``, ``_10943_``; the flop's D moves from ``net108188`` to the OAI21's buffer
+     - M2 to M4, 77 um, and 44 um for the old data bit to its inverter
+
+.. list-table:: Mapping on the derivative
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Clock and arrival at SS
+     - Taps
+     - Layers, new wire
+   * - Second result cycle
+     - ``spare_0_2``: BUFx2 of stage 10 inverted; ``spare_1_2``: INVx1, flop1
+     - flop1 on ``clknet_leaf_160_clk``, 287.7 ps
+     - ``_02173_``
+     - M2 to M4, 38 um
+   * - Clip register
+     - ``spare_1_2``: AOI22, flop0, BUFx4
+     - flop0 on ``clknet_leaf_160_clk``, 287.7 ps (residual register 274.5 to 287.6 ps)
+     - ``_16711_``, ``_16933_``
+     - M2 to M4, 56 um
+   * - Clear
+     - ``spare_register_port``: 2 NAND2, 2 NOR2, AND2, OR2, OAI21, BUFx4
+     - none
+     - ``_10830_``, ``_11957_``, ``_46422_``, ``_08041_``, ``_08048_``, ``_08049_``, ``_07973_``, ``_00600_``
+     - M2 to M4, 99 um
+   * - Flag
+     - ``spare_3_2``: flop0, OR2, AOI22, BUFx4; ``spare_3_1``: BUFx4 of the core reset copy
+     - flop0 on ``clknet_leaf_206_clk``, 269.9 ps
+     - ``_08051_``
+     - M2 to M4, 85 um
+   * - Read
+     - ``spare_3_1``: 2 NOR2, AND2, NAND2, BUFx2; ``spare_3_0``: INVx1, OAI21, BUFx2
+     - none
+     - ``_10930_``, ``_10949_``, ``_10922_``, ``_10931_``, ``_10943_``; the flop's D moves from ``_10974_`` to the OAI21's buffer
+     - M2 to M4, 110 um, and 21 um for the old data bit to its inverter
+
+New wire is the length of the new nets and of the branches of tapped nets, read from the changed and released DEFs of the release build: 323 um on the L and 388 um on the derivative. The nets of the module ties that lose pins are routed again on M2 to M4 as well, within their modules. Every changed net, with its load, wire, slew at SS and the slack through it before and after, is listed in the run record. The mapping of the derivative names one tap pin of its own: the branch of ``_08048_`` starts from its flop's QN, since the nearest pin left no room for a second via beside a neighbour's wire end.

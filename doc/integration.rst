@@ -354,6 +354,31 @@ STATUS at offset 0x010 came in release 1.2 and is unchanged in release 2.0. It i
 
 Release 1.2 built the flag from spare cells. In release 2.0 it is an ordinary ``clk`` register of the RTL (``u_regs.rxout_stall_seen``) that registers the input ``m_axis_rxout_tready`` through logic, so it is a port register of that input. The port skew check of the whole sign-off covers it with the other port registers (17.4 ps over the 263 port registers of ``clk`` at SS, against 45.2 ps), and its clock arrives 11.4 ps before the mean arrival of ``clk`` at SS. The input keeps the budget of 40% of the core period, and the worst path into the flag, from ``m_axis_rxout_tready``, has +245.1 ps of setup at SS and +21.5 ps of hold at FF in the whole sign-off. No port, budget or timing view entry changes otherwise.
 
+Output clip flag (release 3.1)
+------------------------------
+
+Release 3.1 adds STATUS bit 1, RXOUT_CLIP, to both blocks as a change in M2, M3, M4 and the cuts V1 to V3 of their released layouts, built from spare cells. RXOUT_CLIP is set when the residual unit saturates a cancelled sample of either branch, I or Q, and cleared by a write to 0x010 with ``s_axil_wstrb[0]`` and ``s_axil_wdata[1]`` set and by a core reset. Each bit of STATUS is cleared by its own data bit alone. The edges at which each event acts are given in Solent-SIC interface, section Output clip flag. In releases 1.0 to 3.0 the bit reads zero, so a driver that writes 0x2 to clear is harmless on every release.
+
+No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 changes, so each change drops into its chip in place of its base, with the same abstract, the same pin order and the same port timing: no changed net lies on a path from or to a port. The masks of M1 and of M5 and up are those of the release. The change takes four modules of the L and six of the derivative (Solent-SIC floorplan, section Output clip flag), and the spare map of the base gives the rest.
+
+.. list-table:: Spare cells taken by release 3.1
+   :header-rows: 1
+
+   * - Block
+     - Modules
+     - Cells taken
+     - Flops taken
+   * - ``solent_sic``
+     - ``spare_0_1``, ``spare_0_2``, ``spare_2_1``, ``spare_register_port``
+     - 21 gates, inverters and buffers
+     - ``spare_0_1_flop0``, ``spare_0_2_flop0``, ``spare_2_1_flop0``
+   * - ``solent_sic_r``
+     - ``spare_0_2``, ``spare_1_2``, ``spare_3_0``, ``spare_3_1``, ``spare_3_2``, ``spare_register_port``
+     - 24 gates, inverters and buffers
+     - ``spare_1_2_flop0``, ``spare_1_2_flop1``, ``spare_3_2_flop0``
+
+Each change misses the setup goal of its base: the gate that qualifies the clip loads the two detect nets, which lie on the residual stage's worst paths, and the worst setup slack at SS falls to about +19.5 ps against +21.2 ps (run record Release 3.1). The core clock still meets timing with that slack, so the figures that the chip sees at the ports do not change.
+
 Spare cells
 -----------
 

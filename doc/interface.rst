@@ -364,7 +364,7 @@ A clip and a clear at the same edge leave the flag set. A clear therefore discar
 
 A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it, as for RXOUT_STALL. It includes every clip that acts at that edge or earlier and is not yet cleared, and it does not include a clip that acts at the edge that raises ``s_axil_rvalid``.
 
-The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 3 until the first frame after the reset, so no frame started before the reset sets the flag after it. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
+The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 4 until the first frame after the reset, so no frame started before the reset sets the flag after it. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
 
 A register reset alone leaves the flag, with the exception that RXOUT_STALL has. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag.
 

@@ -389,17 +389,18 @@ Output clip flag
 
 STATUS bit 1 (RXOUT_CLIP) records that the residual unit has saturated a cancelled sample. The register and its edge rules are given in the interface. The flag comes in release 3.1 as a change in the metal layers of the L of release 2.0 and of the rectangle of release 3.0, built from their spare cells, so its RTL is a patch in ``eco/clip_flag/`` that the build applies to a copy.
 
-The result valid is ``error_write`` of ``sic_sequencer``, the OR of result pipeline stages 10 and 11. It is high in exactly the two cycles in which the input of the residual register holds a result of a frame: branch 0 in the cycle that ends at edge R0 and branch 1 in the cycle that ends at edge R1 (interface, section Output clip flag). The same valid writes the error signs. The output buffer's load strobe, stage 12, is high one cycle later, when the residual register already holds branch 1 and the detect shows the next cycle's difference.
+The result valid marks the two cycles in which the input of the residual register holds a result of a frame: branch 0 in the cycle that ends at edge R0 and branch 1 in the cycle that ends at edge R1 (interface, section Output clip flag). It is the OR of ``result_first`` of ``sic_sequencer``, which is stage 10 of the result pipeline, and ``result_second``, a register of the residual unit that holds ``result_first`` one cycle later. Outside a core reset ``result_second`` equals stage 11, so the result valid equals ``error_write``, which writes the error signs. The copy is used because every net of stage 11 selects the receive sample on the residual stage's worst paths, and a new load on it costs those paths setup time. The output buffer's load strobe, stage 12, is high one cycle after R1, when the residual register already holds branch 1 and the detect shows the next cycle's difference.
 
 The clip detect of each part is the saturation test of the residual unit, true when the upper 12 bits of the 27-bit difference are not all equal. The residual stage is a full stage, so the qualified clip is registered first, in the clip register of the residual unit, and the flag, a ``clk`` register of the register unit, is set from it one core edge later. Their next states are
 
 .. code-block:: none
 
-   clip' = error_write & (clip_i | clip_q)
+   result_second' = result_first
+   clip' = (result_first | result_second) & (clip_i | clip_q)
    flag' = core_reset_n & (clip | flag & !clear)
    clear = write_commit & (write_address == 4) & write_strobe[0] & write_data[1]
 
-where ``core_reset_n`` is the register unit's copy of the core reset (``regs_core_rst_n``), as for RXOUT_STALL. The core reset wins over a clip, and a clip over a clear. The clip register has no reset, since ``error_write`` is low from the edge after the central reset copy falls until the first result of a new frame. The clear of bit 1 is decoded from the same held write address, strobe and commit flag as that of bit 0 and from write data bit 1, so it also lasts one register cycle and acts at two core edges. The flag joins read data bit 1 in the response of a read of 0x010. Both registers are clocked by ``clk`` without a clock gate. A register of ``s_axil_aclk`` would sample only every second core edge, and a clip of branch 0 alone whose edge falls between register edges would be lost. A register behind a lane's clock gate would stop with its lane, so a clear with the stream stopped would not act.
+where ``core_reset_n`` is the register unit's copy of the core reset (``regs_core_rst_n``), as for RXOUT_STALL. The core reset wins over a clip, and a clip over a clear. Neither ``clip`` nor ``result_second`` has a reset. Stage 10 is cleared from the second edge after ``rst_n`` is first sampled low, so the clip register can still take a clip at that edge and the next, and the flag, held at 0 from that same edge to the end of the reset, never takes it. The clear of bit 1 is decoded from the same held write address, strobe and commit flag as that of bit 0 and from write data bit 1, so it also lasts one register cycle and acts at two core edges. The flag joins read data bit 1 in the response of a read of 0x010. All three registers are clocked by ``clk`` without a clock gate. A register of ``s_axil_aclk`` would sample only every second core edge, and a clip of branch 0 alone whose edge falls between register edges would be lost. A register behind a lane's clock gate would stop with its lane, so a clear with the stream stopped would not act.
 
 The RTL states the priorities and the read term in every state, not only in the reachable ones, because the gates of release 3.1 are proved equal to it register by register.
 

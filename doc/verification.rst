@@ -82,6 +82,22 @@ STATUS came into the bench and the model with release 1.2, in the twelve runs th
 
 The rule that the flag can be set again from the second core edge after a core reset is released is not seen at the ports, since ``m_axis_rxout_tvalid`` stays low for at least 45 cycles after the release. A stall that wins over the core reset shows at the ports only because ``m_axis_rxout_tvalid`` stays high up to the second edge after ``rst_n`` is sampled low, the latest edge that the interface allows. For release 1.2, six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run: a clear without the data bit (``regs``, ``stalls``), without the strobe (``regs``, ``stalls``), a write decode that ignores byte address bit 2 (``regs``), a stall not qualified by the core reset (``reset_core``), a clear winning over a stall (``regs``, ``reset_axil``) and a read sampling one core cycle early (``regs``, ``reset_core``, ``reset_axil``). In release 1.1 the bench read zero at 0x010 with OKAY in ``regs``.
 
+Output clip flag
+----------------
+
+RXOUT_CLIP comes with release 3.1 as a patch of the locked bench (``eco/clip_flag/clip_flag.patch``), which the build applies with the RTL change to a copy. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps its twelve runs. The model records for each frame whether any of the four parts' differences left -32768 to 32767 before saturation, and sets the flag at R0 + 1 for branch 0 and R1 + 1 for branch 1. Every STATUS read in every run checks bit 1 at its exact sampling edge, with bits 31:2 zero. Where a word waits behind a stalled one the ports do not show R0, and the bench takes the flag as unknown over the bounded window that the interface's frame start rules give. No read of a known case falls in such a window.
+
+The cases sit in the existing runs:
+
+- ``saturation``: with the block idle and the taps frozen, 16 probe frames drive each part of each branch to 32767, 32768, -32768 and -32769, each followed by a read and a clear of 0x2. Branch 0 clips alone with its edge on a register edge and between two, with reads just before and at the edge. A clip and a clear meet at each clear edge in turn (branch 0 at the first, branch 1 at the second, both, one edge before and after). One frame has each branch in range while either receive sample lies out of range against the other branch's estimate, so a detect that samples outside the result cycles sets the flag. Every clear here is made with the stream stopped.
+- ``regs``: with both flags set in traffic, writes that must leave them (0x2 with ``s_axil_wstrb[0]`` low, 0x3 with no strobe, 0xFFFFFFFC), then 0xFFFFFFFD and 0x1 clearing RXOUT_STALL alone, 0x2 RXOUT_CLIP alone and 0x3 both.
+- ``stalls``: clears of 0x2 and 0x3 with the output held and no frame running.
+- ``reset_core``, ``reset_axil``, ``reset_both``: the flag set before each reset case, the reads around the reset edges and the read in the first cycle after each reset, a register reset alone leaving both flags, and the clears of 0x3 and 0x2 whose commit a register reset cuts.
+
+Not covered: a clip at the edges of a clear that a register reset cuts, a frame result landing exactly at the first two edges of a core reset, and the limit cases in streaming traffic rather than in probe frames. A difference formed against the next frame's partial sums is not constructed, since the interface leaves the residual unit's value outside the result cycles open.
+
+The change's sign-off runs the patched bench in Verilator, coverage and mutants on the patched RTL, and two planted faults: a clip that ignores the result valid, which the bench catches, and a spare input moved to another signal in the changed layout, which equivalence catches. Six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run (run record Release 3.1).
+
 Results
 -------
 
