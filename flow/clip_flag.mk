@@ -56,15 +56,11 @@ $(CLIP_BUILD)/gds/solent_sic.gds: $(CLIP_BUILD)/eco/solent_sic.def flow/gds.py
 
 clip-flag-gds: $(CLIP_BUILD)/gds/solent_sic.gds
 
-# a picture of the changed layout, and one of the changed nets alone
+# a picture of the changed layout
 $(CLIP_BUILD)/gds/solent_sic.png: $(CLIP_BUILD)/eco/solent_sic.def flow/picture.tcl
 	$(call layout_picture,$<)
 
-$(CLIP_BUILD)/gds/changed_nets.png: $(CLIP_BUILD)/eco/solent_sic.def flow/change_picture.tcl
-	DEF=$< CHANGES=$(CLIP_BUILD)/eco/changes.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
-	  flow/change_picture.tcl > $(@D)/change_picture.log 2>&1 || (tail -20 $(@D)/change_picture.log; exit 1)
-
-clip-flag-picture: $(CLIP_BUILD)/gds/solent_sic.png $(CLIP_BUILD)/gds/changed_nets.png
+clip-flag-picture: $(CLIP_BUILD)/gds/solent_sic.png
 
 # the patched testbench on the patched RTL
 clip-flag-bench: $(CLIP_BUILD)/design.json

@@ -88,3 +88,12 @@ if {[info exists ::env(FLOPS)]} {
       [get_property $pin arrival_max_rise]]
   }
 }
+
+# setup slack at ss of the paths into given pins
+if {[info exists ::env(ENDS)]} {
+  foreach name $::env(ENDS) {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+    puts [format "  %-40s setup %7.1f ps from %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+  }
+}
