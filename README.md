@@ -9,29 +9,37 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 |---|---|
 | ![Routed layout of solent_sic](runs/solent_sic_routed.png) | ![Routed layout of solent_sic_r](runs/solent_sic_r_routed.png) |
 
-Release 3.0: `solent_sic` is **signed off**, and `solent_sic_r` passes the sign-off command and every own check but **misses one target of its own**: its global route ends with one gcell edge of M6 one track over the router's reserved capacity before detailed routing, where the target is none (tb/pending). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit ea6543d, built both layouts and ended SIGNOFF PASS for `signoff/solent_sic.toml` and for `signoff/solent_sic_r.toml`, every goal met, with every own check passing on both layouts (runs/release_3_0.rst). On the same build at commit b07a881, `make views handoff-bad` for each block built and read back every view (LEF, four timing views, netlists and scan chains, SPEF, SDC, the pin table matching the assignment for all 371 ports, the spare map) and saw every guard fail on its bad input, and `signoff run ... --release` ended SIGNOFF PASS with 30 checks passed and nothing open for each level. `make gds` for both blocks in a second fresh clone at commit 76c44fc gave the same sums.
+Release 3.1 adds STATUS bit 1, RXOUT_CLIP, a sticky flag of a clipped output sample, to both released layouts as a change in M2, M3, M4 and the cuts V1 to V3 alone, built from their spare cells (doc/floorplan.rst, section Output clip flag; runs/release_3_1.rst). The change is a patch in `eco/clip_flag/` applied to a copy of the sources, and a script on each routed release database; the bases rebuild to the sums of releases 2.0 and 3.0.
+
+Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.7 and +19.5 ps against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. The figures of the changes come from a whole sign-off of each on the working build of commit ee7eeb7 (runs/release_3_1.rst), whose change stages gave the sums below.
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
-| `solent_sic` | `22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112` | `eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24` |
-| `solent_sic_r` | `bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b` | `59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896` |
+| `solent_sic` (release 2.0) | `22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112` | `eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24` |
+| `solent_sic_r` (release 3.0) | `bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b` | `59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896` |
+| `solent_sic` with the clip flag (3.1) | `95add93026b878f5dd21c036580a8820cbe2473f0fdf6061e7917e2b66a191ae` | `47017a3f34e314b6d429c4fee87ae3b0cf18655ecf49f07cb431a075e7b7c314` |
+| `solent_sic_r` with the clip flag (3.1) | `c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d` | `4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01` |
 
 The L's synthesized netlist (sha256 `653bb013…b7bc743d9`), DEF and GDS are those of release 2.0, and its threshold stage ends at its floor of +17.70 ps with 2,216, 1,137 and 5,396 swaps, as release 2.0 did.
 
-### What changed from release 2.0
+### What changed from release 3.0
 
-- The derivative `solent_sic_r`, with its own floorplan, pin assignment, written transmit pin order, spare grid and sign-off configuration (doc/floorplan.rst, section Derivative on a rectangle; doc/integration.rst, section Derivative solent_sic_r).
-- The flow is a library: shared stage scripts in `flow/`, and setup, floorplan, clock, ECO and threshold files for each block in `flow/solent_sic/` and `flow/solent_sic_r/`. The make variable `BLOCK` chooses the block, which builds in `build/BLOCK/`. The L's files keep every released setting.
-- One Liberty list for each corner (`flow/liberty/`) names every file by version, the sign-off's set. Synthesis, every stage, the views and every own script read it and fail on a missing file, a file that it does not name or a cell defined twice (`make check-liberty`).
-- The flow-to-sign-off setup gap of the L has its cause: the router's own extraction reads 10.3% more wire capacitance and no via resistance, which moves each endpoint by its own amount (runs/release_3_0.rst). The derivative times its routed layout on the extraction of the hand-off SPEF, holds its setup at +21.3 ps in the ECO and threshold stages, gives back drive strength on paths with over 60 ps, and repairs hold only where it misses +9.0 ps. Its pins stand on the tracks of their layers, its core power stacks take three cuts and its clock tree buffers stand every 50 um. The L keeps its own settings.
+- STATUS bit 1, RXOUT_CLIP (doc/interface.rst, section Output clip flag; doc/specification.rst, section Output clip flag), in a patch of the RTL, reference model and testbench (`eco/clip_flag/clip_flag.patch`), with new cases in the twelve bench runs.
+- `make clip-flag` builds each block's change in `build/BLOCK/clip_flag/`: the patched copy and its synthesis, the change's stage (`flow/clip_flag.tcl` with the block's mapping in `flow/BLOCK/clip_flag.tcl`, `flow/route_held.tcl`, `flow/splice_routes.py`, `flow/clip_flag_timing.tcl`), GDS, bench and picture. The changed nets are routed on M2 to M4 with every other wire held, and a tapped net keeps its old wires.
+- Each change has its own sign-off configuration (`signoff/BLOCK_clip_flag.toml`) with the base's goals, a frozen table from the release layout and two planted faults, and `make signoff` builds and signs off both bases and both changes, with every own check on all four layouts.
+- Two own checks: the pin assignment check holds every port on its layer's track grid (both released layouts pass it), and `make check-masks` counts the masks that a change cuts again against the released GDS.
+
+### Release 3.0
+
+Release 3.0 added the derivative `solent_sic_r`, with its own floorplan, pin assignment, written transmit pin order, spare grid and sign-off configuration (doc/floorplan.rst, section Derivative on a rectangle; doc/integration.rst, section Derivative solent_sic_r). The flow became a library, with shared stage scripts in `flow/` and setup, floorplan, clock, ECO and threshold files for each block in `flow/solent_sic/` and `flow/solent_sic_r/`; the make variable `BLOCK` chooses the block, which builds in `build/BLOCK/`. One Liberty list for each corner (`flow/liberty/`) names every file by version (`make check-liberty`). The cause of the L's flow-to-sign-off gap was found in extraction, and the derivative times its routed layout on the extraction of the hand-off SPEF (runs/release_3_0.rst). Its release build, `make signoff SIGNOFF_ARGS=--record` in a fresh clone at commit ea6543d, ended SIGNOFF PASS for both levels with every own check passing, and `signoff run ... --release` passed for both at commit b07a881, with the views of both blocks built and read back.
 
 ### Earlier releases
 
-Release 2.0 is the L of this release, and `make gds` at every commit of release 3.0 that was built rebuilt it to the sums above. Its own commit, 0f49541, still builds it, but its lock check fails there, since the locked files now include the derivative's limits. Releases 1.2 and 1.1 are built from commit 23800db: `git checkout 23800db`, then `make gds stall-flag` builds both layouts to their recorded sums, `make signoff` runs both sign-offs, and `make views` and `make views VIEWS_RELEASE=1.1` build their views (runs/release_1_2.rst, runs/release_1_1.rst). The locked files hold the testbench of release 1.2, so at commit 23800db the lock check reads the unpatched testbench as changed and fails, while every other check passes as recorded (baseline of runs/release_2_0.rst). Release 1.0 is built from its own commit: `git checkout 0037861 && make signoff SIGNOFF_ARGS=--record` in a clone with an empty build folder, then `make views` (runs/signoff_final.rst).
+Release 2.0 is the L of this release, and its own commit, 0f49541, still builds it, but its lock check fails there, since the locked files now include the derivative's limits. Releases 1.2 and 1.1 are built from commit 23800db: `git checkout 23800db`, then `make gds stall-flag` builds both layouts to their recorded sums, `make signoff` runs both sign-offs, and `make views` and `make views VIEWS_RELEASE=1.1` build their views (runs/release_1_2.rst, runs/release_1_1.rst). The locked files hold the testbench of release 1.2, so at commit 23800db the lock check reads the unpatched testbench as changed and fails, while every other check passes as recorded (baseline of runs/release_2_0.rst). Release 1.0 is built from its own commit: `git checkout 0037861 && make signoff SIGNOFF_ARGS=--record` in a clone with an empty build folder, then `make views` (runs/signoff_final.rst).
 
 ## Targets and results
 
-Figures come from the whole sign-off of each level in the release build of release 3.0 at commit ea6543d (runs/release_3_0.rst). Rows marked own check come from the own checks inside the same `make signoff`, and rows marked views from `make views` on the same layouts. The L's figures are those of release 2.0, whose layout it is.
+Figures of the two bases come from the whole sign-off of each level in the release build of release 3.0 at commit ea6543d (runs/release_3_0.rst), and the release build of release 3.1 rebuilt both layouts to the same sums; the figures of the changes follow the table. Rows marked own check come from the own checks inside the same `make signoff`, and rows marked views from `make views` on the same layouts. The L's figures are those of release 2.0, whose layout it is.
 
 | Target | Limit | `solent_sic` | `solent_sic_r` | Source |
 |---|---|---|---|---|
@@ -69,13 +77,33 @@ Figures come from the whole sign-off of each level in the release build of relea
 | Global route overflow | none before detailed routing | 3 gcell edges one track over on M6 along a clock trunk, resolved by detailed routing | 1 gcell edge one track over on M6 beside a clock trunk, with free tracks, resolved by detailed routing (missed, tb/pending) | route stage log |
 | DRC and LVS | no error class beyond a stock block's | pass | pass | sign-off drc, lvs |
 
+The changes of release 3.1 hold every figure of their bases but setup, as their sign-off gave it (runs/release_3_1.rst):
+
+| Target | Limit | `solent_sic_clip_flag` | `solent_sic_r_clip_flag` | Source |
+|---|---|---|---|---|
+| Setup at SS | at least +21.2 ps | +19.7 ps (missed) | +19.5 ps (missed) | sign-off goals |
+| Hold at FF | at least +8.3 ps | +8.7 ps | +8.7 ps | sign-off goals |
+| Cells added, removed, moved, resized | none | none | none | sign-off frozen and goals |
+| Nets rerouted | the nets whose pins change | 51 of 51 | 55 of 55 | sign-off goals, change stage |
+| Masks cut again | M2, M3, M4, V1, V2, V3 at most | those six | those six | own check, masks |
+| Layers M1 and V4 to M9 | unchanged | M1 counted changed by the command (tool), unchanged in the GDS | the same | sign-off frozen, own check, masks |
+| Equivalence with the patched RTL | every register | 8,310 registers | 8,310 registers | sign-off equiv |
+| Data transition of changed nets | 80 ps | 69.2 ps worst | 78.0 ps worst | change stage, sign-off electrical |
+
 Utilization is the area of the standard cells (without taps, fill and decaps) and the macros over the core (20,539 um2 for the L, 20,540 um2 for the rectangle): at the first placement 51.9% on both, and at the end 61.7% on the L (61.3% without the spares) and 60.8% on the rectangle (60.4% without them). The routed wire length is 332,217 um on the L and 331,291 um on the rectangle (sign-off). The IR figures use the macro power that the specification assumes (1.2 mW per tap bank, 1.5 mW per history bank, 0.8 mW per alignment memory) and the macros' typical-only Liberty, so they are estimates, as is every timing figure through a macro. The fake macros have no layout, so DRC and LVS take them as their LEF pins.
 
 ## What is closed and what is open
 
-Closed, on both levels: every check of the sign-off command and every goal (the faults planted for the block included: a grade set-up without aging, a tap write-back one cycle late and a status clear that ignores the write data), and every own check, rebuilt from an empty build folder; the leakage target; the locked testbench (12 runs, bit-exact against the reference model, coverage 98.8% of lines and 97.8% of branches, 28 of 30 and 18 of 20 mutants caught, the four survivors unobservable at the ports); equivalence of each block's placed netlist with the RTL in CI; the Liberty lists and their check; the hand-off views of both blocks, each read back (doc/integration.rst, section Views).
+Closed, on both bases: every check of the sign-off command and every goal (the faults planted for the block included: a grade set-up without aging, a tap write-back one cycle late and a status clear that ignores the write data), and every own check, rebuilt from an empty build folder; the leakage target; the locked testbench (12 runs, bit-exact against the reference model, coverage 98.8% of lines and 97.8% of branches, 28 of 30 and 18 of 20 mutants caught, the four survivors unobservable at the ports); equivalence of each block's placed netlist with the RTL in CI; the Liberty lists and their check; every pin on its track; the hand-off views of both blocks, each read back (doc/integration.rst, section Views).
 
-Open: tb/pending lists one item, the derivative's global route overflow above; detailed routing of that layout ends with no violation (runs/release_3_0.rst). The L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage still starts detailed routing with three gcell edges one track over on M6 along one clock trunk, which detailed routing resolved; both stay for the L's next full-layer revision, since the L keeps the sums of release 2.0. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint (runs/release_3_0.rst), so its floor of +17.70 ps keeps the sign-off goal only because the endpoints that its threshold stage brought to that floor have more than 3.5 ps of credit on this layout, while the smallest credit of any endpoint within 30 ps is 2.3 ps. The derivative holds setup by 0.2 ps over its goal, by design, and power by 0.8 mW. Its floorplan leaves lane 2 with part of its logic in the alignment memories' channel, with wires over the east memory on M6. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on 58 of the L's 289 windows and 45 of the derivative's 221, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and 1,174 of about 27,450 compare points of the RTL check rest on 20,000 random cycles on each level. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst). No metal-only change has been routed on the spares of either level.
+Closed, on both changes: the patched bench on the patched RTL (12 runs, with cases at each limit of each part of each branch, a clip of branch 0 alone at both register phases, clears of each bit, a clip and a clear at one edge, and each reset), coverage and mutants on the patched RTL, six hand mutations of the new logic each caught, equivalence of the changed layout with the patched synthesis, both planted faults caught, no cell added, removed, moved or resized, no net rerouted beyond those whose pins change, six masks cut again, and every other check of the sign-off command and every own check.
+
+Open, listed in tb/pending:
+- Both changes miss the setup goal, by 1.5 ps on the L and 1.7 ps on the derivative. The AOI22 that qualifies the clip loads both detect nets, which drive the saturation multiplexers on the residual stage's worst paths, and no spare module stands beside them. Three mappings were tried (runs/release_3_1.rst).
+- The sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change, since it files a via under its bottom routing layer; the mask comparison stands in (tool).
+- The derivative's global route overflow: one gcell edge of M6 one track over beside a clock trunk before detailed routing, which ends with no violation (runs/release_3_0.rst).
+
+Noticed and left: the L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage starts detailed routing with three gcell edges one track over on M6 along one clock trunk; both stay for the L's next full-layer revision. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint, so its floor of +17.70 ps holds the goal only because its endpoints at the floor have more than 3.5 ps of credit on this layout (runs/release_3_0.rst). The derivative's floorplan leaves lane 2 with part of its logic in the alignment memories' channel. The hand-off views were not rebuilt for the changes, whose ports, pins and port paths are those of their bases. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on a share of the windows, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and about 1,170 compare points of the RTL check rest on random cycles. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst).
 
 RTL freeze is declared at commit db47dcb. The L's outline is then fixed at W = 168.264 um and H = 168.48 um, a bounding box of 28,349 um2, from which the northeast quarter is cut away, and the derivative's at 168.264 by 125.82 um from its first floorplan (doc/floorplan.rst).
 
@@ -90,8 +118,11 @@ RTL freeze is declared at commit db47dcb. The L's outline is then fixed at W = 1
 | `make place` | Floorplan, power grid, scan, spares, placement |
 | `make layout` | Clock tree, routing, ECO, threshold stage, GDS (`build/BLOCK/gds/solent_sic.gds`) |
 | `make ci` | What CI runs for a block after the bench: placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | Rebuilds both layouts to GDS, signs each off and runs every own check on each; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | Rebuilds both layouts and both changes to GDS, signs each of the four off and runs every own check on each; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make signoff-block` | The same for the block that `BLOCK` names |
+| `make clip-flag` | The change of release 3.1 for the block that `BLOCK` names: patched copy and its synthesis, the change's stage, GDS, bench and picture, in `build/BLOCK/clip_flag/` |
+| `make signoff-clip-flag` | The change's sign-off and every own check on its layout |
+| `make check-masks` | The masks of the block's change that differ from its released GDS |
 | `make own-checks` | The project's own checks, each also on its bad input |
 | `make check-liberty` | The Liberty list of each corner, and a session that reads it |
 | `make cell-classes`, `make leakage` | Cells, area and threshold mix by class; standard-cell leakage at TT and SS, macros apart |
