@@ -18,8 +18,15 @@ set_propagated_clock [all_clocks]
 # the block's mapping: spare pins and the nets they join
 source $block_dir/clip_flag.tcl
 
-# timing of the base on its own extraction, for the paths through every tapped net
+# timing of the base on its own extraction, for the paths through every tapped net and every endpoint within
+# 10 ps of the worst, which a new wire beside one of their nets would slow
 extract_timing $out/base.spef
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set file [open $out/near_before.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$worst + 10.0}]] {
+  puts $file "[get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]"
+}
+close $file
 set tapped_before {}
 foreach {name pin net_name old_name} $connections {
   set net [$block findNet $net_name]

@@ -88,5 +88,30 @@ foreach line [split [read $channel] \n] {
 close $table
 puts [exec cat $out/nets.txt]
 
+# every endpoint that was within 10 ps of the worst slack before the change, and its slack after
+set table [open $out/near_paths.txt w]
+set channel [open $out/near_before.txt]
+set count 0
+set moved 0
+set worst_loss 0.0
+foreach line [split [read $channel] \n] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lassign $line endpoint before
+  set after [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+  set loss [expr {$before - $after}]
+  puts $table [format "%-60s %8.2f %8.2f %7.2f" $endpoint $before $after [expr {-$loss}]]
+  incr count
+  if {abs($loss) > 0.5} {
+    incr moved
+  }
+  set worst_loss [expr {max($worst_loss, $loss)}]
+}
+close $channel
+close $table
+puts [format "endpoints within 10 ps of the worst before the change: %d, %d moved by more than 0.5 ps, largest loss %.2f ps" \
+  $count $moved $worst_loss]
+
 write_db $out/solent_sic.odb
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $out/solent_sic.v
