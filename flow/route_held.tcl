@@ -96,3 +96,27 @@ set_routing_layers -signal M2-M4
 global_route -verbose
 detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -droute_end_iter 30 -output_drc $out/scratch_drc.rpt -verbose 1
 write_def $out/scratch.def
+
+# The router reports each branch's new via beside the old one on its tap pin as a short and a small M1 area
+# between the net and its held copy, which are one net in the spliced layout. Any other marker that involves a
+# changed net or a held copy, same-net end-of-line spacing on M2 and up included, fails the stage.
+set channel [open $out/scratch_drc.rpt]
+set report [read $channel]
+close $channel
+set faults {}
+foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $report] {
+  set nets [lmap source $sources { expr {[string match net:* $source] ? [string range $source 4 end] : [continue]} }]
+  set ours [lmap net $nets { expr {$net in $routed || [regsub {_held$} $net {} base] && $base in $routed ? $net : [continue]} }]
+  if {![llength $ours]} {
+    continue
+  }
+  if {$layer eq "M1" && $type in {Short {Min Area}} && [llength $nets] <= 2
+      && [llength [lsort -unique [lmap net $nets { regsub {_held$} $net {} }]]] == 1} {
+    continue
+  }
+  lappend faults "$type on $layer: $sources"
+}
+if {[llength $faults]} {
+  error "[llength $faults] router markers on the changed nets: [join [lrange $faults 0 4] {; }]"
+}
+puts "router markers on the changed nets: none but the tap vias"

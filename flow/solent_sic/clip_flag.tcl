@@ -75,3 +75,9 @@ set connections {
 # the two flops of the flag, for the stage's path report
 set clip_flop spare_0_2_flop0
 set flag_flop spare_2_1_flop0
+
+# branches that start from another old pin than the nearest one, whose branch ended one end-of-line space
+# from the net's own old wire
+set taps {
+  _17936_ _54852_/Y
+}
