@@ -226,12 +226,12 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - The residual stage is a full stage with the detect late in it, so a long run, a buffer and two gates after the detect do not fit in one core period.
      - high
      - The qualified clip is registered in a spare flop beside the detects through one AOI22, and the flag is set from that flop one core edge later, which the specification and the patch state.
-     - Setup at SS of the path from the detect to the clip register in the change's stage report and sign-off (run record Release 3.1). The load of the gate on the detect nets costs the residual stage 4.3 ps on the L and 2.9 ps on the derivative, so the setup goal of +21.2 ps is missed on both (tb/pending).
+     - Setup at SS of the path from the detect to the clip register in the change's stage report and sign-off (run record Release 3.1). The load of the gate on the detect nets costs the residual stage 4.5 ps on the L and 2.9 ps on the derivative, so the setup goal of +21.2 ps is missed on both (tb/pending).
    * - J4
      - The L meets its setup goal by 0.15 ps. A stub on a tapped net and a new wire beside an existing one add capacitance, and a path near the floor drops below +21.2 ps, with no cell that can be resized to repay it.
      - high
-     - Taps and routes are chosen from what each costs the paths through the tapped nets at SS, read on both bases before the mapping. Stage 11, whose every net lies on the residual stage's worst paths, is not tapped. Every other wire stays as released, so no neighbour moves. The paths through each tapped net are reported before and after.
-     - The readings of both bases and the table of every changed net with the slack through it before and after (Solent-SIC floorplan, section Output clip flag; run record Release 3.1). The one gate after the detect does not fit within the setup goal on either base.
+     - Taps and routes are chosen from what each costs the paths through the tapped nets at SS, read on both bases before the mapping. Stage 11, whose every net lies on the residual stage's worst paths, is not tapped. Every other wire stays as released, so no neighbour moves. New wires keep the router's spacing rather than a free track, since a free track on every changed net took one branch over the slew limit. The paths through each tapped net, and every endpoint within 10 ps of the worst, are reported before and after.
+     - The readings of both bases, the tables of tapped nets and of the endpoints near the worst slack before and after (Solent-SIC floorplan, section Output clip flag; run record Release 3.1). The one gate after the detect does not fit within the setup goal on either base.
    * - J5
      - The new check of pins on their tracks runs on the rectangle, whose first build of release 3.0 had 194 pins off the grid, and the change cannot move a pin.
      - low

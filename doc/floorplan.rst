@@ -1263,7 +1263,7 @@ The stage of release 1.2 destroyed the wires of every touched net and let the ro
 3. ``flow/splice_routes.py`` splices the new wires into the patched DEF. A tapped net keeps every old wire and gains its branch, which ends on its tap pin beside the old via. A new net and a net that lost a pin take the new wires.
 4. ``flow/clip_flag_timing.tcl`` times the spliced layout on the block's own extraction and writes ``nets.txt`` (every changed net: driver, load, wire, slew at SS and the slack through a tapped net before and after) and ``paths.txt``.
 
-The scratch router reports every tap as a short and a small M1 area between the net and its held copy, since they are different nets there, and nothing else. The spliced layout is judged by the sign-off's routing, DRC and LVS checks, and ``make check-masks`` compares each layer of its GDS with the released GDS.
+The scratch router reports every tap as a short and a small M1 area between the net and its held copy, since they are different nets there. The step stops on any other marker that involves a changed net or a held copy, since a spacing rule between the branch and the net's own old wire holds in the spliced layout too. The spliced layout is judged by the sign-off's routing, DRC and LVS checks, and ``make check-masks`` compares each layer of its GDS with the released GDS.
 
 Reading the bases before mapping
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1297,7 +1297,7 @@ Reading the bases before mapping
 
 Arrivals count from the clock source, with about 265 ps of insertion. The goal of the setup slack is +21.2 ps, so the residual stage has 2.8 ps to give on the L and 1.2 ps on the derivative. The detect nets drive the saturation multiplexers right ahead of the residual register, so any load on them delays those paths. Stage 11 selects the receive sample of each branch, so every net of it also lies on the residual stage's paths. Stage 10 has more than half a period to spare.
 
-The one gate after the detect does not fit on either base within the setup goal. The first mapping took both stages of the valid through an AND2 beside the stage flops and tapped the detects' buffered copies, and the L's stage timing fell from +18.1 to +7.4 ps, since the stub on stage 11 alone cost about 7 ps. The second takes the second result cycle from a spare flop that holds stage 10 one cycle later, so nothing touches stage 11, and taps each detect from the old pin nearest to a module. The sign-off then reads +19.7 ps on the L and +19.5 ps on the derivative, with the worst path on the Q detect of the L (``rebuffer103057``, 9.3 to 11.4 fF) and on the I detect of the derivative. The third tapped the derivative's I detect at its driver instead, and its stage timing fell a further 0.7 ps. No spare module stands within a few um of the detects, and the pin of the gate alone adds about 0.6 fF to a net whose loads are all on the stage's worst paths. The change is mapped as the second attempt, with the setup goal missed by 1.5 ps on the L and 1.7 ps on the derivative (run record Release 3.1).
+The one gate after the detect does not fit on either base within the setup goal. The first mapping took both stages of the valid through an AND2 beside the stage flops and tapped the detects' buffered copies, and the L's stage timing fell from +18.1 to +7.4 ps, since the stub on stage 11 alone cost about 7 ps. The second takes the second result cycle from a spare flop that holds stage 10 one cycle later, so nothing touches stage 11, and taps each detect from the old pin nearest to a module. The sign-off then reads +19.5 ps on both, with the worst path on the Q detect of the L (``rebuffer103057``, 9.3 to 11.4 fF) and on the I detect of the derivative. The third tapped the derivative's I detect at its driver instead, and its stage timing fell a further 0.7 ps. No spare module stands within a few um of the detects, and the pin of the gate alone adds about 0.6 fF to a net whose loads are all on the stage's worst paths. The change is mapped as the second attempt, with the setup goal missed by 1.7 ps on both (run record Release 3.1).
 
 Mapping
 ^^^^^^^
@@ -1315,8 +1315,8 @@ The clip register is a spare flop beside the detects, fed by one AOI22 whose inp
    * - Second result cycle
      - ``spare_0_1``: flop0, AND2 of stage 10 and the flop
      - flop0 on ``clknet_leaf_146_clk``, 266.5 ps
-     - ``_17936_`` (stage 10), ``_02173_`` (stage 10 inverted)
-     - M2 to M4, 45 um
+     - ``_17936_`` (stage 10, from its driver), ``_02173_`` (stage 10 inverted)
+     - M2 to M4, 49 um
    * - Clip register
      - ``spare_0_2``: AOI22, flop0, BUFx4
      - flop0 on ``clknet_leaf_176_clk``, 267.9 ps (residual register 263.2 to 270.4 ps)
@@ -1372,4 +1372,4 @@ The clip register is a spare flop beside the detects, fed by one AOI22 whose inp
      - ``_10930_``, ``_10949_``, ``_10922_``, ``_10931_``, ``_10943_``; the flop's D moves from ``_10974_`` to the OAI21's buffer
      - M2 to M4, 110 um, and 21 um for the old data bit to its inverter
 
-New wire is the length of the new nets and of the branches of tapped nets, read from the changed and released DEFs of the release build: 323 um on the L and 388 um on the derivative. The nets of the module ties that lose pins are routed again on M2 to M4 as well, within their modules. Every changed net, with its load, wire, slew at SS and the slack through it before and after, is listed in the run record. The mapping of the derivative names one tap pin of its own: the branch of ``_08048_`` starts from its flop's QN, since the nearest pin left no room for a second via beside a neighbour's wire end.
+New wire is the length of the new nets and of the branches of tapped nets, read from the changed and released DEFs of the release build: 327 um on the L and 388 um on the derivative. The nets of the module ties that lose pins are routed again on M2 to M4 as well, within their modules. The change stage lists every changed net with its load, wire, slew at SS and the slack through it before and after (``nets.txt``), and the run record keeps the tapped nets of both blocks. Each mapping names one tap pin of its own. On the derivative the branch of ``_08048_`` starts from its flop's QN, since the nearest pin left no room for a second via beside a neighbour's wire end, and on the L the branch of ``_17936_`` starts from its driver, since from the nearest pin it ended one end-of-line space from the net's own old wire.

@@ -11,7 +11,7 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 
 Release 3.1 adds STATUS bit 1, RXOUT_CLIP, a sticky flag of a clipped output sample, to both released layouts as a change in M2, M3, M4 and the cuts V1 to V3 alone, built from their spare cells (doc/floorplan.rst, section Output clip flag; runs/release_3_1.rst). The change is a patch in `eco/clip_flag/` applied to a copy of the sources, and a script on each routed release database; the bases rebuild to the sums of releases 2.0 and 3.0.
 
-Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.7 and +19.5 ps against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. The figures of the changes come from a whole sign-off of each on the working build of commit ee7eeb7 (runs/release_3_1.rst), whose change stages gave the sums below.
+Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. The figures of the changes come from a whole sign-off of each on the working build of commit ee7eeb7 (runs/release_3_1.rst), whose change stages gave the sums below.
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
@@ -81,14 +81,14 @@ The changes of release 3.1 hold every figure of their bases but setup, as their 
 
 | Target | Limit | `solent_sic_clip_flag` | `solent_sic_r_clip_flag` | Source |
 |---|---|---|---|---|
-| Setup at SS | at least +21.2 ps | +19.7 ps (missed) | +19.5 ps (missed) | sign-off goals |
+| Setup at SS | at least +21.2 ps | +19.5 ps (missed) | +19.5 ps (missed) | sign-off goals |
 | Hold at FF | at least +8.3 ps | +8.7 ps | +8.7 ps | sign-off goals |
 | Cells added, removed, moved, resized | none | none | none | sign-off frozen and goals |
 | Nets rerouted | the nets whose pins change | 51 of 51 | 55 of 55 | sign-off goals, change stage |
 | Masks cut again | M2, M3, M4, V1, V2, V3 at most | those six | those six | own check, masks |
 | Layers M1 and V4 to M9 | unchanged | M1 counted changed by the command (tool), unchanged in the GDS | the same | sign-off frozen, own check, masks |
-| Equivalence with the patched RTL | every register | 8,310 registers | 8,310 registers | sign-off equiv |
-| Data transition of changed nets | 80 ps | 69.2 ps worst | 78.0 ps worst | change stage, sign-off electrical |
+| Equivalence with the patched RTL | every register | 8,325 registers | 8,310 registers | sign-off equiv |
+| Data transition of changed nets | 80 ps | 75.8 ps worst | 78.0 ps worst | change stage, sign-off electrical |
 
 Utilization is the area of the standard cells (without taps, fill and decaps) and the macros over the core (20,539 um2 for the L, 20,540 um2 for the rectangle): at the first placement 51.9% on both, and at the end 61.7% on the L (61.3% without the spares) and 60.8% on the rectangle (60.4% without them). The routed wire length is 332,217 um on the L and 331,291 um on the rectangle (sign-off). The IR figures use the macro power that the specification assumes (1.2 mW per tap bank, 1.5 mW per history bank, 0.8 mW per alignment memory) and the macros' typical-only Liberty, so they are estimates, as is every timing figure through a macro. The fake macros have no layout, so DRC and LVS take them as their LEF pins.
 
@@ -99,7 +99,7 @@ Closed, on both bases: every check of the sign-off command and every goal (the f
 Closed, on both changes: the patched bench on the patched RTL (12 runs, with cases at each limit of each part of each branch, a clip of branch 0 alone at both register phases, clears of each bit, a clip and a clear at one edge, and each reset), coverage and mutants on the patched RTL, six hand mutations of the new logic each caught, equivalence of the changed layout with the patched synthesis, both planted faults caught, no cell added, removed, moved or resized, no net rerouted beyond those whose pins change, six masks cut again, and every other check of the sign-off command and every own check.
 
 Open, listed in tb/pending:
-- Both changes miss the setup goal, by 1.5 ps on the L and 1.7 ps on the derivative. The AOI22 that qualifies the clip loads both detect nets, which drive the saturation multiplexers on the residual stage's worst paths, and no spare module stands beside them. Three mappings were tried (runs/release_3_1.rst).
+- Both changes miss the setup goal, by 1.7 ps. The AOI22 that qualifies the clip loads both detect nets, which drive the saturation multiplexers on the residual stage's worst paths, and no spare module stands beside them. Three mappings were tried (runs/release_3_1.rst).
 - The sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change, since it files a via under its bottom routing layer; the mask comparison stands in (tool).
 - The derivative's global route overflow: one gcell edge of M6 one track over beside a clock trunk before detailed routing, which ends with no violation (runs/release_3_0.rst).
 
