@@ -211,11 +211,11 @@ Release build
      - ``bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b``, release 3.0
      - ``59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896``, release 3.0
    * - ``solent_sic_r_clip_flag``
-     - R_VERDICT
+     - SIGNOFF OPEN, 28 passed, open: frozen (M1, tool), goals (setup)
      - ``c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d``
      - ``4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01``
 
-The synthesized netlist has release 2.0's sum (``653bb013…b7bc743d9``), and the L's threshold stage ended at its floor of +17.70 ps, as in release 2.0. Every own check passed on all four layouts: OWN_CHECKS_SENTENCE
+The synthesized netlist has release 2.0's sum (``653bb013…b7bc743d9``), and the L's threshold stage ended at its floor of +17.70 ps, as in release 2.0. Every own check passed on all four layouts, each base's bad inputs included. The whole build took 109 minutes.
 
 Paths near the worst slack
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

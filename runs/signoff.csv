@@ -15,6 +15,22 @@ solent_sic,setup_slack_ns,0.021347
 solent_sic,synth_cells,41179
 solent_sic,timed_endpoints,38850
 solent_sic,wire_length_um,332217
+solent_sic_clip_flag,bench_cancellation_db,20.7
+solent_sic_clip_flag,bench_cycles_per_sample,36
+solent_sic_clip_flag,bench_latency_receive_cycles,45
+solent_sic_clip_flag,bench_latency_transmit_cycles,50
+solent_sic_clip_flag,cell_area_um2,8615.73
+solent_sic_clip_flag,core_area_um2,27626.4
+solent_sic_clip_flag,die_area_um2,28349.1
+solent_sic_clip_flag,excepted_endpoints,0
+solent_sic_clip_flag,exceptions,2
+solent_sic_clip_flag,hold_slack_ns,0.00869
+solent_sic_clip_flag,period_ns,0.904224
+solent_sic_clip_flag,power_mw,194.954
+solent_sic_clip_flag,setup_slack_ns,0.019491
+solent_sic_clip_flag,synth_cells,41210
+solent_sic_clip_flag,timed_endpoints,38856
+solent_sic_clip_flag,wire_length_um,332582
 solent_sic_r,bench_cancellation_db,20.7
 solent_sic_r,bench_cycles_per_sample,36
 solent_sic_r,bench_latency_receive_cycles,45
@@ -31,6 +47,22 @@ solent_sic_r,setup_slack_ns,0.021383
 solent_sic_r,synth_cells,41179
 solent_sic_r,timed_endpoints,38828
 solent_sic_r,wire_length_um,331291
+solent_sic_r_clip_flag,bench_cancellation_db,20.7
+solent_sic_r_clip_flag,bench_cycles_per_sample,36
+solent_sic_r_clip_flag,bench_latency_receive_cycles,45
+solent_sic_r_clip_flag,bench_latency_transmit_cycles,50
+solent_sic_r_clip_flag,cell_area_um2,8421.98
+solent_sic_r_clip_flag,core_area_um2,20540.4
+solent_sic_r_clip_flag,die_area_um2,21171
+solent_sic_r_clip_flag,excepted_endpoints,0
+solent_sic_r_clip_flag,exceptions,2
+solent_sic_r_clip_flag,hold_slack_ns,0.00871
+solent_sic_r_clip_flag,period_ns,0.904224
+solent_sic_r_clip_flag,power_mw,194.301
+solent_sic_r_clip_flag,setup_slack_ns,0.019531
+solent_sic_r_clip_flag,synth_cells,41210
+solent_sic_r_clip_flag,timed_endpoints,38834
+solent_sic_r_clip_flag,wire_length_um,331690
 solent_sic_stall_flag,bench_cancellation_db,20.7
 solent_sic_stall_flag,bench_cycles_per_sample,36
 solent_sic_stall_flag,bench_latency_receive_cycles,45

@@ -11,13 +11,13 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 
 Release 3.1 adds STATUS bit 1, RXOUT_CLIP, a sticky flag of a clipped output sample, to both released layouts as a change in M2, M3, M4 and the cuts V1 to V3 alone, built from their spare cells (doc/floorplan.rst, section Output clip flag; runs/release_3_1.rst). The change is a patch in `eco/clip_flag/` applied to a copy of the sources, and a script on each routed release database; the bases rebuild to the sums of releases 2.0 and 3.0.
 
-Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. The figures of the changes come from a whole sign-off of each on the working build of commit ee7eeb7 (runs/release_3_1.rst), whose change stages gave the sums below.
+Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder (the build of commit 704d296, runs/release_3_1.rst), rebuilt both bases to their released sums and ended SIGNOFF PASS for `signoff/solent_sic.toml` and `signoff/solent_sic_r.toml`, SIGNOFF OPEN for both changes with the two open items above, and every own check passing on all four layouts.
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
 | `solent_sic` (release 2.0) | `22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112` | `eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24` |
 | `solent_sic_r` (release 3.0) | `bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b` | `59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896` |
-| `solent_sic` with the clip flag (3.1) | `95add93026b878f5dd21c036580a8820cbe2473f0fdf6061e7917e2b66a191ae` | `47017a3f34e314b6d429c4fee87ae3b0cf18655ecf49f07cb431a075e7b7c314` |
+| `solent_sic` with the clip flag (3.1) | `8832ba9075df4aa9bf61ca82ddefb8e14f4e4b004658dec2bdcd400a508dd4be` | `014d9f3fd8b8f2b9fed5bec9b490f137e605d56109e49dde081c748d9f864625` |
 | `solent_sic_r` with the clip flag (3.1) | `c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d` | `4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01` |
 
 The L's synthesized netlist (sha256 `653bb013…b7bc743d9`), DEF and GDS are those of release 2.0, and its threshold stage ends at its floor of +17.70 ps with 2,216, 1,137 and 5,396 swaps, as release 2.0 did.
