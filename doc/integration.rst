@@ -377,7 +377,20 @@ No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 c
      - 24 gates, inverters and buffers
      - ``spare_1_2_flop0``, ``spare_1_2_flop1``, ``spare_3_2_flop0``
 
-Each change misses the setup goal of its base: the gate that qualifies the clip loads the two detect nets, which lie on the residual stage's worst paths, and the worst setup slack at SS falls to about +19.5 ps against +21.2 ps (run record Release 3.1). The core clock still meets timing with that slack, so the figures that the chip sees at the ports do not change.
+.. list-table:: Layouts of release 3.1
+   :header-rows: 1
+
+   * - Level
+     - Routed DEF sha256
+     - GDS sha256
+   * - ``solent_sic`` with the clip flag
+     - ``8832ba9075df4aa9bf61ca82ddefb8e14f4e4b004658dec2bdcd400a508dd4be``
+     - ``014d9f3fd8b8f2b9fed5bec9b490f137e605d56109e49dde081c748d9f864625``
+   * - ``solent_sic_r`` with the clip flag
+     - ``c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d``
+     - ``4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01``
+
+Both were built by the release build of release 3.1, which also rebuilt each base to its released sums (run record Release 3.1). Each change misses the setup goal of its base: the gate that qualifies the clip loads the two detect nets, which lie on the residual stage's worst paths, and the worst setup slack at SS falls to +19.5 ps on both against +21.2 ps (run record Release 3.1). The core clock still meets timing with that slack, so the figures that the chip sees at the ports do not change.
 
 Spare cells
 -----------

@@ -267,13 +267,13 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - none
      - 8,616 and 8,422
      - ``release_3_1.rst``
-   * - Release 3.1, second result cycle from a spare flop (commit ee7eeb7)
+   * - Release 3.1, second result cycle from a spare flop, the L's stage-10 branch from its nearest pin (commit ee7eeb7)
      - Change stage and sign-off of both
      - +19.7 and +19.5
      - 0
      - +8.7 and +8.7
      - none (M2 to M4 only)
-     - 0
+     - 4 routing markers on the L (an end-of-line space on M2), 0
      - 8,616 and 8,422
      - ``release_3_1.rst``
    * - Release 3.1, the derivative's I detect tapped at its driver
@@ -284,6 +284,15 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - none (M2 to M4 only)
      - none
      - 8,422
+     - ``release_3_1.rst``
+   * - Release 3.1, both levels and both changes from an empty build (commit 704d296)
+     - GDS and sign-off of all four
+     - +21.3 and +21.4 (bases), +19.5 and +19.5 (changes)
+     - 0
+     - +8.7 on all four
+     - 3 and 1 (bases), none (changes, M2 to M4 only)
+     - 0
+     - 8,616 and 8,422
      - ``release_3_1.rst``
 
 The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF FAIL on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. ``solent_sic_r_clip_flag.png`` is the routed layout of the derivative's change. ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
