@@ -215,7 +215,7 @@ Release build
      - ``c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d``
      - ``4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01``
 
-The synthesized netlist has release 2.0's sum (``653bb013…b7bc743d9``), and the L's threshold stage ended at its floor of +17.70 ps, as in release 2.0. Every own check passed on all four layouts, each base's bad inputs included. The whole build took 109 minutes. CI (``.ci/run``, with an empty HOME) in a clean clone at commit 04677f2 passed 13 steps and failed none in 10 minutes, the patch of release 3.1 with the derivative's change's lock, design and bench among them.
+``make clip-flag-gds`` for both blocks in another build folder, at commits ee7eeb7 (the derivative) and 8a18341 (the L), gave the same sums for the changes. The synthesized netlist has release 2.0's sum (``653bb013…b7bc743d9``), and the L's threshold stage ended at its floor of +17.70 ps, as in release 2.0. Every own check passed on all four layouts, each base's bad inputs included. The whole build took 109 minutes. CI (``.ci/run``, with an empty HOME) in a clean clone at commit 04677f2 passed 13 steps and failed none in 10 minutes, the patch of release 3.1 with the derivative's change's lock, design and bench among them.
 
 Paths near the worst slack
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
