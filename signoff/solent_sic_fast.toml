@@ -1,0 +1,1 @@
+include = "signoff/solent_sic_fast.limits.toml"
