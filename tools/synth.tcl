@@ -31,10 +31,18 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n s_axil_aresetn}
 
-read_rtl -top solent_sic $sources
+# a level's defines select its restructured stages
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top solent_sic {*}$defines $sources
 read_sdc -read_dir /opt/signoff -read_dir build/grade $sdc
 
-synthesize -stages $out/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 write_netlist $out/solent_sic.v
 
 report_results > $out/results.txt

@@ -7,22 +7,29 @@ EQCHECK_VERSION := $(shell $(EQCHECK) --version)
 comma := ,
 space := $(empty) $(empty)
 
-SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl flow/liberty/SS.txt
+SYNTH_INPUTS := tools/synth.tcl $(CONSTRAINTS_DIR)/func.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl flow/liberty/SS.txt
+
+# A block's design.mk may ask for synthesis for delay, name defines in its design JSON, and give a recipe that
+# writes its sources before they are read. The stamp carries the settings that follow.
+SYNTH_SOURCE ?=
+SYNTH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
+SYNTH_SETTINGS := $(strip $(if $(SYNTH_FOR_DELAY),SYNTH_EFFORT=high) $(if $(SYNTH_DEFINES),SYNTH_DEFINES="$(SYNTH_DEFINES)"))
+SYNTH_REF_DEFINES := $(addprefix -D ,$(SYNTH_DEFINES))
 
 # The slow corner's Liberty list, cells and then macros, which synthesis and the reference read. The list's own
 # check fails the recipe on a missing file or a cell defined twice.
 SS_LIBERTY = libraries=$$(python3 scripts/liberty_list.py SS) || { echo "$$libraries"; exit 1; }
 
 # synthesis at the committed size
-build/synth/inputs.stamp: build/grade/grade.sdc FORCE
-	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION))
+$(SYNTH_DIR)/inputs.stamp: build/grade/grade.sdc $(SYNTH_SOURCE) FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
-build/synth/solent_sic.v: build/synth/inputs.stamp
+$(SYNTH_DIR)/solent_sic.v: $(SYNTH_DIR)/inputs.stamp
 	$(SS_LIBERTY); \
-	LIBERTY="$$libraries" $(SYNTH) tools/synth.tcl build/synth constraints/func.sdc $(DESIGN_FILES) > build/synth/synth.log 2>&1 \
-	  || { tail -20 build/synth/synth.log; exit 1; }
-	@grep -h "^Note: \[FLOW-04[02]\]" build/synth/synth.log || true
-	@cat build/synth/counts.txt
+	LIBERTY="$$libraries" $(SYNTH_SETTINGS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(CONSTRAINTS_DIR)/func.sdc $(DESIGN_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^Note: \[FLOW-04[02]\]" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/counts.txt
 
 # synthesis of the patched copy of release 3.1, the reference of the change's equivalence, never laid out
 CLIP_SYNTH_DIR := $(CLIP_BUILD)/synth
@@ -69,21 +76,21 @@ lanes: build/synth/lanes.txt
 
 # Equivalence of the last netlist against the RTL. The checker refuses links in its path and inputs in its
 # own folder, so it runs in the real folder with its inputs one below, and the scan outputs leave both sides.
-EQUIV_NETLIST ?= build/synth/solent_sic.v
+EQUIV_NETLIST ?= $(SYNTH_DIR)/solent_sic.v
 
-$(BLOCK_BUILD)/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) build/synth/solent_sic.v FORCE
-	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION))
+$(BLOCK_BUILD)/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) $(SYNTH_DIR)/solent_sic.v FORCE
+	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(BLOCK_BUILD)/ci/eqcheck/passed: $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp
 	$(eval EQCHECK_DIR := $(realpath $(BLOCK_BUILD)/ci/eqcheck))
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/report.json
 	mkdir -p $(EQCHECK_DIR)/in
 	$(SS_LIBERTY); \
-	$(SYNTH) ref --top solent_sic $$(printf -- '--lib %s ' $$libraries) --remove-port scan_out \
+	$(SYNTH) ref --top solent_sic $$(printf -- '--lib %s ' $$libraries) $(SYNTH_REF_DEFINES) --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1; \
 	sed "s|@LIBS@|$$(echo $$libraries | sed 's/ /, /g')|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	awk -f tools/eqcheck.awk -v port=scan_out $(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r build/synth/stages $(EQCHECK_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(EQCHECK_DIR)/eqcheck.log
 	touch $@
