@@ -6,11 +6,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The block built and checked: the L, or the derivative on its rectangle. Both take the one synthesized netlist,
-# and each has its own settings in flow/BLOCK/ and its own build folder.
-BLOCKS := solent_sic solent_sic_r
+# The block built and checked: the L, the derivative on its rectangle, or the L's faster grade. The first two
+# take the one synthesized netlist of the released RTL, the faster grade a netlist of its own from the patched
+# copy of release 3.1, and each has its own settings in flow/BLOCK/ and its own build folder.
+BLOCKS := solent_sic solent_sic_r solent_sic_fast
+CHANGED_BLOCKS := solent_sic solent_sic_r
 BLOCK ?= solent_sic
 ifeq ($(filter $(BLOCK),$(BLOCKS)),)
 $(error BLOCK must be one of $(BLOCKS))
@@ -19,6 +20,16 @@ BLOCK_DIR := flow/$(BLOCK)
 BLOCK_BUILD := build/$(BLOCK)
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 CLIP_BUILD := $(BLOCK_BUILD)/clip_flag
+
+# A block may name its own design JSON, constraints and synthesis folder in its design.mk.
+ifneq ($(wildcard $(BLOCK_DIR)/design.mk),)
+include $(BLOCK_DIR)/design.mk
+endif
+DESIGN_JSON ?= design.json
+CONSTRAINTS_DIR ?= constraints
+export CONSTRAINTS_DIR
+SYNTH_DIR ?= build/synth
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # build output goes through the build link, or into a plain folder on a clean clone
 $(shell if [ ! -d build/ ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir build; fi; fi)
@@ -57,7 +68,7 @@ endif
 # synthesis, trial sizes, equivalence
 include tools/tools.mk
 
-synth: build/synth/solent_sic.v
+synth: $(SYNTH_DIR)/solent_sic.v
 
 # testbench and the simulator's runs
 include tb/bench.mk tools/sim.mk
@@ -88,15 +99,15 @@ include flow/views.mk flow/handoff.mk
 views: lef liberty netlists spef sdc pin-table spare-map reports
 
 # sign-off constraints and taps before routing
-EARLY_LAYOUT ?= build/synth/solent_sic.v
+EARLY_LAYOUT ?= $(SYNTH_DIR)/solent_sic.v
 
 early: grade $(EARLY_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT)
 
 ci: place equivalence early check-floorplan
 
-# Whole sign-off of every block and of its change of release 3.1, and the project's own checks on each of the
-# four layouts. The checks run even where the sign-off fails, and the target fails if either does.
+# Whole sign-off of every block and of the changes of release 3.1, and the project's own checks on each of the
+# five layouts. The checks run even where the sign-off fails, and the target fails if either does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block and signoff-clip-flag take the block that BLOCK
 # names.
 SIGNOFF_ARGS ?=
@@ -106,7 +117,9 @@ signoff: grade synth
 	status=0; \
 	for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
-	  $(MAKE) --no-print-directory BLOCK=$$block signoff-clip-flag || status=1; \
+	  if [[ " $(CHANGED_BLOCKS) " == *" $$block "* ]]; then \
+	    $(MAKE) --no-print-directory BLOCK=$$block signoff-clip-flag || status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -69,7 +69,7 @@ $(VIEWS_DIR)/bad/spef.txt: flow/handoff_spef.tcl tests/cases/handoff_two_rc_corn
 
 # each mode flat, as the timer holds it with the grade set-up
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/$(mode).stamp): $(VIEWS_DIR)/sdc/%.stamp: build/grade/grade.sdc $(SPEF_VIEW) FORCE
-	$(call content_stamp,flow/handoff_sdc.tcl constraints/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl $(HANDOFF_DEF) \
+	$(call content_stamp,flow/handoff_sdc.tcl $(CONSTRAINTS_DIR)/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl $(HANDOFF_DEF) \
 	  $(SPEF_VIEW) $(VIEWS_KIT))
 
 $(SDC_VIEWS): $(VIEWS_DIR)/sdc/solent_sic.%.sdc: $(VIEWS_DIR)/sdc/%.stamp
@@ -135,7 +135,7 @@ $(VIEWS_DIR)/bad/spares.txt: scripts/spare_map.tcl tests/cases/clock_tree_case.d
 # timing of each mode at every corner
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/reports/timing_$(mode).stamp): $(VIEWS_DIR)/reports/timing_%.stamp: \
   build/grade/grade.sdc $(SPEF_VIEW) FORCE
-	$(call content_stamp,flow/handoff_timing.tcl constraints/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl \
+	$(call content_stamp,flow/handoff_timing.tcl $(CONSTRAINTS_DIR)/$*.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl \
 	  $(HANDOFF_DEF) $(SPEF_VIEW) $(VIEWS_KIT))
 
 $(TIMING_REPORTS): $(VIEWS_DIR)/reports/timing_%.rpt: $(VIEWS_DIR)/reports/timing_%.stamp
@@ -145,12 +145,12 @@ $(TIMING_REPORTS): $(VIEWS_DIR)/reports/timing_%.rpt: $(VIEWS_DIR)/reports/timin
 # Clock-pin transition at SS, TT and FF. The report keeps the check's verdict, and fails only where the
 # check did not reach a verdict at every corner.
 $(VIEWS_DIR)/reports/clock_slew.stamp: build/grade/grade.sdc $(SPEF_VIEW) FORCE
-	$(call content_stamp,scripts/check_clock_slew.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
+	$(call content_stamp,scripts/check_clock_slew.tcl $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/$(mode).sdc) \
 	  build/grade/grade.sdc /opt/signoff/sdc.tcl $(HANDOFF_DEF) $(SPEF_VIEW) $(VIEWS_KIT))
 
 $(VIEWS_DIR)/reports/clock_slew.rpt: $(VIEWS_DIR)/reports/clock_slew.stamp
 	for mode in $(HANDOFF_MODES); do \
-	  DEF=$(HANDOFF_DEF) SPEF=$(SPEF_VIEW) SDC=constraints/$$mode.sdc MODE=$$mode OUT=$(@D) \
+	  DEF=$(HANDOFF_DEF) SPEF=$(SPEF_VIEW) SDC=$(CONSTRAINTS_DIR)/$$mode.sdc MODE=$$mode OUT=$(@D) \
 	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clock_slew.tcl > $(@D)/clock_slew_$$mode.log 2>&1 || true; \
 	  [ $$(grep -cE "^(PASS|FAIL) clock_slew: $$mode (ss|tt|ff)," $(@D)/clock_slew_$$mode.log) -eq 3 ] \
 	    || { tail -20 $(@D)/clock_slew_$$mode.log; exit 1; }; \

@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
 set corners {ss tt ff}
 set mode $::env(MODE)
-set constraints constraints/$mode.sdc
+set constraints $::env(CONSTRAINTS_DIR)/$mode.sdc
 if {[info exists ::env(SDC)]} {
   set constraints $::env(SDC)
 }

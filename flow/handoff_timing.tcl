@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46}
 set corners {ss tt ff}
 set mode $::env(MODE)
-set constraints constraints/$mode.sdc
+set constraints $::env(CONSTRAINTS_DIR)/$mode.sdc
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -96,7 +96,7 @@ $(LIB_CELLS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 # a view's constraints are those of its mode without the port drivers, since a driver on the clock port
 # would count its delay into every arc of the view
-$(LIB_DIR)/%.sdc: constraints/%.sdc
+$(LIB_DIR)/%.sdc: $(CONSTRAINTS_DIR)/%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q "set_driving_cell" $@
@@ -116,11 +116,11 @@ $(LIB_DIR)/solent_sic_$(1).lib: $(LIB_DIR)/$(1)/model.stamp
 # the block's own port paths, under its sign-off constraints and on the bare clocks
 $(LIB_DIR)/$(1)/block.stamp: FORCE | $(LIB_CELL_COPIES)
 	$$(call routed_layout,.def .spef)
-	$$(call content_stamp,constraints/$(2).sdc $(BLOCK_INPUTS),$(1))
+	$$(call content_stamp,$(CONSTRAINTS_DIR)/$(2).sdc $(BLOCK_INPUTS),$(1))
 
 $(LIB_DIR)/$(1)/signoff.tsv $(LIB_DIR)/$(1)/signoff.sdc $(LIB_DIR)/$(1)/arcs.tsv &: $(LIB_DIR)/$(1)/block.stamp
 	STEP=signoff OUT=$(LIB_DIR)/$(1) CORNER=$(3) CELL_LIBS=$(LIB_CELLS) LAYOUT=$(VIEWS_LAYOUT).def \
-	  SPEF=$(VIEWS_LAYOUT).spef SDC=constraints/$(2).sdc $(OPENROAD) -no_init -threads 4 -exit scripts/compare_liberty.tcl \
+	  SPEF=$(VIEWS_LAYOUT).spef SDC=$(CONSTRAINTS_DIR)/$(2).sdc $(OPENROAD) -no_init -threads 4 -exit scripts/compare_liberty.tcl \
 	  > $(LIB_DIR)/$(1)/signoff.log 2>&1 || { tail -20 $(LIB_DIR)/$(1)/signoff.log; exit 1; }
 	STEP=arcs OUT=$(LIB_DIR)/$(1) CORNER=$(3) CELL_LIBS=$(LIB_CELLS) LAYOUT=$(VIEWS_LAYOUT).def \
 	  SPEF=$(VIEWS_LAYOUT).spef $(OPENROAD) -no_init -threads 4 -exit scripts/compare_liberty.tcl \

@@ -114,7 +114,7 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 # worst setup slack over the outputs of each SLVT and LVT cell outside the clock tree and the spares

@@ -56,7 +56,7 @@ check-xcheck-bad:
 check-clock-slew: grade
 	@mkdir -p $(CHECKS_DIR)
 	status=0; for mode in $(CHECK_MODES); do \
-	  DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode OUT=$(CHECKS_DIR) \
+	  DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(CONSTRAINTS_DIR)/$$mode.sdc MODE=$$mode OUT=$(CHECKS_DIR) \
 	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clock_slew.tcl > $(CHECKS_DIR)/clock_slew_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(check_clock_slew|PASS|FAIL|Error)" $(CHECKS_DIR)/clock_slew_$$mode.log; \
 	done; exit $$status
@@ -163,7 +163,7 @@ check-grade: grade
 	@mkdir -p $(CHECKS_DIR)
 	status=0; for mode in $(CHECK_MODES); do \
 	  mkdir -p $(CHECKS_DIR)/grade_$$mode; \
-	  NETLIST=$(CHECK_NETLIST) TOP=solent_sic SDC=constraints/$$mode.sdc MODE=$$mode OUT=$(CHECKS_DIR)/grade_$$mode \
+	  NETLIST=$(CHECK_NETLIST) TOP=solent_sic SDC=$(CONSTRAINTS_DIR)/$$mode.sdc MODE=$$mode OUT=$(CHECKS_DIR)/grade_$$mode \
 	    $(STA) -no_init -exit scripts/check_grade.tcl > $(CHECKS_DIR)/grade_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(derate|transition|clock|PASS|FAIL|Error)" $(CHECKS_DIR)/grade_$$mode.log; \
 	done; exit $$status

@@ -1,0 +1,21 @@
+# leaf clock gates: at most 8 flops each, within 20 um in x plus y
+set gate_group_size 8
+set gate_group_span 20000
+
+# tree on M6 and M7 in LVT buffers
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set sink_cluster_size 16
+set sink_cluster_diameter 30
+set tree_buffer_distance 60
+
+# macro branches: a repeater beyond 60 um
+set repeater_reach 60000
+
+# the register tree is delayed until its mean arrival is within 12 ps of the core tree's
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_gap 12
+
+# repair margins after the tree
+set cts_setup_margin 5
+set cts_hold_margin 10

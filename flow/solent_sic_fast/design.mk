@@ -1,0 +1,29 @@
+# The faster grade is built from the patched copy of release 3.1, which its own design JSON names, at the
+# periods of its own constraints.
+DESIGN_JSON := flow/solent_sic_fast/design.json
+CONSTRAINTS_DIR := constraints/solent_sic_fast
+SYNTH_DIR := build/solent_sic_fast/synth
+SYNTH_SOURCE := build/solent_sic_fast/src/patch.log
+SYNTH_FOR_DELAY := 1
+LAYOUT_NETLIST := $(SYNTH_DIR)/solent_sic.v
+LAYOUT_SDC := $(CONSTRAINTS_DIR)/func.sdc
+BENCH_DESIGN := $(DESIGN_JSON)
+BENCH_DIR := build/solent_sic_fast/bench
+XCHECK_DESIGN := $(DESIGN_JSON)
+
+# the patched copy, applied with no fuzz
+FAST_PATCH := eco/clip_flag/clip_flag.patch
+FAST_COPIED := $(sort $(wildcard rtl/* tb/* models/*))
+
+build/solent_sic_fast/src/source.stamp: FORCE
+	$(call content_stamp,$(FAST_PATCH) $(FAST_COPIED))
+
+build/solent_sic_fast/src/patch.log: build/solent_sic_fast/src/source.stamp
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/models
+	cp --parents $(FAST_COPIED) $(@D)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(FAST_PATCH) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: fast-source
+fast-source: build/solent_sic_fast/src/patch.log
