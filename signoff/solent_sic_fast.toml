@@ -1,1 +1,81 @@
 include = "signoff/solent_sic_fast.limits.toml"
+design = "flow/solent_sic_fast/design.json"
+
+# the layout judged, routed by default; -D stage=place reads the placed netlist before routing
+[vars]
+stage = "threshold"
+
+[files]
+synth = "build/solent_sic_fast/synth/solent_sic.v"
+def = "build/solent_sic_fast/$stage/solent_sic.def"
+gds = "build/solent_sic_fast/gds/solent_sic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/solent_sic_fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/solent_sic_fast/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so scan_en gains loads and scan_out its drivers"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the register port ignores address bits 1:0, and every register is 16 bits wide, so the upper half of the write data and its two byte strobes are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]"]
+reason = "every write is answered OKAY, and a read OKAY or SLVERR, which differ only in bit 1"
+
+# the L's cell area and power, grown by a tenth for the cells and by the clock and 3% for the power
+[[goal]]
+figure = "cell_area_um2"
+max = 9480
+
+[[goal]]
+figure = "power_mw"
+max = 223.0
+
+[[fault]]
+name = "grade_no_aging"
+patch = "tests/faults/grade_no_aging.patch"
+command = "make BLOCK=solent_sic_fast check-grade"
+says = "FAIL grade: late cell_delay derate 1.0500 against 1.09"
+needs = ["build/solent_sic_fast/threshold/solent_sic.def", "build/solent_sic_fast/threshold/solent_sic.v"]
+
+[[fault]]
+name = "tap_writeback_late"
+patch = "tests/faults/tap_writeback_late_solent_sic_fast.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_ignores_data"
+patch = "tests/faults/clear_ignores_data_solent_sic_fast.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_ignores_valid"
+patch = "tests/faults/clip_ignores_valid_solent_sic_fast.patch"
+fails = "bench"
