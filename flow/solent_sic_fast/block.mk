@@ -18,3 +18,23 @@ $(BLOCK_BUILD)/place/check_floorplan_bad.txt: scripts/check_floorplan.tcl $(BLOC
 	! DEF=tests/cases/spares_one_near_lane.def CHECKS=spares TXREF_PINS=$(BLOCK_DIR)/txref_pins.txt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $@ 2>&1
 	grep -q "^FAIL spares: lane 0: 1 module on its gate within 21.6 um" $@
 	sed -n 's/^FAIL \(pins\|pin_order\|spares\)/expected failure: \1/p' $@
+
+# The faster grade takes the L's place in its chip, so its abstract must equal the L's but for the line that
+# names the tool, and a copy of the L's abstract with one pin moved by a track must fail the comparison.
+L_ABSTRACT := build/solent_sic/views/lef/solent_sic.lef
+FAST_ABSTRACT := $(BLOCK_BUILD)/views/lef/solent_sic.lef
+ABSTRACT_MATCH := $(BLOCK_BUILD)/views/lef/against_l.txt
+
+.PHONY: abstract-against-l
+abstract-against-l: $(ABSTRACT_MATCH)
+
+$(ABSTRACT_MATCH): FORCE | $(FAST_ABSTRACT)
+	$(MAKE) --no-print-directory BLOCK=solent_sic lef
+	sed '0,/RECT  48.672 0 48.696 0.084 ;/s//RECT  48.72 0 48.744 0.084 ;/' $(L_ABSTRACT) > $(@D)/l_pin_moved.lef
+	! cmp -s $(L_ABSTRACT) $(@D)/l_pin_moved.lef
+	! diff <(sed 1d $(L_ABSTRACT)) <(sed 1d $(@D)/l_pin_moved.lef) > $(@D)/against_l_bad.txt
+	echo "expected failure: the L's abstract with clk moved by one M5 track differs in $$(grep -c '^[<>]' $(@D)/against_l_bad.txt) lines"
+	diff <(sed 1d $(L_ABSTRACT)) <(sed 1d $(FAST_ABSTRACT)) > $@.diff || { head -20 $@.diff; echo "FAIL abstract: $(FAST_ABSTRACT) differs from $(L_ABSTRACT)"; exit 1; }
+	echo "PASS abstract: $(FAST_ABSTRACT) equals $(L_ABSTRACT) in outline, pins and obstructions, $$(grep -c '^  PIN' $(FAST_ABSTRACT)) pins" | tee $@
+
+views: abstract-against-l
