@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, and a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, and a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,23 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - low
      - Release 3.0 moved those pins onto their tracks before its release build. The check ran first on both released databases.
      - ``make check-pin-assignment`` on both released layouts (371 pins on the tracks of M4 and M5 on each, none off), on both changed layouts, and ``make check-pin-assignment-bad`` with a pin moved 12 nm off its track
+   * - K1
+     - A restructured stage selected by a parameter that only the faster grade's synthesis sets is never built by the bench, coverage or mutants, which read the design JSON, and the RTL check compares the layout with the unrestructured RTL. A design JSON copied from the changes of release 3.1 keeps the clock at 0.904224 ns, so the bench runs at the old period and the power check does not find the level's clock.
+     - high
+     - The level has its own design JSON (``flow/solent_sic_fast/design.json``), which names the patched copy's files and gives ``clk`` at 0.813802 ns and ``s_axil_aclk`` at 1.627604 ns. Synthesis, equivalence, the bench, coverage, mutants and every sign-off check read it. No stage was restructured, so it carries no define, and the released design JSON has none either.
+     - The whole sign-off of ``signoff/solent_sic_fast.toml``: bench, coverage, mutants, equivalence and rtl on the level's design JSON, and power on the workload run at 1228.8 MHz (215.98 mW); the released levels rebuilt to their sums (run record Release 4.0)
+   * - K2
+     - The plan judged the RTL route on placed timing. The L's flow repairs setup only after the tree, and the L placed at -92.8 ps with ideal clocks and closed at +21.3 ps, so at 813.802 ps every stage would trip a test of 5% taken at placement.
+     - medium
+     - A stage is restructured only on its slack after the tree and the repair on the global routes, corrected by the measured gap, or on its slack in the sign-off's report of the routed trial.
+     - The trial's table of stage slacks at SS on the sign-off's extraction, with the gap of -6.6 ps measured on it (run record Release 4.0). Every stage met the new clock, the worst by +23.9 ps, so no stage was restructured.
+   * - K3
+     - The plan took the L's worst path as about 880 ps against 790 ps. It is 855.8 ps against 789.4 ps, so seven stages miss by 44 to 67 ps at the L's cells, and skew across the lane would have to cascade by about 180 ps at SS and 100 ps at FF against a hold margin of +8.7 ps.
+     - medium
+     - The budget is restated with the seven stages. Skew is moved only where a neighbour has room, hold is read at SS and FF in both modes, and hold buffers count in the cell area.
+     - The trial's and the release layout's stage tables, the port skew of 16.9 ps, hold of +8.5 ps at FF and +20.8 ps at SS in both modes in the whole sign-off, and the cell area of 8,505.9 um2 with 3,803 hold buffers (305.9 um2) in the cell-class table (run record Release 4.0). No skew was moved.
+   * - K4
+     - The clip flag patch registers the clip from the full differences and both range tests in the residual stage's cycle, so a residual fix that saturates later makes the clip register the worst endpoint, and a rewrite near the patch's hunks makes it fail or apply with fuzz.
+     - medium
+     - The residual stage may change only so that ``difference_i`` and ``difference_q`` arrive earlier, with ``saturate()``, the result stage and the patch's context lines unchanged, and the patch is applied with ``--fuzz=0``.
+     - The level's patched copy is built with ``patch --fuzz=0`` (``make fast-source``, in CI). The residual stage was not changed. The clip register's slack stands beside the residual stage's: +72.9 and +49.4 ps on the trial, +2.0 and +1.5 ps on the release layout (run record Release 4.0)

@@ -1373,3 +1373,39 @@ The clip register is a spare flop beside the detects, fed by one AOI22 whose inp
      - M2 to M4, 110 um, and 21 um for the old data bit to its inverter
 
 New wire is the length of the new nets and of the branches of tapped nets, read from the changed and released DEFs of the release build: 327 um on the L and 388 um on the derivative. The nets of the module ties that lose pins are routed again on M2 to M4 as well, within their modules. The change stage lists every changed net with its load, wire, slew at SS and the slack through it before and after (``nets.txt``), and the run record keeps the tapped nets of both blocks. Each mapping names one tap pin of its own. On the derivative the branch of ``_08048_`` starts from its flop's QN, since the nearest pin left no room for a second via beside a neighbour's wire end, and on the L the branch of ``_17936_`` starts from its driver, since from the nearest pin it ended one end-of-line space from the net's own old wire.
+
+Faster grade
+------------
+
+``solent_sic_fast`` is the L at 1228.8 MHz, built from the patched copy of release 3.1 by a netlist of its own, and it takes the L's place in the first SoC's next spin. Its outline, core, pins, written pin assignment, transmit pin order, macro columns, halos, strips, power grid, spare grid, clock tree and scan are the L's, so its abstract equals the L's. Its files are ``flow/solent_sic_fast/``: ``design.json`` and ``design.mk`` (the sources, constraints and synthesis of the level), ``floorplan.tcl`` and ``clock.tcl`` (copies of the L's), ``setup.tcl`` (the L's outline, spare and density rules, with the derivative's extraction), ``eco.tcl`` (the derivative's repair after routing), ``threshold.tcl`` (its floor), ``block.mk``, and links to the L's ``txref_pins.txt`` and ``pin_assignment.txt``. Its constraints are ``constraints/solent_sic_fast/``, whose mode func sets the periods of 813.802 and 1627.604 ps with setup uncertainties of 24.415 and 48.829 ps and the same shares of each period for the port budgets as the L's, and whose mode shift is the L's.
+
+What differs from the L
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - The L
+     - The faster grade
+     - Reason
+   * - Synthesis
+     - at the default effort, for 904.224 ps
+     - for delay, for 813.802 ps
+     - The multiplier, its carry-propagate add and the lane accumulator set the slack, and their depth comes from synthesis. For delay the netlist also came out smaller: 41,693 cells and 9,873.3 um2 against 43,048 cells and 9,974.9 um2 at the default effort, both for the new clock.
+   * - Extraction of the routed layout
+     - the router's own
+     - the hand-off SPEF's, as the derivative's
+     - With the router's extraction the trial read 6.6 ps below the sign-off. On the hand-off extraction the threshold stage read +0.11 ps where the sign-off read +0.09 ps.
+   * - Repair after routing
+     - limits and hold where they fail
+     - the derivative's: limits, sizing up to the floor, drive strength given back on paths with over 60 ps, hold repaired at the ends under +9.0 ps
+     - The trial with the L's stage left 291 slew limits of up to 80.5 ps on the hand-off extraction for the threshold stage.
+   * - Threshold floor
+     - +17.70 ps
+     - +0.1 ps
+     - The limit of 0 ps, the gap of -0.02 ps measured on the release layout, and 0.1 ps for the rounding of the reports. The floor is held alone, so the stage returns every cell that the clock does not need to a higher threshold.
+
+The tree is the L's: leaf gates of at most 8 flops within 20 um, the tree on M6 and M7 in LVT buffers every 60 um, each macro's clock taken above the leaf drivers of its input flops, and the register tree balanced against the core tree within 12 ps. No clock arrival is moved for timing, since every stage met the new clock without borrowing (run record Release 4.0). The route stage keeps the L's reserve on the layers (0.25 on M2 to M5, 0.15 on M6 and M7), and global routing of the release layout ends with no gcell edge over capacity, so the three edges that the L leaves on M6 do not recur here.
+
+The L's floorplan check applies unchanged (``make check-floorplan BLOCK=solent_sic_fast``): utilization 52.2% at the floorplan, quarters at 51.0%, 51.8% and 54.0% at the first placement, 31 chains of at most 272 flops, and two to five modules on each lane's gate within 21.6 um of its logic, with the register port module 4.7 um from its farthest address flop (the level's floorplan and placement logs). ``make views BLOCK=solent_sic_fast`` holds the level's abstract equal to the L's, line by line but for the line that names the tool, and sees a copy of the L's abstract with ``clk`` moved by one M5 track fail.

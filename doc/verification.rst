@@ -98,6 +98,8 @@ Not covered: a clip at the edges of a clear that a register reset cuts, a frame 
 
 The change's sign-off runs the patched bench in Verilator, coverage and mutants on the patched RTL, and two planted faults: a clip that ignores the result valid, which the bench catches, and a spare input moved to another signal in the changed layout, which equivalence catches. Six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run (run record Release 3.1).
 
+The faster grade ``solent_sic_fast`` of release 4.0 runs the patched bench of release 3.1 unchanged, from its own design JSON, so every run applies the new periods of 0.813802 and 1.627604 ns. It is judged by the same rules: bit-exact against the model, exactly 36 cycles between output words in the sustained workload, and latencies of 50 and 45 cycles from an accepted input word to ``tvalid``. Its sign-off runs the bench on its RTL and netlists, coverage and mutants on the patched copy, and the L's planted faults on that copy: a grade set-up without aging, a tap write-back one cycle late, a status clear that ignores the write data and a clip that ignores the result valid.
+
 Results
 -------
 
@@ -136,6 +138,12 @@ Results
      - whole sign-off of release 2.0 (run record Release 2.0)
    * - Planted faults of release 2.0
      - grade set-up without aging caught by the grade check, tap write-back one cycle late caught by ``readback``, a clear that ignores the write data caught by ``stalls``
+     - same run
+   * - Bench, coverage and mutants of the faster grade at 1228.8 MHz
+     - bench pass, 12 runs, ``cycles_per_sample`` 36, latencies 50 and 45 cycles, cancellation 20.7 dB; 98.8% of lines, 97.9% of branches; mutants 28 of 30 and 18 of 20
+     - whole sign-off of ``signoff/solent_sic_fast.toml`` (run record Release 4.0)
+   * - Planted faults of the faster grade
+     - all four caught: the grade check, and the bench for the late write-back, the clear without its data bit and the clip without the result valid
      - same run
    * - Random start states
      - all 144 runs pass: every run from random starts (``+verilator+rand+reset+2``) and from all ones (``+verilator+rand+reset+1``), seeds 1 to 6
