@@ -1386,6 +1386,122 @@ Its obstruction check passed on M1 to M8. The first pass, with the kit's technol
 
 The widest gap is again the hold of ``s_axil_araddr[10]``, where the view is 14.50 ps more pessimistic than the block at SS, and the widest at the outputs is ``scan_out[18]``. The limits are those of the L, at most 8 ps optimistic and 27.1 ps pessimistic. The summary of ``reports/timing_func.rpt`` gives 21.4 ps of setup at SS and 8.7 ps of hold at FF, and that of ``reports/timing_shift.rpt`` 5,330.1 ps and 9.2 ps, where the whole sign-off reads +21.4 ps and 8.7 ps in mode func and 5,325.2 ps and 8.7 ps in mode shift.
 
+Faster grade solent_sic_fast
+----------------------------
+
+``solent_sic_fast`` is the L closed at 1228.8 MHz for the first SoC's next spin, whose DSP subsystem runs on one clock of ten times the 122.88 MHz reference. It has the function of release 3.1, STATUS bit 1 included, and the L's outline, edges, pins and notch pin order, so it takes the L's place in that chip with the same abstract and new timing views. A sample at 30.72 Msps spans 40 core cycles, of which the block uses 36, and the sustained rate stays at one sample every 36 core cycles, so the block accepts up to 34.13 Msps at this clock. The figures of this section come from the level's release layout (run record Release 4.0): its whole sign-off, its own checks with ``BLOCK=solent_sic_fast`` and ``make views BLOCK=solent_sic_fast`` on the same layout.
+
+What the chip team gets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against the L
+   * - Abstract (``lef/solent_sic.lef``)
+     - The same: ``make views`` holds it equal to the L's line by line, but for the line that names the tool, with the outline, the 373 pins and the obstructions
+   * - Pin order of the notch edges and pin table
+     - The same: 371 of 371 ports on their assigned edge, offset and layer, the 66 transmit reference pins in the written order of ``flow/solent_sic/txref_pins.txt``
+   * - Timing views (``lib/solent_sic_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``, ``_shift_ss.lib``)
+     - New, at the new clocks, each within the limits on its 958 arcs
+   * - Constraints (``sdc/solent_sic.func.sdc``, ``solent_sic.shift.sdc``)
+     - New in mode func (the periods below), the L's in mode shift
+   * - Netlists and scan chains
+     - New: 56,488 standard cells and 22 macros, 31 chains over 8,311 flops, 151 to 272 long
+   * - Parasitics (``spef/solent_sic.spef``)
+     - New
+   * - Spare-cell map
+     - New: 50 modules of 17 cells on the L's grid and rules
+   * - Reports
+     - New: timing of both modes at every corner, static IR drop (``VDD`` 1.55%, ``VSS`` 1.64% against 2.0%), trunk share (98.8% of 7,073.2 um on M6 and M7) and clock-pin transition (46.4 ps worst at SS)
+
+A chip that takes the faster grade replaces the L's netlist, parasitics, timing views and constraints with these, and keeps its placement of the block, its abstract and its connections to the notch.
+
+Clocks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+   * - ``clk``
+     - 813.802 ps (1228.8 MHz), setup uncertainty 24.415 ps, hold 8 ps
+     - 10 ns
+   * - ``s_axil_aclk``
+     - 1627.604 ps (614.4 MHz), the core clock divided by two outside the block, rising edges aligned with ``clk`` at the pins, setup uncertainty 48.829 ps, hold 8 ps
+     - 10 ns, in phase with ``clk``
+
+The mean insertion delay of ``clk`` at its registers is 250.5 ps at SS, 185.2 ps at TT and 148.9 ps at FF, and that of ``s_axil_aclk`` 259.5, 191.8 and 151.8 ps, so the register tree lies within 9 ps of the core tree at every corner (whole sign-off). Port skew at the port registers is 16.9 ps against 40.7 ps.
+
+Port timing
+^^^^^^^^^^^
+
+The port budgets keep their shares of the new periods: 35% of 813.802 ps for the transmit reference, 40% for the receive ports, the core reset and scan, and 55% of 1627.604 ps for the register port.
+
+.. list-table:: Worst slack of the port paths by interface beyond the budgets, mode func, ``reports/timing_func.rpt`` of ``make views``
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - Ports
+     - Setup at SS
+     - Hold at FF
+   * - Transmit reference
+     - In
+     - 65
+     - 214.4 ps
+     - 15.1 ps
+   * - Transmit reference
+     - Out
+     - 1
+     - 231.1 ps
+     - 98.5 ps
+   * - Receive in
+     - In
+     - 65
+     - 52.8 ps
+     - 18.4 ps
+   * - Receive in
+     - Out
+     - 1
+     - 294.9 ps
+     - 54.2 ps
+   * - Cancelled receive out
+     - In
+     - 1
+     - 112.9 ps
+     - 31.7 ps
+   * - Cancelled receive out
+     - Out
+     - 65
+     - 258.7 ps
+     - 49.7 ps
+   * - Register port
+     - In
+     - 66
+     - 327.8 ps
+     - 10.0 ps
+   * - Register port
+     - Out
+     - 41
+     - 431.5 ps
+     - 57.7 ps
+   * - Core reset and scan
+     - In
+     - 33
+     - 181.0 ps
+     - 10.5 ps
+   * - Core reset and scan
+     - Out
+     - 31
+     - 132.6 ps
+     - 43.4 ps
+
+The least setup slack of the ports, 52.8 ps at SS, is that of ``s_axis_rxin_tvalid`` into the ready flop of the receive buffer, and the least hold slack, 10.0 ps at FF, is on the register port's inputs. In mode shift the port paths keep at least 5,297.3 ps of setup at SS and 9.9 ps of hold at FF (``reports/timing_shift.rpt``).
+
 Limits of the hand-off
 ----------------------
 
