@@ -59,6 +59,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--view', required=True)
     parser.add_argument('--block', required=True, help='port paths of the block, port delays on the bare clock')
+    parser.add_argument('--against', default='block', help='what the block paths are, in the table')
+    parser.add_argument('--moved', action='store_true', help='list every arc that differs by 0.01 ps or more')
     parser.add_argument('--model', required=True, help='the same paths through the view')
     parser.add_argument('--signoff-block', help='port paths of the block under its sign-off constraints')
     parser.add_argument('--signoff', help='folder of the sign-off timing of this mode and corner')
@@ -80,13 +82,18 @@ def main():
     block = read_paths(args.block)
     model = read_paths(args.model)
     for key in sorted(set(block) - set(model)):
-        failures.append(f'{key[0]} has a {CHECKS[block[key][0], key[1]]} path in the block and none in the view')
+        failures.append(f'{key[0]} has a {CHECKS[block[key][0], key[1]]} path in the {args.against} '
+                        'and none in the view')
     for key in sorted(set(model) - set(block)):
-        failures.append(f'{key[0]} has a {CHECKS[model[key][0], key[1]]} path in the view and none in the block')
+        failures.append(f'{key[0]} has a {CHECKS[model[key][0], key[1]]} path in the view '
+                        f'and none in the {args.against}')
+    moved = []
     for (port, side) in sorted(set(block) & set(model)):
         direction = block[port, side][0]
         difference = arc(direction, side, *model[port, side][1:]) - arc(direction, side, *block[port, side][1:])
-        note(interface(port), CHECKS[direction, side], 'block', OPTIMISTIC[direction, side] * difference, port)
+        note(interface(port), CHECKS[direction, side], args.against, OPTIMISTIC[direction, side] * difference, port)
+        if abs(difference) >= 0.005:
+            moved.append((port, CHECKS[direction, side], OPTIMISTIC[direction, side] * difference))
 
     # output slacks against the sign-off, with the view's arrival under the block's sign-off required time
     if args.signoff:
@@ -116,7 +123,8 @@ def main():
                     view_slack = required - arrival if side == 'max' else arrival - required
                     note(interface(port), CHECKS[direction, side], 'sign-off', view_slack - signoff[port, side], port)
 
-    print(f'liberty {args.view}: the view against the block and the sign-off, in ps')
+    references = 'the block and the sign-off' if args.against == 'block' else f'the {args.against}'
+    print(f'liberty {args.view}: the view against {references}, in ps')
     print(f'positive where the view promises more slack, within {OPTIMISM_LIMIT:.1f} optimistic '
           f'and {PESSIMISM_LIMIT:.1f} pessimistic')
     print(f'{"interface":<12} {"check":<23} {"against":<9} {"ports":>5} {"high":>7} {"low":>7}  worst port')
@@ -130,6 +138,10 @@ def main():
                             f'past {PESSIMISM_LIMIT:.1f} ps')
     if not rows:
         failures.append('no port arc was compared')
+    if args.moved:
+        print(f'arcs that moved against the {args.against}: {len(moved) or "none"}')
+        for port, check, optimism in moved:
+            print(f'moved {port:<26} {check:<23} {optimism:>+8.2f}')
 
     for failure in failures:
         print(f'FAIL liberty {args.view}: {failure}')
