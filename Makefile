@@ -84,8 +84,11 @@ VIEWS_SIGNOFF := build/signoff/$(BLOCK)
 VIEWS_DIR := $(BLOCK_BUILD)/views
 include flow/views.mk flow/handoff.mk
 
+# the views of the block's change of release 3.1 follow those of its base
 .PHONY: views
-views: lef liberty netlists spef sdc pin-table spare-map reports
+VIEW_TARGETS := lef liberty netlists spef sdc pin-table spare-map reports
+views: $(VIEW_TARGETS) clip-flag-views
+include flow/clip_flag_views.mk
 
 # sign-off constraints and taps before routing
 EARLY_LAYOUT ?= build/synth/solent_sic.v
