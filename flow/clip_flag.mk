@@ -56,11 +56,18 @@ $(CLIP_BUILD)/gds/solent_sic.gds: $(CLIP_BUILD)/eco/solent_sic.def flow/gds.py
 
 clip-flag-gds: $(CLIP_BUILD)/gds/solent_sic.gds
 
-# a picture of the changed layout
+# a picture of the changed layout, and one of the changed nets over it
 $(CLIP_BUILD)/gds/solent_sic.png: $(CLIP_BUILD)/eco/solent_sic.def flow/picture.tcl
 	$(call layout_picture,$<)
 
-clip-flag-picture: $(CLIP_BUILD)/gds/solent_sic.png
+# The highlight is drawn only by the gui, which waits for input after an error, so the run has a time limit.
+$(CLIP_BUILD)/gds/changed_nets.png: $(CLIP_BUILD)/eco/solent_sic.def flow/change_picture.tcl
+	DEF=$< CHANGES=$(CLIP_BUILD)/eco/changes.txt PICTURE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 $(OPENROAD) -no_init -gui flow/change_picture.tcl < /dev/null > $(@D)/change_picture.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/change_picture.log; exit 1; }
+	@grep "^change_picture:" $(@D)/change_picture.log
+
+clip-flag-picture: $(CLIP_BUILD)/gds/solent_sic.png $(CLIP_BUILD)/gds/changed_nets.png
 
 # the patched testbench on the patched RTL
 clip-flag-bench: $(CLIP_BUILD)/design.json
