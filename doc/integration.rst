@@ -359,7 +359,7 @@ Output clip flag (release 3.1)
 
 Release 3.1 adds STATUS bit 1, RXOUT_CLIP, to both blocks as a change in M2, M3, M4 and the cuts V1 to V3 of their released layouts, built from spare cells. RXOUT_CLIP is set when the residual unit saturates a cancelled sample of either branch, I or Q, and cleared by a write to 0x010 with ``s_axil_wstrb[0]`` and ``s_axil_wdata[1]`` set and by a core reset. Each bit of STATUS is cleared by its own data bit alone. The edges at which each event acts are given in Solent-SIC interface, section Output clip flag. In releases 1.0 to 3.0 the bit reads zero, so a driver that writes 0x2 to clear is harmless on every release.
 
-No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 changes, so each change drops into its chip in place of its base, with the same abstract, the same pin order and the same port timing: no changed net lies on a path from or to a port. The masks of M1 and of M5 and up are those of the release. The change takes four modules of the L and six of the derivative (Solent-SIC floorplan, section Output clip flag), and the spare map of the base gives the rest.
+No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 changes, so each change drops into its chip in place of its base, with the same abstract and the same pin order. No changed net lies on a path from or to a port, although new wires beside a few port paths and clock nets move their timing by a few picoseconds at most (section Views of release 3.1). The masks of M1 and of M5 and up are those of the release. The change takes four modules of the L and six of the derivative (Solent-SIC floorplan, section Output clip flag), and the spare map of the base gives the rest.
 
 .. list-table:: Spare cells taken by release 3.1
    :header-rows: 1
@@ -390,7 +390,77 @@ No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 c
      - ``c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d``
      - ``4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01``
 
-Both were built by the release build of release 3.1, which also rebuilt each base to its released sums (run record Release 3.1). Each change misses the setup goal of its base: the gate that qualifies the clip loads the two detect nets, which lie on the residual stage's worst paths, and the worst setup slack at SS falls to +19.5 ps on both against +21.2 ps (run record Release 3.1). The core clock still meets timing with that slack, so the figures that the chip sees at the ports do not change.
+Both were built by the release build of release 3.1, which also rebuilt each base to its released sums (run record Release 3.1). Each change misses the setup goal of its base: the gate that qualifies the clip loads the two detect nets, which lie on the residual stage's worst paths, and the worst setup slack at SS falls to +19.5 ps on both against +21.2 ps (run record Release 3.1). The core clock still meets timing with that slack, and every port keeps its budget.
+
+Views of release 3.1
+^^^^^^^^^^^^^^^^^^^^
+
+A chip that takes a change keeps the abstract, pin order and constraints of the base. In its flat timing and gate simulation it replaces the netlist and parasitics of the base with those of the change, and timing with views takes the change's Liberty. ``make views`` builds the views of each block's change after those of its base, with the targets and guards of section Views, into ``build/solent_sic/clip_flag/views/`` and ``build/solent_sic_r/clip_flag/views/``. They are made from the changed layout (``build/BLOCK/clip_flag/eco/solent_sic``) and the change's sign-off run (``build/signoff/BLOCK_clip_flag``), and each is held to the base's view.
+
+.. list-table:: What each block of release 3.1 hands over, against its base
+   :header-rows: 1
+
+   * - View
+     - Against the base
+     - Held to
+   * - Abstract
+     - The same
+     - The base's abstract, pin by pin
+   * - Pin table and the written pin order
+     - The same
+     - The base's pin table, line by line
+   * - Constraints
+     - The same commands, except the reference registers named below
+     - The base's constraints, command by command
+   * - Netlists
+     - Changed, with the same cells
+     - The place stage's stitch list, through the chain list
+   * - Parasitics
+     - Changed
+     - The timing reports
+   * - Spare-cell map
+     - Changed by the cells of table Spare cells taken by release 3.1
+     - The change's mapping (``flow/BLOCK/clip_flag.tcl``), and the base's map for every other cell
+   * - Timing views
+     - Changed by less than 4 ps, with every moved arc listed in ``compare/liberty_VIEW.txt``
+     - The base's views, within 8 ps optimistic and 27.1 ps pessimistic
+   * - Scan chain list
+     - The same, since each spare flop that a change takes keeps its place in its chain
+     - The base's list, line by line
+   * - Masks
+     - M2, M3, M4, V1, V2 and V3 to be cut again
+     - The released GDS (``make check-masks``)
+
+The abstract, pin table, chain list and constraints must equal the base's, and a difference fails ``make views``. Each of these comparisons, and those of the spare map and the timing views, fails as expected on a copy of the base's view with one item moved (``tests/cases/view_moved.py``) or on one arc of a lone cell moved by 30 ps (``tests/cases/liberty_arc_moved.tsv``). The figures below come from ``make views`` and ``make views BLOCK=solent_sic_r`` at commit 18a4223 (run record Release 3.1).
+
+.. list-table:: Views of the changes, ``make views`` at commit 18a4223
+   :header-rows: 1
+
+   * - Figure
+     - ``solent_sic_clip_flag``
+     - ``solent_sic_r_clip_flag``
+   * - Spare cells taken
+     - 24 of 780 in 4 modules
+     - 27 of 750 in 6 modules
+   * - Timing view arcs moved at SS, of 686
+     - 635, the most on ``s_axil_rresp[1]`` (3.97 ps later) and ``scan_out[7]`` (0.92 ps)
+     - 239, the most on ``s_axil_rready`` (0.76 ps more setup slack, 0.56 ps less hold slack)
+   * - Mean clock arrivals in the constraints' header
+     - Up to 0.1 ps later than the base's
+     - Up to 0.1 ps later than the base's
+   * - Reference registers that differ
+     - ``s_axil_aclk`` in mode shift: ``u_regs.read_address[1]``, where the base names ``u_regs.read_error``
+     - Mode func: ``g_lane[0].u_lane.u_cmul.bc_low[8]`` for ``clk`` and ``u_regs.read_address[4]`` for ``s_axil_aclk``, where the base names ``g_lane[0].u_lane.u_cmul.conjugate_q`` and ``u_regs.read_address[5]``
+   * - Worst port slack of each interface, timing report
+     - Within 0.3 ps of the base's at every corner
+     - Within 0.3 ps of the base's at every corner
+   * - Setup at SS and hold at FF, mode func, timing report
+     - +19.5 ps and +8.7 ps
+     - +19.5 ps and +8.7 ps
+
+Most arcs move by about 0.1 ps, as the clock arrivals do. The clock-to-output arcs of ``s_axil_rresp[1]`` on the L move most, because the net into its output buffer gains capacitance beside the new wires at the register port.
+
+The constraints take as the reference of each clock's port delays the register nearest its mean arrival at every corner (section Port timing). The new wires move the mean arrivals by up to 0.1 ps, and the nearest register changed on both blocks, so the constraints comparison fails there and the miss stands in tb/pending. Every other command of both modes, each port budget among them, is the base's. The registers that the base's constraints name are cells of each change as well, since no cell was added, removed or renamed.
 
 Spare cells
 -----------

@@ -295,6 +295,6 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - 8,616 and 8,422
      - ``release_3_1.rst``
 
-The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF FAIL on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. ``solent_sic_r_clip_flag.png`` is the routed layout of the derivative's change. ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF FAIL on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. ``solent_sic_clip_flag.png`` and ``solent_sic_r_clip_flag.png`` mark the new, tapped and rerouted nets of each change of release 3.1 over its routed layout (``make clip-flag-picture``, commit 9c10418). ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
 
 The layout stages run in the router with 8 threads, the floorplan, placement and threshold stages with 4. From an empty build folder, synthesis takes under a minute and the layout to GDS about 4 minutes, and a whole sign-off run about 16 minutes.

@@ -1,7 +1,7 @@
 Release 3.1
 ===========
 
-Release 3.1 adds STATUS bit 1, RXOUT_CLIP, to the L of release 2.0 and to the rectangle of release 3.0 as a change in their metal layers, built from their own spare modules. The change may re-cut M2, M3, M4, V1, V2 and V3 alone. This record keeps the readings that chose the mapping, the three mappings that were tried against the setup goal, the sign-off of both changes and what stays open.
+Release 3.1 adds STATUS bit 1, RXOUT_CLIP, to the L of release 2.0 and to the rectangle of release 3.0 as a change in their metal layers, built from their own spare modules. The change may re-cut M2, M3, M4, V1, V2 and V3 alone. This record keeps the readings that chose the mapping, the three mappings that were tried against the setup goal, the sign-off of both changes, their hand-off views and what stays open.
 
 Method
 ------
@@ -533,10 +533,70 @@ The slack through a tapped net is that of the worst path through its driver, on 
      - 1189.4
      - 1121.4
 
+Views of the changes
+--------------------
+
+.. image:: solent_sic_clip_flag.png
+
+.. image:: solent_sic_r_clip_flag.png
+
+The pictures mark the changed nets of the L (51: 21 new, 21 tapped and 9 that a moved pin left) and of the derivative (55: 24, 20 and 11) over each routed layout in grey, new nets in red, tapped nets in yellow and the nets that a pin left in cyan, most of them module ties (``make clip-flag-picture``, commit 9c10418).
+
+``make views`` and ``make views BLOCK=solent_sic_r`` at commit 18a4223 built the views of both bases and both changes from the layouts of the release build, whose sums are unchanged, and read each back as for the bases. Each change's views are made from its changed layout and its sign-off run, into ``build/BLOCK/clip_flag/views/``, and held to its base's views (``compare/`` in that folder). Every new comparison first failed as expected on a copy of the base's view with one item moved: a pin of the abstract one pitch along x, the first port of the pin table one track along its edge, the first input delay 1 ps later, the first two flops of chain 0 swapped, a spare map with one more inverter taken, and one setup arc of a lone cell 30 ps lower.
+
+.. list-table:: Views of the changes against their bases (``make views``, commit 18a4223)
+   :header-rows: 1
+
+   * - View
+     - ``solent_sic_clip_flag``
+     - ``solent_sic_r_clip_flag``
+   * - Abstract
+     - Equal to the base's, 373 pins; read back against the changed DEF in both passes
+     - Equal, 373 pins; read back in both passes
+   * - Pin table
+     - Equal, 371 of 371 ports at their assigned places
+     - Equal, 371 of 371
+   * - Constraints, mode func
+     - Commands equal
+     - Differ: the 738 port delays name other reference registers
+   * - Constraints, mode shift
+     - Differ: the 214 port delays of ``s_axil_aclk`` name another reference register
+     - Commands equal
+   * - Scan chain list
+     - Equal, 31 chains over 8,312 flops
+     - Equal, 31 chains over 8,308 flops
+   * - Spare map
+     - 24 cells taken in ``spare_0_1``, ``spare_0_2``, ``spare_2_1`` and ``spare_register_port``, the cells that the mapping connects, and every other module as in the base
+     - 27 cells in the six modules of the mapping, as it connects them
+   * - Timing views against the base's
+     - All four within the limits, 635 of 686 arcs moved at SS, the most by 3.97 ps
+     - All four within the limits, 239 of 686 arcs moved at SS, the most by 0.76 ps
+   * - Timing views against the changed block and its sign-off
+     - All four pass on 958 arcs
+     - All four pass on 958 arcs
+   * - Netlists
+     - 58,262 standard cells and 22 macros, as the base
+     - 56,053 standard cells and 22 macros, as the base
+   * - Timing reports, mode func
+     - +19.5 ps of setup at SS, +8.7 ps of hold at FF
+     - +19.5 ps, +8.7 ps
+   * - Clock-pin transition and trunk
+     - 45.2 ps at SS, 98.8% on M6 and M7
+     - 46.1 ps at SS, 98.8%
+   * - IR report of the sign-off run
+     - VDD 1.40%, VSS 1.48%
+     - VDD 1.25%, VSS 1.36%
+
+The abstract of a change lists ``VDD`` and ``VSS`` first, because the changed layout is read back from DEF, so the abstracts are compared pin by pin in any order. Every other line is the base's.
+
+Most timing arcs move by about 0.1 ps, as the mean clock arrivals do. On the L the clock-to-output arcs of ``s_axil_rresp[1]`` move most, 3.97 ps later at SS (2.49 ps at TT and 1.68 ps at FF), because the net into its output buffer, ``net92295``, gains 0.6 fF beside the new wires at the register port (4.00 to 4.60 fF in the views' SPEF). ``scan_out[7]`` follows with 0.92 ps. On the derivative the widest are ``s_axil_rready`` (0.76 ps more setup slack and 0.56 ps less hold slack), ``m_axis_rxout_tdata[46]`` and ``s_axil_awready`` (0.52 and 0.51 ps later) and ``scan_in[17]`` (0.50 ps less hold slack). Each moved arc is listed in ``compare/liberty_VIEW.txt``.
+
+The constraints take as the reference of each clock's port delays the register nearest the clock's mean arrival at every corner. The new wires move the mean arrivals by up to 0.1 ps (``s_axil_aclk`` from 277.7 to 277.8 ps at SS on the L in mode func), and among several thousand registers the nearest changes on such a step. On the L in mode shift the register port's reference moved from ``u_regs.read_error`` to ``u_regs.read_address[1]``. On the derivative in mode func the core clock's moved from ``g_lane[0].u_lane.u_cmul.conjugate_q`` to ``g_lane[0].u_lane.u_cmul.bc_low[8]``, and the register port's from ``u_regs.read_address[5]`` to ``u_regs.read_address[4]``. Every other command of both modes, each port budget among them, is the base's. The constraints comparison fails on these lines, so both runs of ``make views`` end with an error, and the miss stands in tb/pending. The registers that the base's constraints name are cells of each change as well, since no cell was added, removed or renamed.
+
 Not checked or left open
 ------------------------
 
 - The setup goal of both changes (above, tb/pending).
 - The frozen check's M1 item (tool, tb/pending), with the mask comparison standing in.
-- The hand-off views were not rebuilt for the changes. No changed net lies on a path from or to a port, and no pin or cell moved, so the views of the bases describe the changes' ports.
+- The constraints of each change name other reference registers than the base's (above, tb/pending).
 - The mutant draw of the sign-off took no mutant in the new logic, so the hand mutations above stand for it.

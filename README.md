@@ -5,13 +5,16 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 - `solent_sic`, on an L-shaped outline whose northeast quarter holds the transmit front end of the first SoC, as released in 2.0;
 - `solent_sic_r`, the derivative on a rectangle of 168.264 by 125.82 um that sits directly south of the transmit front end of a second SoC, new in release 3.0.
 
-| `solent_sic` | `solent_sic_r` |
-|---|---|
-| ![Routed layout of solent_sic](runs/solent_sic_routed.png) | ![Routed layout of solent_sic_r](runs/solent_sic_r_routed.png) |
+| Block | Released layout | Release 3.1, changed nets marked |
+|---|---|---|
+| `solent_sic` | ![Routed layout of solent_sic](runs/solent_sic_routed.png) | ![Changed nets of solent_sic_clip_flag](runs/solent_sic_clip_flag.png) |
+| `solent_sic_r` | ![Routed layout of solent_sic_r](runs/solent_sic_r_routed.png) | ![Changed nets of solent_sic_r_clip_flag](runs/solent_sic_r_clip_flag.png) |
+
+In the pictures of release 3.1 (`make clip-flag-picture`, `flow/change_picture.tcl`, at commit 9c10418) the new nets are red, the tapped nets yellow and the nets that a moved pin left cyan, most of them spare module ties, over the routed layout in grey.
 
 Release 3.1 adds STATUS bit 1, RXOUT_CLIP, a sticky flag of a clipped output sample, to both released layouts as a change in M2, M3, M4 and the cuts V1 to V3 alone, built from their spare cells (doc/floorplan.rst, section Output clip flag; runs/release_3_1.rst). The change is a patch in `eco/clip_flag/` applied to a copy of the sources, and a script on each routed release database; the bases rebuild to the sums of releases 2.0 and 3.0.
 
-Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder (the build of commit 704d296, runs/release_3_1.rst), rebuilt both bases to their released sums and ended SIGNOFF PASS for `signoff/solent_sic.toml` and `signoff/solent_sic_r.toml`, SIGNOFF OPEN for both changes with the two open items above, and every own check passing on all four layouts.
+Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder (the build of commit 704d296, runs/release_3_1.rst), rebuilt both bases to their released sums and ended SIGNOFF PASS for `signoff/solent_sic.toml` and `signoff/solent_sic_r.toml`, SIGNOFF OPEN for both changes with the two open items above, and every own check passing on all four layouts. `make views` and `make views BLOCK=solent_sic_r` at commit 18a4223 built the views of both bases and both changes, read each back and held each change's views to its base's: the abstract, pin table and scan chain list are the base's, the timing views lie within the limits of the base's with every moved arc listed, and the spare maps show the cells of the mapping taken. The constraints of each change name another register for the mean clock arrival than the base's, so that comparison fails (tb/pending, runs/release_3_1.rst).
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
@@ -96,14 +99,15 @@ Utilization is the area of the standard cells (without taps, fill and decaps) an
 
 Closed, on both bases: every check of the sign-off command and every goal (the faults planted for the block included: a grade set-up without aging, a tap write-back one cycle late and a status clear that ignores the write data), and every own check, rebuilt from an empty build folder; the leakage target; the locked testbench (12 runs, bit-exact against the reference model, coverage 98.8% of lines and 97.8% of branches, 28 of 30 and 18 of 20 mutants caught, the four survivors unobservable at the ports); equivalence of each block's placed netlist with the RTL in CI; the Liberty lists and their check; every pin on its track; the hand-off views of both blocks, each read back (doc/integration.rst, section Views).
 
-Closed, on both changes: the patched bench on the patched RTL (12 runs, with cases at each limit of each part of each branch, a clip of branch 0 alone at both register phases, clears of each bit, a clip and a clear at one edge, and each reset), coverage and mutants on the patched RTL, six hand mutations of the new logic each caught, equivalence of the changed layout with the patched synthesis, both planted faults caught, no cell added, removed, moved or resized, no net rerouted beyond those whose pins change, six masks cut again, and every other check of the sign-off command and every own check.
+Closed, on both changes: the patched bench on the patched RTL (12 runs, with cases at each limit of each part of each branch, a clip of branch 0 alone at both register phases, clears of each bit, a clip and a clear at one edge, and each reset), coverage and mutants on the patched RTL, six hand mutations of the new logic each caught, equivalence of the changed layout with the patched synthesis, both planted faults caught, no cell added, removed, moved or resized, no net rerouted beyond those whose pins change, six masks cut again, every other check of the sign-off command and every own check, and the hand-off views, each read back, with the abstract, pin table, chain list, spare map and timing views held to the base's.
 
 Open, listed in tb/pending:
 - Both changes miss the setup goal, by 1.7 ps. The AOI22 that qualifies the clip loads both detect nets, which drive the saturation multiplexers on the residual stage's worst paths, and no spare module stands beside them. Three mappings were tried (runs/release_3_1.rst).
 - The sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change, since it files a via under its bottom routing layer; the mask comparison stands in (tool).
+- The constraints that `make views` writes on each changed layout name another register as the reference of one clock's port delays than the base's (the L's `s_axil_aclk` in mode shift, the derivative's `clk` and `s_axil_aclk` in mode func), since the constraints take the register nearest the mean clock arrival and the new wires move that arrival by up to 0.1 ps. Every other command is the base's.
 - The derivative's global route overflow: one gcell edge of M6 one track over beside a clock trunk before detailed routing, which ends with no violation (runs/release_3_0.rst).
 
-Noticed and left: the L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage starts detailed routing with three gcell edges one track over on M6 along one clock trunk; both stay for the L's next full-layer revision. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint, so its floor of +17.70 ps holds the goal only because its endpoints at the floor have more than 3.5 ps of credit on this layout (runs/release_3_0.rst). The derivative's floorplan leaves lane 2 with part of its logic in the alignment memories' channel. The hand-off views were not rebuilt for the changes, whose ports, pins and port paths are those of their bases. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on a share of the windows, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and about 1,170 compare points of the RTL check rest on random cycles. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst).
+Noticed and left: the L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage starts detailed routing with three gcell edges one track over on M6 along one clock trunk; both stay for the L's next full-layer revision. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint, so its floor of +17.70 ps holds the goal only because its endpoints at the floor have more than 3.5 ps of credit on this layout (runs/release_3_0.rst). The derivative's floorplan leaves lane 2 with part of its logic in the alignment memories' channel. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on a share of the windows, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and about 1,170 compare points of the RTL check rest on random cycles. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst).
 
 RTL freeze is declared at commit db47dcb. The L's outline is then fixed at W = 168.264 um and H = 168.48 um, a bounding box of 28,349 um2, from which the northeast quarter is cut away, and the derivative's at 168.264 by 125.82 um from its first floorplan (doc/floorplan.rst).
 
@@ -126,7 +130,8 @@ RTL freeze is declared at commit db47dcb. The L's outline is then fixed at W = 1
 | `make own-checks` | The project's own checks, each also on its bad input |
 | `make check-liberty` | The Liberty list of each corner, and a session that reads it |
 | `make cell-classes`, `make leakage` | Cells, area and threshold mix by class; standard-cell leakage at TT and SS, macros apart |
-| `make views` | Hand-off views into `build/BLOCK/views/`: LEF, Liberty, netlists and scan chain list, SPEF, SDC, pin table, spare map, reports |
+| `make views` | Hand-off views into `build/BLOCK/views/`: LEF, Liberty, netlists and scan chain list, SPEF, SDC, pin table, spare map, reports; then those of the block's change into `build/BLOCK/clip_flag/views/`, each held to the base's |
+| `make clip-flag-picture` | Pictures of the block's changed layout, alone and with its changed nets marked |
 
 `build/` may be a link to a folder elsewhere; make creates it when it is missing. CI runs `.ci/run`.
 
