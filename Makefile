@@ -98,8 +98,11 @@ include flow/views.mk flow/handoff.mk
 # the views of the block's change of release 3.1 follow those of its base
 .PHONY: views
 VIEW_TARGETS := lef liberty netlists spef sdc pin-table spare-map reports
-views: $(VIEW_TARGETS) clip-flag-views
+views: $(VIEW_TARGETS)
+ifneq ($(filter $(BLOCK),$(CHANGED_BLOCKS)),)
+views: clip-flag-views
 include flow/clip_flag_views.mk
+endif
 
 # sign-off constraints and taps before routing
 EARLY_LAYOUT ?= $(SYNTH_DIR)/solent_sic.v

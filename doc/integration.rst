@@ -410,8 +410,8 @@ A chip that takes a change keeps the abstract, pin order and constraints of the 
      - The same
      - The base's pin table, line by line
    * - Constraints
-     - The same commands, except the reference registers named below
-     - The base's constraints, command by command
+     - The base's constraints, handed over as they are
+     - The constraints written on the changed layout, command by command apart from the reference register of each clock, and the base's reference registers measured on the changed layout
    * - Netlists
      - Changed, with the same cells
      - The place stage's stitch list, through the chain list
@@ -431,7 +431,7 @@ A chip that takes a change keeps the abstract, pin order and constraints of the 
      - M2, M3, M4, V1, V2 and V3 to be cut again
      - The released GDS (``make check-masks``)
 
-The abstract, pin table, chain list and constraints must equal the base's, and a difference fails ``make views``. Each of these comparisons, and those of the spare map and the timing views, fails as expected on a copy of the base's view with one item moved (``tests/cases/view_moved.py``) or on one arc of a lone cell moved by 30 ps (``tests/cases/liberty_arc_moved.tsv``). The figures below come from ``make views`` and ``make views BLOCK=solent_sic_r`` at commit 18a4223 (run record Release 3.1).
+The abstract, pin table, chain list and constraints must equal the base's, and a difference fails ``make views``. The constraints take as the reference of each clock's port delays the register nearest the layout's mean clock arrival, and the new wires move that mean by up to 0.1 ps, so the constraints written on a changed layout may name a neighbouring register of the same arrival. A change is therefore handed the base's constraints, and ``make views`` holds their reference registers to the changed layout (``scripts/reference_arrival.tcl``): each must stand, at every corner, within 0.5 ps of the distance from the changed layout's mean at which that layout's own choice stands. A margin below zero must fail. Each of these comparisons, and those of the spare map and the timing views, fails as expected on a copy of the base's view with one item moved (``tests/cases/view_moved.py``) or on one arc of a lone cell moved by 30 ps (``tests/cases/liberty_arc_moved.tsv``). The figures below come from ``make views`` and ``make views BLOCK=solent_sic_r`` at commit 18a4223 (run record Release 3.1).
 
 .. list-table:: Views of the changes, ``make views`` at commit 18a4223
    :header-rows: 1

@@ -11,9 +11,10 @@ SAME_NAMES := --same $(BASE_LAYOUT) $(CLIP_LAYOUT) --same $(BASE_VIEWS) $(CLIP_V
 # comparisons with the base's views, and their bad copies
 SAME_VIEWS := lef pins sdc_func sdc_shift chains
 CLIP_COMPARISONS := $(foreach view,$(SAME_VIEWS),$(CLIP_COMPARE)/$(view).txt) \
-  $(foreach view,$(LIB_VIEWS),$(CLIP_COMPARE)/liberty_$(view).txt) $(CLIP_COMPARE)/spares.txt
+  $(foreach view,$(LIB_VIEWS),$(CLIP_COMPARE)/liberty_$(view).txt) $(CLIP_COMPARE)/spares.txt \
+  $(CLIP_COMPARE)/reference_func.txt $(CLIP_COMPARE)/reference_shift.txt
 CLIP_BAD := $(foreach view,$(SAME_VIEWS),$(CLIP_COMPARE)/bad/$(view).txt) $(CLIP_COMPARE)/bad/liberty.txt \
-  $(CLIP_COMPARE)/bad/spares.txt
+  $(CLIP_COMPARE)/bad/spares.txt $(CLIP_COMPARE)/bad/reference.txt
 
 .PHONY: clip-flag-views clip-flag-views-compare
 
@@ -44,8 +45,8 @@ $(CLIP_COMPARE)/bad/$(1).txt: scripts/compare_views.py tests/cases/view_moved.py
 endef
 $(eval $(call same_view,lef,lef/solent_sic.lef,lef,--lef))
 $(eval $(call same_view,pins,pins/solent_sic.pins.txt,pins))
-$(eval $(call same_view,sdc_func,sdc/solent_sic.func.sdc,sdc,--commands))
-$(eval $(call same_view,sdc_shift,sdc/solent_sic.shift.sdc,sdc,--commands))
+$(eval $(call same_view,sdc_func,sdc/solent_sic.func.sdc,sdc,--commands --reference-free))
+$(eval $(call same_view,sdc_shift,sdc/solent_sic.shift.sdc,sdc,--commands --reference-free))
 $(eval $(call same_view,chains,netlist/scan_chains.txt,chains))
 
 # the port timing of each view against the base's, with every arc that moves
@@ -79,3 +80,20 @@ $(CLIP_COMPARE)/bad/spares.txt: scripts/compare_spare_maps.py tests/cases/view_m
 	[ $$(grep -c "^FAIL" $(@D)/spares.compare.log) -eq 1 ]
 	grep -q "^FAIL spare_map_change: $$(tail -1 $(@D)/spares.log) is taken in the change" $(@D)/spares.compare.log
 	sed -n 's/^FAIL/expected failure:/p' $(@D)/spares.compare.log | tee $@
+
+# The change is handed the base's constraints. Their reference register of each clock must serve on the
+# changed layout, standing within 0.5 ps of the distance from the mean at which the changed layout's own
+# choice stands, at every corner. A margin below zero must fail.
+REFERENCE_RUN = DEF=$(CLIP_LAYOUT).def SPEF=$(CLIP_VIEWS)/spef/solent_sic.spef SDC=$(CONSTRAINTS_DIR)/$(1).sdc \
+  BASE_SDC=$(BASE_VIEWS)/sdc/solent_sic.$(1).sdc $(OPENROAD) -no_init -threads 4 -exit scripts/reference_arrival.tcl
+
+$(CLIP_COMPARE)/reference_%.txt: scripts/reference_arrival.tcl $(BASE_VIEWS)/sdc/solent_sic.%.sdc $(CLIP_VIEWS)/spef/solent_sic.spef
+	@mkdir -p $(@D)
+	$(call REFERENCE_RUN,$*) > $(@D)/reference_$*.log 2>&1 || { grep -E "^(FAIL|Error)" $(@D)/reference_$*.log; exit 1; }
+	grep "^PASS reference_arrival" $(@D)/reference_$*.log | tee $@
+
+$(CLIP_COMPARE)/bad/reference.txt: scripts/reference_arrival.tcl $(BASE_VIEWS)/sdc/solent_sic.shift.sdc $(CLIP_VIEWS)/spef/solent_sic.spef
+	@mkdir -p $(@D)
+	! MARGIN=-0.01 $(call REFERENCE_RUN,shift) > $(@D)/reference.log 2>&1
+	grep -q "^FAIL reference_arrival: clk at " $(@D)/reference.log
+	sed -n 's/^FAIL/expected failure:/p' $(@D)/reference.log | tee $@

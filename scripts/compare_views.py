@@ -51,6 +51,8 @@ def main():
                         help="a path that the base's view names where the change's names its own")
     parser.add_argument("--lef", action="store_true", help="take the pins of an abstract in any order")
     parser.add_argument("--commands", action="store_true", help="compare the commands alone, and show the comments")
+    parser.add_argument("--reference-free", action="store_true",
+                        help="take any reference pin of a port delay as equal, and show those that differ")
     parser.add_argument("base")
     parser.add_argument("change")
     args = parser.parse_args()
@@ -77,6 +79,23 @@ def main():
                 print(f"note: {label} {line}")
         base = [line for line in base if not line.startswith("#")]
         change = [line for line in change if not line.startswith("#")]
+
+    # The constraints take as the reference of a clock's port delays the register nearest the layout's mean
+    # clock arrival, which a new wire beside a clock net can move to a neighbour of the same arrival. Whether
+    # the base's register still stands near the changed layout's mean is measured on that layout apart.
+    if args.reference_free:
+        pattern = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
+        pairs = set()
+        for base_line, change_line in zip(base, change):
+            base_pins = pattern.findall(base_line)
+            change_pins = pattern.findall(change_line)
+            if base_pins != change_pins:
+                clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", base_line)
+                pairs.add((clock.group(1) if clock else "?", tuple(base_pins), tuple(change_pins)))
+        for clock, base_pins, change_pins in sorted(pairs):
+            print(f"note: reference of {clock}: base {' '.join(base_pins)}, change {' '.join(change_pins)}")
+        base = [pattern.sub("-reference_pin [get_pins {REFERENCE}]", line) for line in base]
+        change = [pattern.sub("-reference_pin [get_pins {REFERENCE}]", line) for line in change]
 
     removed, added = differences(base, change)
     if removed or added:

@@ -43,7 +43,7 @@ elif kind == "sdc":
     number, delay = first(r"^(set_input_delay )(\S+)( .*)$")
     lines[number] = "%s%.4f%s" % (delay.group(1), float(delay.group(2)) + 1.0, delay.group(3))
     print("%s: input delay %s raised by 1 ps" % (target, delay.group(3).split()[-1]))
-    shown = lines[number]
+    shown = "%s%.4f -clock" % (delay.group(1), float(delay.group(2)) + 1.0)
 elif kind == "chains":
     # the first two flops of the first chain swapped
     number, chain = first(r"^chain (\d+): ")
