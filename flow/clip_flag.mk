@@ -60,7 +60,8 @@ clip-flag-gds: $(CLIP_BUILD)/gds/solent_sic.gds
 $(CLIP_BUILD)/gds/solent_sic.png: $(CLIP_BUILD)/eco/solent_sic.def flow/picture.tcl
 	$(call layout_picture,$<)
 
-# The highlight is drawn only by the gui, which waits for input after an error, so the run has a time limit.
+# The highlight is drawn only by the gui, which waits for input after an error, so the run has a time limit,
+# and the picture is left out of the change's build.
 $(CLIP_BUILD)/gds/changed_nets.png: $(CLIP_BUILD)/eco/solent_sic.def flow/change_picture.tcl
 	DEF=$< CHANGES=$(CLIP_BUILD)/eco/changes.txt PICTURE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  timeout 600 $(OPENROAD) -no_init -gui flow/change_picture.tcl < /dev/null > $(@D)/change_picture.log 2>&1 \
@@ -73,7 +74,7 @@ clip-flag-picture: $(CLIP_BUILD)/gds/solent_sic.png $(CLIP_BUILD)/gds/changed_ne
 clip-flag-bench: $(CLIP_BUILD)/design.json
 	$(MAKE) --no-print-directory BLOCK=$(BLOCK) BENCH_DESIGN=$(CLIP_BUILD)/design.json BENCH_DIR=$(CLIP_BUILD)/bench bench
 
-clip-flag: clip-flag-synth clip-flag-gds clip-flag-bench clip-flag-picture
+clip-flag: clip-flag-synth clip-flag-gds clip-flag-bench $(CLIP_BUILD)/gds/solent_sic.png
 
 # The own checks that read a layout, on the changed one, and the masks that it cuts again. The placement
 # checks are left to the base, whose cells the change does not move, and its bad inputs are run by the
