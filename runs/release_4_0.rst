@@ -251,6 +251,41 @@ Against the L
 
 The faster grade has fewer placed cells and less cell area than the L, because its netlist was synthesized for delay and its ECO stage gives drive strength back where the paths have room. Its leakage is 1.6 uW higher at TT. Power follows the clock: 215.98 mW is 10.8% above the L's 194.95 mW for a clock 11.1% faster, with the macro power that the limits assume scaled in the same way.
 
+Release build
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit 6090f8f with an empty build folder and took 149 min 39 s. It built the three levels and both changes of release 3.1 and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Routed DEF
+     - GDS
+   * - ``signoff/solent_sic_fast.toml``
+     - SIGNOFF PASS, 29 checks passed, every goal met
+     - ``aac2e159…``
+     - ``e7a84b7d…``
+   * - ``signoff/solent_sic.toml``
+     - SIGNOFF PASS, 29 checks passed
+     - ``22c9e58b…``, as released in 2.0
+     - ``eafd9651…``
+   * - ``signoff/solent_sic_clip_flag.toml``
+     - SIGNOFF OPEN on its setup goal and the frozen check's M1 item, as released in 3.1
+     - ``8832ba90…``
+     - ``014d9f3f…``
+   * - ``signoff/solent_sic_r.toml``
+     - SIGNOFF PASS, 29 checks passed
+     - ``bb68805d…``, as released in 3.0
+     - ``59867a25…``
+   * - ``signoff/solent_sic_r_clip_flag.toml``
+     - SIGNOFF OPEN on the same two items, as released in 3.1
+     - ``c4ac30a1…``
+     - ``4a3b14f9…``
+
+Every own check passed on every layout, each also seen to fail on its bad input. The faster grade's synthesized netlist has sha256 ``284e6a4a…``, and the L's ``653bb013…`` as in release 2.0. ``runs/signoff.csv`` now holds the faster grade's figures. ``make gds BLOCK=solent_sic_fast`` in a second fresh clone at commit 6090f8f, with an empty build folder, took 7 min 45 s and gave the same netlist, DEF and GDS.
+
 What was not run
 ----------------
 
