@@ -286,6 +286,8 @@ Release build
 
 Every own check passed on every layout, each also seen to fail on its bad input. The faster grade's synthesized netlist has sha256 ``284e6a4a…``, and the L's ``653bb013…`` as in release 2.0. ``runs/signoff.csv`` now holds the faster grade's figures. ``make gds BLOCK=solent_sic_fast`` in a second fresh clone at commit 6090f8f, with an empty build folder, took 7 min 45 s and gave the same netlist, DEF and GDS.
 
+On that build, pulled forward to commit 82ff5cf, which changes no input of any layout (views, documents and the picture rules of release 3.1), ``signoff run signoff/solent_sic_fast.toml --release`` ended SIGNOFF PASS with 30 checks passed and nothing open, its record check holding the figures to ``runs/signoff.csv``. CI (``.ci/run`` with an empty HOME) in a clean clone at commit cfda5af ended 20 passed, 0 failed in 22 min 28 s, while the views and the release run shared the machine.
+
 What was not run
 ----------------
 

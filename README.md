@@ -8,7 +8,7 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 
 ![Routed layout of solent_sic_fast](runs/solent_sic_fast_routed.png)
 
-Status of release 4.0: `solent_sic_fast` is **signed off**. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 6090f8f (runs/release_4_0.rst), ended SIGNOFF PASS for `signoff/solent_sic_fast.toml` with every goal met and every own check passing on its layout, and gave the released verdicts and sums for the other four configurations: SIGNOFF PASS for `solent_sic` and `solent_sic_r`, SIGNOFF OPEN for both changes of release 3.1 on their two listed items. A second fresh clone at the same commit gave the same netlist, DEF and GDS for the faster grade. The faster grade's function is that of release 3.1, from the released RTL, model and testbench with `eco/clip_flag/clip_flag.patch` applied to a copy with no fuzz. No RTL stage was restructured, since every stage of the trial met the new clock.
+Status of release 4.0: `solent_sic_fast` is **signed off**. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 6090f8f (runs/release_4_0.rst), ended SIGNOFF PASS for `signoff/solent_sic_fast.toml` with every goal met and every own check passing on its layout, and gave the released verdicts and sums for the other four configurations: SIGNOFF PASS for `solent_sic` and `solent_sic_r`, SIGNOFF OPEN for both changes of release 3.1 on their two listed items. A second fresh clone at the same commit gave the same netlist, DEF and GDS for the faster grade, and `signoff run signoff/solent_sic_fast.toml --release` on the release build (at commit 82ff5cf, which changes no layout input) ended SIGNOFF PASS with nothing open. The faster grade's function is that of release 3.1, from the released RTL, model and testbench with `eco/clip_flag/clip_flag.patch` applied to a copy with no fuzz. No RTL stage was restructured, since every stage of the trial met the new clock.
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
