@@ -591,7 +591,7 @@ The abstract of a change lists ``VDD`` and ``VSS`` first, because the changed la
 
 Most timing arcs move by about 0.1 ps, as the mean clock arrivals do. On the L the clock-to-output arcs of ``s_axil_rresp[1]`` move most, 3.97 ps later at SS (2.49 ps at TT and 1.68 ps at FF), because the net into its output buffer, ``net92295``, gains 0.6 fF beside the new wires at the register port (4.00 to 4.60 fF in the views' SPEF). ``scan_out[7]`` follows with 0.92 ps. On the derivative the widest are ``s_axil_rready`` (0.76 ps more setup slack and 0.56 ps less hold slack), ``m_axis_rxout_tdata[46]`` and ``s_axil_awready`` (0.52 and 0.51 ps later) and ``scan_in[17]`` (0.50 ps less hold slack). Each moved arc is listed in ``compare/liberty_VIEW.txt``.
 
-The constraints take as the reference of each clock's port delays the register nearest the clock's mean arrival at every corner. The new wires move the mean arrivals by up to 0.1 ps (``s_axil_aclk`` from 277.7 to 277.8 ps at SS on the L in mode func), and among several thousand registers the nearest changes on such a step. On the L in mode shift the register port's reference moved from ``u_regs.read_error`` to ``u_regs.read_address[1]``. On the derivative in mode func the core clock's moved from ``g_lane[0].u_lane.u_cmul.conjugate_q`` to ``g_lane[0].u_lane.u_cmul.bc_low[8]``, and the register port's from ``u_regs.read_address[5]`` to ``u_regs.read_address[4]``. Every other command of both modes, each port budget among them, is the base's. The registers that the base's constraints name are cells of each change as well, since no cell was added, removed or renamed, so each change is handed the base's constraints, and ``make views`` measures the base's reference registers on the changed layout (``scripts/reference_arrival.tcl``). Each stands within 0.5 ps of the distance at which the changed layout's own choice stands, at every corner (table above), and the run with a margin of -0.01 ps fails as expected. ``make views`` then ends without error on both blocks (the comparison targets of ``flow/clip_flag_views.mk`` on the views of commit 18a4223, with the constraints comparison taking reference pins as equal and the reference check added).
+The constraints take as the reference of each clock's port delays the register nearest the clock's mean arrival at every corner. The new wires move the mean arrivals by up to 0.1 ps (``s_axil_aclk`` from 277.7 to 277.8 ps at SS on the L in mode func), and among several thousand registers the nearest changes on such a step. On the L in mode shift the register port's reference moved from ``u_regs.read_error`` to ``u_regs.read_address[1]``. On the derivative in mode func the core clock's moved from ``g_lane[0].u_lane.u_cmul.conjugate_q`` to ``g_lane[0].u_lane.u_cmul.bc_low[8]``, and the register port's from ``u_regs.read_address[5]`` to ``u_regs.read_address[4]``. Every other command of both modes, each port budget among them, is the base's. The registers that the base's constraints name are cells of each change as well, since no cell was added, removed or renamed, so each change is handed the base's constraints, and ``make views`` measures the base's reference registers on the changed layout (``scripts/reference_arrival.tcl``). Each stands within 0.5 ps of the distance at which the changed layout's own choice stands, at every corner (table above), and the run with a margin of -0.01 ps fails as expected. ``make views`` and ``make views BLOCK=solent_sic_r`` then ended without error in the release build of release 4.0 (a fresh clone with an empty build folder, built by ``make signoff`` at commit 6090f8f with both changes at their released sums, and pulled forward to commit 82ff5cf, which changes no layout input), with every comparison of the table above passing and every guard failing on its bad input.
 
 Not checked or left open
 ------------------------

@@ -286,7 +286,7 @@ Release build
 
 Every own check passed on every layout, each also seen to fail on its bad input. The faster grade's synthesized netlist has sha256 ``284e6a4a…``, and the L's ``653bb013…`` as in release 2.0. ``runs/signoff.csv`` now holds the faster grade's figures. ``make gds BLOCK=solent_sic_fast`` in a second fresh clone at commit 6090f8f, with an empty build folder, took 7 min 45 s and gave the same netlist, DEF and GDS.
 
-On that build, pulled forward to commit 82ff5cf, which changes no input of any layout (views, documents and the picture rules of release 3.1), ``signoff run signoff/solent_sic_fast.toml --release`` ended SIGNOFF PASS with 30 checks passed and nothing open, its record check holding the figures to ``runs/signoff.csv``. CI (``.ci/run`` with an empty HOME) in a clean clone at commit cfda5af ended 20 passed, 0 failed in 22 min 28 s, while the views and the release run shared the machine.
+On that build, pulled forward to commit 82ff5cf, which changes no input of any layout (views, documents and the picture rules of release 3.1), ``signoff run signoff/solent_sic_fast.toml --release`` ended SIGNOFF PASS with 30 checks passed and nothing open, its record check holding the figures to ``runs/signoff.csv``. On the same build at commit 82ff5cf, ``make views``, ``make views BLOCK=solent_sic_r`` and ``make views BLOCK=solent_sic_fast`` built and read back every view of the three levels and both changes (72 min for each block with its change, side by side, and 29 min for the faster grade), every comparison passed and every guard failed on its bad input: the faster grade's abstract equals the L's, and each change's views are held to its base's as run record Release 3.1 describes. CI (``.ci/run`` with an empty HOME) in a clean clone at commit cfda5af ended 20 passed, 0 failed in 22 min 28 s, while the views and the release run shared the machine.
 
 What was not run
 ----------------

@@ -58,7 +58,7 @@ Figures of `solent_sic_fast` come from its whole sign-off in the release build o
 
 Release 3.1 adds STATUS bit 1, RXOUT_CLIP, a sticky flag of a clipped output sample, to both released layouts as a change in M2, M3, M4 and the cuts V1 to V3 alone, built from their spare cells (doc/floorplan.rst, section Output clip flag; runs/release_3_1.rst). The change is a patch in `eco/clip_flag/` applied to a copy of the sources, and a script on each routed release database; the bases rebuild to the sums of releases 2.0 and 3.0.
 
-Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder (the build of commit 704d296, runs/release_3_1.rst), rebuilt both bases to their released sums and ended SIGNOFF PASS for `signoff/solent_sic.toml` and `signoff/solent_sic_r.toml`, SIGNOFF OPEN for both changes with the two open items above, and every own check passing on all four layouts. `make views` and `make views BLOCK=solent_sic_r` at commit 18a4223 built the views of both bases and both changes, read each back and held each change's views to its base's: the abstract, pin table and scan chain list are the base's, the timing views lie within the limits of the base's with every moved arc listed, and the spare maps show the cells of the mapping taken. Each change is handed the base's constraints, whose reference registers stand on the changed layout within 0.5 ps of the distance of the layout's own choice from its mean arrival (runs/release_3_1.rst).
+Status of release 3.1: the two bases, `solent_sic` and `solent_sic_r`, are **signed off** as released in 2.0 and 3.0. The two changes, `solent_sic_clip_flag` and `solent_sic_r_clip_flag`, are **not signed off**: each misses the setup goal of its base, +19.5 ps on both against +21.2 ps, because the one gate that qualifies the clip loads the detect nets on the residual stage's worst paths (tried three ways, tb/pending), and each fails the sign-off's frozen check on M1, which counts every new V1 cut on a cell pin as an M1 change while the GDS keeps M1 unchanged (a fault of the command, tb/pending; `make check-masks` stands in and finds six masks cut again: M2, M3, M4, V1, V2, V3). Every other check of the sign-off command passes on both changes, equivalence of each changed layout with the patched RTL and both planted faults included. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder (the build of commit 704d296, runs/release_3_1.rst), rebuilt both bases to their released sums and ended SIGNOFF PASS for `signoff/solent_sic.toml` and `signoff/solent_sic_r.toml`, SIGNOFF OPEN for both changes with the two open items above, and every own check passing on all four layouts. `make views` and `make views BLOCK=solent_sic_r` at commit 18a4223 built the views of both bases and both changes, read each back and held each change's views to its base's: the abstract, pin table and scan chain list are the base's, the timing views lie within the limits of the base's with every moved arc listed, and the spare maps show the cells of the mapping taken. Each change is handed the base's constraints, whose reference registers stand on the changed layout within 0.5 ps of the distance of the layout's own choice from its mean arrival (runs/release_3_1.rst). The same views of both bases and both changes were built, read back and compared again without error in the release build of release 4.0, a fresh clone with an empty build folder, at commit 82ff5cf.
 
 The sums of all five layouts stand in the table above.
 
