@@ -2,6 +2,10 @@ module sic_acc_tree
   import sic_pkg::*;
 (
   input  logic                             clk,
+`ifdef SIC_LOW_POWER
+  // load enables of the carry-save level and of the sum
+  input  logic [1:0]                       load,
+`endif
   input  logic [LANES-1:0][LANE_ACC_W-1:0] lane_sum,
   output logic [TREE_W-1:0]                tree_sum
 );
@@ -29,14 +33,27 @@ module sic_acc_tree
     assign c = lane_wide[3*g+2];
 
     always_ff @(posedge clk) begin
+`ifdef SIC_LOW_POWER
+      if (load[0]) begin
+        vector[2*g] <= a ^ b ^ c;
+        vector[2*g+1] <= {(a[TREE_W-2:0] & b[TREE_W-2:0]) | (a[TREE_W-2:0] & c[TREE_W-2:0]) | (b[TREE_W-2:0] & c[TREE_W-2:0]), 1'b0};
+      end
+`else
       vector[2*g] <= a ^ b ^ c;
       vector[2*g+1] <= {(a[TREE_W-2:0] & b[TREE_W-2:0]) | (a[TREE_W-2:0] & c[TREE_W-2:0]) | (b[TREE_W-2:0] & c[TREE_W-2:0]), 1'b0};
+`endif
     end
   end
 
   for (genvar s = 0; s < SINGLES; s++) begin : g_single
     always_ff @(posedge clk) begin
+`ifdef SIC_LOW_POWER
+      if (load[0]) begin
+        vector[2*GROUPS+s] <= lane_wide[3*GROUPS+s];
+      end
+`else
       vector[2*GROUPS+s] <= lane_wide[3*GROUPS+s];
+`endif
     end
   end
 
@@ -52,7 +69,13 @@ module sic_acc_tree
   end
 
   always_ff @(posedge clk) begin
+`ifdef SIC_LOW_POWER
+    if (load[1]) begin
+      tree_sum <= total;
+    end
+`else
     tree_sum <= total;
+`endif
   end
 
 endmodule

@@ -3,6 +3,9 @@ module sic_align
 (
   input  logic                      clk,
   input  logic                      rst_n,
+`ifdef SIC_LOW_POWER
+  input  logic                      scan_en,
+`endif
 
   input  logic [STREAM_W-1:0]       s_axis_txref_tdata,
   input  logic                      transmit_accept,
@@ -80,6 +83,9 @@ module sic_align
   for (genvar t = 0; t < 2; t++) begin : g_stream
     sic_sram_sp_256x32 u_memory (
       .clk(clk),
+`ifdef SIC_LOW_POWER
+      .test_enable(scan_en),
+`endif
       .ce(memory_ce),
       .we(memory_we),
       .addr(memory_address),

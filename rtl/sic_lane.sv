@@ -134,6 +134,11 @@ module sic_lane
 
   sic_rf_64x64 u_history_bank (
     .clk(gated_clk),
+`ifdef SIC_LOW_POWER
+    .free_clk(clk),
+    .lane_enable(gate_enable),
+    .test_enable(scan_en),
+`endif
     .ren(history_ren),
     .raddr(history_raddr),
     .wen(history_wen),
@@ -158,6 +163,11 @@ module sic_lane
 
   sic_rf_32x46 u_tap_bank (
     .clk(gated_clk),
+`ifdef SIC_LOW_POWER
+    .free_clk(clk),
+    .lane_enable(gate_enable),
+    .test_enable(scan_en),
+`endif
     .ren(tap_ren),
     .raddr(slot_q),
     .wen(tap_wen),

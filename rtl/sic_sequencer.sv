@@ -43,6 +43,10 @@ module sic_sequencer
   output logic [LANES-1:0]          lane_tap_read,
   output logic [TAP_ADDR_W-1:0]     lane_slot,
   output logic [HISTORY_ADDR_W-1:0] lane_history_base,
+`ifdef SIC_LOW_POWER
+  // the tree's two stages, loaded only with the two branches of a result
+  output logic [1:0]                tree_load,
+`endif
 
   // residual and result
   output logic [2*SAMPLE_W-1:0]     receive_sample,
@@ -204,6 +208,14 @@ module sic_sequencer
     end
   end
 
+`ifdef SIC_LOW_POWER
+  // The residual register takes branch 0 from the tree's sum in the cycle of stage BRANCH_0_STAGE and
+  // branch 1 in the next, so the sum loads in the two cycles before and the carry-save level in the two
+  // before those.
+  assign tree_load[0] = result_stage[BRANCH_0_STAGE-2] || result_stage[BRANCH_0_STAGE-1];
+  assign tree_load[1] = result_stage[BRANCH_0_STAGE-1] || result_stage[BRANCH_0_STAGE];
+
+`endif
   assign error_write = result_stage[BRANCH_0_STAGE] || result_stage[BRANCH_0_STAGE+1];
   assign error_branch = result_stage[BRANCH_0_STAGE+1];
   assign error_parity = result_index[0];

@@ -1,5 +1,8 @@
 module sic_sram_sp_256x32 (
   input  logic        clk,
+`ifdef SIC_LOW_POWER
+  input  logic        test_enable,
+`endif
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -31,8 +34,24 @@ module sic_sram_sp_256x32 (
     end
   end
 
-  fakeram7_256x32 u_macro (
+`ifdef SIC_LOW_POWER
+  // the memory is clocked only at an edge where its registered chip enable is set
+  logic memory_clk;
+
+  sic_clock_gate u_gate (
     .clk(clk),
+    .enable(chip_enable),
+    .test_enable(test_enable),
+    .gated_clk(memory_clk)
+  );
+
+`endif
+  fakeram7_256x32 u_macro (
+`ifdef SIC_LOW_POWER
+    .clk(memory_clk),
+`else
+    .clk(clk),
+`endif
     .ce_in(chip_enable),
     .we_in(write_enable),
     .addr_in(address),

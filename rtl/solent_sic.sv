@@ -126,6 +126,9 @@ module solent_sic
   sic_align u_align (
     .clk(clk),
     .rst_n(align_rst_n),
+`ifdef SIC_LOW_POWER
+    .scan_en(scan_en),
+`endif
     .s_axis_txref_tdata(s_axis_txref_tdata),
     .transmit_accept(transmit_accept),
     .cfg_delay(cfg_delay),
@@ -149,6 +152,9 @@ module solent_sic
   logic [LANES-1:0]          lane_tap_read;
   logic [TAP_ADDR_W-1:0]     lane_slot;
   logic [HISTORY_ADDR_W-1:0] lane_history_base;
+`ifdef SIC_LOW_POWER
+  logic [1:0]                tree_load;
+`endif
   logic [2*SAMPLE_W-1:0]     receive_sample;
   logic                      error_write;
   logic                      error_branch;
@@ -184,6 +190,9 @@ module solent_sic
     .lane_tap_read(lane_tap_read),
     .lane_slot(lane_slot),
     .lane_history_base(lane_history_base),
+`ifdef SIC_LOW_POWER
+    .tree_load(tree_load),
+`endif
     .receive_sample(receive_sample),
     .error_write(error_write),
     .error_branch(error_branch),
@@ -266,12 +275,18 @@ module solent_sic
 
   sic_acc_tree u_tree_i (
     .clk(clk),
+`ifdef SIC_LOW_POWER
+    .load(tree_load),
+`endif
     .lane_sum(lane_sum_i),
     .tree_sum(tree_sum_i)
   );
 
   sic_acc_tree u_tree_q (
     .clk(clk),
+`ifdef SIC_LOW_POWER
+    .load(tree_load),
+`endif
     .lane_sum(lane_sum_q),
     .tree_sum(tree_sum_q)
   );

@@ -21,6 +21,9 @@
     "build/solent_sic_fast/src/rtl/solent_sic.sv"
   ],
   "inc": [],
+  "defines": [
+    "SIC_LOW_POWER"
+  ],
   "clocks": [
     {
       "port": "clk",
