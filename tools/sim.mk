@@ -1,5 +1,5 @@
 # bench, four-state, from the lists that tb/bench.mk writes
-bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt $(SYNTH_SOURCE)
 	BENCH_DIR=$(BENCH_DIR) BENCH_TOP=$(BENCH_TOP) BENCH_PERIOD=$(BENCH_PERIOD) tools/poppy_bench.sh
 
 # Scan shift of netlist $(1) with top $(3) in folder $(2). The netlist starts from X with the kit's models
