@@ -20,6 +20,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate whose output reaches only one macro pin is that pin's port gate. It leaves the root with the
+# pin and later stands beside it on the macro's branch, in place of a copy of the lane gate.
+set port_gates {}
+foreach pair $macro_clocks {
+  lassign $pair iterm net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 1} {
+    set gate [$driver getInst]
+    dict set port_gates $iterm $gate
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  }
+}
+
 # Split the sinks by their places into halves, cutting across the longer side, until each holds at most size
 # and spans at most span database units in x plus y. A group of a few far-apart flops on one gate otherwise
 # gets a long leaf net and a slow edge at its flops.
@@ -41,7 +58,7 @@ proc split_sinks {sinks size span} {
 # clock gates cloned to the leaf level, each copy amid the flops that it drives
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in [dict values $port_gates]} {
     continue
   }
   set output [[$gate findITerm GCLK] getNet]
@@ -81,6 +98,7 @@ foreach gate [$block getInsts] {
   $gate setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
   puts "clock gate [$gate getName]: [llength $sinks] sinks in [llength $groups] leaf gates"
 }
+
 detailed_placement
 global_connect
 
@@ -221,6 +239,28 @@ foreach macro [lsort -unique [lmap pair $macro_clocks { [lindex $pair 0] getInst
   set leaf_driver [[$leaf getFirstOutput] getInst]
   set tap [net_above $leaf]
   set first_pin [lindex [macro_pins $macro] 0]
+  if {[dict exists $port_gates $first_pin]} {
+    if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
+      set tap [net_above $tap]
+    }
+    set head_buffer [macro_clock_cell $first_pin BUFx12f_ASAP7_75t_L "[$macro getName]_clock_head" Y]
+    foreach iterm [macro_pins $macro] {
+      set gate [dict get $port_gates $iterm]
+      lassign [$iterm getAvgXY] ok x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect [[$head_buffer findITerm Y] getNet]
+      set pin_name [[$iterm getMTerm] getName]
+      set buffer [macro_clock_cell $iterm BUFx12f_ASAP7_75t_L "[$macro getName]_${pin_name}_buffer" Y]
+      $iterm connect [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    }
+    set head [$head_buffer findITerm A]
+    $head connect $tap
+    place_head $head
+    dict set macro_taps $macro $head
+    continue
+  }
   if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
     set tap [net_above $tap]
     set gate [macro_clock_cell $first_pin ICGx4_ASAP7_75t_L "[$macro getName]_clock_gate" GCLK]
@@ -379,6 +419,101 @@ for {set step 0} {$step < 16} {incr step} {
   insert_buffer -net $root -buffer_cell $balance_buffer -buffer_name register_clock_delay
   estimate_parasitics -placement
 }
+
+# The median of a list of numbers
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  expr {$count % 2 ? [lindex $values [expr {$count / 2}]] :
+    ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+
+# A change that takes a spare flop connects it to the flops around it. A block that sets spare_gate_reach
+# therefore moves each spare module whose clock lies over spare_move_above from the median of the flops within
+# that reach, late at SS or early at FF, to the leaf among theirs that comes nearest it. A gated leaf is
+# reached through an always-enabled copy of its gate on the gate's own clock net, so the spare is clocked with
+# those flops and never held. Modules that serve a lane keep its gate. SPARE_LEAVES=ungated leaves the spares
+# as placement clocked them, for the check's failing case.
+if {[info exists spare_gate_reach] && !([info exists ::env(SPARE_LEAVES)] && $::env(SPARE_LEAVES) eq "ungated")} {
+  estimate_parasitics -placement
+  set serving {}
+  set listing [open $build/place/spares.txt]
+  foreach line [split [read $listing] "\n"] {
+    if {[regexp {^(spare_\S+)\s.*\slane [0-9]+$} $line -> module]} {
+      lappend serving $module
+    }
+  }
+  close $listing
+  set placed_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lassign [[$inst findITerm CLK] getAvgXY] ok x y
+      lappend placed_flops [list $inst $x $y]
+    }
+  }
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set moved_spares 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.*)_flop0$} [$inst getName] -> module] || $module in $serving} {
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] ok x y
+    set leaves {}
+    foreach flop $placed_flops {
+      lassign $flop other other_x other_y
+      if {hypot($other_x - $x, $other_y - $y) <= $spare_gate_reach} {
+        set pin [get_pins [$other getName]/CLK]
+        dict lappend leaves [[$other findITerm CLK] getNet] \
+          [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      }
+    }
+    if {![dict size $leaves]} {
+      continue
+    }
+    set arrivals [concat {*}[dict values $leaves]]
+    set late [median [lmap pair $arrivals { lindex $pair 0 }]]
+    set early [median [lmap pair $arrivals { lindex $pair 1 }]]
+    set pin [get_pins [$inst getName]/CLK]
+    set own [expr {max(abs([get_property $pin arrival_max_rise] - $late), abs([get_property $pin arrival_min_rise] - $early))}]
+    set best ""
+    dict for {net pairs} $leaves {
+      set cost [expr {max(abs([median [lmap pair $pairs { lindex $pair 0 }]] - $late),
+        abs([median [lmap pair $pairs { lindex $pair 1 }]] - $early))}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $net $cost]
+      }
+    }
+    lassign $best net cost
+    if {$own <= $spare_move_above || $cost + 1.0 >= $own || $net eq [[$inst findITerm CLK] getNet]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set copy [odb::dbInst_create $block [$driver getMaster] "${module}_clock_gate"]
+      [$copy findITerm CLK] connect [[$driver findITerm CLK] getNet]
+      set high [$block findNet "${module}_high"]
+      $high setDoNotTouch 0
+      [$copy findITerm ENA] connect $high
+      $high setDoNotTouch 1
+      [$copy findITerm SE] connect $scan_enable
+      set net [odb::dbNet_create $block "${module}_gclk"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    foreach cell {flop0 flop1} {
+      set iterm [[$block findInst "${module}_$cell"] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr moved_spares
+    puts [format "spare module %s: %.1f ps from the median of %d flops within reach, now on %s (%.1f ps)" \
+      $module $own [llength $arrivals] [[[$net getFirstOutput] getInst] getName] $cost]
+  }
+  puts "spare modules moved to another leaf: $moved_spares"
+}
+
 detailed_placement
 read_constraints
 estimate_parasitics -placement
@@ -410,12 +545,6 @@ report_design_area
 
 # Each spare flop's clock against the median of the flops within 10 um, late at SS and early at FF. An ECO
 # that takes the spare connects it to flops there, and it cannot move the spare's clock pin.
-proc median {values} {
-  set values [lsort -real $values]
-  set count [llength $values]
-  expr {$count % 2 ? [lindex $values [expr {$count / 2}]] :
-    ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
-}
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -460,6 +589,14 @@ foreach spare $flops {
 close $report
 puts [format "spare flop clock against the flops within 10 um: worst %+.1f ps at ss (%s), %+.1f ps at ff (%s)" \
   [dict get $worst ss] [dict get $worst ss_flop] [dict get $worst ff] [dict get $worst ff_flop]]
+if {[info exists spare_clock_limit]} {
+  foreach corner {ss ff} {
+    if {abs([dict get $worst $corner]) > $spare_clock_limit} {
+      error [format "spare flop %s is clocked %+.1f ps from the flops within 10 um at %s, over %.1f ps" \
+        [dict get $worst ${corner}_flop] [dict get $worst $corner] $corner $spare_clock_limit]
+    }
+  }
+}
 
 write_db $build/cts/solent_sic.odb
 write_def $build/cts/solent_sic.def

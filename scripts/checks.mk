@@ -1,5 +1,5 @@
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency \
-  check-floorplan check-pin-assignment check-leakage check-liberty
+  check-floorplan check-pin-assignment check-leakage check-liberty $(BLOCK_CHECKS)
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad reports-bad threshold-case
 CHECKS_DIR := $(BLOCK_BUILD)/checks
 OPENROAD ?= openroad

@@ -38,3 +38,26 @@ $(ABSTRACT_MATCH): FORCE | $(FAST_ABSTRACT)
 	echo "PASS abstract: $(FAST_ABSTRACT) equals $(L_ABSTRACT) in outline, pins and obstructions, $$(grep -c '^  PIN' $(FAST_ABSTRACT)) pins" | tee $@
 
 views: abstract-against-l
+
+# The L's leakage target does not bind the faster grade, whose standard-cell leakage is reported beside release
+# 4.0's release build.
+LEAKAGE_LIMIT_UW :=
+LEAKAGE_BESIDE := (release 4.0: 59.9 uW at TT, 477.4 uW at SS)
+
+# checks of this level alone, each with its failing case
+BLOCK_CHECKS := check-spare-clocks
+
+# The clock stage fails where a spare flop is clocked over 10 ps from the flops around it, so its report line
+# is the pass. Run again with every spare module left on the clock that placement gave it, the stage must fail.
+SPARE_CASE := $(BLOCK_BUILD)/spare_case
+.PHONY: check-spare-clocks check-spare-clocks-bad
+check-spare-clocks: $(BLOCK_BUILD)/cts/solent_sic.odb
+	@grep "^spare flop clock against" $(BLOCK_BUILD)/cts/solent_sic.log | sed 's/^/PASS spare clocks: /'
+
+check-spare-clocks-bad: $(BLOCK_BUILD)/cts/solent_sic.odb
+	rm -rf $(SPARE_CASE)
+	mkdir -p $(SPARE_CASE)/cts
+	ln -s $(abspath $(BLOCK_BUILD)/place) $(SPARE_CASE)/place
+	! SPARE_LEAVES=ungated BLOCK=$(BLOCK) BUILD=$(SPARE_CASE) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+	  $(PNR) -exit flow/clock.tcl > $(SPARE_CASE)/cts/solent_sic.log 2>&1
+	grep -o "spare flop .* is clocked .* over 10.0 ps" $(SPARE_CASE)/cts/solent_sic.log | sed 's/^/expected failure: /'

@@ -19,3 +19,9 @@ set balance_gap 12
 # repair margins after the tree
 set cts_setup_margin 5
 set cts_hold_margin 10
+
+# Every spare flop must be clocked within 10 ps of the median of the flops within 10 um, late at SS and early
+# at FF. A module more than half that away from it moves to the leaf of those flops that comes nearest.
+set spare_gate_reach 10000
+set spare_clock_limit 10.0
+set spare_move_above 5.0
