@@ -57,9 +57,13 @@ reports-bad:
 	grep "^FAIL leakage: ECOBUFx2_ASAP7_75t_R has no Liberty cell at TT" $(REPORT_DIR)/bad/leakage_no_liberty.log \
 	  | sed 's/^FAIL/expected failure:/'
 
-# Standard-cell leakage at TT against the target of release 2.0, half of release 1.2's 125.37 uW
-LEAKAGE_LIMIT_UW := 62.68
-LEAKAGE_CHECK = awk -v limit=$(LEAKAGE_LIMIT_UW) '$$1 == "logic" { found = 1; \
+# Standard-cell leakage at TT against the target of release 2.0, half of release 1.2's 125.37 uW. A level
+# without that target sets LEAKAGE_LIMIT_UW empty and has its figure reported beside LEAKAGE_BESIDE.
+L_LEAKAGE_LIMIT_UW := 62.68
+LEAKAGE_LIMIT_UW ?= $(L_LEAKAGE_LIMIT_UW)
+LEAKAGE_BESIDE ?=
+leakage_check = awk -v limit=$(1) -v beside='$(LEAKAGE_BESIDE)' '$$1 == "logic" { found = 1; \
+    if (limit == "") { printf "REPORT leakage: %.1f uW at TT (%.1f uW at SS), no limit at this level %s\n", $$3, $$4, beside; next } \
     if ($$3 > limit) { printf "FAIL leakage: %.1f uW at TT (%.1f uW at SS), over %.2f uW\n", $$3, $$4, limit; exit 1 } \
     printf "PASS leakage: %.1f uW at TT (%.1f uW at SS), within %.2f uW\n", $$3, $$4, limit } \
   END { if (!found) { print "FAIL leakage: no logic line"; exit 1 } }'
@@ -67,9 +71,9 @@ LEAKAGE_CHECK = awk -v limit=$(LEAKAGE_LIMIT_UW) '$$1 == "logic" { found = 1; \
 # A miss that stands on the pending list, with its figure and cause, is shown as open and does not fail.
 .PHONY: check-leakage check-leakage-bad
 check-leakage: leakage
-	@$(LEAKAGE_CHECK) $(REPORT_DIR)/leakage.txt || { grep "^leakage " tb/pending | sed 's/^leakage */OPEN leakage: listed in tb\/pending: /'; }
+	@$(call leakage_check,$(LEAKAGE_LIMIT_UW)) $(REPORT_DIR)/leakage.txt || { grep "^leakage " tb/pending | sed 's/^leakage */OPEN leakage: listed in tb\/pending: /'; }
 
 check-leakage-bad:
 	@mkdir -p $(REPORT_DIR)/bad
-	! $(LEAKAGE_CHECK) tests/cases/leakage_over.txt > $(REPORT_DIR)/bad/leakage_over.txt
+	! $(call leakage_check,$(L_LEAKAGE_LIMIT_UW)) tests/cases/leakage_over.txt > $(REPORT_DIR)/bad/leakage_over.txt
 	sed -n 's/^FAIL/expected failure:/p' $(REPORT_DIR)/bad/leakage_over.txt

@@ -49,14 +49,25 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]"]
 reason = "every write is answered OKAY, and a read OKAY or SLVERR, which differ only in bit 1"
 
-# the L's cell area and power, grown by a tenth for the cells and by the clock and 3% for the power
+# the L's cell area grown by a tenth, spares and clock gates included
 [[goal]]
 figure = "cell_area_um2"
 max = 9480
 
+# release 4.1: the power budget of the SoC's next spin at TT on the workload
 [[goal]]
 figure = "power_mw"
-max = 223.0
+max = 155.0
+
+# 90% of release 4.0's sequential power, 17.829 mW in the sign-off of its release build at commit 6090f8f
+[[goal]]
+figure = "sequential_power_mw"
+max = 16.04
+
+# an ECO margin of 8 ps above the locked limit of 0, for later metal-only changes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.008
 
 [[fault]]
 name = "grade_no_aging"
