@@ -38,3 +38,9 @@ $(ABSTRACT_MATCH): FORCE | $(FAST_ABSTRACT)
 	echo "PASS abstract: $(FAST_ABSTRACT) equals $(L_ABSTRACT) in outline, pins and obstructions, $$(grep -c '^  PIN' $(FAST_ABSTRACT)) pins" | tee $@
 
 views: abstract-against-l
+
+# power of release 4.1: duty over the workload and the sign-off's power by unit, whose script's bad inputs
+# join the level's own checks
+include scripts/power.mk
+
+own-checks own-checks-bad: OWN_CHECKS_BAD += power-groups-bad
