@@ -39,8 +39,9 @@ $(ABSTRACT_MATCH): FORCE | $(FAST_ABSTRACT)
 
 views: abstract-against-l
 
-# power of release 4.1: duty over the workload and the sign-off's power by unit, whose script's bad inputs
-# join the level's own checks
+# power of release 4.1: duty over the workload, the sign-off's power by unit, and the idle state after a
+# core reset, whose check joins the level's own checks with its bad case
 include scripts/power.mk
 
-own-checks own-checks-bad: OWN_CHECKS_BAD += power-groups-bad
+own-checks: OWN_CHECKS += check-idle-clocks
+own-checks own-checks-bad: OWN_CHECKS_BAD += check-idle-clocks-bad power-groups-bad
