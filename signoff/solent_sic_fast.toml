@@ -79,3 +79,13 @@ fails = "bench"
 name = "clip_ignores_valid"
 patch = "tests/faults/clip_ignores_valid_solent_sic_fast.patch"
 fails = "bench"
+
+[[fault]]
+name = "tap_write_gate_late"
+patch = "tests/faults/tap_write_gate_late_solent_sic_fast.patch"
+fails = "bench"
+
+[[fault]]
+name = "align_gate_writes_only"
+patch = "tests/faults/align_gate_writes_only_solent_sic_fast.patch"
+fails = "bench"
