@@ -45,7 +45,8 @@ LEAKAGE_LIMIT_UW :=
 LEAKAGE_BESIDE := (release 4.0: 59.9 uW at TT, 477.4 uW at SS)
 
 # checks of this level alone, each with its failing case
-BLOCK_CHECKS := check-spare-clocks
+BLOCK_CHECKS := check-spare-clocks check-idle-clocks
+BLOCK_CHECKS_BAD := power-groups-bad
 
 # The clock stage fails where a spare flop is clocked over 10 ps from the flops around it, so its report line
 # is the pass. Run again with every spare module left on the clock that placement gave it, the stage must fail.
@@ -61,3 +62,7 @@ check-spare-clocks-bad: $(BLOCK_BUILD)/cts/solent_sic.odb
 	! SPARE_LEAVES=ungated BLOCK=$(BLOCK) BUILD=$(SPARE_CASE) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
 	  $(PNR) -exit flow/clock.tcl > $(SPARE_CASE)/cts/solent_sic.log 2>&1
 	grep -o "spare flop .* is clocked .* over 10.0 ps" $(SPARE_CASE)/cts/solent_sic.log | sed 's/^/expected failure: /'
+
+# power of release 4.1: duty over the workload, the sign-off's power by unit, and the idle state after a
+# core reset
+include scripts/power.mk
