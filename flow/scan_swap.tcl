@@ -30,3 +30,19 @@ foreach inst $flops {
   [$flop findITerm SE] connect $scan_enable
 }
 puts "scan flops: [llength $flops]"
+
+# Gates that synthesis inferred on register enables come with their test enable tied low. Each is moved to
+# scan_en, since a gate left closed in scan shift would stop the flops behind it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr moved
+  }
+}
+puts "clock gates put on scan_en: $moved"
