@@ -20,8 +20,8 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
-# Every flop is DFFHQNx1, which scan swaps for SDFHx1 after the floorplan. Clock gates are the RTL's
-# own ICGx1 instances, none inferred.
+# Every flop is DFFHQNx1, which scan swaps for SDFHx1 after the floorplan. Clock gates are ICGx1, the RTL's
+# own instances and those inferred where a level asks for them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFF* DHL* DLL*}
 unset_dont_use {DFFHQNx1_ASAP7_75t_R ICGx1_ASAP7_75t_R}
 
@@ -30,6 +30,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n s_axil_aresetn}
+
+# Gates on register enables of at least SYNTH_GATE_BITS bits, at most 8 flops behind each, since the
+# clock stage builds no tree behind a gate. None goes behind the RTL's own gates, so no gate stands in
+# series with another, and none on the registers of SYNTH_UNGATED. The inferred gates get a constant test
+# enable, which scan swap moves to scan_en.
+set gated [info exists ::env(SYNTH_GATE_BITS)]
+if {$gated} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_BITS) -max_bits 8 -not_behind_gates \
+    -except $::env(SYNTH_UNGATED)
+}
 
 # a level's defines select its restructured stages
 set defines {}
@@ -44,6 +54,9 @@ read_sdc -read_dir /opt/signoff -read_dir build/grade $sdc
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
 synthesize -effort $effort -stages $out/stages
 write_netlist $out/solent_sic.v
+if {$gated} {
+  write_hints $out/hints
+}
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
@@ -75,4 +88,24 @@ dict for {flavour count} $flavours {
   puts $summary [format "vt_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
 puts $summary "worst_slack_ps [format %.1f [worst_slack -max]]"
+
+# every clock gate with its clock, enable net, sinks and their registers
+set gates [get_cells -filter {ref_name =~ ICG*} *]
+puts $summary "clock_gates [llength $gates]"
 close $summary
+
+set report [open $out/clock_gates.txt w]
+puts $report [format "%-60s %-12s %-12s %5s  %s" gate clock enable sinks registers]
+foreach gate [lsort -dictionary [lmap cell $gates { get_full_name $cell }]] {
+  set clock [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
+  set enable [get_full_name [get_nets -of_objects [get_pins $gate/ENA]]]
+  set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter {direction == input}]
+  set registers {}
+  foreach sink $sinks {
+    regsub {(\[[0-9]+\])*(\$_[A-Z0-9_]+)?/[A-Z]+$} [get_full_name $sink] {} register
+    dict incr registers $register
+  }
+  set names [lmap {register count} $registers { expr {$count > 1 ? "$register ($count)" : $register} }]
+  puts $report [format "%-60s %-12s %-12s %5d  %s" $gate $clock $enable [llength $sinks] [join $names ", "]]
+}
+close $report

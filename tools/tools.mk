@@ -9,11 +9,14 @@ space := $(empty) $(empty)
 
 SYNTH_INPUTS := tools/synth.tcl $(CONSTRAINTS_DIR)/func.sdc build/grade/grade.sdc /opt/signoff/sdc.tcl flow/liberty/SS.txt
 
-# A block's design.mk may ask for synthesis for delay, name defines in its design JSON, and give a recipe that
-# writes its sources before they are read. The stamp carries the settings that follow.
+# A block's design.mk may ask for synthesis for delay and for clock gates on register enables, name defines in
+# its design JSON, and give a recipe that writes its sources before they are read. The stamp carries the
+# settings that follow.
 SYNTH_SOURCE ?=
 SYNTH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
-SYNTH_SETTINGS := $(strip $(if $(SYNTH_FOR_DELAY),SYNTH_EFFORT=high) $(if $(SYNTH_DEFINES),SYNTH_DEFINES="$(SYNTH_DEFINES)"))
+SYNTH_GATING := $(if $(SYNTH_GATE_BITS),SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_UNGATED="$(SYNTH_UNGATED)")
+SYNTH_SETTINGS := $(strip $(if $(SYNTH_FOR_DELAY),SYNTH_EFFORT=high) $(if $(SYNTH_DEFINES),SYNTH_DEFINES="$(SYNTH_DEFINES)") \
+  $(SYNTH_GATING))
 SYNTH_REF_DEFINES := $(addprefix -D ,$(SYNTH_DEFINES))
 
 # The slow corner's Liberty list, cells and then macros, which synthesis and the reference read. The list's own
@@ -76,26 +79,47 @@ lanes: build/synth/lanes.txt
 
 # Equivalence of the last netlist against the RTL. The checker refuses links in its path and inputs in its
 # own folder, so it runs in the real folder with its inputs one below, and the scan outputs leave both sides.
+# Where synthesis inferred clock gates, its hints, a superset of the stages, guide the proof.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/solent_sic.v
+
+# the reference, the job and the netlist $(2) in folder $(1)
+define equivalence_inputs
+	rm -rf $(1)/in $(1)/job.yaml $(1)/report.json
+	mkdir -p $(1)/in
+	$(SS_LIBERTY); \
+	$(SYNTH) ref --top solent_sic $$(printf -- '--lib %s ' $$libraries) $(SYNTH_REF_DEFINES) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(DESIGN_FILES) > $(1)/ref.log 2>&1; \
+	sed "s|@LIBS@|$$(echo $$libraries | sed 's/ /, /g')|" tools/eqcheck.yaml > $(1)/job.yaml
+	awk -f tools/eqcheck.awk -v port=scan_out $(2) > $(1)/in/net.v
+	cp -r $(SYNTH_DIR)/$(if $(SYNTH_GATING),hints,stages) $(1)/in/stages
+endef
 
 $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) $(SYNTH_DIR)/solent_sic.v FORCE
 	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(BLOCK_BUILD)/ci/eqcheck/passed: $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp
 	$(eval EQCHECK_DIR := $(realpath $(BLOCK_BUILD)/ci/eqcheck))
-	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/report.json
-	mkdir -p $(EQCHECK_DIR)/in
-	$(SS_LIBERTY); \
-	$(SYNTH) ref --top solent_sic $$(printf -- '--lib %s ' $$libraries) $(SYNTH_REF_DEFINES) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(DESIGN_FILES) > $(EQCHECK_DIR)/ref.log 2>&1; \
-	sed "s|@LIBS@|$$(echo $$libraries | sed 's/ /, /g')|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	awk -f tools/eqcheck.awk -v port=scan_out $(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	$(call equivalence_inputs,$(EQCHECK_DIR),$(EQUIV_NETLIST))
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(EQCHECK_DIR)/eqcheck.log
 	touch $@
 
-equivalence: $(BLOCK_BUILD)/ci/eqcheck/passed
+# A copy of the netlist with one inferred gate held open must be proved different (exit 1), so the proof
+# with the hints is seen to catch a gate that loads its registers on every cycle. It runs after the proof,
+# to keep to one checker at a time.
+$(BLOCK_BUILD)/ci/eqcheck_open_gate/failed: $(BLOCK_BUILD)/ci/eqcheck/passed tests/cases/clock_gate_open.awk
+	mkdir -p $(@D)
+	$(eval OPEN_GATE_DIR := $(realpath $(BLOCK_BUILD)/ci)/eqcheck_open_gate)
+	awk -f tests/cases/clock_gate_open.awk $(EQUIV_NETLIST) > $(BLOCK_BUILD)/ci/open_gate.v
+	$(call equivalence_inputs,$(OPEN_GATE_DIR),$(BLOCK_BUILD)/ci/open_gate.v)
+	cd $(OPEN_GATE_DIR); status=0; $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  tail -20 eqcheck.log; echo "FAIL: $$(tail -1 ../open_gate.v | cut -c4-) gave exit $$status, not 1"; exit 1; \
+	fi
+	echo "expected failure: $$(tail -1 $(BLOCK_BUILD)/ci/open_gate.v | cut -c4-), $$(grep -o 'Verdict: [A-Z-]*' $(OPEN_GATE_DIR)/eqcheck.log)"
+	touch $@
+
+equivalence: $(BLOCK_BUILD)/ci/eqcheck/passed $(if $(SYNTH_GATING),$(BLOCK_BUILD)/ci/eqcheck_open_gate/failed)
 
 
 # the router's markers at the pins of a polygon notch, on a small case, against the kit's deck
