@@ -5,6 +5,13 @@ CONSTRAINTS_DIR := constraints/solent_sic_fast
 SYNTH_DIR := build/solent_sic_fast/synth
 SYNTH_SOURCE := build/solent_sic_fast/src/patch.log
 SYNTH_FOR_DELAY := 1
+
+# Clock gates on register enables of 8 bits or more. The residual and result stage stay ungated under the
+# rule for the residual. The output port register and the register port's address, data and read snapshot
+# registers load in every cycle in which their port is idle, so a gate on them would stay open.
+SYNTH_GATE_BITS := 8
+SYNTH_UNGATED := u_residual u_sequencer.u_output.m_axis_rxout_tdata u_regs.write_address u_regs.write_data \
+  u_regs.write_strobe u_regs.read_address u_regs.snapshot_*
 LAYOUT_NETLIST := $(SYNTH_DIR)/solent_sic.v
 LAYOUT_SDC := $(CONSTRAINTS_DIR)/func.sdc
 BENCH_DESIGN := $(DESIGN_JSON)
