@@ -10,7 +10,8 @@ netlist=${XCHECK_NETLIST:-}
 mkdir -p "$out"
 
 # A netlist takes the place of the RTL, with the design's packages kept for the testbench. Only RVT models
-# ship with the kit, so a copy of the netlist names every cell by its RVT twin.
+# ship with the kit, so a copy of the netlist names every cell by its RVT twin. The RTL is read with the
+# design's defines, as synthesis reads it.
 options=()
 if [ -n "$netlist" ]; then
   sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$out/netlist.v"
@@ -26,7 +27,7 @@ if netlist:
     sources = [f for f in d["files"] if f.endswith("_pkg.sv")] + [netlist]
     cells = sorted(glob.glob(kit + "asap7sc7p5t_*.v"))
 else:
-    sources = d["files"]
+    sources = ["+define+" + name for name in d.get("defines", [])] + d["files"]
     cells = [kit + "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 print("\n".join(sources + sorted(glob.glob(models + "/*.v")) + cells + ["scripts/xcheck_tb.sv"]))
 PYTHON
