@@ -299,6 +299,63 @@ Every gate is a ``sic_clock_gate``, an ICG whose test enable is ``scan_en``. Eac
    * - Register bank
      - A register write is being made, or the register reset is asserted
 
+In the faster grade ``solent_sic_fast`` the define ``SIC_LOW_POWER`` gives each macro port a gate of its own and the accumulation tree an enable, and synthesis turns every register enable shared by 8 bits or more into gates of at most 8 flops each. Every inferred gate is an ICG with ``scan_en`` on its test enable. A port gate opens in every cycle in which its macro port is used, and an inferred gate in every cycle in which its registers load, so the reset sweep and the reset of every register that has one still pass.
+
+.. list-table:: Gated register groups of the faster grade, beside the lane and register bank gates
+   :header-rows: 1
+
+   * - Register group
+     - Gate
+     - Enable
+   * - Read port of each tap bank and history bank
+     - ``u_read_gate`` of the bank wrapper, on the lane's ungated clock
+     - The bank's registered read enable and the lane gate's enable, both set
+   * - Write port of each tap bank and history bank
+     - ``u_write_gate`` of the bank wrapper, on the lane's ungated clock
+     - The bank's registered write enable and the lane gate's enable, both set
+   * - Each alignment memory
+     - ``u_gate`` of ``sic_sram_sp_256x32``
+     - The registered chip enable
+   * - Tree carry-save level (``vector``, 231 bits in each of ``u_tree_i`` and ``u_tree_q``)
+     - Inferred
+     - ``tree_load[0]``, set in result stages ``BRANCH_0_STAGE`` - 2 and ``BRANCH_0_STAGE`` - 1
+   * - Tree sum (``tree_sum``, 27 bits in each tree)
+     - Inferred
+     - ``tree_load[1]``, set one cycle after ``tree_load[0]``
+   * - Receive buffer entries (``entry``, four words of 64 bits)
+     - Inferred, one enable for each entry
+     - ``accepted``, with ``write_index`` naming the entry
+   * - Output buffer spare word (``spare_word``, 64 bits)
+     - Inferred
+     - ``load`` while the port register or the spare word holds a word
+   * - Alignment memory inputs (``address``, 8 bits, and ``write_data``, 32 bits, for each stream)
+     - Inferred
+     - ``ce`` for the address, ``ce`` and ``we`` for the write data
+   * - Alignment write pointer (``newest``, 8 bits)
+     - Inferred
+     - ``transmit_accept``, or the core reset
+   * - Frame snapshot (``frame_step``, ``frame_freeze``, ``frame_error_sign``)
+     - Inferred
+     - ``frame_start``
+
+.. list-table:: Registers of the faster grade that stay ungated
+   :header-rows: 1
+
+   * - Register group
+     - Reason
+   * - Residual and result stage (``residual``, ``residual_held``) and the clip register (``clip``, ``result_second``)
+     - The residual stage and the result stage stay as released, clip register included, so that the clip flag patch applies unchanged (Design review, row K4). They load in every cycle.
+   * - Output port register (``m_axis_rxout_tdata``)
+     - It loads in every cycle in which the port holds no word, so its gate would stay open
+   * - Register port address, data and strobes (``write_address``, ``write_data``, ``write_strobe``), read address and read snapshot (``read_address``, ``snapshot_*``)
+     - They load in every cycle in which no write or no read is in progress
+   * - Registers with enables behind a lane gate or the register bank gate
+     - No gate stands in series with another
+   * - Every other register with an enable
+     - Sets under 8 bits, and the readback and read data words (``rb_data``, ``s_axil_rdata``), which synthesis leaves ungated, keep their hold multiplexers
+
+The minimum of 8 bits follows from the clock pins. The clock pin of an ICG (2.19 fF for ICGx1 and ICGx4) loads the ungated clock as much as 4.6 clock pins of SDFHx1 (0.48 fF), and it switches in every cycle, so a gate pays only where it holds more than about five flops on most cycles. A set of 8 fills one leaf of the clock tree, which takes at most 8 flops. The sets under 8 bits are mostly counters and control fields, such as the frame cycle counter, whose enables are set in most cycles.
+
 Macro clocks
 ^^^^^^^^^^^^
 
