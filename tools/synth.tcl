@@ -35,7 +35,7 @@ set_reset_inputs {rst_n s_axil_aresetn}
 # clock stage builds no tree behind a gate. None goes behind the RTL's own gates, so no gate stands in
 # series with another, and none on the registers of SYNTH_UNGATED. The inferred gates get a constant test
 # enable, which scan swap moves to scan_en.
-set gated [info exists ::env(SYNTH_GATE_BITS)]
+set gated [expr {[info exists ::env(SYNTH_GATE_BITS)] && $::env(SYNTH_GATE_BITS) ne ""}]
 if {$gated} {
   set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_BITS) -max_bits 8 -not_behind_gates \
     -except $::env(SYNTH_UNGATED)
