@@ -301,12 +301,15 @@ Every gate is a ``sic_clock_gate``, an ICG whose test enable is ``scan_en``. Eac
 
 In the faster grade ``solent_sic_fast`` the define ``SIC_LOW_POWER`` gives each macro port a gate of its own and the accumulation tree an enable, and synthesis turns every register enable shared by 8 bits or more into gates of at most 8 flops each. Every inferred gate is an ICG with ``scan_en`` on its test enable. A port gate opens in every cycle in which its macro port is used, and an inferred gate in every cycle in which its registers load, so the reset sweep and the reset of every register that has one still pass.
 
-.. list-table:: Gated register groups of the faster grade, beside the lane and register bank gates
+.. list-table:: Gated register groups of the faster grade
    :header-rows: 1
 
    * - Register group
      - Gate
      - Enable
+   * - Each lane's datapath, and the register bank
+     - ``u_gate`` of ``sic_lane``, ``u_bank_gate`` of ``sic_regs``
+     - As in the table above
    * - Read port of each tap bank and history bank
      - ``u_read_gate`` of the bank wrapper, on the lane's ungated clock
      - The bank's registered read enable and the lane gate's enable, both set
