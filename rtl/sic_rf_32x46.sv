@@ -33,12 +33,23 @@ module sic_rf_32x46 (
     end
   end
 
+`ifdef SIC_LOW_POWER
+  // The write registers hold on most cycles, so they load from the free clock when both the lane gate and the
+  // write are enabled, which lets synthesis gate them without a gate in series with the lane's.
+  always_ff @(posedge free_clk) begin
+    if (wen && lane_enable) begin
+      write_address <= waddr;
+      write_data <= wdata;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (wen) begin
       write_address <= waddr;
       write_data <= wdata;
     end
   end
+`endif
 
 `ifdef SIC_LOW_POWER
   // Each port is clocked only at an edge where the lane gate is open and its registered enable is set: the
