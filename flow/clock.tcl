@@ -432,8 +432,43 @@ proc median {values} {
 # therefore moves each spare module whose clock lies over spare_move_above from the median of the flops within
 # that reach, late at SS or early at FF, to the leaf among theirs that comes nearest it. A gated leaf is
 # reached through an always-enabled copy of its gate on the gate's own clock net, so the spare is clocked with
-# those flops and never held. Modules that serve a lane keep its gate. SPARE_LEAVES=ungated leaves the spares
-# as placement clocked them, for the check's failing case.
+# those flops and never held, and the copy then takes the size that brings the spare nearest. Modules that
+# serve a lane keep its gate and choose among its leaves. SPARE_LEAVES=ungated leaves the spares as placement
+# clocked them, for the check's failing case.
+proc spare_flop_pins {module} {
+  lmap cell {flop0 flop1} { get_pins ${module}_$cell/CLK }
+}
+
+# the worst distance of a module's flops from the median arrivals, late and early
+proc spare_cost {module late early} {
+  set cost 0.0
+  foreach pin [spare_flop_pins $module] {
+    set cost [expr {max($cost, abs([get_property $pin arrival_max_rise] - $late),
+      abs([get_property $pin arrival_min_rise] - $early))}]
+  }
+  return $cost
+}
+
+set spare_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+proc size_spare_gates {} {
+  dict for {module near} $::spare_gate_targets {
+    set late [median [lmap pin $near { get_property $pin arrival_max_rise }]]
+    set early [median [lmap pin $near { get_property $pin arrival_min_rise }]]
+    set copy [$::block findInst "${module}_clock_gate"]
+    set best [list [$copy getMaster] [spare_cost $module $late $early]]
+    foreach size $::spare_gate_sizes {
+      $copy swapMaster [[ord::get_db] findMaster $size]
+      set cost [spare_cost $module $late $early]
+      if {$cost < [lindex $best 1]} {
+        set best [list [$copy getMaster] $cost]
+      }
+    }
+    $copy swapMaster [lindex $best 0]
+  }
+}
+
+set spare_gate_targets {}
 if {[info exists spare_gate_reach] && !([info exists ::env(SPARE_LEAVES)] && $::env(SPARE_LEAVES) eq "ungated")} {
   estimate_parasitics -placement
   set serving {}
@@ -454,15 +489,19 @@ if {[info exists spare_gate_reach] && !([info exists ::env(SPARE_LEAVES)] && $::
   set scan_enable [[$block findBTerm scan_en] getNet]
   set moved_spares 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(spare_.*)_flop0$} [$inst getName] -> module] || $module in $serving} {
+    if {![regexp {^(spare_.*)_flop0$} [$inst getName] -> module]} {
       continue
     }
+    set own_driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    set lane_gate [regsub {_leaf[0-9]+$} [$own_driver getName] {}]
     lassign [[$inst findITerm CLK] getAvgXY] ok x y
     set leaves {}
+    set near {}
     foreach flop $placed_flops {
       lassign $flop other other_x other_y
       if {hypot($other_x - $x, $other_y - $y) <= $spare_gate_reach} {
         set pin [get_pins [$other getName]/CLK]
+        lappend near $pin
         dict lappend leaves [[$other findITerm CLK] getNet] \
           [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
       }
@@ -473,39 +512,86 @@ if {[info exists spare_gate_reach] && !([info exists ::env(SPARE_LEAVES)] && $::
     set arrivals [concat {*}[dict values $leaves]]
     set late [median [lmap pair $arrivals { lindex $pair 0 }]]
     set early [median [lmap pair $arrivals { lindex $pair 1 }]]
-    set pin [get_pins [$inst getName]/CLK]
-    set own [expr {max(abs([get_property $pin arrival_max_rise] - $late), abs([get_property $pin arrival_min_rise] - $early))}]
-    set best ""
+    set own [spare_cost $module $late $early]
+    set ranked {}
     dict for {net pairs} $leaves {
-      set cost [expr {max(abs([median [lmap pair $pairs { lindex $pair 0 }]] - $late),
-        abs([median [lmap pair $pairs { lindex $pair 1 }]] - $early))}]
-      if {$best eq "" || $cost < [lindex $best 1]} {
-        set best [list $net $cost]
+      set driver [[$net getFirstOutput] getInst]
+      if {$module in $serving && [regsub {_leaf[0-9]+$} [$driver getName] {}] ne $lane_gate} {
+        continue
       }
+      lappend ranked [list $net [expr {max(abs([median [lmap pair $pairs { lindex $pair 0 }]] - $late),
+        abs([median [lmap pair $pairs { lindex $pair 1 }]] - $early))}]]
     }
-    lassign $best net cost
-    if {$own <= $spare_move_above || $cost + 1.0 >= $own || $net eq [[$inst findITerm CLK] getNet]} {
+    if {$own <= $spare_move_above || ![llength $ranked]} {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set copy [odb::dbInst_create $block [$driver getMaster] "${module}_clock_gate"]
-      [$copy findITerm CLK] connect [[$driver findITerm CLK] getNet]
-      set high [$block findNet "${module}_high"]
-      $high setDoNotTouch 0
-      [$copy findITerm ENA] connect $high
-      $high setDoNotTouch 1
-      [$copy findITerm SE] connect $scan_enable
-      set net [odb::dbNet_create $block "${module}_gclk"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+
+    # The leaves that promise most are tried in turn on the layout, and the one that measures nearest stays.
+    set flop_pins [lmap cell {flop0 flop1} { [$block findInst "${module}_$cell"] findITerm CLK }]
+    set own_nets [lmap iterm $flop_pins { $iterm getNet }]
+    set best [list "" "" $own]
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 3] {
+      set net [lindex $candidate 0]
+      set driver [[$net getFirstOutput] getInst]
+      set sizes [list ""]
+      if {[string match ICG* [[$driver getMaster] getName]] && $module ni $serving} {
+        set copy [$block findInst "${module}_clock_gate"]
+        if {$copy eq "NULL"} {
+          set copy [odb::dbInst_create $block [$driver getMaster] "${module}_clock_gate"]
+          set high [$block findNet "${module}_high"]
+          $high setDoNotTouch 0
+          [$copy findITerm ENA] connect $high
+          $high setDoNotTouch 1
+          [$copy findITerm SE] connect $scan_enable
+          set gate_net [odb::dbNet_create $block "${module}_gclk"]
+          $gate_net setSigType CLOCK
+          [$copy findITerm GCLK] connect $gate_net
+          $copy setLocation $x $y
+          $copy setPlacementStatus PLACED
+        }
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect [[$driver findITerm CLK] getNet]
+        set net [[$copy findITerm GCLK] getNet]
+        set sizes $spare_gate_sizes
+      }
+      foreach iterm $flop_pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      estimate_parasitics -placement
+      foreach size $sizes {
+        if {$size ne ""} {
+          $copy swapMaster [[ord::get_db] findMaster $size]
+        }
+        set cost [spare_cost $module $late $early]
+        if {$cost < [lindex $best 2]} {
+          set best [list $net $size $cost $driver]
+        }
+      }
     }
-    foreach cell {flop0 flop1} {
-      set iterm [[$block findInst "${module}_$cell"] findITerm CLK]
+    lassign $best net size cost driver
+    foreach iterm $flop_pins own_net $own_nets {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect [expr {$net eq "" ? $own_net : $net}]
+    }
+    set copy [$block findInst "${module}_clock_gate"]
+    if {$size ne ""} {
+      $copy swapMaster [[ord::get_db] findMaster $size]
+      [$copy findITerm CLK] disconnect
+      [$copy findITerm CLK] connect [[$driver findITerm CLK] getNet]
+      dict set spare_gate_targets $module $near
+    } elseif {$copy ne "NULL"} {
+      set gate_net [[$copy findITerm GCLK] getNet]
+      set high [[$copy findITerm ENA] getNet]
+      $high setDoNotTouch 0
+      odb::dbInst_destroy $copy
+      $high setDoNotTouch 1
+      odb::dbNet_destroy $gate_net
+    }
+    estimate_parasitics -placement
+    if {$net eq ""} {
+      puts [format "spare module %s: %.1f ps from the median of %d flops within reach, kept" $module $own [llength $arrivals]]
+      continue
     }
     incr moved_spares
     puts [format "spare module %s: %.1f ps from the median of %d flops within reach, now on %s (%.1f ps)" \
@@ -542,6 +628,13 @@ report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $build/cts/hold_ff.rpt
 report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded > $build/cts/hold_ss.rpt
 report_design_area
+
+# the spare gate copies sized again on the repaired layout
+if {[dict size $spare_gate_targets]} {
+  size_spare_gates
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Each spare flop's clock against the median of the flops within 10 um, late at SS and early at FF. An ECO
 # that takes the spare connects it to flops there, and it cannot move the spare's clock pin.
