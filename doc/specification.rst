@@ -319,6 +319,9 @@ In the faster grade ``solent_sic_fast`` the define ``SIC_LOW_POWER`` gives each 
    * - Each alignment memory
      - ``u_gate`` of ``sic_sram_sp_256x32``
      - The registered chip enable
+   * - Write address and write data of each tap bank and history bank (``write_address``, ``write_data``, 51 and 70 bits)
+     - Inferred, on the lane's ungated clock
+     - The bank's write request and the lane gate's enable, both set
    * - Tree carry-save level (``vector``, 231 bits in each of ``u_tree_i`` and ``u_tree_q``)
      - Inferred
      - ``tree_load[0]``, set in result stages ``BRANCH_0_STAGE`` - 2 and ``BRANCH_0_STAGE`` - 1
@@ -352,8 +355,8 @@ In the faster grade ``solent_sic_fast`` the define ``SIC_LOW_POWER`` gives each 
      - It loads in every cycle in which the port holds no word, so its gate would stay open
    * - Register port address, data and strobes (``write_address``, ``write_data``, ``write_strobe``), read address and read snapshot (``read_address``, ``snapshot_*``)
      - They load in every cycle in which no write or no read is in progress
-   * - Registers with enables behind a lane gate or the register bank gate
-     - No gate stands in series with another
+   * - Other registers with enables behind a lane gate or the register bank gate
+     - No gate stands in series with another. Only the banks' write registers, which hold on most cycles, were moved to the lane's ungated clock for a gate of their own
    * - Every other register with an enable
      - Sets under 8 bits, and the readback and read data words (``rb_data``, ``s_axil_rdata``), which synthesis leaves ungated, keep their hold multiplexers
 

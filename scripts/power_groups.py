@@ -32,8 +32,8 @@ UNIT_RULES = [
     (r"(core_reset_port_n|central_rst_n|align_rst_n|regs_core_rst_n|lane_rst_n\[\d+\]|axil_reset_port_n|axil_rst_n)\$", ("other",)),
 ]
 
-# names that synthesis and the repairs give, placed by what the cell connects
-UNNAMED = re.compile(r"_\d+_$|load_slew\d+$|hold\d+$|input\d+$|output\d+$")
+# names that synthesis, its inferred clock gates and the repairs give, placed by what the cell connects
+UNNAMED = re.compile(r"_\d+_$|load_slew\d+$|hold\d+$|input\d+$|output\d+$|rebuffer\d+$|clockgate\$_\d+(_leaf\d+)?$")
 
 # unit of a port, for cells between a port and a register
 PORT_RULES = [
