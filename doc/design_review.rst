@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, and a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4, and a reading of the plan for release 4.1 (power recovery of the faster grade) the cases L1 to L4. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,23 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - The residual stage may change only so that ``difference_i`` and ``difference_q`` arrive earlier, with ``saturate()``, the result stage and the patch's context lines unchanged, and the patch is applied with ``--fuzz=0``.
      - The level's patched copy is built with ``patch --fuzz=0`` (``make fast-source``, in CI). The residual stage was not changed. The clip register's slack stands beside the residual stage's: +72.9 and +49.4 ps on the trial, +2.0 and +1.5 ps on the release layout (run record Release 4.0)
+   * - L1
+     - The elbow's spare modules take the ungated ``clk`` and the register port's module the ungated ``s_axil_aclk``, which matched only while their neighbours ran ungated. Once synthesis gates those neighbours, a spare flop among them is clocked 30 to 55 ps after them at SS, and a delayed control term through it misses setup by about 27 ps.
+     - high
+     - On the faster grade the clock stage moves each spare module whose clock lies over 5 ps from the median of the flops within 10 um to the leaf among theirs that measures nearest, a gated leaf through an always-enabled copy of its gate on the gate's own clock net, and fails if any spare flop stays over 10 ps from that median, late at SS or early at FF. The register port's address, data and read snapshot registers load on every idle cycle and stay ungated (Specification, section Clock gates), so their module keeps its ungated leaf.
+     - The clock stage's report of every spare flop (``build/solent_sic_fast/cts/spare_clocks.txt``) on the release layout, and ``make check-spare-clocks-bad``, in which the stage with every module left on its placed clock fails (run record Release 4.1)
+   * - L2
+     - The ECO margin of +5 ps came from the drop of a whole block's worst slack in release 3.1, 1.8 to 1.9 ps, which was small only because the residual stage stood above the worst. The paths that the change touched lost up to 5.2 ps, and on the faster grade every lane and middle-band stage stands at the threshold floor.
+     - high
+     - The threshold floor is an ECO margin of +8 ps at SS (5.2 ps with half again) above the locked limit of 0, plus the measured gap and 0.1 ps for rounding (``flow/solent_sic_fast/threshold.tcl``).
+     - The goal ``setup_slack_func_SS_ns`` of at least 0.008 ns in ``signoff/solent_sic_fast.toml``, met in the release build (run record Release 4.1)
+   * - L3
+     - After a core reset the wrappers' write enables load 1 at the edge where the lane reset rises, and the lane gate then closes with them set, so a port gate enabled by the write enable alone clocks all 20 write ports on every idle cycle, about 66 mW while the block waits.
+     - medium
+     - Each register file port's gate is enabled by its registered enable and the lane gate's enable together.
+     - ``make check-idle-clocks``: 500 idle cycles after a core reset with no edge at any of the 42 macro clock pins, and ``make check-idle-clocks-bad``, in which the gates without the lane term clock all 20 write ports on every idle cycle; both in CI and in the level's own checks
+   * - L4
+     - The tree's and the residual's registers load on every cycle with no enable, so synthesis infers no gate for them, and gating the residual needs an enable in the result stage, which release 4.0's rule (K4) keeps unchanged, clip register included.
+     - medium
+     - The tree takes ``tree_load`` from the result stages in the sequencer behind ``SIC_LOW_POWER``. The residual and result stages stay as they are, and synthesis leaves ``u_residual`` ungated.
+     - The patched copy's build log with no fuzz (``make fast-source``), and the Specification's tables of gated and ungated register groups (section Clock gates)

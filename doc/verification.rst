@@ -100,6 +100,10 @@ The change's sign-off runs the patched bench in Verilator, coverage and mutants 
 
 The faster grade ``solent_sic_fast`` of release 4.0 runs the patched bench of release 3.1 unchanged, from its own design JSON, so every run applies the new periods of 0.813802 and 1.627604 ns. It is judged by the same rules: bit-exact against the model, exactly 36 cycles between output words in the sustained workload, and latencies of 50 and 45 cycles from an accepted input word to ``tvalid``. Its sign-off runs the bench on its RTL and netlists, coverage and mutants on the patched copy, and the L's planted faults on that copy: a grade set-up without aging, a tap write-back one cycle late, a status clear that ignores the write data and a clip that ignores the result valid.
 
+From release 4.1 the level's design JSON names the define ``SIC_LOW_POWER``, which gives each macro port its own clock gate, the tree an enable and the banks' write registers a load on the lane's free clock (Specification, section Clock gates). The bench, the model and the patch are unchanged, and the bench, coverage, mutants, equivalence and the rtl check all read the RTL with the define. Two more faults are planted on the patched copy: the tap bank's write gate enabled one cycle late, and the alignment memories' gate enabled on writes alone. The bench fails on each in every run. Equivalence of the placed netlist with the RTL takes synthesis's hints for the inferred gates, and is seen to fail on a copy of the netlist with one inferred gate held open.
+
+Two simulations of the level's own stand beside the bench (``scripts/power.mk``). ``make check-idle-clocks`` resets the core, lets the block wait 500 cycles with no traffic and counts the edges at every macro clock pin, passing only with none. With the lane term taken out of the register file port gates (``tests/cases/idle_clocks_no_lane_term.patch``) all 20 write ports clock on every idle cycle and the check fails. ``make power-duty`` runs the locked bench's workload inside a monitor that counts the edges at every macro clock pin and the cycles in which each register group loads, on release 4.0's RTL and on release 4.1's, for the power report (run record Power baseline of release 4.0).
+
 Results
 -------
 
