@@ -1459,7 +1459,7 @@ The widest gap is again the hold of ``s_axil_araddr[10]``, where the view is 14.
 Faster grade solent_sic_fast
 ----------------------------
 
-``solent_sic_fast`` is the L closed at 1228.8 MHz for the first SoC's next spin, whose DSP subsystem runs on one clock of ten times the 122.88 MHz reference. It has the function of release 3.1, STATUS bit 1 included, and the L's outline, edges, pins and notch pin order, so it takes the L's place in that chip with the same abstract and new timing views. A sample at 30.72 Msps spans 40 core cycles, of which the block uses 36, and the sustained rate stays at one sample every 36 core cycles, so the block accepts up to 34.13 Msps at this clock. The figures of this section come from the level's release layout (run record Release 4.0): its whole sign-off, its own checks with ``BLOCK=solent_sic_fast`` and ``make views BLOCK=solent_sic_fast`` on the same layout.
+``solent_sic_fast`` is the L closed at 1228.8 MHz for the first SoC's next spin, whose DSP subsystem runs on one clock of ten times the 122.88 MHz reference. It has the function of release 3.1, STATUS bit 1 included, and the L's outline, edges, pins and notch pin order, so it takes the L's place in that chip with the same abstract and new timing views. A sample at 30.72 Msps spans 40 core cycles, of which the block uses 36, and the sustained rate stays at one sample every 36 core cycles, so the block accepts up to 34.13 Msps at this clock. From release 4.1 every macro port has a clock gate of its own and synthesis gates the registers that hold on most cycles, which cuts the power at TT on the workload to 137.37 mW (section Power of the faster grade). The figures of this section come from the level's release layout of release 4.1 (run record Release 4.1): its whole sign-off, its own checks with ``BLOCK=solent_sic_fast`` and ``make views BLOCK=solent_sic_fast`` on the same layout.
 
 What the chip team gets
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1487,6 +1487,34 @@ What the chip team gets
      - New: timing of both modes at every corner, static IR drop (``VDD`` 1.55%, ``VSS`` 1.64% against 2.0%), trunk share (98.8% of 7,073.2 um on M6 and M7) and clock-pin transition (46.4 ps worst at SS)
 
 A chip that takes the faster grade replaces the L's netlist, parasitics, timing views and constraints with these, and keeps its placement of the block, its abstract and its connections to the notch.
+
+
+Power of the faster grade
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Power at TT on the workload at 1228.8 MHz, sign-off of the release layout
+   :header-rows: 1
+
+   * - Part
+     - Release 4.0
+     - Release 4.1
+   * - Macro clock pins, from the kit memories' Liberty
+     - 138.66 mW
+     - 67.32 mW
+   * - Macro power that the limits assume
+     - 31.79 mW
+     - 31.79 mW
+   * - Macro leakage and the macros' other pins
+     - 3.31 mW
+     - 3.27 mW
+   * - Clock, sequential and combinational cells
+     - 42.22 mW
+     - 34.99 mW
+   * - Total
+     - 215.98 mW
+     - 137.37 mW
+
+The macro figure rests on the kit memories' Liberty, which puts 1.345 pJ on every edge of every clock pin and almost nothing on the enables, so the kit's memory spends the same on an idle edge as on an access. A real memory spends less on an idle clock edge, so the chip team should estimate the macros again with its own memories' views: the gates then save less than the 71.3 mW shown here, and the block's share of the budget moves with them. Each port is clocked only at an edge where release 4.0 would have clocked it with that port's enable set: a register file's read or write clock where the lane gate and its registered enable are both set, an alignment memory's clock where its registered chip enable is set. While the block waits for input after a core reset no macro clock pin sees an edge (``make check-idle-clocks``). In scan shift every gate is held open by ``scan_en``.
 
 Clocks
 ^^^^^^

@@ -1,0 +1,168 @@
+Release 4.1
+===========
+
+Release 4.1 is a new revision of every mask of ``solent_sic_fast``. It keeps release 4.0's function, clocks, outline, pins, pin order and abstract, and cuts the power at TT on the workload from 215.98 mW to 137.37 mW against a budget of 155.0 mW. It also keeps an ECO margin of +8 ps of setup slack at SS for later metal-only changes. The L, the derivative and both changes of release 3.1 keep their files and sums.
+
+Every change answers a figure of the baseline report (run record Power baseline of release 4.0). That report measured 138.66 mW on the 42 macro clock pins, on a lane gate that is open on 99.9% of the workload's cycles, with both pins of every register file and the alignment memories' pin clocked on nearly every edge. It also found the tree loading on every cycle, while its values are used on 5.5% of them, and the banks' write registers, receive entries and alignment memory inputs holding on most cycles.
+
+The macro figures rest on the kit memories' Liberty, which puts 1.345 pJ on each edge of each clock pin and almost nothing on the enables. A real memory spends less on a clock edge with its enable low, so the saving on the macros is the kit's figure, and the chip team re-estimates it with its own memories' views (Integration notes, section Faster grade solent_sic_fast).
+
+Changes
+-------
+
+Every RTL change stands behind the define ``SIC_LOW_POWER``, which only the level's design JSON names, so the released netlists keep their sums. The clip flag patch still applies with ``--fuzz=0``, at offsets of 4 to 15 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason in the baseline
+     - Where
+   * - A clock gate for each register file port, enabled by the registered port enable and the lane gate's enable together, on the lane's free clock
+     - Register file pins clocked on 99.9% of cycles, read on 88.7% and written on 22.3% (taps) and 2.9% (history)
+     - ``sic_rf_64x64.sv``, ``sic_rf_32x46.sv``, ``sic_lane.sv``
+   * - A clock gate for each alignment memory, enabled by its registered chip enable
+     - Alignment memory pins clocked on every cycle and used on 5.7%
+     - ``sic_sram_sp_256x32.sv``, ``sic_align.sv``
+   * - An enable for the tree's two stages from the result stages (``tree_load``)
+     - Tree loaded on every cycle, its values used on 5.5%
+     - ``sic_sequencer.sv``, ``sic_acc_tree.sv``, ``solent_sic.sv``
+   * - The banks' write address and data load from the lane's free clock on the write and lane enables together
+     - Banks' write registers loading on 2.9% and 22.3% of cycles behind the lane gate, where no inferred gate may stand in series
+     - ``sic_rf_64x64.sv``, ``sic_rf_32x46.sv``
+   * - Synthesis gates every register enable shared by 8 bits or more, none on the residual, the result stage and the registers that load on every idle cycle
+     - Receive entries (2.8%), alignment memory inputs (2.9% and 5.7%), output spare word, frame snapshot, tree
+     - ``flow/solent_sic_fast/design.mk``, ``tools/synth.tcl``
+
+Synthesis inferred 259 gates over 2,045 register bits, none with a hold multiplexer left beside it. The Specification lists every gated and ungated register group with its enable (section Clock gates). Beside them stand the 10 lane gates and the register bank's gate of release 4.0, and the 42 port gates, 53 gates of the RTL in all.
+
+Each change was judged on a routed layout with the sign-off's power, slack and clocks checks (``--only`` with an own ``--out``), in this order:
+
+.. list-table:: Layouts of the faster grade on the way to release 4.1, TT power on the workload and setup at SS from the sign-off
+   :header-rows: 1
+
+   * - Layout
+     - Power (mW)
+     - Macro (mW)
+     - Sequential (mW)
+     - Clock (mW)
+     - Setup at SS (ps)
+   * - Release 4.0, release build
+     - 215.98
+     - 173.76
+     - 17.83
+     - 11.25
+     - +0.09
+   * - Port gates and tree enable, no inferred gates
+     - 142.89
+     - 102.39
+     - 17.28
+     - 10.77
+     - +8.14
+   * - With the gates that synthesis infers
+     - 141.30
+     - 102.43
+     - 15.84
+     - 10.57
+     - +8.28
+   * - With the banks' write registers gated (release 4.1)
+     - 137.37
+     - 102.38
+     - 14.21
+     - 8.23
+     - +8.09
+
+The port gates took 71.4 mW off the macros, as the baseline reckoned (29.4 mW on the tap banks, 35.8 on the history banks and 6.2 on the alignment memories). The 42 macro clock pins now take 67.32 mW, read from the sign-off's power by instance and the edges counted in simulation (``make power-groups``). The inferred gates then took 1.4 mW off the flops, which left 0.2 mW on the sequential goal, and the banks' write registers a further 1.6 mW of sequential and 2.3 mW of clock power.
+
+Clock tree
+----------
+
+A port gate takes the place on its macro's branch that the copy of the lane gate held in release 4.0: it stands beside the pin buffer that it drives and hangs from the branch's head buffer, and the head is raised up the tree until the macro leads the flops that feed it by 25 ps. The clock stage finds the port gates as the clock gates whose output reaches one macro pin alone. The macros' leads on the release layout lie between 31.4 and 62.5 ps (26.4 to 57.9 ps in release 4.0), the alignment memories' 37.4 and 39.6 ps.
+
+Every inferred gate is cloned to leaves of at most 8 flops, as the lane gates are. The worst clock pin transition is 45.1 ps at SS, at the clock pin of an inferred gate (``make check-clock-slew``), 99.0% of the trunk lies on M6 and M7, and the port registers lie within 16.8 ps of the mean arrival against 40.7 ps.
+
+Spare modules among gated flops were the failing case of the review (row L1). The clock stage now measures each spare flop against the median clock of the flops within 10 um, late at SS and early at FF. A module over 5 ps from that median tries the four leaves of those flops that promise most and keeps the one measured nearest. A gated leaf is reached through an always-enabled copy of its gate, on the gate's own clock net, with its enable on the module's tie-high net and ``scan_en`` on its test enable, and the copy takes the size that brings the module nearest. A module that serves a lane chooses among its lane gate's leaves. Of the 50 modules, 12 moved: eight onto gate copies, two onto other leaves of their lane gate and two onto ungated leaves.
+
+.. code-block:: text
+
+   spare module spare_4_3: 14.7 ps from the median of 206 flops within reach, now on spare_4_3_clock_gate (7.1 ps)
+   spare module spare_6_0: 11.2 ps from the median of 164 flops within reach, now on spare_6_0_clock_gate (4.3 ps)
+   spare flop clock against the flops within 10 um: worst -9.4 ps at ss (spare_6_0_flop0), +7.6 ps at ff (spare_register_port_flop0)
+
+The stage fails past 10 ps. With every module left on the clock that placement gave it (``make check-spare-clocks-bad``) it fails on ``spare_4_3_flop1`` at -14.7 ps at SS. The worst spare flop of the release layout, -9.4 ps, is within 0.6 ps of the limit: its gate copy, chosen and sized on the layout before repair, measured 4.3 ps from the median there, and was sized again on the repaired layout. The register port's module keeps its ungated leaf, since the register port's address and data registers stay ungated.
+
+Threshold
+---------
+
+The threshold floor is the ECO margin of +8 ps (the 5.2 ps that a change's own paths lost in release 3.1, with half again), the measured gap of 0 ps and 0.1 ps of rounding: +8.1 ps. The route stage left +20.9 ps and the ECO stage +21.44 ps, and the threshold stage traded all but +8.12 ps for leakage, where the sign-off read +8.09 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 4.1
+   * - Setup at SS, OCV and aging (sign-off)
+     - +0.09 ps
+     - +8.09 ps
+   * - Standard-cell leakage at TT and SS (own check)
+     - 59.9 and 477.4 uW
+     - 63.9 and 501.3 uW
+   * - SLVT share (own check)
+     - 6.6% of instances
+     - 7.8% of instances, 4.0% of placed cells
+
+The L's leakage limit of 62.68 uW does not bind this level, and its own leakage check reports the figure beside release 4.0's.
+
+Before and after
+----------------
+
+.. list-table:: ``solent_sic_fast``, whole sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 4.1
+   * - Power at TT on the workload
+     - 215.98 mW
+     - 137.37 mW
+   * - Internal, switching, leakage
+     - 165.27, 16.05, 2.87 mW
+     - 88.75, 13.96, 2.87 mW
+   * - Macro, clock, sequential, combinational
+     - 173.76, 11.25, 17.83, 13.14 mW
+     - 102.38, 8.23, 14.21, 12.55 mW
+   * - Setup at SS, TT, FF
+     - +0.09, +189.1, +261.8 ps
+     - +8.09, +167.1, +245.9 ps
+   * - Hold at FF and SS, both modes
+     - +8.5 and +20.8 ps
+     - +8.0 and +20.7 ps
+   * - Cell area
+     - 8,505.9 um2
+     - 8,349.5 um2
+   * - Placed cells
+     - 56,488
+     - 58,274
+   * - Port skew
+     - 16.9 ps
+     - 16.8 ps
+   * - Static IR drop, VDD and VSS
+     - 1.55% and 1.64%
+     - 0.99% and 1.04%
+   * - Wire
+     - 348,102 um
+     - 335,509 um
+   * - Scan
+     - 31 chains, 151 to 272 flops
+     - 31 chains over 8,313 flops, 151 to 273
+   * - Global route overflow
+     - none
+     - none
+
+The abstract, pins, pin order, outline and every floorplan check are release 4.0's, and the bench, coverage, mutants, equivalence, the rtl check, crossings and every planted fault pass on the low-power RTL.
+
+Not done
+--------
+
+The register port's address, data and read snapshot registers and the output port register stay ungated, since they load on every idle cycle. Making their enables follow the handshake would change RTL that no figure of this release needs. The lanes' other registers behind the lane gates (read address, sign store, the datapath) stay on the lane gates. Glitch power is left out of the sign-off's figure, whose activity comes from a run without cell delays.
