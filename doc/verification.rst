@@ -179,6 +179,8 @@ Four mutants survived the draw. None was proved equivalent by the sign-off comma
 
 None of the four changes anything at the ports as far as the RTL shows, so no test can catch them. The sign-off command's proof did not decide them within its time.
 
+The faster grade of release 4.1 draws from its own low-power RTL. Its sign-off on the release layout caught 29 of 30 mutants and 19 of 20 in control logic, and its two survivors are mutants 1 and 102 above, on the same lines (numbered 1 and 105 in its draw). The readings stand with the port gates in. Mutant 1 keeps lane 2's gate open, while each port gate still waits for its registered enable, which the lane control clears, so only the lane's flops clock in idle cycles. The idle clock check counts macro clock edges alone and passes on a copy of the RTL with lane 2's gate held open, so it does not catch mutant 1 either.
+
 A first draw found that the RTL as synthesis reads it failed ``workload`` on branch 1. The error sign store was written with a variable-offset part-select, which became a select with a negative offset in the netlist that synthesis writes back, and the mutant check's simulator reads such a select differently from the standard. The store is now written at fixed halves (``sic_adapt.sv``).
 
 Own checks
