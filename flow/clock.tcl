@@ -432,9 +432,31 @@ proc median {values} {
 # therefore moves each spare module whose clock lies over spare_move_above from the median of the flops within
 # that reach, late at SS or early at FF, to the leaf among theirs that comes nearest it. A gated leaf is
 # reached through an always-enabled copy of its gate on the gate's own clock net, so the spare is clocked with
-# those flops and never held, and the copy then takes the size that brings the spare nearest. Modules that
-# serve a lane keep its gate and choose among its leaves. SPARE_LEAVES=ungated leaves the spares as placement
-# clocked them, for the check's failing case.
+# those flops and never held, and the copy then takes the size that brings the spare nearest. A module keeps
+# its clock, since scan chains it with that clock's flops, and one that serves a lane keeps its lane's gate and
+# chooses among its leaves. SPARE_LEAVES=ungated leaves the spares as placement clocked them, for the check's
+# failing case.
+# the clock port that a clock net comes from, through the tree's buffers and gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc spare_flop_pins {module} {
   lmap cell {flop0 flop1} { get_pins ${module}_$cell/CLK }
 }
@@ -492,6 +514,7 @@ if {[info exists spare_gate_reach] && !([info exists ::env(SPARE_LEAVES)] && $::
     if {![regexp {^(spare_.*)_flop0$} [$inst getName] -> module]} {
       continue
     }
+    set own_root [clock_root [[$inst findITerm CLK] getNet]]
     set own_driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
     set lane_gate [regsub {_leaf[0-9]+$} [$own_driver getName] {}]
     lassign [[$inst findITerm CLK] getAvgXY] ok x y
@@ -517,6 +540,9 @@ if {[info exists spare_gate_reach] && !([info exists ::env(SPARE_LEAVES)] && $::
     dict for {net pairs} $leaves {
       set driver [[$net getFirstOutput] getInst]
       if {$module in $serving && [regsub {_leaf[0-9]+$} [$driver getName] {}] ne $lane_gate} {
+        continue
+      }
+      if {[clock_root $net] ne $own_root} {
         continue
       }
       lappend ranked [list $net [expr {max(abs([median [lmap pair $pairs { lindex $pair 0 }]] - $late),
