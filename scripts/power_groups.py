@@ -33,7 +33,7 @@ UNIT_RULES = [
 ]
 
 # names that synthesis, its inferred clock gates and the repairs give, placed by what the cell connects
-UNNAMED = re.compile(r"_\d+_$|load_slew\d+$|hold\d+$|input\d+$|output\d+$|rebuffer\d+$|clockgate\$_\d+(_leaf\d+)?$")
+UNNAMED = re.compile(r"_\d+_$|load_slew\d+$|hold\d+$|input\d+$|output\d+$|rebuffer\d+$|remap\d+$|clockgate\$_\d+(_leaf\d+)?$")
 
 # unit of a port, for cells between a port and a register
 PORT_RULES = [
