@@ -260,7 +260,7 @@ The plan was read by reviewers who had only the requirements and the plan, and e
    * - L1
      - The elbow's spare modules take the ungated ``clk`` and the register port's module the ungated ``s_axil_aclk``, which matched only while their neighbours ran ungated. Once synthesis gates those neighbours, a spare flop among them is clocked 30 to 55 ps after them at SS, and a delayed control term through it misses setup by about 27 ps.
      - high
-     - On the faster grade the clock stage moves each spare module whose clock lies over 5 ps from the median of the flops within 10 um to the leaf among theirs that measures nearest, a gated leaf through an always-enabled copy of its gate on the gate's own clock net, and fails if any spare flop stays over 10 ps from that median, late at SS or early at FF. The register port's address, data and read snapshot registers load on every idle cycle and stay ungated (Specification, section Clock gates), so their module keeps its ungated leaf.
+     - On the faster grade the clock stage moves each spare module whose clock lies over 5 ps from the median of the flops within 10 um to the leaf of its own clock among theirs that measures nearest, a gated leaf through an always-enabled copy of its gate on the gate's own clock net, and fails if any spare flop stays over 10 ps from that median, late at SS or early at FF. The register port's address, data and read snapshot registers load on every idle cycle and stay ungated (Specification, section Clock gates), and its module takes whichever leaf of the register clock measures nearest the flops around it.
      - The clock stage's report of every spare flop (``build/solent_sic_fast/cts/spare_clocks.txt``) on the release layout, and ``make check-spare-clocks-bad``, in which the stage with every module left on its placed clock fails (run record Release 4.1)
    * - L2
      - The ECO margin of +5 ps came from the drop of a whole block's worst slack in release 3.1, 1.8 to 1.9 ps, which was small only because the residual stage stood above the worst. The paths that the change touched lost up to 5.2 ps, and on the faster grade every lane and middle-band stage stands at the threshold floor.

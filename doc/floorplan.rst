@@ -1413,8 +1413,8 @@ The L's floorplan check applies unchanged (``make check-floorplan BLOCK=solent_s
 Release 4.1 clocks
 ~~~~~~~~~~~~~~~~~~
 
-Release 4.1 keeps the floorplan, pins, grid and tree of release 4.0 and changes what hangs on the tree. Each register file port and each alignment memory has a clock gate of its own in the RTL, and the clock stage takes such a gate, found as a gate whose output reaches one macro pin alone, off the root with its pin. It then stands on the macro's branch beside the pin buffer that it drives, hung from the branch's head buffer, in the place that the copy of the lane gate held before. The head is raised until the macro leads its input flops by 25 ps, as for every macro, and the leads on the release layout lie between 31.4 and 62.5 ps. The 259 gates that synthesis infers on register enables are cloned to leaves of at most 8 flops within 20 um, as the lane gates are, each on the ungated clock.
+Release 4.1 keeps the floorplan, pins, grid and tree of release 4.0 and changes what hangs on the tree. Each register file port and each alignment memory has a clock gate of its own in the RTL, and the clock stage takes such a gate, found as a gate whose output reaches one macro pin alone, off the root with its pin. It then stands on the macro's branch beside the pin buffer that it drives, hung from the branch's head buffer, in the place that the copy of the lane gate held before. The head is raised until the macro leads its input flops by 25 ps, as for every macro, and the leads on the release layout lie between 31.5 and 62.3 ps. The 259 gates that synthesis infers on register enables are cloned to leaves of at most 8 flops within 20 um, as the lane gates are, each on the ungated clock.
 
-A spare flop must be clocked with the flops that a change would connect it to. The level sets a reach of 10 um and a limit of 10 ps in ``flow/solent_sic_fast/clock.tcl``: after the tree, a spare module over 5 ps from the median clock arrival of the flops within reach, late at SS or early at FF, tries the four of their leaves that promise most and keeps the one measured nearest. A gated leaf is reached through an always-enabled copy of its gate on the gate's own clock net, with the module's tie-high net on its enable and ``scan_en`` on its test enable, and the copy takes the size that brings the module nearest, again after the repair. A module that serves a lane chooses among its lane gate's leaves. The stage fails if any spare flop ends over 10 ps from its median. On the release layout 12 of the 50 modules moved and the worst spare flop stands at -9.4 ps at SS and +7.6 ps at FF (``build/solent_sic_fast/cts/spare_clocks.txt``).
+A spare flop must be clocked with the flops that a change would connect it to. The level sets a reach of 10 um and a limit of 10 ps in ``flow/solent_sic_fast/clock.tcl``: after the tree, a spare module over 5 ps from the median clock arrival of the flops within reach, late at SS or early at FF, tries the four of their leaves that promise most and keeps the one measured nearest. A gated leaf is reached through an always-enabled copy of its gate on the gate's own clock net, with the module's tie-high net on its enable and ``scan_en`` on its test enable, and the copy takes the size that brings the module nearest, again after the repair. A module keeps its clock, since scan stitches it with that clock's flops, and one that serves a lane chooses among its lane gate's leaves. The stage fails if any spare flop ends over 10 ps from its median. On the release layout 10 of the 51 modules moved and the worst spare flop stands at -9.2 ps at SS and +8.7 ps at FF (``build/solent_sic_fast/cts/spare_clocks.txt``).
 
 The threshold stage holds a floor of +8.1 ps at SS: the locked limit of 0, an ECO margin of +8 ps for later metal-only changes, the measured gap of 0 ps and 0.1 ps of rounding. The margin is the largest loss that a change's own paths took so far, 5.2 ps in release 3.1, with half again.

@@ -1459,7 +1459,7 @@ The widest gap is again the hold of ``s_axil_araddr[10]``, where the view is 14.
 Faster grade solent_sic_fast
 ----------------------------
 
-``solent_sic_fast`` is the L closed at 1228.8 MHz for the first SoC's next spin, whose DSP subsystem runs on one clock of ten times the 122.88 MHz reference. It has the function of release 3.1, STATUS bit 1 included, and the L's outline, edges, pins and notch pin order, so it takes the L's place in that chip with the same abstract and new timing views. A sample at 30.72 Msps spans 40 core cycles, of which the block uses 36, and the sustained rate stays at one sample every 36 core cycles, so the block accepts up to 34.13 Msps at this clock. From release 4.1 every macro port has a clock gate of its own and synthesis gates the registers that hold on most cycles, which cuts the power at TT on the workload to 137.37 mW (section Power of the faster grade). The figures of this section come from the level's release layout of release 4.1 (run record Release 4.1): its whole sign-off, its own checks with ``BLOCK=solent_sic_fast`` and ``make views BLOCK=solent_sic_fast`` on the same layout.
+``solent_sic_fast`` is the L closed at 1228.8 MHz for the first SoC's next spin, whose DSP subsystem runs on one clock of ten times the 122.88 MHz reference. It has the function of release 3.1, STATUS bit 1 included, and the L's outline, edges, pins and notch pin order, so it takes the L's place in that chip with the same abstract and new timing views. A sample at 30.72 Msps spans 40 core cycles, of which the block uses 36, and the sustained rate stays at one sample every 36 core cycles, so the block accepts up to 34.13 Msps at this clock. From release 4.1 every macro port has a clock gate of its own and synthesis gates the registers that hold on most cycles, which cuts the power at TT on the workload to 137.32 mW (section Power of the faster grade). The figures of this section come from the level's release layout of release 4.1 (run record Release 4.1): its whole sign-off, its own checks with ``BLOCK=solent_sic_fast`` and ``make views BLOCK=solent_sic_fast`` on the same layout.
 
 What the chip team gets
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1478,13 +1478,13 @@ What the chip team gets
    * - Constraints (``sdc/solent_sic.func.sdc``, ``solent_sic.shift.sdc``)
      - New in mode func (the periods below), the L's in mode shift
    * - Netlists and scan chains
-     - New: 56,488 standard cells and 22 macros, 31 chains over 8,311 flops, 151 to 272 long
+     - New: 58,161 standard cells and 22 macros, 31 chains over 8,313 flops, 151 to 273 long
    * - Parasitics (``spef/solent_sic.spef``)
      - New
    * - Spare-cell map
-     - New: 50 modules of 17 cells on the L's grid and rules
+     - New: 51 modules of 17 cells on the L's grid and rules, 8 of them clocked through always-enabled gate copies
    * - Reports
-     - New: timing of both modes at every corner, static IR drop (``VDD`` 1.55%, ``VSS`` 1.64% against 2.0%), trunk share (98.8% of 7,073.2 um on M6 and M7) and clock-pin transition (46.4 ps worst at SS)
+     - New: timing of both modes at every corner, static IR drop (``VDD`` 0.99%, ``VSS`` 1.04% against 2.0%, from the sign-off), trunk share (99.0% of 6,564.4 um on M6 and M7) and clock-pin transition (45.1 ps worst at SS)
 
 A chip that takes the faster grade replaces the L's netlist, parasitics, timing views and constraints with these, and keeps its placement of the block, its abstract and its connections to the notch.
 
@@ -1509,10 +1509,10 @@ Power of the faster grade
      - 3.27 mW
    * - Clock, sequential and combinational cells
      - 42.22 mW
-     - 34.99 mW
+     - 34.94 mW
    * - Total
      - 215.98 mW
-     - 137.37 mW
+     - 137.32 mW
 
 The macro figure rests on the kit memories' Liberty, which puts 1.345 pJ on every edge of every clock pin and almost nothing on the enables, so the kit's memory spends the same on an idle edge as on an access. A real memory spends less on an idle clock edge, so the chip team should estimate the macros again with its own memories' views: the gates then save less than the 71.3 mW shown here, and the block's share of the budget moves with them. Each port is clocked only at an edge where release 4.0 would have clocked it with that port's enable set: a register file's read or write clock where the lane gate and its registered enable are both set, an alignment memory's clock where its registered chip enable is set. While the block waits for input after a core reset no macro clock pin sees an edge (``make check-idle-clocks``). In scan shift every gate is held open by ``scan_en``.
 
@@ -1532,7 +1532,7 @@ Clocks
      - 1627.604 ps (614.4 MHz), the core clock divided by two outside the block, rising edges aligned with ``clk`` at the pins, setup uncertainty 48.829 ps, hold 8 ps
      - 10 ns, in phase with ``clk``
 
-The mean insertion delay of ``clk`` at its registers is 250.5 ps at SS, 185.2 ps at TT and 148.9 ps at FF, and that of ``s_axil_aclk`` 259.5, 191.8 and 151.8 ps, so the register tree lies within 9 ps of the core tree at every corner (whole sign-off). Port skew at the port registers is 16.9 ps against 40.7 ps.
+The mean insertion delay of ``clk`` at its registers is 251.6 ps at SS, 185.4 ps at TT and 148.3 ps at FF, and that of ``s_axil_aclk`` 258.1, 190.7 and 151.1 ps, so the register tree lies within 7 ps of the core tree at every corner (whole sign-off). Flops behind a clock gate, the lanes' among them, are clocked about 50 ps after the ungated flops of the same tree level, the delay of the gate. Port skew at the port registers is 16.9 ps against 40.7 ps.
 
 Port timing
 ^^^^^^^^^^^
@@ -1550,55 +1550,55 @@ The port budgets keep their shares of the new periods: 35% of 813.802 ps for the
    * - Transmit reference
      - In
      - 65
-     - 214.4 ps
-     - 15.1 ps
+     - 214.7 ps
+     - 14.6 ps
    * - Transmit reference
      - Out
      - 1
-     - 231.1 ps
-     - 98.5 ps
+     - 237.6 ps
+     - 97.3 ps
    * - Receive in
      - In
      - 65
-     - 52.8 ps
-     - 18.4 ps
+     - 67.9 ps
+     - 21.9 ps
    * - Receive in
      - Out
      - 1
-     - 294.9 ps
+     - 255.1 ps
+     - 71.6 ps
+   * - Cancelled receive out
+     - In
+     - 1
+     - 19.1 ps
+     - 23.9 ps
+   * - Cancelled receive out
+     - Out
+     - 65
+     - 236.1 ps
      - 54.2 ps
-   * - Cancelled receive out
-     - In
-     - 1
-     - 112.9 ps
-     - 31.7 ps
-   * - Cancelled receive out
-     - Out
-     - 65
-     - 258.7 ps
-     - 49.7 ps
    * - Register port
      - In
      - 66
-     - 327.8 ps
-     - 10.0 ps
+     - 365.6 ps
+     - 9.7 ps
    * - Register port
      - Out
      - 41
-     - 431.5 ps
-     - 57.7 ps
+     - 435.4 ps
+     - 55.8 ps
    * - Core reset and scan
      - In
      - 33
-     - 181.0 ps
-     - 10.5 ps
+     - 172.3 ps
+     - 19.4 ps
    * - Core reset and scan
      - Out
      - 31
-     - 132.6 ps
-     - 43.4 ps
+     - 138.3 ps
+     - 44.0 ps
 
-The least setup slack of the ports, 52.8 ps at SS, is that of ``s_axis_rxin_tvalid`` into the ready flop of the receive buffer, and the least hold slack, 10.0 ps at FF, is on the register port's inputs. In mode shift the port paths keep at least 5,297.3 ps of setup at SS and 9.9 ps of hold at FF (``reports/timing_shift.rpt``).
+The least setup slack of the ports, 19.1 ps at SS, is that of ``m_axis_rxout_tready`` into the output buffer's credit count, an ungated flop whose clock arrives about 68 ps before the mean arrival that the budgets count from. It was 112.9 ps in release 4.0, before the newly gated flops raised the mean arrival. The least hold slack, 9.7 ps at FF, is on the register port's inputs. In mode shift the port paths keep at least 5,258.3 ps of setup at SS and 9.8 ps of hold at FF (``reports/timing_shift.rpt``).
 
 Limits of the hand-off
 ----------------------

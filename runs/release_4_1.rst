@@ -1,7 +1,7 @@
 Release 4.1
 ===========
 
-Release 4.1 is a new revision of every mask of ``solent_sic_fast``. It keeps release 4.0's function, clocks, outline, pins, pin order and abstract, and cuts the power at TT on the workload from 215.98 mW to 137.37 mW against a budget of 155.0 mW. It also keeps an ECO margin of +8 ps of setup slack at SS for later metal-only changes. The L, the derivative and both changes of release 3.1 keep their files and sums.
+Release 4.1 is a new revision of every mask of ``solent_sic_fast``. It keeps release 4.0's function, clocks, outline, pins, pin order and abstract, and cuts the power at TT on the workload from 215.98 mW to 137.32 mW against a budget of 155.0 mW. It also keeps an ECO margin of +8 ps of setup slack at SS for later metal-only changes. The L, the derivative and both changes of release 3.1 keep their files and sums.
 
 Every change answers a figure of the baseline report (run record Power baseline of release 4.0). That report measured 138.66 mW on the 42 macro clock pins, on a lane gate that is open on 99.9% of the workload's cycles, with both pins of every register file and the alignment memories' pin clocked on nearly every edge. It also found the tree loading on every cycle, while its values are used on 5.5% of them, and the banks' write registers, receive entries and alignment memory inputs holding on most cycles.
 
@@ -65,10 +65,16 @@ Each change was judged on a routed layout with the sign-off's power, slack and c
      - 15.84
      - 10.57
      - +8.28
-   * - With the banks' write registers gated (release 4.1)
+   * - With the banks' write registers gated (commit 117f68a)
      - 137.37
      - 102.38
      - 14.21
+     - 8.23
+     - +8.09
+   * - The same with spare modules held to their clock (commit 722474e, release 4.1)
+     - 137.32
+     - 102.38
+     - 14.18
      - 8.23
      - +8.09
 
@@ -77,24 +83,26 @@ The port gates took 71.4 mW off the macros, as the baseline reckoned (29.4 mW on
 Clock tree
 ----------
 
-A port gate takes the place on its macro's branch that the copy of the lane gate held in release 4.0: it stands beside the pin buffer that it drives and hangs from the branch's head buffer, and the head is raised up the tree until the macro leads the flops that feed it by 25 ps. The clock stage finds the port gates as the clock gates whose output reaches one macro pin alone. The macros' leads on the release layout lie between 31.4 and 62.5 ps (26.4 to 57.9 ps in release 4.0), the alignment memories' 37.4 and 39.6 ps.
+A port gate takes the place on its macro's branch that the copy of the lane gate held in release 4.0: it stands beside the pin buffer that it drives and hangs from the branch's head buffer, and the head is raised up the tree until the macro leads the flops that feed it by 25 ps. The clock stage finds the port gates as the clock gates whose output reaches one macro pin alone. The macros' leads on the release layout lie between 31.5 and 62.3 ps (26.4 to 57.9 ps in release 4.0), the alignment memories' 37.7 and 40.1 ps.
 
-Every inferred gate is cloned to leaves of at most 8 flops, as the lane gates are. The worst clock pin transition is 45.1 ps at SS, at the clock pin of an inferred gate (``make check-clock-slew``), 99.0% of the trunk lies on M6 and M7, and the port registers lie within 16.8 ps of the mean arrival against 40.7 ps.
+Every inferred gate is cloned to leaves of at most 8 flops, as the lane gates are. The worst clock pin transition is 45.1 ps at SS, at the clock pin of an inferred gate (``make check-clock-slew``), 99.0% of the trunk lies on M6 and M7, and the port registers lie within 18.1 ps of the mean arrival against 40.7 ps.
 
-Spare modules among gated flops were the failing case of the review (row L1). The clock stage now measures each spare flop against the median clock of the flops within 10 um, late at SS and early at FF. A module over 5 ps from that median tries the four leaves of those flops that promise most and keeps the one measured nearest. A gated leaf is reached through an always-enabled copy of its gate, on the gate's own clock net, with its enable on the module's tie-high net and ``scan_en`` on its test enable, and the copy takes the size that brings the module nearest. A module that serves a lane chooses among its lane gate's leaves. Of the 50 modules, 12 moved: eight onto gate copies, two onto other leaves of their lane gate and two onto ungated leaves.
+Spare modules among gated flops were the failing case of the review (row L1). The clock stage now measures each spare flop against the median clock of the flops within 10 um, late at SS and early at FF. A module over 5 ps from that median tries the four leaves of those flops that promise most and keeps the one measured nearest. A gated leaf is reached through an always-enabled copy of its gate, on the gate's own clock net, with its enable on the module's tie-high net and ``scan_en`` on its test enable, and the copy takes the size that brings the module nearest. A module keeps its clock root, since scan stitches it with that clock's flops, and a module that serves a lane chooses among its lane gate's leaves. Of the 51 modules, 10 moved: eight onto gate copies, the register port's among them, and two onto other leaves of their lane gate.
 
 .. code-block:: text
 
    spare module spare_4_3: 14.7 ps from the median of 206 flops within reach, now on spare_4_3_clock_gate (7.1 ps)
    spare module spare_6_0: 11.2 ps from the median of 164 flops within reach, now on spare_6_0_clock_gate (4.3 ps)
-   spare flop clock against the flops within 10 um: worst -9.4 ps at ss (spare_6_0_flop0), +7.6 ps at ff (spare_register_port_flop0)
+   spare flop clock against the flops within 10 um: worst -9.2 ps at ss (spare_6_0_flop0), +8.7 ps at ff (spare_3_0_flop0)
 
-The stage fails past 10 ps. With every module left on the clock that placement gave it (``make check-spare-clocks-bad``) it fails on ``spare_4_3_flop1`` at -14.7 ps at SS. The worst spare flop of the release layout, -9.4 ps, is within 0.6 ps of the limit: its gate copy, chosen and sized on the layout before repair, measured 4.3 ps from the median there, and was sized again on the repaired layout. The register port's module keeps its ungated leaf, since the register port's address and data registers stay ungated.
+The stage fails past 10 ps. With every module left on the clock that placement gave it (``make check-spare-clocks-bad``) it fails on ``spare_4_3_flop1`` at -14.7 ps at SS. The worst spare flop of the release layout, -9.2 ps, is within 0.8 ps of the limit: its gate copy, chosen and sized on the layout before repair, measured 4.3 ps from the median there, and was sized again on the repaired layout.
+
+The first version of this rule let a module change its clock root. The views of that layout found scan chain 30 with flops of both clocks (``FAIL scan_chains: scan_in[30] mixes clocks: clk s_axil_aclk``), since a module of the register clock near the south edge had moved to a core clock leaf, and the release build started at commit 117f68a was stopped. From commit 722474e a module chooses only among the leaves of its own clock.
 
 Threshold
 ---------
 
-The threshold floor is the ECO margin of +8 ps (the 5.2 ps that a change's own paths lost in release 3.1, with half again), the measured gap of 0 ps and 0.1 ps of rounding: +8.1 ps. The route stage left +20.9 ps and the ECO stage +21.44 ps, and the threshold stage traded all but +8.12 ps for leakage, where the sign-off read +8.09 ps.
+The threshold floor is the ECO margin of +8 ps (the 5.2 ps that a change's own paths lost in release 3.1, with half again), the measured gap of 0 ps and 0.1 ps of rounding: +8.1 ps. The route stage left +20.5 ps and the ECO stage +23.39 ps, and the threshold stage traded all but +8.11 ps for leakage, where the sign-off read +8.09 ps.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +115,10 @@ The threshold floor is the ECO margin of +8 ps (the 5.2 ps that a change's own p
      - +8.09 ps
    * - Standard-cell leakage at TT and SS (own check)
      - 59.9 and 477.4 uW
-     - 63.9 and 501.3 uW
+     - 65.2 and 508.0 uW
    * - SLVT share (own check)
      - 6.6% of instances
-     - 7.8% of instances, 4.0% of placed cells
+     - 8.1% of instances, 4.2% of placed cells
 
 The L's leakage limit of 62.68 uW does not bind this level, and its own leakage check reports the figure beside release 4.0's.
 
@@ -125,34 +133,34 @@ Before and after
      - Release 4.1
    * - Power at TT on the workload
      - 215.98 mW
-     - 137.37 mW
+     - 137.32 mW
    * - Internal, switching, leakage
      - 165.27, 16.05, 2.87 mW
-     - 88.75, 13.96, 2.87 mW
+     - 88.73, 13.93, 2.87 mW
    * - Macro, clock, sequential, combinational
      - 173.76, 11.25, 17.83, 13.14 mW
-     - 102.38, 8.23, 14.21, 12.55 mW
+     - 102.38, 8.23, 14.18, 12.53 mW
    * - Setup at SS, TT, FF
      - +0.09, +189.1, +261.8 ps
-     - +8.09, +167.1, +245.9 ps
+     - +8.09, +165.5, +245.1 ps
    * - Hold at FF and SS, both modes
      - +8.5 and +20.8 ps
-     - +8.0 and +20.7 ps
+     - +8.9 and +20.4 ps
    * - Cell area
      - 8,505.9 um2
-     - 8,349.5 um2
+     - 8,337.2 um2
    * - Placed cells
      - 56,488
-     - 58,274
+     - 58,161
    * - Port skew
      - 16.9 ps
-     - 16.8 ps
+     - 18.1 ps
    * - Static IR drop, VDD and VSS
      - 1.55% and 1.64%
      - 0.99% and 1.04%
    * - Wire
      - 348,102 um
-     - 335,509 um
+     - 336,086 um
    * - Scan
      - 31 chains, 151 to 272 flops
      - 31 chains over 8,313 flops, 151 to 273
@@ -161,6 +169,36 @@ Before and after
      - none
 
 The abstract, pins, pin order, outline and every floorplan check are release 4.0's, and the bench, coverage, mutants, equivalence, the rtl check, crossings and every planted fault pass on the low-power RTL.
+
+Release build
+-------------
+
+A fresh clone at commit 722474e, with an empty build folder, ran ``make signoff-block BLOCK=solent_sic_fast SIGNOFF_ARGS=--record`` (42 min 29 s beside other work). The sign-off ended as below, and every own check passed on the layout, each failing case failing as it should.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       6 of 6 items passed
+   figures: die_area_um2=28349 core_area_um2=27626 cell_area_um2=8337.2 power_mw=137.32 period_ns=0.8138 setup_slack_ns=0.00809 hold_slack_ns=0.00892
+   SIGNOFF PASS solent_sic_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS spare clocks: spare flop clock against the flops within 10 um: worst -9.2 ps at ss (spare_6_0_flop0), +8.7 ps at ff (spare_3_0_flop0)
+   IDLE PASS: no edge at any of the 42 macro clock pins in 500 idle cycles
+   REPORT leakage: 65.2 uW at TT (508.0 uW at SS), no limit at this level (release 4.0: 59.9 uW at TT, 477.4 uW at SS)
+
+Its synthesized netlist has sha256 ``e076eb9050107d6251b26ac67434460a149d7d64439b62281c083cb9cdf2c105``, its routed DEF ``9aa64938f1e64e68f54a9c2d436c461570694bffe5b2bad11c654cc42f059c62`` and its GDS ``ebcea739032d0bf6fbe36049be27baa7b8bc42eb2fa8fd487dc2614bbc9b0041``. The working build at the same commit gave the same DEF and GDS. On the same build, ``signoff run signoff/solent_sic_fast.toml --release`` with an own ``--out`` ended ``SIGNOFF PASS solent_sic_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with nothing open (27 min 46 s). The power report on that sign-off (``make power-groups``) gives the macro clock pins as follows:
+
+.. code-block:: text
+
+   macro clock pin                  pins     duty         mW  duty other   mW other
+   fakeram7_256x32 clk                 2   0.0567      0.374      1.0000      6.609
+   fakeregfile_32x46 rclk             10   0.8869     29.310      0.9990     33.014
+   fakeregfile_32x46 wclk             10   0.2229      7.366      0.9990     33.014
+   fakeregfile_64x64 rclk             10   0.8869     29.310      0.9990     33.014
+   fakeregfile_64x64 wclk             10   0.0290      0.957      0.9990     33.014
+   all clock pins                     42              67.317                138.664
+
+@FULL@
 
 Not done
 --------
