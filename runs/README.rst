@@ -348,6 +348,15 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - 0
      - 8,350
      - ``release_4_1.rst``
+   * - Release 4.1, all three levels and both changes from an empty build (commit 722474e)
+     - GDS and sign-off of all five
+     - +8.09 (faster grade); +21.3, +21.4, +19.5 and +19.5 (as released)
+     - 0
+     - +8.9; +8.7 on the other four
+     - none (faster grade); 3 and 1 (bases)
+     - 0
+     - 8,337; 8,616 and 8,422
+     - ``release_4_1.rst``
 
 The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF FAIL on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. The whole sign-off of the faster grade of release 4.0 ended SIGNOFF PASS with every goal met in its release build (``release_4_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic_fast``. The baseline of release 4.1, release 4.0's power taken apart by group, unit, macro kind and macro clock pin with the duty of every port and register group, stands in ``power_baseline_4_0.rst``. The whole sign-off of release 4.1 of the faster grade (``release_4_1.rst``) renews the figures under ``solent_sic_fast``. ``solent_sic_fast_routed.png`` is the routed layout of the faster grade (``make routed-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels). ``solent_sic_clip_flag.png`` and ``solent_sic_r_clip_flag.png`` mark the new, tapped and rerouted nets of each change of release 3.1 over its routed layout (``make clip-flag-picture``, commit 9c10418). ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
 

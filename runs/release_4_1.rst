@@ -186,7 +186,7 @@ A fresh clone at commit 722474e, with an empty build folder, ran ``make signoff-
    IDLE PASS: no edge at any of the 42 macro clock pins in 500 idle cycles
    REPORT leakage: 65.2 uW at TT (508.0 uW at SS), no limit at this level (release 4.0: 59.9 uW at TT, 477.4 uW at SS)
 
-Its synthesized netlist has sha256 ``e076eb9050107d6251b26ac67434460a149d7d64439b62281c083cb9cdf2c105``, its routed DEF ``9aa64938f1e64e68f54a9c2d436c461570694bffe5b2bad11c654cc42f059c62`` and its GDS ``ebcea739032d0bf6fbe36049be27baa7b8bc42eb2fa8fd487dc2614bbc9b0041``. The working build at the same commit gave the same DEF and GDS. On the same build, ``signoff run signoff/solent_sic_fast.toml --release`` with an own ``--out`` ended ``SIGNOFF PASS solent_sic_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with nothing open (27 min 46 s). The power report on that sign-off (``make power-groups``) gives the macro clock pins as follows:
+Its synthesized netlist has sha256 ``e076eb9050107d6251b26ac67434460a149d7d64439b62281c083cb9cdf2c105``, its routed DEF ``9aa64938f1e64e68f54a9c2d436c461570694bffe5b2bad11c654cc42f059c62`` and its GDS ``ebcea739032d0bf6fbe36049be27baa7b8bc42eb2fa8fd487dc2614bbc9b0041``. The working build at the same commit gave the same DEF and GDS. On the same build, ``signoff run signoff/solent_sic_fast.toml --release`` with an own ``--out`` ended ``SIGNOFF PASS solent_sic_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with nothing open (27 min 46 s). ``make -k BLOCK=solent_sic_fast views`` on that build then built and read back every view, each guard failing on its bad input, but for the comparison of the abstract with the L's, which stopped with ``no routed layout: build/solent_sic/threshold/solent_sic.odb is missing`` since that clone built the faster grade alone. In the release build below, which holds the L's layout, ``make abstract-against-l BLOCK=solent_sic_fast`` passed it: ``PASS abstract: build/solent_sic_fast/views/lef/solent_sic.lef equals build/solent_sic/views/lef/solent_sic.lef in outline, pins and obstructions, 373 pins``. The power report on that sign-off (``make power-groups``) gives the macro clock pins as follows:
 
 .. code-block:: text
 
@@ -198,7 +198,17 @@ Its synthesized netlist has sha256 ``e076eb9050107d6251b26ac67434460a149d7d64439
    fakeregfile_64x64 wclk             10   0.0290      0.957      0.9990     33.014
    all clock pins                     42              67.317                138.664
 
-@FULL@
+The release build is a second fresh clone at the same commit, with an empty build folder, running ``make signoff SIGNOFF_ARGS=--record`` over all five configurations (159 min 10 s beside other work). It gave the faster grade the same netlist, DEF and GDS as above, and the released sums for the other four (the L's netlist ``653bb013…``, DEF ``22c9e58b…`` and GDS ``eafd9651…``; the derivative's DEF ``bb68805d…`` and GDS ``59867a25…``; the changes' ``8832ba90…`` and ``014d9f3f…``, ``c4ac30a1…`` and ``4a3b14f9…``).
+
+.. code-block:: text
+
+   SIGNOFF PASS solent_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN solent_sic_clip_flag (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS solent_sic_r: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN solent_sic_r_clip_flag (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS solent_sic_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The changes stay open on their listed items, the setup goal and the frozen check's M1 count, whose tool row was tried again here and failed as before. The run renewed the rows of ``solent_sic_fast`` in ``runs/signoff.csv`` alone. A first release build, started at commit 117f68a, was stopped during the L's change once the views had found the mixed scan chain above.
 
 Not done
 --------

@@ -35,18 +35,18 @@ solent_sic_fast,bench_cancellation_db,20.7
 solent_sic_fast,bench_cycles_per_sample,36
 solent_sic_fast,bench_latency_receive_cycles,45
 solent_sic_fast,bench_latency_transmit_cycles,50
-solent_sic_fast,cell_area_um2,8505.9
+solent_sic_fast,cell_area_um2,8337.22
 solent_sic_fast,core_area_um2,27626.4
 solent_sic_fast,die_area_um2,28349.1
 solent_sic_fast,excepted_endpoints,0
 solent_sic_fast,exceptions,2
-solent_sic_fast,hold_slack_ns,0.008502
+solent_sic_fast,hold_slack_ns,0.008924
 solent_sic_fast,period_ns,0.813802
-solent_sic_fast,power_mw,215.98
-solent_sic_fast,setup_slack_ns,9e-05
-solent_sic_fast,synth_cells,41671
-solent_sic_fast,timed_endpoints,38840
-solent_sic_fast,wire_length_um,348102
+solent_sic_fast,power_mw,137.32
+solent_sic_fast,setup_slack_ns,0.008093
+solent_sic_fast,synth_cells,42011
+solent_sic_fast,timed_endpoints,38266
+solent_sic_fast,wire_length_um,336086
 solent_sic_r,bench_cancellation_db,20.7
 solent_sic_r,bench_cycles_per_sample,36
 solent_sic_r,bench_latency_receive_cycles,45

@@ -4,23 +4,65 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 
 - `solent_sic`, at 1105.92 MHz on an L-shaped outline whose northeast quarter holds the transmit front end of the first SoC, as released in 2.0;
 - `solent_sic_r`, the derivative at 1105.92 MHz on a rectangle of 168.264 by 125.82 um that sits directly south of the transmit front end of a second SoC, new in release 3.0;
-- `solent_sic_fast`, the L at 1228.8 MHz with the function of release 3.1, on the L's outline, pins and pin order, for the first SoC's next spin, new in release 4.0.
+- `solent_sic_fast`, the L at 1228.8 MHz with the function of release 3.1, on the L's outline, pins and pin order, for the first SoC's next spin, new in release 4.0, with its power cut to 137.32 mW in release 4.1.
 
 ![Routed layout of solent_sic_fast](runs/solent_sic_fast_routed.png)
 
-Status of release 4.0: `solent_sic_fast` is **signed off**. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 6090f8f (runs/release_4_0.rst), ended SIGNOFF PASS for `signoff/solent_sic_fast.toml` with every goal met and every own check passing on its layout, and gave the released verdicts and sums for the other four configurations: SIGNOFF PASS for `solent_sic` and `solent_sic_r`, SIGNOFF OPEN for both changes of release 3.1 on their two listed items. A second fresh clone at the same commit gave the same netlist, DEF and GDS for the faster grade, and `signoff run signoff/solent_sic_fast.toml --release` on the release build (at commit 82ff5cf, which changes no layout input) ended SIGNOFF PASS with nothing open. The faster grade's function is that of release 3.1, from the released RTL, model and testbench with `eco/clip_flag/clip_flag.patch` applied to a copy with no fuzz. No RTL stage was restructured, since every stage of the trial met the new clock.
+Status of release 4.1: `solent_sic_fast` is **signed off** with its power cut from 215.98 mW to 137.32 mW at TT on the workload (budget 155.0 mW), its sequential power to 14.18 mW (goal 16.04 mW, 90% of release 4.0's) and an ECO margin of +8.09 ps of setup at SS (goal +8 ps). `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 722474e (runs/release_4_1.rst), ended SIGNOFF PASS for `signoff/solent_sic_fast.toml` with every goal met and every own check passing on its layout, and gave the released verdicts and sums for the other four configurations: SIGNOFF PASS for `solent_sic` and `solent_sic_r`, SIGNOFF OPEN for both changes of release 3.1 on their two listed items. A second fresh clone at the same commit, `make signoff-block BLOCK=solent_sic_fast SIGNOFF_ARGS=--record`, gave the same netlist, DEF and GDS for the faster grade, and on that build `signoff run signoff/solent_sic_fast.toml --release` ended SIGNOFF PASS with nothing open and `make views BLOCK=solent_sic_fast` built and read back every view; the comparison of its abstract with the L's, which needs the L's layout in the same build, passed in the release build (`make abstract-against-l BLOCK=solent_sic_fast`). Each macro port has a clock gate of its own, the tree loads only when its sum is used, and synthesis gates the registers that hold on most cycles, every change from the baseline report of release 4.0 (runs/power_baseline_4_0.rst) and behind the define `SIC_LOW_POWER`, which only the level's design JSON names. The macro figures rest on the kit memories' Liberty, which puts a macro's internal energy on its clock pins, so the chip team re-estimates them with its own memories' views (doc/integration.rst, section Power of the faster grade).
 
 | Level | Routed DEF sha256 | GDS sha256 |
 |---|---|---|
-| `solent_sic_fast` (release 4.0) | `aac2e159589d6218568c6132d0f627c1765f80c4bb32fb26a5b646eea14dfd41` | `e7a84b7d96dada2c9b509d9773b4faa78958112d2a73960ea3354bf5ec07eba5` |
+| `solent_sic_fast` (release 4.1) | `9aa64938f1e64e68f54a9c2d436c461570694bffe5b2bad11c654cc42f059c62` | `ebcea739032d0bf6fbe36049be27baa7b8bc42eb2fa8fd487dc2614bbc9b0041` |
 | `solent_sic` (release 2.0) | `22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112` | `eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24` |
 | `solent_sic_r` (release 3.0) | `bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b` | `59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896` |
 | `solent_sic` with the clip flag (3.1) | `8832ba9075df4aa9bf61ca82ddefb8e14f4e4b004658dec2bdcd400a508dd4be` | `014d9f3fd8b8f2b9fed5bec9b490f137e605d56109e49dde081c748d9f864625` |
 | `solent_sic_r` with the clip flag (3.1) | `c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d` | `4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01` |
+| `solent_sic_fast` (release 4.0, from commit 6090f8f) | `aac2e159589d6218568c6132d0f627c1765f80c4bb32fb26a5b646eea14dfd41` | `e7a84b7d96dada2c9b509d9773b4faa78958112d2a73960ea3354bf5ec07eba5` |
 
-The faster grade's synthesized netlist has sha256 `284e6a4a…f1334d64`. The L's (`653bb013…b7bc743d9`), DEF and GDS are those of release 2.0.
+The faster grade's synthesized netlist of release 4.1 has sha256 `e076eb90…cdf2c105`. The L's (`653bb013…b7bc743d9`), DEF and GDS are those of release 2.0. Release 4.0 of the faster grade is built from its own commit: `git checkout 6090f8f`, then `make signoff-block BLOCK=solent_sic_fast` in a clone with an empty build folder rebuilds it to the sums above and signs it off (runs/release_4_0.rst). No locked file has changed since, so its lock check passes there.
 
-### Targets of release 4.0
+### Targets of release 4.1
+
+Figures of `solent_sic_fast` come from its whole sign-off in the release build of commit 722474e, from its own checks in the same `make signoff` (own check), and from `make views BLOCK=solent_sic_fast` on the same layout (views). Release 4.0's are those of its release build (runs/release_4_0.rst).
+
+| Target | Limit | Release 4.1 | Release 4.0 | Source |
+|---|---|---|---|---|
+| Power at TT, workload run at 1228.8 MHz | at most 155.0 mW | 137.32 mW | 215.98 mW | sign-off power and goals |
+| Sequential power | at most 16.04 mW, 90% of release 4.0's 17.83 mW | 14.18 mW | 17.83 mW | sign-off power and goals |
+| Macro clock pins, from the kit memories' Liberty | reported | 67.32 mW | 138.66 mW | `make power-groups` on the sign-off's power by instance |
+| Core clock setup at SS, OCV and aging | 813.802 ps, uncertainty 24.4 ps, slack at least +8 ps (locked limit 0) | +8.09 ps (TT +165.5, FF +245.1) | +0.09 ps | sign-off slack and goals |
+| Hold at SS and FF, fresh, both modes | slack at least 0 | +20.4 ps at SS, +8.9 ps at FF | +20.8 and +8.5 ps | sign-off slack |
+| Cell area, spares and gates included | at most 9,480 um2 | 8,337.2 um2 | 8,505.9 um2 | sign-off goals |
+| Idle after a core reset | no edge at any macro clock pin while the block waits for input | none at the 42 pins in 500 cycles; all 20 write ports run with the lane term left out | both alignment memory pins run | own check, idle clocks |
+| Spare flop arrival | within 10 ps of the median of the flops within 10 um, SS and FF | -9.4 ps at SS, +7.6 ps at FF; -14.7 ps with the spares left on their placed clocks | | clock stage, own check |
+| Port budgets | 35%, 40% and 55% of the periods | setup +19.1 ps worst (`m_axis_rxout_tready`), hold +9.7 ps worst at FF | +52.8 ps and +10.0 ps | views, timing report |
+| Port skew at the port registers | 40.7 ps | 18.1 ps | 16.9 ps | sign-off clocks |
+| Clock transition | 50 ps at every pin, gates and macro pins included | 45.1 ps at SS, 35.2 at TT, 31.0 at FF | 46.4, 36.4 and 33.7 ps | own check, clock slew |
+| Trunk length on M6 and M7 | at least 90% | 99.0% | 98.8% | own check, clock trunk |
+| Standard-cell leakage at TT and SS | reported beside release 4.0's | 65.2 and 508.0 uW | 59.9 and 477.4 uW | own check, leakage |
+| SLVT share | at most 35% of instances | 8.1% of instances, 4.2% of placed cells | 6.6% and 3.5% | own check, Vt mix |
+| Function | the locked bench unchanged: bit-exact, 36 cycles a sample, latencies 45 and 50 | as required | as required | sign-off bench, own check latency |
+| Scan | chains of at most 300 flops, every flop shifted | 31 chains, 151 to 273 flops | 31 chains, 151 to 272 | own checks, scan shift and floorplan |
+| Static IR drop per rail | 2% | 0.99% VDD, 1.04% VSS | 1.55% and 1.64% | sign-off ir |
+| Global route overflow | none | none | none | route stage log |
+| Outline, pins, pin order, abstract | release 4.0's, the L's | the same; abstract equal to the L's | | floorplan check, pin assignment, views |
+| DRC and LVS | no error class beyond a stock block's | pass | pass | sign-off drc, lvs |
+
+### What changed from release 4.0
+
+- RTL behind `SIC_LOW_POWER` (doc/specification.rst, section Clock gates): a clock gate for each register file port, enabled by its registered enable and the lane gate's enable, and for each alignment memory, enabled by its registered chip enable; the tree's two stages load on `tree_load` from the result stages; the banks' write registers load from the lane's free clock. The released RTL elaborates as before without the define, and the clip flag patch applies with no fuzz.
+- Synthesis of the faster grade infers clock gates on register enables of 8 bits or more (259 gates over 2,045 bits), leaves the residual, the result stage and the registers that load on every idle cycle ungated, and writes hints that equivalence takes; the scan swap puts every gate's test enable on `scan_en`.
+- The clock stage keeps a port gate beside its macro pin on the macro's branch, and on the faster grade moves each spare module to the leaf among those of the flops around it that measures nearest their median clock, through an always-enabled gate copy on a gated leaf, failing past 10 ps. The threshold floor is +8.1 ps.
+- `signoff/solent_sic_fast.toml`: goals of power (155.0 mW), sequential power (16.04 mW), setup (+8 ps) and cell area (9,480 um2), and two more planted faults: the tap bank's write gate enabled one cycle late, and the alignment memories' gate enabled on writes alone.
+- Own checks of the level: the idle clock count (`make check-idle-clocks`), the spare clock report of the clock stage (`make check-spare-clocks`), each with its failing case, and the power report (`make power-duty power-groups`). The leakage check reports this level's figure beside release 4.0's, without the L's limit.
+
+### Release 4.0
+
+Release 4.0 added the faster grade `solent_sic_fast`, signed off at the time. `make signoff SIGNOFF_ARGS=--record`, run in a fresh clone with an empty build folder at commit 6090f8f (runs/release_4_0.rst), ended SIGNOFF PASS for `signoff/solent_sic_fast.toml` with every goal met and every own check passing on its layout, and gave the released verdicts and sums for the other four configurations: SIGNOFF PASS for `solent_sic` and `solent_sic_r`, SIGNOFF OPEN for both changes of release 3.1 on their two listed items. A second fresh clone at the same commit gave the same netlist, DEF and GDS for the faster grade, and `signoff run signoff/solent_sic_fast.toml --release` on the release build (at commit 82ff5cf, which changes no layout input) ended SIGNOFF PASS with nothing open. The faster grade's function is that of release 3.1, from the released RTL, model and testbench with `eco/clip_flag/clip_flag.patch` applied to a copy with no fuzz. No RTL stage was restructured, since every stage of the trial met the new clock.
+
+Its synthesized netlist had sha256 `284e6a4a…f1334d64`.
+
+#### Targets of release 4.0
 
 Figures of `solent_sic_fast` come from its whole sign-off in the release build of commit 6090f8f, from its own checks in the same `make signoff` (own check), and from `make views BLOCK=solent_sic_fast` on the same layout (views). The L's are those of release 2.0, from the table further down.
 
@@ -47,7 +89,7 @@ Figures of `solent_sic_fast` come from its whole sign-off in the release build o
 | Global route overflow | none before detailed routing | none | 3 gcell edges on M6 | route stage log |
 | DRC and LVS | no error class beyond a stock block's | pass | pass | sign-off drc, lvs |
 
-### What changed from release 3.1
+#### What changed in release 4.0 from release 3.1
 
 - The level `solent_sic_fast` (doc/floorplan.rst, section Faster grade; doc/integration.rst, section Faster grade solent_sic_fast): its own design JSON (`flow/solent_sic_fast/design.json`) naming the patched copy that `make fast-source` builds with `patch --fuzz=0`, constraints at 813.802 and 1627.604 ps (`constraints/solent_sic_fast/`), synthesis for delay into `build/solent_sic_fast/synth/`, and block files in `flow/solent_sic_fast/` that keep the L's floorplan, pins, power grid, spares and tree, time the routed layout on the hand-off extraction and repair after routing as the derivative does.
 - Its sign-off configuration `signoff/solent_sic_fast.toml` with the locked limits, the goals of cell area (9,480 um2) and power (223.0 mW), and the L's planted faults on the patched copy: a grade set-up without aging, a tap write-back one cycle late, a status clear that ignores the write data, and a clip that ignores the result valid.
@@ -143,7 +185,7 @@ In the pictures of release 3.1 (`make clip-flag-picture`, `flow/change_picture.t
 
 ## What is closed and what is open
 
-Closed, on the faster grade `solent_sic_fast`: every check of the sign-off command and every goal, the four planted faults caught, every own check, and its views built and read back with its abstract equal to the L's; the patched bench at 1228.8 MHz (12 runs, bit-exact, 36 cycles a sample, latencies of 50 and 45 cycles, coverage 98.8% of lines and 97.9% of branches, 28 of 30 and 18 of 20 mutants caught); no gcell edge over capacity at the end of global routing; the same DEF and GDS from a second fresh clone. Its setup slack at SS is +0.09 ps, since its threshold stage holds a floor of +0.1 ps and returns every cell that the clock does not need to a higher threshold (runs/release_4_0.rst).
+Closed, on the faster grade `solent_sic_fast` of release 4.1: every check of the sign-off command and every goal (power 137.32 mW, sequential power 14.18 mW, setup +8.09 ps at SS, cell area 8,337.2 um2), the six planted faults caught (the four of release 4.0, the tap bank's write gate one cycle late and the alignment memories' gate on writes alone), every own check with its failing case, among them the idle clock count after a core reset and the spare flop arrivals of the clock stage, and its views built and read back with its abstract equal to the L's; the patched bench at 1228.8 MHz on the low-power RTL (12 runs, bit-exact, 36 cycles a sample, latencies of 50 and 45 cycles, coverage 98.8% of lines and 98.0% of branches, 29 of 30 and 19 of 20 mutants caught, the two survivors those of release 4.0); equivalence of the placed netlist with the RTL, with synthesis's hints for the inferred gates, in CI; no gcell edge over capacity at the end of global routing (runs/release_4_1.rst). Release 4.0 of the level stays buildable from commit 6090f8f.
 
 Closed, on both bases: every check of the sign-off command and every goal (the faults planted for the block included: a grade set-up without aging, a tap write-back one cycle late and a status clear that ignores the write data), and every own check, rebuilt from an empty build folder; the leakage target; the locked testbench (12 runs, bit-exact against the reference model, coverage 98.8% of lines and 97.8% of branches, 28 of 30 and 18 of 20 mutants caught, the four survivors unobservable at the ports); equivalence of each block's placed netlist with the RTL in CI; the Liberty lists and their check; every pin on its track; the hand-off views of both blocks, each read back (doc/integration.rst, section Views).
 
@@ -154,7 +196,7 @@ Open, listed in tb/pending:
 - The sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change, since it files a via under its bottom routing layer; the mask comparison stands in (tool).
 - The derivative's global route overflow: one gcell edge of M6 one track over beside a clock trunk before detailed routing, which ends with no violation (runs/release_3_0.rst).
 
-Noticed and left on the faster grade: the least port slack is +52.8 ps at SS on `s_axis_rxin_tvalid`, and the worst hold at FF +8.5 ps on a scan link; the skew route and the RTL route of the plan were not needed and not tried.
+Noticed and left on the faster grade: the macro power rests on the kit memories' Liberty, which puts their internal energy on the clock pins, so the 71.3 mW that the port gates save there is the kit's figure and the chip team re-estimates it with its own memories' views. The worst spare flop arrives 9.2 ps before the median of the flops around it, 0.8 ps inside the limit of 10 ps. The register port's address, data and read snapshot registers and the output port register stay ungated, since they load on every idle cycle. The standard-cell leakage rose to 65.2 uW at TT (59.9 uW in release 4.0) for the ECO margin, and the L's limit of 62.68 uW does not bind this level. The worst hold at FF is +8.9 ps; the skew route and the RTL route of release 4.0's plan were not needed and not tried.
 
 Noticed and left: the L's setup and power meet their goals by 0.15 ps and 0.15 mW, and its route stage starts detailed routing with three gcell edges one track over on M6 along one clock trunk; both stay for the L's next full-layer revision. The L times its routed layout on the router's own extraction, whose gap to the sign-off differs by endpoint, so its floor of +17.70 ps holds the goal only because its endpoints at the floor have more than 3.5 ps of credit on this layout (runs/release_3_0.rst). The derivative's floorplan leaves lane 2 with part of its logic in the alignment memories' channel. What the sign-off command leaves out is the same for every release (runs/signoff_final.rst): the deck runs on a share of the windows, LVS traces metal and vias without device extraction since the kit has no LVS deck, the kit has no antenna rules, and about 1,170 compare points of the RTL check rest on random cycles. The detailed router marks the 66 transmit reference pins at the L's notch edges (132 markers), which the kit's deck and the sign-off routing check do not; a small case in tests/cases shows it to be the router's own fault (tools/README.rst).
 
@@ -182,6 +224,9 @@ RTL freeze is declared at commit db47dcb. The L's outline is then fixed at W = 1
 | `make cell-classes`, `make leakage` | Cells, area and threshold mix by class; standard-cell leakage at TT and SS, macros apart |
 | `make views` | Hand-off views into `build/BLOCK/views/`: LEF, Liberty, netlists and scan chain list, SPEF, SDC, pin table, spare map, reports; then those of the block's change into `build/BLOCK/clip_flag/views/`, each held to the base's |
 | `make clip-flag-picture` | Pictures of the block's changed layout, alone and with its changed nets marked |
+| `make check-idle-clocks BLOCK=solent_sic_fast` | Counts the edges at every macro clock pin while the block waits after a core reset, none allowed; `check-idle-clocks-bad` shows it failing without the lane term |
+| `make power-duty power-groups BLOCK=solent_sic_fast` | Duty of every macro clock pin and register group over the workload on release 4.0's and 4.1's RTL, and the sign-off's power by group, unit, macro kind and macro clock pin |
+| `make check-spare-clocks-bad BLOCK=solent_sic_fast` | Runs the clock stage with every spare module left on its placed clock, which must fail the stage's spare arrival rule |
 
 `build/` may be a link to a folder elsewhere; make creates it when it is missing. CI runs `.ci/run`.
 
