@@ -5,7 +5,7 @@ Release 4.1 is a new revision of every mask of ``solent_sic_fast``. It keeps rel
 
 Every change answers a figure of the baseline report (run record Power baseline of release 4.0). That report measured 138.66 mW on the 42 macro clock pins, on a lane gate that is open on 99.9% of the workload's cycles, with both pins of every register file and the alignment memories' pin clocked on nearly every edge. It also found the tree loading on every cycle, while its values are used on 5.5% of them, and the banks' write registers, receive entries and alignment memory inputs holding on most cycles.
 
-The macro figures rest on the kit memories' Liberty, which puts 1.345 pJ on each edge of each clock pin and almost nothing on the enables. A real memory spends less on a clock edge with its enable low, so the saving on the macros is the kit's figure, and the chip team re-estimates it with its own memories' views (Integration notes, section Faster grade solent_sic_fast).
+The macro figures rest on the kit memories' Liberty, which puts 1.345 pJ on each edge of each clock pin and almost nothing on the enables. A real memory spends less on a clock edge with its enable low, so the saving on the macros is the kit's figure, and the chip team re-estimates it with its own memories' views (Integration notes, section Power of the faster grade).
 
 Changes
 -------
@@ -102,7 +102,7 @@ The first version of this rule let a module change its clock root. The views of 
 Threshold
 ---------
 
-The threshold floor is the ECO margin of +8 ps (the 5.2 ps that a change's own paths lost in release 3.1, with half again), the measured gap of 0 ps and 0.1 ps of rounding: +8.1 ps. The route stage left +20.5 ps and the ECO stage +23.39 ps, and the threshold stage traded all but +8.11 ps for leakage, where the sign-off read +8.09 ps.
+The threshold floor is the ECO margin of +8 ps (the 5.2 ps that a change's own paths lost in release 3.1, with half again), a gap of 0 ps to the sign-off and 0.1 ps of rounding: +8.1 ps. On the release layout the sign-off read 0.02 ps below the flow, inside the rounding. The route stage left +20.5 ps and the ECO stage +23.39 ps, and the threshold stage traded all but +8.11 ps for leakage, where the sign-off read +8.09 ps.
 
 .. list-table::
    :header-rows: 1
