@@ -210,6 +210,8 @@ The release build is a second fresh clone at the same commit, with an empty buil
 
 The changes stay open on their listed items, the setup goal and the frozen check's M1 count, whose tool row was tried again here and failed as before. The run renewed the rows of ``solent_sic_fast`` in ``runs/signoff.csv`` alone. A first release build, started at commit 117f68a, was stopped during the L's change once the views had found the mixed scan chain above.
 
+CI (``.ci/run`` with an empty HOME) passed in a clean clone at commit f492cf6: 21 passed, 0 failed, in 16 min 2 s. The commits after it change documents only.
+
 Not done
 --------
 
