@@ -112,9 +112,9 @@ early: grade $(EARLY_LAYOUT)
 
 ci: place equivalence early check-floorplan
 
-# Whole sign-off of every block and of the changes of release 3.1, and the project's own checks on each of the
-# five layouts. The checks run even where the sign-off fails, and the target fails if either does.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block and signoff-clip-flag take the block that BLOCK
+# Whole sign-off of every block and of its metal-only changes, and the project's own checks on each of the
+# layouts. The checks run even where the sign-off fails, and the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block and signoff-changes take the block that BLOCK
 # names.
 SIGNOFF_ARGS ?=
 
@@ -123,11 +123,17 @@ signoff: grade synth
 	status=0; \
 	for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
-	  if [[ " $(CHANGED_BLOCKS) " == *" $$block "* ]]; then \
-	    $(MAKE) --no-print-directory BLOCK=$$block signoff-clip-flag || status=1; \
-	  fi; \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-changes || status=1; \
 	done; \
 	exit $$status
+
+# the metal-only changes made on each block's released layout
+.PHONY: signoff-changes
+signoff-changes:
+ifneq ($(filter $(BLOCK),$(CHANGED_BLOCKS)),)
+signoff-changes: signoff-clip-flag
+endif
+-include $(BLOCK_DIR)/changes.mk
 
 signoff-block: grade layout
 	@mkdir -p build/signoff
