@@ -50,6 +50,23 @@ $(CLIP_SYNTH_DIR)/solent_sic.v: $(CLIP_SYNTH_DIR)/inputs.stamp
 .PHONY: clip-flag-synth
 clip-flag-synth: $(CLIP_SYNTH_DIR)/solent_sic.v
 
+# synthesis of the patched copy of release 4.2 with the level's settings, the reference of the change's
+# equivalence, never laid out
+HOLD_SYNTH_DIR := $(HOLD_BUILD)/synth
+
+$(HOLD_SYNTH_DIR)/inputs.stamp: build/grade/grade.sdc $(HOLD_BUILD)/design.json FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(HOLD_BUILD)/source.stamp,$(SYNTH_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
+
+$(HOLD_SYNTH_DIR)/solent_sic.v: $(HOLD_SYNTH_DIR)/inputs.stamp
+	$(SS_LIBERTY); \
+	LIBERTY="$$libraries" $(SYNTH_SETTINGS) $(SYNTH) tools/synth.tcl $(HOLD_SYNTH_DIR) $(CONSTRAINTS_DIR)/func.sdc \
+	  $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HOLD_BUILD)/design.json) \
+	  > $(HOLD_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(HOLD_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(HOLD_SYNTH_DIR)/counts.txt
+
+.PHONY: clip-hold-synth
+clip-hold-synth: $(HOLD_SYNTH_DIR)/solent_sic.v
+
 # Trial sizes: sic_pkg is copied with another LANES, for the count alone.
 LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/sic_pkg.sv)
 LANES_TRIALS := $(filter-out $(LANES),6 7 8 9 10)
