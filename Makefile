@@ -20,6 +20,7 @@ BLOCK_DIR := flow/$(BLOCK)
 BLOCK_BUILD := build/$(BLOCK)
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 CLIP_BUILD := $(BLOCK_BUILD)/clip_flag
+HOLD_BUILD := $(BLOCK_BUILD)/clip_hold
 
 # A block may name its own design JSON, constraints and synthesis folder in its design.mk.
 ifneq ($(wildcard $(BLOCK_DIR)/design.mk),)

@@ -243,11 +243,11 @@ Registers
      - 0x1E320A (10 lanes)
      - Size of the filters
    * - 0x004
-     - CONTROL
+     - CONTROL (bit 1 from release 4.2)
      - RW
-     - 0 FREEZE
+     - 0 FREEZE, 1 CLIP_HOLD
      - 0
-     - 1 stops tap updates from the next frame that starts
+     - Bit 0 set stops tap updates from the next frame that starts. Bit 1 set holds the update of every frame whose error signs come from a frame with a clipped output (see Adaptation hold)
    * - 0x008
      - STEP
      - RW
@@ -284,7 +284,7 @@ Unused bits read zero and ignore writes. The tap window covers lanes 0 to LANES 
 Configuration timing
 ^^^^^^^^^^^^^^^^^^^^
 
-A frame takes STEP and FREEZE at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
+A frame takes STEP, FREEZE and CLIP_HOLD at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
 
 Tap readback
 ^^^^^^^^^^^^
@@ -367,6 +367,17 @@ A read returns the flag as the core edge one core cycle before the edge that rai
 The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 4 until the first frame after the reset, so no frame started before the reset sets the flag after it. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
 
 A register reset alone leaves the flag, with the exception that RXOUT_STALL has. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag.
+
+Adaptation hold
+^^^^^^^^^^^^^^^
+
+CLIP_HOLD is bit 1 of CONTROL from release 4.2, on ``solent_sic_fast`` only. It reads zero in release 4.1 and every earlier release, which ignore writes to it. With CLIP_HOLD set, a frame makes no tap update when the frame whose error signs it would apply had a clipped output. A strong far-end signal at the receive input sets the error signs in exactly those frames, and the updates would then walk the taps away from the leakage estimate.
+
+Frame n applies the error signs of frame n - 2 to group n mod 4 (Solent-SIC specification, section Reference model). Frame n is held when CLIP_HOLD is set in its snapshot and a cancelled sample of frame n - 2, of either branch, I or Q, was clipped. A sample is clipped exactly as for RXOUT_CLIP (see Output clip flag), so a difference of 32768 or -32769 clips, and 32767 or -32768 does not. A held frame is a frozen frame, exactly as if FREEZE were set in its snapshot. Its group keeps its taps, the sign stores and the error store are written as in every frame, and the group is next updated in frame n + 4 unless that frame is held or frozen. Frames 0 and 1 after a core reset make no update in any case. The clips of frame n - 1 have no effect on frame n.
+
+A write of CONTROL with ``s_axil_wstrb[0]`` set loads FREEZE and CLIP_HOLD from ``s_axil_wdata[1:0]`` at the same register edge, and one with ``s_axil_wstrb[0]`` low changes neither. Bits 15:2 read zero and ignore writes. A read of CONTROL returns both bits from the snapshot taken at the edge that accepts the read's address. CLIP_HOLD follows the rules of section Configuration timing exactly as FREEZE does. It takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A frame that starts at that edge takes the old value of both bits. A register reset sets CLIP_HOLD to 0 at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles, as for FREEZE. A core reset leaves CLIP_HOLD unchanged.
+
+RXOUT_CLIP is not changed by CLIP_HOLD. A clip sets the flag whether or not CLIP_HOLD is set, and a clear of RXOUT_CLIP does not change which frames are held.
 
 Scan
 ----

@@ -208,7 +208,7 @@ A slot's update uses the value that the filter read of that slot in frame n retu
 
 The error signs of r_b[n] are kept in a store of two entries indexed by n mod 2, and written in cycle 37 or 38 of frame n. Frame n reads the entry of n - 2 at its start, before frame n writes that entry with r_b[n].
 
-A write-back is made exactly 3 cycles after the read edge of its slot. The read data is registered at R + 1, the new tap is registered beside the tap bank at R + 2, and the bank is written at edge R + 3. Write-backs therefore fall in cycles 3 to 34, always to a slot other than the one being read, and the next read of the slot in frame n + 1 returns the new value. FREEZE and STEP come from the frame's snapshot.
+A write-back is made exactly 3 cycles after the read edge of its slot. The read data is registered at R + 1, the new tap is registered beside the tap bank at R + 2, and the bank is written at edge R + 3. Write-backs therefore fall in cycles 3 to 34, always to a slot other than the one being read, and the next read of the slot in frame n + 1 returns the new value. FREEZE, CLIP_HOLD and STEP come from the frame's snapshot.
 
 Pipeline and latency
 --------------------
@@ -466,6 +466,30 @@ The clip detect of each part is the saturation test of the residual unit, true w
 where ``core_reset_n`` is the register unit's copy of the core reset (``regs_core_rst_n``), as for RXOUT_STALL. The core reset wins over a clip, and a clip over a clear. Neither ``clip`` nor ``result_second`` has a reset. Stage 10 is cleared from the second edge after ``rst_n`` is first sampled low, so the clip register can still take a clip at that edge and the next, and the flag, held at 0 from that same edge to the end of the reset, never takes it. The clear of bit 1 is decoded from the same held write address, strobe and commit flag as that of bit 0 and from write data bit 1, so it also lasts one register cycle and acts at two core edges. The flag joins read data bit 1 in the response of a read of 0x010. All three registers are clocked by ``clk`` without a clock gate. A register of ``s_axil_aclk`` would sample only every second core edge, and a clip of branch 0 alone whose edge falls between register edges would be lost. A register behind a lane's clock gate would stop with its lane, so a clear with the stream stopped would not act.
 
 The RTL states the priorities and the read term in every state, not only in the reachable ones, because the gates of release 3.1 are proved equal to it register by register.
+
+Adaptation hold
+---------------
+
+CONTROL bit 1 (CLIP_HOLD) holds the tap update of a frame whose error signs come from a frame with a clipped output. The register and its edge rules are given in the interface (section Adaptation hold). The bit comes in release 4.2 as a change in the metal layers of release 4.1's ``solent_sic_fast``, built from its spare cells, so its RTL is a patch in ``eco/clip_hold/`` that the build applies to a copy of the faster grade's sources.
+
+A held frame is made a frozen one through the frame's freeze term in the adaptation unit, which feeds only the update register. The lanes, their clock gates and the write-back control therefore see a held frame exactly as a frozen one, the sign stores and the error store are written as in every frame, and no lane gate or write port is clocked for a write-back that is not made.
+
+The record of clips keeps one entry for each sample parity, as the error store does. Each entry holds exactly the clips of one frame. The entry of frame m's parity is loaded afresh at edge R0 of frame m, which stage 10 of the result pipeline (``result_first``) marks, and the registered clip of the residual unit is ORed into it at the next two edges, R0 + 1 with branch 0 and R1 + 1 with branch 1. The parity is ``error_parity``, the frame index bit that the sequencer registers in cycle 30 of each frame, which holds frame m's parity from cycle 31 of frame m to cycle 30 of frame m + 1. The clip register holds a clip only for one cycle after R0 or R1, so no other edge changes an entry. Frame n takes its hold at its start edge, when ``error_parity`` still holds the parity of frame n - 1, so it reads the other entry, which frame n - 2 wrote by cycle 42 of frame n - 2 and which frame n rewrites only from its own edge R0. The next states are
+
+.. code-block:: none
+
+   clip_record[p]' = (clip_record[p] | clip) & !result_first   if error_parity == p
+   clip_record[p]' = clip_record[p]                             otherwise
+   frame_hold'     = cfg_clip_hold & clip_record[!error_parity] if frame_start
+   frame_hold'     = frame_hold                                 otherwise
+   cfg_clip_hold'  = 0                                          if the register reset (axil_rst_n) is low
+   cfg_clip_hold'  = write_data[1]                              if write_commit & (write_address == 1) & write_strobe[0]
+   cfg_clip_hold'  = cfg_clip_hold                              otherwise
+   adapting        = (frames_started == 3) & !frame_freeze & !frame_hold
+
+where ``clip`` is the clip register of the residual unit, the register that sets RXOUT_CLIP, and ``write_address`` counts 32-bit words. A branch-0 clip and a branch-1 clip of one frame both reach the entry, because the entry is loaded afresh only at R0 and the clips are ORed in after it. An entry that was only ever set would hold every later frame of its parity once one frame clipped, and one written at each branch's edge would lose the clip of branch 0. The record has no reset, since frames 0 and 1 after a core reset load both entries afresh before frame 2, the first that updates, reads one, and the hold of frames 0 and 1 has no effect. ``frame_hold`` has no reset for the same reason, as ``frame_freeze`` has none. The snapshot of the read port takes CLIP_HOLD beside FREEZE (``snapshot_clip_hold``), and the read data of a CONTROL read carries it in bit 1.
+
+``cfg_clip_hold`` is a register of the free-running ``s_axil_aclk``, where ``cfg_freeze`` stands behind the register bank's clock gate. Both load at the same commit edge, since the bank gate is open at every commit and in the register reset, and the enable of ``cfg_clip_hold`` is that commit decoded for CONTROL. Its path to ``frame_hold`` crosses to ``clk`` as FREEZE's does, in one core period. The register port's snapshot and read data stay as released in every other bit. The RTL states every next state in every state, not only in the reachable ones, because the spare gates of release 4.2 are proved equal to it register by register.
 
 Pin assignment
 --------------

@@ -2,9 +2,19 @@ source flow/block.tcl
 set out $::env(OUT)
 file mkdir $out
 
+# The change's mapping and the sums of its base default to those of release 3.1.
+set mapping $block_dir/clip_flag.tcl
+if {[info exists ::env(MAPPING)]} {
+  set mapping $::env(MAPPING)
+}
+set base_sums eco/clip_flag/$block_name.sha256
+if {[info exists ::env(BASE_SUMS)]} {
+  set base_sums $::env(BASE_SUMS)
+}
+
 # the base must be the released layout
 set start_def $build/threshold/solent_sic.def
-set recorded [lindex [exec grep " $start_def\$" eco/clip_flag/$block_name.sha256] 0]
+set recorded [lindex [exec grep " $start_def\$" $base_sums] 0]
 set found [lindex [exec sha256sum $start_def] 0]
 if {$found ne $recorded} {
   error "$start_def has sha256 $found, the released layout has $recorded"
@@ -16,7 +26,16 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # the block's mapping: spare pins and the nets they join
-source $block_dir/clip_flag.tcl
+source $mapping
+
+# boxes of a layer that the change's routes keep out of, in um, for the router's scratch copy
+set keepouts [open $out/keepouts.txt w]
+if {[info exists route_keepouts]} {
+  foreach {layer x1 y1 x2 y2} $route_keepouts {
+    puts $keepouts "$layer $x1 $y1 $x2 $y2"
+  }
+}
+close $keepouts
 
 # timing of the base on its own extraction, for the paths through every tapped net and every endpoint within
 # 10 ps of the worst, which a new wire beside one of their nets would slow

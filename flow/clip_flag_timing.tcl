@@ -5,7 +5,11 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-source $block_dir/clip_flag.tcl
+set mapping $block_dir/clip_flag.tcl
+if {[info exists ::env(MAPPING)]} {
+  set mapping $::env(MAPPING)
+}
+source $mapping
 
 # timing on the extracted wires of the changed layout
 extract_timing $out/solent_sic.spef
@@ -19,15 +23,31 @@ set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $out/hold_ff.rpt
 
-# the four paths of the flag at each corner
-set residual [get_pins {u_residual.residual[*]$_DFF_P_/D}]
-set clear_from [get_pins -of_objects [get_cells {u_regs.write_*}] -filter "direction == output"]
-set paths [list \
-  residual [list -to $residual] \
-  clip [list -to [get_pins $clip_flop/D]] \
-  flag [list -from [get_pins $clip_flop/CLK] -to [get_pins $flag_flop/D]] \
-  clear [list -from $clear_from -to [get_pins $flag_flop/D]] \
-  read [list -from [get_pins $flag_flop/CLK] -to [get_pins {u_regs.s_axil_rdata[1]$_DFFE_PP_/D}]]]
+# The change's own paths at each corner. A mapping may name them by pin patterns, and the default is the
+# four paths of the clip flag.
+if {[info exists change_paths]} {
+  set paths {}
+  foreach {path ends} $change_paths {
+    set options {}
+    foreach {option pattern} $ends {
+      set pins [get_pins $pattern]
+      if {![llength $pins]} {
+        error "path $path: no pin matches $pattern"
+      }
+      lappend options $option $pins
+    }
+    lappend paths $path $options
+  }
+} else {
+  set residual [get_pins {u_residual.residual[*]$_DFF_P_/D}]
+  set clear_from [get_pins -of_objects [get_cells {u_regs.write_*}] -filter "direction == output"]
+  set paths [list \
+    residual [list -to $residual] \
+    clip [list -to [get_pins $clip_flop/D]] \
+    flag [list -from [get_pins $clip_flop/CLK] -to [get_pins $flag_flop/D]] \
+    clear [list -from $clear_from -to [get_pins $flag_flop/D]] \
+    read [list -from [get_pins $flag_flop/CLK] -to [get_pins {u_regs.s_axil_rdata[1]$_DFFE_PP_/D}]]]
+}
 file delete $out/paths.rpt
 set table [open $out/paths.txt w]
 foreach {path ends} $paths {

@@ -91,6 +91,27 @@ foreach net [$block getNets] {
 }
 puts "$held nets held, [llength $routed] routed: $routed"
 
+# A mapping may keep the changed nets out of boxes of one layer, beside critical wires that a new wire would
+# slow. The boxes stand in the scratch copy alone.
+set keepouts 0
+if {[file exists $out/keepouts.txt]} {
+  set channel [open $out/keepouts.txt]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] != 5} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "keep-out on unknown layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * 1000)} }]
+    incr keepouts
+  }
+  close $channel
+}
+puts "keep-out boxes: $keepouts"
+
 # the changed nets on M2 to M4 alone
 set_routing_layers -signal M2-M4
 global_route -verbose
@@ -98,8 +119,9 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -droute_end_iter 3
 write_def $out/scratch.def
 
 # The router reports each branch's new via beside the old one on its tap pin as a short and a small M1 area
-# between the net and its held copy, which are one net in the spliced layout. Any other marker that involves a
-# changed net or a held copy, same-net end-of-line spacing on M2 and up included, fails the stage.
+# between the net and its held copy, which are one net in the spliced layout, and an old wire of a held copy
+# that crosses a keep-out as a short with it. Any other marker that involves a changed net or a held copy,
+# same-net end-of-line spacing on M2 and up included, fails the stage.
 set channel [open $out/scratch_drc.rpt]
 set report [read $channel]
 close $channel
@@ -108,6 +130,9 @@ foreach {all type sources layer} [regexp -all -inline {violation type: ([^\n]*)\
   set nets [lmap source $sources { expr {[string match net:* $source] ? [string range $source 4 end] : [continue]} }]
   set ours [lmap net $nets { expr {$net in $routed || [regsub {_held$} $net {} base] && $base in $routed ? $net : [continue]} }]
   if {![llength $ours]} {
+    continue
+  }
+  if {[lsearch -glob $sources obstruction*] >= 0 && [llength $nets] == 1 && [string match *_held [lindex $nets 0]]} {
     continue
   }
   if {$layer eq "M1" && $type in {Short {Min Area}} && [llength $nets] <= 2
