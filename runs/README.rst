@@ -1,7 +1,7 @@
 Runs
 ====
 
-Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (``solent_sic``) and, from release 3.0, on the rectangle of 168.264 by 125.82 um (``solent_sic_r``), closed at 904.224 ps at SS with the long-life derates, and from release 4.0 on the L at 813.802 ps (``solent_sic_fast``). The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers of the sign-off routing check and the kit's deck. The detailed router's own 132 markers at the notch pins stand in every routed layout and are the router's fault (``tools/README.rst``). Cell area is that of the standard cells without fill, decap and macros: the sign-off command's ``cell_area_um2`` for a whole sign-off, and the stage's area report less the 4,064 um2 of macros for the earlier runs, which also counts the tap cells (about 117 um2). Utilization, defined once in Solent-SIC floorplan, is given in the README.
+Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (``solent_sic``) and, from release 3.0, on the rectangle of 168.264 by 125.82 um (``solent_sic_r``), closed at 904.224 ps at SS with the long-life derates, and from release 4.0 on the L at 813.802 ps (``solent_sic_fast``). The table holds every run that decided something, with a record of each. Slack is setup at SS and hold at the worst of SS and FF. Figures of the flow's own stages are the router's, those of a sign-off run are the sign-off command's on the extracted layout. Overflow is the global router's count of gcell edges over capacity at the end of its iterations, and DRC the markers of the sign-off routing check and the kit's deck. The detailed router's own 132 markers at the notch pins stand in every routed layout and are the router's fault (``tools/README.rst``). Cell area is that of the standard cells without fill, decap and macros: the sign-off command's ``cell_area_um2`` for a whole sign-off, and the stage's area report less the 4,064 um2 of macros for the earlier runs, which also counts the tap cells (about 117 um2). Utilization, defined once in Solent-SIC floorplan, is given for the released levels in Solent-SIC release notes, section Release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +358,6 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - 8,337; 8,616 and 8,422
      - ``release_4_1.rst``
 
-The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF FAIL on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. The whole sign-off of the faster grade of release 4.0 ended SIGNOFF PASS with every goal met in its release build (``release_4_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic_fast``. The baseline of release 4.1, release 4.0's power taken apart by group, unit, macro kind and macro clock pin with the duty of every port and register group, stands in ``power_baseline_4_0.rst``. The whole sign-off of release 4.1 of the faster grade (``release_4_1.rst``) renews the figures under ``solent_sic_fast``. ``solent_sic_fast_routed.png`` is the routed layout of the faster grade (``make routed-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels). ``solent_sic_clip_flag.png`` and ``solent_sic_r_clip_flag.png`` mark the new, tapped and rerouted nets of each change of release 3.1 over its routed layout (``make clip-flag-picture``, commit 9c10418). ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF OPEN on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. The whole sign-off of the faster grade of release 4.0 ended SIGNOFF PASS with every goal met in its release build (``release_4_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic_fast``. The baseline of release 4.1, release 4.0's power taken apart by group, unit, macro kind and macro clock pin with the duty of every port and register group, stands in ``power_baseline_4_0.rst``. The whole sign-off of release 4.1 of the faster grade (``release_4_1.rst``) renews the figures under ``solent_sic_fast``. ``solent_sic_fast_routed.png`` is the routed layout of the faster grade (``make routed-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels). ``solent_sic_clip_flag.png`` and ``solent_sic_r_clip_flag.png`` mark the new, tapped and rerouted nets of each change of release 3.1 over its routed layout (``make clip-flag-picture``, commit 9c10418). ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
 
 The layout stages run in the router with 8 threads, the floorplan, placement and threshold stages with 4. From an empty build folder, synthesis takes under a minute and the layout to GDS about 4 minutes, and a whole sign-off run about 16 minutes.
