@@ -1,6 +1,6 @@
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-slew check-clock-trunk check-vt-mix check-grade check-latency \
   check-floorplan check-pin-assignment check-leakage check-liberty $(BLOCK_CHECKS)
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad reports-bad threshold-case $(BLOCK_CHECKS_BAD)
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) worst-paths-bad reports-bad gating-report-bad threshold-case $(BLOCK_CHECKS_BAD)
 CHECKS_DIR := $(BLOCK_BUILD)/checks
 OPENROAD ?= openroad
 STA ?= sta

@@ -77,3 +77,67 @@ check-leakage-bad:
 	@mkdir -p $(REPORT_DIR)/bad
 	! $(call leakage_check,$(L_LEAKAGE_LIMIT_UW)) tests/cases/leakage_over.txt > $(REPORT_DIR)/bad/leakage_over.txt
 	sed -n 's/^FAIL/expected failure:/p' $(REPORT_DIR)/bad/leakage_over.txt
+
+# Enable checks of every clock gate and the worst paths, one session for each mode and corner, on the routed
+# layout and the sign-off's extraction of a build folder, held to that sign-off's own reports. GATING_SOURCE
+# names the build in the excerpt's heading.
+GATING_BUILD ?= build
+GATING_DEF ?= $(GATING_BUILD)/$(BLOCK)/threshold/solent_sic.def
+GATING_SIGNOFF ?= $(GATING_BUILD)/signoff/$(BLOCK)
+GATING_SPEF_DIR ?= $(GATING_SIGNOFF)/parasitics
+GATING_GATES ?= $(GATING_BUILD)/$(patsubst build/%,%,$(SYNTH_DIR))/clock_gates.txt
+GATING_DIR ?= $(REPORT_DIR)/gating
+GATING_EXCERPT ?= $(GATING_DIR)/excerpt.txt
+GATING_SOURCE ?= $(GATING_BUILD)
+GATING_SESSIONS := func_SS func_FF shift_SS shift_FF
+GATING_CELLS := $(GATING_DIR)/cells
+GATING_CELL_COPIES := $(addprefix $(GATING_CELLS)/,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)))
+
+.PHONY: gating-report gating-report-bad
+
+# the clock gate's CLK to GCLK arc without its condition, as for the timing views
+$(GATING_CELLS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	! cmp -s $< $@
+
+# session name, mode, corner
+define gating_session
+$(GATING_DIR)/$(1).txt: FORCE grade $(GATING_CELL_COPIES)
+	@mkdir -p $$(@D)
+	DEF=$(GATING_DEF) SPEF=$(GATING_SPEF_DIR)/$(3).spef CORNER=$(3) MODE=$(2) SDC=$(CONSTRAINTS_DIR)/$(2).sdc \
+	  CELL_LIBS=$(GATING_CELLS) GATES=$(GATING_GATES) OUT=$$@ $(OPENROAD) -no_init -threads 4 -exit scripts/gating_report.tcl \
+	  > $(GATING_DIR)/$(1).log 2>&1 || { grep -E "^(FAIL|Error)" $(GATING_DIR)/$(1).log; exit 1; }
+	@grep "^PASS" $(GATING_DIR)/$(1).log
+endef
+$(foreach session,$(GATING_SESSIONS),$(eval $(call gating_session,$(session),$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))))))
+
+gating-report: $(addprefix $(GATING_DIR)/,$(addsuffix .txt,$(GATING_SESSIONS)))
+	python3 scripts/gating_excerpt.py $(GATING_DIR) --signoff $(GATING_SIGNOFF) --def $(GATING_DEF) \
+	  --source "$(GATING_SOURCE)" --out $(GATING_EXCERPT) --tables $(GATING_DIR)/tables.rst
+	@cat $(GATING_EXCERPT)
+
+# A missing extraction, a line of the gate list that is not understood and a report without its kinds fail
+# at once. One lane gate's enable check taken out by the case's constraints fails after the whole session.
+gating-report-bad: grade $(GATING_CELL_COPIES)
+	@mkdir -p $(GATING_DIR)/bad
+	! DEF=$(GATING_DEF) SPEF=$(GATING_DIR)/bad/missing.spef CORNER=SS MODE=func SDC=$(CONSTRAINTS_DIR)/func.sdc \
+	  CELL_LIBS=$(GATING_CELLS) GATES=$(GATING_GATES) OUT=$(GATING_DIR)/bad/missing.txt \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/gating_report.tcl > $(GATING_DIR)/bad/missing.log 2>&1
+	grep "^FAIL gating: $(GATING_DIR)/bad/missing.spef is missing" $(GATING_DIR)/bad/missing.log | sed 's/^FAIL/expected failure:/'
+	! DEF=$(GATING_DEF) SPEF=$(GATING_SPEF_DIR)/SS.spef CORNER=SS MODE=func SDC=$(CONSTRAINTS_DIR)/func.sdc \
+	  CELL_LIBS=$(GATING_CELLS) GATES=tests/cases/gating_gates_unparsed.txt OUT=$(GATING_DIR)/bad/unparsed.txt \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/gating_report.tcl > $(GATING_DIR)/bad/unparsed.log 2>&1
+	grep "^FAIL gating: line 3 of tests/cases/gating_gates_unparsed.txt is not understood" $(GATING_DIR)/bad/unparsed.log \
+	  | sed 's/^FAIL/expected failure:/'
+	! python3 scripts/gating_excerpt.py tests/cases/gating_no_kinds --signoff $(GATING_SIGNOFF) --def $(GATING_DEF) \
+	  --source case --out $(GATING_DIR)/bad/excerpt.txt --tables $(GATING_DIR)/bad/tables.rst > $(GATING_DIR)/bad/no_kinds.log 2>&1
+	grep "^FAIL gating: tests/cases/gating_no_kinds/func_SS.txt has no section '== kinds'" $(GATING_DIR)/bad/no_kinds.log \
+	  | sed 's/^FAIL/expected failure:/'
+	! DEF=$(GATING_DEF) SPEF=$(GATING_SPEF_DIR)/SS.spef CORNER=SS MODE=func \
+	  SDC="$(CONSTRAINTS_DIR)/func.sdc tests/cases/gating_enable_disabled.sdc" CELL_LIBS=$(GATING_CELLS) GATES=$(GATING_GATES) \
+	  OUT=$(GATING_DIR)/bad/disabled.txt $(OPENROAD) -no_init -threads 4 -exit scripts/gating_report.tcl \
+	  > $(GATING_DIR)/bad/disabled.log 2>&1
+	[ $$(grep -c "^FAIL" $(GATING_DIR)/bad/disabled.log) -eq 3 ]
+	grep "^FAIL gating: g_lane\[3\].u_lane.u_gate.u_icg (lane) has no timed .* check at its enable" $(GATING_DIR)/bad/disabled.log \
+	  | sed 's/^FAIL/expected failure:/'
