@@ -187,3 +187,5 @@ Own checks
 ----------
 
 The sign-off command runs the bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover what it does not: a four-state scan shift simulation through every chain of the routed netlist, a four-state simulation in which no control output is unknown after reset, clock-path transition at every pin of the tree, the trunk share on M6 and M7, the SLVT share, the grade set-up as applied, the latency table, and the floorplan and scan targets (``scripts/``). The scan shift simulation fails on any bit that a chain shifts out wrong or unknown, and on any scan flop that no chain reaches. It counts the spare flops among the flops it shifted, and on the routed netlist of release 1.1 it shifted all 31 chains over 8,303 flops, the 96 spare flops among them, with no wrong or unknown bit. From release 1.1 the own checks also hold every port to the pin assignment. Each check is seen to fail on a bad input kept in ``tests/cases/``.
+
+``make gating-report`` reports the setup and hold check at the enable of every clock gate and the worst paths of both modes at SS and FF, on the routed layout and sign-off extraction of any build folder, and holds them to that sign-off's own reports (run record Release 4.1, section Worst paths and gating checks).

@@ -212,6 +212,168 @@ The changes stay open on their listed items, the setup goal and the frozen check
 
 CI (``.ci/run`` with an empty HOME) passed in a clean clone at commit f492cf6: 21 passed, 0 failed, in 16 min 2 s. The commits after it change documents only.
 
+Worst paths and gating checks
+-----------------------------
+
+The figures of this section come from the sign-off of the release layout in the release build of release 4.1 at commit 722474e (DEF sha256 ``9aa64938…``). The worst paths are those of the sign-off's own path reports of each mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of its run folder).
+
+.. list-table:: Worst paths of the sign-off
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Start point
+     - End point
+     - Slack (ps)
+   * - func, SS
+     - setup
+     - ``g_lane[8].u_lane.u_tap_bank.rdata[13]``
+     - ``g_lane[8].u_lane.u_cmul.ac_low[11]``
+     - +8.1
+   * - func, SS
+     - hold
+     - ``g_lane[4].u_lane.u_history_bank.rdata[7]``
+     - ``g_lane[4].u_lane.u_update.sign_store[1][1]``
+     - +20.3
+   * - func, FF
+     - setup
+     - ``m_axis_rxout_tready``
+     - ``u_sequencer.u_output.credits[1]``
+     - +245.1
+   * - func, FF
+     - hold
+     - ``g_lane[5].u_lane.u_cmul.ad_low[11]``
+     - ``g_lane[6].u_lane.other_i[19]``
+     - +8.9
+   * - shift, SS
+     - setup
+     - ``m_axis_rxout_tready``
+     - ``u_sequencer.u_output.credits[1]``
+     - +5255.5
+   * - shift, SS
+     - hold
+     - ``g_lane[4].u_lane.u_history_bank.rdata[7]``
+     - ``g_lane[4].u_lane.u_update.sign_store[1][1]``
+     - +20.3
+   * - shift, FF
+     - setup
+     - ``m_axis_rxout_tready``
+     - ``u_sequencer.u_output.credits[1]``
+     - +5481.2
+   * - shift, FF
+     - hold
+     - ``g_lane[5].u_lane.u_cmul.ad_low[11]``
+     - ``g_lane[6].u_lane.other_i[19]``
+     - +8.9
+
+The gating checks come from ``make gating-report`` (``scripts/gating_report.tcl``). It reads the routed DEF with the sign-off's extraction of one corner, the mode's constraints and the grade set-up, one mode and corner a session, and takes the setup and hold check at the enable pin (ENA) of every clock gate. The layout holds 1,043 gates: the 10 lane gates with 670 leaf copies, the register bank gate with 11, the 42 port gates, the 259 gates that synthesis inferred with 42 leaf copies, and the 8 always-enabled copies that the clock stage made for spare modules. A copy for a spare module has its enable on its module's tie-high net, so it has no enable check, and the report only holds that net to a tie-high cell. Every other gate has a timed setup and hold check at its enable in both modes and at both corners.
+
+.. list-table:: Enable checks of the clock gates, worst slack (ps)
+   :header-rows: 1
+
+   * - Gate kind
+     - Mode
+     - Gates
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Lane gates and their copies
+     - func
+     - 680
+     - +10.5
+     - +161.9
+     - +375.2
+     - +74.8
+   * - Register bank gate and its copies
+     - func
+     - 12
+     - +1001.4
+     - +171.3
+     - +1305.6
+     - +81.1
+   * - Port gates
+     - func
+     - 42
+     - +17.8
+     - +180.4
+     - +405.3
+     - +90.2
+   * - Inferred gates and their copies
+     - func
+     - 301
+     - +47.1
+     - +144.9
+     - +432.9
+     - +61.5
+   * - Always-enabled copies for spare modules
+     - func
+     - 8
+     - tied high
+     - tied high
+     - tied high
+     - tied high
+   * - Lane gates and their copies
+     - shift
+     - 680
+     - +8921.1
+     - +161.9
+     - +9285.8
+     - +74.8
+   * - Register bank gate and its copies
+     - shift
+     - 12
+     - +9122.6
+     - +171.3
+     - +9426.8
+     - +81.1
+   * - Port gates
+     - shift
+     - 42
+     - +8928.4
+     - +180.4
+     - +9315.9
+     - +90.2
+   * - Inferred gates and their copies
+     - shift
+     - 301
+     - +8957.7
+     - +144.9
+     - +9343.5
+     - +61.5
+   * - Always-enabled copies for spare modules
+     - shift
+     - 8
+     - tied high
+     - tied high
+     - tied high
+     - tied high
+
+The tightest enable is that of lane 5's first leaf copy of its gate, +10.5 ps at SS, launched from the lane's reset copy (``lane_rst_n[5]``). It lies 2.4 ps above the block's worst setup slack, so it stands among the endpoints within 10 ps of the worst. The tightest port gate is lane 0's history bank read gate at +17.8 ps. Every enable holds by at least +61.5 ps at FF. The timer also times the enable checks in mode shift, although the kit's Liberty states them for SE low alone, and they hold there by about 8.9 ns at the 10 ns shift clock. Hold in shift equals hold in func, since a hold check does not depend on the period and both modes set the same hold uncertainty.
+
+The report's own sessions agree with the sign-off. Their worst setup and hold slack of each clock, in each mode and at each corner, lies within the sign-off's rounding of 0.1 ps on the same paths, and each of the 8,280 enable slacks lies within 0.005 ps of the sign-off's own endpoint slack. ``scripts/gating_excerpt.py`` holds the sessions to the sign-off's path reports and endpoint slacks, and fails past 0.06 ps. It writes ``runs/release_4_1_gating.txt``, from which the two tables above are copied, and the same tables as reStructuredText into the report folder. The four sessions took 140 s with ``make -j2``:
+
+.. code-block:: text
+
+   make BLOCK=solent_sic_fast GATING_BUILD=BUILD GATING_SOURCE="the release build of release 4.1 at commit 722474e" \
+     GATING_EXCERPT=runs/release_4_1_gating.txt -j2 gating-report
+   PASS gating: func SS, 1043 clock gates, 1035 enables timed for setup and hold, 8 always-enabled copies tied high
+   PASS gating: every enable timed in 4 sessions, worst paths and 8280 enable checks within 0.06 ps of the sign-off; wrote runs/release_4_1_gating.txt
+
+A first session read the kit's sequential Liberty as shipped, and mode shift then disagreed with the sign-off: +5259.0 ps of setup and +34.1 ps of hold at SS against +5255.5 and +20.3 ps. With SE held at 1 the timer passes no clock edge through a gate whose CLK to GCLK arc carries the kit's condition, so only 2,977 of the 19,133 endpoints were timed, the flops behind the gates had no clock arrival, and the mean clock arrival that the port budgets count from fell from 251.6 to 248.7 ps. The report now reads run-time copies without that condition, as the timing views do, and mode func was the same either way.
+
+The report fails on a clock gate of no known kind, a gate of synthesis's list that is missing from the layout, a gate other than a spare module's copy without a timed enable check, a missing extraction, constraints that match nothing, a line that it cannot read and a report section that is missing. ``make gating-report-bad`` shows four of these, and it runs among the own checks' bad inputs:
+
+.. code-block:: text
+
+   expected failure: gating: build/solent_sic_fast/reports/gating/bad/missing.spef is missing
+   expected failure: gating: line 3 of tests/cases/gating_gates_unparsed.txt is not understood: clockgate$_2 clk _11249_ eight g_lane[9].u_lane.u_tap_bank.write_data (8)
+   expected failure: gating: tests/cases/gating_no_kinds/func_SS.txt has no section '== kinds'
+   expected failure: gating: g_lane[3].u_lane.u_gate.u_icg (lane) has no timed setup check at its enable in mode func at SS
+   expected failure: gating: g_lane[3].u_lane.u_gate.u_icg (lane) has no timed hold check at its enable in mode func at SS
+
+The last case adds ``tests/cases/gating_enable_disabled.sdc`` to the constraints, which disables the enable check of lane 3's gate. The target reads the layout and extraction of any build folder (``GATING_BUILD``, or ``GATING_DEF``, ``GATING_SPEF_DIR`` and ``GATING_SIGNOFF`` one by one), so the excerpt and tables are written again from another build of the same layout by the same command.
+
 Not done
 --------
 
