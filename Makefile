@@ -96,13 +96,13 @@ VIEWS_SIGNOFF := build/signoff/$(BLOCK)
 VIEWS_DIR := $(BLOCK_BUILD)/views
 include flow/views.mk flow/handoff.mk
 
-# the views of the block's change of release 3.1 follow those of its base
+# the views of the block's metal-only change follow those of its base
 .PHONY: views
 VIEW_TARGETS := lef liberty netlists spef sdc pin-table spare-map reports
 views: $(VIEW_TARGETS)
 ifneq ($(filter $(BLOCK),$(CHANGED_BLOCKS)),)
 views: clip-flag-views
-include flow/clip_flag_views.mk
+include flow/change_views.mk
 endif
 
 # sign-off constraints and taps before routing

@@ -1,10 +1,14 @@
-# A second make builds the views of the block's change with the rules of the base's views, pointed at the
-# changed layout and its sign-off run. It goes on past a failed comparison, so that every result is shown,
-# and fails at the end.
+# A second make builds the views of a block's metal-only change with the rules of the base's views, pointed at
+# the changed layout and its sign-off run. It goes on past a failed comparison, so that every result is shown,
+# and fails at the end. The change is release 3.1's clip flag unless the block's changes name another.
+CHANGE_BUILD ?= $(CLIP_BUILD)
+CHANGE_MAPPING ?= $(BLOCK_DIR)/clip_flag.tcl
+CHANGE_SIGNOFF ?= build/signoff/$(BLOCK)_clip_flag
+CHANGE_VIEWS ?= clip-flag-views
 BASE_LAYOUT := $(BLOCK_BUILD)/threshold/solent_sic
 BASE_VIEWS := $(BLOCK_BUILD)/views
-CLIP_LAYOUT := $(CLIP_BUILD)/eco/solent_sic
-CLIP_VIEWS := $(CLIP_BUILD)/views
+CLIP_LAYOUT := $(CHANGE_BUILD)/eco/solent_sic
+CLIP_VIEWS := $(CHANGE_BUILD)/views
 CLIP_COMPARE := $(CLIP_VIEWS)/compare
 SAME_NAMES := --same $(BASE_LAYOUT) $(CLIP_LAYOUT) --same $(BASE_VIEWS) $(CLIP_VIEWS)
 
@@ -16,13 +20,13 @@ CLIP_COMPARISONS := $(foreach view,$(SAME_VIEWS),$(CLIP_COMPARE)/$(view).txt) \
 CLIP_BAD := $(foreach view,$(SAME_VIEWS),$(CLIP_COMPARE)/bad/$(view).txt) $(CLIP_COMPARE)/bad/liberty.txt \
   $(CLIP_COMPARE)/bad/spares.txt $(CLIP_COMPARE)/bad/reference.txt
 
-.PHONY: clip-flag-views clip-flag-views-compare
+.PHONY: $(CHANGE_VIEWS) $(CHANGE_VIEWS)-compare
 
-clip-flag-views: $(VIEW_TARGETS)
-	$(MAKE) --no-print-directory -k BLOCK=$(BLOCK) VIEWS_LAYOUT=$(CLIP_LAYOUT) VIEWS_SIGNOFF=build/signoff/$(BLOCK)_clip_flag \
-	  VIEWS_DIR=$(CLIP_VIEWS) $(VIEW_TARGETS) clip-flag-views-compare
+$(CHANGE_VIEWS): $(VIEW_TARGETS)
+	$(MAKE) --no-print-directory -k BLOCK=$(BLOCK) VIEWS_LAYOUT=$(CLIP_LAYOUT) VIEWS_SIGNOFF=$(CHANGE_SIGNOFF) \
+	  VIEWS_DIR=$(CLIP_VIEWS) $(VIEW_TARGETS) $(CHANGE_VIEWS)-compare
 
-clip-flag-views-compare: $(CLIP_BAD) $(CLIP_COMPARISONS)
+$(CHANGE_VIEWS)-compare: $(CLIP_BAD) $(CLIP_COMPARISONS)
 	@cat $(CLIP_BAD)
 	@grep -h "^PASS" $(CLIP_COMPARISONS)
 
@@ -66,17 +70,17 @@ $(CLIP_COMPARE)/bad/liberty.txt: scripts/compare_liberty.py tests/cases/liberty_
 
 # the modules and cells that the change's mapping connects, and no other
 $(CLIP_COMPARE)/spares.txt: scripts/compare_spare_maps.py $(BASE_VIEWS)/spares/solent_sic.spares.txt \
-  $(CLIP_VIEWS)/spares/solent_sic.spares.txt $(BLOCK_DIR)/clip_flag.tcl
+  $(CLIP_VIEWS)/spares/solent_sic.spares.txt $(CHANGE_MAPPING)
 	@mkdir -p $(@D)
 	python3 $^ | tee $@
 
 # the change's map with one more cell taken must fail
 $(CLIP_COMPARE)/bad/spares.txt: scripts/compare_spare_maps.py tests/cases/view_moved.py \
-  $(BASE_VIEWS)/spares/solent_sic.spares.txt $(CLIP_VIEWS)/spares/solent_sic.spares.txt $(BLOCK_DIR)/clip_flag.tcl
+  $(BASE_VIEWS)/spares/solent_sic.spares.txt $(CLIP_VIEWS)/spares/solent_sic.spares.txt $(CHANGE_MAPPING)
 	@mkdir -p $(@D)
 	python3 tests/cases/view_moved.py spares $(CLIP_VIEWS)/spares/solent_sic.spares.txt $(@D)/spares.moved > $(@D)/spares.log
 	! python3 scripts/compare_spare_maps.py $(BASE_VIEWS)/spares/solent_sic.spares.txt $(@D)/spares.moved \
-	  $(BLOCK_DIR)/clip_flag.tcl > $(@D)/spares.compare.log
+	  $(CHANGE_MAPPING) > $(@D)/spares.compare.log
 	[ $$(grep -c "^FAIL" $(@D)/spares.compare.log) -eq 1 ]
 	grep -q "^FAIL spare_map_change: $$(tail -1 $(@D)/spares.log) is taken in the change" $(@D)/spares.compare.log
 	sed -n 's/^FAIL/expected failure:/p' $(@D)/spares.compare.log | tee $@
