@@ -478,8 +478,10 @@ The record of clips keeps one entry for each sample parity, as the error store d
 
 .. code-block:: none
 
+   clip_record[p]' = 0                                          if the core reset (rst_n of the unit) is low
    clip_record[p]' = (clip_record[p] | clip) & !result_first   if error_parity == p
    clip_record[p]' = clip_record[p]                             otherwise
+   frame_hold'     = 0                                          if the core reset is low
    frame_hold'     = cfg_clip_hold & clip_record[!error_parity] if frame_start
    frame_hold'     = frame_hold                                 otherwise
    cfg_clip_hold'  = 0                                          if the register reset (axil_rst_n) is low
@@ -487,7 +489,7 @@ The record of clips keeps one entry for each sample parity, as the error store d
    cfg_clip_hold'  = cfg_clip_hold                              otherwise
    adapting        = (frames_started == 3) & !frame_freeze & !frame_hold
 
-where ``clip`` is the clip register of the residual unit, the register that sets RXOUT_CLIP, and ``write_address`` counts 32-bit words. A branch-0 clip and a branch-1 clip of one frame both reach the entry, because the entry is loaded afresh only at R0 and the clips are ORed in after it. An entry that was only ever set would hold every later frame of its parity once one frame clipped, and one written at each branch's edge would lose the clip of branch 0. The record has no reset, since frames 0 and 1 after a core reset load both entries afresh before frame 2, the first that updates, reads one, and the hold of frames 0 and 1 has no effect. ``frame_hold`` has no reset for the same reason, as ``frame_freeze`` has none. The snapshot of the read port takes CLIP_HOLD beside FREEZE (``snapshot_clip_hold``), and the read data of a CONTROL read carries it in bit 1.
+where ``clip`` is the clip register of the residual unit, the register that sets RXOUT_CLIP, and ``write_address`` counts 32-bit words. A branch-0 clip and a branch-1 clip of one frame both reach the entry, because the entry is loaded afresh only at R0 and the clips are ORed in after it. An entry that was only ever set would hold every later frame of its parity once one frame clipped, and one written at each branch's edge would lose the clip of branch 0. No frame needs a reset of the record, since frames 0 and 1 after a core reset load both entries afresh before frame 2, the first that updates, reads one, and the hold of frames 0 and 1 has no effect. The core reset clears both entries and ``frame_hold`` all the same. The change is proved equal to its RTL register by register, and a spare flop with no reset that holds its value in every cycle without a frame cannot be paired with its register of the RTL, because the two start from unrelated values. The snapshot of the read port takes CLIP_HOLD beside FREEZE (``snapshot_clip_hold``), and the read data of a CONTROL read carries it in bit 1.
 
 ``cfg_clip_hold`` is a register of the free-running ``s_axil_aclk``, where ``cfg_freeze`` stands behind the register bank's clock gate. Both load at the same commit edge, since the bank gate is open at every commit and in the register reset, and the enable of ``cfg_clip_hold`` is that commit decoded for CONTROL. Its path to ``frame_hold`` crosses to ``clk`` as FREEZE's does, in one core period. The register port's snapshot and read data stay as released in every other bit. The RTL states every next state in every state, not only in the reachable ones, because the spare gates of release 4.2 are proved equal to it register by register.
 

@@ -89,7 +89,7 @@ max = 0
 # every net whose pins change, as the change's stage counts them (changes.txt), and no other
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 65
 
 # a spare connection moved to another signal, and a hold read from the clips of frame n - 1
 [[fault]]

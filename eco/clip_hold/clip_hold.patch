@@ -19,7 +19,7 @@
    // lane control, registered beside the sequencer's
    output logic       update,
    output logic       sign_write,
-@@ -35,7 +40,31 @@
+@@ -35,7 +40,40 @@
      end
    end
  
@@ -28,13 +28,20 @@
 +
 +  // Clips of frame m by sample parity. Stage 10 marks the edge that registers
 +  // branch 0, so the entry of m's parity is loaded afresh there, and the clips
-+  // of both branches are ORed in at the next two edges.
++  // of both branches are ORed in at the next two edges. No frame reads an entry
++  // before frames 0 and 1 reload it, but the core reset clears it all the same
++  // so that the spare flops that hold it start from a known state.
 +  logic clip_record [2];
 +
 +  always_ff @(posedge clk) begin
-+    for (int parity = 0; parity < 2; parity++) begin
-+      if (error_parity == 1'(parity)) begin
-+        clip_record[parity] <= (clip_record[parity] || clip) && !result_first;
++    if (!rst_n) begin
++      clip_record[0] <= 1'b0;
++      clip_record[1] <= 1'b0;
++    end else begin
++      for (int parity = 0; parity < 2; parity++) begin
++        if (error_parity == 1'(parity)) begin
++          clip_record[parity] <= (clip_record[parity] || clip) && !result_first;
++        end
 +      end
 +    end
 +  end
@@ -45,7 +52,9 @@
 +  logic frame_hold;
 +
 +  always_ff @(posedge clk) begin
-+    if (frame_start) begin
++    if (!rst_n) begin
++      frame_hold <= 1'b0;
++    end else if (frame_start) begin
 +      frame_hold <= cfg_clip_hold && clip_record[~error_parity];
 +    end
 +  end
