@@ -94,3 +94,23 @@ signoff-clip-hold: grade clip-hold
 	signoff run signoff/$(BLOCK)_clip_hold.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory BLOCK=$(BLOCK) clip-hold-checks || status=1; \
 	exit $$status
+
+# Readings of release 4.1's layout before mapping, on its sign-off's SS extraction: worst slack and the
+# endpoints near it, the residual stage, and the driver, load, arrival and slack of every candidate tap and
+# its neighbours, the clock arrival of the spare flops and the slack into the change's registers.
+HOLD_TAP_NETS := _06173_ _43853_ _01350_ net98435 _01339_ net102152 _14218_ net95252 net92661 _06195_ _44402_ \
+  net90621 net90630 net96880 net95786 _44384_ _00600_ net90409 net90411 _11716_ _11718_ net95432 net95434 _11395_ \
+  _11377_ _11381_ _11424_ _11426_ _11439_
+HOLD_TAP_FLOPS := spare_0_1_flop0 spare_0_1_flop1 spare_1_1_flop0 spare_3_1_flop0 spare_3_1_flop1 \
+  u_residual.clip$$_DFF_P_ u_adapt.update$$_SDFF_PP0_ u_sequencer.frame_freeze$$_DFFE_PP_ u_regs.cfg_freeze$$_SDFFE_PP0P_
+HOLD_TAP_ENDS := u_adapt.update$$_SDFF_PP0_/D u_residual.clip$$_DFF_P_/D {u_regs.s_axil_rdata[1]$$_DFFE_PP_/D} \
+  u_sequencer.frame_freeze$$_DFFE_PP_/D
+HOLD_TAP_SPEF ?= build/signoff/$(BLOCK)/parasitics/SS.spef
+
+.PHONY: clip-hold-taps
+clip-hold-taps: $(BLOCK_BUILD)/threshold/solent_sic.def
+	@mkdir -p $(HOLD_BUILD)
+	DEF=$< SPEF=$(HOLD_TAP_SPEF) SDC=$(LAYOUT_SDC) NETS='$(HOLD_TAP_NETS)' FLOPS='$(HOLD_TAP_FLOPS)' ENDS='$(HOLD_TAP_ENDS)' \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/clip_taps.tcl > $(HOLD_BUILD)/taps.log 2>&1 \
+	  || { tail -20 $(HOLD_BUILD)/taps.log; exit 1; }
+	grep -vE "^\[|^OpenROAD|^Features|^This program|^Components|^$$" $(HOLD_BUILD)/taps.log | tee $(HOLD_BUILD)/taps.txt

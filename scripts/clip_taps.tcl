@@ -26,7 +26,11 @@ foreach macro {fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46} {
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
