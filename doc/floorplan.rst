@@ -1418,3 +1418,121 @@ Release 4.1 keeps the floorplan, pins, grid and tree of release 4.0 and changes 
 A spare flop must be clocked with the flops that a change would connect it to. The level sets a reach of 10 um and a limit of 10 ps in ``flow/solent_sic_fast/clock.tcl``: after the tree, a spare module over 5 ps from the median clock arrival of the flops within reach, late at SS or early at FF, tries the four of their leaves that promise most and keeps the one measured nearest. A gated leaf is reached through an always-enabled copy of its gate on the gate's own clock net, with the module's tie-high net on its enable and ``scan_en`` on its test enable, and the copy takes the size that brings the module nearest, again after the repair. A module keeps its clock, since scan stitches it with that clock's flops, and one that serves a lane chooses among its lane gate's leaves. The stage fails if any spare flop ends over 10 ps from its median. On the release layout 10 of the 51 modules moved and the worst spare flop stands at -9.2 ps at SS and +8.7 ps at FF (``build/solent_sic_fast/cts/spare_clocks.txt``).
 
 The threshold stage holds a floor of +8.1 ps at SS: the locked limit of 0, an ECO margin of +8 ps for later metal-only changes, the measured gap of 0 ps and 0.1 ps of rounding. The margin is the largest loss that a change's own paths took so far, 5.2 ps in release 3.1, with half again.
+
+Adaptation hold (release 4.2)
+-----------------------------
+
+Release 4.2 adds CONTROL bit 1, CLIP_HOLD, to the release layout of release 4.1's ``solent_sic_fast`` in its metal layers alone, from its own spare modules. The function is given in the interface (section Adaptation hold) and the specification (section Adaptation hold). The change takes release 3.1's stage (section Output clip flag) with the level's mapping ``flow/solent_sic_fast/clip_hold.tcl``, starts from the routed database whose DEF must have the sum in ``eco/clip_hold/solent_sic_fast.sha256``, and changes M2, M3, M4, V1, V2 and V3 alone (``make clip-hold-eco``, in ``build/solent_sic_fast/clip_hold/eco/``). A mapping may name keep-out boxes of one layer (``route_keepouts``), which the router's scratch copy takes as obstructions, so that no new wire runs beside a critical wire of that layer. The keep-outs stand in the scratch copy alone.
+
+Reading release 4.1 before mapping
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make clip-hold-taps`` reads release 4.1's layout on its sign-off's SS extraction with ``scripts/clip_taps.tcl``. Every lane and middle-band stage stands at the threshold floor, so 691 endpoints lie within 10 ps of the worst slack of +8.1 ps, 27 of them at the residual register, whose stage has +9.6 ps. The candidate taps read as follows.
+
+.. list-table:: Candidate taps on release 4.1 at SS (``make clip-hold-taps``)
+   :header-rows: 1
+
+   * - Signal
+     - Net, driver
+     - Load (pins, wire), arrival
+     - Slack
+   * - Registered clip, inverted
+     - ``_06173_``, the clip register's QN (SDFHx4)
+     - 1.65 and 2.81 fF, 354.7 ps
+     - +542.4 ps
+   * - Stage 10, inverted
+     - ``_01350_``, its flop's QN (SDFHx2)
+     - 1.95 and 0.29 fF, 374.1 ps
+     - +406.1 ps
+   * - Parity (``error_parity``), inverted, at its flop
+     - ``_01339_`` (SDFHx2), and its inverter ``_14218_``
+     - 3.74 and 0.75 fF, 330.6 ps
+     - +9.5 ps, both select the receive sample on the residual stage's paths
+   * - Parity, the hold buffer's branch
+     - ``net102152``, BUFx2 whose only load is a scan input
+     - 0.54 and 0.05 fF, 371.0 ps
+     - +661.2 ps
+   * - Frame start, the branch to the frame snapshot's gates
+     - ``net95252``, BUFx4
+     - 2.64 and 2.90 fF, 740.5 ps
+     - +57.6 ps
+   * - Freeze of the frame, inverted
+     - ``_06195_``, ``frame_freeze``'s QN, into the update register's AND5
+     - 0.98 and 0.27 fF, 363.3 ps
+     - +416.6 ps (the update register's input +67.2 ps, from the core reset)
+   * - Core reset of the adaptation unit
+     - ``net90621`` (true), ``net90630`` and ``net96880`` (inverted)
+     - 3.1 to 5.7 fF of pins, 498 to 525 ps
+     - +67.2, +435.3 and +316.8 ps
+   * - Commit of a CONTROL write with strobe 0, inverted
+     - ``net95786``, INVx2
+     - 0.97 and 2.23 fF, 688.6 ps
+     - +1059.6 ps
+   * - Write data bit 1, inverted
+     - ``_00600_``, its flop's QN
+     - 1.56 and 0.32 fF, 384.7 ps
+     - +526.9 ps
+   * - Register reset, true
+     - ``net90409``, BUFx3 beside the reset flop
+     - 2.52 and 4.59 fF, 479.9 ps
+     - +918.7 ps
+   * - Read idle, and not idle
+     - ``_11718_`` (INVx1) and ``_11716_`` (OR2x2) beside the read state
+     - 0.5 and 2.8 fF of pins, 472 to 491 ps
+     - +1250.0 and +1052.2 ps
+   * - Read address decode (words below 4, address bit 0, not bit 1)
+     - ``_11395_``, ``_11377_``, ``_11381_``
+     - 0.5 to 2.5 fF of pins, 409 to 562 ps
+     - +841.4 to +1123.2 ps
+   * - Register value bit 1, its delay term
+     - ``_11424_``, AO21 into the value's AO221, wired on M1 to M3
+     - 0.45 and 0.04 fF, 663.6 ps
+     - +1017.6 ps
+
+Stage 11 and every net that selects the receive sample were left alone: the parity flop's own net and its inverter stand at +9.5 ps on the residual stage's paths, so the parity is taken from the hold buffer's branch, whose driver's input pin is the only load on the critical net. ``frame_group`` was not needed, since the hold is taken at the frame's start from ``error_parity``, which still holds the parity of frame n - 1 then. The read term enters the register value's AO221 through its delay input, since the value's own net ``_11426_`` and the read data ahead of it are wired on M5 and M6, which a net that loses a pin would lose with its old wires.
+
+Mapping
+^^^^^^^
+
+The record of clips and its two flops stand in ``spare_0_1``, beside the residual and the result pipeline, the frame's hold in ``spare_1_1``, beside the frame start branch, and CLIP_HOLD and its read snapshot in ``spare_3_1``, the free register clock module nearest the read state. The two write inputs are buffered in ``spare_2_0`` on their way to ``spare_3_1`` and the read term is formed in ``spare_2_1`` beside the read decode. Every spare flop used is on an ungated leaf of its own clock, so it is clocked at every edge at which its register can load.
+
+.. list-table:: Mapping on the faster grade
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Clock, leaf and arrival at SS
+     - Taps
+     - Layers, new wire
+   * - Record of clips, odd entry
+     - ``spare_0_1``: flop0, NOR2, OR2, AND2, OAI21, BUFx4 to ``spare_1_1``
+     - ``clk``, ``clknet_leaf_159_clk``, 263.9 ps (clip register 263.9 ps)
+     - ``net102152``, ``_06173_``, ``_01350_``, ``net90621``
+     - M2 to M4, 98 um with the shared taps' branches
+   * - Record of clips, even entry
+     - ``spare_0_1``: flop1, 2 INVx1, NOR2, 2 NAND2, XOR2 as an inverter, AOI22, BUFx2 to ``spare_1_1``
+     - ``clk``, ``clknet_leaf_159_clk``, 264.0 ps
+     - the same
+     - M2 to M4, 41 um
+   * - Hold of the frame
+     - ``spare_1_1``: flop0, INVx1, AOI22 (record of the other parity), NAND2, OR2, OAI21, INVx1, NOR2 (core reset), AND2 into the freeze term
+     - ``clk``, ``clknet_leaf_164_clk``, 263.2 ps (``frame_freeze`` 264.4 ps)
+     - ``net95252``, ``net96880``, ``_06195_``; the AND5's E moves from ``_06195_`` to the AND2
+     - M2 to M4, 52 um
+   * - CLIP_HOLD
+     - ``spare_2_0``: BUFx4 and BUFx2 of the write inputs; ``spare_3_1``: flop0, INVx1, NAND2, OAI21, AND2, BUFx4 to ``spare_1_1``
+     - ``s_axil_aclk``, ``clknet_leaf_17_s_axil_aclk``, 280.2 ps (``cfg_freeze`` 279.9 ps)
+     - ``net95786``, ``_00600_``, ``net90409``
+     - M2 to M4, 162 um, 55 um of it the run to ``spare_1_1``
+   * - Read snapshot
+     - ``spare_3_1``: flop1, AOI22, BUFx2 to ``spare_2_1``
+     - ``s_axil_aclk``, ``clknet_leaf_17_s_axil_aclk``, 280.2 ps
+     - ``_11718_``, ``_11716_``
+     - M2 to M4, 57 um
+   * - Read term
+     - ``spare_2_1``: 2 NAND2, INVx1, OAI21, BUFx4
+     - none
+     - ``_11395_``, ``_11377_``, ``_11381_``; the AO221's C moves from ``_11424_`` to the buffer
+     - M2 to M4, 54 um
+
+New wire is the length of the new nets and of the branches of tapped nets, 464 um in all, read from the changed and released DEFs of the same build. The branch of ``net95252`` starts from its driver, since the branch from the nearest pin shorted the net's own old wire on M2 and the next pin had no access point left. The change keeps off M4 in the band from x = 31.0 to 69.8 um and y = 15.0 to 21.5 um, where lane 5's tap read data runs in long M4 wires from the tap banks to the multipliers: the first route of the register side ran beside them on the next M4 track and cost lane 5's multiplier stages 11.2 ps. With the keep-out and the write inputs buffered south of the band, no endpoint within 10 ps of the worst lost more than 2.0 ps.
