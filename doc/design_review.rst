@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4, and a reading of the plan for release 4.1 (power recovery of the faster grade) the cases L1 to L4. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4, a reading of the plan for release 4.1 (power recovery of the faster grade) the cases L1 to L4, and a reading of the plan for release 4.2 (the adaptation hold as a metal-only change of the faster grade) the cases N1 to N3. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,18 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - medium
      - The tree takes ``tree_load`` from the result stages in the sequencer behind ``SIC_LOW_POWER``. The residual and result stages stay as they are, and synthesis leaves ``u_residual`` ungated.
      - The patched copy's build log with no fuzz (``make fast-source``), and the Specification's tables of gated and ungated register groups (section Clock gates)
+   * - N1
+     - The record of clips was only ever set. With CLIP_HOLD set, a clip of branch 0 in frame 10 holds frame 12 as it should, and then frames 14, 16 and every later even frame until a core reset, although they did not clip. Written at each branch's edge instead, branch 1's clean result overwrites branch 0's clip and frame 12 updates.
+     - high
+     - Each entry holds exactly one frame's clips: frame m's first result edge (stage 10) loads the entry of its parity afresh, and its later edges OR in the registered clip of either branch (Specification, section Adaptation hold).
+     - ``saturation`` of the patched bench: a clip of each part alone (I and Q of each branch) in one frame of each parity, followed by clean frames, holds exactly the frame two later, and so do clips of two parts of one frame; clips in two and four consecutive frames, in two frames of one parity, and with CLIP_HOLD clear. Taps and output bit-exact against the patched model in every run (run record Release 4.2)
+   * - N2
+     - The budget counted only the clip net, but the record also needs a strobe and the sample parity. The error store takes them from stage 11 and the parity net, which select the receive sample on the residual stage's paths, and release 3.1 lost 10.7 ps on the L from one stub on stage 11, against a margin of +8.1 ps on this level.
+     - medium
+     - The strobe comes from stage 10 and the parity from the parity register's hold buffer branch, whose only load was a scan input, so no pin is added to a net that selects the receive sample. Every candidate tap was read before mapping.
+     - ``make clip-hold-taps`` on release 4.1's sign-off extraction, and the change's stage: 739 endpoints within 10 ps of the worst before and after, the largest loss 1.26 ps, the residual stage +9.5 ps after (+9.6 before), and +8.09 ps of setup at SS in the change's sign-off (run record Release 4.2)
+   * - N3
+     - The [frozen] table freezes M1, and the frozen check counts each V1 cut on a cell pin as an M1 change, so the change cannot pass that item, and the plan's "signs off all six configurations" cannot hold while both release 3.1 changes stand open.
+     - low
+     - The M1 item is a tool row in tb/pending with its net count, the mask comparison stands in, and the L, the derivative and release 4.1 end SIGNOFF PASS while the three changes end SIGNOFF OPEN on their listed items alone.
+     - ``make check-masks`` on the change's GDS (M2, M3, M4, V1, V2 and V3 differ, no other layer), and the verdicts of the release build (run record Release 4.2)

@@ -335,7 +335,7 @@ Changes from release 3.1
 Building release 4.0
 ^^^^^^^^^^^^^^^^^^^^
 
-Release 4.0 of the faster grade is built from its own commit: ``git checkout 6090f8f``, then ``make signoff-block BLOCK=solent_sic_fast`` in a clone with an empty build folder rebuilds it to the sums above and signs it off (run record Release 4.0). No locked file has changed since, so its lock check passes there. ``make fast-source BLOCK=solent_sic_fast`` writes the faster grade's patched copy into ``build/solent_sic_fast/src/``, applied with no fuzz, and the level builds its own netlist in ``build/solent_sic_fast/synth/``.
+Release 4.0 of the faster grade is built from its own commit: ``git checkout 6090f8f``, then ``make signoff-block BLOCK=solent_sic_fast`` in a clone with an empty build folder rebuilds it to the sums above and signs it off (run record Release 4.0). During release 4.2, ``make gds BLOCK=solent_sic_fast`` in a fresh clone checked out at commit 6090f8f with an empty build folder took 9 min 40 s and gave release 4.0's netlist (``284e6a4a…``), DEF (``aac2e159589d6218568c6132d0f627c1765f80c4bb32fb26a5b646eea14dfd41``) and GDS (``e7a84b7d96dada2c9b509d9773b4faa78958112d2a73960ea3354bf5ec07eba5``) again (run record Release 4.2). No locked file has changed since, so its lock check passes there. ``make fast-source BLOCK=solent_sic_fast`` writes the faster grade's patched copy into ``build/solent_sic_fast/src/``, applied with no fuzz, and the level builds its own netlist in ``build/solent_sic_fast/synth/``.
 
 Release 3.1
 -----------
