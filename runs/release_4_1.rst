@@ -215,7 +215,7 @@ CI (``.ci/run`` with an empty HOME) passed in a clean clone at commit f492cf6: 2
 Worst paths and gating checks
 -----------------------------
 
-The figures of this section come from the sign-off of the release layout in the release build of release 4.1 at commit 722474e (DEF sha256 ``9aa64938…``). The worst paths are those of the sign-off's own path reports of each mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of its run folder).
+The figures of this section come from the sign-off of release 4.1's layout in the release build of release 4.2 at commit 75b65c7, which rebuilt it to the sums of release 4.1 (DEF sha256 ``9aa64938…``, run record Release 4.2). The same report on the release build of release 4.1 at commit 722474e gave every figure below unchanged. The worst paths are those of the sign-off's own path reports of each mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of its run folder).
 
 .. list-table:: Worst paths of the sign-off
    :header-rows: 1
@@ -355,7 +355,7 @@ The report's own sessions agree with the sign-off. Their worst setup and hold sl
 
 .. code-block:: text
 
-   make BLOCK=solent_sic_fast GATING_BUILD=BUILD GATING_SOURCE="the release build of release 4.1 at commit 722474e" \
+   make BLOCK=solent_sic_fast GATING_BUILD=BUILD GATING_SOURCE="the release build of release 4.2 at commit 75b65c7, which rebuilt release 4.1 to its sums" \
      GATING_EXCERPT=runs/release_4_1_gating.txt -j2 gating-report
    PASS gating: func SS, 1043 clock gates, 1035 enables timed for setup and hold, 8 always-enabled copies tied high
    PASS gating: every enable timed in 4 sessions, worst paths and 8280 enable checks within 0.06 ps of the sign-off; wrote runs/release_4_1_gating.txt
