@@ -1600,6 +1600,15 @@ The port budgets keep their shares of the new periods: 35% of 813.802 ps for the
 
 The least setup slack of the ports, 19.1 ps at SS, is that of ``m_axis_rxout_tready`` into the output buffer's credit count, an ungated flop whose clock arrives about 68 ps before the mean arrival that the budgets count from. It was 112.9 ps in release 4.0, before the newly gated flops raised the mean arrival. The least hold slack, 9.7 ps at FF, is on the register port's inputs. In mode shift the port paths keep at least 5,258.3 ps of setup at SS and 9.8 ps of hold at FF (``reports/timing_shift.rpt``).
 
+Adaptation hold of release 4.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.2 adds CONTROL bit 1, CLIP_HOLD, to the faster grade as a change in M2, M3, M4 and the cuts V1 to V3 of release 4.1's layout, built from its spare cells. With CLIP_HOLD set, a frame whose error signs come from a frame with a clipped output makes no tap update, so a strong far-end signal at the receive input does not walk the taps away from the leakage estimate. The register and its edges are given in Solent-SIC interface, section Adaptation hold. In release 4.1 and earlier the bit reads zero and ignores writes, so a driver may set it on every release.
+
+No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 changes, so the change drops into the chip in place of release 4.1, with the same abstract, pin order and constraints. The chip team gets the change's netlist, parasitics and timing views, and re-cuts the six masks M2, M3, M4, V1, V2 and V3. M1 and M5 up are those of release 4.1. The change takes 40 cells in five modules, five flops among them (Solent-SIC floorplan, section Adaptation hold), and the spare map of release 4.1 gives the rest.
+
+``make views BLOCK=solent_sic_fast`` builds the change's views after those of release 4.1 into ``build/solent_sic_fast/clip_hold/views/``, from the changed layout and the change's sign-off run, and holds each to release 4.1's with the rules of release 3.1 (section Views of release 3.1). The abstract, pin table, constraints of both modes and chain list equal release 4.1's, and the spare map differs by exactly the 40 cells that the mapping connects. In each timing view no port arc moves by more than 1 ps against release 4.1's, and every arc keeps within the limits.
+
 Limits of the hand-off
 ----------------------
 
