@@ -1607,7 +1607,7 @@ Release 4.2 adds CONTROL bit 1, CLIP_HOLD, to the faster grade as a change in M2
 
 No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 changes, so the change drops into the chip in place of release 4.1, with the same abstract, pin order and constraints. The chip team gets the change's netlist, parasitics and timing views, and re-cuts the six masks M2, M3, M4, V1, V2 and V3. M1 and M5 up are those of release 4.1. The change takes 40 cells in five modules, five flops among them (Solent-SIC floorplan, section Adaptation hold), and the spare map of release 4.1 gives the rest.
 
-``make views BLOCK=solent_sic_fast`` builds the change's views after those of release 4.1 into ``build/solent_sic_fast/clip_hold/views/``, from the changed layout and the change's sign-off run, and holds each to release 4.1's with the rules of release 3.1 (section Views of release 3.1). The abstract, pin table, constraints of both modes and chain list equal release 4.1's, and the spare map differs by exactly the 40 cells that the mapping connects. In each timing view no port arc moves by more than 1 ps against release 4.1's, and every arc keeps within the limits.
+``make views BLOCK=solent_sic_fast`` builds the change's views after those of release 4.1 into ``build/solent_sic_fast/clip_hold/views/``, from the changed layout and the change's sign-off run, and holds each to release 4.1's with the rules of release 3.1 (section Views of release 3.1). The abstract, pin table, constraints of both modes and chain list equal release 4.1's, and the spare map differs by exactly the 40 cells that the mapping connects. In the timing views the port arcs move by at most 2.17 ps against release 4.1's (SS), 1.36 ps (TT) and 0.91 ps (FF), and every arc keeps within the limits.
 
 Limits of the hand-off
 ----------------------
