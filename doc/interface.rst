@@ -375,7 +375,7 @@ CLIP_HOLD is bit 1 of CONTROL from release 4.2, on ``solent_sic_fast`` only. It 
 
 Frame n applies the error signs of frame n - 2 to group n mod 4 (Solent-SIC specification, section Reference model). Frame n is held when CLIP_HOLD is set in its snapshot and a cancelled sample of frame n - 2, of either branch, I or Q, was clipped. A sample is clipped exactly as for RXOUT_CLIP (see Output clip flag), so a difference of 32768 or -32769 clips, and 32767 or -32768 does not. A held frame is a frozen frame, exactly as if FREEZE were set in its snapshot. Its group keeps its taps, the sign stores and the error store are written as in every frame, and the group is next updated in frame n + 4 unless that frame is held or frozen. Frames 0 and 1 after a core reset make no update in any case. The clips of frame n - 1 have no effect on frame n.
 
-A write of CONTROL with ``s_axil_wstrb[0]`` set loads FREEZE and CLIP_HOLD from ``s_axil_wdata[1:0]`` at the same register edge, and one with ``s_axil_wstrb[0]`` low changes neither. Bits 15:2 read zero and ignore writes. A read of CONTROL returns both bits from the snapshot taken at the edge that accepts the read's address. CLIP_HOLD follows the rules of section Configuration timing exactly as FREEZE does. It takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A frame that starts at that edge takes the old value of both bits. A register reset sets CLIP_HOLD to 0 at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles, as for FREEZE. A core reset leaves CLIP_HOLD unchanged.
+A write of CONTROL with ``s_axil_wstrb[0]`` set loads FREEZE and CLIP_HOLD from ``s_axil_wdata[1:0]`` at the same register edge, and one with ``s_axil_wstrb[0]`` low changes neither. Bits 15:2 read zero and ignore writes. A read of CONTROL returns both bits from the snapshot taken at the edge that accepts the read's address. CLIP_HOLD follows the rules of section Configuration timing exactly as FREEZE does. It takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A frame that starts at that edge takes the old value of both bits, and one that starts at the next core edge or later the new value. With the output free, frame n starts 43 core edges before the edge that raises ``m_axis_rxout_tvalid`` with word n, since its read of slot 0 comes 4 edges after its start and edge R1 + 1 comes 8 edges after its read of slot 31 (Solent-SIC specification, section Pipeline and latency). A register reset sets CLIP_HOLD to 0 at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles, as for FREEZE. A core reset leaves CLIP_HOLD unchanged.
 
 RXOUT_CLIP is not changed by CLIP_HOLD. A clip sets the flag whether or not CLIP_HOLD is set, and a clear of RXOUT_CLIP does not change which frames are held.
 

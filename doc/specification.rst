@@ -152,7 +152,7 @@ Each branch b has, for each stream t, direct taps h_btk for k = 0 to 5 LANES - 1
 
 Output word n holds r_0[n] and r_1[n].
 
-Let s(v) be +1 for v >= 0 and -1 for v < 0, and csgn(z) = s(Re z) + j s(Im z). Frame n updates the taps of group n mod 4 (section Adaptation) when n >= 2 and its FREEZE is 0:
+Let s(v) be +1 for v >= 0 and -1 for v < 0, and csgn(z) = s(Re z) + j s(Im z). Frame n updates the taps of group n mod 4 (section Adaptation) when n >= 2, its FREEZE is 0 and, on the faster grade from release 4.2, it is not held (section Adaptation hold):
 
 * h_btk = sat23(h_btk + STEP x csgn(r_b[n - 2]) x conj(csgn(xa_t[n - 2 - k]))),
 * g_btk = sat23(g_btk + STEP x csgn(r_b[n - 2]) x csgn(xa_t[n - 2 - k])),
@@ -474,7 +474,7 @@ CONTROL bit 1 (CLIP_HOLD) holds the tap update of a frame whose error signs come
 
 A held frame is made a frozen one through the frame's freeze term in the adaptation unit, which feeds only the update register. The lanes, their clock gates and the write-back control therefore see a held frame exactly as a frozen one, the sign stores and the error store are written as in every frame, and no lane gate or write port is clocked for a write-back that is not made.
 
-The record of clips keeps one entry for each sample parity, as the error store does. Each entry holds exactly the clips of one frame. The entry of frame m's parity is loaded afresh at edge R0 of frame m, which stage 10 of the result pipeline (``result_first``) marks, and the registered clip of the residual unit is ORed into it at the next two edges, R0 + 1 with branch 0 and R1 + 1 with branch 1. The parity is ``error_parity``, the frame index bit that the sequencer registers in cycle 30 of each frame, which holds frame m's parity from cycle 31 of frame m to cycle 30 of frame m + 1. The clip register holds a clip only for one cycle after R0 or R1, so no other edge changes an entry. Frame n takes its hold at its start edge, when ``error_parity`` still holds the parity of frame n - 1, so it reads the other entry, which frame n - 2 wrote by cycle 42 of frame n - 2 and which frame n rewrites only from its own edge R0. The next states are
+The record of clips keeps one entry for each sample parity, as the error store does. Each entry holds exactly the clips of one frame. The entry of frame m's parity is loaded afresh at edge R0 of frame m, which stage 10 of the result pipeline (``result_first``) marks, and the registered clip of the residual unit is ORed into it at the next two edges, R0 + 1 with branch 0 and R1 + 1 with branch 1. The parity is ``error_parity``, the bit of the frame index that the sequencer registers as it issues the read of slot 30 of each frame, so it holds frame m's parity from before edge R0 of frame m until the same point of frame m + 1. The clip register holds a clip only for one cycle after R0 or R1, so no other edge changes an entry. Frame n takes its hold at its start edge, when ``error_parity`` still holds the parity of frame n - 1, so it reads the other entry, which frame n - 2 last wrote at its edge R1 + 1, in cycle 39 of frame n - 2, and which frame n rewrites only from its own edge R0. The next states are
 
 .. code-block:: none
 
