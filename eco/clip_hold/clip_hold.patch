@@ -19,7 +19,15 @@
    // lane control, registered beside the sequencer's
    output logic       update,
    output logic       sign_write,
-@@ -35,7 +40,40 @@
+@@ -26,6 +31,7 @@
+   // frames since the core reset, saturating at three
+   logic [1:0] frames_started;
+   logic       adapting;
++  logic       frame_hold;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -35,7 +41,38 @@
      end
    end
  
@@ -49,8 +57,6 @@
 +  // A starting frame n is held when CLIP_HOLD is set and frame n - 2 clipped.
 +  // The parity register still holds frame n - 1, so the entry of n - 2 is the
 +  // other one.
-+  logic frame_hold;
-+
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      frame_hold <= 1'b0;
@@ -277,12 +283,13 @@
  
    // clocks and resets
    logic clk = 0;
-@@ -315,6 +316,13 @@
+@@ -315,6 +316,14 @@
    bit group_sweep = 0;
    bit [3:0] groups_read[MAX_LANES * SLOTS];
  
-+  // what the model did in each frame of the current epoch: bit 0 held by CLIP_HOLD, bit 1 frozen,
-+  // FRAME_UNSURE where its copies disagree; frames held in place of an update, and held while frozen
++  // What the model did in each frame of the current epoch, bit 0 held by CLIP_HOLD and bit 1 frozen, or
++  // FRAME_UNSURE where its copies disagree. The counts are of frames held in place of an update and of
++  // frames held while frozen.
 +  localparam int FRAME_UNSURE = 4;
 +  int frame_log[$];
 +  int held_frames = 0;
@@ -291,20 +298,20 @@
    // the settings go through locals: a function call as a constructor argument arrives as zero
    // in the simulator the bench is signed off on
    function automatic void new_epoch();
-@@ -330,6 +338,12 @@
+@@ -330,6 +339,12 @@
          run_one(current, 0);
      end
      current = new(epoch_count, lanes, step, control[0], delay);
 +
-+    // That simulator also passes a bit-select to a bit argument whole, so a CONTROL of 2 would arrive
-+    // as a FREEZE of 2. Both bits are set on the model after construction.
++    // That simulator also hands control[0] to the bit argument unmasked, so a CONTROL of 2 arrives as
++    // a FREEZE of 2. Both bits are set on the model after construction.
 +    current.candidates[0].freeze = control[0];
 +    current.candidates[0].clip_hold = control[1];
 +    frame_log.delete();
      epoch_count++;
      pending_changes.delete();
      write_hold = config_write_open ? 0 : 32'h7fff_ffff;
-@@ -434,7 +448,20 @@
+@@ -434,7 +449,20 @@
      update_hold();
    endfunction
  
@@ -326,7 +333,7 @@
    // sees the new value when it starts after the effect edge; a transmit sample takes DELAY about two
    // cycles after it is accepted, which is given two cycles of margin either side
    function automatic bit settle_change(sic_change c, bit force_open);
-@@ -452,9 +479,12 @@
+@@ -452,9 +480,12 @@
          if (!force_open && !current.start_known(n))
            return 0;
        for (int n = c.lo; n < c.hi; n++) begin
@@ -341,7 +348,7 @@
            hi = n;
        end
      end
-@@ -507,12 +537,19 @@
+@@ -507,12 +538,19 @@
      logic [63:0] expected;
      bit [1:0] clip_all = 2'b11;
      bit [1:0] clip_any = 2'b00;
@@ -361,7 +368,7 @@
      foreach (e.candidates[i]) begin
        logic [63:0] word = e.candidates[i].run_frame(e.rx_words[n]);
        if (i == 0)
-@@ -527,9 +564,20 @@
+@@ -527,9 +565,20 @@
      end
      e.candidates = kept;
      foreach (kept[i]) begin
@@ -383,7 +390,7 @@
      record_clip(e, n, clip_all, clip_any & ~clip_all);
      if (e.candidates.size() > 1)
        merge_candidates(e);
-@@ -1209,7 +1257,7 @@
+@@ -1209,7 +1258,7 @@
        int new_step = step;
        int new_delay = delay;
        case (word_address)
@@ -392,7 +399,7 @@
          'h008: new_step = merge_field(step, w.data, w.strobe, 'hffff);
          default: new_delay = merge_field(delay, w.data, w.strobe, 'hff);
        endcase
-@@ -1894,12 +1942,13 @@
+@@ -1894,12 +1943,13 @@
      read_taps(2, 4);
    endtask
  
@@ -407,7 +414,7 @@
      set_sources(1);
      wait_words(300);
  
-@@ -1909,17 +1958,25 @@
+@@ -1909,17 +1959,25 @@
        sic_read in_flight;
        sic_read first_read;
        sic_write first_write;
@@ -436,10 +443,11 @@
        tx_run = 0;
        rx_run = 0;
        tx_limit = 2;
-@@ -1948,7 +2005,13 @@
+@@ -1948,7 +2006,14 @@
          read_taps(1, 5);
        tx_limit = 32'h7fff_ffff;
        rx_limit = 32'h7fff_ffff;
++
 +      // the first round keeps CLIP_HOLD through the reset, and a delay of 7 lets its frames clip early
 +      held_before = held_frames;
 +      if (round == 0)
@@ -450,7 +458,7 @@
      end
      test_status_core_reset();
      stop_sources();
-@@ -1970,13 +2033,23 @@
+@@ -1970,13 +2035,23 @@
          write_register('h00C, random_range(1, 20));
        if (offset % 6 == 3)
          write_register('h004, 1);
@@ -475,7 +483,7 @@
        after = post_read(tap_register(random_range(0, lanes - 1), random_range(0, 31), chance(50)));
        axil_reset();
        wait_write(first_write);
-@@ -1984,8 +2057,13 @@
+@@ -1984,8 +2059,13 @@
        if (after.ar_cycle > axil_reset_end + 10 || first_write.aw_cycle > axil_reset_end + 10)
          fail("register port opened late after the register reset");
        check_registers();
@@ -489,7 +497,7 @@
      test_status_axil_reset();
      stop_sources();
    endtask
-@@ -2002,7 +2080,11 @@
+@@ -2002,7 +2082,11 @@
        sic_write first_write;
        write_register('h008, random_range('h1000, 'h4000));
        write_register('h00C, channel_delay);
@@ -501,7 +509,7 @@
        wait_words(current.out_words.size() + 3);
        in_flight = post_read(tap_register(random_range(0, lanes - 1), random_range(0, 31), chance(50)));
        while (in_flight.ar_cycle < 0)
-@@ -2011,7 +2093,7 @@
+@@ -2011,7 +2095,7 @@
  
        // the sources keep offering through the reset
        axil_start_cycle = NEVER;
@@ -510,7 +518,7 @@
        first_read = post_read('h00C);
        fork
          core_reset();
-@@ -2059,6 +2141,24 @@
+@@ -2059,6 +2143,24 @@
      read_register('h00B, value);
      read_register('h003, value);
  
@@ -535,7 +543,7 @@
      // write strobes
      write_register('h008, 'h0000_a5c3, 4'b0001);
      write_register('h008, 'h0000_7e00, 4'b0010);
-@@ -2087,6 +2187,18 @@
+@@ -2087,6 +2189,18 @@
      end
      if (same_edge == 0)
        fail("no write and read of one register were accepted at the same edge");
@@ -554,7 +562,7 @@
  
      // writes in mid-traffic
      channel_delay = 11;
-@@ -2096,7 +2208,7 @@
+@@ -2096,7 +2210,7 @@
        wait_words(current.out_words.size() + random_range(1, 8));
        case (random_range(0, 3))
          0: write_register('h008, random_range(0, 'h4000), 4'hf, random_range(0, 2), random_range(0, 2));
@@ -563,7 +571,7 @@
          2: write_register('h00C, chance(50) ? channel_delay : random_range(0, 255));
          default: begin
            w = post_write('h008, random_range(0, 'h2000), 4'b0001 << random_range(0, 1));
-@@ -2111,6 +2223,7 @@
+@@ -2111,6 +2225,7 @@
      test_status_regs();
      write_register('h004, 0);
      stop_sources();
@@ -571,7 +579,7 @@
    endtask
  
    // every slot of every lane during adaptation, in frames of each update group, traffic started
-@@ -2157,8 +2270,9 @@
+@@ -2157,8 +2272,9 @@
      stop_sources();
    endtask
  
@@ -582,7 +590,7 @@
      channel_delay = 2;
      set_channel(1.0, 1.0);
      write_register('h00C, channel_delay);
-@@ -2170,19 +2284,27 @@
+@@ -2170,19 +2286,27 @@
        int lane = random_range(0, lanes - 1);
        int slot = random_range(0, 31);
        wait_cycles(random_range(0, 40));
@@ -612,7 +620,7 @@
    endtask
  
    // taps driven to their rails, residual at both rails
-@@ -2220,6 +2342,7 @@
+@@ -2220,6 +2344,7 @@
      note($sformatf("taps at the rails %0d and %0d times, residual %0d and %0d times",
                     tap_rail_high, tap_rail_low, rail_high, rail_low));
      test_status_clip();
@@ -620,7 +628,7 @@
    endtask
  
    // full-scale negative samples and small conjugate taps
-@@ -2365,8 +2488,8 @@
+@@ -2365,8 +2490,8 @@
      status_clear_case(SINK_AFTER, 1, 0, 2);
      status_clear_case(SINK_FIRST, 0, 1, 0, 'hffff_ffff, 4'b1111);
  
@@ -631,7 +639,7 @@
      write_register('h008, 'h2000);
      set_clip_flag();
      hold_sink();
-@@ -2624,8 +2747,6 @@
+@@ -2624,8 +2749,6 @@
  
    // receive words at the rails until the model shows RXOUT_CLIP set; the sink must stay ready, so
    // that every clip edge is exact
@@ -640,7 +648,7 @@
    task automatic set_clip_flag();
      for (int attempt = 0; attempt < 10; attempt++) begin
        int first = rx_next + 2;
-@@ -2927,6 +3048,229 @@
+@@ -2927,6 +3050,229 @@
      require_case(clip_read_kinds[2] > 0, "STATUS read with RXOUT_CLIP cleared at the edge before rvalid rises");
    endtask
  
@@ -663,8 +671,8 @@
 +    end
 +  endfunction
 +
-+  // I and Q of one slot of each branch in every update group, in one lane; every tap of a group
-+  // moves in I or in Q at each update, so a hold in the wrong frame shows in both slots of a group
++  // I and Q of one slot of each branch in every update group, in one lane. Every tap of a group moves
++  // in I or in Q at each update, so a hold in the wrong frame shows in both slots of its group.
 +  task automatic read_update_groups();
 +    int lane = random_range(0, lanes - 1);
 +    logic [31:0] value;
@@ -870,7 +878,7 @@
    initial begin
      int seed;
      logic [31:0] last_status;
-@@ -2984,6 +3328,7 @@
+@@ -2984,6 +3330,7 @@
               clip_read_count, status.clip_clears, status.clip_clear_kinds[0], status.clip_clear_kinds[1],
               status.clip_clear_kinds[2], status.clip_clear_kinds[3], status.clip_phases[0], status.clip_phases[1],
               clip_read_kinds[0], clip_read_kinds[1], clip_read_kinds[2], status.clip_reset_clears);
