@@ -6,7 +6,96 @@ Solent-SIC is released as the layouts of three levels, the L ``solent_sic``, the
 Release 4.2
 -----------
 
-Release 4.2 is the adaptation hold (CONTROL bit 1, CLIP_HOLD) as a metal-only change of release 4.1's ``solent_sic_fast``, configured in ``signoff/solent_sic_fast_clip_hold.toml``, and its status, sums and figures are those that its release build gives.
+Release 4.2 adds the adaptation hold, CONTROL bit 1 (CLIP_HOLD), to release 4.1's ``solent_sic_fast`` as a change in M2, M3, M4 and the cuts V1 to V3, from the level's spare modules. With CLIP_HOLD set, a frame whose error signs come from a frame with a clipped output makes no tap update (Solent-SIC interface, section Adaptation hold). Its RTL, model and testbench change is ``eco/clip_hold/clip_hold.patch``, applied with no fuzz to a copy of the faster grade's sources, and its configuration is ``signoff/solent_sic_fast_clip_hold.toml``. Release 4.1 rebuilds to its sums, and the L, the derivative, release 4.0 and both changes of release 3.1 stay as released.
+
+Status
+^^^^^^
+
+The change ends SIGNOFF OPEN on the frozen check's M1 item alone, a tool row in tb/pending: the check counts each V1 cut that the change adds on a cell pin as an M1 change (64 nets), and ``make check-masks`` stands in for it, finding M2, M3, M4, V1, V2 and V3 alone cut again. Every other item of its sign-off passes, every goal is met and both planted faults are caught. ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, the build of commit 75b65c7, gave SIGNOFF PASS for ``solent_sic``, ``solent_sic_r`` and ``solent_sic_fast`` at their released sums, SIGNOFF OPEN for both changes of release 3.1 on their listed items at their sums, and SIGNOFF OPEN for the change on the M1 item alone, with every own check passing on all six layouts. The change's sign-off and checks ran again in that build at commit 4e85d02, whose patch differs only in a declaration's place and in comments of the testbench and synthesizes to the same netlist. A second fresh clone gave the same DEF and GDS for the change (run record Release 4.2).
+
+.. list-table:: Sums of ``solent_sic_fast_clip_hold``, release 4.2
+   :header-rows: 1
+
+   * - View
+     - sha256
+   * - Synthesized netlist of the patched copy, the reference of equivalence
+     - ``cfb752f658486300f82bb5121722153495d38631dcc799a2e60243db49bb98fd``
+   * - Routed DEF
+     - ``f1af2aecfbabcae12430f61398fd613e327bba1682baa454c1211baffa8de0da``
+   * - GDS
+     - ``2f08a40b92a421d4ebd5d51db56dc3069aa04db51a15f951f226e35c9e9ab869``
+
+Targets
+^^^^^^^
+
+Figures come from the change's whole sign-off in the release build and from the change's stage (stage), against release 4.1's sign-off in the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 4.2
+     - Release 4.1
+   * - Masks that differ from release 4.1's GDS
+     - M2, M3, M4, V1, V2, V3 at most
+     - M2, M3, M4, V1, V2, V3 (``make check-masks``)
+     -
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0
+     -
+   * - Nets rerouted
+     - the nets whose pins change
+     - 65 of 65 (35 new, 19 tapped, 11 routed again)
+     -
+   * - Setup at SS, OCV and aging
+     - at least 0, margin left reported
+     - +8.09 ps (stage +7.7 ps), margin left 8.09 ps
+     - +8.09 ps
+   * - Hold at FF and SS, both modes
+     - at least 0
+     - +8.9 ps, +20.3 ps
+     - +8.9 ps, +20.3 ps
+   * - Power at TT, workload at 1228.8 MHz
+     - at most 155.0 mW
+     - 137.32 mW
+     - 137.32 mW
+   * - Sequential power
+     - at most 16.04 mW
+     - 14.18 mW
+     - 14.18 mW
+   * - Cell area
+     - at most 9,480 um2
+     - 8,337.2 um2
+     - 8,337.2 um2
+   * - Idle after a core reset
+     - no edge at any macro clock pin
+     - none of 42 pins in 500 cycles, on the patched RTL
+     - the same
+   * - Function
+     - bit-exact against the model, 36 cycles a sample, latencies 45 and 50
+     - the patched bench's 12 runs, 36, 45 and 50
+     - the same
+   * - Largest loss of an endpoint within 10 ps of the worst
+     - the margin
+     - 1.26 ps of 739 (stage)
+     -
+
+Every other target stands as in release 4.1: transitions, port budgets and skew (18.07 ps), chains and the shift run with the change's flops in their chains, the four-state reset run on the routed netlist, clock slew (45.1 ps at SS), trunks (99.0%), Vt mix (8.1% SLVT), IR (1.04%), pins, DRC and LVS.
+
+Changes
+^^^^^^^
+
+- The RTL: ``cfg_clip_hold`` and its read snapshot in the register unit, loaded by the CONTROL commit that loads FREEZE, and in the adaptation unit the record of clips by sample parity and the frame's hold, which enters the freeze term ahead of the update register. The record and the hold take the core reset so that equivalence pairs their spare flops with the RTL's registers.
+- The change's stage: release 3.1's method with the level's mapping ``flow/solent_sic_fast/clip_hold.tcl`` and a keep-out on M4 beside lane 5's read data (Solent-SIC floorplan, section Adaptation hold).
+- Sign-off: ``signoff/solent_sic_fast_clip_hold.toml`` with the level's locked limits, release 4.1's power, sequential power and cell area goals, the frozen table from release 4.1's routed database, and the planted faults ``spare_connection_moved`` (equivalence) and ``hold_from_previous_frame`` (bench).
+- Also: release 4.1's run record gained its worst paths and the enable checks of its clock gates (``make gating-report``), the README became the short page of the hand-off, and these release notes took every release's status, changes and figures.
+
+Building release 4.2
+^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` builds all six configurations. ``make BLOCK=solent_sic_fast signoff-changes`` builds and signs off the change alone on the level's layout: ``clip-hold-source`` writes the patched copy into ``build/solent_sic_fast/clip_hold/src/``, ``clip-hold-synth`` its reference netlist, ``clip-hold-taps`` the readings of release 4.1 before mapping, ``clip-hold-eco`` the changed layout and ``clip-hold-gds`` its GDS. ``make views BLOCK=solent_sic_fast`` builds the views of release 4.1 and of the change, each held to the base's.
 
 Release 4.1
 -----------

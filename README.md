@@ -13,9 +13,13 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 | `solent_sic_clip_flag` | 3.1 | SIGNOFF OPEN on the setup goal and the frozen check's M1 item, not signed off | release build of 3.1, commit 704d296 | `8832ba9075df4aa9bf61ca82ddefb8e14f4e4b004658dec2bdcd400a508dd4be` | `014d9f3fd8b8f2b9fed5bec9b490f137e605d56109e49dde081c748d9f864625` |
 | `solent_sic_r_clip_flag` | 3.1 | SIGNOFF OPEN on the setup goal and the frozen check's M1 item, not signed off | release build of 3.1, commit 704d296 | `c4ac30a18331ae25f2391b1a796dccfcd8b4aa5db168dfaa84eb17c6b74f2d6d` | `4a3b14f9700ad6d3aac0f03427ee2eecc72080beec510e65cb90d6ff04bcae01` |
 | `solent_sic_fast` | 4.1 | SIGNOFF PASS | release build of 4.1, commit 722474e | `9aa64938f1e64e68f54a9c2d436c461570694bffe5b2bad11c654cc42f059c62` | `ebcea739032d0bf6fbe36049be27baa7b8bc42eb2fa8fd487dc2614bbc9b0041` |
-| `solent_sic_fast_clip_hold` | 4.2 | in progress | | | |
+| `solent_sic_fast_clip_hold` | 4.2 | SIGNOFF OPEN on the frozen check's M1 item alone, not signed off | release build of 4.2, commits 75b65c7 and 4e85d02 | `f1af2aecfbabcae12430f61398fd613e327bba1682baa454c1211baffa8de0da` | `2f08a40b92a421d4ebd5d51db56dc3069aa04db51a15f951f226e35c9e9ab869` |
 
-The release build of release 4.1, `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at commit 722474e, gave every verdict and sum of the first five rows (run record Release 4.1). The netlist sums of each level, release 4.0 of the faster grade and the earlier releases, each with the commands that build it from its own commit, are given in Solent-SIC release notes.
+The release build of release 4.2, `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at commit 75b65c7, rebuilt the first five configurations to these verdicts and sums and gave the sixth its verdict and sums. The change's sign-off and checks ran again in that build at commit 4e85d02, whose patch only moves a declaration and rewords comments of the testbench (run record Release 4.2). The figures of the first five rows come from the builds named in the table. The netlist sums of each level, release 4.0 of the faster grade and the earlier releases, each with the commands that build it from its own commit, are given in Solent-SIC release notes.
+
+Release 4.2 adds CONTROL bit 1, CLIP_HOLD, which holds the tap update of a frame whose error signs come from a clipped frame, to the faster grade in M2, M3, M4 and V1 to V3 alone, from 40 spare cells in five modules. In the change's sign-off setup at SS reads +8.09 ps (the margin left above the locked limit), hold +8.9 ps at FF, power 137.32 mW, sequential power 14.18 mW and cell area 8,337.2 um2, with 0 cells added, removed, moved or resized and 65 nets rerouted, the nets whose pins change. The nets that the change adds, taps and routes again, each kind in a colour of its own, over the routed layout (`make clip-hold-picture`, scaled down to 800 pixels):
+
+![Changed nets of release 4.2 over release 4.1's routed layout](runs/solent_sic_fast_clip_hold.png)
 
 ## Targets and results
 
@@ -62,10 +66,10 @@ The IR and power figures use the macro power that the specification assumes and 
 
 ## What is closed and what is open
 
-`solent_sic`, `solent_sic_r` and `solent_sic_fast` are signed off: every check of the sign-off command, every goal and planted fault, and every own check with its failing case pass on the layouts above. The two changes of release 3.1 pass every other check, and their open items stand in tb/pending with their figures:
+`solent_sic`, `solent_sic_r` and `solent_sic_fast` are signed off: every check of the sign-off command, every goal and planted fault, and every own check with its failing case pass on the layouts above. The change of release 4.2 passes every other check, goal and planted fault, and is open on the frozen check's M1 item alone. The two changes of release 3.1 pass every other check, and their open items stand in tb/pending with their figures:
 
 - Both changes miss the setup goal of their base, +19.5 ps against +21.2 ps, because the gate that qualifies the clip loads the detect nets on the residual stage's worst paths. Three mappings were tried.
-- Tool rows: the sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change (51 nets on the L, 55 on the derivative). The own mask comparison, `make check-masks`, stands in for both rows and finds M2, M3, M4, V1, V2 and V3 alone cut again, with M1 unchanged in the GDS.
+- Tool rows: the sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change (51 nets on the L, 55 on the derivative, 64 on the faster grade's change of release 4.2). The own mask comparison, `make check-masks`, stands in for the three rows and finds M2, M3, M4, V1, V2 and V3 alone cut again, with M1 unchanged in the GDS.
 - The derivative's global route overflow stands under a key of the project's own. Detailed routing ends with no violation.
 
 In every release the DRC deck runs on a share of the windows, LVS traces metal and vias without device extraction, antenna rules are not checked because the kit has none, and about 1,170 compare points of the RTL check rest on random cycles (run record Final whole sign-off). What each release noticed and left stands in Solent-SIC release notes.
