@@ -169,7 +169,7 @@ Equivalence first failed on ``u_adapt.update``, with the record's two entries an
 Release build
 -------------
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone with an empty build folder, started at commit d6b9309 (3 h 15 min). Commits up to 75b65c7, which add the change and its documents and change no input of the other configurations, were pulled in while the L was being signed off, before any change stage ran, so it is the build of 75b65c7. It ended:
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone with an empty build folder, started at commit d6b9309 (3 h 15 min). Commits up to 75b65c7, which add the change, its documents and the options of the shared stage scripts, were pulled in during the build: the first after the L's change of release 3.1 had been routed, the last before the faster grade's change began. None changes an input of the three levels, so it is the build of 75b65c7 but for the L's change, whose stage ran with the scripts of d6b9309. It ended:
 
 .. code-block:: text
 
