@@ -160,7 +160,7 @@ The patched testbench and reference model were written from the interface and th
    * - ``reset_core``, ``reset_axil``, ``reset_both``
      - CLIP_HOLD set and frames clipping up to each reset in mid-traffic, a CONTROL read and write in the first cycle after it; the core reset keeps CLIP_HOLD and the register reset clears it
 
-All 12 runs pass, bit-exact against the patched model, in 28.8 s of the four-state simulator against 31.7 s for the old bench on the new RTL, whose ``regs`` run fails because it expects CONTROL bit 1 to read zero. The planted fault ``hold_from_previous_frame`` fails six runs (``reset_core``, ``reset_axil``, ``reset_both``, ``regs``, ``freeze``, ``saturation``), and so do a record that is only ever set and one written at each branch's edge, the two faulty records of finding N1. A hold that ignores CLIP_HOLD, a CONTROL write that ignores its strobe, a hold loaded in every cycle, a CONTROL read of the live register and a CLIP_HOLD that the register reset leaves each fail at least ``regs``. The sign-off's coverage on the patched RTL reads 98.83% of lines and 98.03% of branches, and its mutants 29 of 30 and 19 of 20 control. The two survivors are release 4.1's, in ``sic_lane``, and the sign-off drew no mutant in the new logic, so the hand mutations above stand in for it. A second draw with another seed fell below the sign-off's bars (25 of 30), with every survivor in release 4.1's logic: gate enables, idle macro pins and a truncated read data bit. It was left as outside this change.
+All 12 runs pass, bit-exact against the patched model, in 28.8 s of the four-state simulator against 31.7 s for the old bench on the new RTL, whose ``regs`` run fails because it expects CONTROL bit 1 to read zero. The planted fault ``hold_from_previous_frame`` fails six runs (``reset_core``, ``reset_axil``, ``reset_both``, ``regs``, ``freeze``, ``saturation``), and so do a record that is only ever set and one written at each branch's edge, the two faulty records of finding N1. A hold that ignores CLIP_HOLD, a CONTROL write that ignores its strobe, a hold loaded in every cycle, a CONTROL read of the live register and a CLIP_HOLD that the register reset leaves each fail at least ``regs``. The change's sign-off in the release build reads a coverage of 98.85% of lines and 98.06% of branches on the patched RTL, and mutants 29 of 30 and 19 of 20 in control logic. The two survivors are release 4.1's, in ``sic_lane``, and the sign-off drew no mutant in the new logic, so the hand mutations above stand in for it. A second draw with another seed fell below the sign-off's bars (25 of 30), with every survivor in release 4.1's logic: gate enables, idle macro pins and a truncated read data bit. It was left as outside this change.
 
 The bench's model found one fault of the simulator used by the sign-off while the cases were written: it passes ``control[0]`` to a ``bit`` argument unmasked, so a CONTROL of 2 reached the model as a FREEZE of 2. The bench sets both bits on the model after it is constructed. No CONTROL value above 1 was written before release 4.2.
 

@@ -47,6 +47,22 @@ solent_sic_fast,setup_slack_ns,0.008093
 solent_sic_fast,synth_cells,42011
 solent_sic_fast,timed_endpoints,38266
 solent_sic_fast,wire_length_um,336086
+solent_sic_fast_clip_hold,bench_cancellation_db,20.7
+solent_sic_fast_clip_hold,bench_cycles_per_sample,36
+solent_sic_fast_clip_hold,bench_latency_receive_cycles,45
+solent_sic_fast_clip_hold,bench_latency_transmit_cycles,50
+solent_sic_fast_clip_hold,cell_area_um2,8337.22
+solent_sic_fast_clip_hold,core_area_um2,27626.4
+solent_sic_fast_clip_hold,die_area_um2,28349.1
+solent_sic_fast_clip_hold,excepted_endpoints,0
+solent_sic_fast_clip_hold,exceptions,2
+solent_sic_fast_clip_hold,hold_slack_ns,0.00891
+solent_sic_fast_clip_hold,period_ns,0.813802
+solent_sic_fast_clip_hold,power_mw,137.322
+solent_sic_fast_clip_hold,setup_slack_ns,0.008094
+solent_sic_fast_clip_hold,synth_cells,41656
+solent_sic_fast_clip_hold,timed_endpoints,38276
+solent_sic_fast_clip_hold,wire_length_um,336532
 solent_sic_r,bench_cancellation_db,20.7
 solent_sic_r,bench_cycles_per_sample,36
 solent_sic_r,bench_latency_receive_cycles,45
