@@ -89,7 +89,7 @@ In every release the DRC deck runs on a share of the windows, LVS traces metal a
 | `make signoff-block`, `make signoff-changes` | The same for the block that `BLOCK` names, and for its metal-only changes |
 | `make own-checks` | The project's own checks, each also on its bad input |
 | `make check-liberty`, `make cell-classes`, `make leakage` | The Liberty list of each corner and a session that reads it; cells, area and threshold mix by class; standard-cell leakage at TT and SS, macros apart |
-| `make views` | Hand-off views into `build/BLOCK/views/` (LEF, Liberty, netlists and scan chain list, SPEF, SDC, pin table, spare map, reports), then those of the block's change into `build/BLOCK/clip_flag/views/`, each held to the base's |
+| `make views` | Hand-off views into `build/BLOCK/views/` (LEF, Liberty, netlists and scan chain list, SPEF, SDC, pin table, spare map, reports), then those of the block's change into `build/BLOCK/clip_flag/views/` (`build/solent_sic_fast/clip_hold/views/` for the faster grade), each held to the base's |
 
 The sign-off needs the installed sign-off command `signoff` (`signoff help`). A configuration is signed off only when it ends SIGNOFF PASS. The targets of each release and the commands that build a release from its commit are given in Solent-SIC release notes.
 
