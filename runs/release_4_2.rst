@@ -186,6 +186,8 @@ Commit 4e85d02 then declared the frame's hold ahead of the freeze term that read
 
 A second fresh clone at commit 233c5dd ran ``make BLOCK=solent_sic_fast clip-hold-gds`` (15 min 47 s) and gave the same release 4.1 DEF (``9aa64938…``) and the same DEF and GDS of the change, ``f1af2aecfbabcae12430f61398fd613e327bba1682baa454c1211baffa8de0da`` and ``2f08a40b92a421d4ebd5d51db56dc3069aa04db51a15f951f226e35c9e9ab869``. The change stage's inputs have not changed since.
 
+``make views BLOCK=solent_sic_fast`` ran on the same build at commit 4e85d02, in two parts: the views of release 4.1 with ``abstract-against-l`` (32 min 33 s), whose abstract equals the L's, and ``make clip-hold-views`` (32 min 52 s). Every view of the change was built and read back and none failed. Its abstract, pin table, constraints of both modes and chain list equal release 4.1's, its spare map differs by the 40 cells that the mapping connects, and each copy of a view with one item moved failed the comparison. The port arcs of its timing views move by at most 2.17 ps against release 4.1's at SS, 1.36 ps at TT and 0.91 ps at FF, within the limits.
+
 Release 4.0 was rebuilt once as release 4.1 asked: ``make gds BLOCK=solent_sic_fast`` in a fresh clone checked out at commit 6090f8f, with an empty build folder, took 9 min 40 s and gave release 4.0's netlist ``284e6a4a…``, DEF ``aac2e159…`` and GDS ``e7a84b7d…``.
 
 Before and after
