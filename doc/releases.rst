@@ -11,7 +11,7 @@ Release 4.2 adds the adaptation hold, CONTROL bit 1 (CLIP_HOLD), to release 4.1'
 Status
 ^^^^^^
 
-The change ends SIGNOFF OPEN on the frozen check's M1 item alone, a tool row in tb/pending: the check counts each V1 cut that the change adds on a cell pin as an M1 change (64 nets), and ``make check-masks`` stands in for it, finding M2, M3, M4, V1, V2 and V3 alone cut again. Every other item of its sign-off passes, every goal is met and both planted faults are caught. ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, the build of commit 75b65c7, gave SIGNOFF PASS for ``solent_sic``, ``solent_sic_r`` and ``solent_sic_fast`` at their released sums, SIGNOFF OPEN for both changes of release 3.1 on their listed items at their sums, and SIGNOFF OPEN for the change on the M1 item alone, with every own check passing on all six layouts. The change's sign-off and checks ran again in that build at commit 4e85d02, whose patch differs only in a declaration's place and in comments of the testbench and synthesizes to the same netlist. A second fresh clone gave the same DEF and GDS for the change (run record Release 4.2).
+The change ends SIGNOFF OPEN on the frozen check's M1 item alone, a tool row in tb/pending: the check counts each V1 cut that the change adds on a cell pin as an M1 change (64 nets), and ``make check-masks`` stands in for it, finding M2, M3, M4, V1, V2 and V3 alone cut again. Every other item of its sign-off passes, every goal is met and both planted faults are caught. ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, the build of commit 75b65c7, gave SIGNOFF PASS for ``solent_sic``, ``solent_sic_r`` and ``solent_sic_fast`` at their released sums, SIGNOFF OPEN for both changes of release 3.1 on their listed items at their sums, and SIGNOFF OPEN for the change on the M1 item alone, with every own check passing on all six layouts. The change's sign-off and checks ran again in that build at commit 4e85d02, whose patch differs only in a declaration's place and in comments of the testbench and synthesizes to the same netlist. A second fresh clone gave the same DEF and GDS for the change, and ``make views BLOCK=solent_sic_fast`` on the release build built and read back every view of the change, each held to release 4.1's (run record Release 4.2).
 
 .. list-table:: Sums of ``solent_sic_fast_clip_hold``, release 4.2
    :header-rows: 1
