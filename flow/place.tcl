@@ -159,10 +159,6 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 
-# Setup repair with ideal clocks, so that the tree starts from met paths. Sizing comes first, and buffering
-# only where sizing leaves a path short, since the repair would otherwise go on buffering met paths for any
-# gain in the worst slack.
-
 detailed_placement
 check_placement -verbose
 report_density placement
