@@ -3,6 +3,8 @@ module sic_output_buffer
 (
   input  logic                clk,
   input  logic                rst_n,
+  // the core reset at the port, which closes the handshake first
+  input  logic                port_rst_n,
 
   input  logic                frame_start,
   output logic                room,
@@ -34,14 +36,21 @@ module sic_output_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       m_axis_rxout_tvalid <= 1'b0;
-      spare_valid <= 1'b0;
     end else if (m_axis_rxout_tvalid) begin
       m_axis_rxout_tvalid <= !m_axis_rxout_tready;
-      spare_valid <= spare_valid || load;
     end else begin
       m_axis_rxout_tvalid <= spare_valid || load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (m_axis_rxout_tvalid) begin
+      spare_valid <= spare_valid || load;
+    end else begin
       spare_valid <= spare_valid && load;
     end
   end

@@ -3,6 +3,8 @@ module sic_receive_buffer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  // the core reset at the port, which closes the handshake first
+  input  logic                  port_rst_n,
 
   input  logic [STREAM_W-1:0]   s_axis_rxin_tdata,
   input  logic                  s_axis_rxin_tvalid,
@@ -39,13 +41,19 @@ module sic_receive_buffer
   assign held = waiting > {1'b0, accepted};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       s_axis_rxin_tready <= 1'b0;
+    end else begin
+      s_axis_rxin_tready <= waiting_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       accepted <= 1'b0;
       waiting <= '0;
       write_index <= '0;
     end else begin
-      s_axis_rxin_tready <= waiting_next != 2'd2;
       accepted <= s_axis_rxin_tvalid && s_axis_rxin_tready;
       waiting <= waiting_next;
       write_index <= write_index + 2'(accepted);

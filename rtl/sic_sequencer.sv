@@ -3,6 +3,9 @@ module sic_sequencer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  // the core reset at the port, which closes the stream handshakes from the
+  // edge that first samples it low, ahead of the registered copy
+  input  logic                      port_rst_n,
 
   // transmit handshake, the data register sits in the alignment unit
   input  logic                      s_axis_txref_tvalid,
@@ -87,12 +90,18 @@ module sic_sequencer
   assign transmit_waiting_next = (s_axis_txref_tvalid && s_axis_txref_tready) || (transmit_waiting && !frame_start);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       s_axis_txref_tready <= 1'b0;
+    end else begin
+      s_axis_txref_tready <= !transmit_waiting_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       transmit_accept <= 1'b0;
       transmit_waiting <= 1'b0;
     end else begin
-      s_axis_txref_tready <= !transmit_waiting_next;
       transmit_accept <= s_axis_txref_tvalid && s_axis_txref_tready;
       transmit_waiting <= transmit_waiting_next;
     end
@@ -118,6 +127,7 @@ module sic_sequencer
   sic_receive_buffer u_receive (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .s_axis_rxin_tdata(s_axis_rxin_tdata),
     .s_axis_rxin_tvalid(s_axis_rxin_tvalid),
     .s_axis_rxin_tready(s_axis_rxin_tready),
@@ -131,6 +141,7 @@ module sic_sequencer
   sic_output_buffer u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .frame_start(frame_start),
     .room(output_room),
     .load(result_stage[RESULT_STAGES]),

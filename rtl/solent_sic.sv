@@ -164,6 +164,7 @@ module solent_sic
   sic_sequencer u_sequencer (
     .clk(clk),
     .rst_n(central_rst_n),
+    .port_rst_n(rst_n),
     .s_axis_txref_tvalid(s_axis_txref_tvalid),
     .s_axis_txref_tready(s_axis_txref_tready),
     .transmit_accept(transmit_accept),
