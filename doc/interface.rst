@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - Register reset, synchronous to ``s_axil_aclk``, active low
 
-Both resets are sampled on the rising edge of their own clock. A reset is asserted from the first edge at which it is sampled low until the first edge at which it is sampled high again.
+Both resets are sampled on the rising edge of their own clock. A reset is asserted from the first edge at which it is sampled low until the first edge at which it is sampled high again. In this page edge k is the first core edge that samples ``rst_n`` low and edge m the first that samples it high again, and edge E is the first register edge that samples ``s_axil_aresetn`` low.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -67,7 +67,7 @@ Transmit reference in
 
 Each 32-bit half holds one complex sample, I in the low 16 bits and Q in the high 16 bits, both two's complement. The word accepted after a core reset is transmit sample 0, and each accepted word raises the sample index by one.
 
-Transmit sample n+1 is accepted only once frame n has started, so the alignment delay and the history run at most one sample ahead of the filter. After a core reset, sample 0 can be accepted at once.
+Transmit sample n+1 is accepted only once frame n has started, so the alignment delay and the history run at most one sample ahead of the filter. Outside a core reset, ``s_axis_txref_tready`` is high while no accepted transmit word waits for its frame.
 
 Receive in
 ----------
@@ -92,7 +92,7 @@ Receive in
      - out
      - Word accepted at an edge where both are high
 
-The sample format is that of the transmit reference. The receive word accepted after a core reset is receive sample 0. The block holds up to two receive words that have not started a frame.
+The sample format is that of the transmit reference. The receive word accepted after a core reset is receive sample 0. The block holds up to two receive words that have not started a frame, and outside a core reset ``s_axis_rxin_tready`` is high while fewer than two accepted receive words wait for their frames.
 
 Cancelled receive out
 ---------------------
@@ -117,7 +117,7 @@ Cancelled receive out
      - in
      - Word taken at an edge where both are high
 
-Output word n is the cancelled receive sample n of both branches, saturated to 16 bits, in the sample format. Words leave in sample order, each exactly once. Once ``m_axis_rxout_tvalid`` is high it stays high, with ``m_axis_rxout_tdata`` unchanged, until the word is taken. The output buffer holds two words. A frame starts only when the words already buffered and the frames in flight leave room for its word, so a stall of any length loses and repeats nothing. Input words are then held back by ``tready``.
+Output word n is the cancelled receive sample n of both branches, saturated to 16 bits, in the sample format. Words leave in sample order, each exactly once. Once ``m_axis_rxout_tvalid`` is high it stays high, with ``m_axis_rxout_tdata`` unchanged, until the word is taken. The output buffer holds two words. When the word at the port is taken and a second word waits, ``m_axis_rxout_tvalid`` is low for one cycle before the second word is shown. A frame starts only when the words already buffered and the frames in flight leave room for its word, so a stall of any length loses and repeats nothing. Input words are then held back by ``tready``.
 
 The stream ports follow AXI4-Stream. A source may raise ``tvalid`` in any cycle and must hold the word until it is accepted. ``tready`` may rise before ``tvalid``.
 
@@ -215,7 +215,7 @@ One write is handled at a time. The address and the data may arrive in either or
 Reads
 ^^^^^
 
-One read is handled at a time. A register read returns the register's value at the edge that accepts the address, so a write that updates the register at that same edge is not seen. An unmapped address reads zero with OKAY. The read and write channels are independent, and their order between each other is free except for that rule.
+One read is handled at a time. For every address outside the tap window, ``s_axil_rvalid`` rises one register cycle after the edge that accepts the address. A register read returns the register's value at the edge that accepts the address, so a write that updates the register at that same edge is not seen. An unmapped address reads zero with OKAY. The read and write channels are independent, and their order between each other is free except for that rule.
 
 Reset of the register port
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -284,7 +284,7 @@ Unused bits read zero and ignore writes. The tap window covers lanes 0 to LANES 
 Configuration timing
 ^^^^^^^^^^^^^^^^^^^^
 
-A frame takes STEP, FREEZE and CLIP_HOLD at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
+A frame takes STEP, FREEZE and CLIP_HOLD at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A transmit sample whose DELAY is taken at the edge that raises ``s_axil_bvalid`` takes the old value. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
 
 Tap readback
 ^^^^^^^^^^^^
