@@ -222,7 +222,7 @@ Reset of the register port
 
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low after every edge that samples ``s_axil_aresetn`` low. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low after every such edge, and from at most 2 register cycles after ``rst_n`` is first sampled low until the core reset has been released. They rise within 5 register cycles after the later reset is released. An access offered in the first cycle after a reset ends is accepted once its ready rises and completes normally. The ready output of a channel reopens one register cycle after its response is taken, so each transfer takes at least 4 register cycles.
 
-A register reset returns every register to its reset value and drops any write or read in progress without a response. A core reset alone leaves the registers unchanged. A register write or read already accepted when a core reset begins still completes, except a tap readback, which completes with SLVERR and zero data. A write whose address was accepted before the core reset and whose data was not waits, since ``s_axil_wready`` stays low, and completes after the reset.
+A register reset returns CONTROL, STEP and DELAY to their reset values 2 register cycles after edge E. It drops every read in progress and every write of which only one half has been accepted. A write whose later half was accepted at the register edge before E, or at E, is still made, without a response, and the reset values replace it 2 register cycles after E. A clear of STATUS made in this way stands (see Output stall flag). A core reset alone leaves the registers unchanged. A register write or read accepted before edge k, or after it while its ready is still high, completes with OKAY, except a tap readback that is not answered by edge k + 1, which ends with SLVERR (see Tap readback). A write whose address was accepted before the core reset and whose data was not waits, since ``s_axil_wready`` stays low, and completes after the reset.
 
 Registers
 ---------
@@ -284,14 +284,14 @@ Unused bits read zero and ignore writes. The tap window covers lanes 0 to LANES 
 Configuration timing
 ^^^^^^^^^^^^^^^^^^^^
 
-A frame takes STEP, FREEZE and CLIP_HOLD at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A transmit sample whose DELAY is taken at the edge that raises ``s_axil_bvalid`` takes the old value. A register reset acts in the same way at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles.
+A frame takes STEP, FREEZE and CLIP_HOLD at its start and keeps them to its end. DELAY is taken once for each transmit sample, when the alignment memory is read for it, at the second edge after the edge that accepts the sample. STEP is unsigned. A history entry keeps the delay with which it was read, so a change of DELAY moves the newest sample first and the older ones as they arrive. A register takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A transmit sample whose DELAY is taken at the edge that raises ``s_axil_bvalid`` takes the old value. A register reset acts in the same way 2 register cycles after edge E.
 
 Tap readback
 ^^^^^^^^^^^^
 
 A read in the tap window asks the core for one word of a tap bank. The core reads the bank in frame cycle 35, or in any cycle in which no frame, write-back or history write is in flight, so a readback never meets a tap update. The answer holds every update of every frame that started before the read's address was accepted, and none of a frame that starts after ``s_axil_rvalid`` rises. Frames between the two may or may not be included. Each read of TAP_I or TAP_Q makes a read of its own, so a coherent I and Q pair is read with FREEZE set. The response comes within 64 core cycles while the core runs.
 
-A core reset that is asserted while a readback is in flight ends it with SLVERR and zero data. A register reset cancels the request, and the core drops its answer.
+When a core reset begins, a tap readback whose ``s_axil_rvalid`` has not risen by edge k + 1 ends with SLVERR and zero data. Its ``s_axil_rvalid`` rises at the first register edge that is later than edge k + 1 and at least one register cycle after the edge that accepts its address. One answered by edge k + 1 completes with OKAY and its data. A register reset cancels the request, and the core drops its answer.
 
 Output stall flag
 ^^^^^^^^^^^^^^^^^
@@ -325,7 +325,7 @@ A read returns the flag as the core edge one core cycle before the edge that rai
 
 The core reset wins over a stall. The flag is cleared from the second core edge after ``rst_n`` is first sampled low, and a stall sampled at that edge, which is the last edge at which ``m_axis_rxout_tvalid`` can still be high, does not set it. A stall sampled at the first edge after the reset is sampled low still sets the flag for one core cycle. After the release the flag can be set again from the second core edge after ``rst_n`` is first sampled high. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
 
-A register reset alone leaves the flag, with one exception. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag, and nothing is accepted after E until the reset ends.
+A register reset alone leaves the flag, with one exception. A clear whose later half was accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag, and nothing is accepted after E until the reset ends.
 
 Output clip flag
 ^^^^^^^^^^^^^^^^
@@ -366,7 +366,7 @@ A read returns the flag as the core edge one core cycle before the edge that rai
 
 The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 4 until the first frame after the reset, so no frame started before the reset sets the flag after it. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
 
-A register reset alone leaves the flag, with the exception that RXOUT_STALL has. Let edge E be the register edge that first samples ``s_axil_aresetn`` low. A clear whose address and data were both accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag.
+A register reset alone leaves the flag, with the exception that RXOUT_STALL has. A clear whose later half was accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag.
 
 Adaptation hold
 ^^^^^^^^^^^^^^^
@@ -375,7 +375,7 @@ CLIP_HOLD is bit 1 of CONTROL from release 4.2, on ``solent_sic_fast`` only. It 
 
 Frame n applies the error signs of frame n - 2 to group n mod 4 (Solent-SIC specification, section Reference model). Frame n is held when CLIP_HOLD is set in its snapshot and a cancelled sample of frame n - 2, of either branch, I or Q, was clipped. A sample is clipped exactly as for RXOUT_CLIP (see Output clip flag), so a difference of 32768 or -32769 clips, and 32767 or -32768 does not. A held frame is a frozen frame, exactly as if FREEZE were set in its snapshot. Its group keeps its taps, the sign stores and the error store are written as in every frame, and the group is next updated in frame n + 4 unless that frame is held or frozen. Frames 0 and 1 after a core reset make no update in any case. The clips of frame n - 1 have no effect on frame n.
 
-A write of CONTROL with ``s_axil_wstrb[0]`` set loads FREEZE and CLIP_HOLD from ``s_axil_wdata[1:0]`` at the same register edge, and one with ``s_axil_wstrb[0]`` low changes neither. Bits 15:2 read zero and ignore writes. A read of CONTROL returns both bits from the snapshot taken at the edge that accepts the read's address. CLIP_HOLD follows the rules of section Configuration timing exactly as FREEZE does. It takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A frame that starts at that edge takes the old value of both bits, and one that starts at the next core edge or later the new value. With the output free, frame n starts 43 core edges before the edge that raises ``m_axis_rxout_tvalid`` with word n, since its read of slot 0 comes 4 edges after its start and edge R1 + 1 comes 8 edges after its read of slot 31 (Solent-SIC specification, section Pipeline and latency). A register reset sets CLIP_HOLD to 0 at the edge that first samples ``s_axil_aresetn`` low plus 2 register cycles, as for FREEZE. A core reset leaves CLIP_HOLD unchanged.
+A write of CONTROL with ``s_axil_wstrb[0]`` set loads FREEZE and CLIP_HOLD from ``s_axil_wdata[1:0]`` at the same register edge, and one with ``s_axil_wstrb[0]`` low changes neither. Bits 15:2 read zero and ignore writes. A read of CONTROL returns both bits from the snapshot taken at the edge that accepts the read's address. CLIP_HOLD follows the rules of section Configuration timing exactly as FREEZE does. It takes effect in the core at the edge that raises ``s_axil_bvalid``. A frame whose transmit and receive words were both accepted after that edge uses the new value, and one whose output word was taken before the write's address was accepted uses the old one. A frame that starts at that edge takes the old value of both bits, and one that starts at the next core edge or later the new value. With the output free, frame n starts 43 core edges before the edge that raises ``m_axis_rxout_tvalid`` with word n, since its read of slot 0 comes 4 edges after its start and edge R1 + 1 comes 8 edges after its read of slot 31 (Solent-SIC specification, section Pipeline and latency). A register reset sets CLIP_HOLD to 0 2 register cycles after edge E, as for FREEZE. A core reset leaves CLIP_HOLD unchanged.
 
 RXOUT_CLIP is not changed by CLIP_HOLD. A clip sets the flag whether or not CLIP_HOLD is set, and a clear of RXOUT_CLIP does not change which frames are held.
 
