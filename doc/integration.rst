@@ -1603,7 +1603,7 @@ The least setup slack of the ports, 19.1 ps at SS, is that of ``m_axis_rxout_tre
 Adaptation hold of release 4.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 4.2 adds CONTROL bit 1, CLIP_HOLD, to the faster grade as a change in M2, M3, M4 and the cuts V1 to V3 of release 4.1's layout, built from its spare cells. With CLIP_HOLD set, a frame whose error signs come from a frame with a clipped output makes no tap update, so a strong far-end signal at the receive input does not walk the taps away from the leakage estimate. The register and its edges are given in Solent-SIC interface, section Adaptation hold. In release 4.1 and earlier the bit reads zero and ignores writes, so a driver may set it on every release.
+Release 4.2 adds CONTROL bit 1, CLIP_HOLD, to the faster grade as a change in M2, M3, M4 and the cuts V1 to V3 of release 4.1's layout, built from its spare cells. With CLIP_HOLD set, a frame whose error signs come from a frame with a clipped output makes no tap update, since the error signs of a clipped frame come from the receive signal rather than from the leakage. The error signs of frames that do not clip are applied as usual. The register and its edges are given in Solent-SIC interface, section Adaptation hold. In release 4.1 and earlier the bit reads zero and ignores writes, so a driver may set it on every release.
 
 No port, pin, cell, place, clock net or layer other than M2 to M4 and V1 to V3 changes, so the change drops into the chip in place of release 4.1, with the same abstract, pin order and constraints. The chip team gets the change's netlist, parasitics and timing views, and re-cuts the six masks M2, M3, M4, V1, V2 and V3. M1 and M5 up are those of release 4.1. The change takes 40 cells in five modules, five flops among them (Solent-SIC floorplan, section Adaptation hold), and the spare map of release 4.1 gives the rest.
 

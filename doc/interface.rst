@@ -371,7 +371,7 @@ A register reset alone leaves the flag, with the exception that RXOUT_STALL has.
 Adaptation hold
 ^^^^^^^^^^^^^^^
 
-CLIP_HOLD is bit 1 of CONTROL from release 4.2, on ``solent_sic_fast`` only. It reads zero in release 4.1 and every earlier release, which ignore writes to it. With CLIP_HOLD set, a frame makes no tap update when the frame whose error signs it would apply had a clipped output. A strong far-end signal at the receive input sets the error signs in exactly those frames, and the updates would then walk the taps away from the leakage estimate.
+CLIP_HOLD is bit 1 of CONTROL from release 4.2, on ``solent_sic_fast`` only. It reads zero in release 4.1 and every earlier release, which ignore writes to it. With CLIP_HOLD set, a frame makes no tap update when the frame whose error signs it would apply had a clipped output. The error signs of a clipped frame come from the receive signal rather than from the leakage, and an update from them would walk the taps away from the leakage estimate. An update that applies the error signs of a frame that did not clip is not held.
 
 Frame n applies the error signs of frame n - 2 to group n mod 4 (Solent-SIC specification, section Reference model). Frame n is held when CLIP_HOLD is set in its snapshot and a cancelled sample of frame n - 2, of either branch, I or Q, was clipped. A sample is clipped exactly as for RXOUT_CLIP (see Output clip flag), so a difference of 32768 or -32769 clips, and 32767 or -32768 does not. A held frame is a frozen frame, exactly as if FREEZE were set in its snapshot. Its group keeps its taps, the sign stores and the error store are written as in every frame, and the group is next updated in frame n + 4 unless that frame is held or frozen. Frames 0 and 1 after a core reset make no update in any case. The clips of frame n - 1 have no effect on frame n.
 
