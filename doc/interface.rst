@@ -117,7 +117,7 @@ Cancelled receive out
      - in
      - Word taken at an edge where both are high
 
-Output word n is the cancelled receive sample n of both branches, saturated to 16 bits, in the sample format. Words leave in sample order, each exactly once. Once ``m_axis_rxout_tvalid`` is high it stays high, with ``m_axis_rxout_tdata`` unchanged, until the word is taken. The output buffer holds two words. When the word at the port is taken and a second word waits, ``m_axis_rxout_tvalid`` is low for one cycle before the second word is shown. A frame starts only when the words already buffered and the frames in flight leave room for its word, so a stall of any length loses and repeats nothing. Input words are then held back by ``tready``.
+Output word n is the cancelled receive sample n of both branches, saturated to 16 bits, in the sample format. Words leave in sample order, each exactly once. Once ``m_axis_rxout_tvalid`` is high it stays high, with ``m_axis_rxout_tdata`` unchanged, until the word is taken or a core reset withdraws it (see Core reset). The output buffer holds two words. When the word at the port is taken and a second word waits, ``m_axis_rxout_tvalid`` is low for one cycle before the second word is shown. A frame starts only when the words already buffered and the frames in flight leave room for its word, so a stall of any length loses and repeats nothing. Input words are then held back by ``tready``.
 
 The stream ports follow AXI4-Stream. A source may raise ``tvalid`` in any cycle and must hold the word until it is accepted. ``tready`` may rise before ``tvalid``.
 
@@ -155,7 +155,9 @@ The last two rows are the limit of 11 cycles from a branch's last tap read to it
 Core reset
 ^^^^^^^^^^
 
-``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` fall at most 2 cycles after ``rst_n`` is first sampled low and stay low until the reset is released. Before they fall a word can still be accepted or taken, and an accepted word is then discarded. The ready outputs rise again within 5 cycles after the release. No result of a frame started before the reset leaves the block. The alignment memory, the history and every tap are zero after the reset. A word offered in the first cycle after the reset ends is accepted once ``tready`` rises, and is sample 0.
+``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` are low after every edge that samples ``rst_n`` low, so no stream word is accepted or taken after that edge. The rest of the core is cleared from edge k + 2 to edge m + 1, and the three outputs stay low after every edge up to m + 1. Both readies rise at edge m + 2.
+
+A word accepted at edge k or earlier is discarded unless its result has been taken, and an output word not taken by edge k never leaves the block. No result of a frame started before the reset therefore leaves the block after edge k. A word that a source offers after edge k, or in the first cycle after the reset ends, is accepted once ``tready`` rises, and is sample 0 of its port. The alignment memory, the history and every tap are zero after the reset.
 
 An AXI4-Lite reset alone does not stop the stream ports. Frames that start after the register reset use the reset values of the registers (see Registers).
 
@@ -312,9 +314,9 @@ RXOUT_STALL is a register of the core clock domain. It tells software that the s
    * - Clear: a write to 0x010 with ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` both high
      - The core edge one core cycle after the register edge that accepts the later of address and data, and the next register edge, which raises ``s_axil_bvalid``
      - The stall sampled at that edge
-   * - Core reset, ``rst_n`` first sampled low at edge k and first sampled high again at edge m
+   * - Core reset
      - Edges k + 2 to m + 1
-     - 0, whatever the stall
+     - 0
    * - Read of 0x010
      - Samples the flag at the register edge that raises ``s_axil_rvalid``, one register cycle after the edge that accepts the address
      - Unchanged
@@ -323,7 +325,7 @@ A stall and a clear at the same edge leave the flag set. A clear therefore disca
 
 A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it. It includes every stall sampled at that edge or earlier and not yet cleared, and it does not include a stall sampled at the edge that raises ``s_axil_rvalid``. The other registers are sampled one register cycle earlier, at the accepting edge.
 
-The core reset wins over a stall. The flag is cleared from the second core edge after ``rst_n`` is first sampled low, and a stall sampled at that edge, which is the last edge at which ``m_axis_rxout_tvalid`` can still be high, does not set it. A stall sampled at the first edge after the reset is sampled low still sets the flag for one core cycle. After the release the flag can be set again from the second core edge after ``rst_n`` is first sampled high. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
+Since ``m_axis_rxout_tvalid`` is low after edge k, a stall can be sampled at edge k at the latest, and none is sampled at edges k + 1 to m + 2. A stall sampled at edge k sets the flag, and the core reset clears it from edge k + 2. After the release the flag can be set again from edge m + 2. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it, so it can return 0 from the reset or 1 from a stall before it.
 
 A register reset alone leaves the flag, with one exception. A clear whose later half was accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag, and nothing is accepted after E until the reset ends.
 
@@ -351,7 +353,7 @@ RXOUT_CLIP is a register of the core clock domain, and a clip reaches it through
    * - Clear: a write to 0x010 with ``s_axil_wstrb[0]`` and ``s_axil_wdata[1]`` both high
      - The core edge one core cycle after the register edge that accepts the later of address and data, and the next register edge, which raises ``s_axil_bvalid``
      - 1 if a clip acts at that edge, else 0
-   * - Core reset, ``rst_n`` first sampled low at edge k and first sampled high again at edge m
+   * - Core reset
      - Edges k + 2 to m + 1
      - 0, whatever the clip
    * - Read of 0x010
@@ -364,7 +366,7 @@ A clip and a clear at the same edge leave the flag set. A clear therefore discar
 
 A read returns the flag as the core edge one core cycle before the edge that raises ``s_axil_rvalid`` left it, as for RXOUT_STALL. It includes every clip that acts at that edge or earlier and is not yet cleared, and it does not include a clip that acts at the edge that raises ``s_axil_rvalid``.
 
-The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 4 until the first frame after the reset, so no frame started before the reset sets the flag after it. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
+The core reset wins over a clip. The flag is cleared from edge k + 2 to edge m + 1, and the clip register samples no result from edge k + 4 until the first frame after the reset, so no frame started before the reset sets the flag after it. A frame whose edge R1 + 1 is edge k or later writes a word that never leaves the block, since ``m_axis_rxout_tvalid`` is low after edge k. Its clips that act at edge k + 1 or earlier still set the flag until edge k + 2, so a read can show the clip of a word that the sink never sees. After the release the flag is set only by the clips of frames that start after the reset. A read accepted before the core reset, or after ``rst_n`` is first sampled low while ``s_axil_arready`` is still high, completes with OKAY and returns the flag as the read rule gives it.
 
 A register reset alone leaves the flag, with the exception that RXOUT_STALL has. A clear whose later half was accepted at the register edge before E acts at the core edge before E and at E, and a clear whose later half was accepted at E acts at the core edge after E and at the register edge after E. Neither gets a write response. A write with only one half accepted by edge E is dropped and leaves the flag.
 
