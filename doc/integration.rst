@@ -184,7 +184,7 @@ Each port has a budget outside the block, given as a share of the period of the 
      - ``clk``
      - 40%, 361.7 ps
 
-``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 235.8 ps of setup at SS (``scan_out[28]``) and 48.9 ps of hold at FF (``m_axis_rxout_tdata[54]``). The table gives the slack left beyond the budgets for each interface. It comes from the port paths that ``make liberty`` times on the routed block under the sign-off constraints (``lib/*/signoff.tsv`` of the views), where a port that no timed path reaches has no figure.
+``rst_n`` reaches the port register of the core reset and, directly, the three stream handshake flops (``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid``), and its budget of 40% of the core period applies to the paths into all four. The slack tables of this page come from layouts whose RTL took ``rst_n`` into the port register alone, so none of them covers the paths from ``rst_n`` to the three handshake flops. ``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 235.8 ps of setup at SS (``scan_out[28]``) and 48.9 ps of hold at FF (``m_axis_rxout_tdata[54]``). The table gives the slack left beyond the budgets for each interface. It comes from the port paths that ``make liberty`` times on the routed block under the sign-off constraints (``lib/*/signoff.tsv`` of the views), where a port that no timed path reaches has no figure.
 
 .. list-table:: Worst slack of the port paths by interface, mode func, release 2.0 layout
    :header-rows: 1
@@ -280,7 +280,7 @@ Resets
    * - Reset
      - Clock
      - Minimum length
-     - Budget of its release
+     - Budget outside the block
    * - ``rst_n``
      - ``clk``
      - 264 cycles of ``clk``
@@ -290,9 +290,9 @@ Resets
      - 4 cycles of ``s_axil_aclk``
      - 55% of the ``s_axil_aclk`` period
 
-Both resets are active low and synchronous to their own clocks, so the chip's reset controller must assert and release each on an edge of its own clock, within the port budget. The lengths are those of Solent-SIC interface, section Clocks and resets. A shorter core reset leaves stale samples and taps, because the memories are cleared by a sweep while ``rst_n`` is held. The two resets may be asserted alone or together, in any order and with any overlap. The stream readies rise within 5 core cycles after ``rst_n`` is released, and the register port's readies within 5 register cycles after the later of the two resets is released.
+Both resets are active low and synchronous to their own clocks, so the chip's reset controller must assert and release each on an edge of its own clock, within the port budget. The lengths are those of Solent-SIC interface, section Clocks and resets. A shorter core reset leaves stale samples and taps, because the memories are cleared by a sweep while ``rst_n`` is held. The two resets may be asserted alone or together, in any order and with any overlap. The stream ports close and reopen at the edges that Solent-SIC interface, section Core reset gives. The register port's readies rise within 5 register cycles after the later of the two resets is released.
 
-A core reset alone discards every sample that the block has accepted and not yet sent out as a result, on both stream inputs and in whatever numbers these stand. The block pairs transmit sample n with receive sample n by counting words on each port, so after a core reset both sources must restart at one common sample index and drop every word that was in flight, including those that the block had accepted. The next word accepted on each input is sample 0 of that port. A source that is reset apart from the other, or keeps a word that the block accepted before the reset, shifts the pairing for every later frame until the next core reset. A core reset alone keeps the registers, closes the register port while it is asserted, and ends a tap readback in flight with SLVERR.
+A core reset alone discards every sample that the block has accepted and not yet sent out as a result, on both stream inputs and in whatever numbers these stand. The block pairs transmit sample n with receive sample n by counting words on each port, so after a core reset both sources must restart at one common sample index and drop every word that was in flight, including those that the block had accepted. The next word accepted on each input is sample 0 of that port. A source that is reset apart from the other, or keeps a word that the block accepted before the reset, shifts the pairing for every later frame until the next core reset. A core reset alone keeps the registers, closes the register port while it is asserted, and ends with SLVERR a tap readback that it meets (Solent-SIC interface, section Tap readback).
 
 A register reset alone returns the registers to their reset values, cancels a pending tap readback and leaves the streams running.
 

@@ -383,7 +383,7 @@ Every macro is clocked ahead of the flops that feed it, so that its inputs meet 
 Resets
 ------
 
-Both resets are synchronous and active low. Each is registered at its port and spread by replicated reset flops, one copy for each lane and one each for the central logic, the alignment unit and the register unit, so a flop sees it 2 or 3 edges after the port. The response valid flops of the register port also take ``s_axil_aresetn`` from the port directly, so that no response is shown after an edge that samples that reset low. Minimum lengths are given in the interface.
+Both resets are synchronous and active low. Each is registered at its port and spread by replicated reset flops, one copy for each lane and one each for the central logic, the alignment unit and the register unit, so a flop sees it 2 or 3 edges after the port. The response valid flops of the register port also take ``s_axil_aresetn`` from the port directly, so that no response is shown after an edge that samples that reset low. In the same way the three stream handshake flops, ``s_axis_txref_tready`` in the sequencer, ``s_axis_rxin_tready`` in the receive buffer and ``m_axis_rxout_tvalid`` in the output buffer, take ``rst_n`` from the port as well as the central copy, so that no stream word is accepted or taken after an edge that samples ``rst_n`` low (Solent-SIC interface, section Core reset). Minimum lengths are given in the interface.
 
 .. list-table:: What a reset of one domain does
    :header-rows: 1
