@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4, a reading of the plan for release 4.1 (power recovery of the faster grade) the cases L1 to L4, and a reading of the plan for release 4.2 (the adaptation hold as a metal-only change of the faster grade) the cases N1 to N3. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
+The plan was read by reviewers who had only the requirements and the plan, and each reported faults with a concrete failing case. A second reading of the plan added the cases S1 to S4, a reading of the late changes to the floorplan, power grid and clock stage the cases T1 to T5, and a reading of the plan for release 1.1 (spare cells and a written pin assignment) the cases E1 to E5, a reading of the plan for release 1.2 (the output stall flag as a metal-only change) the cases F1 to F3, a reading of the plan for release 2.0 (area recovery on a new full-layer revision) the cases G1 to G5, a reading of the plan for release 3.0 (the derivative ``solent_sic_r`` on a rectangle, and the flow as a library by block) the cases H1 to H6, a reading of the plan for release 3.1 (the output clip flag as a metal-only change of both blocks) the cases J1 to J5, a reading of the plan for release 4.0 (the faster grade ``solent_sic_fast`` at 1228.8 MHz) the cases K1 to K4, a reading of the plan for release 4.1 (power recovery of the faster grade) the cases L1 to L4, and a reading of the plan for release 4.2 (the adaptation hold as a metal-only change of the faster grade) the cases N1 to N3. The case P1 is a fault of the RTL's stream handshake at a core reset, fixed in release 4.3. Each row names the test or run that covers it. Bench runs are named as in design.json (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,8 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - low
      - The M1 item is a tool row in tb/pending with its net count, the mask comparison stands in, and the L, the derivative and release 4.1 end SIGNOFF PASS while the three changes end SIGNOFF OPEN on their listed items alone.
      - ``make check-masks`` on the change's GDS (M2, M3, M4, V1, V2 and V3 differ, no other layer), and the verdicts of the release build (run record Release 4.2)
+   * - P1
+     - The three stream handshake flops took the core reset only from the central copy, which clears them at edge k + 2, where edge k is the first edge that samples ``rst_n`` low. A word shown on ``m_axis_rxout_tvalid`` before the reset was taken at edge k + 1, while the reset was asserted, and words offered on both inputs after edge k were accepted at edge k + 1 and then dropped, against the requirement that no port accepts a transfer while the logic behind it is in reset.
+     - high
+     - ``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` also take ``rst_n`` from the port, so they are low after every edge that samples it low (Solent-SIC specification, section Resets). The registered copies clear the rest of the core from edge k + 2 as before, and the new paths have the 40% input budget of ``rst_n``.
+     - ``test=reset_stream``: a word shown on the output before the reset is not taken after edge k, no input word is accepted after edge k, and the three outputs are low after every edge that samples ``rst_n`` low
