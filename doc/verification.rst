@@ -3,10 +3,12 @@ Verification
 
 The top-level testbench (``tb/solent_sic_tb.sv``) drives every port of ``solent_sic`` and compares every output word, bit for bit, with the reference model (``tb/sic_model.sv``). The model is untimed and follows the specification's section Reference model. It was written from the specification, apart from the RTL. The bench reads LANES from the INFO register, so it runs at every accepted size. Both levels, the L and the derivative ``solent_sic_r``, take the one RTL and this bench, so each level's sign-off runs the same bench, coverage and mutants, and CI runs them once. The gate-level runs, equivalence and the scan shift simulation are run on each level's own netlists.
 
+The locked files are the limits files of the three levels (``signoff/solent_sic.limits.toml``, ``signoff/solent_sic_r.limits.toml`` and ``signoff/solent_sic_fast.limits.toml``) and the bench package ``tb/sic_bench_pkg.sv``. The testbench top, the model and the clip flag patch are not locked.
+
 Runs
 ----
 
-Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all twelve in the four-state simulator in about 17 s, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both.
+Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all thirteen in the four-state simulator, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +34,9 @@ Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all t
    * - ``reset_both``
      - Both resets together at their minimum lengths from a random start state, swept over each cycle of a readback between the clocks.
      - R3, R7, R8
+   * - ``reset_stream``
+     - A word shown on the output before a core reset, and words offered on both inputs after the first edge that samples ``rst_n`` low. The output word is not taken after that edge, no input word is accepted after it, and ``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` are low after every edge that samples ``rst_n`` low.
+     - P1
    * - ``regs``
      - Writes in mid-traffic, strobes, a read and a write of one register at one edge, unmapped and read-only addresses, INFO.
      - R6, S4
@@ -58,7 +63,7 @@ In back-to-back frames a readback is made in cycle 35 of the newest frame that h
 Output stall flag
 ^^^^^^^^^^^^^^^^^
 
-STATUS came into the bench and the model with release 1.2, in the twelve runs that the bench already had. From release 2.0 the three sources of ``tb/`` are locked as release 1.2 left them, so every figure of release 2.0 is judged by an unchanged bench, and a bench failure on 2.0 would be a fault of the design. The model gains a port-level model of the flag (``sic_status_model`` in ``tb/sic_model.sv``), driven only by what the bench sees at the ports: the stall at each core edge, the register handshakes, and the edges at which each reset is sampled. It applies at each core edge the clear, then the stall, then the core reset, and drops a write half that was not joined by its partner at the first register edge that samples the register reset low. Every STATUS read in every run is checked at the edge that raises ``s_axil_rvalid`` against the flag as the core edge before it left it, with bits 31:1 zero and OKAY. Each directed case also checks that the edge alignment it aims at was reached, so none can pass without testing its edge.
+STATUS came into the bench and the model with release 1.2, in the twelve runs that the bench already had. Release 2.0 was judged by the bench as release 1.2 left it, so a bench failure on 2.0 would have been a fault of the design. The model gains a port-level model of the flag (``sic_status_model`` in ``tb/sic_model.sv``), driven only by what the bench sees at the ports: the stall at each core edge, the register handshakes, and the edges at which each reset is sampled. It applies at each core edge the clear, then the stall, then the core reset, and drops a write half that was not joined by its partner at the first register edge that samples the register reset low. Every STATUS read in every run is checked at the edge that raises ``s_axil_rvalid`` against the flag as the core edge before it left it, with bits 31:1 zero and OKAY. Each directed case also checks that the edge alignment it aims at was reached, so none can pass without testing its edge.
 
 .. list-table::
    :header-rows: 1
@@ -73,19 +78,19 @@ STATUS came into the bench and the model with release 1.2, in the twelve runs th
      - ``regs``
    * - A read across a stall: the flag first set at the edge before the sampling edge, first set at the sampling edge (not included), and cleared at the edge before it
      - ``regs``
-   * - A core reset during an output stall, ``rst_n`` first sampled low from two edges before to one edge after a STATUS read's edge, and a stall at the first and second edge after the reset is sampled low
+   * - A core reset during an output stall, ``rst_n`` first sampled low from two edges before to one edge after a STATUS read's edge, and the last stall sampled at the first edge that samples ``rst_n`` low
      - ``reset_core``
    * - A register reset at each edge of a STATUS write: both halves before edge E, the later half at E in either order, one half only, a write answered before E and one offered at E and taken after the reset, none of the cut writes answered
      - ``reset_axil``
    * - A STATUS read in the first cycle after each reset, and both resets during an output stall
      - ``reset_core``, ``reset_axil``, ``reset_both``
 
-The rule that the flag can be set again from the second core edge after a core reset is released is not seen at the ports, since ``m_axis_rxout_tvalid`` stays low for at least 45 cycles after the release. A stall that wins over the core reset shows at the ports only because ``m_axis_rxout_tvalid`` stays high up to the second edge after ``rst_n`` is sampled low, the latest edge that the interface allows. For release 1.2, six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run: a clear without the data bit (``regs``, ``stalls``), without the strobe (``regs``, ``stalls``), a write decode that ignores byte address bit 2 (``regs``), a stall not qualified by the core reset (``reset_core``), a clear winning over a stall (``regs``, ``reset_axil``) and a read sampling one core cycle early (``regs``, ``reset_core``, ``reset_axil``). In release 1.1 the bench read zero at 0x010 with OKAY in ``regs``.
+The rule that the flag can be set again from the second core edge after a core reset is released is not seen at the ports, since ``m_axis_rxout_tvalid`` stays low for at least 45 cycles after the release. Nor is the priority of the core reset over a stall, since ``m_axis_rxout_tvalid`` is low after the first edge that samples ``rst_n`` low, so no stall meets the edges at which the reset clears the flag. For release 1.2, six mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least one run: a clear without the data bit (``regs``, ``stalls``), without the strobe (``regs``, ``stalls``), a write decode that ignores byte address bit 2 (``regs``), a stall not qualified by the core reset (``reset_core``), a clear winning over a stall (``regs``, ``reset_axil``) and a read sampling one core cycle early (``regs``, ``reset_core``, ``reset_axil``). In release 1.1 the bench read zero at 0x010 with OKAY in ``regs``.
 
 Output clip flag
 ----------------
 
-RXOUT_CLIP comes with release 3.1 as a patch of the locked bench (``eco/clip_flag/clip_flag.patch``), which the build applies with the RTL change to a copy. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps its twelve runs. The model records for each frame whether any of the four parts' differences left -32768 to 32767 before saturation, and sets the flag at R0 + 1 for branch 0 and R1 + 1 for branch 1. Every STATUS read in every run checks bit 1 at its exact sampling edge, with bits 31:2 zero. Where a word waits behind a stalled one the ports do not show R0, and the bench takes the flag as unknown over the bounded window that the interface's frame start rules give. No read of a known case falls in such a window.
+RXOUT_CLIP comes with release 3.1 as a patch of the bench (``eco/clip_flag/clip_flag.patch``), which the build applies with the RTL change to a copy. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps its twelve runs. The model records for each frame whether any of the four parts' differences left -32768 to 32767 before saturation, and sets the flag at R0 + 1 for branch 0 and R1 + 1 for branch 1. Every STATUS read in every run checks bit 1 at its exact sampling edge, with bits 31:2 zero. Where a word waits behind a stalled one the ports do not show R0, and the bench takes the flag as unknown over the bounded window that the interface's frame start rules give. No read of a known case falls in such a window.
 
 The cases sit in the existing runs:
 
@@ -102,7 +107,7 @@ The faster grade ``solent_sic_fast`` of release 4.0 runs the patched bench of re
 
 From release 4.1 the level's design JSON names the define ``SIC_LOW_POWER``, which gives each macro port its own clock gate, the tree an enable and the banks' write registers a load on the lane's free clock (Specification, section Clock gates). The bench, the model and the patch are unchanged, and the bench, coverage, mutants, equivalence and the rtl check all read the RTL with the define. Two more faults are planted on the patched copy: the tap bank's write gate enabled one cycle late, and the alignment memories' gate enabled on writes alone. The bench fails on each in every run. Equivalence of the placed netlist with the RTL takes synthesis's hints for the inferred gates, and is seen to fail on a copy of the netlist with one inferred gate held open.
 
-Two simulations of the level's own stand beside the bench (``scripts/power.mk``). ``make check-idle-clocks`` resets the core, lets the block wait 500 cycles with no traffic and counts the edges at every macro clock pin, passing only with none. With the lane term taken out of the register file port gates (``tests/cases/idle_clocks_no_lane_term.patch``) all 20 write ports clock on every idle cycle and the check fails. ``make power-duty`` runs the locked bench's workload inside a monitor that counts the edges at every macro clock pin and the cycles in which each register group loads, on release 4.0's RTL and on release 4.1's, for the power report (run record Power baseline of release 4.0).
+Two simulations of the level's own stand beside the bench (``scripts/power.mk``). ``make check-idle-clocks`` resets the core, lets the block wait 500 cycles with no traffic and counts the edges at every macro clock pin, passing only with none. With the lane term taken out of the register file port gates (``tests/cases/idle_clocks_no_lane_term.patch``) all 20 write ports clock on every idle cycle and the check fails. ``make power-duty`` runs the bench's workload inside a monitor that counts the edges at every macro clock pin and the cycles in which each register group loads, on release 4.0's RTL and on release 4.1's, for the power report (run record Power baseline of release 4.0).
 
 Adaptation hold
 ---------------
