@@ -393,7 +393,7 @@ Both resets are synchronous and active low. Each is registered at its port and s
      - The other domain
    * - ``rst_n``
      - Frames, FIFOs, buffers, sample counters and error signs cleared, memories swept to zero, stream ports closed
-     - Register port closed while asserted, tap readback in flight ends with SLVERR, registers kept
+     - Register port closed while asserted, a tap readback that it meets ends with SLVERR (interface, section Tap readback), registers kept
    * - ``s_axil_aresetn``
      - Registers to reset values, any write or read in progress dropped
      - Pending readback cancelled, frames that start later use the reset values
