@@ -293,7 +293,7 @@ Tap readback
 
 A read in the tap window asks the core for one word of a tap bank. The core reads the bank in frame cycle 35, or in any cycle in which no frame, write-back or history write is in flight, so a readback never meets a tap update. The answer holds every update of every frame that started before the read's address was accepted, and none of a frame that starts after ``s_axil_rvalid`` rises. Frames between the two may or may not be included. Each read of TAP_I or TAP_Q makes a read of its own, so a coherent I and Q pair is read with FREEZE set. The response comes within 64 core cycles while the core runs.
 
-When a core reset begins, a tap readback whose ``s_axil_rvalid`` has not risen by edge k + 1 ends with SLVERR and zero data. Its ``s_axil_rvalid`` rises at the first register edge that is later than edge k + 1 and at least one register cycle after the edge that accepts its address. One answered by edge k + 1 completes with OKAY and its data. A register reset cancels the request, and the core drops its answer.
+A tap readback whose ``s_axil_rvalid`` has not risen by edge k + 1 ends with SLVERR and zero data, at most 2 register cycles after the later of edge k and the edge that accepts its address. One answered by edge k + 1 completes with OKAY and its data. A register reset cancels the request, and the core drops its answer.
 
 Output stall flag
 ^^^^^^^^^^^^^^^^^

@@ -90,7 +90,7 @@ The rule that the flag can be set again from the second core edge after a core r
 Output clip flag
 ----------------
 
-RXOUT_CLIP comes with release 3.1 as a patch of the bench (``eco/clip_flag/clip_flag.patch``), which the build applies with the RTL change to a copy. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps its twelve runs. The model records for each frame whether any of the four parts' differences left -32768 to 32767 before saturation, and sets the flag at R0 + 1 for branch 0 and R1 + 1 for branch 1. Every STATUS read in every run checks bit 1 at its exact sampling edge, with bits 31:2 zero. Where a word waits behind a stalled one the ports do not show R0, and the bench takes the flag as unknown over the bounded window that the interface's frame start rules give. No read of a known case falls in such a window.
+RXOUT_CLIP comes with release 3.1 as a patch of the bench (``eco/clip_flag/clip_flag.patch``), which the build applies with the RTL change to a copy. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps every run of the bench. The model records for each frame whether any of the four parts' differences left -32768 to 32767 before saturation, and sets the flag at R0 + 1 for branch 0 and R1 + 1 for branch 1. Every STATUS read in every run checks bit 1 at its exact sampling edge, with bits 31:2 zero. Where a word waits behind a stalled one the ports do not show R0, and the bench takes the flag as unknown over the bounded window that the interface's frame start rules give. No read of a known case falls in such a window.
 
 The cases sit in the existing runs:
 
@@ -112,7 +112,7 @@ Two simulations of the level's own stand beside the bench (``scripts/power.mk``)
 Adaptation hold
 ---------------
 
-CLIP_HOLD comes with release 4.2 as a patch of the faster grade's bench and model, in ``eco/clip_hold/clip_hold.patch`` with the RTL change, applied to a copy of the level's patched sources. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps its twelve runs. The model keeps the clips of the last four frames and holds frame n (n >= 2) when CLIP_HOLD is set in its snapshot and frame n - 2 clipped in either branch, I or Q. A held frame skips only the tap update, and CLIP_HOLD switches at the same frame as FREEZE, since one CONTROL write carries both. Where a word leaves with the output free the bench knows each frame's start edge exactly, 43 core edges before the edge that raises the word's valid, and it checks every compared frame against the interface's bounds. A hold shows in the taps, so every case reads back I and Q of a slot of each branch in all four update groups.
+CLIP_HOLD comes with release 4.2 as a patch of the faster grade's bench and model, in ``eco/clip_hold/clip_hold.patch`` with the RTL change, applied to a copy of the level's patched sources. The bench was extended from the interface and the specification by an engineer who did not write the RTL change, and it keeps every run of the bench. The model keeps the clips of the last four frames and holds frame n (n >= 2) when CLIP_HOLD is set in its snapshot and frame n - 2 clipped in either branch, I or Q. A held frame skips only the tap update, and CLIP_HOLD switches at the same frame as FREEZE, since one CONTROL write carries both. Where a word leaves with the output free the bench knows each frame's start edge exactly, 43 core edges before the edge that raises the word's valid, and it checks every compared frame against the interface's bounds. A hold shows in the taps, so every case reads back I and Q of a slot of each branch in all four update groups.
 
 The cases sit in the existing runs: single clips of each part in frames of each parity, clips of both branches, of consecutive frames and of two frames of one parity, clears of RXOUT_CLIP at the clip's edges, and FREEZE with and without CLIP_HOLD in ``saturation``; CONTROL writes with strobe 0, readback of both bits and a write whose ``s_axil_bvalid`` edge falls one core edge before, at and after a frame's start in ``regs``; frozen and held intervals in ``freeze``; and each reset in mid-traffic with CLIP_HOLD set and an access in the first cycle after it in ``reset_core``, ``reset_axil`` and ``reset_both``. The change's sign-off runs the patched bench in Verilator, coverage and mutants on the patched RTL, and two planted faults: a hold read from the clips of frame n - 1 in place of n - 2, which six runs catch, and a spare input moved to another signal in the changed layout, which equivalence catches. Seven mutations of the new logic were made by hand in a copy of the patched RTL, and each failed at least ``regs`` (run record Release 4.2). The idle clock check runs on the patched RTL among the change's own checks.
 
