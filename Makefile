@@ -32,6 +32,15 @@ export CONSTRAINTS_DIR
 SYNTH_DIR ?= build/synth
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
+# The layouts start from the netlist of the RTL as released before the stream reset mend, which a copy
+# recovers by taking the mend's patch back out with no fuzz, and the stream reset stage makes the mend on the
+# routed layout. The netlist of the RTL as it stands, synthesized apart, is the reference of the sign-off.
+MEND_PATCH := eco/stream_reset/stream_reset.patch
+RELEASED_DIR ?= build/released
+RELEASED_FROM ?= rtl
+LAYOUT_FILES := $(patsubst $(RELEASED_FROM)/%,$(RELEASED_DIR)/rtl/%,$(DESIGN_FILES))
+REFERENCE_SYNTH_DIR ?= build/stream_reset/synth
+
 # build output goes through the build link, or into a plain folder on a clean clone
 $(shell if [ ! -d build/ ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir build; fi; fi)
 
@@ -69,7 +78,7 @@ endif
 # synthesis, trial sizes, equivalence
 include tools/tools.mk
 
-synth: $(SYNTH_DIR)/solent_sic.v
+synth: $(SYNTH_DIR)/solent_sic.v $(REFERENCE_SYNTH_DIR)/solent_sic.v
 
 # testbench and the simulator's runs
 include tb/bench.mk tools/sim.mk
@@ -91,7 +100,7 @@ include scripts/checks.mk scripts/liberty.mk
 include scripts/reports.mk
 
 # hand-off views of the routed block, read from its layout and its last sign-off run
-VIEWS_LAYOUT := $(BLOCK_BUILD)/threshold/solent_sic
+VIEWS_LAYOUT := $(BLOCK_BUILD)/stream_reset/solent_sic
 VIEWS_SIGNOFF := build/signoff/$(BLOCK)
 VIEWS_DIR := $(BLOCK_BUILD)/views
 include flow/views.mk flow/handoff.mk

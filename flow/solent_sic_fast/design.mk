@@ -4,6 +4,9 @@ DESIGN_JSON := flow/solent_sic_fast/design.json
 CONSTRAINTS_DIR := constraints/solent_sic_fast
 SYNTH_DIR := build/solent_sic_fast/synth
 SYNTH_SOURCE := build/solent_sic_fast/src/patch.log
+RELEASED_DIR := build/solent_sic_fast/released
+RELEASED_FROM := build/solent_sic_fast/src/rtl
+REFERENCE_SYNTH_DIR := build/solent_sic_fast/stream_reset/synth
 SYNTH_FOR_DELAY := 1
 
 # Clock gates on register enables of 8 bits or more. The residual and result stage stay ungated under the
