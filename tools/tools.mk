@@ -23,16 +23,39 @@ SYNTH_REF_DEFINES := $(addprefix -D ,$(SYNTH_DEFINES))
 # check fails the recipe on a missing file or a cell defined twice.
 SS_LIBERTY = libraries=$$(python3 scripts/liberty_list.py SS) || { echo "$$libraries"; exit 1; }
 
-# synthesis at the committed size
-$(SYNTH_DIR)/inputs.stamp: build/grade/grade.sdc $(SYNTH_SOURCE) FORCE
-	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
+# the released copy, before the stream reset mend
+$(RELEASED_DIR)/source.stamp: $(SYNTH_SOURCE) FORCE
+	$(call content_stamp,$(MEND_PATCH) $(DESIGN_FILES))
+
+$(RELEASED_DIR)/patch.log: $(RELEASED_DIR)/source.stamp
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(DESIGN_FILES) $(@D)/rtl/
+	patch -p1 -R --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(MEND_PATCH) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# synthesis at the committed size, of the released copy for the layout and of the RTL as it stands for the
+# reference
+define synthesis
+	$(SS_LIBERTY); \
+	LIBERTY="$$libraries" $(SYNTH_SETTINGS) $(SYNTH) tools/synth.tcl $(1) $(CONSTRAINTS_DIR)/func.sdc $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "^Note: \[FLOW-04[02]\]" $(1)/synth.log || true
+	@cat $(1)/counts.txt
+endef
+
+$(SYNTH_DIR)/inputs.stamp: build/grade/grade.sdc $(RELEASED_DIR)/patch.log FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(LAYOUT_FILES),$(SYNTH_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(SYNTH_DIR)/solent_sic.v: $(SYNTH_DIR)/inputs.stamp
-	$(SS_LIBERTY); \
-	LIBERTY="$$libraries" $(SYNTH_SETTINGS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(CONSTRAINTS_DIR)/func.sdc $(DESIGN_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "^Note: \[FLOW-04[02]\]" $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/counts.txt
+	$(call synthesis,$(SYNTH_DIR),$(LAYOUT_FILES))
+
+$(REFERENCE_SYNTH_DIR)/inputs.stamp: build/grade/grade.sdc $(SYNTH_SOURCE) FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(DESIGN_FILES),$(SYNTH_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
+
+$(REFERENCE_SYNTH_DIR)/solent_sic.v: $(REFERENCE_SYNTH_DIR)/inputs.stamp
+	$(call synthesis,$(REFERENCE_SYNTH_DIR),$(DESIGN_FILES))
 
 # synthesis of the patched copy of release 3.1, the reference of the change's equivalence, never laid out
 CLIP_SYNTH_DIR := $(CLIP_BUILD)/synth
@@ -94,7 +117,8 @@ build/synth/lanes.txt: build/synth/solent_sic.v $(foreach lanes,$(LANES_TRIALS),
 
 lanes: build/synth/lanes.txt
 
-# Equivalence of the last netlist against the RTL. The checker refuses links in its path and inputs in its
+# Equivalence of the last netlist before the stream reset stage against the released copy that it was
+# synthesized from. The checker refuses links in its path and inputs in its
 # own folder, so it runs in the real folder with its inputs one below, and the scan outputs leave both sides.
 # Where synthesis inferred clock gates, its hints, a superset of the stages, guide the proof.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/solent_sic.v
@@ -105,14 +129,14 @@ define equivalence_inputs
 	mkdir -p $(1)/in
 	$(SS_LIBERTY); \
 	$(SYNTH) ref --top solent_sic $$(printf -- '--lib %s ' $$libraries) $(SYNTH_REF_DEFINES) --remove-port scan_out \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(DESIGN_FILES) > $(1)/ref.log 2>&1; \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(LAYOUT_FILES) > $(1)/ref.log 2>&1; \
 	sed "s|@LIBS@|$$(echo $$libraries | sed 's/ /, /g')|" tools/eqcheck.yaml > $(1)/job.yaml
 	awk -f tools/eqcheck.awk -v port=scan_out $(2) > $(1)/in/net.v
 	cp -r $(SYNTH_DIR)/$(if $(SYNTH_GATING),hints,stages) $(1)/in/stages
 endef
 
 $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp: $(EQUIV_NETLIST) $(SYNTH_DIR)/solent_sic.v FORCE
-	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(DESIGN_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
+	$(call content_stamp,tools/eqcheck.yaml $(EQUIV_NETLIST) $(LAYOUT_FILES),$(SYNTH_VERSION) $(EQCHECK_VERSION)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(BLOCK_BUILD)/ci/eqcheck/passed: $(BLOCK_BUILD)/ci/eqcheck/inputs.stamp
 	$(eval EQCHECK_DIR := $(realpath $(BLOCK_BUILD)/ci/eqcheck))
