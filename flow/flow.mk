@@ -17,7 +17,9 @@ ROUTE_INPUTS := flow/corners.tcl flow/route.tcl $(BLOCK_SETUP) $(EXTRACTION_INPU
   $(LAYOUT_GRADE) $(BLOCK_BUILD)/cts/inputs.sha256
 ECO_INPUTS := flow/corners.tcl flow/eco.tcl $(BLOCK_SETUP) $(EXTRACTION_INPUTS) $(ECO_HOOK) $(BLOCK_DIR)/eco.tcl \
   $(BLOCK_DIR)/threshold.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/route/inputs.sha256
-GDS_INPUTS := flow/gds.py $(BLOCK_BUILD)/threshold/inputs.sha256
+MEND_INPUTS := flow/corners.tcl flow/stream_reset.tcl $(BLOCK_SETUP) $(EXTRACTION_INPUTS) $(LAYOUT_SDC) $(LAYOUT_GRADE) \
+  $(BLOCK_BUILD)/threshold/inputs.sha256
+GDS_INPUTS := flow/gds.py $(BLOCK_BUILD)/stream_reset/inputs.sha256
 CHECK_INPUTS := scripts/check_floorplan.tcl $(wildcard flow/*.tcl $(BLOCK_DIR)/*) \
   $(BLOCK_BUILD)/floorplan/inputs.sha256 $(BLOCK_BUILD)/place/inputs.sha256
 
@@ -52,7 +54,7 @@ define layout_picture
 	  > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco gds layout routed-picture FORCE
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad cts route eco stream-reset gds layout routed-picture FORCE
 
 floorplan: $(BLOCK_BUILD)/floorplan/solent_sic.odb
 place: $(BLOCK_BUILD)/place/solent_sic.odb
@@ -93,24 +95,35 @@ $(BLOCK_BUILD)/eco/solent_sic.odb: $(BLOCK_BUILD)/eco/inputs.sha256
 
 $(BLOCK_BUILD)/eco/solent_sic.def $(BLOCK_BUILD)/eco/solent_sic.v: $(BLOCK_BUILD)/eco/solent_sic.odb ;
 
-# threshold by slack on the routed and repaired layout, the last layout stage
+# threshold by slack on the routed and repaired layout
 include flow/threshold.mk
 
-$(BLOCK_BUILD)/gds/inputs.sha256: FORCE | $(BLOCK_BUILD)/threshold/solent_sic.odb
+# the stream reset mend on the routed layout, the last layout stage
+$(BLOCK_BUILD)/stream_reset/inputs.sha256: FORCE | $(BLOCK_BUILD)/threshold/solent_sic.odb
+	$(call layout_stamp,$(MEND_INPUTS))
+
+$(BLOCK_BUILD)/stream_reset/solent_sic.odb: $(BLOCK_BUILD)/stream_reset/inputs.sha256
+	$(call router_stage,flow/stream_reset.tcl)
+
+$(BLOCK_BUILD)/stream_reset/solent_sic.def $(BLOCK_BUILD)/stream_reset/solent_sic.v $(BLOCK_BUILD)/stream_reset/solent_sic.spef: \
+  $(BLOCK_BUILD)/stream_reset/solent_sic.odb ;
+
+$(BLOCK_BUILD)/gds/inputs.sha256: FORCE | $(BLOCK_BUILD)/stream_reset/solent_sic.odb
 	$(call layout_stamp,$(GDS_INPUTS))
 
 $(BLOCK_BUILD)/gds/solent_sic.gds: $(BLOCK_BUILD)/gds/inputs.sha256
-	$(call stream_gds,$(BLOCK_BUILD)/threshold/solent_sic.def)
+	$(call stream_gds,$(BLOCK_BUILD)/stream_reset/solent_sic.def)
 
 cts: $(BLOCK_BUILD)/cts/solent_sic.odb
 route: $(BLOCK_BUILD)/route/solent_sic.odb
 eco: $(BLOCK_BUILD)/eco/solent_sic.odb
+stream-reset: $(BLOCK_BUILD)/stream_reset/solent_sic.odb
 gds: $(BLOCK_BUILD)/gds/solent_sic.gds
 layout: gds
 routed-picture: $(BLOCK_BUILD)/gds/solent_sic.png
 
-$(BLOCK_BUILD)/gds/solent_sic.png: $(BLOCK_BUILD)/threshold/solent_sic.odb flow/picture.tcl
-	$(call layout_picture,$(BLOCK_BUILD)/threshold/solent_sic.def)
+$(BLOCK_BUILD)/gds/solent_sic.png: $(BLOCK_BUILD)/stream_reset/solent_sic.odb flow/picture.tcl
+	$(call layout_picture,$(BLOCK_BUILD)/stream_reset/solent_sic.def)
 
 $(BLOCK_BUILD)/place/solent_sic.png: $(BLOCK_BUILD)/place/solent_sic.odb flow/picture.tcl
 	$(call layout_picture,$(BLOCK_BUILD)/place/solent_sic.def)
