@@ -4,7 +4,7 @@ CLIP_PATCH := eco/clip_flag/clip_flag.patch
 CLIP_COPIED := design.json $(sort $(wildcard rtl/* tb/* models/*))
 CLIP_ECO_INPUTS := flow/block.tcl $(BLOCK_DIR)/setup.tcl flow/corners.tcl flow/clip_flag.tcl flow/route_held.tcl \
   flow/splice_routes.py flow/def_to_db.tcl flow/clip_flag_timing.tcl $(BLOCK_DIR)/clip_flag.tcl $(EXTRACTION_INPUTS) \
-  eco/clip_flag/$(BLOCK).sha256 $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/threshold/inputs.sha256
+  eco/clip_flag/$(BLOCK).sha256 $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/stream_reset/inputs.sha256
 
 .PHONY: clip-flag clip-flag-source clip-flag-synth clip-flag-eco clip-flag-gds clip-flag-bench clip-flag-checks \
   clip-flag-picture signoff-clip-flag
@@ -27,7 +27,7 @@ clip-flag-source: $(CLIP_BUILD)/design.json
 # The change starts from the routed release layout, whose DEF must have the released sum. Its stage edits
 # the connections, routes the changed nets in a scratch copy that holds every other wire, splices their
 # wires into the patched layout and times it.
-$(CLIP_BUILD)/eco/inputs.sha256: FORCE | $(BLOCK_BUILD)/threshold/solent_sic.odb
+$(CLIP_BUILD)/eco/inputs.sha256: FORCE | $(BLOCK_BUILD)/stream_reset/solent_sic.odb
 	$(call layout_stamp,$(CLIP_ECO_INPUTS))
 
 $(CLIP_BUILD)/eco/solent_sic.def: $(CLIP_BUILD)/eco/inputs.sha256

@@ -13,13 +13,13 @@ if {[info exists ::env(BASE_SUMS)]} {
 }
 
 # the base must be the released layout
-set start_def $build/threshold/solent_sic.def
+set start_def $build/stream_reset/solent_sic.def
 set recorded [lindex [exec grep " $start_def\$" $base_sums] 0]
 set found [lindex [exec sha256sum $start_def] 0]
 if {$found ne $recorded} {
   error "$start_def has sha256 $found, the released layout has $recorded"
 }
-set start_db $build/threshold/solent_sic.odb
+set start_db $build/stream_reset/solent_sic.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_constraints

@@ -4,7 +4,7 @@
 HOLD_PATCH := eco/clip_hold/clip_hold.patch
 HOLD_ECO_INPUTS := flow/block.tcl $(BLOCK_DIR)/setup.tcl flow/corners.tcl flow/clip_flag.tcl flow/route_held.tcl \
   flow/splice_routes.py flow/def_to_db.tcl flow/clip_flag_timing.tcl $(BLOCK_DIR)/clip_hold.tcl $(EXTRACTION_INPUTS) \
-  eco/clip_hold/$(BLOCK).sha256 $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/threshold/inputs.sha256
+  eco/clip_hold/$(BLOCK).sha256 $(LAYOUT_SDC) $(LAYOUT_GRADE) $(BLOCK_BUILD)/stream_reset/inputs.sha256
 HOLD_SOURCE := build/solent_sic_fast/src
 
 .PHONY: clip-hold clip-hold-source clip-hold-synth clip-hold-eco clip-hold-gds clip-hold-bench clip-hold-checks \
@@ -26,8 +26,9 @@ $(HOLD_BUILD)/design.json: $(HOLD_BUILD)/source.stamp $(SYNTH_SOURCE)
 
 clip-hold-source: $(HOLD_BUILD)/design.json
 
-# The change starts from the routed release layout of release 4.1, whose DEF must have the released sum.
-$(HOLD_BUILD)/eco/inputs.sha256: FORCE | $(BLOCK_BUILD)/threshold/solent_sic.odb
+# The change starts from the routed layout of the faster grade with the stream reset mend, whose DEF must have
+# the released sum.
+$(HOLD_BUILD)/eco/inputs.sha256: FORCE | $(BLOCK_BUILD)/stream_reset/solent_sic.odb
 	$(call layout_stamp,$(HOLD_ECO_INPUTS))
 
 $(HOLD_BUILD)/eco/solent_sic.def: $(HOLD_BUILD)/eco/inputs.sha256
@@ -108,7 +109,7 @@ HOLD_TAP_ENDS := u_adapt.update$$_SDFF_PP0_/D u_residual.clip$$_DFF_P_/D {u_regs
 HOLD_TAP_SPEF ?= build/signoff/$(BLOCK)/parasitics/SS.spef
 
 .PHONY: clip-hold-taps
-clip-hold-taps: $(BLOCK_BUILD)/threshold/solent_sic.def
+clip-hold-taps: $(BLOCK_BUILD)/stream_reset/solent_sic.def
 	@mkdir -p $(HOLD_BUILD)
 	DEF=$< SPEF=$(HOLD_TAP_SPEF) SDC=$(LAYOUT_SDC) NETS='$(HOLD_TAP_NETS)' FLOPS='$(HOLD_TAP_FLOPS)' ENDS='$(HOLD_TAP_ENDS)' \
 	  $(OPENROAD) -no_init -threads 4 -exit scripts/clip_taps.tcl > $(HOLD_BUILD)/taps.log 2>&1 \

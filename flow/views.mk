@@ -1,4 +1,4 @@
-VIEWS_LAYOUT ?= $(BLOCK_BUILD)/threshold/solent_sic
+VIEWS_LAYOUT ?= $(BLOCK_BUILD)/stream_reset/solent_sic
 VIEWS_SIGNOFF ?= build/signoff/$(BLOCK)
 VIEWS_DIR ?= $(BLOCK_BUILD)/views
 LEF_DIR := $(VIEWS_DIR)/lef

@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 STA ?= sta
 
 # the last layout of the flow, routed where it exists; the checks only read it, so they never start a stage
-CHECK_STAGE ?= $(firstword $(foreach stage,threshold eco route place,$(if $(wildcard $(BLOCK_BUILD)/$(stage)/solent_sic.def),$(stage))) place)
+CHECK_STAGE ?= $(firstword $(foreach stage,stream_reset threshold eco route place,$(if $(wildcard $(BLOCK_BUILD)/$(stage)/solent_sic.def),$(stage))) place)
 CHECK_DEF ?= $(BLOCK_BUILD)/$(CHECK_STAGE)/solent_sic.def
 CHECK_NETLIST ?= $(BLOCK_BUILD)/$(CHECK_STAGE)/solent_sic.v
 CHECK_SPEF ?= $(wildcard $(BLOCK_BUILD)/$(CHECK_STAGE)/solent_sic.spef)

@@ -1,5 +1,5 @@
-REPORT_DEF ?= $(BLOCK_BUILD)/threshold/solent_sic.def
-REPORT_SPEF ?= $(BLOCK_BUILD)/threshold/solent_sic.spef
+REPORT_DEF ?= $(BLOCK_BUILD)/stream_reset/solent_sic.def
+REPORT_SPEF ?= $(BLOCK_BUILD)/stream_reset/solent_sic.spef
 REPORT_DIR ?= $(BLOCK_BUILD)/reports
 OPENROAD ?= openroad
 
@@ -82,7 +82,7 @@ check-leakage-bad:
 # layout and the sign-off's extraction of a build folder, held to that sign-off's own reports. GATING_SOURCE
 # names the build in the excerpt's heading.
 GATING_BUILD ?= build
-GATING_DEF ?= $(GATING_BUILD)/$(BLOCK)/threshold/solent_sic.def
+GATING_DEF ?= $(GATING_BUILD)/$(BLOCK)/stream_reset/solent_sic.def
 GATING_SIGNOFF ?= $(GATING_BUILD)/signoff/$(BLOCK)
 GATING_SPEF_DIR ?= $(GATING_SIGNOFF)/parasitics
 GATING_GATES ?= $(GATING_BUILD)/$(patsubst build/%,%,$(SYNTH_DIR))/clock_gates.txt
