@@ -1,12 +1,13 @@
 include = "signoff/solent_sic.limits.toml"
 design = "design.json"
 
-# the layout judged, routed by default; -D stage=place reads the placed netlist before routing
+# the layout judged, the routed layout with the stream reset mend by default; -D stage=threshold reads it before
+# the mend
 [vars]
-stage = "threshold"
+stage = "stream_reset"
 
 [files]
-synth = "build/synth/solent_sic.v"
+synth = "build/stream_reset/synth/solent_sic.v"
 def = "build/solent_sic/$stage/solent_sic.def"
 gds = "build/solent_sic/gds/solent_sic.gds"
 
@@ -66,12 +67,21 @@ min = 0.0083
 figure = "power_mw"
 max = 195.1
 
+# the stream reset mend of release 4.3, a scripted stage on the routed layout as release 4.2 shipped it
+[frozen]
+start = "build/solent_sic/threshold/solent_sic.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 6
+
 [[fault]]
 name = "grade_no_aging"
 patch = "tests/faults/grade_no_aging.patch"
 command = "make check-grade"
 says = "FAIL grade: late cell_delay derate 1.0500 against 1.09"
-needs = ["build/solent_sic/threshold/solent_sic.def", "build/solent_sic/threshold/solent_sic.v"]
+needs = ["build/solent_sic/stream_reset/solent_sic.def", "build/solent_sic/stream_reset/solent_sic.v"]
 
 [[fault]]
 name = "tap_writeback_late"

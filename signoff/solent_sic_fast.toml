@@ -1,12 +1,13 @@
 include = "signoff/solent_sic_fast.limits.toml"
 design = "flow/solent_sic_fast/design.json"
 
-# the layout judged, routed by default; -D stage=place reads the placed netlist before routing
+# the layout judged, the routed layout with the stream reset mend by default; -D stage=threshold reads it before
+# the mend
 [vars]
-stage = "threshold"
+stage = "stream_reset"
 
 [files]
-synth = "build/solent_sic_fast/synth/solent_sic.v"
+synth = "build/solent_sic_fast/stream_reset/synth/solent_sic.v"
 def = "build/solent_sic_fast/$stage/solent_sic.def"
 gds = "build/solent_sic_fast/gds/solent_sic.gds"
 
@@ -69,12 +70,21 @@ max = 16.04
 figure = "setup_slack_func_SS_ns"
 min = 0.008
 
+# the stream reset mend of release 4.3, a scripted stage on the routed layout as release 4.2 shipped it
+[frozen]
+start = "build/solent_sic_fast/threshold/solent_sic.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 5
+
 [[fault]]
 name = "grade_no_aging"
 patch = "tests/faults/grade_no_aging.patch"
 command = "make BLOCK=solent_sic_fast check-grade"
 says = "FAIL grade: late cell_delay derate 1.0500 against 1.09"
-needs = ["build/solent_sic_fast/threshold/solent_sic.def", "build/solent_sic_fast/threshold/solent_sic.v"]
+needs = ["build/solent_sic_fast/stream_reset/solent_sic.def", "build/solent_sic_fast/stream_reset/solent_sic.v"]
 
 [[fault]]
 name = "tap_writeback_late"

@@ -68,7 +68,7 @@ max = 195.1
 
 # metal-only change on the routed release layout: M2 to M4 and the vias between M1 and M4 may change
 [frozen]
-start = "build/solent_sic_r/threshold/solent_sic.def"
+start = "build/solent_sic_r/stream_reset/solent_sic.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 

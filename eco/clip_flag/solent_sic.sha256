@@ -1,2 +1,2 @@
-22c9e58b6034d7d7b25393a745fffa6f8a655a7308d2946c83df8cc8e29e5112  build/solent_sic/threshold/solent_sic.def
-eafd9651dec8e592f71879cc6c345b36f6793a661e325f44f6a079b15159ca24  build/solent_sic/gds/solent_sic.gds
+d5ed494f188d74cf1b4b7e07f70650aef397adbf434efe02384fc8b6ff88fbc1  build/solent_sic/stream_reset/solent_sic.def
+bfdfe6af0d9710a1ed7ce9be2c2ce7a29b1cf989cdb76923c674bfc0a0660595  build/solent_sic/gds/solent_sic.gds

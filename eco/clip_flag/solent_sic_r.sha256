@@ -1,2 +1,2 @@
-bb68805d5bcccce7c333d9fba679dcc1a6ff31d54d26679b4fc48a0481fbb42b  build/solent_sic_r/threshold/solent_sic.def
-59867a252f376b39bf038078afcae744229a354befecd3be0f74c7e63c5de896  build/solent_sic_r/gds/solent_sic.gds
+18e26e24611465172aa1f7f91c0473d5035e4c5ab0e596d393e8f12a77187e82  build/solent_sic_r/stream_reset/solent_sic.def
+5f4a4dd82fb43fa0667b2ddd9c215a893ab8685e4f2c19baa750193cb1425e9c  build/solent_sic_r/gds/solent_sic.gds
