@@ -369,7 +369,7 @@ package sic_model_pkg;
     bit register_low = 0;
     bit first_stall = 0;
 
-    // cases reached: stalls at the two edges of a clear, at k + 1 and k + 2 of a core reset,
+    // cases reached: stalls at the two edges of a clear, at k and k + 1 of a core reset,
     // and clears accepted at E - 2 and at E of a register reset
     int clear_stalls[4];
     int reset_stalls[2];
@@ -453,8 +453,8 @@ package sic_model_pkg;
         next = 1;
       else if (!stall_known && next != 1)
         next = -1;
-      if (core_low && stall && (at_edge == reset_from + 1 || at_edge == reset_from + 2))
-        reset_stalls[at_edge - reset_from - 1]++;
+      if (core_low && stall && (at_edge == reset_from || at_edge == reset_from + 1))
+        reset_stalls[at_edge - reset_from]++;
       if (reset_acts(at_edge))
         next = 0;
       flag = next;

@@ -1240,7 +1240,7 @@ module solent_sic_tb;
       status_read_kinds[2]++;
     if (raised - 1 == reset_at + 1) begin
       status_reads_at_reset[0]++;
-      if (value == 1 && status.after(reset_at) == 0)
+      if (value == 1 && status.after(reset_at - 1) == 0)
         status_reads_at_reset[2]++;
     end
     if (raised - 1 == reset_at + 2)
@@ -2357,12 +2357,13 @@ module solent_sic_tb;
     status_clear_reset(SINK_AFTER, 2);
     status_clear_reset(SINK_AFTER, 1);
     status_clear_reset(SINK_HELD, 1);
-    require_case(status.reset_stalls[0] > 0, "stall at the first core edge after rst_n is sampled low");
+    status_clear_reset(SINK_SECOND, 2);
+    require_case(status.reset_stalls[0] > 0, "stall at the edge that first samples rst_n low");
     require_case(status_reads_at_reset[0] > 0, "STATUS read of the flag as the first edge after a core reset left it");
     require_case(status_reads_at_reset[1] > 0, "STATUS read of the flag as the second edge after a core reset left it");
-    require_case(status_reads_at_reset[2] > 0, "STATUS read of a flag set only by the stall at the first edge of a core reset");
-    if (status.reset_stalls[1] == 0)
-      note("no stall at the second core edge after rst_n was sampled low: m_axis_rxout_tvalid had fallen");
+    require_case(status_reads_at_reset[2] > 0, "STATUS read of a flag set only by the stall at the edge that first samples rst_n low");
+    if (status.reset_stalls[1] != 0)
+      fail($sformatf("%0d stalls at the first core edge after rst_n was sampled low", status.reset_stalls[1]));
   endtask
 
   // where a write half was accepted against where the case puts it: NEVER for not at all up to the
@@ -2519,7 +2520,7 @@ module solent_sic_tb;
       fail($sformatf("%0d output words left unchecked", current.out_words.size() - current.processed));
     $display("checked %0d output words, %0d readbacks (%0d SLVERR), at most %0d model copies, %0d cycles",
              words_checked, readbacks_checked, slverr_count, max_candidates, cycle);
-    $display("STATUS: %0d reads, %0d clears; clears with stalls at neither, first, second, both edges %0d %0d %0d %0d; reads with the flag set at R - 1, set at R, cleared at R - 1 %0d %0d %0d; stalls at k + 1, k + 2 %0d %0d; clears at E - 2, E %0d %0d",
+    $display("STATUS: %0d reads, %0d clears; clears with stalls at neither, first, second, both edges %0d %0d %0d %0d; reads with the flag set at R - 1, set at R, cleared at R - 1 %0d %0d %0d; stalls at k, k + 1 %0d %0d; clears at E - 2, E %0d %0d",
              status_reads, status.clears, status.clear_stalls[0], status.clear_stalls[1], status.clear_stalls[2],
              status.clear_stalls[3], status_read_kinds[0], status_read_kinds[1], status_read_kinds[2],
              status.reset_stalls[0], status.reset_stalls[1], status.commits_at_reset[0], status.commits_at_reset[1]);
