@@ -221,7 +221,7 @@ module solent_sic_tb;
   bit started_up = 0;
 
   function automatic bit core_closed(longint at_cycle);
-    return core_reset_start >= 0 && at_cycle >= core_reset_start + 3 && at_cycle <= core_reset_end;
+    return core_reset_start >= 0 && at_cycle >= core_reset_start + 1 && at_cycle <= core_reset_end;
   endfunction
 
   function automatic bit core_unsettled(longint at_cycle);
@@ -748,6 +748,8 @@ module solent_sic_tb;
   int rx_hold = 0;
   bit sources_restart = 0;
   bit offer_at_release = 0;
+  longint offer_from = NEVER;
+  bit offers_kept = 0;
   int sink_ready_percent = 100;
   int sink_stall_per_mille = 0;
   int sink_stall = 0;
@@ -819,19 +821,24 @@ module solent_sic_tb;
     end
   endfunction
 
+  // with offers_kept the words on offer stay through the reset and become sample 0 of the new epoch
   function automatic void switch_epoch();
     new_epoch();
+    out_head_seen = 0;
+    out_waiting = 0;
+    first_tx_after_reset = -1;
+    first_rx_after_reset = -1;
+    if (offers_kept) begin
+      offers_kept = 0;
+      return;
+    end
     tx_plan.delete();
     rx_plan.delete();
     tx_next = 0;
     rx_next = 0;
     tx_hold = 0;
     rx_hold = 0;
-    out_head_seen = 0;
-    out_waiting = 0;
     sources_restart = 1;
-    first_tx_after_reset = -1;
-    first_rx_after_reset = -1;
   endfunction
 
   // stream ports: handshakes are read before the edge, new values driven after it
@@ -845,8 +852,14 @@ module solent_sic_tb;
         ($isunknown(s_axis_txref_tready) || $isunknown(s_axis_rxin_tready) || $isunknown(m_axis_rxout_tvalid)))
       fail("stream control output unknown");
     if (core_closed(cycle) && (s_axis_txref_tready !== 1'b0 || s_axis_rxin_tready !== 1'b0 || m_axis_rxout_tvalid !== 1'b0))
-      fail($sformatf("stream port open during core reset: txref_tready %b rxin_tready %b rxout_tvalid %b",
-                     s_axis_txref_tready, s_axis_rxin_tready, m_axis_rxout_tvalid));
+      fail($sformatf("stream port open during core reset after edge k + %0d: txref_tready %b rxin_tready %b rxout_tvalid %b",
+                     cycle - 1 - core_reset_start, s_axis_txref_tready, s_axis_rxin_tready, m_axis_rxout_tvalid));
+    if (core_closed(cycle) && s_axis_txref_tvalid && s_axis_txref_tready === 1'b1)
+      fail($sformatf("transmit word accepted at edge k + %0d of a core reset", cycle - core_reset_start));
+    if (core_closed(cycle) && s_axis_rxin_tvalid && s_axis_rxin_tready === 1'b1)
+      fail($sformatf("receive word accepted at edge k + %0d of a core reset", cycle - core_reset_start));
+    if (core_closed(cycle) && m_axis_rxout_tvalid === 1'b1 && pin_m_axis_rxout_tready)
+      fail($sformatf("output word %h taken at edge k + %0d of a core reset", m_axis_rxout_tdata, cycle - core_reset_start));
 
     // transmit and receive inputs
     tx_taken = s_axis_txref_tvalid && s_axis_txref_tready === 1'b1;
@@ -898,6 +911,11 @@ module solent_sic_tb;
     end
     if (offer_at_release && cycle == core_reset_end - 1) begin
       offer_at_release = 0;
+      tx_run = 1;
+      rx_run = 1;
+    end
+    if (cycle == offer_from) begin
+      offer_from = NEVER;
       tx_run = 1;
       rx_run = 1;
     end
@@ -1937,6 +1955,131 @@ module solent_sic_tb;
     stop_sources();
   endtask
 
+  task automatic wait_accepted(int count, longint deadline);
+    while ((current.tx.words.size() < count || current.rx_words.size() < count) && cycle < deadline)
+      @(posedge clk);
+  endtask
+
+  // Output side. Word pairs are offered to the idle block and the first pair is accepted at one edge a,
+  // so that its word raises m_axis_rxout_tvalid at edge a + 50 with the output free. rst_n is first
+  // sampled low at edge k, after_load edges after the edge that loads the last word. The sink holds
+  // tready low up to edge k and raises it from the cycle after, or is always ready.
+  task automatic stream_reset_output(int after_load, int words = 1, bit sink_ready = 0);
+    sic_epoch previous = current;
+    int first = current.tx.words.size();
+    longint accepted;
+    longint first_low;
+    require_case(current.out_words.size() == first && current.rx_words.size() == first &&
+                 !s_axis_txref_tvalid && !s_axis_rxin_tvalid, "output words offered to an idle block");
+    sink_pattern = 5'b11111;
+    sink_from = NEVER;
+    sink_held = !sink_ready;
+    tx_limit = tx_next + words;
+    rx_limit = rx_next + words;
+    offer_from = cycle + 1;
+    wait_accepted(first + words, cycle + 200);
+    tx_run = 0;
+    rx_run = 0;
+    if (current.tx.words.size() < first + words || current.rx_words.size() < first + words) begin
+      fail($sformatf("only %0d transmit and %0d receive words of %0d accepted by the idle block",
+                     current.tx.words.size() - first, current.rx_words.size() - first, words));
+      return;
+    end
+    accepted = current.tx_cycle[first];
+    require_case(current.rx_cycle[first] == accepted, "transmit and receive word accepted at one edge");
+    first_low = accepted + 50 + 36 * (words - 1) + after_load;
+    while (cycle < first_low - 1)
+      @(posedge clk);
+    sink_from = first_low + 1;
+    core_reset();
+    sink_held = 0;
+    sink_from = NEVER;
+
+    // the frames of the words accepted before the reset never reach the port
+    if (after_load > 0)
+      require_case(previous.out_seen.size() == first + 1 && previous.out_seen[first] == accepted + 51,
+                   "m_axis_rxout_tvalid raised at edge a + 50, before the core reset");
+    if (after_load <= 0 && previous.out_seen.size() > first)
+      fail($sformatf("word %0d shown at edge %0d, the reset from edge %0d", first, previous.out_seen[first], first_low));
+    if (previous.out_taken.size() > first)
+      fail($sformatf("%0d words of frames started before the core reset were taken", previous.out_taken.size() - first));
+    wait_cycles(100);
+    if (current.out_seen.size() != 0)
+      fail($sformatf("a word shown at edge %0d after the core reset, with no word accepted since", current.out_seen[0]));
+  endtask
+
+  // Input side. The block is idle, both readies high, and rst_n is first sampled low at edge k. From the
+  // cycle after edge k + offset each source offers a word and holds it until it is accepted, which
+  // must be after the reset, as sample 0 of its port.
+  task automatic stream_reset_input(int offset);
+    longint first_low;
+    logic [63:0] tx_offered;
+    logic [63:0] rx_offered;
+    bit offered = 0;
+    require_case(current.out_words.size() == current.inputs_ready() && !s_axis_txref_tvalid && !s_axis_rxin_tvalid,
+                 "input words offered to an idle block");
+    sink_held = 0;
+    tx_limit = tx_next + 1;
+    rx_limit = rx_next + 1;
+    first_low = cycle + 1;
+    offer_from = first_low + offset;
+    offers_kept = 1;
+    fork
+      core_reset();
+      begin
+        @(posedge clk);
+        require_case(s_axis_txref_tready === 1'b1 && s_axis_rxin_tready === 1'b1,
+                     "both readies high at the edge that first samples rst_n low");
+        while (cycle < first_low + offset + 1)
+          @(posedge clk);
+        offered = s_axis_txref_tvalid && s_axis_rxin_tvalid;
+        tx_offered = s_axis_txref_tdata;
+        rx_offered = s_axis_rxin_tdata;
+      end
+    join
+    require_case(offered, "both words offered during the core reset");
+    wait_accepted(1, core_reset_end + 40);
+    tx_run = 0;
+    rx_run = 0;
+    if (current.tx.words.size() == 0 || current.rx_words.size() == 0) begin
+      fail($sformatf("words offered from edge k + %0d: %0d transmit and %0d receive accepted after the core reset",
+                     offset + 1, current.tx.words.size(), current.rx_words.size()));
+      return;
+    end
+    if (current.tx_cycle[0] <= core_reset_end || current.tx_cycle[0] > core_reset_end + 5 ||
+        current.rx_cycle[0] <= core_reset_end || current.rx_cycle[0] > core_reset_end + 5)
+      fail($sformatf("words offered during the core reset accepted at %0d and %0d, the reset ended at %0d",
+                     current.tx_cycle[0], current.rx_cycle[0], core_reset_end));
+    if (offered && (current.tx.words[0] !== tx_offered || current.rx_words[0] !== rx_offered))
+      fail($sformatf("sample 0 after the core reset is %h and %h, the words offered during it %h and %h",
+                     current.tx.words[0], current.rx_words[0], tx_offered, rx_offered));
+    wait_words(1);
+    wait_cycles(60);
+  endtask
+
+  // stream handshakes at a core reset, on the output and on both inputs
+  task automatic test_reset_stream();
+    core_reset();
+    stream_reset_output(8);
+    stream_reset_input(0);
+    stream_reset_output(1);
+    stream_reset_output(0);
+    stream_reset_output(-1);
+    stream_reset_output(-2);
+    stream_reset_output(0, 1, 1);
+    stream_reset_output(-1, 1, 1);
+    stream_reset_output(8, 2);
+    stream_reset_input(1);
+    stream_reset_input(0);
+
+    // model checks go on from the words accepted after the last reset
+    channel_delay = 2;
+    set_channel(1.0, 1.0);
+    set_sources(1, 20, 6);
+    wait_words(current.out_words.size() + 40);
+    stop_sources();
+  endtask
+
   // register behaviour, also in mid-traffic
   task automatic test_regs();
     int unmapped[5] = '{'h014, 'h01c, 'h100, 'h3fc, 'hffc};
@@ -2494,9 +2637,13 @@ module solent_sic_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "gaps": test_gaps();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_stream();
+      end
       "reset_axil": test_reset_axil();
       "reset_both": test_reset_both();
+      "reset_stream": test_reset_stream();
       "regs": test_regs();
       "readback": test_readback();
       "delay": test_delay();
