@@ -90,7 +90,7 @@ diff -ruN a/rtl/sic_residual.sv b/rtl/sic_residual.sv
 diff -ruN a/rtl/sic_sequencer.sv b/rtl/sic_sequencer.sv
 --- a/rtl/sic_sequencer.sv
 +++ b/rtl/sic_sequencer.sv
-@@ -49,6 +49,7 @@
+@@ -56,6 +56,7 @@
    output logic                      error_write,
    output logic                      error_branch,
    output logic                      error_parity,
@@ -98,7 +98,7 @@ diff -ruN a/rtl/sic_sequencer.sv b/rtl/sic_sequencer.sv
    input  logic [STREAM_W-1:0]       result_word
  );
  
-@@ -207,5 +208,6 @@
+@@ -230,5 +231,6 @@
    assign error_write = result_stage[BRANCH_0_STAGE] || result_stage[BRANCH_0_STAGE+1];
    assign error_branch = result_stage[BRANCH_0_STAGE+1];
    assign error_parity = result_index[0];
@@ -122,7 +122,7 @@ diff -ruN a/rtl/solent_sic.sv b/rtl/solent_sic.sv
      .s_axil_aclk(s_axil_aclk),
      .axil_rst_n(axil_rst_n),
      .s_axil_aresetn(s_axil_aresetn),
-@@ -188,6 +191,7 @@
+@@ -198,6 +201,7 @@
      .error_write(error_write),
      .error_branch(error_branch),
      .error_parity(error_parity),
@@ -130,7 +130,7 @@ diff -ruN a/rtl/solent_sic.sv b/rtl/solent_sic.sv
      .result_word(result_word)
    );
  
-@@ -281,7 +285,9 @@
+@@ -297,7 +301,9 @@
      .tree_sum_i(tree_sum_i),
      .tree_sum_q(tree_sum_q),
      .receive_sample(receive_sample),
@@ -430,7 +430,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
    end
  
    // stimulus plan of the current epoch
-@@ -1207,6 +1244,51 @@
+@@ -1225,6 +1262,51 @@
      return -1;
    endfunction
  
@@ -482,7 +482,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
    // A STATUS read returns the flag as the core edge before the one raising rvalid left it. Reads are
    // also sorted by what the flag did around that edge, and by where they fall after a core reset.
    int status_reads = 0;
-@@ -1220,17 +1302,20 @@
+@@ -1238,17 +1320,20 @@
      int later = status.after(raised);
      longint reset_at = core_reset_starts[core_reset_starts.size() - 1];
      status_reads++;
@@ -505,7 +505,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
                       r.ar_cycle, raised, r.data, raised - 1, value, raised - 2, previous, raised, later));
      if (previous == 0 && value == 1)
        status_read_kinds[0]++;
-@@ -1696,6 +1781,16 @@
+@@ -1714,6 +1799,16 @@
      rready_mode = 0;
      sink_ready_percent = 100;
      sink_stall_per_mille = 0;
@@ -522,7 +522,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      stop_sources();
    endtask
  
-@@ -2124,6 +2219,7 @@
+@@ -2267,6 +2362,7 @@
        fail($sformatf("residual reached the rails %0d and %0d times", rail_high, rail_low));
      note($sformatf("taps at the rails %0d and %0d times, residual %0d and %0d times",
                     tap_rail_high, tap_rail_low, rail_high, rail_low));
@@ -530,7 +530,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
    endtask
  
    // full-scale negative samples and small conjugate taps
-@@ -2269,6 +2365,31 @@
+@@ -2412,6 +2508,31 @@
      status_clear_case(SINK_AFTER, 1, 0, 2);
      status_clear_case(SINK_FIRST, 0, 1, 0, 'hffff_ffff, 4'b1111);
  
@@ -562,7 +562,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      require_case(status.clear_stalls[0] > 0, "clear with no stall at its edges");
      require_case(status.clear_stalls[1] > 0, "clear with a stall at its first edge only");
      require_case(status.clear_stalls[2] > 0, "clear with a stall at its second edge only");
-@@ -2315,7 +2436,7 @@
+@@ -2458,7 +2579,7 @@
  
    // a clear with a sink pattern, a read accepted one register cycle after it, and rst_n first
    // sampled low reset_offset core edges after the edge that accepts the clear
@@ -571,7 +571,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      longint accepted;
      longint reset_start;
      sic_write w;
-@@ -2326,7 +2447,7 @@
+@@ -2469,7 +2590,7 @@
      accepted = cycle + 3;
      sink_pattern = pattern;
      sink_from = accepted;
@@ -580,7 +580,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      r = post_read(STATUS_ADDRESS, 1);
      while (cycle < accepted + reset_offset - 1)
        @(posedge clk);
-@@ -2352,11 +2473,16 @@
+@@ -2495,12 +2616,17 @@
    endtask
  
    task automatic test_status_core_reset();
@@ -592,13 +592,14 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      status_clear_reset(SINK_AFTER, 2);
      status_clear_reset(SINK_AFTER, 1);
      status_clear_reset(SINK_HELD, 1);
+     status_clear_reset(SINK_SECOND, 2);
 +    set_clip_flag();
 +    status_clear_reset(SINK_AFTER, 1, 3);
 +    require_case(status.clip_reset_clears >= 4, "core reset with RXOUT_CLIP set");
-     require_case(status.reset_stalls[0] > 0, "stall at the first core edge after rst_n is sampled low");
+     require_case(status.reset_stalls[0] > 0, "stall at the edge that first samples rst_n low");
      require_case(status_reads_at_reset[0] > 0, "STATUS read of the flag as the first edge after a core reset left it");
      require_case(status_reads_at_reset[1] > 0, "STATUS read of the flag as the second edge after a core reset left it");
-@@ -2382,12 +2508,14 @@
+@@ -2526,12 +2652,14 @@
    // gets the sink pattern from the edge that accepts it; with free_first the sink is freed instead,
    // so that the flag shows whether the clear acted, and expected gives it.
    task automatic status_register_reset(int aw_delay, int w_delay, int offset, longint aw_at, longint w_at,
@@ -614,7 +615,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      hold_sink();
      if (free_first)
        free_sink();
-@@ -2397,7 +2525,7 @@
+@@ -2541,7 +2669,7 @@
        sink_pattern = pattern;
        sink_from = cycle + 3 + 2 * later;
      end
@@ -623,7 +624,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      fork
        axil_reset(AXIL_RESET_CYCLES, first_low);
        begin
-@@ -2425,25 +2553,42 @@
+@@ -2569,25 +2697,42 @@
    endtask
  
    task automatic test_status_axil_reset();
@@ -675,7 +676,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
      expect_status(0, "after a clear taken after the register reset");
  
      require_case(status.commits_at_reset[0] > 0, "clear accepted at the register edge before a register reset");
-@@ -2456,6 +2601,7 @@
+@@ -2600,6 +2745,7 @@
    task automatic test_status_both_resets();
      for (int offset = 0; offset < 3; offset++) begin
        sic_read first;
@@ -683,7 +684,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
        hold_sink();
        wait_cycles(offset);
        axil_start_cycle = NEVER;
-@@ -2471,6 +2617,314 @@
+@@ -2615,6 +2761,314 @@
        if (first.done && first.data !== 0)
          fail($sformatf("STATUS reads %h in the first cycle after both resets", first.data));
      end
@@ -998,7 +999,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
    endtask
  
    initial begin
-@@ -2517,12 +2971,19 @@
+@@ -2665,12 +3119,19 @@
        fail($sformatf("%0d readbacks left unchecked", pending_readbacks.size()));
      if (current.processed != current.out_words.size())
        fail($sformatf("%0d output words left unchecked", current.out_words.size() - current.processed));
@@ -1007,7 +1008,7 @@ diff -ruN a/tb/solent_sic_tb.sv b/tb/solent_sic_tb.sv
 +      fail($sformatf("%0d STATUS reads left with RXOUT_CLIP unchecked", clip_reads.size()));
      $display("checked %0d output words, %0d readbacks (%0d SLVERR), at most %0d model copies, %0d cycles",
               words_checked, readbacks_checked, slverr_count, max_candidates, cycle);
-     $display("STATUS: %0d reads, %0d clears; clears with stalls at neither, first, second, both edges %0d %0d %0d %0d; reads with the flag set at R - 1, set at R, cleared at R - 1 %0d %0d %0d; stalls at k + 1, k + 2 %0d %0d; clears at E - 2, E %0d %0d",
+     $display("STATUS: %0d reads, %0d clears; clears with stalls at neither, first, second, both edges %0d %0d %0d %0d; reads with the flag set at R - 1, set at R, cleared at R - 1 %0d %0d %0d; stalls at k, k + 1 %0d %0d; clears at E - 2, E %0d %0d",
               status_reads, status.clears, status.clear_stalls[0], status.clear_stalls[1], status.clear_stalls[2],
               status.clear_stalls[3], status_read_kinds[0], status_read_kinds[1], status_read_kinds[2],
               status.reset_stalls[0], status.reset_stalls[1], status.commits_at_reset[0], status.commits_at_reset[1]);

@@ -141,7 +141,7 @@
      .cfg_step(cfg_step),
      .cfg_delay(cfg_delay),
      .rb_req(rb_req),
-@@ -218,10 +220,13 @@
+@@ -219,10 +221,13 @@
      .frame_read(frame_read),
      .read_group(read_group),
      .frame_freeze(frame_freeze),
@@ -390,7 +390,7 @@
      record_clip(e, n, clip_all, clip_any & ~clip_all);
      if (e.candidates.size() > 1)
        merge_candidates(e);
-@@ -1209,7 +1258,7 @@
+@@ -1227,7 +1276,7 @@
        int new_step = step;
        int new_delay = delay;
        case (word_address)
@@ -399,7 +399,7 @@
          'h008: new_step = merge_field(step, w.data, w.strobe, 'hffff);
          default: new_delay = merge_field(delay, w.data, w.strobe, 'hff);
        endcase
-@@ -1894,12 +1943,13 @@
+@@ -1912,12 +1961,13 @@
      read_taps(2, 4);
    endtask
  
@@ -414,7 +414,7 @@
      set_sources(1);
      wait_words(300);
  
-@@ -1909,17 +1959,25 @@
+@@ -1927,17 +1977,25 @@
        sic_read in_flight;
        sic_read first_read;
        sic_write first_write;
@@ -443,7 +443,7 @@
        tx_run = 0;
        rx_run = 0;
        tx_limit = 2;
-@@ -1948,7 +2006,14 @@
+@@ -1966,7 +2024,14 @@
          read_taps(1, 5);
        tx_limit = 32'h7fff_ffff;
        rx_limit = 32'h7fff_ffff;
@@ -458,7 +458,7 @@
      end
      test_status_core_reset();
      stop_sources();
-@@ -1970,13 +2035,23 @@
+@@ -1988,13 +2053,23 @@
          write_register('h00C, random_range(1, 20));
        if (offset % 6 == 3)
          write_register('h004, 1);
@@ -483,7 +483,7 @@
        after = post_read(tap_register(random_range(0, lanes - 1), random_range(0, 31), chance(50)));
        axil_reset();
        wait_write(first_write);
-@@ -1984,8 +2059,13 @@
+@@ -2002,8 +2077,13 @@
        if (after.ar_cycle > axil_reset_end + 10 || first_write.aw_cycle > axil_reset_end + 10)
          fail("register port opened late after the register reset");
        check_registers();
@@ -497,7 +497,7 @@
      test_status_axil_reset();
      stop_sources();
    endtask
-@@ -2002,7 +2082,11 @@
+@@ -2020,7 +2100,11 @@
        sic_write first_write;
        write_register('h008, random_range('h1000, 'h4000));
        write_register('h00C, channel_delay);
@@ -509,7 +509,7 @@
        wait_words(current.out_words.size() + 3);
        in_flight = post_read(tap_register(random_range(0, lanes - 1), random_range(0, 31), chance(50)));
        while (in_flight.ar_cycle < 0)
-@@ -2011,7 +2095,7 @@
+@@ -2029,7 +2113,7 @@
  
        // the sources keep offering through the reset
        axil_start_cycle = NEVER;
@@ -518,7 +518,7 @@
        first_read = post_read('h00C);
        fork
          core_reset();
-@@ -2059,6 +2143,24 @@
+@@ -2202,6 +2286,24 @@
      read_register('h00B, value);
      read_register('h003, value);
  
@@ -543,7 +543,7 @@
      // write strobes
      write_register('h008, 'h0000_a5c3, 4'b0001);
      write_register('h008, 'h0000_7e00, 4'b0010);
-@@ -2087,6 +2189,18 @@
+@@ -2230,6 +2332,18 @@
      end
      if (same_edge == 0)
        fail("no write and read of one register were accepted at the same edge");
@@ -562,7 +562,7 @@
  
      // writes in mid-traffic
      channel_delay = 11;
-@@ -2096,7 +2210,7 @@
+@@ -2239,7 +2353,7 @@
        wait_words(current.out_words.size() + random_range(1, 8));
        case (random_range(0, 3))
          0: write_register('h008, random_range(0, 'h4000), 4'hf, random_range(0, 2), random_range(0, 2));
@@ -571,7 +571,7 @@
          2: write_register('h00C, chance(50) ? channel_delay : random_range(0, 255));
          default: begin
            w = post_write('h008, random_range(0, 'h2000), 4'b0001 << random_range(0, 1));
-@@ -2111,6 +2225,7 @@
+@@ -2254,6 +2368,7 @@
      test_status_regs();
      write_register('h004, 0);
      stop_sources();
@@ -579,7 +579,7 @@
    endtask
  
    // every slot of every lane during adaptation, in frames of each update group, traffic started
-@@ -2157,8 +2272,9 @@
+@@ -2300,8 +2415,9 @@
      stop_sources();
    endtask
  
@@ -590,7 +590,7 @@
      channel_delay = 2;
      set_channel(1.0, 1.0);
      write_register('h00C, channel_delay);
-@@ -2170,19 +2286,27 @@
+@@ -2313,19 +2429,27 @@
        int lane = random_range(0, lanes - 1);
        int slot = random_range(0, 31);
        wait_cycles(random_range(0, 40));
@@ -620,7 +620,7 @@
    endtask
  
    // taps driven to their rails, residual at both rails
-@@ -2220,6 +2344,7 @@
+@@ -2363,6 +2487,7 @@
      note($sformatf("taps at the rails %0d and %0d times, residual %0d and %0d times",
                     tap_rail_high, tap_rail_low, rail_high, rail_low));
      test_status_clip();
@@ -628,7 +628,7 @@
    endtask
  
    // full-scale negative samples and small conjugate taps
-@@ -2365,8 +2490,8 @@
+@@ -2508,8 +2633,8 @@
      status_clear_case(SINK_AFTER, 1, 0, 2);
      status_clear_case(SINK_FIRST, 0, 1, 0, 'hffff_ffff, 4'b1111);
  
@@ -639,7 +639,7 @@
      write_register('h008, 'h2000);
      set_clip_flag();
      hold_sink();
-@@ -2624,8 +2749,6 @@
+@@ -2768,8 +2893,6 @@
  
    // receive words at the rails until the model shows RXOUT_CLIP set; the sink must stay ready, so
    // that every clip edge is exact
@@ -648,7 +648,7 @@
    task automatic set_clip_flag();
      for (int attempt = 0; attempt < 10; attempt++) begin
        int first = rx_next + 2;
-@@ -2927,6 +3050,229 @@
+@@ -3071,6 +3194,229 @@
      require_case(clip_read_kinds[2] > 0, "STATUS read with RXOUT_CLIP cleared at the edge before rvalid rises");
    endtask
  
@@ -878,7 +878,7 @@
    initial begin
      int seed;
      logic [31:0] last_status;
-@@ -2984,6 +3330,7 @@
+@@ -3132,6 +3478,7 @@
               clip_read_count, status.clip_clears, status.clip_clear_kinds[0], status.clip_clear_kinds[1],
               status.clip_clear_kinds[2], status.clip_clear_kinds[3], status.clip_phases[0], status.clip_phases[1],
               clip_read_kinds[0], clip_read_kinds[1], clip_read_kinds[2], status.clip_reset_clears);
