@@ -296,4 +296,4 @@ The plan was read by reviewers who had only the requirements and the plan, and e
      - The three stream handshake flops took the core reset only from the central copy, which clears them at edge k + 2, where edge k is the first edge that samples ``rst_n`` low. A word shown on ``m_axis_rxout_tvalid`` before the reset was taken at edge k + 1, while the reset was asserted, and words offered on both inputs after edge k were accepted at edge k + 1 and then dropped, against the requirement that no port accepts a transfer while the logic behind it is in reset.
      - high
      - ``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` also take ``rst_n`` from the port, so they are low after every edge that samples it low (Solent-SIC specification, section Resets). The registered copies clear the rest of the core from edge k + 2 as before, and the new paths have the 40% input budget of ``rst_n``.
-     - ``test=reset_stream``: a word shown on the output before the reset is not taken after edge k, no input word is accepted after edge k, and the three outputs are low after every edge that samples ``rst_n`` low
+     - ``test=reset_core`` (its stream handshake cases also run alone as ``+test=reset_stream``): a word shown on the output before the reset is not taken after edge k, no input word is accepted after edge k, and the three outputs are low after every edge that samples ``rst_n`` low. The cases fail on the RTL before the fix.

@@ -8,7 +8,7 @@ The locked files are the limits files of the three levels (``signoff/solent_sic.
 Runs
 ----
 
-Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all thirteen in the four-state simulator, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both.
+Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all twelve in the four-state simulator, with every register starting at X, and writes one log a run to ``build/bench``. The sign-off command runs them in Verilator, where ``reset_both`` starts from random values, so the bench must pass in both. The sign-off command takes at most twelve runs, so the stream handshake cases at a core reset run at the end of ``reset_core``, and ``+test=reset_stream`` runs them alone. In every run both readies and ``m_axis_rxout_tvalid`` are checked low at every edge from k + 1 until the core reset is released, and a word accepted or taken there fails the run with its edge.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +26,14 @@ Each run is one entry of design.json (``+test=NAME``). ``make bench`` runs all t
      - Random input gaps, single samples after the block has gone idle with non-zero taps, D = 0 and D = 255, idle latencies.
      - R2, R12, S2
    * - ``reset_core``
-     - Core reset alone in mid-traffic at 264 cycles with a readback in flight (SLVERR), numbered samples restarting from one index, an access on every port in the first cycle after the reset, taps read back as zero.
-     - R3, R8, S3
+     - Core reset alone in mid-traffic at 264 cycles with a readback in flight (SLVERR), numbered samples restarting from one index, an access on every port in the first cycle after the reset, taps read back as zero. Then the stream handshakes at a core reset: an output word shown from 8 edges before to 2 edges after edge k, with the sink ready from edge k + 1 or always, once with a second word waiting, and words offered on both inputs of an idle block from the cycle after edge k or k + 1, which must wait through the reset and be accepted within 5 cycles after it as sample 0.
+     - R3, R8, S3, P1
    * - ``reset_axil``
      - Register reset alone in mid-traffic at 4 register cycles, swept over a readback.
      - R3, R8
    * - ``reset_both``
      - Both resets together at their minimum lengths from a random start state, swept over each cycle of a readback between the clocks.
      - R3, R7, R8
-   * - ``reset_stream``
-     - A word shown on the output before a core reset, and words offered on both inputs after the first edge that samples ``rst_n`` low. The output word is not taken after that edge, no input word is accepted after it, and ``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` are low after every edge that samples ``rst_n`` low.
-     - P1
    * - ``regs``
      - Writes in mid-traffic, strobes, a read and a write of one register at one edge, unmapped and read-only addresses, INFO.
      - R6, S4
