@@ -259,7 +259,7 @@ Equivalence of the placed netlist with the RTL is part of ``make ci``. The whole
 Threshold by slack
 ------------------
 
-The last layout stage, ``flow/threshold.tcl``, raises logic cells to a higher threshold of the same footprint on the routed and repaired layout, which needs no new routing. It extracts the routed wires and times both corners, and then swaps one cell at a time with ``replace_cell`` on incremental timing. SLVT cells are taken first and LVT cells after them, each flavour in order of falling slack (the worst setup slack at SS through the cell's outputs). An SLVT cell tries RVT and then LVT, and an LVT cell tries RVT. A step from SLVT saves about eight times the leakage of a step from LVT, and in plain order of falling slack the LVT cells with more slack used up the slack of paths that they share with SLVT cells (64.3 against 58.3 uW at TT on the same layout, run record Release 2.0).
+The threshold stage, ``flow/threshold.tcl``, raises logic cells to a higher threshold of the same footprint on the routed and repaired layout, which needs no new routing. It extracts the routed wires and times both corners, and then swaps one cell at a time with ``replace_cell`` on incremental timing. SLVT cells are taken first and LVT cells after them, each flavour in order of falling slack (the worst setup slack at SS through the cell's outputs). An SLVT cell tries RVT and then LVT, and an LVT cell tries RVT. A step from SLVT saves about eight times the leakage of a step from LVT, and in plain order of falling slack the LVT cells with more slack used up the slack of paths that they share with SLVT cells (64.3 against 58.3 uW at TT on the same layout, run record Release 2.0).
 
 Each swap is charged at its derated delay against every path through the cell and through its loads. It is undone when the worst setup slack at SS over the pins of the swapped cell, of the cells that drive its inputs or of the cells that its outputs drive falls below the floor. The floor is the higher of the block's worst setup slack before the stage and +21.2 ps (the setup slack of release 1.0) plus the gap between the flow's timing and the sign-off's, which was measured as -4.2 and -3.6 ps on two layouts of this flow and is taken as -3.5 ps. The stage never lowers the worst slack, and where the layout starts below the floor it slows no path that lies below it. A swap is also undone when the swapped driver's output transition at SS passes 72 ps, since a swap can raise it by 22 to 40%, or when its input capacitance takes a net that feeds it past the grade's 80 ps. A swap can move transitions beyond the cells that the guard reads, so after the pass, while the worst slack lies below the floor, the latest swap within two nets of the worst path is undone.
 
@@ -284,6 +284,45 @@ Clock tree cells and clock gates keep their threshold, and so do the registers t
      - 119.9 uW before, 58.3 uW after (469.1 uW at SS)
    * - Run time
      - 92 s on 4 threads, 87 s of it in the swaps
+
+Stream reset mend
+-----------------
+
+The three stream handshake flops take ``rst_n`` from the port as well as from the central reset copy (Solent-SIC specification, section Resets). The routed layouts of release 4.2 were built from the RTL before that change, so the last layout stage, ``flow/stream_reset.tcl``, makes it on each level's routed layout after the threshold stage. make rebuilds those layouts from a copy of the RTL with the change's patch (``eco/stream_reset/stream_reset.patch``) taken back out with no fuzz, and the sign-off compares the changed layout with the RTL as it stands, with a frozen table that holds ports, clock tree, placement, pins and outline to the layout before the stage.
+
+The stage puts an AND2x2 between the data net of each flop and its D pin, and drives the gate's other input from the net behind the input buffer of ``rst_n``. The flops are ``s_axis_txref_tready`` in the sequencer, ``s_axis_rxin_tready`` in the receive buffer and ``m_axis_rxout_tvalid`` in the output buffer. The input buffer stands at the south edge, up to 135 um from the gates, so the reset net is buffered at the places that a repair of the data transition limit chose for each block in a trial run, listed in ``flow/BLOCK/stream_reset.tcl``. The stage runs no repair itself, because repair also buffers and sizes nets that the change does not touch.
+
+Only the new cells are placed. Every other cell is locked, fill within 1.5 um of each new cell is removed first and placed again at the end. The changed nets are routed again on M2 to M5, below the clock trunks. Routed on M6 and M7 in a trial, the reset net of the derivative ran beside the clock net that ``clkbuf_5_7__f_clk`` drives, added 0.9 fF to it and cost 0.28 ps of setup on lane 6. Antennas are checked after routing, and the stage stops on a violation that one repair does not clear.
+
+.. list-table:: Stream reset stage, the router's timing at SS (setup) and FF (hold)
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Nets routed again
+     - Setup before, after
+     - Hold before, after
+     - Worst setup, hold through the three gates
+   * - ``solent_sic``
+     - 3 AND2x2, BUFx6f, 2 BUFx2
+     - 10
+     - +17.60 ps, +17.60 ps
+     - +7.78 ps, +7.78 ps
+     - +218.6 ps, +24.2 ps
+   * - ``solent_sic_r``
+     - 3 AND2x2, BUFx5, 2 BUFx6f
+     - 10
+     - +21.34 ps, +21.33 ps
+     - +8.67 ps, +8.67 ps
+     - +208.8 ps, +36.7 ps
+   * - ``solent_sic_fast``
+     - 3 AND2x2, BUFx12f, BUFx5
+     - 9
+     - +8.11 ps, +8.11 ps
+     - +8.95 ps, +8.95 ps
+     - +176.4 ps, +28.3 ps
+
+The setup figures through the gates include the 40% input budget of ``rst_n``.
 
 Floorplan check
 ---------------
