@@ -184,7 +184,7 @@ Each port has a budget outside the block, given as a share of the period of the 
      - ``clk``
      - 40%, 361.7 ps
 
-``rst_n`` reaches the port register of the core reset and, directly, the three stream handshake flops (``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid``), and its budget of 40% of the core period applies to the paths into all four. The slack tables of this page come from layouts whose RTL took ``rst_n`` into the port register alone, so none of them covers the paths from ``rst_n`` to the three handshake flops. ``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 235.8 ps of setup at SS (``scan_out[28]``) and 48.9 ps of hold at FF (``m_axis_rxout_tdata[54]``). The table gives the slack left beyond the budgets for each interface. It comes from the port paths that ``make liberty`` times on the routed block under the sign-off constraints (``lib/*/signoff.tsv`` of the views), where a port that no timed path reaches has no figure.
+``rst_n`` reaches the port register of the core reset and, directly, the three stream handshake flops (``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid``), and its budget of 40% of the core period applies to the paths into all four. On the layouts of release 4.3 the worst path from ``rst_n`` has +220.1 ps of setup at SS and +23.2 ps of hold at FF on the L, +208.9 and +20.8 ps on the derivative and +175.6 and +28.5 ps on the faster grade, from the port paths of the routed layouts under the sign-off constraints (run record Release 4.3). The gates also lie on the paths from ``s_axis_txref_tvalid``, ``s_axis_rxin_tvalid`` and ``m_axis_rxout_tready`` into the three flops. The worst setup at SS of these three inputs is then +255.9, +99.3 and +165.6 ps on the L, +261.3, +111.9 and +155.4 ps on the derivative and +205.1, +36.7 and +18.9 ps on the faster grade. The slack tables below come from the layouts of earlier releases and do not include these paths. ``scan_en`` is held at 0 by case analysis in mode func. In the whole sign-off every port meets its budget at every corner in both modes. Its least output slack is 235.8 ps of setup at SS (``scan_out[28]``) and 48.9 ps of hold at FF (``m_axis_rxout_tdata[54]``). The table gives the slack left beyond the budgets for each interface. It comes from the port paths that ``make liberty`` times on the routed block under the sign-off constraints (``lib/*/signoff.tsv`` of the views), where a port that no timed path reaches has no figure.
 
 .. list-table:: Worst slack of the port paths by interface, mode func, release 2.0 layout
    :header-rows: 1
