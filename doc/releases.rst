@@ -3,6 +3,148 @@ Solent-SIC release notes
 
 Solent-SIC is released as the layouts of three levels, the L ``solent_sic``, the derivative ``solent_sic_r`` and the faster grade ``solent_sic_fast``, and as metal-only changes made on a released layout. A release is built from one commit, in a fresh clone with an empty build folder, and is known by the sha256 sums of its netlist, routed DEF and GDS. A configuration is signed off only when the installed sign-off command ``signoff`` ends SIGNOFF PASS for it. A release whose locked files have changed since its commit still builds from that commit, but its lock check fails there.
 
+Release 4.3
+-----------
+
+Release 4.3 closes the stream ports at a core reset on every level and in both kinds of change. ``s_axis_txref_tready``, ``s_axis_rxin_tready`` and ``m_axis_rxout_tvalid`` are low after every edge that samples ``rst_n`` low, so no stream word is accepted or taken after that edge (Solent-SIC interface, section Core reset). In earlier releases they fell two edges later, so a word could be accepted or taken at the first edge after ``rst_n`` was sampled low and the accepted words were then dropped. The RTL takes ``rst_n`` from the port into the three flops. The routed layouts of release 4.2 are rebuilt from a copy of the RTL with that change taken back out, to their released sums, and the stream reset stage makes the change on each of them with three AND2x2 gates and two or three buffers (Solent-SIC floorplan, section Stream reset mend). The changes of releases 3.1 and 4.2 are made again on the mended layouts, from patched copies that carry the fix.
+
+Status
+^^^^^^
+
+``make signoff``'s steps ran in a fresh clone with an empty build folder at commit 94dc88e (run record Release 4.3): every layout through GDS, ``signoff run ... --record`` for the six configurations, two at a time, and every own check of each level and change. ``solent_sic``, ``solent_sic_r`` and ``solent_sic_fast`` ended SIGNOFF PASS with every goal met, the frozen table against the layout before the stream reset stage passing, and every own check passing on their layouts. The changes ended SIGNOFF OPEN on their listed items alone: ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag`` on the setup goal (+19.48 and +19.53 ps against +21.2 ps) and the frozen check's M1 item (51 and 55 nets), and ``solent_sic_fast_clip_hold`` on the M1 item alone (64 nets), with setup at +8.09 ps. Each change's DEF has the sum that a working build gave, and ``make check-masks`` found M2, M3, M4, V1, V2 and V3 alone cut again against the mended base's GDS. The layouts before the stage came out at the sums of release 4.2 (``22c9e58b…``, ``bb68805d…`` and ``9aa64938…``), and a working build gave the same sums for every DEF and GDS of the release. CI (``.ci/run``, with an empty HOME) passed in a clean clone at commit bc839a3, 23 passed and 0 failed.
+
+.. list-table:: Sums of release 4.3
+   :header-rows: 1
+
+   * - Configuration
+     - Routed DEF
+     - GDS
+   * - ``solent_sic``
+     - ``d5ed494f188d74cf1b4b7e07f70650aef397adbf434efe02384fc8b6ff88fbc1``
+     - ``bfdfe6af0d9710a1ed7ce9be2c2ce7a29b1cf989cdb76923c674bfc0a0660595``
+   * - ``solent_sic_r``
+     - ``18e26e24611465172aa1f7f91c0473d5035e4c5ab0e596d393e8f12a77187e82``
+     - ``5f4a4dd82fb43fa0667b2ddd9c215a893ab8685e4f2c19baa750193cb1425e9c``
+   * - ``solent_sic_fast``
+     - ``f2384d2268fe4c3961f05f1feaf96948ddd85cf9b572cc3eda2d873b1fd4fd36``
+     - ``b31f8e31a0091a645b7a85701d5ec6b19d20a847fa798f6b31ed90841e7a60e1``
+   * - ``solent_sic_clip_flag``
+     - ``a77be4739fdebc9d0687a1c188e4730eff711885aacf98f6616268d75f5b7abc``
+     - ``63b2c7db6336e3b0bbaf8e251cb834fd708c05fc4aa7a738d5cd36fba389405d``
+   * - ``solent_sic_r_clip_flag``
+     - ``8bf5f89ea457dbcdf8422d87c708a19cbc9d6d91ac514b8222f3d36b9b11c79e``
+     - ``725627880d18d3cb5eebfcea872137af91b2e35791846b66be5c9f96fc515e03``
+   * - ``solent_sic_fast_clip_hold``
+     - ``80ac527aaec3ea5baf64bc2b9ce3f2e630d53cf2732b33e2d1bb74bac1faed5d``
+     - ``37f09c5a6e58cb1c36bc4534b7149eba89ef90730dfff3461b5bb113c7a354b7``
+
+The layouts start from the netlists of release 4.2, ``653bb013…b7bc743d9`` for the L and the derivative and ``e076eb90…cdf2c105`` for the faster grade, which the release build gave again. The sign-off compares the mended layouts with the netlists of the RTL as it stands, ``c7e2e7b1…29045186`` and ``6397db4f…40f1bd08``.
+
+Targets
+^^^^^^^
+
+Figures come from the whole sign-off of each level in the release build, and the port paths from ``make liberty``'s port path step on the routed layouts before and after the stage. Release 4.2's figures are those that its README gave.
+
+.. list-table:: The three levels against release 4.2, whole sign-off of each
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - ``solent_sic``, 4.2 and 4.3
+     - ``solent_sic_r``, 4.2 and 4.3
+     - ``solent_sic_fast``, 4.2 and 4.3
+   * - Setup at SS, func
+     - at least +21.2 ps, on the faster grade +8 ps
+     - +21.35, +21.35 ps
+     - +21.38, +21.38 ps
+     - +8.09, +8.09 ps
+   * - Setup at TT and FF
+     - at least 0
+     - +257.2 and +323.9, +237.2 and +309.1 ps
+     - +258.1 and +332.3, +246.5 and +317.7 ps
+     - +165.5 and +245.1, +165.5 and +245.2 ps
+   * - Hold at FF and SS
+     - at least 0, on the L and the derivative +8.3 ps at FF
+     - +8.7 and +24.4, the same
+     - +8.7 and +23.8, the same
+     - +8.9 and +20.3, the same
+   * - Power at TT, workload
+     - at most 195.1 mW, on the faster grade 155.0 mW
+     - 194.95, 194.95 mW
+     - 194.30, 194.30 mW
+     - 137.32, 137.32 mW
+   * - Cell area
+     - at most 8,650 um2, on the faster grade 9,480 um2
+     - 8,615.7, 8,616.3 um2
+     - 8,422.0, 8,422.6 um2
+     - 8,337.2, 8,337.9 um2
+   * - Cells added, removed, moved, resized against the layout before the stage
+     - at most 6 added (5 on the faster grade), none moved or removed
+     - 6, 0, 0, 0
+     - 6, 0, 0, 0
+     - 5, 0, 0, 0
+   * - Nets rerouted
+     - the nets whose pins change
+     - 10
+     - 10
+     - 9
+   * - Worst path from ``rst_n``, setup at SS (port paths)
+     - at least 0 beyond the budget of 40%
+     - +246.9, +220.1 ps
+     - +288.2, +208.9 ps
+     - +216.6, +175.6 ps
+   * - Worst path from ``s_axis_txref_tvalid``, setup at SS (port paths)
+     - at least 0 beyond the budget of 35%
+     - +285.6, +255.9 ps
+     - +278.3, +261.3 ps
+     - +214.9, +205.1 ps
+   * - Worst path from ``s_axis_rxin_tvalid``, setup at SS (port paths)
+     - at least 0 beyond the budget of 40%
+     - +129.1, +99.3 ps
+     - +140.6, +111.9 ps
+     - +68.1, +36.7 ps
+   * - Worst path from ``m_axis_rxout_tready``, setup at SS (port paths)
+     - at least 0 beyond the budget of 40%
+     - +165.6, +165.6 ps
+     - +155.4, +155.4 ps
+     - +19.3, +18.9 ps
+   * - Hold from ``rst_n`` at FF, release 4.3 (port paths)
+     - at least 0
+     - +23.2 ps
+     - +20.8 ps
+     - +28.5 ps
+   * - Power at TT, sequential
+     - at most 16.04 mW on the faster grade
+     -
+     -
+     - 14.18, 14.18 mW
+   * - Port skew
+     - 5% of the period
+     - 17.4, 17.4 ps
+     - 17.3, 17.3 ps
+     - 18.1, 18.0 ps
+   * - IR drop, worst rail
+     - 2%
+     - 1.48%, 1.48%
+     - 1.36%, 1.36%
+     - 1.04%, 1.04%
+
+Every other target stands as in release 4.2: scan chains, the grade set-up, clock slew, trunk layers, Vt mix, outline, utilization, pins and pin order, layers, DRC and LVS, and the own checks of each level.
+
+Changes
+^^^^^^^
+
+- The RTL: ``port_rst_n`` into the sequencer, which passes it to the receive and output buffers, and the three handshake flops reset by ``rst_n`` or ``port_rst_n``. The change is kept as ``eco/stream_reset/stream_reset.patch``.
+- The testbench: every run checks both readies and ``m_axis_rxout_tvalid`` low at every edge from k + 1 until the core reset is released. ``reset_core`` ends with the stream cases, which ``+test=reset_stream`` also runs alone, and the stall flag's core reset cases count the stall at edge k. The patches of releases 3.1 and 4.2 apply to the new RTL and bench with no fuzz and no offset.
+- The flow: the released copy and its synthesis for the layouts, the reference synthesis of the RTL as it stands, and the stream reset stage after the threshold stage. The changes, views, checks and reports read the stage's layout.
+- Sign-off: each level's configuration reads the stage's layout and the reference netlist, with a frozen table against the layout before the stage and a goal on the cells added. The changes' frozen tables start from the mended layouts, and ``eco/*/*.sha256`` hold their sums.
+- Documents: the interface's rules at a core reset, a tap readback that a core reset meets, a write that a register reset cuts, the readies of an idle block, the second buffered output word, the read latency, DELAY at the edge that raises ``s_axil_bvalid``, and what CLIP_HOLD guards against.
+
+Building release 4.3
+^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` builds all six configurations from an empty build folder. ``make layout`` writes the released copy of the RTL into ``build/released/`` (``build/solent_sic_fast/released/`` for the faster grade), synthesizes it and runs every layout stage through the stream reset stage (``make stream-reset``). ``make synth`` also writes the reference netlist into ``build/stream_reset/synth/`` (``build/solent_sic_fast/stream_reset/synth/``). No script of an earlier ECO or change has been retired, since every one of them still builds a released layout.
+
 Release 4.2
 -----------
 

@@ -384,7 +384,25 @@ Solent-SIC is built at LANES = 10 on the L-shaped die of 168.264 by 168.48 um (`
      - 0
      - 8,337; 8,616 and 8,422
      - ``release_4_2.rst``
+   * - Release 4.3, stream reset stage on the derivative with the changed nets on M2 to M7 (working build)
+     - Stream reset stage
+     - +21.06 (stage, +21.34 before)
+     - 0
+     - +8.67
+     - none
+     - 0
+     - 8,423
+     - ``release_4_3.rst``
+   * - Release 4.3, all six configurations from an empty build (commit 94dc88e)
+     - GDS and sign-off of all six
+     - +21.3, +21.4 and +8.09 (levels); +19.5, +19.5 and +8.09 (changes)
+     - 0
+     - +8.7, +8.7 and +8.9
+     - none (faster grade); 3 and 1 (bases)
+     - 0
+     - 8,616, 8,423 and 8,338
+     - ``release_4_3.rst``
 
-The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF OPEN on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. The whole sign-off of the faster grade of release 4.0 ended SIGNOFF PASS with every goal met in its release build (``release_4_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic_fast``. The baseline of release 4.1, release 4.0's power taken apart by group, unit, macro kind and macro clock pin with the duty of every port and register group, stands in ``power_baseline_4_0.rst``. The whole sign-off of release 4.1 of the faster grade (``release_4_1.rst``) renews the figures under ``solent_sic_fast``. The change of release 4.2 ends SIGNOFF OPEN on the frozen check's M1 item alone (``release_4_2.rst``), and ``signoff.csv`` holds its figures under ``solent_sic_fast_clip_hold``. ``solent_sic_fast_clip_hold.png`` marks its new, tapped and rerouted nets over the routed layout (``make clip-hold-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels). ``solent_sic_fast_routed.png`` is the routed layout of the faster grade (``make routed-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels). ``solent_sic_clip_flag.png`` and ``solent_sic_r_clip_flag.png`` mark the new, tapped and rerouted nets of each change of release 3.1 over its routed layout (``make clip-flag-picture``, commit 9c10418). ``solent_sic_routed.png`` is the routed layout of release 2.0 and 3.0 (``make routed-picture``, scaled down to 800 pixels), ``solent_sic_r_routed.png`` that of the derivative (``make routed-picture BLOCK=solent_sic_r``), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
+The final whole sign-off of release 1.0 ended SIGNOFF PASS with 29 checks passed and the rest not applicable, and every own check passed. The release run on the same build passed 30 checks with nothing open (``signoff_final.rst``). The whole sign-off of release 1.1 ended SIGNOFF PASS in the same way (``release_1_1.rst``), and ``signoff.csv`` now holds its figures, which later runs are compared with. The whole sign-offs of release 1.1 and of the change of release 1.2 ended SIGNOFF PASS in the release build of release 1.2 (``release_1_2.rst``), and ``signoff.csv`` holds the figures of both configurations. The whole sign-off of release 2.0 ended SIGNOFF PASS with every goal met in its release build (``release_2_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic``. The rows of ``solent_sic_stall_flag`` are those that release 1.2 recorded for its change, whose configuration stands at commit 23800db. The whole sign-offs of both levels of release 3.0 ended SIGNOFF PASS with every goal met in its release build (``release_3_0.rst``), and ``signoff.csv`` now holds the figures of ``solent_sic_r`` beside those of ``solent_sic``. The changes of release 3.1 end SIGNOFF OPEN on the setup goal and the frozen check's M1 item (``release_3_1.rst``), and ``signoff.csv`` holds their figures under ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag``. The whole sign-off of the faster grade of release 4.0 ended SIGNOFF PASS with every goal met in its release build (``release_4_0.rst``), and ``signoff.csv`` now holds its figures under ``solent_sic_fast``. The baseline of release 4.1, release 4.0's power taken apart by group, unit, macro kind and macro clock pin with the duty of every port and register group, stands in ``power_baseline_4_0.rst``. The whole sign-off of release 4.1 of the faster grade (``release_4_1.rst``) renews the figures under ``solent_sic_fast``. The change of release 4.2 ends SIGNOFF OPEN on the frozen check's M1 item alone (``release_4_2.rst``), and ``signoff.csv`` holds its figures under ``solent_sic_fast_clip_hold``. ``solent_sic_fast_clip_hold.png`` marks its new, tapped and rerouted nets over the routed layout (``make clip-hold-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels). The whole sign-offs of release 4.3 (``release_4_3.rst``) renew the figures of all six configurations, the three levels with the stream reset stage and the changes made again on them. ``solent_sic_fast_routed.png`` is the routed layout of the faster grade (``make routed-picture BLOCK=solent_sic_fast``, scaled down to 800 pixels), drawn in the release build of 4.3. ``solent_sic_clip_flag.png`` and ``solent_sic_r_clip_flag.png`` mark the new, tapped and rerouted nets of each change of release 3.1 over its routed layout (``make clip-flag-picture``, commit 9c10418). ``solent_sic_routed.png`` is the routed layout of the L and ``solent_sic_r_routed.png`` that of the derivative, each with the stream reset stage, drawn in the same build (``make routed-picture``, scaled down to 800 pixels), and ``solent_sic_stall_flag.png`` the nets of the change of release 1.2, drawn at commit 23800db.
 
 The layout stages run in the router with 8 threads, the floorplan, placement and threshold stages with 4. From an empty build folder, synthesis takes under a minute and the layout to GDS about 4 minutes, and a whole sign-off run about 16 minutes.
