@@ -140,6 +140,11 @@ Changes
 - Sign-off: each level's configuration reads the stage's layout and the reference netlist, with a frozen table against the layout before the stage and a goal on the cells added. The changes' frozen tables start from the mended layouts, and ``eco/*/*.sha256`` hold their sums.
 - Documents: the interface's rules at a core reset, a tap readback that a core reset meets, a write that a register reset cuts, the readies of an idle block, the second buffered output word, the read latency, DELAY at the edge that raises ``s_axil_bvalid``, and what CLIP_HOLD guards against.
 
+Noticed and left
+^^^^^^^^^^^^^^^^
+
+The inputs that feed the three flops lose up to 41 ps of port slack through the new gates, and ``s_axis_rxin_tvalid`` on the faster grade keeps +36.7 ps. At TT and FF the worst setup path of the L and the derivative is now the one from ``s_axis_rxin_tvalid`` into ``s_axis_rxin_tready``, since its input delay does not scale with the corner. The stage runs no timing repair, and its buffer places come from a trial repair on each block, so a new layout of a level needs a new trial. CI proves each placed netlist equal to the copy of the RTL before the fix, from which the layouts are built, and the RTL as it stands is compared with the mended layouts by the sign-off alone. The per-interface port tables of Solent-SIC integration come from earlier layouts, with the figures of ``rst_n`` and the three stream inputs beside them. A frame that does not clip can still be held when the frame two before it clipped, so Solent-SIC interface, section Adaptation hold, says that an update that applies the error signs of a frame that did not clip is not held.
+
 Building release 4.3
 ^^^^^^^^^^^^^^^^^^^^
 
