@@ -67,7 +67,7 @@ Transmit reference in
 
 Each 32-bit half holds one complex sample, I in the low 16 bits and Q in the high 16 bits, both two's complement. The word accepted after a core reset is transmit sample 0, and each accepted word raises the sample index by one.
 
-Transmit sample n+1 is accepted only once frame n has started, so the alignment delay and the history run at most one sample ahead of the filter. Outside a core reset, ``s_axis_txref_tready`` is high while no accepted transmit word waits for its frame.
+Transmit sample n+1 is accepted only once frame n has started, so the alignment delay and the history run at most one sample ahead of the filter. Except after edges k to m + 1 of a core reset (see Core reset), ``s_axis_txref_tready`` is high while no accepted transmit word waits for its frame.
 
 Receive in
 ----------
@@ -92,7 +92,7 @@ Receive in
      - out
      - Word accepted at an edge where both are high
 
-The sample format is that of the transmit reference. The receive word accepted after a core reset is receive sample 0. The block holds up to two receive words that have not started a frame, and outside a core reset ``s_axis_rxin_tready`` is high while fewer than two accepted receive words wait for their frames.
+The sample format is that of the transmit reference. The receive word accepted after a core reset is receive sample 0. The block holds up to two receive words that have not started a frame, and, except after edges k to m + 1 of a core reset, ``s_axis_rxin_tready`` is high while fewer than two accepted receive words wait for their frames.
 
 Cancelled receive out
 ---------------------
