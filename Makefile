@@ -125,11 +125,12 @@ ci: place equivalence early check-floorplan
 # Whole sign-off of every block and of its metal-only changes, and the project's own checks on each of the
 # layouts. The checks run even where the sign-off fails, and the target fails if either does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff-block and signoff-changes take the block that BLOCK
-# names.
+# names, and signoff-block builds every file that the block's sign-off reads: the block's own synthesis, which
+# holds the reference netlist of the RTL as it stands, and its layout through GDS.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-block
-signoff: grade synth
+signoff: grade
 	status=0; \
 	for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
@@ -145,7 +146,7 @@ signoff-changes: signoff-clip-flag
 endif
 -include $(BLOCK_DIR)/changes.mk
 
-signoff-block: grade layout
+signoff-block: grade synth layout
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
