@@ -152,3 +152,38 @@ signoff-block: grade synth layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory BLOCK=$(BLOCK) own-checks || status=1; \
 	exit $$status
+
+# Every file under build/ that a block's sign-off configuration names (netlist, DEF, GDS, the frozen check's
+# start, the design and the faults' needs) must be built by signoff-block, and every file that a change's
+# configuration names by signoff-changes, read from make's database of each block. The bad input is a copy of
+# this file whose signoff-block leaves out the block's synthesis, which must fail on the faster grade's
+# reference netlist.
+SIGNOFF_INPUTS_DIR := build/signoff_inputs
+SIGNOFF_INPUTS_BAD := $(SIGNOFF_INPUTS_DIR)/bad
+
+# the database of make's reading of the file $(1) for block $(2), written to $(3); question mode runs no recipe,
+# and exit status 2 is an error of make
+define signoff_database
+	$(MAKE) --no-print-directory -f $(1) -pq BLOCK=$(2) FORCE > $(3) 2>&1 || [ $$? -eq 1 ]
+endef
+
+.PHONY: check-signoff-inputs check-signoff-inputs-bad
+check-signoff-inputs:
+	@mkdir -p $(SIGNOFF_INPUTS_DIR)
+	status=0; \
+	for block in $(BLOCKS); do \
+	  $(call signoff_database,Makefile,$$block,$(SIGNOFF_INPUTS_DIR)/$$block.db) || status=1; \
+	  python3 scripts/check_signoff_inputs.py $(SIGNOFF_INPUTS_DIR)/$$block.db signoff-block signoff/$$block.toml \
+	    $$(for change in signoff/$${block}_clip_*.toml; do echo signoff-changes $$change; done) || status=1; \
+	done; \
+	exit $$status
+
+check-signoff-inputs-bad:
+	@mkdir -p $(SIGNOFF_INPUTS_BAD)
+	sed 's/^signoff-block: grade synth layout$$/signoff-block: grade layout/' Makefile > $(SIGNOFF_INPUTS_BAD)/Makefile
+	! cmp -s Makefile $(SIGNOFF_INPUTS_BAD)/Makefile
+	$(call signoff_database,$(SIGNOFF_INPUTS_BAD)/Makefile,solent_sic_fast,$(SIGNOFF_INPUTS_BAD)/solent_sic_fast.db)
+	! python3 scripts/check_signoff_inputs.py $(SIGNOFF_INPUTS_BAD)/solent_sic_fast.db signoff-block \
+	  signoff/solent_sic_fast.toml > $(SIGNOFF_INPUTS_BAD)/check.txt
+	grep "^FAIL signoff_inputs: signoff-block does not build build/solent_sic_fast/stream_reset/synth/solent_sic.v" \
+	  $(SIGNOFF_INPUTS_BAD)/check.txt | sed 's/^FAIL/expected failure:/'

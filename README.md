@@ -89,7 +89,8 @@ In every release the DRC deck runs on a share of the windows, LVS traces metal a
 | `make layout` | Clock tree, routing, ECO, threshold and stream reset stages, GDS (`build/BLOCK/gds/solent_sic.gds`) |
 | `make ci` | What CI runs for a block after the bench: placement, equivalence, early sign-off, floorplan check |
 | `make signoff` | Rebuilds every level and its metal-only changes to GDS, signs each off and runs every own check on each layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make signoff-block`, `make signoff-changes` | The same for the block that `BLOCK` names, and for its metal-only changes |
+| `make signoff-block`, `make signoff-changes` | The same for the block that `BLOCK` names (its synthesis, layout, sign-off and own checks), and for its metal-only changes |
+| `make check-signoff-inputs` | Holds `signoff-block` and `signoff-changes` of every level to the built files that their sign-off configurations name, read from make's database with no build; `check-signoff-inputs-bad` sees it fail on a copy of the Makefile whose `signoff-block` leaves out synthesis |
 | `make own-checks` | The project's own checks, each also on its bad input |
 | `make check-liberty`, `make cell-classes`, `make leakage` | The Liberty list of each corner and a session that reads it; cells, area and threshold mix by class; standard-cell leakage at TT and SS, macros apart |
 | `make views` | Hand-off views into `build/BLOCK/views/` (LEF, Liberty, netlists and scan chain list, SPEF, SDC, pin table, spare map, reports), then those of the block's change into `build/BLOCK/clip_flag/views/` (`build/solent_sic_fast/clip_hold/views/` for the faster grade), each held to the base's |
