@@ -148,7 +148,7 @@ The inputs that feed the three flops lose up to 41 ps of port slack through the 
 Building release 4.3
 ^^^^^^^^^^^^^^^^^^^^
 
-``make signoff`` builds all six configurations from an empty build folder. ``make layout`` writes the released copy of the RTL into ``build/released/`` (``build/solent_sic_fast/released/`` for the faster grade), synthesizes it and runs every layout stage through the stream reset stage (``make stream-reset``). ``make synth`` also writes the reference netlist into ``build/stream_reset/synth/`` (``build/solent_sic_fast/stream_reset/synth/``). No script of an earlier ECO or change has been retired, since every one of them still builds a released layout.
+From commit 4976be9 on, ``make signoff`` builds all six configurations from an empty build folder: ``make signoff-block`` builds the block's synthesis and layout before its sign-off, and ``make check-signoff-inputs`` holds ``signoff-block`` and ``signoff-changes`` to every built file that the configurations name. At commit 94dc88e, ``make signoff-block`` builds the layout alone and ``make signoff`` synthesizes the L alone, so neither builds the faster grade's reference netlist, which its sign-off reads as its synthesized netlist; there ``make BLOCK=solent_sic_fast synth`` must run ahead of ``make signoff``. ``make layout`` writes the released copy of the RTL into ``build/released/`` (``build/solent_sic_fast/released/`` for the faster grade), synthesizes it and runs every layout stage through the stream reset stage (``make stream-reset``). ``make synth`` also writes the reference netlist into ``build/stream_reset/synth/`` (``build/solent_sic_fast/stream_reset/synth/``). No script of an earlier ECO or change has been retired, since every one of them still builds a released layout.
 
 Release 4.2
 -----------
