@@ -11,7 +11,7 @@ Release 4.3 closes the stream ports at a core reset on every level and in both k
 Status
 ^^^^^^
 
-``make signoff``'s steps ran in a fresh clone with an empty build folder at commit 94dc88e (run record Release 4.3): every layout through GDS, ``signoff run ... --record`` for the six configurations, two at a time, and every own check of each level and change. ``solent_sic``, ``solent_sic_r`` and ``solent_sic_fast`` ended SIGNOFF PASS with every goal met, the frozen table against the layout before the stream reset stage passing, and every own check passing on their layouts. The changes ended SIGNOFF OPEN on their listed items alone: ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag`` on the setup goal (+19.48 and +19.53 ps against +21.2 ps) and the frozen check's M1 item (51 and 55 nets), and ``solent_sic_fast_clip_hold`` on the M1 item alone (64 nets), with setup at +8.09 ps. Each change's DEF has the sum that a working build gave, and ``make check-masks`` found M2, M3, M4, V1, V2 and V3 alone cut again against the mended base's GDS. The layouts before the stage came out at the sums of release 4.2 (``22c9e58b…``, ``bb68805d…`` and ``9aa64938…``), and a working build gave the same sums for every DEF and GDS of the release. CI (``.ci/run``, with an empty HOME) passed in a clean clone at commit bc839a3, 23 passed and 0 failed.
+``make signoff``'s steps ran in a fresh clone with an empty build folder at commit 94dc88e (run record Release 4.3): every layout through GDS, ``signoff run ... --record`` for the six configurations, two at a time, and every own check of each level and change. ``solent_sic``, ``solent_sic_r`` and ``solent_sic_fast`` ended SIGNOFF PASS with every goal met, the frozen table against the layout before the stream reset stage passing, and every own check passing on their layouts. The changes ended SIGNOFF OPEN on their listed items alone: ``solent_sic_clip_flag`` and ``solent_sic_r_clip_flag`` on the setup goal (+19.48 and +19.53 ps against +21.2 ps) and the frozen check's M1 item (51 and 55 nets), and ``solent_sic_fast_clip_hold`` on the M1 item alone (64 nets), with setup at +8.09 ps. Each change's DEF has the sum that a working build gave, and ``make check-masks`` found M2, M3, M4, V1, V2 and V3 alone cut again against the mended base's GDS. The layouts before the stage came out at the sums of release 4.2 (``22c9e58b…``, ``bb68805d…`` and ``9aa64938…``), and a working build gave the same sums for every DEF and GDS of the release. CI (``.ci/run``, with an empty HOME) passed in a clean clone at commit bc839a3, 23 passed and 0 failed. ``make signoff SIGNOFF_ARGS=--record`` itself, run in a fresh clone with an empty build folder at commit fc85746, rebuilt the six configurations to the same sums and verdicts with every own check passing, and CI passed there, 24 passed and 0 failed (run record Release 4.3).
 
 .. list-table:: Sums of release 4.3
    :header-rows: 1

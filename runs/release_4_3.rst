@@ -198,6 +198,28 @@ A fresh clone at commit 94dc88e with an empty build folder ran ``make synth`` fo
 
 The layout netlists came out at release 4.2's sums (``653bb013…`` for the L and the derivative, ``e076eb90…`` for the faster grade), the layouts before the stage at release 4.2's DEF sums (``22c9e58b…``, ``bb68805d…``, ``9aa64938…``), and the stage's DEF and GDS at the sums that a working build had given before (README, section Status). The frozen check of each level passed with 6, 6 and 5 cells added, none removed, moved or resized, and 10, 10 and 9 nets rerouted. Equivalence of each mended layout with the netlist of the RTL as it stands passed, and so did the RTL check. Every own check passed on the three levels and on the three changes, each bad input failing as it should. CI passed in a clean clone at commit bc839a3 (23 passed, 0 failed, 55 min with the release build running beside it).
 
+make signoff from an empty build folder
+---------------------------------------
+
+The release build above ran ``make signoff``'s steps one by one, ``make synth`` for the faster grade among them. From commit 4976be9, ``make signoff-block`` builds the block's synthesis, the reference netlist of the RTL as it stands included, ahead of its layout and sign-off. From commit fc85746, ``make check-signoff-inputs`` holds ``signoff-block`` and ``signoff-changes`` of each level, in make's database with nothing built, to every built file that the configurations name: 6 for the L, 6 for the derivative and 24 for the faster grade, whose design sources are copies, and 5 for each change. CI runs it before synthesis, and on a copy of the Makefile whose ``signoff-block`` leaves out synthesis it fails:
+
+.. code-block:: text
+
+   expected failure: signoff_inputs: signoff-block does not build build/solent_sic_fast/stream_reset/synth/solent_sic.v, the files.synth of signoff/solent_sic_fast.toml
+
+``make signoff SIGNOFF_ARGS=--record`` then ran in a fresh clone at commit fc85746 with an empty build folder, in 132 min, and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS solent_sic: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF OPEN solent_sic_clip_flag (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS solent_sic_r: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF OPEN solent_sic_r_clip_flag (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS solent_sic_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF OPEN solent_sic_fast_clip_hold (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, record
+
+Every routed DEF and GDS of the six configurations came out at the sums of release 4.3 (README, section Status), and the faster grade's layout netlist at ``e076eb90…``. Its reference netlist, ``build/solent_sic_fast/stream_reset/synth/solent_sic.v`` (``6397db4f8c92…``), was built by ``make signoff-block``, and the three items of its sign-off that read it passed: size (41,588 cells synthesized), equivalence (108 of 108 outputs and 8,323 of 8,323 register next states proved equal, with every clock, reset and macro input) and gate-level simulation (24 of 24 runs on the synthesized and the final netlist). The figures that the six runs wrote to ``runs/signoff.csv`` equal those of the release build at commit 94dc88e, so the file is unchanged. Every own check passed on the three levels and on the three changes, each bad input failing as it should. The open items are those of the release build: both changes of release 3.1 miss the setup goal (+19.48 and +19.53 ps against +21.2 ps), and the frozen check's M1 item, a tool row, fails again under signoff 1.6d on the three changes (51, 55 and 64 nets). CI (``.ci/run``, with an empty HOME) passed in a clean clone at commit fc85746, 24 passed and 0 failed.
+
 Views
 -----
 

@@ -15,7 +15,7 @@ Solent-SIC is the widely-linear self-interference canceller of one antenna pair 
 | `solent_sic_fast` | 4.3 | SIGNOFF PASS | release build of 4.3, commit 94dc88e | `f2384d2268fe4c3961f05f1feaf96948ddd85cf9b572cc3eda2d873b1fd4fd36` | `b31f8e31a0091a645b7a85701d5ec6b19d20a847fa798f6b31ed90841e7a60e1` |
 | `solent_sic_fast_clip_hold` | 4.3 | SIGNOFF OPEN on the frozen check's M1 item alone, not signed off | release build of 4.3, commit 94dc88e | `80ac527aaec3ea5baf64bc2b9ce3f2e630d53cf2732b33e2d1bb74bac1faed5d` | `37f09c5a6e58cb1c36bc4534b7149eba89ef90730dfff3461b5bb113c7a354b7` |
 
-The release build of release 4.3 ran in a fresh clone with an empty build folder at commit 94dc88e: every layout through GDS, the whole sign-off of the six configurations with `--record`, and every own check of each level and change. Later commits change documents, run records, pictures, CI labels and tools/README.rst alone. The sums of the earlier releases, each with the commands that build it from its own commit, are given in Solent-SIC release notes.
+The release build of release 4.3 ran in a fresh clone with an empty build folder at commit 94dc88e: every layout through GDS, the whole sign-off of the six configurations with `--record`, and every own check of each level and change. `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at commit fc85746 rebuilt the six configurations to the same sums and verdicts, passed every own check and left `runs/signoff.csv` unchanged (run record Release 4.3, section make signoff from an empty build folder). The commits between the two change documents, run records, pictures, CI, tools/README.rst and the Makefile's sign-off targets alone: `make signoff-block` now builds the block's synthesis, which holds the faster grade's reference netlist, and `make check-signoff-inputs` holds the sign-off targets to the files that the configurations name. Later commits change documents and run records alone. The sums of the earlier releases, each with the commands that build it from its own commit, are given in Solent-SIC release notes.
 
 Release 4.3 closes the stream ports at a core reset: `s_axis_txref_tready`, `s_axis_rxin_tready` and `m_axis_rxout_tvalid` are low after every edge that samples `rst_n` low, so no stream word is accepted or taken after that edge (Solent-SIC interface, section Core reset). Each level keeps its routed layout of release 4.2, rebuilt to its released sums from a copy of the RTL before the fix, and the stream reset stage adds the fix to it: an AND2x2 ahead of each of the three flops, fed from the reset port through two or three buffers, with only the new cells placed and the changed nets routed again on M2 to M5 (Solent-SIC floorplan, section Stream reset mend). Setup at SS, hold, power and area stay as in release 4.2. The inputs that feed the three flops lose up to 41 ps of port slack through the new gates, and `rst_n` keeps at least +175.6 ps of its budget (Solent-SIC integration, section Port timing). The changes of releases 3.1 and 4.2 are made again on the mended layouts from patched copies that carry the fix. Every script of the earlier ECOs and changes still builds a released layout, so none has been retired.
 
@@ -73,7 +73,7 @@ The IR and power figures use the macro power that the specification assumes and 
 - Tool rows: the sign-off's frozen check counts every V1 cut that a change adds on a cell pin as an M1 change (51 nets on the L, 55 on the derivative, 64 on the faster grade's change of release 4.2). These rows were tried again in the release build of 4.3 and still fail. The own mask comparison, `make check-masks`, stands in for the three rows and finds M2, M3, M4, V1, V2 and V3 alone cut again, with M1 unchanged in the GDS.
 - The derivative's global route overflow stands under a key of the project's own. Detailed routing ends with no violation.
 
-CI proves the placed netlist of each level equal to the copy of the RTL before the fix that the layouts are built from. The mended layouts are compared with the RTL as it stands only by the sign-off's equivalence and RTL checks. `make views` rebuilt the hand-off views of every level and change on the release build, each change's held to its base's (run record Release 4.3).
+`make signoff` builds and signs off the six configurations from an empty build folder, which its run at commit fc85746 showed. CI proves the placed netlist of each level equal to the copy of the RTL before the fix that the layouts are built from. The mended layouts are compared with the RTL as it stands only by the sign-off's equivalence and RTL checks. `make views` rebuilt the hand-off views of every level and change on the release build, each change's held to its base's (run record Release 4.3).
 
 In every release the DRC deck runs on a share of the windows, LVS traces metal and vias without device extraction, antenna rules are not checked because the kit has none, and about 1,170 compare points of the RTL check rest on random cycles (run record Final whole sign-off). What each release noticed and left stands in Solent-SIC release notes.
 
